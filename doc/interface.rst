@@ -492,8 +492,11 @@ both copies of its filters and flow table, ``rec_tready`` is low. The slices
 clear in 256 cycles. A core reset alone loses the open block, the records in
 flight, the index words not yet in the clock-crossing FIFO and the contents of
 the FIFO, and clears the registers and counters. On the storage side a
-presented ``idx_`` beat stays until it transfers, and if a block's index was
-open (some of its words sent, its last word not), it is closed by a cut beat.
+presented ``idx_`` beat stays until it transfers. At most one further word
+that was already in the FIFO can follow it, because the storage side learns
+of the reset through a synchronizer. If a block's index was open (some of its
+words sent, its last word not), it is then closed by a cut beat that carries
+the open block's number.
 The block number restarts at 0.
 
 While ``stg_rst_n`` is low, ``idx_tvalid`` is low. A storage reset alone loses

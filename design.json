@@ -1,0 +1,30 @@
+{
+  "top": "fidx",
+  "files": ["rtl/fidx_pkg.sv", "rtl/lib/*.sv", "rtl/slice/*.sv", "rtl/top/*.sv", "rtl/fidx.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.8333, "target_ns": 0.8333},
+    {"port": "stg_clk", "period_ns": 1.0, "target_ns": 1.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "stg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "fidx_tb",
+    "files": ["tb/fidx_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/fidx_model.py",
+  "macros": ["fidx_slice", "fakeregfile_128x64", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/fidx/config.mk", "sdc": ["constraints/fidx.sdc"]},
+  "goal": {"figure": "bench_records_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": [
+    "A Residue Approach of the Finite Fields Arithmetics",
+    "18 Years of Redundant Basis Multipliers over Galois Field"
+  ]}
+}
