@@ -64,9 +64,13 @@ difference escapes every slice.
    * - Rank of slices 0 and 1 with d0, d1, d2 = x, x^2, x^4
      - 0
      - 0
+     - 15
+   * - Rank of the six slices together with the same d0, d1, d2
+     - 15
+     - 15
      - 
 
-The last row is the check's failing input. Run with ``--shifts 1 2 4`` the
+The last two rows are the check's failing input. Run with ``--shifts 1 2 4`` the
 script reports the failures and exits with 1, and a unit test keeps it so.
 
 A single GF(2^128) reduction of the 296-bit 5-tuple would give every pair of
@@ -159,10 +163,8 @@ The control word tells the testbench how to present the beat.
 A case of B blocks has 769 x B words per slice, and ``idx_tlast`` must be set
 on whichever trailer of a block arrives last. Records, markers and register
 beats carry random bits in the fields that the design ignores, and some beats
-have kinds 4 to 15, which must have no effect. Every case ends with a marker
-and a set of reads after a wait, so every record it sends is checked in a
-drained block, apart from the records after the last marker of
-``marker_back_to_back``.
+have kinds 4 to 15, which must have no effect. Every record of a case is
+followed by a marker, and every case ends with reads after a wait.
 
 .. list-table::
    :header-rows: 1
@@ -178,14 +180,15 @@ drained block, apart from the records after the last marker of
      - 6
      - Records of six flows, one of them twice back to back, and a flow with
        the same slice and index as another but a different tag, counted as
-       two collisions. The second block repeats some flows in the other copy.
+       two collisions. In the second block the two colliding flows come in the
+       other order.
    * - ``marker_back_to_back``
      - 411
      - 3
      - 6
      - Record, marker and record of one flow in consecutive cycles, then 200
-       random records, a marker and 200 more with no gap, so the marker meets
-       full bank queues
+       random records, a marker and 200 more with no gap, so the marker waits
+       behind queued bank writes
    * - ``early_marker``
      - 43
      - 3
@@ -219,11 +222,13 @@ cycle for each beat. A few results depend on when a beat is accepted, and the
 model predicts them only where stalls cannot change them. Otherwise their
 bits are zero in ``reply_mask.hex``.
 
-A marker is counted in ``EARLY_MARKERS`` when it comes fewer than 4,096 cycles
-after the previous one. The first marker after reset is never early. The
-generator refuses a case with a marker between 4,096 and 8,191 cycles after
-the previous one, or fewer than 8,192 cycles after it with a wait in between,
-because stalls could move it across the limit. The cases separate markers that
+The design counts a marker in ``EARLY_MARKERS`` when it comes fewer than
+8,192 cycles after the previous one, and never counts the first marker after
+reset. Because the model's time ignores stalls, a case marker is expected to
+be early only when it comes fewer than 4,096 cycles after the previous one.
+The generator refuses a case with a marker between 4,096 and 8,191 cycles
+after the previous one, or fewer than 8,192 cycles after it with a wait in
+between, because stalls could move it across the limit. The cases separate markers that
 must not be early by a gap of 8,300 cycles.
 
 The block field of a reply and the value of ``BLOCKS`` are predicted while no
@@ -239,3 +244,107 @@ when every slice has swapped. Each slice's active copy is 0 after reset. The
 Counters follow the order of the stream. A record accepted before a
 ``CONTROL`` write that clears the counters is cleared, and one accepted after
 it is counted.
+
+Back-pressure
+-------------
+
+``model/queueing.py`` is a cycle-level model of the path from ``rec_`` to
+the SRAM writes of six slices, with ``rec_tvalid`` always high and uniformly
+hashed keys. A record is accepted at edge 0, is on ``bc_`` after edge 2,
+enters the slice input register at edge 3 and the hash register at edge 4,
+and is written into the skid FIFO at edge 5. The skid head is dispatched at a
+later edge when each bank queue has room for every position aimed at it,
+counting the entry written out at that edge. A position on a row that is
+already queued, other than at the head, merges into that entry. Each queue
+writes one entry per cycle. A selected record enters the flow request FIFO
+from the input register, or goes straight to the table read when the FIFO is
+empty, and a read waits while an update is being written back, which allows
+one update per two cycles. Each slice registers ``bc_ready`` high while at
+least R entries of both FIFOs are free after the current edge, and the top
+registers the AND of the six.
+
+With both FIFOs never emptied, the smallest R that avoids an overflow is 7.
+That is the four beats that the top still sends after the edge at which
+``bc_ready`` falls, the two beats then in the slice's input and hash
+registers, and one more because the ready falls only when the count is
+already one past the threshold. The results below use R = 7 with skid and
+flow FIFOs of R + 4 = 11 entries unless stated otherwise. They come from
+``python3 model/queueing.py`` with seed 1, over 200,000 cycles after 2,000
+cycles of warm-up, and took 77 s on two processes. The ``Rate`` column is the
+pipeline above. The ``Bypass`` column lets a record pass an empty skid FIFO
+in the cycle it leaves the hash register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Skid
+     - Flow FIFO
+     - Rate
+     - Bypass
+     - Peak skid
+     - Peak flow FIFO
+   * - ``QUEUE_DEPTH`` 6
+     - 11
+     - 11
+     - 0.973
+     - 0.979
+     - 9
+     - 4
+   * - ``QUEUE_DEPTH`` 8
+     - 11
+     - 11
+     - 0.995
+     - 0.996
+     - 8
+     - 4
+   * - ``QUEUE_DEPTH`` 16
+     - 11
+     - 11
+     - 1.000
+     - 1.000
+     - 1
+     - 4
+   * - ``QUEUE_DEPTH`` 6, skid of R
+     - 7
+     - 11
+     - 0.499
+     - 0.890
+     - 4
+     - 4
+   * - ``QUEUE_DEPTH`` 6, flow FIFO of R
+     - 11
+     - 7
+     - 0.840
+     - 0.841
+     - 7
+     - 4
+   * - ``QUEUE_DEPTH`` 8, one flow
+     - 11
+     - 11
+     - 0.500
+     - 0.500
+     - 1
+     - 8
+   * - ``QUEUE_DEPTH`` 8, one flow, flow FIFO of R + 2
+     - 11
+     - 9
+     - 0.500
+     - 0.500
+     - 1
+     - 6
+   * - ``QUEUE_DEPTH`` 8, one flow, flow FIFO of R
+     - 11
+     - 7
+     - 0.421
+     - 0.421
+     - 1
+     - 4
+
+No FIFO overflowed in any run. A skid of exactly R entries keeps
+``bc_ready`` high only while it will be empty. Without a bypass every record
+stays in it for one cycle, so the rate halves, and with a bypass it falls
+to 0.89. A flow FIFO of exactly R entries lowers the uniform workload to 0.84
+and a single-flow burst from 0.5 to 0.42 records per cycle. The model takes
+the positions as uniform and independent, so it says nothing about keys that
+crowd one bank.
