@@ -184,6 +184,6 @@ module fidx_slice_bank_queue #(
 
   assign write_valid = pop;
 
-  overflow: assert property (@(posedge clk) disable iff (!rst_n) !(dispatch && !can_take));
+  overflow: assert property (@(posedge clk) disable iff (!rst_n) !(dispatch && (32'(count) - 32'(pop) + 32'(new_count) > 32'(DEPTH))));
 
 endmodule

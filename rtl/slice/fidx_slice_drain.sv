@@ -59,8 +59,8 @@ module fidx_slice_drain
   assign room = (3'(dr_valid) + 3'(spare_valid) + 3'(return_valid) - 3'(pop)) <= 3'd1;
   assign issue = active && !clearing && room;
 
-  // The filter row is cleared through the write port at the edge that
-  // reads it. The flow entry is cleared at the edge after its read.
+  // the filter row is cleared through the write port at the edge that
+  // reads it, and the flow entry is cleared at the edge after its read.
   assign filter_read = issue && (word_kind == DR_FILTER);
   assign filter_bank = word[8:7];
   assign filter_row = word[6:0];

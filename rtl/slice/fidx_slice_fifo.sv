@@ -73,7 +73,7 @@ module fidx_slice_fifo #(
   end
 
   // body entries, one clock gate each
-  // The free entry at write_pointer is written on every push, also when the
+  // the free entry at write_pointer is written on every push, also when the
   // word goes straight to the head, to keep the gate enable shallow.
   for (genvar e = 0; e < BODY_DEPTH; e++) begin : g_entry
     logic             entry_clk;

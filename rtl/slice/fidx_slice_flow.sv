@@ -82,7 +82,7 @@ module fidx_slice_flow #(
   assign room = (fifo_count_next <= COUNT_WIDTH'(DEPTH - ROUND_TRIP));
 
   // read issue
-  // A read takes the port unless an update is being written back, so two
+  // a read takes the port unless an update is being written back, so two
   // reads can follow each other and the pair of writes comes after them.
   assign candidate_valid = head_valid ? !head_data[60] : (request_valid && !request_marker);
   assign candidate_index = head_valid ? head_data[59:52] : request_index;
@@ -119,7 +119,7 @@ module fidx_slice_flow #(
   end
 
   // compare and select
-  // The entry read in this cycle is stale when the previous request had the
+  // the entry read in this cycle is stale when the previous request had the
   // same index, because its update is written only at the coming edge.
   assign stored = forward ? update_entry : table_read_data;
   assign stored_valid = stored[63];
