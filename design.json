@@ -1,30 +1,87 @@
 {
   "top": "fidx",
-  "files": ["rtl/fidx_pkg.sv", "rtl/lib/*.sv", "rtl/slice/*.sv", "rtl/top/*.sv", "rtl/fidx.sv"],
+  "files": [
+    "rtl/fidx_pkg.sv",
+    "rtl/lib/*.sv",
+    "rtl/slice/*.sv",
+    "rtl/top/*.sv",
+    "rtl/fidx.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.8333, "target_ns": 0.8333},
-    {"port": "stg_clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
+    },
+    {
+      "port": "stg_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "stg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "stg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "fidx_tb",
-    "files": ["tb/fidx_tb.sv"],
+    "files": [
+      "tb/fidx_tb_pkg.sv",
+      "tb/fidx_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=markers +seed=3",
+      "+test=early +seed=4",
+      "+test=burst +seed=5",
+      "+test=replies +seed=6",
+      "+test=hash +seed=7",
+      "+test=ordering +seed=8",
+      "+test=core_reset +seed=9",
+      "+test=stg_reset +seed=10",
+      "+test=both_reset +seed=11",
+      "+test=cases +seed=12"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/fidx_model.py",
-  "macros": ["fidx_slice", "fakeregfile_128x64", "fakeram_256x64"],
+  "macros": [
+    "fidx_slice",
+    "fakeregfile_128x64",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/fidx/config.mk", "sdc": ["constraints/fidx.sdc"]},
-  "goal": {"figure": "bench_records_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": [
-    "A Residue Approach of the Finite Fields Arithmetics",
-    "18 Years of Redundant Basis Multipliers over Galois Field"
-  ]}
+  "flow": {
+    "config": "flow/fidx/config.mk",
+    "sdc": [
+      "constraints/fidx.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_records_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A Residue Approach of the Finite Fields Arithmetics",
+      "18 Years of Redundant Basis Multipliers over Galois Field"
+    ]
+  }
 }

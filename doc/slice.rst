@@ -46,7 +46,7 @@ Block structure
      - ``fidx_ram_1p_256x64``
      - Two ``fakeram_256x64``, one per copy
 
-The slice has one parameter, ``QUEUE_DEPTH`` (default 8). Every other size is
+The slice has one parameter, ``QUEUE_DEPTH`` (default 6). Every other size is
 fixed in the RTL.
 
 Pipeline
@@ -275,14 +275,18 @@ A filter row is read through the bank's read port and cleared through its
 write port at the same edge, with zero data and an all-ones mask. A flow entry
 is read at one edge and cleared at the next, since the table has one port.
 Every word passes a return stage and enters a two-word output buffer, whose
-first word drives the ``dr_`` registers. A read is issued only when the buffer
-can take its word, counting the word in the return stage and the transfer at
-the coming edge. A presented word stays until it transfers.
+first word drives the ``dr_`` registers. A read is issued only when at most
+one word is held in the return stage and the buffer together. The transfer at
+the coming edge is not counted, so that ``dr_ready`` reaches no SRAM pin and
+its port budget stays with the output buffer alone. A slice that drains alone
+with ``dr_ready`` high in every cycle therefore issues fewer than one read per
+cycle. With six slices draining at once the arbiter grants each slice at most
+one cycle in six, so this costs nothing. A presented word stays until it
+transfers.
 
-With ``dr_ready`` high in every cycle and a swap at edge S, filter word k is
-read at edge S + 1 + k and presented after S + 2 + k. Flow entry i is read at
-S + 513 + 2i and cleared one edge later. The trailer is presented after edge
-S + 1026, and the drain counts as finished after edge S + 1025.
+After a swap at edge S the first filter word is read at edge S + 1. The
+filter words follow in order, then the flow entries, each read followed by
+its clearing write, and the trailer comes last.
 
 Reset and clear
 ---------------
@@ -433,5 +437,10 @@ placement and buffering. They are estimates.
      - 32,079
      - 6,756
 
-Each entry of the four queues costs about 1,550 cells. The default of 8 is
-kept, close to the planned 22,000 cells.
+Each entry of the four queues costs about 1,550 cells in this mapping. The
+flow's synthesis (ORFS, ASAP7, hierarchical, run ``slice_synth_no_slvt``)
+gives 23,225, 27,158 and 43,601 cells at depths 6, 8 and 16, of which the four
+bank queues take 12,887, 16,820 and 33,263. Depth 6 comes nearest the planned
+22,000 cells and is the default. The sustained rate holds there (0.973
+records per cycle in the queueing model, and the workload run of the
+testbench measures it on the RTL).

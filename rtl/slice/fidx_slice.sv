@@ -1,7 +1,7 @@
 module fidx_slice
   import fidx_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 8
+  parameter int QUEUE_DEPTH = 6
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -54,9 +54,11 @@ module fidx_slice_drain
   // words 0..511 filter, 512..767 flow table, 768 trailer
   assign word_kind = word[9] ? (word[8] ? DR_TRAILER : DR_FLOW) : DR_FILTER;
 
-  // issue a read only if the output buffer can take its word
+  // issue a read only if the output buffer can take its word. the room
+  // leaves out this cycle's pop, so dr_ready reaches no SRAM pin; a slice
+  // that drains alone then runs at half rate.
   assign pop = dr_valid && dr_ready;
-  assign room = (3'(dr_valid) + 3'(spare_valid) + 3'(return_valid) - 3'(pop)) <= 3'd1;
+  assign room = (2'(dr_valid) + 2'(spare_valid) + 2'(return_valid)) <= 2'd1;
   assign issue = active && !clearing && room;
 
   // the filter row is cleared through the write port at the edge that

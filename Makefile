@@ -1,0 +1,142 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 6
+PYTHON := python3
+OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
+export TMPDIR := /tmp
+
+.PHONY: all ci
+all: slice-place
+
+# slice
+SLICE_BUILD := build/slice
+SLICE_STAGE := $(PYTHON) flow/common/stage.py --build $(SLICE_BUILD)
+SLICE_RTL := rtl/fidx_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
+SLICE_COMMON := flow/fidx_slice/settings.tcl flow/common/load.tcl constraints/fidx_slice.sdc \
+                $(SLICE_BUILD)/orfs_vars.tcl
+# The platform sets DONT_USE_CELLS itself, so the list must come from the command
+# line. SLVT is kept out of synthesis and left to timing repair, to hold its share.
+SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
+SLICE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+              DESIGN_CONFIG=$(CURDIR)/flow/fidx_slice/config.mk \
+              WORK_HOME=$(CURDIR)/$(SLICE_BUILD)/orfs NUM_CORES=$(NUM_CORES) \
+              "DONT_USE_CELLS=$(SLICE_DONT_USE)"
+SLICE_RESULTS := $(SLICE_BUILD)/orfs/results/asap7/fidx_slice
+
+.PHONY: slice-synth slice-floorplan slice-macros slice-pins slice-taps slice-pdn \
+        slice-global-place slice-scan slice-resize slice-detail-place slice-place
+
+slice-synth:
+	$(SLICE_STAGE) --name 1_synth \
+	  --inputs $(SLICE_RTL) flow/fidx_slice/config.mk \
+	  --outputs $(SLICE_BUILD)/1_synth.v $(SLICE_BUILD)/orfs_vars.tcl \
+	  -- $(MAKE) --no-print-directory slice-orfs-synth "SLICE_DONT_USE=$(SLICE_DONT_USE)"
+	$(SLICE_STAGE) --name 1_synth_report \
+	  --inputs flow/fidx_slice/synth_report.tcl $(SLICE_COMMON) $(SLICE_BUILD)/1_synth.v \
+	  --outputs $(SLICE_BUILD)/reports/1_synth.timing.rpt \
+	  -- $(OPENROAD) flow/fidx_slice/synth_report.tcl
+
+.PHONY: slice-orfs-synth
+slice-orfs-synth:
+	$(SLICE_ORFS) FLOW_VARIANT=base clean_synth synth vars
+	cp $(SLICE_RESULTS)/base/1_2_yosys.v $(SLICE_BUILD)/1_synth.v
+	cp $(SLICE_BUILD)/orfs/objects/asap7/fidx_slice/base/vars.tcl $(SLICE_BUILD)/orfs_vars.tcl
+
+slice-floorplan: slice-synth
+	$(SLICE_STAGE) --name 2_1_floorplan \
+	  --inputs flow/fidx_slice/floorplan.tcl flow/common/scan.tcl $(SLICE_COMMON) $(SLICE_BUILD)/1_synth.v \
+	  --outputs $(SLICE_BUILD)/2_1_floorplan.odb \
+	  -- $(OPENROAD) flow/fidx_slice/floorplan.tcl
+
+slice-macros: slice-floorplan
+	$(SLICE_STAGE) --name 2_2_macros \
+	  --inputs flow/fidx_slice/macros.tcl $(SLICE_COMMON) $(SLICE_BUILD)/2_1_floorplan.odb \
+	  --outputs $(SLICE_BUILD)/2_2_macros.odb \
+	  -- $(OPENROAD) flow/fidx_slice/macros.tcl
+
+slice-pins: slice-macros
+	$(SLICE_STAGE) --name 2_3_pins \
+	  --inputs flow/fidx_slice/pins.tcl $(SLICE_COMMON) $(SLICE_BUILD)/2_2_macros.odb \
+	  --outputs $(SLICE_BUILD)/2_3_pins.odb \
+	  -- $(OPENROAD) flow/fidx_slice/pins.tcl
+
+slice-taps: slice-pins
+	$(SLICE_STAGE) --name 2_4_taps \
+	  --inputs flow/fidx_slice/taps.tcl $(SLICE_COMMON) $(SLICE_BUILD)/2_3_pins.odb \
+	  --outputs $(SLICE_BUILD)/2_4_taps.odb \
+	  -- $(OPENROAD) flow/fidx_slice/taps.tcl
+
+slice-pdn: slice-taps
+	$(SLICE_STAGE) --name 2_5_pdn \
+	  --inputs flow/fidx_slice/pdn.tcl $(SLICE_COMMON) $(SLICE_BUILD)/2_4_taps.odb \
+	  --outputs $(SLICE_BUILD)/2_5_pdn.odb \
+	  -- $(OPENROAD) flow/fidx_slice/pdn.tcl
+
+slice-global-place: slice-pdn
+	$(SLICE_STAGE) --name 3_1_global_place \
+	  --inputs flow/fidx_slice/global_place.tcl $(SLICE_COMMON) $(SLICE_BUILD)/2_5_pdn.odb \
+	  --outputs $(SLICE_BUILD)/3_1_global_place.odb \
+	  -- $(OPENROAD) flow/fidx_slice/global_place.tcl
+
+slice-scan: slice-global-place
+	$(SLICE_STAGE) --name 3_2_scan \
+	  --inputs flow/fidx_slice/scan.tcl flow/common/scan.tcl $(SLICE_COMMON) $(SLICE_BUILD)/3_1_global_place.odb \
+	  --outputs $(SLICE_BUILD)/3_2_scan.odb $(SLICE_BUILD)/scan_chains.txt \
+	  -- $(OPENROAD) flow/fidx_slice/scan.tcl
+
+slice-resize: slice-scan
+	$(SLICE_STAGE) --name 3_3_resize \
+	  --inputs flow/fidx_slice/resize.tcl $(SLICE_COMMON) $(SLICE_BUILD)/3_2_scan.odb \
+	  --outputs $(SLICE_BUILD)/3_3_resize.odb \
+	  -- $(OPENROAD) flow/fidx_slice/resize.tcl
+
+slice-detail-place: slice-resize
+	$(SLICE_STAGE) --name 3_4_detail_place \
+	  --inputs flow/fidx_slice/detail_place.tcl $(SLICE_COMMON) $(SLICE_BUILD)/3_3_resize.odb \
+	  --outputs $(SLICE_BUILD)/3_4_detail_place.odb \
+	  -- $(OPENROAD) flow/fidx_slice/detail_place.tcl
+
+slice-place: slice-detail-place
+	$(SLICE_STAGE) --name 3_place \
+	  --inputs flow/common/picture.sh flow/common/picture.tcl flow/common/picture.py \
+	    $(SLICE_BUILD)/3_4_detail_place.odb \
+	  --outputs $(SLICE_BUILD)/3_place.odb $(SLICE_BUILD)/3_place.png \
+	  -- $(SHELL) -c "cp $(SLICE_BUILD)/3_4_detail_place.odb $(SLICE_BUILD)/3_place.odb && \
+	    $(SHELL) flow/common/picture.sh $(SLICE_BUILD)/3_place.odb $(SLICE_BUILD)/3_place"
+
+# synthesis size at the accepted queue depths; only the count uses the override
+SLICE_DEPTHS := 6 8 16
+SLICE_REPORTS := $(SLICE_BUILD)/orfs/reports/asap7/fidx_slice
+.PHONY: slice-synth-counts
+slice-synth-counts:
+	for depth in $(SLICE_DEPTHS); do \
+	  $(SLICE_ORFS) FLOW_VARIANT=depth$$depth "VERILOG_TOP_PARAMS=QUEUE_DEPTH $$depth" synth || exit 1; \
+	done
+	$(PYTHON) flow/common/synth_counts.py \
+	  $(foreach depth,$(SLICE_DEPTHS),$(depth)=$(SLICE_REPORTS)/depth$(depth)/synth_stat.txt) \
+	  | tee $(SLICE_BUILD)/reports/synth_counts.txt
+
+# checks
+# The flow check reads the database of the CI flow, the target check the legal
+# placement, since global placement still lets cells overlap the keep-outs.
+SLICE_CHECK := FLOW_SETTINGS=flow/fidx_slice/settings.tcl
+.PHONY: slice-check-flow slice-check-targets slice-check-faults slice-early
+slice-check-flow: slice-scan
+	for mode in func shift flow; do \
+	  $(SLICE_CHECK) CHECK_DB=$(SLICE_BUILD)/3_2_scan.odb CHECK_MODE=$$mode \
+	    $(OPENROAD) flow/common/check_flow.tcl || exit 1; \
+	done
+
+slice-check-targets: slice-place
+	$(SLICE_CHECK) CHECK_DB=$(SLICE_BUILD)/3_place.odb $(OPENROAD) flow/fidx_slice/check_targets.tcl
+
+slice-check-faults: slice-place
+	$(SHELL) flow/common/plant_faults.sh flow/fidx_slice/settings.tcl constraints/fidx_slice.sdc \
+	  flow/fidx_slice/check_targets.tcl $(SLICE_BUILD)/3_2_scan.odb $(SLICE_BUILD)/3_place.odb
+
+slice-early: slice-place
+	signoff run signoff/fidx_slice.toml --early $(SLICE_BUILD)/3_place.odb
+
+ci: slice-check-flow slice-check-targets
+
+# The top level's own targets stand in flow/fidx/rules.mk, kept with the top's flow.
+-include flow/fidx/rules.mk

@@ -1,0 +1,536 @@
+Physical flow of the slice
+==========================
+
+The slice ``fidx_slice`` is hardened once and placed six times by the top. Its
+netlist comes from the ORFS synthesis step, and every later step is a Tcl
+script of the project that OpenROAD runs on the database of the step before.
+The flow ends, for now, with a detailed placement at the slow corner. The
+clock tree, routing and the hand-off views follow later.
+
+Stages
+------
+
+Each stage reads the database of the stage before and writes its own under
+``build/slice``, with a timing report (``reports/STAGE.timing.rpt``) and a
+short list of figures (``reports/STAGE.metrics``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Writes
+     - Work done
+   * - ``1_synth``
+     - ``flow/fidx_slice/config.mk``
+     - ``1_synth.v``
+     - ORFS synthesis, then a timing report of the netlist
+   * - ``2_1_floorplan``
+     - ``floorplan.tcl``
+     - ``2_1_floorplan.odb``
+     - scan flops swapped in, core sized, rows and tracks
+   * - ``2_2_macros``
+     - ``macros.tcl``
+     - ``2_2_macros.odb``
+     - macro row and keep-outs
+   * - ``2_3_pins``
+     - ``pins.tcl``
+     - ``2_3_pins.odb``
+     - every port on the south edge
+   * - ``2_4_taps``
+     - ``taps.tcl``
+     - ``2_4_taps.odb``
+     - rows cut around the macros, tap and end cells
+   * - ``2_5_pdn``
+     - ``pdn.tcl``
+     - ``2_5_pdn.odb``
+     - supply grid
+   * - ``3_1_global_place``
+     - ``global_place.tcl``
+     - ``3_1_global_place.odb``
+     - timing-driven global placement
+   * - ``3_2_scan``
+     - ``scan.tcl``
+     - ``3_2_scan.odb``
+     - four scan chains stitched by location
+   * - ``3_3_resize``
+     - ``resize.tcl``
+     - ``3_3_resize.odb``
+     - design rule and setup repair
+   * - ``3_4_detail_place``
+     - ``detail_place.tcl``
+     - ``3_4_detail_place.odb``
+     - legal placement
+   * - ``3_place``
+     - ``flow/common/picture.sh``
+     - ``3_place.odb``, ``3_place.png``
+     - the placed database and its picture
+
+``make slice-place`` runs the whole sequence. A stage runs again only when the
+content of one of its inputs has changed: ``flow/common/stage.py`` keeps a
+SHA-256 key for each stage in ``build/slice/stamps``, taken over the stage's
+script, the settings, the SDC, the shared Tcl and the database it reads. A
+changed RTL file therefore reruns synthesis and every later stage, while a
+changed pin script reruns only the pin stage and those after it, and a stage
+whose input comes out byte for byte the same is skipped. Logs go to
+``build/slice/logs``. OpenROAD runs with six threads in every stage, so that
+runs repeat exactly.
+
+Settings of the placement stages stand in ``flow/fidx_slice/settings.tcl``,
+grouped by stage, and the synthesis settings in
+``flow/fidx_slice/config.mk``.
+
+Constraints
+-----------
+
+``constraints/fidx_slice.sdc`` serves ORFS, the flow's own stages and
+sign-off. Times are in ps and capacitances in fF. The mode is taken from the
+Tcl variable ``sdc_mode``, else from ``SIGNOFF_MODE``, else from
+``SLICE_SDC_MODE``, and is ``flow`` if none is set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``core_clk`` period
+     - ``scan_en``, ``test_mode``
+     - Used by
+   * - ``func``
+     - 833.3 ps
+     - 0 by case analysis
+     - sign-off
+   * - ``shift``
+     - 10 ns
+     - 1 by case analysis
+     - sign-off
+   * - ``flow``
+     - 833.3 ps
+     - free, with a 12-cycle multicycle path
+     - placement and repair
+
+The flow mode leaves the test inputs free so that the shift paths from one
+scan flop to the next get their hold repair once the clock tree is built. The
+test inputs only change between shift and capture, so their paths have 12
+core clock periods (the 10 ns shift period) for setup.
+
+Every mode has a setup uncertainty of 25 ps and a hold uncertainty of 5 ps,
+derates of 0.95 (early) and 1.05 (late) on cells and nets, and 0.90 and 1.10
+on the SRAMs, whose models have a typical view only. Inputs are driven by
+``BUFx2_ASAP7_75t_R`` and outputs carry 5 fF. The data transition is held to
+120 ps. When ``clock_tree_built`` is set the clock is propagated, and the port
+delays count from the register nearest the mean clock arrival
+(``at_mean_arrival`` of ``/opt/signoff/sdc.tcl``). A session that writes timing
+views sets ``sdc_views`` to leave the driving cell out.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every slice port is driven from a register or captured into one, on both
+sides. The broadcast beat leaves a column register in the top's south strip,
+and the drain words, ``bc_ready`` and the status flags go to registers of the
+top in the same strip. For a slice of the north row the top's wire runs about
+120 um north over the south-row slice and the channel, and up to 70 um along
+the column, so about 200 um in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the 833 ps
+     - Budget
+     - Expected use
+   * - Outside the slice (top register, top wire, select)
+     - 500 ps
+     - about 80 ps clock to output and 200 ps of repeated wire, plus the
+       arbiter's select for ``dr_`` and the residual skew of the top's tree
+   * - Inside the slice (pin to register, setup included)
+     - 308 ps
+     - one buffer and up to 100 um of wire from the south edge to the first
+       register
+   * - Setup uncertainty
+     - 25 ps
+     -
+
+Input and output delays are therefore 500 ps (max) and 0 ps (min) for every
+functional port in ``func`` and ``flow``. The minimum of zero makes the slice
+meet hold on its own. In ``shift`` the budgets are 4 ns of the 10 ns period, as
+at the top. The top must hold its side to the same 500 ps.
+
+Exceptions
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Mode
+     - Reason
+   * - ``set_case_analysis`` on ``scan_en`` and ``test_mode``
+     - ``func``, ``shift``
+     - tied by the tester in each mode
+   * - ``set_multicycle_path 12`` (setup) and 11 (hold) from ``scan_en`` and
+       ``test_mode``
+     - ``flow``
+     - they change only between shift and capture
+   * - ``set_max_delay`` of one period with ``-ignore_clock_latency``, and
+       ``set_false_path -hold``, from ``slice_id``
+     - all
+     - static input, tied at the top
+
+``slice_id`` has a different value in each of the six instances, so case
+analysis can't stand in the shared netlist. It is tied at the top and never
+changes while the clock runs, so it carries a loose bound of one period
+instead of a port budget, and sign-off should list it as a static input.
+
+Synthesis
+---------
+
+Synthesis is the ORFS ``synth`` step, with these settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``CORNER``
+     - ``WC``
+     - the platform maps for the fast corner otherwise
+   * - ``ASAP7_USE_VT``
+     - ``LVT RVT SLVT``
+     - LVT first, for the flops and clock buffers
+   * - ``DONT_USE_CELLS``
+     - the platform's list, ``DFFHQx4`` and every SLVT cell
+     - ``DFFHQx4`` has no scan twin. Left free, ABC made 41% of the cells
+       SLVT, against a limit of 28%, so SLVT is left to timing repair.
+   * - ``SYNTH_HIERARCHICAL``, ``SYNTH_MINIMUM_KEEP_SIZE``
+     - 1, 0
+     - cells keep their module's name, for counts by module
+   * - ``ADDER_MAP_FILE``, ``SYNTH_ARGS``
+     - empty, ``-noabc``
+     - faster adders and counters than the stock map
+   * - ``ABC_CLOCK_PERIOD_IN_PS``
+     - 833
+     - the SDC computes its period, which ORFS can't read
+
+``DONT_USE_CELLS`` is given on make's command line, because the platform sets
+it after the design configuration is read. The placement stages use the same
+list without the SLVT cells.
+
+Cell counts by module come from ``make slice-synth-counts``, which
+synthesizes the slice at each accepted ``QUEUE_DEPTH`` through
+``VERILOG_TOP_PARAMS``. The design itself keeps its own default.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instances
+     - 6
+     - 8
+     - 16
+   * - ``fidx_slice_bank_queue``
+     - ``g_queue[0..3].u_queue``
+     - 12,887
+     - 16,820
+     - 33,263
+   * - ``fidx_slice_fifo``
+     - ``u_skid``
+     - 1,671
+     - 1,671
+     - 1,671
+   * - ``fidx_slice_fifo``
+     - ``u_flow.u_fifo``
+     - 2,166
+     - 2,166
+     - 2,166
+   * - ``fidx_slice_flow``
+     - ``u_flow``
+     - 970
+     - 970
+     - 970
+   * - ``fidx_slice_drain``
+     - ``u_drain``
+     - 1,310
+     - 1,310
+     - 1,310
+   * - ``fidx_slice_hash``
+     - ``u_hash_src``, ``u_hash_dst``, ``u_hash_pp``
+     - 1,441
+     - 1,441
+     - 1,441
+   * - ``fidx_clock_gate``
+     - 30 instances
+     - 30
+     - 30
+     - 30
+   * - ``fidx_slice``
+     - its own cells
+     - 2,750
+     - 2,750
+     - 2,750
+   * - total, macros aside
+     -
+     - 23,225
+     - 27,158
+     - 43,601
+
+The four bank queues are 62% of the slice at the planned depth of 8, and each
+further entry adds about 500 cells to every bank queue, 2,000 to the slice. The count at 8 is 23%
+above the estimate of 22,000 cells, and the slice is within that estimate only
+at a depth of 6.
+
+Floorplan
+---------
+
+Core size
+~~~~~~~~~
+
+The core is sized in the floorplan stage from the netlist as it stands after
+the scan flops are swapped in, so that the 52% holds for the cells that are
+actually placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - standard cells after the scan swap (``QUEUE_DEPTH`` 8)
+     - 3,818 um2
+   * - eight ``fakeregfile_128x64`` (8.36 x 33.6 um)
+     - 2,247 um2
+   * - two ``fakeram_256x64`` (16.72 x 42.0 um)
+     - 1,404 um2
+   * - cells and macros at 52%
+     - 14,365 um2
+   * - core width: macro row of 100.32 um and five channels of 7.938 um,
+       rounded up to the 0.054 um site
+     - 140.022 um
+   * - core depth: 14,365 um2 over the width, rounded up to 2.16 um
+     - 103.68 um
+   * - core area, and the utilization it gives
+     - 14,518 um2, 51.5%
+   * - die, with a margin of 2.16 um on every side
+     - 144.342 x 108.0 um
+
+The depth is a multiple of 2.16 um, which is a whole number of rows (0.27 um)
+and of M4 tracks (0.048 um), so the macros that touch the north edge have
+their M4 pins on track. The margin is a multiple of 2.16 um for the same
+reason. The die is deeper than the 93 um that the first estimates gave,
+because the synthesized cells took 3,818 um2 rather than 3,100 um2.
+
+Macro row
+~~~~~~~~~
+
+The ten SRAMs stand in one row along the north edge of the core, flush with
+it, in five pairs. Both macros have all their pins on the M4 layer along one
+side edge, so in each pair the west macro is mirrored (MY) and the east macro
+is not (R0), and both pin edges face a channel of 7.938 um between them.
+Neighbouring pairs stand back to back with no gap.
+
+The pairs are found by query. Two macros pair when they share the most cells
+within two nets of their pins, which makes the two copies of one bank a pair:
+their read data meet in the drain's copy select, and their write address and
+mask come from the same bank queue. Pairs are placed west to east in the
+order bank 0, bank 1, flow table, bank 2, bank 3, with copy 0 to the west.
+The flow tables thus sit in the middle beside the flow path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - West (MY) at x
+     - East (R0) at x
+     - Bottom at y
+   * - bank 0
+     - 2.160
+     - 18.458
+     - 72.240
+   * - bank 1
+     - 26.818
+     - 43.116
+     - 72.240
+   * - flow table
+     - 51.476
+     - 76.134
+     - 63.840
+   * - bank 2
+     - 92.854
+     - 109.152
+     - 72.240
+   * - bank 3
+     - 117.512
+     - 133.810
+     - 72.240
+
+Each channel carries the pins of both macros southwards on M3 and M5, and
+M5 and M6 over the macros are free for signals too (the macros obstruct M1 to
+M4 only). A hard placement blockage covers each channel and a halo of 2 um
+around each macro, and the rows under them are cut, so that no cell stands in
+a channel. The logic fills the band south of the row, 68.1 um deep under the
+banks and 59.7 um under the flow tables once the halo is taken off.
+
+Pins
+~~~~
+
+Every port is on the south edge, on M5, 0.024 um wide and 0.384 um deep, with
+its centre on an M5 track. From west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports, in order
+     - Span
+   * - broadcast
+     - ``bc_src[0..127]``, ``bc_dst[0..127]``, ``bc_pp[0..39]``,
+       ``bc_offset[0..31]``, ``bc_tag[0..19]``, ``bc_index[0..7]``,
+       ``bc_sel``, ``bc_kind``, ``bc_valid``
+     - from 1 um inside the core's west edge to 2 um short of the middle group
+   * - middle
+     - ``scan_in[0..3]``, ``scan_en``, ``test_mode``, ``slice_id[0..2]``,
+       ``core_rst_n``, ``core_clk``, ``scan_out[0..3]``
+     - four M5 tracks apart, centred on the core
+   * - returns
+     - ``bc_ready``, ``st_init_done``, ``st_swapped``, ``st_bank_busy``,
+       ``st_flow_busy``, ``dr_ready``, ``dr_valid``, ``dr_kind[0..1]``,
+       ``dr_bank[0..1]``, ``dr_addr[0..7]``, ``dr_data[0..63]``
+     - from 2 um past the middle group to 1 um inside the core's east edge
+
+The broadcast fields keep the order of their bits in the record, which is the
+order in which the top's buses arrive from its ingress. The drain bus and the
+status flags return from the east half.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width, spacing, pitch, offset (um)
+   * - M1, M2
+     - rails along every row
+     - 0.018
+   * - M5
+     - vertical straps over the core, ending at the macro halo
+     - 0.12, 0.072, 5.4, 0.3
+   * - M6
+     - horizontal straps across the whole die, supply pins
+     - 0.288, 0.096, 5.4, 0.513
+   * - M5 over each SRAM
+     - vertical straps of a macro grid
+     - 0.12, 0.072, 2.7, 1.35
+
+The SRAMs' supply pins are M4 stripes across the whole macro. The macro grid
+joins them to its own M5 straps, and those to the M6 straps that pass over the
+row. The grid ends on M6, so no via needs a cut pitch of its own. The top
+joins the slice on its M6 pins from its M7 straps.
+
+Scan
+----
+
+Synthesis maps every flop to ``DFFHQNx1`` to ``DFFHQNx3``. ``scan_replace``
+crashes on this platform, so the floorplan stage rebuilds each of them in odb
+as ``SDFHx1`` to ``SDFHx3`` of the same name and connects its ``SE`` to
+``scan_en``. Clock gates get their test enable from the RTL. After global
+placement the flops are sorted west to east into four chains of equal length
+(±1), and each chain is walked in an even number of columns, up and down, so
+that it starts and ends at its south side. Chain ``i`` starts at
+``scan_in[i]`` and ends at ``scan_out[i]``, whose tie cell is then removed.
+``SDFH`` has only ``QN``, so every chain inverts at each flop. A flop whose
+name matches a synchronizer's first stage never ends a chain. The slice has no
+synchronizer today. The order is written to ``build/slice/scan_chains.txt``.
+
+Placement and repair
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Command and settings
+   * - global placement
+     - ``global_placement -timing_driven -density 0.60``
+   * - repair
+     - ``repair_design``, ``repair_tie_fanout`` (2 um apart),
+       ``repair_timing -setup -repair_tns 100`` at the slow corner
+   * - detailed placement
+     - ``detailed_placement``, ``optimize_mirroring``, ``check_placement``
+
+Routing uses M2 to M6. Only the slow corner (SS, 0.63 V, 100 C) is loaded in
+these stages, and hold is left to the stages after the clock tree.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Make target
+     - Fails on
+   * - ``flow/common/check_flow.tcl``
+     - ``slice-check-flow``
+     - an SDC query with a pattern that matches nothing; an unconstrained
+       endpoint, an unclocked register or a loop (``check_setup``); a port
+       that starts or ends no setup path; a macro outside the core, off the
+       manufacturing grid, with a pin off the routing tracks, or overlapping
+       another; a supply pin without a supply net of its kind; a grid that
+       ``check_power_grid`` finds broken
+   * - ``flow/fidx_slice/check_targets.tcl``
+     - ``slice-check-targets``
+     - utilization outside 48% to 60%; a row or cell in a macro halo or a
+       channel; a port shape that is not on M5 at the south edge; a macro
+       that is not R0 or MY, not on the north edge, or whose pins don't face
+       its partner across a channel of the set width; routing or supply
+       layers above M6; fewer or more than four chains, a chain that forks,
+       misses a flop, doesn't end at its ``scan_out``, ends on a
+       synchronizer's first stage, or differs from the others by more than
+       one flop
+   * - ``flow/common/plant_faults.sh``
+     - ``slice-check-faults``
+     - any planted fault that the checks above let through
+
+The flow check reads ``3_2_scan.odb``, the globally placed database with its
+chains, which is as far as the flow check of CI needs to go. The target check
+reads ``3_place.odb``, because global placement still lets a few cells overlap
+the keep-outs until detailed placement moves them onto the rows. In ``shift``
+mode OpenSTA passes no clock edge through a clock gate whose test enable is
+held at 1, so the gated registers read as unconstrained there although
+sign-off times them. Endpoints and port paths are therefore judged in
+``func`` and ``flow`` only. On the placed database, where every cell is on a
+row, ``check_power_grid`` is run in full by sign-off's ``grid`` check.
+
+``slice-check-faults`` first requires both checks to pass on the clean
+database, then plants one fault at a time in a copy and expects the named
+failure: output delays removed from the SDC, a port name that matches
+nothing, two macros overlapping, a macro moved off its tracks, a macro moved
+out of the core, a cell's supply pin disconnected, a cell in a channel, a pin
+moved to the north edge, a macro turned away from its partner, a chain
+broken, a utilization target of 40% and M7 as the top routing layer.
+
+Make targets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+   * - ``slice-synth``
+     - synthesis and its timing report
+   * - ``slice-place``
+     - every stage to ``3_place.odb`` and its picture
+   * - ``slice-synth-counts``
+     - synthesis at ``QUEUE_DEPTH`` 6, 8 and 16, and the table of counts
+       (``build/slice/reports/synth_counts.txt``)
+   * - ``ci``
+     - the flow check in every mode and the target check
+   * - ``slice-check-faults``
+     - the planted faults
+   * - ``slice-early``
+     - ``signoff run signoff/fidx_slice.toml --early`` on ``3_place.odb``
+
+The top level's targets stand in ``flow/fidx/rules.mk``, which the Makefile
+includes.

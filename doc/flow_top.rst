@@ -1,0 +1,445 @@
+Physical flow of the top level
+==============================
+
+The top level ``fidx`` holds six copies of the hardened slice
+``fidx_slice`` and the logic that feeds and drains them: the ingress
+register, the top hash, the column registers, the arbiter, the
+configuration registers, the reply FIFO and the index FIFO to the storage
+clock. At this level each slice is a macro, seen through a LEF abstract and a
+Liberty view of each corner, so the top's own netlist holds only the top's
+cells. The netlist comes from the ORFS synthesis step, and every later step
+is a Tcl script of the project, run by OpenROAD on the database of the step
+before. The flow ends, for now, with a detailed placement at the slow corner.
+Clock tree, routing and the hand-off views follow later.
+
+Floorplan
+---------
+
+The die is derived from the slice outline, which the flow reads from the
+slice's LEF. Three columns of two slices stand on a strip along the south
+edge, all slices in R0, so that every slice pin faces south. Slices 0, 2 and 4
+form the south row next to the strip, and slices 1, 3 and 5 the north row.
+Slices 2c and 2c+1 share column c and the column register that feeds both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Rule
+     - Value
+   * - Slice outline
+     - from the slice's placed database
+     - 144.342 x 108.000 um
+   * - Column pitch
+     - slice width plus 12 um, rounded down to 0.432 um
+     - 155.952 um (channel 11.610 um)
+   * - Row pitch
+     - slice depth plus 12 um, rounded down to a row (0.27 um)
+     - 119.880 um (channel 11.880 um)
+   * - South strip
+     - 30 um, rounded up to a row
+     - 30.240 um
+   * - West margin
+     - 8 um, rounded up to 0.432 um
+     - 8.208 um
+   * - North margin
+     - at least 6.5 um, the die rounded up to a row
+     - 6.750 um
+   * - Die
+     - margins, strip, slices and channels
+     - 473.040 x 264.870 um
+   * - Core
+     - die less 1.08 um on each side
+     - 470.880 x 262.710 um
+
+The slice origins sit on a grid of 0.432 um, a multiple of both the site
+width (0.054 um) and the M5 pitch (0.048 um), so that each slice pin lands on
+an M5 track of the top. Both channels are rounded down, so that neither
+exceeds the 12 um of the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Column
+     - Row
+     - Origin (um)
+   * - ``u_slice_0``
+     - 0
+     - south
+     - 8.208, 30.240
+   * - ``u_slice_1``
+     - 0
+     - north
+     - 8.208, 150.120
+   * - ``u_slice_2``
+     - 1
+     - south
+     - 164.160, 30.240
+   * - ``u_slice_3``
+     - 1
+     - north
+     - 164.160, 150.120
+   * - ``u_slice_4``
+     - 2
+     - south
+     - 320.112, 30.240
+   * - ``u_slice_5``
+     - 2
+     - north
+     - 320.112, 150.120
+
+The slice grew from the 140 x 93 um of the plan to 144.342 x 108 um at its
+first placement (3,818 um2 of cells at synthesis against the estimated
+3,100 um2), so the die grew from about 460 x 235 um to 473 x 265 um. It is
+still about twice as wide as deep (1.79).
+
+South strip
+~~~~~~~~~~~
+
+The strip holds all the top's logic. Its depth is set by routing, not by
+area: the top's 3,139 um2 of placed cells fill only about a quarter of the
+strip. The strip carries the three column buses (360 bits each) from the hash
+to the column registers, and the six drain buses (83 signals each) from the
+slices to the arbiter, along its length. At the busiest cut, east of the hash,
+a column bus and two drain buses cross, about 530 wires. A 29 um strip has 600
+M4 tracks and 450 M6 tracks, less the M6 straps, so the buses take about half
+of M4 and M6 and leave M2 to the cells.
+
+Channels
+~~~~~~~~
+
+Only the strip, the channel between the rows and a band along the north edge
+hold rows. The slices keep a halo of 6 um east and west, which leaves no row
+in the channels between the columns nor in the margins beside the slices.
+Those channels carry wires only. A repeater that the resizer places in a
+channel drags its net aside into the channel, and the nets that cross the
+channel then detour. The row channel keeps its rows (a halo of 2 um north
+and south), because it holds the repeaters and the clock buffers in front of
+the north slices' pins.
+
+Buses to the north row
+~~~~~~~~~~~~~~~~~~~~~~
+
+A north slice's pins face the row channel. Its bus leaves the column register
+in the strip, runs north on M7 over the south slice, whose abstract blocks M1
+to M6, and drops to the pins on M5 in the row channel. The 457 signal pins of
+a slice lie within about 66 um at the middle of its south edge, which holds
+about 1,000 M7 tracks, less the supply straps. The wire from the strip to a
+north pin is about 125 um long, and it has no repeater over the slice.
+
+Pins
+----
+
+Every top pin sits on the south edge on M5, 0.024 um wide and 0.384 um deep.
+The record group runs west of the middle in the data mover's order, the two
+clock pins stand at the middle of the edge, and the index and test groups run
+east of them. Within each group the pins are spread evenly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Pins, west to east
+     - x (um)
+   * - 1
+     - ``rec_tdata[0]`` to ``rec_tdata[383]``
+     - 8.316 to 231.948
+   * - 2
+     - ``rec_tvalid``, ``rec_tlast``, ``rec_tready``, ``core_rst_n``
+     - 232.524 to 234.252
+   * - 3
+     - ``core_clk``
+     - 236.556
+   * - 4
+     - ``stg_clk``
+     - 237.564
+   * - 5
+     - ``stg_rst_n``, ``idx_tready``, ``idx_tvalid``, ``idx_tlast``
+     - 239.292 to 243.804
+   * - 6
+     - ``idx_tdata[0]`` to ``idx_tdata[127]``
+     - 245.340 to 440.124
+   * - 7
+     - ``scan_en``, ``test_mode``
+     - 438.636 to 440.124
+   * - 8
+     - ``scan_in[0]`` to ``scan_in[7]``, then ``scan_out[0]`` to ``scan_out[7]``
+     - 441.660 to 464.748
+
+The record pins are 0.576 um apart, 12 M5 tracks, and the pins east of the
+clocks 1.5 um. ``build/top/reports/pin_order.txt`` lists every pin with its
+place after each run.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Where
+     - Width (um)
+     - Pitch (um)
+     - Offset (um)
+   * - M1, M2
+     - rails on the rows
+     - 0.018
+     - 0.54
+     - 0
+   * - M5
+     - straps, vertical, beside the slices
+     - 0.12 (pair spacing 0.072)
+     - 5.4
+     - 0.3
+   * - M6
+     - straps, horizontal, beside the slices
+     - 0.288 (pair spacing 0.096)
+     - 5.4
+     - 0.513
+   * - M7
+     - straps, vertical, over the whole die, supply pins
+     - 0.544 (pair spacing 0.352)
+     - 10.8
+     - 2.0
+
+Beside the slices the grid is the slice's own (rails, M5 and M6 straps) with
+M7 added on top. The M7 straps run over the slices and cross their M6 supply
+straps, the slice's supply pins, every 5.4 um, and V6 vias join them there.
+pdngen packs V6 cuts 34 nm apart, under the 45 nm that the DRC deck asks for,
+so every M6 to M7 connection is given a cut pitch of 0.078 um (46 nm between
+cuts), over the slices and beside them. The M7 straps are the top's supply
+pins. A VDD and VSS pair every 10.8 um takes about 12% of the M7 tracks over a
+slice, which leaves the north buses room. The static drop of the top grid is
+not analysed yet.
+
+Clocking
+--------
+
+``core_clk`` enters at the middle of the south edge, 236.6 um from the west
+corner, below the middle column. Its tree feeds the top's registers in the
+strip and the six slice clock pins, which sit at the middle of each slice's
+south edge: three in the strip, 30 um north of the die edge, and three in the
+row channel, 150 um north of it. Each slice's Liberty view gives its own
+insertion delay, and the top's tree will reach the slice pins that much earlier
+than its own registers, so that the slices' registers and the top's are
+clocked together. ``stg_clk`` enters beside ``core_clk`` and feeds only the
+storage side of the index FIFO and the index output, at the east end of the
+strip. No clock tree is built yet, so every figure below is with ideal clocks.
+
+Constraints
+-----------
+
+``constraints/fidx.sdc`` serves ORFS, the flow's own stages and sign-off. Times
+are in ps and capacitances in fF. The mode is taken from the Tcl variable
+``sdc_mode``, else from ``SIGNOFF_MODE``, else from ``FIDX_SDC_MODE``, and is
+``flow`` if none is set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``core_clk``
+     - ``stg_clk``
+     - ``scan_en``, ``test_mode``
+     - Used by
+   * - ``func``
+     - 833.3 ps
+     - 1000 ps
+     - 0 by case analysis
+     - sign-off
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 1 by case analysis
+     - sign-off
+   * - ``flow``
+     - 833.3 ps
+     - 1000 ps
+     - free, with a bound of 5 ns from the test ports
+     - placement and repair
+
+The two functional clocks are asynchronous, yet they are not put in clock
+groups: each path between them is bounded by an exception, so that sign-off
+still sees a bound on every crossing. Both clocks have a setup uncertainty of
+25 ps and a hold uncertainty of 5 ps, and cells and nets have derates of 0.95
+(early) and 1.05 (late). Inputs are driven by ``BUFx2_ASAP7_75t_R`` and
+outputs carry 5 fF. The data transition is held to 120 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - func budget
+     - shift budget
+   * - ``rec_tvalid``, ``rec_tdata``, ``rec_tlast``, ``rec_tready``
+     - ``core_clk``
+     - 320 ps
+     - 4 ns
+   * - ``idx_tready``, ``idx_tvalid``, ``idx_tdata``, ``idx_tlast``
+     - ``stg_clk``
+     - 450 ps
+     - 4 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - ``core_clk``
+     - 320 ps
+     - 4 ns
+
+Each budget is the maximum delay outside the die, and the minimum is 0. It
+counts from the mean clock arrival at the top's registers
+(``at_mean_arrival`` of ``/opt/signoff/sdc.tcl``), which is the clock edge
+itself until the tree is built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Bound
+     - Reason
+   * - from ``core_rst_n``, ``stg_rst_n``
+     - 833 ps, no hold
+     - asynchronous assertion into the reset synchronizers
+   * - ``core_clk`` to ``u_index_fifo/u_write_sync``
+     - 833 ps, no hold
+     - Gray write pointer into its synchronizer
+   * - ``stg_clk`` to ``u_index_fifo/u_read_sync``
+     - 833 ps, no hold
+     - Gray read pointer into its synchronizer
+   * - ``u_index_fifo/g_entry*`` to ``stg_clk``
+     - 833 ps, no hold
+     - FIFO entries, read two synchronizer stages after their pointer
+   * - ``scan_lockup_*`` to ``core_clk`` (flow mode)
+     - 833 ps, no hold
+     - shift path that only the shift clock uses
+
+Every bound uses ``-ignore_clock_latency``, so it holds from pin to pin once
+the clock tree is built. One core period, the shorter one, keeps two steps of
+a Gray pointer from arriving out of order.
+
+Scan
+----
+
+Synthesis maps the flops to ``DFFHQN`` cells, and the floorplan stage swaps
+each for the ``SDFH`` cell of the same drive in odb, because ``scan_replace``
+crashes on this platform. The 30 flops with an asynchronous reset (the
+synchronizers, the reset synchronizers, ``rec_tready`` and ``idx_tvalid``)
+have no scan twin and stay off the chains. ``SDFH`` has only an inverted
+output, so each chain inverts at every flop.
+
+The chains are stitched after global placement. The top's 3,345 scan flops are
+shared out west to east, one share to each of the eight chains, and each share
+is walked up and down in columns 6 um wide. Each chain then takes three of the
+24 slice chains (four per slice), in slice order, so that chain k carries slice
+chains 3k to 3k+2, which lie in the column above its share. A chain runs from
+``scan_in[k]`` through the first half of its share, the three slice chains and
+the second half of its share, and ends on a top flop at ``scan_out[k]``.
+
+The 123 flops on ``stg_clk`` open the chain whose share lies under them,
+chain 7, and end on a lockup latch (``DLLx1``) clocked by ``stg_clk``. The
+latch passes the last storage bit on the falling edge, half a shift cycle
+before the core flop that follows captures it, whatever the skew between the
+two trees. No other chain changes clock. ``build/top/scan_chains.txt`` lists
+each chain after each run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Top flops
+     - Slice chains
+     - Length
+   * - 0 to 6
+     - 402 or 403
+     - 3 of 1,096 flops
+     - 3,691
+   * - 7
+     - 526 and a lockup latch
+     - 3 of 1,096 flops
+     - 3,815
+
+Slice views
+-----------
+
+``flow/fidx/slice_views.tcl`` writes the slice's LEF abstract and one Liberty
+view per corner (SS, TT and FF) from the slice's latest database, by default
+``build/slice/3_4_detail_place.odb``. Each corner is written in a session of
+its own, since with several corners loaded the fast view would get the slow
+clock-to-output. The slice SDC is read in its flow mode, where ``scan_en`` is
+free, so that the scan pins keep their arcs, and without its driving cell,
+which would otherwise be counted into every arc. ``make top-views`` builds
+them into ``build/top/abstract``. Until the slice is routed, the views come
+from a placed slice with ideal clocks, so every top figure that crosses a
+slice pin is an estimate.
+
+Stages
+------
+
+Each stage reads the database of the stage before and writes its own under
+``build/top``, with a timing report (``reports/STAGE.timing.rpt``) and a short
+list of figures (``reports/STAGE.metrics``). ``make top-place`` runs the whole
+sequence through ``flow/common/stage.py``, which reruns a stage only when the
+content of one of its inputs has changed. OpenROAD and ORFS run with four
+threads. Settings of the placement stages stand in
+``flow/fidx/settings.tcl``, grouped by stage, and the synthesis settings in
+``flow/fidx/config.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Work done and main settings
+   * - ``0_slice_views``
+     - ``slice_views.tcl``
+     - slice abstract and SS, TT and FF views
+   * - ``1_synth``
+     - ``config.mk``
+     - ORFS synthesis at the slow corner (``CORNER = WC``), slice as a macro,
+       ``SYNTH_HIERARCHICAL = 1``, ``SYNTH_ARGS = -noabc``, no adder map,
+       flops in LVT, logic in LVT and RVT (SLVT is left to repair),
+       ``DFFHQx4`` barred on make's command line
+   * - ``1_synth_report``
+     - ``synth_report.tcl``
+     - cells by unit and threshold voltage, timing with ideal wires
+   * - ``2_1_floorplan``
+     - ``floorplan.tcl``
+     - scan flops swapped in, die and core from the slice outline, rows and
+       tracks
+   * - ``2_2_macros``
+     - ``macros.tcl``
+     - slices placed by instance number, R0, ``FIRM``
+   * - ``2_3_pins``
+     - ``pins.tcl``
+     - every pin on the south edge on M5, in the order above
+   * - ``2_4_taps``
+     - ``taps.tcl``
+     - rows cut around the slices (halo 6 um east and west, 2 um north and
+       south, no row under 10 um), taps every 25 um
+   * - ``2_5_pdn``
+     - ``pdn.tcl``
+     - supply grid
+   * - ``3_1_global_place``
+     - ``global_place.tcl``
+     - timing-driven global placement at a density of 0.55
+   * - ``3_2_scan``
+     - ``scan.tcl``
+     - eight chains stitched, then a buffer on every port
+   * - ``3_3_resize``
+     - ``resize.tcl``
+     - design rule repair, tie fanout, setup repair with a 20 ps margin
+   * - ``3_4_detail_place``
+     - ``detail_place.tcl``
+     - legal placement, mirroring
+   * - ``3_place``
+     - ``flow/common/picture.sh``
+     - the placed database and its picture
+   * - ``3_5_route_estimate``
+     - ``route_estimate.tcl``
+     - global routing for timing and overflow estimates, written to reports
+       only
+
+The ports are buffered after the chains are stitched, because the chains
+reach the scan ports only then. Setup is repaired with a margin of 20 ps,
+which the legalization of the next stage takes back (9 ps in the first run
+with both). Hold is left to the clock tree stage.

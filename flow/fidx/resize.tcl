@@ -1,0 +1,14 @@
+source flow/fidx/settings.tcl
+source flow/common/load.tcl
+
+open_stage 3_2_scan
+estimate_parasitics -placement
+
+repair_design
+repair_tie_fanout -separation 2.0 [lindex $::env(TIEHI_CELL_AND_PORT) 0]/[lindex $::env(TIEHI_CELL_AND_PORT) 1]
+repair_tie_fanout -separation 2.0 [lindex $::env(TIELO_CELL_AND_PORT) 0]/[lindex $::env(TIELO_CELL_AND_PORT) 1]
+
+# setup only: hold is repaired once the clock tree is built
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+close_stage 3_3_resize

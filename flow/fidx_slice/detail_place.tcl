@@ -1,0 +1,10 @@
+source flow/fidx_slice/settings.tcl
+source flow/common/load.tcl
+
+open_stage 3_3_resize
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+close_stage 3_4_detail_place

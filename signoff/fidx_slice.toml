@@ -1,0 +1,53 @@
+include = "signoff/fidx_slice.limits.toml"
+design = "designs/fidx_slice.json"
+patience = 4
+
+[files]
+synth = "build/slice/1_synth.v"
+odb = "build/slice/6_final.odb"
+gds = "build/slice/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fidx_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fidx_slice.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+# port budgets of the slice, split with the top's column registers and arbiter
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[crossing]]
+scheme = "static"
+from = ["slice_id"]
+reason = "tied to a constant at each instance of the top; it never changes while the clock runs"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps flops for scan flops and stitches four chains after global placement; the RTL ties scan_out low"
