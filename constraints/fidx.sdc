@@ -51,10 +51,10 @@ set_max_transition 120 [current_design]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# port budgets
 source /opt/signoff/sdc.tcl
 set core_ref [at_mean_arrival core_clk]
 set stg_ref [at_mean_arrival stg_clk]
-
 if {$mode eq "shift"} {
   set rec_budget 4000
   set idx_budget 4000
@@ -80,9 +80,13 @@ set_output_delay {*}$stg_ref -max $idx_budget $idx_outputs
 set_output_delay {*}$stg_ref -min 0 $idx_outputs
 
 # scan
-set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
+# The last chain opens with the storage clock's flops, so its scan input is
+# timed against stg_clk.
+set scan_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$core_ref -max $other_budget $scan_inputs
 set_input_delay {*}$core_ref -min 0 $scan_inputs
+set_input_delay {*}$stg_ref -max $other_budget [get_ports {scan_in[7]}]
+set_input_delay {*}$stg_ref -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$core_ref -max $other_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core_ref -min 0 [get_ports {scan_out[*]}]
 
@@ -113,19 +117,23 @@ set fifo_entries [get_cells u_index_fifo/g_entry*]
 set_max_delay -ignore_clock_latency 833 -from $fifo_entries -to [get_clocks stg_clk]
 set_false_path -hold -from $fifo_entries -to [get_clocks stg_clk]
 
+# scan crossing
+# The scan inputs of the flops keep their setup checks while scan_en is 0, so
+# the last chain's step from the lockup latch on the storage clock into its
+# first core flop is a crossing outside shift mode. Only the shift clock moves
+# data along it, and it is bounded like the other crossings. The latch exists
+# once the chains are stitched.
+set lockups [get_cells -quiet scan_lockup_*]
+if {$mode ne "shift" && [llength $lockups]} {
+  set_max_delay -ignore_clock_latency 833 -from $lockups -to [get_clocks core_clk]
+  set_false_path -hold -from $lockups -to [get_clocks core_clk]
+}
+
 # flow mode
 # The flow's own mode times the test paths with the functional clocks. scan_en
 # and test_mode are held by case analysis in every sign-off mode, and scan_in
-# feeds only scan inputs, which shift mode times at its own period, so paths from
-# these ports get half the shift period here instead of a functional cycle. The
-# shift path from the lockup latch on the storage clock into the first core flop
-# of its chain is used by the shift clock alone, and is bounded like the
-# crossings.
+# feeds only scan inputs, which shift mode times at its own period, so paths
+# from these ports get half the shift period here instead of a functional cycle.
 if {$mode eq "flow"} {
   set_max_delay 5000 -from [get_ports {scan_en test_mode scan_in[*]}]
-  set lockups [get_cells -quiet scan_lockup_*]
-  if {[llength $lockups]} {
-    set_max_delay -ignore_clock_latency 833 -from $lockups -to [get_clocks core_clk]
-    set_false_path -hold -from $lockups -to [get_clocks core_clk]
-  }
 }

@@ -1,25 +1,26 @@
 Physical flow of the top level
 ==============================
 
-The top level ``fidx`` holds six copies of the hardened slice
-``fidx_slice`` and the logic that feeds and drains them: the ingress
-register, the top hash, the column registers, the arbiter, the
-configuration registers, the reply FIFO and the index FIFO to the storage
-clock. At this level each slice is a macro, seen through a LEF abstract and a
-Liberty view of each corner, so the top's own netlist holds only the top's
-cells. The netlist comes from the ORFS synthesis step, and every later step
-is a Tcl script of the project, run by OpenROAD on the database of the step
-before. The flow ends, for now, with a detailed placement at the slow corner.
-Clock tree, routing and the hand-off views follow later.
+The top level ``fidx`` holds six copies of the hardened slice ``fidx_slice``
+and the logic that feeds and drains them: the ingress register, the top hash,
+the column registers, the arbiter, the configuration registers, the reply
+FIFO and the index FIFO to the storage clock. At this level each slice is a
+macro, seen through a LEF abstract and a Liberty view of each corner, so the
+top's netlist holds only the top's own cells. The netlist comes from the ORFS
+synthesis step, and every later step is a Tcl script of the project in
+``flow/fidx``, run by OpenROAD on the database of the step before. The flow
+ends, for now, with a detailed placement at the slow corner. Clock tree,
+routing and the hand-off views follow later.
 
 Floorplan
 ---------
 
 The die is derived from the slice outline, which the flow reads from the
-slice's LEF. Three columns of two slices stand on a strip along the south
-edge, all slices in R0, so that every slice pin faces south. Slices 0, 2 and 4
-form the south row next to the strip, and slices 1, 3 and 5 the north row.
-Slices 2c and 2c+1 share column c and the column register that feeds both.
+slice's abstract. Three columns of two slices stand on a strip along the
+south edge, every slice in R0, so that every slice pin faces south. Slices 0,
+2 and 4 form the south row next to the strip, and slices 1, 3 and 5 the north
+row. Slices 2c and 2c+1 share column c and the column register that feeds
+both.
 
 .. list-table::
    :header-rows: 1
@@ -28,14 +29,14 @@ Slices 2c and 2c+1 share column c and the column register that feeds both.
      - Rule
      - Value
    * - Slice outline
-     - from the slice's placed database
-     - 144.342 x 108.000 um
+     - from the slice's abstract
+     - 144.342 x 99.360 um
    * - Column pitch
      - slice width plus 12 um, rounded down to 0.432 um
      - 155.952 um (channel 11.610 um)
    * - Row pitch
      - slice depth plus 12 um, rounded down to a row (0.27 um)
-     - 119.880 um (channel 11.880 um)
+     - 111.240 um (channel 11.880 um)
    * - South strip
      - 30 um, rounded up to a row
      - 30.240 um
@@ -47,15 +48,17 @@ Slices 2c and 2c+1 share column c and the column register that feeds both.
      - 6.750 um
    * - Die
      - margins, strip, slices and channels
-     - 473.040 x 264.870 um
+     - 473.040 x 247.590 um
    * - Core
      - die less 1.08 um on each side
-     - 470.880 x 262.710 um
+     - 470.880 x 245.430 um
 
 The slice origins sit on a grid of 0.432 um, a multiple of both the site
 width (0.054 um) and the M5 pitch (0.048 um), so that each slice pin lands on
 an M5 track of the top. Both channels are rounded down, so that neither
-exceeds the 12 um of the specification.
+exceeds the specification's 12 um. The slice came out at 144.342 x 99.36 um
+against the 140 x 93 um of the plan, so the die is 473 x 248 um rather than
+about 460 x 235 um. It is still about twice as wide as deep (1.91).
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +74,7 @@ exceeds the 12 um of the specification.
    * - ``u_slice_1``
      - 0
      - north
-     - 8.208, 150.120
+     - 8.208, 141.480
    * - ``u_slice_2``
      - 1
      - south
@@ -79,7 +82,7 @@ exceeds the 12 um of the specification.
    * - ``u_slice_3``
      - 1
      - north
-     - 164.160, 150.120
+     - 164.160, 141.480
    * - ``u_slice_4``
      - 2
      - south
@@ -87,46 +90,55 @@ exceeds the 12 um of the specification.
    * - ``u_slice_5``
      - 2
      - north
-     - 320.112, 150.120
-
-The slice grew from the 140 x 93 um of the plan to 144.342 x 108 um at its
-first placement (3,818 um2 of cells at synthesis against the estimated
-3,100 um2), so the die grew from about 460 x 235 um to 473 x 265 um. It is
-still about twice as wide as deep (1.79).
+     - 320.112, 141.480
 
 South strip
 ~~~~~~~~~~~
 
-The strip holds all the top's logic. Its depth is set by routing, not by
-area: the top's 3,139 um2 of placed cells fill only about a quarter of the
-strip. The strip carries the three column buses (360 bits each) from the hash
-to the column registers, and the six drain buses (83 signals each) from the
-slices to the arbiter, along its length. At the busiest cut, east of the hash,
-a column bus and two drain buses cross, about 530 wires. A 29 um strip has 600
-M4 tracks and 450 M6 tracks, less the M6 straps, so the buses take about half
-of M4 and M6 and leave M2 to the cells.
+The strip holds all of the top's logic. Its depth is set by routing rather
+than by area, since the top's 3,000 um2 of placed cells fill about a fifth of
+it. The strip carries the record bits from the pins to the hash, the three
+column buses (360 signals each) from the hash to the column registers, and the
+drain and status signals of the six slices (83 each) to the arbiter, all along
+its length. Counted over the placed database, at most 936 nets with a pin in
+the strip cross one vertical line through it, 120 um from the west edge, where
+the record bits gather into the hash. Between there and the last column 600 to
+700 cross any such line. The strip's horizontal layers offer about 1,800
+tracks at a line (M2 810, M4 600, M6 about 400 beside its supply straps), so
+the busiest line uses about half of them. A strip of 20 um would have been
+three quarters full there.
 
 Channels
 ~~~~~~~~
 
-Only the strip, the channel between the rows and a band along the north edge
-hold rows. The slices keep a halo of 6 um east and west, which leaves no row
-in the channels between the columns nor in the margins beside the slices.
-Those channels carry wires only. A repeater that the resizer places in a
-channel drags its net aside into the channel, and the nets that cross the
-channel then detour. The row channel keeps its rows (a halo of 2 um north
-and south), because it holds the repeaters and the clock buffers in front of
-the north slices' pins.
+Rows stand only in the strip, in the channel between the rows and in a band
+along the north edge. The slices keep a halo of 6 um east and west, which
+leaves no row in the channels between the columns nor in the margins beside
+the slices, so those carry wires only. A repeater placed in such a channel
+would drag its net aside into it, and the nets that cross the channel would
+then detour. The row channel keeps its rows (a halo of 2 um north and south),
+because it holds the repeaters and, later, the clock buffers in front of the
+north slices' pins.
 
 Buses to the north row
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A north slice's pins face the row channel. Its bus leaves the column register
 in the strip, runs north on M7 over the south slice, whose abstract blocks M1
-to M6, and drops to the pins on M5 in the row channel. The 457 signal pins of
-a slice lie within about 66 um at the middle of its south edge, which holds
-about 1,000 M7 tracks, less the supply straps. The wire from the strip to a
-north pin is about 125 um long, and it has no repeater over the slice.
+to M5, and drops to the pins on M5 in the row channel. The slice's 457 signal
+pins are spread along its whole south edge, 3 to 141 um from its west corner,
+over which M7 offers about 2,000 tracks beside the top's supply straps. The
+wire from the strip to a north pin is about 115 um long and has no repeater
+over the slice.
+
+The global router takes M7 as blocked wherever an abstract blocks M6. With
+the slice's M6 blocked over its whole outline, as ``write_abstract_lef
+-bloat_occupied_layers`` writes it, the router sent every north-row net round
+the slices through the side channels, up to 290 um for a 125 um connection.
+Until the slice is routed, its only M6 metal is its supply straps, which the
+abstract holds as pins, so the view stage leaves the M6 blockage out of an
+abstract written from an unrouted slice. A routed slice uses M6 for signals,
+and its abstract must then show that metal without closing M7 above it.
 
 Pins
 ----
@@ -134,7 +146,8 @@ Pins
 Every top pin sits on the south edge on M5, 0.024 um wide and 0.384 um deep.
 The record group runs west of the middle in the data mover's order, the two
 clock pins stand at the middle of the edge, and the index and test groups run
-east of them. Within each group the pins are spread evenly.
+east of them. Within each group the pins are spread evenly. This is the pin
+order of the top.
 
 .. list-table::
    :header-rows: 1
@@ -156,20 +169,21 @@ east of them. Within each group the pins are spread evenly.
      - 237.564
    * - 5
      - ``stg_rst_n``, ``idx_tready``, ``idx_tvalid``, ``idx_tlast``
-     - 239.292 to 243.804
+     - 239.292 to 243.852
    * - 6
      - ``idx_tdata[0]`` to ``idx_tdata[127]``
-     - 245.340 to 440.124
+     - 245.340 to 437.100
    * - 7
      - ``scan_en``, ``test_mode``
      - 438.636 to 440.124
    * - 8
-     - ``scan_in[0]`` to ``scan_in[7]``, then ``scan_out[0]`` to ``scan_out[7]``
-     - 441.660 to 464.748
+     - ``scan_in[0]`` to ``scan_in[7]``, then ``scan_out[0]`` to
+       ``scan_out[7]``
+     - 441.660 to 464.268
 
-The record pins are 0.576 um apart, 12 M5 tracks, and the pins east of the
-clocks 1.5 um. ``build/top/reports/pin_order.txt`` lists every pin with its
-place after each run.
+The record pins are 0.576 um (12 M5 tracks) apart, and the pins east of the
+clocks about 1.5 um. ``build/top/reports/pin_order.txt`` lists every pin with
+its place after each run.
 
 Power grid
 ----------
@@ -204,14 +218,14 @@ Power grid
      - 2.0
 
 Beside the slices the grid is the slice's own (rails, M5 and M6 straps) with
-M7 added on top. The M7 straps run over the slices and cross their M6 supply
-straps, the slice's supply pins, every 5.4 um, and V6 vias join them there.
-pdngen packs V6 cuts 34 nm apart, under the 45 nm that the DRC deck asks for,
-so every M6 to M7 connection is given a cut pitch of 0.078 um (46 nm between
-cuts), over the slices and beside them. The M7 straps are the top's supply
-pins. A VDD and VSS pair every 10.8 um takes about 12% of the M7 tracks over a
-slice, which leaves the north buses room. The static drop of the top grid is
-not analysed yet.
+M7 added on top. The M7 straps run over the slices and cross the slices' M6
+supply straps, which are the slices' supply pins, every 5.4 um, and V6 vias
+join them there. pdngen packs V6 cuts 34 nm apart, under the 45 nm that the
+DRC deck asks for, so every M6 to M7 connection has a cut pitch of 0.078 um
+(46 nm between cuts), over the slices and beside them. The M7 straps are the
+top's supply pins. A pair every 10.8 um takes about 10% of M7 over a slice,
+which leaves the north buses room. The static drop of the top's grid is not
+analysed yet.
 
 Clocking
 --------
@@ -219,21 +233,21 @@ Clocking
 ``core_clk`` enters at the middle of the south edge, 236.6 um from the west
 corner, below the middle column. Its tree feeds the top's registers in the
 strip and the six slice clock pins, which sit at the middle of each slice's
-south edge: three in the strip, 30 um north of the die edge, and three in the
-row channel, 150 um north of it. Each slice's Liberty view gives its own
-insertion delay, and the top's tree will reach the slice pins that much earlier
-than its own registers, so that the slices' registers and the top's are
-clocked together. ``stg_clk`` enters beside ``core_clk`` and feeds only the
-storage side of the index FIFO and the index output, at the east end of the
-strip. No clock tree is built yet, so every figure below is with ideal clocks.
+south edge: three at the north side of the strip and three in the row
+channel. Each slice's Liberty view gives its own insertion delay, and the
+top's tree has to reach the slice pins that much earlier than its own
+registers, so that the slices' registers and the top's are clocked together.
+``stg_clk`` enters beside ``core_clk`` and feeds only the storage side of the
+index FIFO and the index output at the east end of the strip. No clock tree
+is built yet, so every figure below is with ideal clocks.
 
 Constraints
 -----------
 
-``constraints/fidx.sdc`` serves ORFS, the flow's own stages and sign-off. Times
-are in ps and capacitances in fF. The mode is taken from the Tcl variable
-``sdc_mode``, else from ``SIGNOFF_MODE``, else from ``FIDX_SDC_MODE``, and is
-``flow`` if none is set.
+``constraints/fidx.sdc`` serves ORFS, the flow's own stages and sign-off.
+Times are in ps and capacitances in fF. The mode is taken from the Tcl
+variable ``sdc_mode``, else from ``SIGNOFF_MODE``, else from
+``FIDX_SDC_MODE``, and is ``flow`` if none is set.
 
 .. list-table::
    :header-rows: 1
@@ -281,15 +295,21 @@ outputs carry 5 fF. The data transition is held to 120 ps.
      - ``stg_clk``
      - 450 ps
      - 4 ns
-   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+   * - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[6]``,
+       ``scan_out``
      - ``core_clk``
      - 320 ps
      - 4 ns
+   * - ``scan_in[7]``
+     - ``stg_clk``
+     - 320 ps
+     - 4 ns
 
-Each budget is the maximum delay outside the die, and the minimum is 0. It
+Each budget is the largest delay outside the die, and the smallest is 0. It
 counts from the mean clock arrival at the top's registers
 (``at_mean_arrival`` of ``/opt/signoff/sdc.tcl``), which is the clock edge
-itself until the tree is built.
+itself until the tree is built. ``scan_in[7]`` feeds the storage clock's
+flops at the head of the last chain, so it is timed against ``stg_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -297,7 +317,7 @@ itself until the tree is built.
    * - Path
      - Bound
      - Reason
-   * - from ``core_rst_n``, ``stg_rst_n``
+   * - from ``core_rst_n`` and ``stg_rst_n``
      - 833 ps, no hold
      - asynchronous assertion into the reset synchronizers
    * - ``core_clk`` to ``u_index_fifo/u_write_sync``
@@ -309,13 +329,15 @@ itself until the tree is built.
    * - ``u_index_fifo/g_entry*`` to ``stg_clk``
      - 833 ps, no hold
      - FIFO entries, read two synchronizer stages after their pointer
-   * - ``scan_lockup_*`` to ``core_clk`` (flow mode)
+   * - ``scan_lockup_*`` to ``core_clk`` (func and flow)
      - 833 ps, no hold
-     - shift path that only the shift clock uses
+     - scan step that only the shift clock uses
 
 Every bound uses ``-ignore_clock_latency``, so it holds from pin to pin once
 the clock tree is built. One core period, the shorter one, keeps two steps of
-a Gray pointer from arriving out of order.
+a Gray pointer from arriving out of order. The scan inputs of the flops keep
+their setup checks while ``scan_en`` is 0, which is why the lockup latch's
+step needs a bound outside shift mode.
 
 Scan
 ----
@@ -327,17 +349,20 @@ synchronizers, the reset synchronizers, ``rec_tready`` and ``idx_tvalid``)
 have no scan twin and stay off the chains. ``SDFH`` has only an inverted
 output, so each chain inverts at every flop.
 
-The chains are stitched after global placement. The top's 3,345 scan flops are
-shared out west to east, one share to each of the eight chains, and each share
-is walked up and down in columns 6 um wide. Each chain then takes three of the
-24 slice chains (four per slice), in slice order, so that chain k carries slice
-chains 3k to 3k+2, which lie in the column above its share. A chain runs from
-``scan_in[k]`` through the first half of its share, the three slice chains and
-the second half of its share, and ends on a top flop at ``scan_out[k]``.
+The chains are stitched after global placement. The eight core flops nearest
+the east end of the strip are kept as chain ends, one for each chain, so that
+no functional path runs from a far flop to a scan output. The other 3,214
+core flops are shared out west to east, one share to each of the eight
+chains, and each share is walked up and down in columns 6 um wide. Each chain
+then takes three of the 24 slice chains (four per slice), in slice order, so
+that chain k carries slice chains 3k to 3k+2, which lie in the column above
+its share. A chain runs from ``scan_in[k]`` through the first half of its
+share, the three slice chains, the second half of its share and its end flop
+to ``scan_out[k]``.
 
-The 123 flops on ``stg_clk`` open the chain whose share lies under them,
-chain 7, and end on a lockup latch (``DLLx1``) clocked by ``stg_clk``. The
-latch passes the last storage bit on the falling edge, half a shift cycle
+The 123 flops on ``stg_clk`` sit at the east end with the egress. They open
+the last chain and end on a lockup latch (``DLLx1``) clocked by ``stg_clk``,
+which passes the last storage bit on the falling edge, half a shift cycle
 before the core flop that follows captures it, whatever the skew between the
 two trees. No other chain changes clock. ``build/top/scan_chains.txt`` lists
 each chain after each run.
@@ -347,27 +372,29 @@ each chain after each run.
 
    * - Chain
      - Top flops
-     - Slice chains
+     - Slice flops
      - Length
    * - 0 to 6
      - 402 or 403
-     - 3 of 1,096 flops
-     - 3,691
+     - 3 x 1,096
+     - 3,690 or 3,691
    * - 7
      - 526 and a lockup latch
-     - 3 of 1,096 flops
-     - 3,815
+     - 3 x 1,096
+     - 3,814 and the latch
 
 Slice views
 -----------
 
-``flow/fidx/slice_views.tcl`` writes the slice's LEF abstract and one Liberty
-view per corner (SS, TT and FF) from the slice's latest database, by default
-``build/slice/3_4_detail_place.odb``. Each corner is written in a session of
+``flow/fidx/slice_views.tcl`` writes the slice's abstract and one Liberty view
+for each corner (SS, TT and FF) from the placed slice,
+``build/slice/3_place.odb``, so that the top's placement times both levels with
+ideal clocks. The slice's own views from its clock tree stage, which carry its
+insertion delay, serve the top's clock tree stage. Each corner is written in a session of
 its own, since with several corners loaded the fast view would get the slow
 clock-to-output. The slice SDC is read in its flow mode, where ``scan_en`` is
 free, so that the scan pins keep their arcs, and without its driving cell,
-which would otherwise be counted into every arc. ``make top-views`` builds
+which would otherwise be counted into every arc. ``make top-views`` writes
 them into ``build/top/abstract``. Until the slice is routed, the views come
 from a placed slice with ideal clocks, so every top figure that crosses a
 slice pin is an estimate.
@@ -380,9 +407,9 @@ Each stage reads the database of the stage before and writes its own under
 list of figures (``reports/STAGE.metrics``). ``make top-place`` runs the whole
 sequence through ``flow/common/stage.py``, which reruns a stage only when the
 content of one of its inputs has changed. OpenROAD and ORFS run with four
-threads. Settings of the placement stages stand in
+threads. The settings of the placement stages stand in
 ``flow/fidx/settings.tcl``, grouped by stage, and the synthesis settings in
-``flow/fidx/config.mk``.
+``flow/fidx/config.mk``. The make targets are in ``flow/fidx/rules.mk``.
 
 .. list-table::
    :header-rows: 1
@@ -395,9 +422,9 @@ threads. Settings of the placement stages stand in
      - slice abstract and SS, TT and FF views
    * - ``1_synth``
      - ``config.mk``
-     - ORFS synthesis at the slow corner (``CORNER = WC``), slice as a macro,
-       ``SYNTH_HIERARCHICAL = 1``, ``SYNTH_ARGS = -noabc``, no adder map,
-       flops in LVT, logic in LVT and RVT (SLVT is left to repair),
+     - ORFS synthesis at the slow corner (``CORNER = WC``) with the slice as a
+       macro, ``SYNTH_HIERARCHICAL = 1``, ``SYNTH_ARGS = -noabc``, no adder
+       map, flops in LVT and logic in LVT and RVT (SLVT is left to repair),
        ``DFFHQx4`` barred on make's command line
    * - ``1_synth_report``
      - ``synth_report.tcl``
@@ -441,5 +468,35 @@ threads. Settings of the placement stages stand in
 
 The ports are buffered after the chains are stitched, because the chains
 reach the scan ports only then. Setup is repaired with a margin of 20 ps,
-which the legalization of the next stage takes back (9 ps in the first run
-with both). Hold is left to the clock tree stage.
+which covers what legalization takes back. Hold is left to the clock tree
+stage.
+
+Results
+-------
+
+The figures are at the slow corner with ideal clocks, from the placed slice's
+views. The run records in ``runs/`` give the history.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Top cells after synthesis (the slices aside)
+     - 12,490 (1,931 um2), against the estimate of 18,000
+   * - Threshold voltage after synthesis
+     - LVT 57.2%, RVT 42.8%, SLVT 0%
+   * - Worst slack after synthesis, no wires
+     - +62.5 ps
+   * - Worst slack placed, placement parasitics (flow mode)
+     - +112.9 ps, no failing endpoint
+   * - Worst slack placed, global routing parasitics (flow mode)
+     - +21.7 ps, no failing endpoint
+   * - Worst slack placed, func mode
+     - no failing endpoint
+   * - Placed cells, taps included
+     - 21,769 (3,001.6 um2), SLVT 0.3%
+   * - Global routing overflow
+     - 0
+   * - Transition above 120 ps, global routing parasitics
+     - 350 pins, not repaired yet

@@ -3,3 +3,12 @@ slice_synth_vt_free,slice,1_synth,-101.1,-5729.4,,,,3713,27146
 slice_synth_no_slvt,slice,1_synth,-101.1,-6544.7,,,,3716,27158
 slice_place_pin_pairs,slice,3_4_detail_place,-35.1,-186.5,-3.6,,,4345.5,30267
 slice_place_cell_pairs,slice,3_4_detail_place,-20.9,-109.2,-3.7,0,,4296.1,29878
+top_synth,top,1_synth,62.5,0.0,,,,1930.6,12490
+top_place_provisional,top,3_4_detail_place,-502.6,-502.6,-1564.4,,,3065.1,26659
+top_place_margin0,top,3_4_detail_place,-4.9,-4.9,15.7,,,3285.0,28915
+top_place_margin20,top,3_4_detail_place,9.1,0.0,15.1,,,3303.6,29084
+top_place_open_channels,top,3_4_detail_place,21.6,0.0,14.2,,,3139.0,22608
+top_route_m6_blocked,top,3_5_route_estimate,-100.0,-325.7,,0,,3139.0,22608
+top_route_m6_open,top,3_5_route_estimate,-133.4,-156.3,,,,2999.4,21740
+top_place_chain_ends,top,3_4_detail_place,112.9,0.0,14.2,,,3001.6,21769
+top_route_chain_ends,top,3_5_route_estimate,21.7,0.0,,0,,3001.6,21769

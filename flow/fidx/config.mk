@@ -3,8 +3,8 @@ export DESIGN_NICKNAME = fidx
 export PLATFORM        = asap7
 
 PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
-TOP_BUILD    ?= $(PROJECT_ROOT)/build/top
-SLICE_VIEWS  ?= $(TOP_BUILD)/abstract
+TOP_BUILD ?= $(PROJECT_ROOT)/build/top
+TOP_SLICE_VIEWS ?= $(TOP_BUILD)/abstract
 
 # sources
 # The slice is a hardened block here, known from its Liberty alone, so its RTL and
@@ -18,8 +18,8 @@ export VERILOG_FILES ?= $(PROJECT_ROOT)/rtl/fidx_pkg.sv \
 export SDC_FILE = $(PROJECT_ROOT)/constraints/fidx.sdc
 
 # slice views
-export ADDITIONAL_LEFS = $(SLICE_VIEWS)/fidx_slice.lef
-export ADDITIONAL_LIBS = $(SLICE_VIEWS)/fidx_slice_ss.lib
+export ADDITIONAL_LEFS = $(TOP_SLICE_VIEWS)/fidx_slice.lef
+export ADDITIONAL_LIBS = $(TOP_SLICE_VIEWS)/fidx_slice_ss.lib
 
 # synthesis
 export CORNER                  = WC

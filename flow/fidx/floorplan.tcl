@@ -10,10 +10,11 @@ set block [ord::get_db_block]
 
 # scan flops
 # scan_replace crashes on this platform, so the swap is done in odb. Flops with
-# an asynchronous reset (the synchronizers) have no scan twin and stay as they are.
+# an asynchronous reset have no scan twin and stay as they are.
 set swapped [swap_scan_flops $block scan_en]
 puts "floorplan: $swapped flops swapped to scan flops"
 
+# synthesis buffers are rebuilt by repair_design once the cells are placed
 remove_buffers
 
 # die size

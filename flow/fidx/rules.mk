@@ -12,24 +12,26 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
 TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/flow/fidx/config.mk \
             WORK_HOME=$(CURDIR)/$(TOP_BUILD)/orfs NUM_CORES=$(TOP_CORES) \
-            SLICE_VIEWS=$(CURDIR)/$(TOP_VIEWS) "DONT_USE_CELLS=$(TOP_DONT_USE)"
+            TOP_SLICE_VIEWS=$(CURDIR)/$(TOP_VIEWS) "DONT_USE_CELLS=$(TOP_DONT_USE)"
 TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/fidx/base
 
-# The slice is a hardened block at the top, seen through its abstract. The views
-# come from the slice's latest database; SLICE_VIEW_DB names another one.
-SLICE_VIEW_DB ?= build/slice/3_4_detail_place.odb
-SLICE_VIEW_STAGE ?= slice-detail-place
+# The slice is a hardened block here, seen through its abstract and timing
+# views. Until the top's clock tree is built they come from the placed slice, so
+# that both levels are timed with ideal clocks; TOP_SLICE_DB names another
+# database and TOP_SLICE_TARGET the target that builds it.
+TOP_SLICE_DB ?= build/slice/3_place.odb
+TOP_SLICE_TARGET ?= slice-place
 TOP_VIEWS_TARGET ?= top-views
 
 .PHONY: top-views top-synth top-floorplan top-macros top-pins top-taps top-pdn \
         top-global-place top-scan top-resize top-detail-place top-place
 
-top-views: $(SLICE_VIEW_STAGE)
+top-views: $(TOP_SLICE_TARGET)
 	$(TOP_STAGE) --name 0_slice_views \
-	  --inputs flow/fidx/slice_views.tcl constraints/fidx_slice.sdc build/slice/orfs_vars.tcl $(SLICE_VIEW_DB) \
+	  --inputs flow/fidx/slice_views.tcl constraints/fidx_slice.sdc build/slice/orfs_vars.tcl $(TOP_SLICE_DB) \
 	  --outputs $(TOP_VIEW_FILES) \
 	  -- $(SHELL) -c 'for corner in ss tt ff; do \
-	       SLICE_VIEW_DB=$(SLICE_VIEW_DB) SLICE_VIEW_CORNER=$$corner $(TOP_OPENROAD) flow/fidx/slice_views.tcl || exit 1; done'
+	       SLICE_VIEW_DB=$(TOP_SLICE_DB) SLICE_VIEW_CORNER=$$corner $(TOP_OPENROAD) flow/fidx/slice_views.tcl || exit 1; done'
 
 top-synth: $(TOP_VIEWS_TARGET)
 	$(TOP_STAGE) --name 1_synth \

@@ -53,8 +53,8 @@ proc output_net {block iterm name} {
   return $net
 }
 
-# Each element is {flop INST}, {slice INST CHAIN} or {lockup INST}; each takes
-# the previous output on its scan input and gives its own output to the next.
+# An element is {flop INST}, {slice INST CHAIN} or {lockup INST}. It takes the
+# previous output on its scan input and passes its own output on.
 proc stitch_chain {block chain elements} {
   set previous [port_net $block "scan_in\[$chain\]"]
   foreach element $elements {
@@ -89,9 +89,12 @@ proc stitch_chain {block chain elements} {
 }
 
 # Top flops are shared out west to east, one share to a chain, and each chain
-# takes three slice chains from the column above its share. The storage-clock
-# flops open the chain whose share lies under them and end on a lockup latch,
-# which holds their last bit for half a cycle of the storage clock.
+# takes three slice chains from the column above its share. Every chain ends on
+# one of the core flops nearest the scan pins at the east end of the strip, so
+# that no functional path runs from a far flop to a scan output. The storage
+# clock flops, which sit at the east end with the egress, open the last chain
+# and end on a lockup latch, which holds their last bit for half a cycle of the
+# storage clock.
 proc build_scan_chains {block chain_count slice_chains column_width lockup_master} {
   set core_flops {}
   set storage_flops {}
@@ -116,24 +119,9 @@ proc build_scan_chains {block chain_count slice_chains column_width lockup_maste
     lappend sorted [list [lindex [inst_center $flop] 0] $flop]
   }
   set sorted [lsort -integer -index 0 $sorted]
+  set tails [lrange $sorted end-[expr {$chain_count - 1}] end]
+  set sorted [lrange $sorted 0 end-$chain_count]
   set total [llength $sorted]
-
-  set storage_chain -1
-  if {[llength $storage_flops]} {
-    set xs {}
-    foreach flop $storage_flops {
-      lappend xs [lindex [inst_center $flop] 0]
-    }
-    set median [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
-    set storage_chain [expr {$chain_count - 1}]
-    for {set chain 0} {$chain < $chain_count} {incr chain} {
-      set last [expr {($chain + 1) * $total / $chain_count - 1}]
-      if {$median <= [lindex $sorted $last 0]} {
-        set storage_chain $chain
-        break
-      }
-    }
-  }
 
   set chains {}
   for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -147,7 +135,7 @@ proc build_scan_chains {block chain_count slice_chains column_width lockup_maste
     set half [expr {[llength $share] / 2}]
 
     set elements {}
-    if {$chain == $storage_chain} {
+    if {$chain == $chain_count - 1 && [llength $storage_flops]} {
       set ordered [snake_order $storage_flops $column_width]
       foreach flop $ordered {
         lappend elements [list flop $flop]
@@ -166,6 +154,7 @@ proc build_scan_chains {block chain_count slice_chains column_width lockup_maste
     foreach flop [lrange $share $half end] {
       lappend elements [list flop $flop]
     }
+    lappend elements [list flop [lindex $tails $chain 1]]
     stitch_chain $block $chain $elements
     lappend chains $elements
   }

@@ -32,5 +32,29 @@ estimate_parasitics -placement
 
 write_timing_model -library_name fidx_slice_$corner $views/fidx_slice_$corner.lib
 if {$corner eq "ss"} {
+  # abstract
+  # The global router takes M7 as blocked wherever the abstract blocks M6, so a
+  # slice covered by an M6 blockage would send the north row's buses around the
+  # slices instead of over them. Until the slice is routed, its only M6 metal is
+  # its supply straps, which the abstract already holds as pins, so the M6
+  # blockage is left out. A routed slice keeps it.
   write_abstract_lef -bloat_occupied_layers $views/fidx_slice.lef
+  set wired 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      incr wired
+    }
+  }
+  if {!$wired} {
+    set stream [open $views/fidx_slice.lef]
+    set text [read $stream]
+    close $stream
+    set blockage {\n    LAYER M6 ;\n( +RECT [^\n]+\n)+}
+    if {![regsub $blockage $text "\n" text]} {
+      error "slice views: no M6 blockage in the abstract"
+    }
+    set stream [open $views/fidx_slice.lef w]
+    puts -nonewline $stream $text
+    close $stream
+  }
 }
