@@ -103,6 +103,79 @@ slice-place: slice-detail-place
 	  -- $(SHELL) -c "cp $(SLICE_BUILD)/3_4_detail_place.odb $(SLICE_BUILD)/3_place.odb && \
 	    $(SHELL) flow/common/picture.sh $(SLICE_BUILD)/3_place.odb $(SLICE_BUILD)/3_place"
 
+# clock tree, routing and hand-off
+# The stages after placement also read settings_finish.tcl, which the placement
+# stages don't, so that their settings change without placing the slice again.
+SLICE_FINISH := flow/fidx_slice/settings_finish.tcl flow/common/finish.tcl $(SLICE_COMMON)
+SLICE_CORNERS := ss tt ff
+SLICE_CLOCK_REPORT = $(SHELL) -c 'for corner in $(SLICE_CORNERS); do \
+  CLOCK_DB=$(SLICE_BUILD)/$(1).odb CLOCK_CORNER=$$corner $(2) $(OPENROAD) flow/common/clock_report.tcl || exit 1; done'
+
+.PHONY: slice-cts slice-global-route slice-route slice-final slice-gds slice-views slice-signoff
+
+slice-cts: slice-place
+	$(SLICE_STAGE) --name 4_cts \
+	  --inputs flow/fidx_slice/cts.tcl $(SLICE_FINISH) $(SLICE_BUILD)/3_place.odb \
+	  --outputs $(SLICE_BUILD)/4_cts.odb \
+	  -- $(OPENROAD) flow/fidx_slice/cts.tcl
+	$(SLICE_STAGE) --name 4_cts_clock \
+	  --inputs flow/common/clock_report.tcl $(SLICE_FINISH) $(SLICE_BUILD)/4_cts.odb \
+	  --outputs $(foreach corner,$(SLICE_CORNERS),$(SLICE_BUILD)/reports/4_cts.clock_$(corner).rpt) \
+	  -- $(call SLICE_CLOCK_REPORT,4_cts)
+
+slice-global-route: slice-cts
+	$(SLICE_STAGE) --name 5_1_global_route \
+	  --inputs flow/fidx_slice/global_route.tcl $(SLICE_FINISH) $(SLICE_BUILD)/4_cts.odb \
+	  --outputs $(SLICE_BUILD)/5_1_global_route.odb \
+	  -- $(OPENROAD) flow/fidx_slice/global_route.tcl
+
+slice-route: slice-global-route
+	$(SLICE_STAGE) --name 5_route \
+	  --inputs flow/fidx_slice/route.tcl $(SLICE_FINISH) $(SLICE_BUILD)/5_1_global_route.odb \
+	  --outputs $(SLICE_BUILD)/5_route.odb \
+	  -- $(OPENROAD) flow/fidx_slice/route.tcl
+
+slice-final: slice-route
+	$(SLICE_STAGE) --name 6_final \
+	  --inputs flow/fidx_slice/final.tcl $(SLICE_FINISH) $(SLICE_BUILD)/5_route.odb \
+	  --outputs $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/6_final.v \
+	    $(SLICE_BUILD)/6_final.spef \
+	  -- $(OPENROAD) flow/fidx_slice/final.tcl
+	$(SLICE_STAGE) --name 6_final_clock \
+	  --inputs flow/common/clock_report.tcl $(SLICE_FINISH) $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.spef \
+	  --outputs $(foreach corner,$(SLICE_CORNERS),$(SLICE_BUILD)/reports/6_final.clock_$(corner).rpt) \
+	  -- $(call SLICE_CLOCK_REPORT,6_final,CLOCK_SPEF=$(SLICE_BUILD)/6_final.spef)
+
+slice-gds: slice-final
+	$(SLICE_STAGE) --name 6_final_gds \
+	  --inputs flow/fidx_slice/gds.tcl flow/fidx_slice/settings.tcl flow/fidx_slice/settings_finish.tcl \
+	    $(SLICE_BUILD)/orfs_vars.tcl $(SLICE_BUILD)/6_final.def \
+	  --outputs $(SLICE_BUILD)/6_final.gds \
+	  -- tclsh flow/fidx_slice/gds.tcl
+	$(SLICE_STAGE) --name 6_final_picture \
+	  --inputs flow/common/gds_picture.py $(SLICE_BUILD)/6_final.gds \
+	  --outputs $(SLICE_BUILD)/6_final.png \
+	  -- env PICTURE_GDS=$(SLICE_BUILD)/6_final.gds PICTURE_PNG=$(SLICE_BUILD)/6_final.png \
+	    PICTURE_LYP=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp klayout -zz -r flow/common/gds_picture.py
+
+# Views for the top, one corner to a session. SLICE_VIEW_STAGE=4_cts gives an
+# early set from the clock tree, with estimated wires.
+SLICE_VIEW_STAGE ?= 6_final
+SLICE_VIEW_TARGET := $(if $(filter 6_final,$(SLICE_VIEW_STAGE)),slice-gds,slice-cts)
+SLICE_VIEW_SPEF := $(if $(filter 6_final,$(SLICE_VIEW_STAGE)),VIEW_SPEF=$(SLICE_BUILD)/6_final.spef)
+SLICE_VIEWS := $(SLICE_BUILD)/views
+slice-views: $(SLICE_VIEW_TARGET)
+	$(SLICE_STAGE) --name views \
+	  --inputs flow/fidx_slice/views.tcl $(SLICE_FINISH) $(SLICE_BUILD)/$(SLICE_VIEW_STAGE).odb \
+	  --outputs $(SLICE_VIEWS)/fidx_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEWS)/fidx_slice_$(corner).lib) \
+	  -- $(SHELL) -c 'for corner in $(SLICE_CORNERS); do \
+	       VIEW_DB=$(SLICE_BUILD)/$(SLICE_VIEW_STAGE).odb VIEW_CORNER=$$corner $(SLICE_VIEW_SPEF) \
+	         $(OPENROAD) flow/fidx_slice/views.tcl || exit 1; done'
+	echo "$(SLICE_VIEW_STAGE).odb $(if $(SLICE_VIEW_SPEF),with 6_final.spef,with estimated wires)" > $(SLICE_VIEWS)/SOURCE
+
+slice-signoff: slice-views
+	signoff run signoff/fidx_slice.toml --out build/signoff/fidx_slice > $(SLICE_BUILD)/signoff_full.log 2>&1
+
 # synthesis size at the accepted queue depths; only the count uses the override
 SLICE_DEPTHS := 6 8 16
 SLICE_REPORTS := $(SLICE_BUILD)/orfs/reports/asap7/fidx_slice
@@ -140,3 +213,6 @@ ci: slice-check-flow slice-check-targets
 
 # The top level's own targets stand in flow/fidx/rules.mk, kept with the top's flow.
 -include flow/fidx/rules.mk
+
+# the project's own sign-off scripts and make signoff
+include checks.mk

@@ -1,0 +1,121 @@
+CHECKS_BUILD := build/checks
+CHECKS_THREADS := 3
+CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+
+# final databases and netlists of both levels
+CHECK_SLICE_DB ?= build/slice/6_final.odb
+CHECK_SLICE_NETLIST ?= build/slice/6_final.v
+CHECK_SLICE_CHAINS ?= build/slice/scan_chains.txt
+CHECK_SLICE_SPEF ?= build/slice/6_final.spef
+CHECK_TOP_DB ?= build/top/6_final.odb
+CHECK_TOP_NETLIST ?= build/top/6_final.v
+CHECK_TOP_CHAINS ?= build/top/scan_chains.txt
+CHECK_TOP_SPEF ?= build/top/6_final.spef
+CHECK_LATENCY_REPORT ?= build/signoff/fidx/report.json
+
+# Each check writes its log and must print a CHECK line. A script that stops
+# without one is counted as failed.
+define run_check
+@mkdir -p $(CHECKS_BUILD)/logs
+@$(1) > $(CHECKS_BUILD)/logs/$@.log 2>&1; status=$$?; \
+	grep -v -e '^OpenROAD ' -e '^Features included' -e 'licensed under' $(CHECKS_BUILD)/logs/$@.log; \
+	if ! grep -q '^CHECK ' $(CHECKS_BUILD)/logs/$@.log; then \
+	  echo "CHECK $@ FAIL no summary line, see $(CHECKS_BUILD)/logs/$@.log" | tee -a $(CHECKS_BUILD)/logs/$@.log; \
+	  status=1; \
+	fi; \
+	exit $$status
+endef
+
+OWN_CHECKS := check-scan-slice check-scan-top check-reset check-targets-slice check-targets-top \
+              check-clock-slice check-clock-top check-latency check-flat-timing
+
+.PHONY: own-checks check-demos signoff $(OWN_CHECKS)
+
+# scan shift
+check-scan-slice:
+	$(call run_check,$(PYTHON) scripts/scan_shift.py --level slice --netlist $(CHECK_SLICE_NETLIST) \
+	  --chains $(CHECK_SLICE_CHAINS) --work $(CHECKS_BUILD)/scan_slice --threads $(CHECKS_THREADS))
+
+check-scan-top:
+	$(call run_check,$(PYTHON) scripts/scan_shift.py --level top --netlist $(CHECK_TOP_NETLIST) \
+	  --chains $(CHECK_TOP_CHAINS) --slice-netlist $(CHECK_SLICE_NETLIST) --slice-chains $(CHECK_SLICE_CHAINS) \
+	  --work $(CHECKS_BUILD)/scan_top --threads $(CHECKS_THREADS))
+
+# reset in four states
+check-reset:
+	$(call run_check,$(PYTHON) scripts/reset_xcheck.py --work $(CHECKS_BUILD)/reset_xcheck)
+
+# utilization, channels, SLVT and hold buffers
+check-targets-slice:
+	$(call run_check,TARGETS_LEVEL=slice TARGETS_DB=$(CHECK_SLICE_DB) \
+	  openroad -exit -no_init scripts/targets.tcl)
+
+check-targets-top:
+	$(call run_check,TARGETS_LEVEL=top TARGETS_DB=$(CHECK_TOP_DB) \
+	  openroad -exit -no_init scripts/targets.tcl)
+
+# clock skew, insertion and slew, one corner per session
+check-clock-slice:
+	$(call run_check,$(PYTHON) scripts/clock.py --level slice --db $(CHECK_SLICE_DB) \
+	  --settings flow/fidx_slice/settings.tcl --spef "$(CHECK_SLICE_SPEF)" \
+	  --work $(CHECKS_BUILD)/clock_slice --threads $(CHECKS_THREADS))
+
+check-clock-top:
+	$(call run_check,$(PYTHON) scripts/clock.py --level top --db $(CHECK_TOP_DB) \
+	  --settings flow/fidx/settings.tcl --spef "$(CHECK_TOP_SPEF)" \
+	  --work $(CHECKS_BUILD)/clock_top --threads $(CHECKS_THREADS))
+
+# uncontended latency from the top's testbench
+check-latency:
+	$(call run_check,$(PYTHON) scripts/latency.py --report $(CHECK_LATENCY_REPORT))
+
+# Flat timing is the top flow's own script, which exits non-zero on a missing
+# input or a negative slack and prints no CHECK line of its own.
+FLAT_TIMING_COMMAND := $(if $(shell grep -s -l '^top-flat-timing:' Makefile flow/fidx/rules.mk), \
+  $(MAKE) --no-print-directory top-flat-timing, \
+  openroad -exit -no_init -threads $(CHECKS_THREADS) flow/fidx/flat_timing.tcl)
+
+check-flat-timing:
+	@mkdir -p $(CHECKS_BUILD)/logs
+	@$(FLAT_TIMING_COMMAND) > $(CHECKS_BUILD)/logs/$@.log 2>&1; status=$$?; \
+	cat $(CHECKS_BUILD)/logs/$@.log; \
+	if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "CHECK flat_timing $$verdict exit $$status of$(FLAT_TIMING_COMMAND)" | tee -a $(CHECKS_BUILD)/logs/$@.log; \
+	exit $$status
+
+# every check runs, whether or not an earlier one failed
+OWN_CHECK_LOGS := $(addprefix $(CHECKS_BUILD)/logs/,$(addsuffix .log,$(OWN_CHECKS)))
+
+own-checks:
+	@rm -f $(OWN_CHECK_LOGS)
+	-@$(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory -k $(OWN_CHECKS)
+	@cat $(OWN_CHECK_LOGS) 2>/dev/null | grep '^CHECK ' > $(CHECKS_BUILD)/summary.txt; \
+	echo; cat $(CHECKS_BUILD)/summary.txt; \
+	[ $$(grep -c ' PASS ' $(CHECKS_BUILD)/summary.txt) -eq $(words $(OWN_CHECKS)) ]
+
+# Each step runs after a failure of the one before, so that one run shows
+# every miss. Only SIGNOFF PASS at both levels and every own check passing make
+# the target pass, so SIGNOFF OPEN is listed and fails it too.
+SIGNOFF_BUILDS ?=
+SIGNOFF_DESIGNS := fidx_slice fidx
+
+signoff: $(SIGNOFF_BUILDS)
+	@mkdir -p $(CHECKS_BUILD)
+	-signoff run signoff/fidx_slice.toml --out build/signoff/fidx_slice -j $(NUM_CORES) \
+	  > $(CHECKS_BUILD)/signoff_fidx_slice.log 2>&1
+	-signoff run signoff/fidx.toml --out build/signoff/fidx -j $(NUM_CORES) \
+	  > $(CHECKS_BUILD)/signoff_fidx.log 2>&1
+	-@$(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory own-checks
+	@status=0; \
+	for design in $(SIGNOFF_DESIGNS); do \
+	  verdict=$$(grep -s -o '^SIGNOFF [A-Z]*' $(CHECKS_BUILD)/signoff_$$design.log | tail -1); \
+	  echo "$$design: $${verdict:-no verdict, see $(CHECKS_BUILD)/signoff_$$design.log}"; \
+	  [ "$$verdict" = "SIGNOFF PASS" ] || status=1; \
+	done; \
+	[ $$(grep -s -c ' PASS ' $(CHECKS_BUILD)/summary.txt) -eq $(words $(OWN_CHECKS)) ] || status=1; \
+	if [ $$status -eq 0 ]; then echo "signed off"; else echo "not signed off"; fi; \
+	exit $$status
+
+# each check on an input that must fail it
+check-demos:
+	CHECKS_BUILD=$(CHECKS_BUILD) bash tests/checks/demonstrate.sh

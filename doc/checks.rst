@@ -1,0 +1,347 @@
+Own sign-off checks
+===================
+
+The flow index builder is signed off by the ``signoff`` command at both
+levels, ``fidx_slice`` and ``fidx``, and by the project's own scripts in
+``scripts/``. The scripts measure what the command does not: the scan chains
+through the final netlists, the reset behaviour in four states, the
+floorplan and cell targets of the specification, the uncontended latency, the
+clock trees at every corner and the timing across the hierarchy.
+
+Every script prints one summary line, ``CHECK name PASS figure`` or
+``CHECK name FAIL figure``, and exits with a non-zero status when its target
+is missed. A missing file, tool or result line is a failure, never a pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Script
+     - Target
+     - Make target
+   * - Scan shift
+     - ``scripts/scan_shift.py``
+     - every chain of each level shifts a pattern from ``scan_in`` to
+       ``scan_out`` over its listed length
+     - ``check-scan-slice``, ``check-scan-top``
+   * - Reset in four states
+     - ``scripts/reset_xcheck.py``
+     - no control output is unknown once a reset has acted
+     - ``check-reset``
+   * - Targets
+     - ``scripts/targets.tcl``
+     - slice utilization 52% (49% to 55%), top channels at most 12 um, SLVT
+       at most 28% of cells, hold buffers under 8% of cell area
+     - ``check-targets-slice``, ``check-targets-top``
+   * - Latency
+     - ``scripts/latency.py``
+     - at most 9 cycles from a record accepted to its bits and entry written
+     - ``check-latency``
+   * - Clock
+     - ``scripts/clock.py`` with ``flow/common/clock_report.tcl``
+     - register and macro clock-pin slew at most 60 ps at the typical corner
+     - ``check-clock-slice``, ``check-clock-top``
+   * - Flat timing
+     - ``flow/fidx/flat_timing.tcl``
+     - no negative slack with both levels' netlists and parasitics
+     - ``check-flat-timing``
+
+The make targets stand in ``checks.mk``. They read the final databases
+``build/slice/6_final.odb`` and ``build/top/6_final.odb``, the final netlists
+``6_final.v`` beside them and each level's ``scan_chains.txt``. Other inputs
+are given on make's command line (``CHECK_SLICE_DB``, ``CHECK_SLICE_NETLIST``,
+``CHECK_TOP_DB``, ``CHECK_TOP_NETLIST``, ``CHECK_LATENCY_REPORT`` and the
+others at the top of ``checks.mk``). Logs go to ``build/checks/logs``, and
+each run's work files to ``build/checks``. The scripts use at most three
+threads.
+
+Scan shift
+----------
+
+The check simulates the final netlist of a level in Verilator, with every
+functional input at 0, ``scan_en`` and ``test_mode`` at 1 and every clock
+driven by one 100 MHz shift clock. Flops and latches start from a random
+state. At the top, the top's netlist is simulated with the slice's final
+netlist in all six instances, so that each top chain runs through its three
+slice chains.
+
+The cell models are read from the typical Liberty files of the three
+threshold voltages with ``yosys read_liberty``. Yosys leaves out the
+statetable of the ``ICG`` cells, so the script writes their model itself: a
+latch that is open while ``CLK`` is low and holds ``ENA | SE``, followed by
+an AND with ``CLK``. Tap, filler and decap cells get empty modules, and the
+SRAMs take the models in ``tb/macros``. A cell that is still without a model
+fails the check.
+
+Each chain gets its own pseudo-random bit stream for its length L plus 256
+cycles. From cycle L on, ``scan_out`` must equal the bit that entered L
+cycles earlier, inverted when L is odd, since ``SDFH`` has only ``QN``. The
+lengths come from ``scan_chains.txt``. A top chain is as long as its own
+flops plus its three slice chains, and its lockup latch adds no cycle,
+because the latch passes the last storage bit while the clock is low. A cut
+chain, a chain that skips or repeats a flop, and two crossed chains all fail.
+Building the simulation takes about 1 minute for the slice and 6 minutes for
+the top.
+
+Reset in four states
+--------------------
+
+The check simulates the RTL top ``fidx`` in Icarus (``iverilog -g2012``),
+with the files of ``design.json``, the SRAM models in ``tb/macros`` and the
+same ``ICG`` model as above. Every register and memory starts at X. Icarus
+does not take the RTL's concurrent assertions, which are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Stimulus
+   * - 1
+     - ``core_rst_n`` and ``stg_rst_n`` low from time 0 for 10 ns, the
+       minimum length, then released
+   * - 2
+     - wait for ``rec_tready``, then 24 records, a read of ``STATUS``, a
+       marker, 8 records and 300 cycles
+   * - 3
+     - ``core_rst_n`` alone low for 10 ns while the block drains, then 8
+       records, a marker and 200 cycles
+   * - 4
+     - ``idx_tready`` low, ``stg_rst_n`` alone low for 10 ns, then
+       ``idx_tready`` high and 300 cycles
+
+From the release of the first reset to the end, these signals are sampled at
+every falling edge of their clock and must never hold an X or Z:
+``rec_tready``, ``idx_tvalid`` and ``idx_tlast`` at the top's ports, and
+``bc_ready``, ``dr_valid``, ``dr_ready``, ``st_init_done``, ``st_swapped``,
+``st_bank_busy`` and ``st_flow_busy`` at the ports of all six slices. The
+check also fails when ``rec_tready`` does not rise within 2,000 cycles of a
+core reset. ``--replace RTL=COPY`` simulates a copy in place of one RTL file.
+
+Targets
+-------
+
+``scripts/targets.tcl`` reads one database in OpenROAD. The level is given
+by ``TARGETS_LEVEL`` and the database by ``TARGETS_DB``, and each limit can
+be set through the environment (``TARGETS_UTILIZATION``,
+``TARGETS_UTILIZATION_TOLERANCE``, ``TARGETS_CHANNEL_MAX``,
+``TARGETS_SLVT_MAX``, ``TARGETS_HOLD_MAX``, ``TARGETS_HOLD_PATTERNS``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Level
+     - Measured as
+     - Limit
+   * - Utilization
+     - slice
+     - area of every instance except filler and decap cells, macros and
+       tap cells included, over the core area
+     - 52% ± 3 points
+   * - Channel width
+     - top
+     - gap between the outline of each slice and its nearest neighbour to
+       the east and to the north
+     - at most 12 um
+   * - SLVT share
+     - both
+     - cells of the ``_SL`` flavour over all standard cells, tap, filler and
+       decap cells left out
+     - at most 28%
+   * - Hold buffers
+     - both
+     - area of the instances named ``hold`` and a number (``hold[0-9]*``)
+       over the area of the same standard cells
+     - under 8%
+
+The utilization is measured on the final database, after the clock tree and
+hold repair, while the core is sized at the floorplan for 52% of the
+synthesized cells and the macros. The tolerance of 3 points allows for two
+things. Hold buffers at their limit of 8% of the slice's 3,680 um2 of placed
+cells are 295 um2, which is 2.2 points of the 13,310 um2 core, and the core
+depth is rounded up to 2.16 um, which can move the utilization by up to 1
+point. Area that setup repair and the clock tree add beyond that has to be
+allowed for in the core's size.
+
+``repair_timing -hold`` names each buffer that it inserts ``hold`` and a
+number, and the flow inserts no other cell under that name. Buffers that an
+ECO adds under another name are counted by giving their patterns in
+``TARGETS_HOLD_PATTERNS``.
+
+Latency
+-------
+
+``scripts/latency.py`` reads ``build/signoff/fidx/report.json``, which the
+top's sign-off run writes. The figure is ``bench_max_latency_cycles``, the
+largest over the testbench's runs, or ``bench_latency_cycles`` when only that
+one is given. The check fails when the figure is missing, is over 9 cycles,
+or when the report's ``bench`` check did not pass.
+
+Clock
+-----
+
+``scripts/clock.py`` runs the flow's ``flow/common/clock_report.tcl`` in one
+OpenROAD session for each corner (SS, TT and FF), so that no corner takes
+another's delays, and judges what it reports. The level is chosen by its
+flow settings (``flow/fidx_slice/settings.tcl`` or ``flow/fidx/settings.tcl``),
+and the report is written under ``build/checks`` rather than beside the
+flow's own. The make targets give the final SPEF of each level
+(``6_final.spef``), and a missing SPEF fails the check. Without ``--spef``
+the wires are estimated from the placement, which the summary line states.
+
+For each corner the report gives the number of pins and the minimum, mean and
+maximum latency at the register clock pins and at the macro clock pins (SRAMs
+in the slice, slices at the top), the skew as the spread of those latencies,
+and the worst slew. A pin's latency is the mean of its early and late
+arrival, and clock gates are left out. The check fails where a register or
+macro clock pin has a slew over 60 ps at the typical corner. The limit is the
+sign-off limit on clock-pin slew, which is not restricted to registers, so
+the SRAMs' clock pins are held to it as well.
+
+Flat timing
+-----------
+
+Flat timing is the top flow's ``flow/fidx/flat_timing.tcl``, described with
+the top's flow. ``check-flat-timing`` runs the make target
+``top-flat-timing`` where the Makefile or ``flow/fidx/rules.mk`` defines it,
+else the script in OpenROAD, and reports its exit status as the check's
+result.
+
+Sign-off run
+------------
+
+``make own-checks`` runs every check above, whether or not an earlier one
+failed, writes their summary lines to ``build/checks/summary.txt`` and fails
+unless every line says PASS.
+``make signoff`` runs, in this order:
+
+.. code-block:: text
+
+   signoff run signoff/fidx_slice.toml --out build/signoff/fidx_slice
+   signoff run signoff/fidx.toml --out build/signoff/fidx
+   make own-checks
+
+The verdict of each run is printed with the own checks' lines, and the
+command's output is kept in ``build/checks/signoff_NAME.log``. The target
+passes only when both runs end on ``SIGNOFF PASS`` and every own check
+passes. ``SIGNOFF OPEN`` exits with 0 from the command, because all that
+failed is listed as pending, but the design is not signed off then, so it
+fails ``make signoff`` as well. The builds that ``make signoff`` depends on
+are listed in ``SIGNOFF_BUILDS``.
+
+Failing inputs
+--------------
+
+``make check-demos`` runs ``tests/checks/demonstrate.sh``, which gives each
+check an input that it must fail and fails itself when one passes. A bad
+input counts only when its own failure is printed and the clean input does
+not print it, so the scan and reset checks are first run clean, and the
+planted databases are compared with the database they were copied from.
+``tests/checks/cut_scan_in.py`` ties one flop's ``SI`` low in a copy of a
+netlist, and ``tests/checks/plant_targets.tcl`` writes a copy of a database
+with one fault. The inputs are given as ``SLICE_NETLIST``, ``SLICE_CHAINS``,
+``SLICE_DB``, ``SLICE_PLACED_DB``, ``SLICE_VARS`` and ``TOP_DB``, and default
+to the final files and the slice's ``3_place.odb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Printed
+   * - Scan shift
+     - slice netlist with the ``SI`` of flop 473 of chain 1 tied low
+     - ``CHECK scan_shift_slice FAIL 4 chains of 947 to 947 flops, 1024
+       bits, chains 1 broken``
+   * - Reset
+     - ``fidx_slice_drain.sv`` without the reset of ``dr_valid``
+     - ``CHECK reset_xcheck FAIL 1456 unknown of 14076 control samples``
+   * - Targets
+     - top database with ``u_slice_1`` moved 2 um north
+     - ``CHECK targets_top FAIL slvt 0.3%, hold 0.00%, widest channel
+       13.880 um``
+   * - Targets
+     - slice database with 3,661 buffers renamed ``hold1`` to ``hold3661``
+     - ``CHECK targets_slice FAIL slvt 0.8%, hold 10.00%, utilization
+       55.1%``
+   * - Targets
+     - slice database with every third logic cell swapped to its SLVT twin
+     - ``CHECK targets_slice FAIL slvt 33.8%, hold 0.00%, utilization
+       55.1%``
+   * - Targets
+     - ``TARGETS_UTILIZATION=40``
+     - ``CHECK targets_slice FAIL slvt 0.8%, hold 0.00%, utilization
+       55.1%``, outside 37% to 43%
+   * - Targets
+     - a database that does not exist
+     - ``CHECK targets_top FAIL no database ...``
+   * - Latency
+     - a report with ``bench_latency_cycles`` of 10
+     - ``CHECK latency FAIL 10 cycles (at most 9, bench_latency_cycles)``
+   * - Latency
+     - a report without the figure
+     - ``CHECK latency FAIL no bench_latency_cycles in ...``
+   * - Clock
+     - the placed slice, whose clock net has no tree
+     - ``CHECK clock_slice FAIL register skew tt 2105.3 ps, slew tt 5311.4
+       ps (limit 60), estimated``
+   * - Clock
+     - a SPEF that does not exist
+     - ``CHECK clock_slice FAIL tt: missing ...``
+   * - Flat timing
+     - the script absent
+     - ``CHECK flat_timing FAIL exit 1 of openroad ... flat_timing.tcl``
+
+These were run on the placed databases of both levels (``3_place.odb``,
+``QUEUE_DEPTH`` 6). The slice's utilization was already outside its band
+there, so the planted hold and SLVT faults were judged by their own failure
+lines, which the clean database does not print.
+
+Results
+-------
+
+No final database exists yet. The checks were run on what the flow has built
+so far, with wires estimated from the placement, and none of these figures
+is a sign-off figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Input
+     - Printed
+   * - ``scan_shift_slice``
+     - ``build/slice/3_place.odb``
+     - PASS 4 chains of 947 to 947 flops, 1024 bits
+   * - ``scan_shift_top``
+     - ``build/top/3_place.odb``, with the slice above in all six instances
+     - PASS 8 chains of 3243 to 3367 flops, 2911 bits
+   * - ``reset_xcheck``
+     - RTL
+     - PASS 0 unknown of 14076 control samples
+   * - ``targets_slice``
+     - ``build/slice/4_cts.odb``
+     - FAIL slvt 1.1%, hold 6.16%, utilization 58.1%
+   * - ``targets_top``
+     - ``build/top/3_place.odb``
+     - PASS slvt 0.3%, hold 0.00%, widest channel 11.880 um
+   * - ``latency``
+     - report of the top's ``design`` and ``bench`` run
+     - PASS 9 cycles (at most 9, bench_max_latency_cycles)
+   * - ``clock_slice``
+     - ``build/slice/4_cts.odb``
+     - FAIL register skew ss 29.2 tt 24.6 ff 22.3 ps, slew tt 120.2 ps
+       (limit 60), estimated
+   * - ``clock_top``
+     - ``build/top/3_place.odb``, no clock tree
+     - FAIL register skew ss 18330.8 tt 13777.6 ff 11743.2 ps, slew tt
+       44758.9 ps (limit 60), estimated
+   * - ``flat_timing``
+     -
+     - FAIL, ``flow/fidx/flat_timing.tcl`` not yet written
+
+The slice's clock tree gives 200.6 ps of mean insertion at TT with 24.6 ps of
+skew, and its register clock pins stay at 26.8 ps of slew. The SRAMs' clock
+pins reach 120.2 ps, twice the limit. The slice's utilization is 55.1% at
+placement and 58.1% once the tree and 249 um2 of hold buffers are added, so
+the final database will miss the band of 49% to 55% unless the core grows.

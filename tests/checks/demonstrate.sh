@@ -1,0 +1,109 @@
+#!/bin/bash
+set -u
+
+checks_build=${CHECKS_BUILD:-build/checks}
+work=$checks_build/demo
+slice_netlist=${SLICE_NETLIST:-build/slice/6_final.v}
+slice_chains=${SLICE_CHAINS:-build/slice/scan_chains.txt}
+slice_db=${SLICE_DB:-build/slice/6_final.odb}
+slice_placed_db=${SLICE_PLACED_DB:-build/slice/3_place.odb}
+top_db=${TOP_DB:-build/top/6_final.odb}
+status=0
+rm -rf "$work"
+mkdir -p "$work"
+
+# the command must exit non-zero with a CHECK ... FAIL line and a line that
+# matches the pattern, which the clean input must not print
+expect_fail() {
+  local name=$1
+  local pattern=$2
+  local clean_log=$3
+  shift 3
+  "$@" > "$work/$name.log" 2>&1
+  local code=$?
+  local line
+  line=$(grep -m1 '^CHECK ' "$work/$name.log")
+  if [ -n "$clean_log" ] && grep -q -e "$pattern" "$clean_log"; then
+    echo "DEMO $name is not shown: the clean input already prints '$pattern'"
+    status=1
+  elif [ $code -ne 0 ] && [[ $line == *" FAIL "* ]] && grep -q -e "$pattern" "$work/$name.log"; then
+    echo "DEMO $name failed as it must: $line"
+  else
+    echo "DEMO $name was not caught (exit $code): ${line:-no CHECK line}"
+    status=1
+  fi
+}
+
+# the clean input must pass
+expect_pass() {
+  local name=$1
+  shift
+  "$@" > "$work/$name.log" 2>&1
+  local code=$?
+  local line
+  line=$(grep -m1 '^CHECK ' "$work/$name.log")
+  if [ $code -eq 0 ] && [[ $line == *" PASS "* ]]; then
+    echo "DEMO $name passed as it must: $line"
+  else
+    echo "DEMO $name did not pass on the clean input (exit $code): ${line:-no CHECK line}"
+    status=1
+  fi
+}
+
+# scan shift: one flop's scan input tied low in a copy of the slice netlist
+if [[ $slice_netlist == *.odb ]]; then
+  printf 'read_db %s\nwrite_verilog %s\n' "$slice_netlist" "$work/slice.v" > "$work/write_netlist.tcl"
+  openroad -exit -no_init "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1
+  slice_netlist=$work/slice.v
+fi
+expect_pass scan_shift_clean python3 scripts/scan_shift.py --level slice --netlist "$slice_netlist" \
+  --chains "$slice_chains" --work "$work/scan_clean"
+python3 tests/checks/cut_scan_in.py "$slice_netlist" "$slice_chains" "$work/slice_cut.v" --chain 1
+expect_fail scan_shift_cut "chains 1 broken" "" python3 scripts/scan_shift.py --level slice --netlist "$work/slice_cut.v" \
+  --chains "$slice_chains" --work "$work/scan_cut"
+
+# reset: the drain's dr_valid loses its reset
+expect_pass reset_clean python3 scripts/reset_xcheck.py --work "$work/reset_clean"
+sed '/if (!rst_n) begin/,/end else/{/dr_valid <= 1.b0;/d}' rtl/slice/fidx_slice_drain.sv > "$work/fidx_slice_drain.sv"
+if cmp -s rtl/slice/fidx_slice_drain.sv "$work/fidx_slice_drain.sv"; then
+  echo "DEMO reset_no_reset could not remove the reset of dr_valid"
+  status=1
+else
+  expect_fail reset_no_reset "X at .*dr_valid" "" python3 scripts/reset_xcheck.py --work "$work/reset" \
+    --replace "rtl/slice/fidx_slice_drain.sv=$work/fidx_slice_drain.sv"
+fi
+
+# targets: planted databases, a tighter utilization and a missing database
+TARGETS_LEVEL=slice TARGETS_DB=$slice_db openroad -exit -no_init scripts/targets.tcl > "$work/targets_slice_clean.log" 2>&1
+TARGETS_LEVEL=top TARGETS_DB=$top_db openroad -exit -no_init scripts/targets.tcl > "$work/targets_top_clean.log" 2>&1
+for fault in channel hold slvt; do
+  case $fault in
+    channel) level=top; database=$top_db; pattern="FAIL: channel from" ;;
+    hold) level=slice; database=$slice_db; pattern="FAIL: hold buffers take" ;;
+    slvt) level=slice; database=$slice_db; pattern="FAIL: SLVT share" ;;
+  esac
+  PLANT_FAULT=$fault PLANT_DB=$database PLANT_OUT=$work/plant_$fault.odb \
+    openroad -exit -no_init tests/checks/plant_targets.tcl > "$work/plant_$fault.log" 2>&1
+  grep '^plant:' "$work/plant_$fault.log"
+  expect_fail "targets_$fault" "$pattern" "$work/targets_${level}_clean.log" \
+    env TARGETS_LEVEL=$level TARGETS_DB="$work/plant_$fault.odb" openroad -exit -no_init scripts/targets.tcl
+done
+expect_fail targets_utilization "FAIL: utilization .* outside 37.0% to 43.0%" "" \
+  env TARGETS_LEVEL=slice TARGETS_DB="$slice_db" TARGETS_UTILIZATION=40 openroad -exit -no_init scripts/targets.tcl
+expect_fail targets_missing "FAIL: no database" "" \
+  env TARGETS_LEVEL=top TARGETS_DB="$work/missing.odb" openroad -exit -no_init scripts/targets.tcl
+
+# latency: a report over the limit and one without the figure
+printf '{"checks": {"bench": {"status": "pass"}}, "figures": {"bench_latency_cycles": 10.0}}\n' > "$work/late.json"
+printf '{"checks": {"bench": {"status": "pass"}}, "figures": {}}\n' > "$work/no_figure.json"
+expect_fail latency_late "FAIL 10 cycles" "" python3 scripts/latency.py --report "$work/late.json"
+expect_fail latency_no_figure "no bench_latency_cycles" "" python3 scripts/latency.py --report "$work/no_figure.json"
+
+# clock: the placed slice, whose clock net has no tree, and a missing SPEF
+expect_fail clock_no_tree "FAIL: register clock-pin slew" "" python3 scripts/clock.py --level slice \
+  --db "$slice_placed_db" --settings flow/fidx_slice/settings.tcl --corners tt --work "$work/clock"
+expect_fail clock_no_spef "missing .*spef" "" python3 scripts/clock.py --level slice \
+  --db "$slice_db" --settings flow/fidx_slice/settings.tcl --spef "$work/missing.spef" --corners tt \
+  --work "$work/clock"
+
+exit $status
