@@ -216,3 +216,6 @@ ci: slice-check-flow slice-check-targets
 
 # the project's own sign-off scripts and make signoff
 include checks.mk
+
+# continuous integration
+include ci.mk

@@ -2,6 +2,9 @@ include = "signoff/fidx.limits.toml"
 design = "design.json"
 patience = 8
 
+[vars]
+slice_views = "build/slice/views"
+
 [files]
 synth = "build/top/1_synth.v"
 odb = "build/top/6_final.odb"
@@ -17,9 +20,9 @@ sdc = ["constraints/fidx.sdc"]
 
 [[macro]]
 name = "fidx_slice"
-lef = "build/slice/views/fidx_slice.lef"
+lef = "$slice_views/fidx_slice.lef"
 gds = "build/slice/6_final.gds"
-lib = { slow = "build/slice/views/fidx_slice_ss.lib", typical = "build/slice/views/fidx_slice_tt.lib", fast = "build/slice/views/fidx_slice_ff.lib" }
+lib = { slow = "$slice_views/fidx_slice_ss.lib", typical = "$slice_views/fidx_slice_tt.lib", fast = "$slice_views/fidx_slice_ff.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -1,0 +1,26 @@
+# continuous integration, run by .ci/run on a clean checkout
+SIGNOFF ?= signoff
+CI_OUT := build/signoff
+
+.PHONY: ci-model ci-function-slice ci-function-top ci-early-slice ci-early-top
+
+ci: ci-model ci-function-slice ci-function-top ci-early-slice ci-early-top
+
+ci-model:
+	$(PYTHON) model/check_constants.py
+	$(PYTHON) -m unittest discover -s tests/model
+
+# the testbench on the RTL, with mutants, at both levels
+ci-function-slice:
+	$(SIGNOFF) run signoff/fidx_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/ci-fidx_slice
+
+ci-function-top:
+	$(SIGNOFF) run signoff/fidx.toml --only lock,design,bench,mutants --out $(CI_OUT)/ci-fidx
+
+# constraints and taps before routing: the slice on its placed database,
+# the top on its synthesized netlist with the slice's placed views
+ci-early-slice: slice-place
+	$(SIGNOFF) run signoff/fidx_slice.toml --early build/slice/3_place.odb --out $(CI_OUT)/ci-early-fidx_slice
+
+ci-early-top: top-synth
+	$(SIGNOFF) run signoff/fidx.toml --early build/top/1_synth.v -D slice_views=build/top/abstract --out $(CI_OUT)/ci-early-fidx
