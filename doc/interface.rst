@@ -281,8 +281,10 @@ write to a read-only or unused address is ignored.
    * - 0x08
      - ``LATENCY_BANK``
      - RO
-     - Cycles from the acceptance of the last record accepted with the whole
-       pipeline idle to the edge that wrote its last filter bit
+     - Cycles from the acceptance of a record accepted with the whole
+       pipeline idle to the edge that wrote its last filter bit. The value
+       is taken only when no other record or marker is accepted before that
+       edge, and is kept otherwise. 8 bits, stopping at 255
    * - 0x09
      - ``LATENCY_FLOW``
      - RO

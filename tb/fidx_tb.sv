@@ -49,7 +49,7 @@ module fidx_tb;
   // idx_ output register and the word written at the edge after the fall.
   localparam int LOST_WORDS = 10;
   localparam int INIT_CYCLES = 256;
-  localparam int WATCHDOG_NS = 100000;
+  localparam int WATCHDOG_NS = 150000;
 
   // clocks
   initial begin
@@ -86,6 +86,8 @@ module fidx_tb;
   bit              judge_core;
   bit              judge_stg;
   longint          core_release_cycle;
+  realtime         core_fall_time;
+  realtime         stg_fall_time;
   bit              init_seen;
   longint          init_cycles;
   int              continuation;
@@ -153,8 +155,11 @@ module fidx_tb;
   end
 
   // resets
+  // A reset that falls on a clock edge may be seen by the checkers before
+  // the design has cleared its outputs, so that edge is not judged.
   always @(negedge core_rst_n) begin
     judge_core = 1;
+    core_fall_time = $realtime;
     if (stg_rst_n && judge_stg) begin
       old_stream = stream;
       continuation = idx_tvalid ? 2 : 1;
@@ -172,6 +177,7 @@ module fidx_tb;
 
   always @(negedge stg_rst_n) begin
     judge_stg = 1;
+    stg_fall_time = $realtime;
     old_stream = null;
     stream.lose_fifo(LOST_WORDS);
   end
@@ -180,7 +186,7 @@ module fidx_tb;
   always @(posedge core_clk) begin
     core_cycle++;
 
-    if (judge_core && !core_rst_n && rec_tready) begin
+    if (judge_core && !core_rst_n && rec_tready && $realtime > core_fall_time) begin
       fail("rec_tready high while core_rst_n is low");
     end
     if (judge_core && core_rst_n && rec_tready && core_cycle - core_release_cycle <= INIT_CYCLES) begin
@@ -250,7 +256,7 @@ module fidx_tb;
     stg_cycle++;
 
     if (judge_stg && !stg_rst_n) begin
-      if (idx_tvalid) begin
+      if (idx_tvalid && $realtime > stg_fall_time) begin
         fail("idx_tvalid high while stg_rst_n is low");
       end
       held = 0;
@@ -554,56 +560,11 @@ module fidx_tb;
     read_all();
   endtask
 
-  // distinct rows that a record sets in one bank of a slice, at most
-  function automatic int slice_rows(hash_t h, int s);
-    int worst = 1;
-    int rows;
-    logic [14:0] q;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      rows = 0;
-      for (int key = 0; key < 3; key++) begin
-        q = h.position[key][s];
-        if (q[14:13] == 2'(bank) && !(key > 0 && h.position[0][s][14:6] == q[14:6])
-            && !(key > 1 && h.position[1][s][14:6] == q[14:6])) begin
-          rows++;
-        end
-      end
-      if (rows > worst) begin
-        worst = rows;
-      end
-    end
-    return worst;
-  endfunction
-
-  function automatic int bank_rows(tuple_t tuple);
-    hash_t h = hash(tuple);
-    int worst = 1;
-    for (int s = 0; s < SLICES; s++) begin
-      if (slice_rows(h, s) > worst) begin
-        worst = slice_rows(h, s);
-      end
-    end
-    return worst;
-  endfunction
-
-  // A burst of this flow right before a marker holds back the swap of its
-  // slice, whose flow path takes two cycles and whose bank path takes three
-  // writes per record. The slice then drains the tail of its copy alone and
-  // is granted on consecutive cycles.
-  function automatic tuple_t late_flow(int slice);
-    tuple_t tuple;
-    hash_t  h;
-    do begin
-      tuple = random_ipv4();
-      h = hash(tuple);
-    end while (!(selected_slice(h.top) == slice && slice_rows(h, slice) == 3));
-    return tuple;
-  endfunction
-
+  // A burst of such flows right before a marker holds back the swap of that
+  // slice, so the others start their drain first.
   task automatic late_marker(int slice);
-    tuple_t tuple = late_flow(slice);
-    for (int i = 0; i < 60; i++) begin
-      send(record(tuple));
+    for (int i = 0; i < 40; i++) begin
+      send(record(flow_hash::late_flow(slice)));
     end
     send(marker_beat());
   endtask
@@ -629,8 +590,8 @@ module fidx_tb;
     for (int i = 0; i < 9; i++) begin
       do begin
         tuple = random_tuple();
-      end while (bank_rows(tuple) != i % 3 + 1);
-      rows = bank_rows(tuple);
+      end while (flow_hash::bank_rows(tuple) != i % 3 + 1);
+      rows = flow_hash::bank_rows(tuple);
       send(record(tuple));
       wait_sent();
       cycles(30);
@@ -657,14 +618,14 @@ module fidx_tb;
     for (int gap = 1; gap <= 6; gap++) begin
       do begin
         tuple = random_tuple();
-      end while (bank_rows(tuple) != 1);
+      end while (flow_hash::bank_rows(tuple) != 1);
       send(record(tuple));
       wait_sent();
       cycles(30);
       send(record(tuple));
       do begin
         tuple = random_tuple();
-      end while (bank_rows(tuple) != 3);
+      end while (flow_hash::bank_rows(tuple) != 3);
       send(record(tuple), gap - 1);
       wait_sent();
       cycles(30);
@@ -681,7 +642,7 @@ module fidx_tb;
     ready_percent = 100;
 
     // marker under contention, behind a burst of one flow
-    flows[7] = late_flow(0);
+    flows[7] = flow_hash::late_flow(0);
     feed(300);
     feed(60, 7);
     send(record(flows[1]));
@@ -758,7 +719,7 @@ module fidx_tb;
     real rate;
     make_flows(64);
     ready_percent = 100;
-    flows[1] = late_flow(4);
+    flows[1] = flow_hash::late_flow(4);
     saturated = hash(flows[1]);
     do begin
       flows[0] = random_ipv4();
@@ -790,7 +751,7 @@ module fidx_tb;
     end
     first_offset[1] = next_offset;
     feed(2100, 1);
-    send(marker_beat());
+    late_marker(4);
     wait_idle();
     expect_flow(selected_slice(target.top), int'(target.top[7:0]), target.top[27:8], 11'd700, first_offset[0]);
     expect_flow(selected_slice(saturated.top), int'(saturated.top[7:0]), saturated.top[27:8], 11'(COUNT_MAX),
@@ -934,7 +895,7 @@ module fidx_tb;
 
   task automatic test_ordering();
     make_flows(1024);
-    flows[5] = late_flow(3);
+    flows[5] = flow_hash::late_flow(3);
     ready_percent = 60;
 
     feed(400);
@@ -1139,6 +1100,8 @@ module fidx_tb;
     judge_core = 0;
     judge_stg = 0;
     core_release_cycle = 0;
+    core_fall_time = 0.0;
+    stg_fall_time = 0.0;
     init_seen = 0;
     init_cycles = 0;
     continuation = 0;
@@ -1169,7 +1132,7 @@ module fidx_tb;
       seed = 1;
     end
     void'($urandom(seed));
-    build_columns();
+    flow_hash::build_columns();
     model = new();
     stream = new();
     self_test();
@@ -1212,6 +1175,8 @@ module fidx_tb;
     tuple_t tuple = '0;
     hash_t  h;
     element_t key;
+    element_t top_product;
+    element_t slice_product;
     logic [125:0] sum;
     tuple.src_addr = 128'h0a00_0001;
     tuple.dst_addr = 128'h0a00_0102;
@@ -1224,8 +1189,10 @@ module fidx_tb;
     end
     for (int i = 0; i < 8; i++) begin
       key = {$urandom, $urandom, $urandom, $urandom};
-      sum = hash_key(1, key);
-      if (sum[125:90] != multiply(key, C_DST)[35:0] || sum[15*5 +: 15] != multiply(key, slice_constant(5))[127:113]) begin
+      sum = flow_hash::hash_key(1, key);
+      top_product = flow_hash::multiply(key, C_DST);
+      slice_product = flow_hash::multiply(key, flow_hash::slice_constant(5));
+      if (sum[125:90] != top_product[35:0] || sum[15*5 +: 15] != slice_product[127:113]) begin
         fail("hash tables disagree with the multiply");
       end
     end

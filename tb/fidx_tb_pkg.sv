@@ -20,7 +20,6 @@ package fidx_tb_pkg;
   localparam int ROWS = 128;
   localparam int FILTER_WORDS = BANKS * ROWS;
   localparam int ENTRIES = 256;
-  localparam int SLICE_WORDS = FILTER_WORDS + ENTRIES + 1;
   localparam int MARKER_GAP = 8192;
   localparam int COUNT_MAX = 2047;
 
@@ -77,86 +76,141 @@ package fidx_tb_pkg;
   // the XOR of the columns of the key's set bits.
   logic [125:0] columns [3][128];
 
-  function automatic element_t times_x(element_t value);
-    return {value[126:0], 1'b0} ^ (value[127] ? POLY_LOW : '0);
-  endfunction
+  // Static methods, which the simulator compiles once instead of expanding
+  // the unrolled hash loops at every call.
+  class flow_hash;
+    static function element_t times_x(element_t value);
+      return {value[126:0], 1'b0} ^ (value[127] ? POLY_LOW : '0);
+    endfunction
 
-  function automatic element_t multiply(element_t a, element_t b);
-    element_t product = '0;
-    for (int i = 127; i >= 0; i--) begin
-      product = times_x(product);
-      if (b[i]) begin
-        product ^= a;
-      end
-    end
-    return product;
-  endfunction
-
-  function automatic element_t slice_constant(int slice);
-    element_t constant = C0;
-    for (int i = 0; i < 3; i++) begin
-      if (slice[i]) begin
-        constant[D_SHIFT[i]] ^= 1'b1;
-      end
-    end
-    return constant;
-  endfunction
-
-  function automatic void build_columns();
-    element_t top_term;
-    element_t slice_term [SLICES];
-    element_t top_constant [3];
-    top_constant[0] = C_SRC;
-    top_constant[1] = C_DST;
-    top_constant[2] = C_PP;
-    for (int key = 0; key < 3; key++) begin
-      top_term = top_constant[key];
-      for (int s = 0; s < SLICES; s++) begin
-        slice_term[s] = slice_constant(s);
-      end
-      for (int i = 0; i < 128; i++) begin
-        columns[key][i][125:90] = top_term[35:0];
-        top_term = times_x(top_term);
-        for (int s = 0; s < SLICES; s++) begin
-          columns[key][i][15*s +: 15] = slice_term[s][127:113];
-          slice_term[s] = times_x(slice_term[s]);
+    static function element_t multiply(element_t a, element_t b);
+      element_t product = '0;
+      for (int i = 127; i >= 0; i--) begin
+        product = times_x(product);
+        if (b[i]) begin
+          product ^= a;
         end
       end
-    end
-  endfunction
+      return product;
+    endfunction
 
-  function automatic logic [125:0] hash_key(int key, element_t value);
-    logic [125:0] sum = '0;
-    for (int i = 0; i < 128; i++) begin
-      if (value[i]) begin
-        sum ^= columns[key][i];
+    static function element_t slice_constant(int slice);
+      element_t constant = C0;
+      for (int i = 0; i < 3; i++) begin
+        if (slice[i]) begin
+          constant[D_SHIFT[i]] ^= 1'b1;
+        end
       end
-    end
-    return sum;
-  endfunction
+      return constant;
+    endfunction
 
-  function automatic element_t portproto(tuple_t tuple);
-    return {88'b0, tuple.protocol, tuple.dst_port, tuple.src_port};
-  endfunction
+    static function void build_columns();
+      element_t top_term;
+      element_t slice_term [SLICES];
+      element_t top_constant [3];
+      top_constant[0] = C_SRC;
+      top_constant[1] = C_DST;
+      top_constant[2] = C_PP;
+      for (int key = 0; key < 3; key++) begin
+        top_term = top_constant[key];
+        for (int s = 0; s < SLICES; s++) begin
+          slice_term[s] = slice_constant(s);
+        end
+        for (int i = 0; i < 128; i++) begin
+          columns[key][i][125:90] = top_term[35:0];
+          top_term = times_x(top_term);
+          for (int s = 0; s < SLICES; s++) begin
+            columns[key][i][15*s +: 15] = slice_term[s][127:113];
+            slice_term[s] = times_x(slice_term[s]);
+          end
+        end
+      end
+    endfunction
+
+    static function logic [125:0] hash_key(int key, element_t value);
+      logic [125:0] sum = '0;
+      for (int i = 0; i < 128; i++) begin
+        if (value[i]) begin
+          sum ^= columns[key][i];
+        end
+      end
+      return sum;
+    endfunction
+
+    static function element_t portproto(tuple_t tuple);
+      return {88'b0, tuple.protocol, tuple.dst_port, tuple.src_port};
+    endfunction
+
+    static function hash_t hash(tuple_t tuple);
+      hash_t result;
+      logic [125:0] sum [3];
+      sum[0] = hash_key(0, tuple.src_addr);
+      sum[1] = hash_key(1, tuple.dst_addr);
+      sum[2] = hash_key(2, portproto(tuple));
+      result.top = sum[0][125:90] ^ sum[1][125:90] ^ sum[2][125:90];
+      for (int key = 0; key < 3; key++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          result.position[key][s] = sum[key][15*s +: 15];
+        end
+      end
+      return result;
+    endfunction
+
+    static function int selected_slice(logic [35:0] top);
+      logic [10:0] product = top[35:28] * 11'd6;
+      return int'(product[10:8]);
+    endfunction
+
+    // distinct rows that a record sets in one bank of a slice, at most
+    static function int slice_rows(hash_t h, int s);
+      int worst = 1;
+      int rows;
+      logic [14:0] q;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        rows = 0;
+        for (int key = 0; key < 3; key++) begin
+          q = h.position[key][s];
+          if (q[14:13] == 2'(bank) && !(key > 0 && h.position[0][s][14:6] == q[14:6])
+              && !(key > 1 && h.position[1][s][14:6] == q[14:6])) begin
+            rows++;
+          end
+        end
+        if (rows > worst) begin
+          worst = rows;
+        end
+      end
+      return worst;
+    endfunction
+
+    static function int bank_rows(tuple_t tuple);
+      hash_t h = hash(tuple);
+      int worst = 1;
+      for (int s = 0; s < SLICES; s++) begin
+        if (slice_rows(h, s) > worst) begin
+          worst = slice_rows(h, s);
+        end
+      end
+      return worst;
+    endfunction
+
+    // a flow of the slice that needs three writes to one of its banks
+    static function tuple_t late_flow(int slice);
+      tuple_t tuple;
+      hash_t  h;
+      do begin
+        tuple = random_ipv4();
+        h = hash(tuple);
+      end while (!(selected_slice(h.top) == slice && slice_rows(h, slice) == 3));
+      return tuple;
+    endfunction
+  endclass
 
   function automatic hash_t hash(tuple_t tuple);
-    hash_t result;
-    logic [125:0] sum [3];
-    sum[0] = hash_key(0, tuple.src_addr);
-    sum[1] = hash_key(1, tuple.dst_addr);
-    sum[2] = hash_key(2, portproto(tuple));
-    result.top = sum[0][125:90] ^ sum[1][125:90] ^ sum[2][125:90];
-    for (int key = 0; key < 3; key++) begin
-      for (int s = 0; s < SLICES; s++) begin
-        result.position[key][s] = sum[key][15*s +: 15];
-      end
-    end
-    return result;
+    return flow_hash::hash(tuple);
   endfunction
 
   function automatic int selected_slice(logic [35:0] top);
-    logic [10:0] product = top[35:28] * 11'd6;
-    return int'(product[10:8]);
+    return flow_hash::selected_slice(top);
   endfunction
 
   // beats
@@ -533,6 +587,8 @@ package fidx_tb_pkg;
         return 0;
       end
       expected = replies.pop_front();
+      reply_value[expected.address] = word[63:0];
+      replies_seen++;
       if (word[71:64] != expected.address) begin
         error = $sformatf("reply to register %0d, expected register %0d", word[71:64], expected.address);
         return 0;
@@ -549,8 +605,6 @@ package fidx_tb_pkg;
           return 0;
         end
       end
-      reply_value[expected.address] = word[63:0];
-      replies_seen++;
       return 1;
     endfunction
 
