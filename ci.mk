@@ -10,12 +10,12 @@ ci-model:
 	$(PYTHON) model/check_constants.py
 	$(PYTHON) -m unittest discover -s tests/model
 
-# the testbench on the RTL, with mutants, at both levels
+# the testbench on the RTL, with coverage and mutants, at both levels
 ci-function-slice:
-	$(SIGNOFF) run signoff/fidx_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/ci-fidx_slice
+	$(SIGNOFF) run signoff/fidx_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci-fidx_slice
 
 ci-function-top:
-	$(SIGNOFF) run signoff/fidx.toml --only lock,design,bench,mutants --out $(CI_OUT)/ci-fidx
+	$(SIGNOFF) run signoff/fidx.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci-fidx
 
 # constraints and taps before routing: the slice on its placed database,
 # the top on its synthesized netlist with the slice's placed views

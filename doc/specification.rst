@@ -145,3 +145,11 @@ over the whole die, joins the slices' M6 straps and has its supply pins on M7.
 The static IR drop of 3% per rail is shared as 1% in the slice and 2% in the
 top, since the drops of the two levels add. The SRAMs are counted at 2.5 mW
 for each two-port and 3 mW for each single-port macro, 26 mW per slice.
+
+The top's static IR-drop analysis loads every ``fidx_slice`` instance with the
+slice's own measured power on its workload, SRAMs included, drawn at the
+slice's M6 supply pins. With the SRAMs alone that is 156 mW for the six
+slices, far more than the top's own cells, so an analysis that leaves the
+slices out would not measure the drop across the M7 straps. The sign-off of
+the top takes each slice's power from the slice's own sign-off run, and the
+top's analysis cannot run without it.
