@@ -26,8 +26,7 @@ run that covers it. Run names are those of the top-level testbench
      - Skid of R + 4 entries, ready while at least R are free. Flow request
        FIFO of R + 2 entries with the same rule. The skid carries only the
        bit positions and the marker.
-     - ``workload`` (rate), ``burst``, the queueing model, overflow
-       assertions in the slice
+     - ``workload`` (0.9715 records per cycle at ``QUEUE_DEPTH`` 6), ``burst``, the queueing model, overflow assertions in the slice
    * - 2
      - A record accepted right after a marker was written into the new copy,
        because the swap followed a registered idle flag that was two cycles
@@ -44,14 +43,14 @@ run that covers it. Run names are those of the top-level testbench
      - serious
      - The key is split into pieces of at most 128 bits, each with its own
        constant, and the products are added.
-     - ``hash_pair`` and the model test of the pair
+     - ``hash`` (the x^j p pairs for j = 0, 16 and 160) and the model test of the pair
    * - 4
      - Register replies had no back-pressure, so a burst of reads with
        ``idx_tready`` low lost every reply after the first.
      - serious
      - Reply FIFO of at least R + 2 entries whose room is a term of
        ``rec_tready``.
-     - ``config_burst``: reads in a burst with ``idx_tready`` low mid-drain
+     - ``replies``: 48 reads in a burst with ``idx_tready`` low for 4,000 cycles mid-drain
    * - 5
      - A core reset alone emptied the storage side of the FIFO, dropped a
        presented ``idx_`` beat, cleared the write pointer from a foreign
@@ -60,7 +59,7 @@ run that covers it. Run names are those of the top-level testbench
      - Both FIFO sides are held in reset by a synchronized copy of either
        reset and released together. A presented beat stays until accepted,
        and a cut block is closed by a cut beat.
-     - ``reset_core``, ``reset_stg``, ``reset_both``
+     - ``core_reset``, ``stg_reset`` and ``both_reset``: each reset at 10 ns, swept over a crossing transfer, mid-drain with traffic, with a transfer in the first cycle after release
    * - 6
      - About 790 SRAM input nets per slice need 50 ps of hold. Rev B's 10 ps
        uncertainty would then need a buffer on each, against the 3% of
@@ -102,7 +101,7 @@ run that covers it. Run names are those of the top-level testbench
        Every slice pair's difference map has rank 15 on 32-bit and 40-bit
        keys, and the six maps together have rank 32 and 40.
      - ``model/check_constants.py`` in CI (fails on x, x^2, x^4), and the
-       bench's check that slices' filters differ
+       ``hash`` run, which requires every slice pair's filters to differ
    * - 11
      - The top's IR-drop run could pass with only the top's own cells as
        load, since no limit gives the slices' power, so the drop across the
@@ -120,4 +119,4 @@ run that covers it. Run names are those of the top-level testbench
      - The arbiter takes no word of block N+1 until all six trailers of
        block N are sent. The sixth trailer carries ``idx_tlast``, every word
        carries its block number, and replies are told apart by kind.
-     - ``block_order``
+     - ``ordering``: one slice swaps late behind a single-flow burst, then an early marker, with ``idx_tready`` high 60% of the time
