@@ -52,3 +52,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops and stitches eight chains, with the slices' chains, after global placement; the RTL ties scan_out low"
+
+[[coverage.exclude]]
+module = "fidx_latency"
+text = ["count[p] != 8'hff"]
+reason = "a measurement starts only for a record taken with the pipeline idle, whose busy flags fall within ten cycles, and any later record or marker ends it first, so the count never reaches 255"

@@ -569,6 +569,18 @@ module fidx_tb;
     send(marker_beat());
   endtask
 
+  // Each record ahead of the marker takes three entries of one bank queue of
+  // the slice. From an idle pipeline the top takes about 15 beats back to
+  // back, so a marker late in that run waits behind the longest backlog and
+  // the slice swaps some 20 cycles after the others. It then drains the last
+  // flow entries of the block alone, granted in consecutive cycles.
+  task automatic lone_drain(int slice, int count);
+    for (int i = 0; i < count; i++) begin
+      send(record(flow_hash::heavy_flow(slice, 0)));
+    end
+    send(marker_beat());
+  endtask
+
   // The slice chapter puts an isolated record's flow write at edge 6 and its
   // first bank write at edge 7, with one more edge for each further row that
   // the record sets in one bank.
@@ -635,6 +647,20 @@ module fidx_tb;
                        bank, gap));
       end
     end
+
+    // source and port positions on one row share one queue entry
+    for (int b = 0; b < BANKS; b++) begin
+      tuple = flow_hash::shared_row_flow(b);
+      rows = flow_hash::bank_rows(tuple);
+      send(record(tuple));
+      wait_sent();
+      cycles(30);
+      read_register(REG_LATENCY_BANK, bank);
+      if (bank != 64'(6 + rows)) begin
+        fail($sformatf("LATENCY_BANK reads %0d for a record with two positions on one row of bank %0d, expected %0d",
+                       bank, b, 6 + rows));
+      end
+    end
   endtask
 
   task automatic test_markers();
@@ -662,6 +688,13 @@ module fidx_tb;
     send(dropped_beat());
     send(marker_beat());
     send(record(flows[3]));
+    wait_idle();
+
+    lone_drain(4, 14);
+    wait_idle();
+    lone_drain(4, 13);
+    wait_idle();
+    lone_drain(1, 13);
     wait_idle();
     read_all();
   endtask
@@ -705,6 +738,8 @@ module fidx_tb;
       send(record(flows[$urandom_range(lowest, flows.size() - 1)]));
     end
   endtask
+
+  localparam int COLLISIONS = 32768 + 16;
 
   // Flow 0 stays below the count limit, so a lost record shows in its count.
   // Flow 1 goes past it in another slice.
@@ -760,6 +795,17 @@ module fidx_tb;
       fail("collisions of the burst slice not counted");
     end
     read_all();
+
+    // a collision count past 2^15 in one block
+    flows[2] = other;
+    send(record(flows[0]));
+    feed(COLLISIONS, 2);
+    send(marker_beat());
+    wait_idle();
+    if (stream.seen_trailer[selected_slice(target.top)] != 64'(COLLISIONS)) begin
+      fail($sformatf("trailer of slice %0d reads %0d collisions, expected %0d", selected_slice(target.top),
+                     stream.seen_trailer[selected_slice(target.top)], COLLISIONS));
+    end
   endtask
 
   task automatic test_replies();
@@ -826,9 +872,11 @@ module fidx_tb;
 
   task automatic test_hash();
     tuple_t pair [6];
+    tuple_t placed;
     hash_t  a;
     hash_t  b;
     int     differ;
+    bit     rows_used [int];
     logic [63:0] entry;
     ready_percent = 100;
 
@@ -865,6 +913,18 @@ module fidx_tb;
     for (int i = 0; i < 12; i++) begin
       flows[i] = random_ipv4();
       send(record(flows[i]));
+    end
+
+    // Seven records in a row set bit 57 of bank 3 in slice 2, each on a row
+    // of its own, so every entry of that bank queue carries a source bit.
+    rows_used.delete();
+    for (int i = 0; i < 7; i++) begin
+      do begin
+        placed = flow_hash::placed_flow(2, 3, 57);
+        a = hash(placed);
+      end while (rows_used.exists(int'(a.position[0][2][12:6])));
+      rows_used[int'(a.position[0][2][12:6])] = 1;
+      send(record(placed));
     end
     late_marker(2);
     wait_idle();

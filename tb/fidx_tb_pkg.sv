@@ -182,8 +182,7 @@ package fidx_tb_pkg;
       return worst;
     endfunction
 
-    static function int bank_rows(tuple_t tuple);
-      hash_t h = hash(tuple);
+    static function int worst_rows(hash_t h);
       int worst = 1;
       for (int s = 0; s < SLICES; s++) begin
         if (slice_rows(h, s) > worst) begin
@@ -191,6 +190,10 @@ package fidx_tb_pkg;
         end
       end
       return worst;
+    endfunction
+
+    static function int bank_rows(tuple_t tuple);
+      return worst_rows(hash(tuple));
     endfunction
 
     // a flow of the slice that needs three writes to one of its banks
@@ -201,6 +204,50 @@ package fidx_tb_pkg;
         tuple = random_ipv4();
         h = hash(tuple);
       end while (!(selected_slice(h.top) == slice && slice_rows(h, slice) == 3));
+      return tuple;
+    endfunction
+
+    // a flow of the slice whose three positions take three rows of the bank
+    static function tuple_t heavy_flow(int slice, int bank);
+      tuple_t tuple;
+      hash_t  h;
+      do begin
+        tuple = random_ipv4();
+        h = hash(tuple);
+      end while (!(selected_slice(h.top) == slice && slice_rows(h, slice) == 3
+                   && h.position[0][slice][14:13] == 2'(bank)));
+      return tuple;
+    endfunction
+
+    // a flow whose source and port positions fall on one row of the bank in
+    // some slice, where that row needs the most writes of the record
+    static function tuple_t shared_row_flow(int bank);
+      tuple_t tuple;
+      hash_t  h;
+      bit     found = 0;
+      do begin
+        tuple = random_ipv4();
+        h = hash(tuple);
+        for (int s = 0; s < SLICES; s++) begin
+          if (h.position[0][s][14:13] == 2'(bank) && h.position[2][s][14:6] == h.position[0][s][14:6]
+              && h.position[1][s][14:6] != h.position[0][s][14:6] && slice_rows(h, s) == worst_rows(h)) begin
+            found = 1;
+          end
+        end
+      end while (!found);
+      return tuple;
+    endfunction
+
+    // a flow whose source position sets the bit in the bank of the slice,
+    // with its other two positions in other banks
+    static function tuple_t placed_flow(int slice, int bank, int bit_index);
+      tuple_t tuple;
+      hash_t  h;
+      do begin
+        tuple = random_ipv4();
+        h = hash(tuple);
+      end while (!(h.position[0][slice][14:13] == 2'(bank) && h.position[0][slice][5:0] == 6'(bit_index)
+                   && h.position[1][slice][14:13] != 2'(bank) && h.position[2][slice][14:13] != 2'(bank)));
       return tuple;
     endfunction
   endclass
