@@ -111,7 +111,7 @@ SLICE_CORNERS := ss tt ff
 SLICE_CLOCK_REPORT = $(SHELL) -c 'for corner in $(SLICE_CORNERS); do \
   CLOCK_DB=$(SLICE_BUILD)/$(1).odb CLOCK_CORNER=$$corner $(2) $(OPENROAD) flow/common/clock_report.tcl || exit 1; done'
 
-.PHONY: slice-cts slice-global-route slice-route slice-final slice-gds slice-views slice-signoff
+.PHONY: slice-cts slice-global-route slice-route slice-eco slice-final slice-gds slice-views slice-signoff
 
 slice-cts: slice-place
 	$(SLICE_STAGE) --name 4_cts \
@@ -132,12 +132,18 @@ slice-global-route: slice-cts
 slice-route: slice-global-route
 	$(SLICE_STAGE) --name 5_route \
 	  --inputs flow/fidx_slice/route.tcl $(SLICE_FINISH) $(SLICE_BUILD)/5_1_global_route.odb \
-	  --outputs $(SLICE_BUILD)/5_route.odb \
+	  --outputs $(SLICE_BUILD)/5_route.odb $(SLICE_BUILD)/5_route.spef \
 	  -- $(OPENROAD) flow/fidx_slice/route.tcl
 
-slice-final: slice-route
+slice-eco: slice-route
+	$(SLICE_STAGE) --name 5_2_eco \
+	  --inputs flow/fidx_slice/eco.tcl $(SLICE_FINISH) $(SLICE_BUILD)/5_route.odb $(SLICE_BUILD)/5_route.spef \
+	  --outputs $(SLICE_BUILD)/5_2_eco.odb \
+	  -- $(OPENROAD) flow/fidx_slice/eco.tcl
+
+slice-final: slice-eco
 	$(SLICE_STAGE) --name 6_final \
-	  --inputs flow/fidx_slice/final.tcl $(SLICE_FINISH) $(SLICE_BUILD)/5_route.odb \
+	  --inputs flow/fidx_slice/final.tcl $(SLICE_FINISH) $(SLICE_BUILD)/5_2_eco.odb \
 	  --outputs $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/6_final.v \
 	    $(SLICE_BUILD)/6_final.spef \
 	  -- $(OPENROAD) flow/fidx_slice/final.tcl
@@ -156,7 +162,7 @@ slice-gds: slice-final
 	  --inputs flow/common/gds_picture.py $(SLICE_BUILD)/6_final.gds \
 	  --outputs $(SLICE_BUILD)/6_final.png \
 	  -- env PICTURE_GDS=$(SLICE_BUILD)/6_final.gds PICTURE_PNG=$(SLICE_BUILD)/6_final.png \
-	    PICTURE_LYP=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp klayout -zz -r flow/common/gds_picture.py
+	    klayout -zz -r flow/common/gds_picture.py
 
 # Views for the top, one corner to a session. SLICE_VIEW_STAGE=4_cts gives an
 # early set from the clock tree, with estimated wires.

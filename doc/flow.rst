@@ -4,8 +4,8 @@ Physical flow of the slice
 The slice ``fidx_slice`` is hardened once and placed six times by the top. Its
 netlist comes from the ORFS synthesis step, and every later step is a Tcl
 script of the project that OpenROAD runs on the database of the step before.
-The flow ends, for now, with a detailed placement at the slow corner. The
-clock tree, routing and the hand-off views follow later.
+The flow ends with the routed database, its GDS and the views that the top
+reads.
 
 Stages
 ------
@@ -65,8 +65,37 @@ short list of figures (``reports/STAGE.metrics``).
      - ``flow/common/picture.sh``
      - ``3_place.odb``, ``3_place.png``
      - the placed database and its picture
+   * - ``4_cts``
+     - ``cts.tcl``
+     - ``4_cts.odb``
+     - clock tree, setup and hold repair at two corners
+   * - ``5_1_global_route``
+     - ``global_route.tcl``
+     - ``5_1_global_route.odb``
+     - global route, repair on its parasitics, fill
+   * - ``5_route``
+     - ``route.tcl``
+     - ``5_route.odb``, ``5_route.spef``
+     - detailed route and extraction
+   * - ``5_2_eco``
+     - ``eco.tcl``
+     - ``5_2_eco.odb``
+     - repair on the extracted wires, routed again where changed
+   * - ``6_final``
+     - ``final.tcl``
+     - ``6_final.odb``, ``.def``, ``.v``, ``.spef``
+     - final database, netlist and parasitics
+   * - ``6_final_gds``
+     - ``gds.tcl``
+     - ``6_final.gds``, ``6_final.png``
+     - KLayout stream-out and a picture of the routing
+   * - ``views``
+     - ``views.tcl``
+     - ``views/``
+     - abstract and timing views for the top
 
-``make slice-place`` runs the whole sequence. A stage runs again only when the
+``make slice-place`` runs the sequence to the placed database, and
+``make slice-views`` the whole of it. A stage runs again only when the
 content of one of its inputs has changed: ``flow/common/stage.py`` keeps a
 SHA-256 key for each stage in ``build/slice/stamps``, taken over the stage's
 script, the settings, the SDC, the shared Tcl and the database it reads. A
@@ -78,7 +107,10 @@ runs repeat exactly.
 
 Settings of the placement stages stand in ``flow/fidx_slice/settings.tcl``,
 grouped by stage, and the synthesis settings in
-``flow/fidx_slice/config.mk``.
+``flow/fidx_slice/config.mk``. The stages from the clock tree on also read
+``flow/fidx_slice/settings_finish.tcl`` and ``flow/common/finish.tcl``, which
+the placement stages don't, so that a change there never places the slice
+again.
 
 Constraints
 -----------
@@ -427,6 +459,13 @@ joins them to its own M5 straps, and those to the M6 straps that pass over the
 row. The grid ends on M6, so no via needs a cut pitch of its own. The top
 joins the slice on its M6 pins from its M7 straps.
 
+The core grid keeps 2 um away from each SRAM on its west, east and north
+sides, and only 1 um on its south side. The last row under an SRAM ends at the
+edge of the 2 um halo, and with a full halo on the grid the M5 straps stopped
+exactly at that row's top rail, which then had one via to M5 where the other
+rails had nine. Sign-off read its static drop as 1.09% against the limit of
+1%.
+
 Scan
 ----
 
@@ -453,13 +492,176 @@ Placement and repair
    * - global placement
      - ``global_placement -timing_driven -density 0.60``
    * - repair
-     - ``repair_design``, ``repair_tie_fanout`` (2 um apart),
+     - ``buffer_ports -inputs``, ``repair_design``, ``repair_tie_fanout``
+       (2 um apart),
        ``repair_timing -setup -repair_tns 100`` at the slow corner
    * - detailed placement
      - ``detailed_placement``, ``optimize_mirroring``, ``check_placement``
 
 Routing uses M2 to M6. Only the slow corner (SS, 0.63 V, 100 C) is loaded in
 these stages, and hold is left to the stages after the clock tree.
+
+Corners
+-------
+
+The stages from the clock tree on load more than one corner. Each corner
+reads the platform's NLDM libraries of all three threshold voltages and the
+typical SRAM models, which the SDC derates by 10%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Libraries
+     - Supply, temperature
+     - Used for
+   * - ``ss``
+     - ``WC_NLDM_LIB_FILES``
+     - 0.63 V, 100 C
+     - setup repair, views
+   * - ``tt``
+     - ``TC_NLDM_LIB_FILES``
+     - 0.70 V, 0 C
+     - clock slew, views
+   * - ``ff``
+     - ``BC_NLDM_LIB_FILES``
+     - 0.77 V, 25 C
+     - hold repair, views
+
+Repair sees ``ss`` and ``ff`` together in one session. Reports and views that
+compare corners are written one corner to a session, as sign-off times them.
+
+Clock tree
+----------
+
+The tree is built in ``4_cts`` by ``clock_tree_synthesis`` on the placed
+database, with ``BUFx24_ASAP7_75t_L`` at the root and ``BUFx12_ASAP7_75t_L``
+everywhere else. Registers are clustered by at most 20 within 40 um. The
+clock wires are estimated as M5 (19.3 ohm/um) instead of the platform's
+average clock wire (51.4 ohm/um), which is closer to where the router puts
+them and keeps the builder from adding buffers for resistance that isn't
+there.
+
+Of the 3,788 registers, 3,433 sit behind the 30 clock gates (``ICGx1_ASAP7_75t_R``). The
+builder gives each gate a subtree and balances the gated branches against the
+free ones by a chain of delay buffers (``delaybuf_*``) in the free trunk.
+
+Each SRAM clock pin loads 25 fF, as much as 40 flops, and lies near the north
+end of its channel, 35 um (banks) or 42 um (flow tables) from the nearest
+row. The macro sinks are clustered by two within 4 um, which gives every SRAM
+a leaf buffer of its own below its pin edge, and the builder balances those
+leaves against the registers. A leaf that drives both pins of a bank leaves
+them at 130 ps of slew at the slow corner, over the SDC's limit of 120 ps, so
+each SRAM clock pin then gets a buffer of its own beside its leaf buffer
+(``buffer_macro_clock_pins`` in ``flow/common/finish.tcl``), and the wire
+from that buffer to the pin is routed at twice the width and spacing
+(``macro_clock``). The SRAMs then
+arrive a few picoseconds ahead of the register mean, which eases their 50 ps
+hold and costs the write paths as much.
+
+Taking the SRAM pins off the clock before the tree and hanging each SRAM on a
+buffer of its own off the register tree afterwards left them 75 ps behind the
+registers at the typical corner, because the long wire and the 50 fF of a
+bank's two pins come on top of a leaf's delay. That was not kept.
+
+Once the tree stands, ``clock_tree_built`` is set and the SDC is read again,
+so that the port delays count from the mean register arrival. Setup is then
+repaired with no margin and hold with a margin of 12 ps, with ``ss`` and ``ff``
+loaded, and ``repair_design`` runs last, because the hold buffers on the long
+SRAM input wires break the slew limit. Hold inside a block reads 4 to 6 ps worse in flat timing at the top
+than in the block alone, and the SDC's 5 ps hold uncertainty is already in
+every check, so 12 ps leaves 6 ps or more for the change from estimated wires
+to extracted parasitics. The SRAMs' 50 ps hold is met by buffers on their
+inputs, which is why the logic band below the macro row is not filled beyond
+the target of the floorplan.
+
+``flow/common/clock_report.tcl`` measures the tree at one corner a session,
+with the estimated wires after ``4_cts`` and the extracted SPEF after
+``6_final``. A pin's latency is taken midway between its early and late
+arrival, as sign-off takes it, and clock gates are left out. Its reports are
+``reports/STAGE.clock_CORNER.rpt``. The clock slew at the register clock pins
+at the typical corner must be at most 60 ps. The SRAM clock pins are not
+held to that limit, since their Liberty models accept any slew.
+
+Routing
+-------
+
+``5_1_global_route`` routes the placed tree globally on M2 to M6, with the
+clock nets on M4 to M6 and every layer's capacity reduced by 25%. A route with
+overflow stops the flow, and the congestion report is written to
+``reports/5_1_global_route.congestion.rpt``. Slew, setup and hold are then
+repaired on the global routes, with the same margins and corners as after the
+tree, and the changed nets are routed again incrementally. The buffers that
+repair puts beside an SRAM pin land in a channel, and legalizing moves them
+back to the rows, up to 35 um away, which breaks the slew limit again. The
+repair therefore runs in rounds, each on the wires of the round before, until
+no slew violation and no setup violation is left, three rounds at most. The fill and
+decap cells of all three threshold voltages fill every row before detailed
+routing, so that no spacer lands beside a finished wire and the detailed
+placer finds a filler for each implant.
+
+``5_route`` runs ``detailed_route`` with six threads and at most 64
+iterations. The stage fails on any DRC marker that the router leaves. ASAP7
+has no antenna rules, so no antenna repair is run. The routed wires are then
+extracted by OpenRCX into ``5_route.spef``.
+
+``5_2_eco`` repairs slew, setup and hold once more on the extracted wires,
+since setup at the slow corner moves by some picoseconds either way from the
+global-route estimate and a few SRAM input nets come out over the slew limit.
+Setup is repaired with a margin of 5 ps, as room for sign-off's own
+extraction. The fill is taken out for the repair and placed again afterwards.
+Every net of a cell that is new, resized or moved loses its wires, and the
+router takes those nets up again from the incremental global routes. The
+stage fails on any DRC marker, as ``5_route`` does.
+
+Final database and GDS
+----------------------
+
+``6_final`` reads ``5_2_eco.odb``, connects the supplies of every cell once
+more and writes the
+final database, its DEF, a Verilog netlist without fill and taps
+(``6_final.v``) and a SPEF from OpenRCX with the platform's rules. ASAP7 has
+a single set of extraction rules, so one SPEF serves all three corners. It is
+read back with ``read_spef -corner`` for each corner, because the extraction
+annotates only one corner of a session, which leaves the others without
+wires.
+
+``flow/fidx_slice/gds.tcl`` streams the GDS the ORFS way: a KLayout
+technology file is made from the platform's ``asap7.lyt`` with the technology,
+cell and SRAM LEFs, and ``def2stream.py`` merges the DEF with the cells' GDS.
+The technology file names its LEFs relative to the DEF's folder, because a
+stream made elsewhere loses its vias with only a warning. The SRAM abstracts
+have no layout, so ``GDS_ALLOW_EMPTY`` is ``fake.*``. Pins are written on
+datatype 251, as the ``.lyt`` maps them and as sign-off reads them.
+
+Views
+-----
+
+``flow/fidx_slice/views.tcl`` writes the slice's abstract and timing views
+for the top into ``build/slice/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``fidx_slice.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - ``fidx_slice_ss.lib``, ``fidx_slice_tt.lib``, ``fidx_slice_ff.lib``
+     - ``write_timing_model`` at each corner
+   * - ``SOURCE``
+     - the database the views were written from
+
+Each Liberty view is written in a session of its own, with one corner loaded,
+because with several corners loaded every view gets the slow clock-to-output.
+The SDC is read in the ``flow`` mode, so that the scan pins keep their arcs,
+with ``sdc_views`` set so that the driving cell is left out. The driving cell
+of the clock port would otherwise be counted into every arc, about 25 ps. The
+clock's source latency is set to 0, since the top adds its own. The views of
+``6_final`` use its SPEF. ``make slice-views SLICE_VIEW_STAGE=4_cts`` writes an
+early set from the clock tree, with estimated wires, for the top to start on.
+Their latency is some picoseconds off the routed slice's, so the top must
+read the final set before its own tree is balanced.
 
 Checks
 ------
@@ -531,6 +733,19 @@ Make targets
      - the planted faults
    * - ``slice-early``
      - ``signoff run signoff/fidx_slice.toml --early`` on ``3_place.odb``
+   * - ``slice-cts``
+     - the clock tree and its clock reports
+   * - ``slice-global-route``, ``slice-route``, ``slice-eco``
+     - global and detailed routing, and the repair on the routed wires
+   * - ``slice-final``
+     - the final database, netlist, SPEF and clock reports
+   * - ``slice-gds``
+     - the GDS and its picture
+   * - ``slice-views``
+     - the views of ``SLICE_VIEW_STAGE`` (``6_final``, or ``4_cts`` for an
+       early set)
+   * - ``slice-signoff``
+     - the whole sign-off of the slice into ``build/signoff/fidx_slice``
 
 The top level's targets stand in ``flow/fidx/rules.mk``, which the Makefile
 includes.

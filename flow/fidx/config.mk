@@ -4,7 +4,9 @@ export PLATFORM        = asap7
 
 PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
 TOP_BUILD ?= $(PROJECT_ROOT)/build/top
-TOP_SLICE_VIEWS ?= $(TOP_BUILD)/abstract
+SLICE_VIEWS ?= $(PROJECT_ROOT)/build/slice/views
+TOP_SLICE_LEF ?= $(TOP_BUILD)/abstract/fidx_slice.lef
+TOP_SLICE_LIB_DIR ?= $(if $(wildcard $(SLICE_VIEWS)/fidx_slice_ss.lib),$(SLICE_VIEWS),$(TOP_BUILD)/abstract)
 
 # sources
 # The slice is a hardened block here, known from its Liberty alone, so its RTL and
@@ -18,8 +20,10 @@ export VERILOG_FILES ?= $(PROJECT_ROOT)/rtl/fidx_pkg.sv \
 export SDC_FILE = $(PROJECT_ROOT)/constraints/fidx.sdc
 
 # slice views
-export ADDITIONAL_LEFS = $(TOP_SLICE_VIEWS)/fidx_slice.lef
-export ADDITIONAL_LIBS = $(TOP_SLICE_VIEWS)/fidx_slice_ss.lib
+# The abstract is the top's own (see slice_views.tcl). The Liberty views are the
+# slice's once it has written them, else those written beside the abstract.
+export ADDITIONAL_LEFS = $(TOP_SLICE_LEF)
+export ADDITIONAL_LIBS = $(TOP_SLICE_LIB_DIR)/fidx_slice_ss.lib
 
 # synthesis
 export CORNER                  = WC

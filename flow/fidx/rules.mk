@@ -1,9 +1,17 @@
 TOP_BUILD := build/top
-TOP_CORES := 4
+TOP_CORES := 6
 TOP_OPENROAD := openroad -exit -no_init -threads $(TOP_CORES)
 TOP_STAGE := $(PYTHON) flow/common/stage.py --build $(TOP_BUILD)
+
+# slice views
+# The abstract is always the top's own, written from the newest slice database.
+# The Liberty views are the slice's own from build/slice/views once they exist,
+# and until then those written beside the abstract from the same database.
 TOP_VIEWS := $(TOP_BUILD)/abstract
-TOP_VIEW_FILES := $(TOP_VIEWS)/fidx_slice.lef $(addprefix $(TOP_VIEWS)/fidx_slice_,ss.lib tt.lib ff.lib)
+TOP_VIEWS_WRITTEN := $(TOP_VIEWS)/fidx_slice.lef $(addprefix $(TOP_VIEWS)/fidx_slice_,ss.lib tt.lib ff.lib)
+TOP_SLICE_VIEWS := build/slice/views
+TOP_LIB_DIR ?= $(if $(wildcard $(TOP_SLICE_VIEWS)/fidx_slice_ss.lib),$(TOP_SLICE_VIEWS),$(TOP_VIEWS))
+TOP_VIEW_FILES := $(TOP_VIEWS)/fidx_slice.lef $(addprefix $(TOP_LIB_DIR)/fidx_slice_,ss.lib tt.lib ff.lib)
 TOP_RTL := rtl/fidx_pkg.sv $(filter-out %/fidx_ram_1p_256x64.sv %/fidx_ram_2p_128x64.sv,$(sort $(wildcard rtl/lib/*.sv))) \
            $(sort $(wildcard rtl/top/*.sv)) rtl/fidx.sv
 TOP_COMMON := flow/fidx/settings.tcl flow/common/load.tcl constraints/fidx.sdc $(TOP_BUILD)/orfs_vars.tcl $(TOP_VIEW_FILES)
@@ -12,15 +20,15 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
 TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/flow/fidx/config.mk \
             WORK_HOME=$(CURDIR)/$(TOP_BUILD)/orfs NUM_CORES=$(TOP_CORES) \
-            TOP_SLICE_VIEWS=$(CURDIR)/$(TOP_VIEWS) "DONT_USE_CELLS=$(TOP_DONT_USE)"
+            TOP_SLICE_LEF=$(CURDIR)/$(TOP_VIEWS)/fidx_slice.lef TOP_SLICE_LIB_DIR=$(CURDIR)/$(TOP_LIB_DIR) \
+            "DONT_USE_CELLS=$(TOP_DONT_USE)"
 TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/fidx/base
 
-# The slice is a hardened block here, seen through its abstract and timing
-# views. Until the top's clock tree is built they come from the placed slice, so
-# that both levels are timed with ideal clocks; TOP_SLICE_DB names another
-# database and TOP_SLICE_TARGET the target that builds it.
-TOP_SLICE_DB ?= build/slice/3_place.odb
-TOP_SLICE_TARGET ?= slice-place
+# The views are written from the furthest slice database there is. The top
+# builds none of the slice's stages, since those are run from the slice's own
+# targets; TOP_SLICE_TARGET can name one to chain them.
+TOP_SLICE_DB ?= $(firstword $(wildcard $(addprefix build/slice/,6_final.odb 4_cts.odb 3_place.odb)))
+TOP_SLICE_TARGET ?=
 TOP_VIEWS_TARGET ?= top-views
 
 .PHONY: top-views top-synth top-floorplan top-macros top-pins top-taps top-pdn \
@@ -29,7 +37,7 @@ TOP_VIEWS_TARGET ?= top-views
 top-views: $(TOP_SLICE_TARGET)
 	$(TOP_STAGE) --name 0_slice_views \
 	  --inputs flow/fidx/slice_views.tcl constraints/fidx_slice.sdc build/slice/orfs_vars.tcl $(TOP_SLICE_DB) \
-	  --outputs $(TOP_VIEW_FILES) \
+	  --outputs $(TOP_VIEWS_WRITTEN) \
 	  -- $(SHELL) -c 'for corner in ss tt ff; do \
 	       SLICE_VIEW_DB=$(TOP_SLICE_DB) SLICE_VIEW_CORNER=$$corner $(TOP_OPENROAD) flow/fidx/slice_views.tcl || exit 1; done'
 
@@ -127,3 +135,71 @@ top-route-estimate: top-detail-place
 	  --inputs flow/fidx/route_estimate.tcl $(TOP_COMMON) $(TOP_BUILD)/3_4_detail_place.odb \
 	  --outputs $(TOP_BUILD)/reports/3_5_route_estimate.metrics \
 	  -- $(TOP_OPENROAD) flow/fidx/route_estimate.tcl
+
+# clock tree, routing and hand-off
+# The stages after placement also read settings_finish.tcl, so that their
+# settings change without placing the top again.
+TOP_FINISH := flow/fidx/settings_finish.tcl flow/fidx/corners.tcl flow/common/finish.tcl $(TOP_COMMON)
+TOP_CORNERS := ss tt ff
+TOP_CLOCK_REPORT = $(SHELL) -c 'for corner in $(TOP_CORNERS); do \
+  CLOCK_DB=$(TOP_BUILD)/$(1).odb CLOCK_CORNER=$$corner $(2) $(TOP_OPENROAD) flow/fidx/clock_report.tcl || exit 1; done'
+
+.PHONY: top-cts top-global-route top-route top-final top-gds top-flat-timing top-signoff
+
+top-cts: top-place
+	$(TOP_STAGE) --name 4_cts \
+	  --inputs flow/fidx/cts.tcl $(TOP_FINISH) $(TOP_BUILD)/3_place.odb \
+	  --outputs $(TOP_BUILD)/4_cts.odb \
+	  -- $(TOP_OPENROAD) flow/fidx/cts.tcl
+	$(TOP_STAGE) --name 4_cts_clock \
+	  --inputs flow/fidx/clock_report.tcl $(TOP_FINISH) $(TOP_BUILD)/4_cts.odb \
+	  --outputs $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/4_cts.clock_$(corner).rpt) \
+	  -- $(call TOP_CLOCK_REPORT,4_cts)
+
+top-global-route: top-cts
+	$(TOP_STAGE) --name 5_1_global_route \
+	  --inputs flow/fidx/global_route.tcl $(TOP_FINISH) $(TOP_BUILD)/4_cts.odb \
+	  --outputs $(TOP_BUILD)/5_1_global_route.odb \
+	  -- $(TOP_OPENROAD) flow/fidx/global_route.tcl
+
+top-route: top-global-route
+	$(TOP_STAGE) --name 5_route \
+	  --inputs flow/fidx/route.tcl $(TOP_FINISH) $(TOP_BUILD)/5_1_global_route.odb \
+	  --outputs $(TOP_BUILD)/5_route.odb \
+	  -- $(TOP_OPENROAD) flow/fidx/route.tcl
+
+top-final: top-route
+	$(TOP_STAGE) --name 6_final \
+	  --inputs flow/fidx/final.tcl $(TOP_FINISH) $(TOP_BUILD)/5_route.odb \
+	  --outputs $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef \
+	  -- $(TOP_OPENROAD) flow/fidx/final.tcl
+	$(TOP_STAGE) --name 6_final_clock \
+	  --inputs flow/fidx/clock_report.tcl $(TOP_FINISH) $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef \
+	  --outputs $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/6_final.clock_$(corner).rpt) \
+	  -- $(call TOP_CLOCK_REPORT,6_final,CLOCK_SPEF=$(TOP_BUILD)/6_final.spef)
+
+top-gds: top-final
+	$(TOP_STAGE) --name 6_final_gds \
+	  --inputs flow/fidx/gds.tcl flow/fidx/settings.tcl flow/fidx/settings_finish.tcl \
+	    $(TOP_BUILD)/orfs_vars.tcl $(TOP_BUILD)/6_final.def build/slice/6_final.gds \
+	  --outputs $(TOP_BUILD)/6_final.gds \
+	  -- tclsh flow/fidx/gds.tcl
+	$(TOP_STAGE) --name 6_final_picture \
+	  --inputs flow/common/gds_picture.py $(TOP_BUILD)/6_final.gds \
+	  --outputs $(TOP_BUILD)/6_final.png \
+	  -- env PICTURE_GDS=$(TOP_BUILD)/6_final.gds PICTURE_PNG=$(TOP_BUILD)/6_final.png \
+	    PICTURE_LYP=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp klayout -zz -r flow/common/gds_picture.py
+
+# flat timing of both levels, one corner and mode to a session
+TOP_FLAT_SESSIONS := ss:func ss:shift ff:func ff:shift
+top-flat-timing: top-final
+	$(TOP_STAGE) --name flat_timing \
+	  --inputs flow/fidx/flat_timing.tcl flow/fidx/settings.tcl constraints/fidx.sdc $(TOP_BUILD)/orfs_vars.tcl \
+	    $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef build/slice/6_final.v build/slice/6_final.spef \
+	  --outputs $(foreach session,$(TOP_FLAT_SESSIONS),$(TOP_BUILD)/reports/flat_$(subst :,_,$(session)).rpt) \
+	  -- $(SHELL) -c 'status=0; for session in $(TOP_FLAT_SESSIONS); do \
+	       FLAT_CORNER=$${session%:*} FLAT_MODE=$${session#*:} sta -no_init -exit flow/fidx/flat_timing.tcl || status=1; \
+	     done; exit $$status'
+
+top-signoff: top-gds
+	signoff run signoff/fidx.toml --out build/signoff/fidx > $(TOP_BUILD)/signoff_full.log 2>&1

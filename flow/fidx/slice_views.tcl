@@ -21,40 +21,57 @@ foreach library $libraries {
 }
 read_db $::env(SLICE_VIEW_DB)
 
-# The views are written in the flow's own mode, where scan_en is free, so that
-# the scan pins keep their arcs. The driver of the slice SDC is left out,
-# because it would be counted into every arc of the view.
+# These Liberty views are the fallback while the slice has none of its own.
+# They are written in the flow's own mode, where scan_en is free, so that the
+# scan pins keep their arcs, and without the slice SDC's driving cell, which
+# would otherwise be counted into every arc.
 set ::sdc_mode flow
 set ::sdc_views 1
+set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 read_sdc constraints/fidx_slice.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
-
+set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name fidx_slice_$corner $views/fidx_slice_$corner.lib
+
+proc read_text {name} {
+  set stream [open $name]
+  set text [read $stream]
+  close $stream
+  return $text
+}
+
+proc obstruction_layer {text layer} {
+  set obstructions [string range $text [string first "\n  OBS\n" $text] end]
+  set pattern "\n    LAYER $layer ;\n((?: +RECT \[^\n\]+\n)+)"
+  if {![regexp $pattern $obstructions -> rectangles]} {
+    return ""
+  }
+  return $rectangles
+}
+
 if {$corner eq "ss"} {
   # abstract
-  # The global router takes M7 as blocked wherever the abstract blocks M6, so a
-  # slice covered by an M6 blockage would send the north row's buses around the
-  # slices instead of over them. Until the slice is routed, its only M6 metal is
-  # its supply straps, which the abstract already holds as pins, so the M6
-  # blockage is left out. A routed slice keeps it.
-  write_abstract_lef -bloat_occupied_layers $views/fidx_slice.lef
-  set wired 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      incr wired
-    }
+  # The global router takes M7 as blocked wherever the abstract blocks M6, so an
+  # M6 blockage over the whole outline sends the north row's buses round the
+  # slices. M1 to M5 keep the blockage over the occupied area, which also covers
+  # the cells' own metal that an exact abstract leaves out, and M6 gets the exact
+  # shapes of the slice's wires and straps.
+  set bloated $views/fidx_slice.bloated.lef
+  set exact $views/fidx_slice.exact.lef
+  write_abstract_lef -bloat_occupied_layers $bloated
+  write_abstract_lef $exact
+
+  set text [read_text $bloated]
+  set m6_shapes [obstruction_layer [read_text $exact] M6]
+  set blockage "\n    LAYER M6 ;\n( +RECT \[^\n\]+\n)+"
+  set replacement [expr {$m6_shapes eq "" ? "\n" : "\n    LAYER M6 ;\n$m6_shapes"}]
+  if {![regsub $blockage $text [string map {\\ \\\\ & \\&} $replacement] text]} {
+    error "slice views: no M6 blockage in the abstract"
   }
-  if {!$wired} {
-    set stream [open $views/fidx_slice.lef]
-    set text [read $stream]
-    close $stream
-    set blockage {\n    LAYER M6 ;\n( +RECT [^\n]+\n)+}
-    if {![regsub $blockage $text "\n" text]} {
-      error "slice views: no M6 blockage in the abstract"
-    }
-    set stream [open $views/fidx_slice.lef w]
-    puts -nonewline $stream $text
-    close $stream
-  }
+  set stream [open $views/fidx_slice.lef w]
+  puts -nonewline $stream $text
+  close $stream
+  file delete $bloated $exact
+  puts "slice views: [regexp -all {RECT} $m6_shapes] M6 obstruction shapes"
 }

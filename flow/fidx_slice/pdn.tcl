@@ -23,8 +23,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 # SRAM grid
 # The SRAM supply pins are M4 stripes across the whole macro, reached by M5
 # straps over the macro and from there by the core grid's M6 straps.
+# The core straps stop short of the south halo, so that they still cross the
+# rail on the top edge of the last row under each macro.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells [list $bank_macro $table_macro] \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $macro_halo $sram_grid_south_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid sram -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
   -pitch $macro_strap_pitch -offset [expr {$macro_strap_pitch / 2}]
 add_pdn_connect -grid sram -layers {M4 M5}

@@ -4,6 +4,8 @@ source flow/common/load.tcl
 open_stage 3_2_scan
 estimate_parasitics -placement
 
+# sign-off wants a buffer between every switching port and the logic
+buffer_ports -inputs
 repair_design
 repair_tie_fanout -separation 2.0 [lindex $::env(TIEHI_CELL_AND_PORT) 0]/[lindex $::env(TIEHI_CELL_AND_PORT) 1]
 repair_tie_fanout -separation 2.0 [lindex $::env(TIELO_CELL_AND_PORT) 0]/[lindex $::env(TIELO_CELL_AND_PORT) 1]

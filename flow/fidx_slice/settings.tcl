@@ -33,6 +33,7 @@ set m6_strap_spacing 0.096
 set m6_strap_pitch 5.4
 set m6_strap_offset 0.513
 set macro_strap_pitch 2.7
+set sram_grid_south_halo 1.0
 
 # placement and repair
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}

@@ -1,0 +1,179 @@
+source flow/fidx/settings.tcl
+source flow/fidx/settings_finish.tcl
+source flow/common/load.tcl
+source flow/common/finish.tcl
+source flow/fidx/corners.tcl
+
+open_finish_stage 3_place $repair_corners
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_net [$block findNet core_clk]
+
+proc microns {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc new_clock_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc place_buffer {master name x y input} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [microns $x] [microns $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [new_clock_net ${name}_out]
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# a buffer in front of the given input pins, placed beside the first of them
+proc delay_pins {iterms master name} {
+  set input [[lindex $iterms 0] getNet]
+  set box [[lindex $iterms 0] getBBox]
+  set x [expr {double([$box xMin]) / $::dbu}]
+  set y [expr {double([$box yMin]) / $::dbu}]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  set output [place_buffer $master $name $x $y $input]
+  foreach iterm $iterms {
+    $iterm connect $output
+  }
+}
+
+# register tree
+# The slices' clock pins are taken off the clock while the tree builder runs.
+# It would put them on one macro tree with the top's clock gates, cluster them
+# and delay every register to the slowest of them (600 ps of insertion and
+# 120 ps of skew at SS).
+set slices [macro_instances $block]
+foreach inst $slices {
+  [$inst findITerm core_clk] disconnect
+}
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+# The builder leaves a few leaf clusters 120 um wide, whose far registers see
+# 80 ps of clock slew at TT against the 60 ps that sign-off allows.
+repair_clock_nets -max_wire_length $clock_max_wire
+set register_roots [lmap iterm [$clock_net getITerms] {expr {$iterm}}]
+
+# slice trunk
+# A root buffer at the clock pin drives a buffer at each column on the north
+# side of the strip. Each column buffer drives a bend buffer and a leaf buffer
+# for each of its two slices, the north ones in the row channel. The north
+# pins lie 112 um of wire further out, so each south bend is moved aside by
+# half of that and the wire runs back to its leaf. The middle column's buffer
+# stands half a column west of its pins for the same reason, since the outer
+# columns hang 156 um from the root. Wire then makes up most of the difference
+# at every corner, and delay buffers only the rest, while every slice pin is
+# driven from a leaf right beside it.
+set pin_box [lindex [[$block findBTerm core_clk] getBPins] 0]
+set root_x [expr {double([[$pin_box getBBox] xMin]) / $dbu}]
+set trunk [place_buffer $slice_root_buffer clock_slice_root $root_x $slice_root_y $clock_net]
+foreach inst $slices {
+  regexp {_([0-9]+)$} [$inst getName] -> number
+  set pin [$inst findITerm core_clk]
+  set x [expr {double([[$pin getBBox] xMin]) / $dbu}]
+  set y [expr {double([[$pin getBBox] yMin]) / $dbu}]
+  set leaf_y [expr {$y - $slice_halo - $slice_leaf_gap}]
+  set column [expr {$number / 2}]
+  set bend_x $x
+  if {$number % 2 == 0} {
+    set column_x [expr {$column == 1 ? $x - $slice_middle_column_shift : $x}]
+    set column_net($column) [place_buffer $slice_column_buffer clock_slice_column_$column \
+      $column_x $slice_column_y $trunk]
+    set bend_x [expr {$column == 2 ? $x - $slice_south_leaf_shift : $x + $slice_south_leaf_shift}]
+  }
+  set bend [place_buffer $slice_bend_buffer clock_slice_bend_$number $bend_x $leaf_y $column_net($column)]
+  $pin connect [place_buffer $slice_leaf_buffer clock_slice_leaf_$number $x $leaf_y $bend]
+}
+detailed_placement
+
+# balance
+# The slice registers are clocked at the arrival on the slice pin plus the
+# slice's own insertion delay from its view. The slices are first brought
+# level with the latest of them as first measured, by delay in front of their
+# bends, and then
+# the register tree or the slice trunk is delayed as a whole until the slices
+# meet the mean of the top's core_clk registers. The balance is struck at the
+# fast corner, where hold is repaired. The top's tree slows down more than the
+# slice trunk and the slice's own tree towards the slow corner, which leaves
+# the slices early there, to the benefit of the slice outputs, the longest
+# paths of the top.
+set clock_tree_built 1
+read_sdc $sdc_file
+source flow/fidx/clock_balance.tcl
+set insertion {}
+foreach corner $balance_corners {
+  dict set insertion $corner [slice_insertion [lindex [corner_libraries $corner] end]]
+}
+
+proc mean_offsets {slices insertion} {
+  set sums [dict create]
+  foreach inst $slices {
+    dict set sums $inst 0.0
+  }
+  dict for {corner tree} $insertion {
+    lassign [clock_offsets $slices $tree $corner] register_mean offsets
+    dict for {inst offset} $offsets {
+      dict set sums $inst [expr {[dict get $sums $inst] + $offset / [dict size $insertion]}]
+    }
+  }
+  return $sums
+}
+
+estimate_parasitics -placement
+set latest [tcl::mathfunc::max {*}[dict values [mean_offsets $slices $insertion]]]
+for {set step 0} {$step < $balance_steps} {incr step} {
+  estimate_parasitics -placement
+  set offsets [mean_offsets $slices $insertion]
+  set moved 0
+  dict for {inst offset} $offsets {
+    if {$latest - $offset > $balance_tolerance} {
+      set bend_input [[$block findInst [regsub {u_slice_} [$inst getName] clock_slice_bend_]] findITerm A]
+      delay_pins [list $bend_input] $balance_buffer clock_slice_delay_[$inst getName]_$step
+      incr moved
+    }
+  }
+  puts "balance: [lmap offset [dict values $offsets] {format %+.1f $offset}] ps, $moved delayed"
+  if {!$moved} break
+}
+set slice_root_input [[$block findInst clock_slice_root] findITerm A]
+for {set step 0} {$step < $balance_steps} {incr step} {
+  estimate_parasitics -placement
+  set offsets [mean_offsets $slices $insertion]
+  set slice_mean [expr {[tcl::mathop::+ {*}[dict values $offsets]] / [llength $slices]}]
+  puts [format "balance: slices %+.1f ps from the registers on average" $slice_mean]
+  if {$slice_mean > $balance_tolerance} {
+    delay_pins $register_roots $balance_buffer clock_register_delay_$step
+  } elseif {$slice_mean < -$balance_tolerance} {
+    delay_pins [list $slice_root_input] $balance_buffer clock_slice_trunk_delay_$step
+  } else {
+    break
+  }
+}
+detailed_placement
+
+# port budgets against the mean register arrival
+read_sdc $sdc_file
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_wns
+report_worst_slack -min
+
+# repair at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+optimize_mirroring
+check_placement
+
+close_finish_stage 4_cts
+estimate_parasitics -placement
+report_finish_stage 4_cts

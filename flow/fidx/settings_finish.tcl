@@ -1,0 +1,32 @@
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set clock_max_wire 50
+set slice_root_buffer BUFx24_ASAP7_75t_L
+set slice_column_buffer BUFx24_ASAP7_75t_L
+set slice_bend_buffer BUFx12_ASAP7_75t_L
+set slice_leaf_buffer BUFx12_ASAP7_75t_L
+set slice_root_y 1.5
+set slice_column_y 26.0
+set slice_leaf_gap 1.0
+set slice_middle_column_shift 78.0
+set slice_south_leaf_shift 56.0
+set balance_buffer BUFx4_ASAP7_75t_L
+set balance_corners {ff}
+set balance_steps 16
+set balance_tolerance 10.0
+set repair_corners {ss ff}
+set report_corners {ss tt ff}
+set hold_margin 10.0
+set hold_buffer_percent 40
+
+# routing
+set clock_min_routing_layer M4
+set layer_adjustment 0.25
+set route_end_iteration 64
+
+# final
+set gds_allow_empty {fake.*}

@@ -1,0 +1,67 @@
+source flow/fidx_slice/settings.tcl
+source flow/fidx_slice/settings_finish.tcl
+source flow/common/load.tcl
+source flow/common/finish.tcl
+
+set clock_tree_built 1
+open_finish_stage 5_route $repair_corners
+set_routing_layers -clock $clock_min_routing_layer-$max_routing_layer
+set block [ord::get_db_block]
+
+foreach corner $repair_corners {
+  read_spef -corner $corner $build_dir/5_route.spef
+}
+report_wns
+report_worst_slack -min
+
+# repair on the routed wires
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+# Every net of a cell that is new, resized or moved loses its wires, so that
+# the router takes it up again from the incremental guides.
+set touched {}
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_2_eco.congestion.rpt
+filler_placement $::env(FILL_CELLS)
+check_placement
+
+detailed_route -output_drc $build_dir/reports/5_2_eco.drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+close_finish_stage 5_2_eco
+set markers [drt::detailed_route_num_drvs]
+puts "eco: $markers DRC markers"
+if {$markers} {
+  error "eco: detailed routing ended with $markers DRC markers"
+}
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build_dir/5_2_eco.spef
+foreach corner $repair_corners {
+  read_spef -corner $corner $build_dir/5_2_eco.spef
+}
+report_finish_stage 5_2_eco
