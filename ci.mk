@@ -22,5 +22,8 @@ ci-function-top:
 ci-early-slice: slice-place
 	$(SIGNOFF) run signoff/fidx_slice.toml --early build/slice/3_place.odb --out $(CI_OUT)/ci-early-fidx_slice
 
-ci-early-top: top-synth
+# the top's views come from the slice database that this run placed, so the
+# top is made in a second pass that sees it
+ci-early-top: slice-place
+	$(MAKE) --no-print-directory top-synth TOP_SLICE_DB=build/slice/3_place.odb
 	$(SIGNOFF) run signoff/fidx.toml --early build/top/1_synth.v -D slice_views=build/top/abstract --out $(CI_OUT)/ci-early-fidx

@@ -9,8 +9,8 @@ macro, seen through a LEF abstract and a Liberty view of each corner, so the
 top's netlist holds only the top's own cells. The netlist comes from the ORFS
 synthesis step, and every later step is a Tcl script of the project in
 ``flow/fidx``, run by OpenROAD on the database of the step before. The flow
-ends, for now, with a detailed placement at the slow corner. Clock tree,
-routing and the hand-off views follow later.
+ends with a routed and filled database, its GDS with the slices' layout merged
+in, the final netlist and its parasitics.
 
 Floorplan
 ---------
@@ -131,14 +131,14 @@ over which M7 offers about 2,000 tracks beside the top's supply straps. The
 wire from the strip to a north pin is about 115 um long and has no repeater
 over the slice.
 
-The global router takes M7 as blocked wherever an abstract blocks M6. With
-the slice's M6 blocked over its whole outline, as ``write_abstract_lef
+The global router takes M7 as full wherever an abstract blocks M6. With the
+slice's M6 blocked over its whole outline, as ``write_abstract_lef
 -bloat_occupied_layers`` writes it, the router sent every north-row net round
 the slices through the side channels, up to 290 um for a 125 um connection.
-Until the slice is routed, its only M6 metal is its supply straps, which the
-abstract holds as pins, so the view stage leaves the M6 blockage out of an
-abstract written from an unrouted slice. A routed slice uses M6 for signals,
-and its abstract must then show that metal without closing M7 above it.
+The same happens over each M6 supply strap when the straps stand in the
+abstract as obstructions, which cuts M7 into rows 5.4 um apart. The top
+therefore writes its own abstract (see `Slice views`_), in which M6 holds
+only the slice's signal wires.
 
 Pins
 ----
@@ -227,19 +227,68 @@ top's supply pins. A pair every 10.8 um takes about 10% of M7 over a slice,
 which leaves the north buses room. The static drop of the top's grid is not
 analysed yet.
 
-Clocking
---------
+Clock trees
+-----------
 
 ``core_clk`` enters at the middle of the south edge, 236.6 um from the west
-corner, below the middle column. Its tree feeds the top's registers in the
-strip and the six slice clock pins, which sit at the middle of each slice's
-south edge: three at the north side of the strip and three in the row
-channel. Each slice's Liberty view gives its own insertion delay, and the
-top's tree has to reach the slice pins that much earlier than its own
-registers, so that the slices' registers and the top's are clocked together.
-``stg_clk`` enters beside ``core_clk`` and feeds only the storage side of the
-index FIFO and the index output at the east end of the strip. No clock tree
-is built yet, so every figure below is with ideal clocks.
+corner, below the middle column. It feeds the top's registers in the strip,
+through 18 clock gates for part of them, and the six slice clock pins, which
+sit at the middle of each slice's south edge: three at the north side of the
+strip and three in the row channel. ``stg_clk`` enters beside it and feeds
+only the storage side of the index FIFO and the index output at the east end
+of the strip, with a tree of its own from the tree builder.
+
+The slice pins are taken off the clock while ``clock_tree_synthesis`` builds
+the register tree. Left on, they join the clock gates on one macro tree, are
+clustered across columns, and every register is delayed to the slowest of
+them (600 ps of insertion, 120 ps of skew and 400 ps of slew at a slice pin,
+all at SS). The slice trunk is then built by hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Place
+   * - root
+     - ``BUFx24``
+     - at the ``core_clk`` pin
+   * - column
+     - ``BUFx24``
+     - north side of the strip, under the south slice's pin; the middle
+       column's 78 um west of it
+   * - bend
+     - ``BUFx12``
+     - north slice: beside its leaf; south slice: 56 um aside, towards the
+       middle of the die
+   * - leaf
+     - ``BUFx12``
+     - 3 um south of the slice pin, the north ones in the row channel
+
+The north pins lie 112 um of wire further from their column buffer than the
+south ones, and the outer columns hang 156 um from the root, while the middle
+one stands right above it. The bends and the middle column's offset put the
+same amount of wire into the other paths, so that the paths stay level at
+every corner. Buffers alone would level them at one corner only, since wire
+delay hardly changes between corners and cell delay changes by half.
+
+A slice's registers are clocked at the arrival on its pin plus its own
+insertion delay, the mean of the two clock tree paths of its view. The
+balance step in ``cts.tcl`` first delays every slice that is more than 10 ps
+earlier than the latest one, by a ``BUFx4`` in front of its bend, and then
+delays the register tree (a ``BUFx4`` between the clock pin and the builder's
+root) until the mean of the slices is within 10 ps of the mean of the top's
+``core_clk`` registers. The balance is struck at FF, where hold is repaired,
+because the top's tree slows down more than the slice trunk and the slice's
+own tree towards SS (1.70 against 1.45 times). The slices are then early at
+SS, which favours their outputs, the longest paths of the top.
+
+After the tree, ``::clock_tree_built`` is set and the SDC is read again, so
+that the port budgets count from the mean register arrival. The builder
+leaves a few leaf clusters of 120 um, whose far registers see 80 ps of clock
+slew at TT, so ``repair_clock_nets`` splits every clock wire longer than
+50 um. ``flow/fidx/clock_report.tcl`` gives the arrivals at each corner
+(``reports/STAGE.clock_CORNER.rpt``).
 
 Constraints
 -----------
@@ -386,18 +435,43 @@ each chain after each run.
 Slice views
 -----------
 
-``flow/fidx/slice_views.tcl`` writes the slice's abstract and one Liberty view
-for each corner (SS, TT and FF) from the placed slice,
-``build/slice/3_place.odb``, so that the top's placement times both levels with
-ideal clocks. The slice's own views from its clock tree stage, which carry its
-insertion delay, serve the top's clock tree stage. Each corner is written in a session of
-its own, since with several corners loaded the fast view would get the slow
-clock-to-output. The slice SDC is read in its flow mode, where ``scan_en`` is
-free, so that the scan pins keep their arcs, and without its driving cell,
-which would otherwise be counted into every arc. ``make top-views`` writes
-them into ``build/top/abstract``. Until the slice is routed, the views come
-from a placed slice with ideal clocks, so every top figure that crosses a
-slice pin is an estimate.
+The top sees each slice through a LEF abstract and a Liberty view of each
+corner. The Liberty views are the slice's own, from ``build/slice/views``,
+which carry its clock tree as a minimum and a maximum clock tree path on its
+clock pin. The abstract is always the top's own, written by
+``flow/fidx/slice_views.tcl`` into ``build/top/abstract`` from the furthest
+slice database there is (``6_final.odb``, else ``4_cts.odb``, else
+``3_place.odb``), so that its obstructions can differ from the slice's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Obstruction in the top's abstract
+   * - M1 to M5
+     - the occupied area, as ``-bloat_occupied_layers`` writes it, which also
+       covers the cells' own metal that an exact abstract leaves out
+   * - M6
+     - the exact shapes of the slice's M6 wires, without the supply straps,
+       which are pins of the abstract already
+   * - M7 and above
+     - none
+
+The slice is routed up to M6, and its abstract with M6 blocked over the
+whole outline sends the north buses round the slices (see `Buses to the north
+row`_). Sign-off compares the layout with the LEF named under ``[[macro]]``,
+so ``signoff/fidx.toml`` names the top's abstract there, next to the slice's
+Liberty views and GDS.
+
+The same script also writes a Liberty view of each corner beside the
+abstract, from the same database. These serve only while the slice has no
+views of its own, ``make top-views`` being the fallback. Each corner is
+written in a session of its own, since with several corners loaded the fast
+view would get the slow clock-to-output. The slice SDC is read in its flow
+mode, where ``scan_en`` is free, so that the scan pins keep their arcs, and
+without its driving cell, which would otherwise be counted into every arc.
+``make`` picks the Liberty folder when it starts, so a change of the slice's
+views reruns the top from synthesis.
 
 Stages
 ------
@@ -406,10 +480,14 @@ Each stage reads the database of the stage before and writes its own under
 ``build/top``, with a timing report (``reports/STAGE.timing.rpt``) and a short
 list of figures (``reports/STAGE.metrics``). ``make top-place`` runs the whole
 sequence through ``flow/common/stage.py``, which reruns a stage only when the
-content of one of its inputs has changed. OpenROAD and ORFS run with four
-threads. The settings of the placement stages stand in
-``flow/fidx/settings.tcl``, grouped by stage, and the synthesis settings in
-``flow/fidx/config.mk``. The make targets are in ``flow/fidx/rules.mk``.
+content of one of its inputs has changed, and ``make top-gds`` carries on to
+the stream. OpenROAD and ORFS run with six threads. The settings of the
+placement stages stand in ``flow/fidx/settings.tcl``, those of the later
+stages in ``flow/fidx/settings_finish.tcl``, both grouped by stage, and the
+synthesis settings in ``flow/fidx/config.mk``. The make targets are in
+``flow/fidx/rules.mk``. The stages after placement load SS and FF together
+and repair at both, each with the slice's view of that corner
+(``flow/fidx/corners.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -465,11 +543,83 @@ threads. The settings of the placement stages stand in
      - ``route_estimate.tcl``
      - global routing for timing and overflow estimates, written to reports
        only
+   * - ``4_cts``
+     - ``cts.tcl``
+     - register and ``stg_clk`` trees, slice trunk and balance, design rule,
+       setup and hold repair (hold margin 10 ps)
+   * - ``4_cts_clock``
+     - ``clock_report.tcl``
+     - clock arrivals at SS, TT and FF
+   * - ``5_1_global_route``
+     - ``global_route.tcl``
+     - pin access, global routing (layer adjustment 0.25, clock nets on M4 to
+       M7), repair on its parasitics, fill
+   * - ``5_route``
+     - ``route.tcl``
+     - detailed routing, M2 to M7 with M1 for pin access, 64 iterations at
+       most; fails on any marker
+   * - ``6_final``
+     - ``final.tcl``
+     - final database, DEF, netlist without fill and taps, SPEF, routed length
+       of the slice nets
+   * - ``6_final_clock``
+     - ``clock_report.tcl``
+     - clock arrivals on the extracted parasitics
+   * - ``6_final_gds``
+     - ``gds.tcl``
+     - stream with the slices' GDS merged in
+   * - ``flat_timing``
+     - ``flat_timing.tcl``
+     - both levels flat, by ``sta``, at SS and FF in the func and shift modes
 
 The ports are buffered after the chains are stitched, because the chains
 reach the scan ports only then. Setup is repaired with a margin of 20 ps,
 which covers what legalization takes back. Hold is left to the clock tree
 stage.
+
+Routing
+-------
+
+Global routing runs on M2 to M7 with every layer derated by 0.25, and the
+clock nets from M4 up. The router counts M7 as full over any M6 obstruction of
+a slice, where the detailed router finds it free. A net from the strip to a
+repeater in the row channel that is boxed in over a slice then overflows there
+however long the router iterates (13 units on 3 nets after 50 iterations,
+which took 25 minutes). The stage therefore allows congestion, stops after 5
+iterations and leaves the rest to the detailed router, which must end with no
+marker. The design rules are repaired on the global routing parasitics too,
+because the long nets into the north slices and the port nets break the
+transition limit only once they are routed. Fill is placed before detailed
+routing, so that no spacer lands beside a wire.
+
+Final stages
+------------
+
+``6_final`` writes the database and the DEF, the netlist without fill and tap
+cells (``6_final.v``) and one SPEF, since ASAP7 has a single set of
+extraction rules, which serves every corner. It also lists the routed length
+of the nets into each slice against their bounding boxes
+(``reports/6_final.detours``). ``gds.tcl`` streams the DEF with KLayout and
+the platform's technology file, whose LEF paths count from the DEF's folder,
+and merges the cells' GDS and the slice's own, ``build/slice/6_final.gds``.
+The SRAM models inside the slice have no layout, so their cells may stay empty
+(``GDS_ALLOW_EMPTY = fake.*``).
+
+Flat timing
+-----------
+
+``flow/fidx/flat_timing.tcl`` times both levels as one netlist with ``sta``,
+one corner and one mode to a session (``FLAT_CORNER``, ``FLAT_MODE``). It
+reads the top's final netlist and the slice's (``build/slice/6_final.v``),
+links the top, reads the top's SPEF and the slice's SPEF once for each copy
+with ``-path u_slice_N``, and reads ``constraints/fidx.sdc`` with propagated
+clocks. The SRAM models have a typical view only and get the slice's derate of
+0.90 and 1.10. ``make top-flat-timing`` runs SS and FF in the func and shift
+modes and writes ``reports/flat_CORNER_MODE.rpt`` with the worst paths, WNS
+and TNS of setup and hold, the worst hold slack inside a slice, across a slice
+edge and in the top alone, and a histogram of hold slack by endpoint. The
+script exits with 1 on a missing or empty input, on a slice count other than
+six, and on a negative setup or hold slack.
 
 Results
 -------

@@ -1,9 +1,9 @@
 Slice clock tree and routing: first routed slice
 ================================================
 
-The slice at ``QUEUE_DEPTH`` 6, with ``dr_ready`` registered in the drain,
-was taken from ``3_place.odb`` through the clock tree, routing and the final
-database with these targets, each with six threads:
+The slice at ``QUEUE_DEPTH`` 6, whose drain no longer issues reads on
+``dr_ready``, was taken from ``3_place.odb`` through the clock tree, routing
+and the final database with these targets, each with six threads:
 
 .. code-block:: text
 

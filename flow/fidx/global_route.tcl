@@ -10,9 +10,15 @@ set_routing_layers -clock $clock_min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
 
 # global route
+# The router counts M7 as full over every M6 supply strap of a slice, where
+# the detailed router finds it free. A net from the strip to the row channel
+# that is boxed in over a slice then overflows in the strap rows however long
+# the router iterates (13 units on 3 nets, 25 minutes for 50 iterations), so a
+# little congestion is allowed and left to detailed routing.
 file mkdir $build_dir/reports
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/5_1_global_route.congestion.rpt -verbose
+global_route -allow_congestion -congestion_iterations $congestion_iterations \
+  -congestion_report_file $build_dir/reports/5_1_global_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_wns
 report_worst_slack -min
@@ -26,7 +32,8 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_global_route.congestion_repair.rpt
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $build_dir/reports/5_1_global_route.congestion_repair.rpt
 
 # fill ahead of detailed routing, so that no spacer lands beside a wire
 filler_placement $::env(FILL_CELLS)

@@ -34,12 +34,16 @@ TOP_VIEWS_TARGET ?= top-views
 .PHONY: top-views top-synth top-floorplan top-macros top-pins top-taps top-pdn \
         top-global-place top-scan top-resize top-detail-place top-place
 
+# With the slice's own Liberty views at hand, only the abstract is written.
+TOP_VIEW_CORNERS := $(if $(filter $(TOP_SLICE_VIEWS),$(TOP_LIB_DIR)),ss,ss tt ff)
+TOP_VIEW_LIBERTY := $(if $(filter $(TOP_SLICE_VIEWS),$(TOP_LIB_DIR)),0,1)
 top-views: $(TOP_SLICE_TARGET)
 	$(TOP_STAGE) --name 0_slice_views \
 	  --inputs flow/fidx/slice_views.tcl constraints/fidx_slice.sdc build/slice/orfs_vars.tcl $(TOP_SLICE_DB) \
-	  --outputs $(TOP_VIEWS_WRITTEN) \
-	  -- $(SHELL) -c 'for corner in ss tt ff; do \
-	       SLICE_VIEW_DB=$(TOP_SLICE_DB) SLICE_VIEW_CORNER=$$corner $(TOP_OPENROAD) flow/fidx/slice_views.tcl || exit 1; done'
+	  --outputs $(if $(filter 0,$(TOP_VIEW_LIBERTY)),$(TOP_VIEWS)/fidx_slice.lef,$(TOP_VIEWS_WRITTEN)) \
+	  -- $(SHELL) -c 'for corner in $(TOP_VIEW_CORNERS); do \
+	       SLICE_VIEW_DB=$(TOP_SLICE_DB) SLICE_VIEW_CORNER=$$corner SLICE_VIEW_LIBERTY=$(TOP_VIEW_LIBERTY) \
+	         $(TOP_OPENROAD) flow/fidx/slice_views.tcl || exit 1; done'
 
 top-synth: $(TOP_VIEWS_TARGET)
 	$(TOP_STAGE) --name 1_synth \

@@ -26,6 +26,7 @@ set hold_buffer_percent 40
 # routing
 set clock_min_routing_layer M4
 set layer_adjustment 0.25
+set congestion_iterations 1
 set route_end_iteration 64
 
 # final
