@@ -125,7 +125,9 @@ utilization. With about 3,100 um2 of cells and 3,651 um2 of SRAM
 about 140 um wide and 93 um deep. The ten SRAMs sit in one row along the
 north edge in pairs whose pin edges face one shared channel, with the flow
 tables in the middle beside the flow pipeline. Logic fills the south band,
-and every slice pin is on the south edge on M5.
+and every slice pin is on the south edge on M5. The built slice, sized from
+its synthesized cells at ``QUEUE_DEPTH`` 6 after the scan swap, is
+144.342 x 99.36 um (run ``slice_route``).
 
 The top places the six slices in three columns of two, all in R0, with
 channels of at most 12 um between them. A strip of about 30 um along the
@@ -134,7 +136,10 @@ the clock-crossing FIFO and the registers. The die is then about
 3 x 140 + 2 x 12 + margins = 460 um wide and 2 x 93 + 12 + 30 + margins =
 235 um deep, about twice as wide as deep. Buses to the north row run on M7
 over the south-row slices and drop to the north slices' pins in the channel
-between the rows. The core clock enters at the middle of the south edge.
+between the rows. The core clock enters at the middle of the south edge. Built from the
+slice's outline, the die is 473.04 x 247.59 um with channels of 11.61 um
+between the columns and 11.88 um between the rows (run
+``top_place_chain_ends``).
 
 Power
 -----

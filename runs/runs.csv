@@ -12,3 +12,6 @@ top_route_m6_blocked,top,3_5_route_estimate,-100.0,-325.7,,0,,3139.0,22608
 top_route_m6_open,top,3_5_route_estimate,-133.4,-156.3,,,,2999.4,21740
 top_place_chain_ends,top,3_4_detail_place,112.9,0.0,14.2,,,3001.6,21769
 top_route_chain_ends,top,3_5_route_estimate,21.7,0.0,,0,,3001.6,21769
+slice_cts,slice,4_cts,-16.1,-101.9,10.7,,,4075.3,30052
+slice_route,slice,6_final,-9.0,-52.5,7.3,0,0,4089.3,29222
+top_cts,top,4_cts,17.1,0.0,6.4,,,3478.3,26877

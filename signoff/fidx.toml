@@ -20,7 +20,7 @@ sdc = ["constraints/fidx.sdc"]
 
 [[macro]]
 name = "fidx_slice"
-lef = "$slice_views/fidx_slice.lef"
+lef = "build/top/abstract/fidx_slice.lef"
 gds = "build/slice/6_final.gds"
 lib = { slow = "$slice_views/fidx_slice_ss.lib", typical = "$slice_views/fidx_slice_tt.lib", fast = "$slice_views/fidx_slice_ff.lib" }
 

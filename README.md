@@ -8,7 +8,7 @@ as 128-bit index records on a second stream when a storage block closes. It
 is built in ASAP7 at 1.2 GHz as a top level, `fidx`, holding six identical
 hardened slices, `fidx_slice`, each with ten SRAM macros.
 
-![Top level after placement](runs/top_place.png)
+![Top level after placement, six slices in three columns over the south strip](runs/top_place.png)
 
 ## Targets
 
@@ -23,7 +23,7 @@ described in `runs/*.rst`; `build/` is not part of the repository.
 | Hold at SS and FF, 5 ps | slack at least 0 | slice routed: +7.3 ps; top after its clock tree: +6.4 ps (estimate) | slice sign-off run; `top_cts` |
 | Data-net transition | 120 ps | slice routed: 22 pins over, worst 141 ps | slice sign-off run |
 | SLVT share | at most 28% of cells | slice 1.3%, top 0.7% | `slice_route`, `top_cts` |
-| Slice utilization | 52% | core sized at 52% of the synthesized cells and macros; 58.4% after the clock tree and hold repair | `slice_route` |
+| Slice utilization | 52% | core sized at 52% of the synthesized cells and macros; 58.4% routed | `slice_route` |
 | Top channels | at most 12 um | 11.61 um between columns, 11.88 um between rows | `top_place_chain_ends` |
 | Hold buffers | under 8% of cell area per level | slice 6.2% | own `targets` check on the slice's clock tree |
 | Static IR drop | 3% per rail, 1% slice and 2% top | slice 1.09% (over its 1%); top not run | slice sign-off run |
@@ -33,7 +33,38 @@ described in `runs/*.rst`; `build/` is not part of the repository.
 
 ## Status
 
-STATUS_TEXT
+The design is **not signed off**. Every open item stands in
+`signoff/pending` with its figure.
+
+Closed:
+- Specification, interface, review table and reference model, with the hash
+  constants checked for rank on IPv4 and port-protocol keys.
+- RTL of both levels at full size, `QUEUE_DEPTH` 6 (23,225 cells per slice at
+  synthesis, nearest the planned 22,000), and the self-checking testbench:
+  twelve runs pass, 100% line and branch coverage at both levels, mutants
+  caught above the bars.
+- Both levels placed at 1.2 GHz with scan chains and clock gates: slice WNS
+  +46.3 ps, top +112.9 ps (ideal clocks, placement parasitics), within the
+  -42 ps allowed at placement.
+- The slice carried through its clock tree, routing (0 router violations),
+  GDS and a whole sign-off run, in which 24 checks pass, among them gate-level
+  simulation, equivalence, crossings, DRC and LVS.
+
+Open:
+- Slice: setup misses by 9 ps on 8 endpoints, 22 pins exceed the 120 ps
+  transition limit, three ports lack a buffer, and the static drop is 1.09%
+  against its 1% share. Its utilization ends at 58.4% after routing, against
+  the 52% that sized it.
+- Top: the clock tree is built (WNS +17.1 ps, hold +6.4 ps on the slice's
+  views), but global routing has not yet converged, so the top has no GDS,
+  no whole sign-off run and no flat timing.
+- Rev B (the hold and transition ECO) has not started, and RTL freeze is not
+  declared.
+
+The `signoff` command is the project's sign-off; the scripts in `scripts/`
+cover only what it does not measure (scan shift through every chain, a
+four-state reset simulation, flat timing, utilization, channels, SLVT and
+hold-buffer shares, latency and clock trees).
 
 ## Using the repository
 
