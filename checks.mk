@@ -93,10 +93,11 @@ own-checks:
 	echo; cat $(CHECKS_BUILD)/summary.txt; \
 	[ $$(grep -c ' PASS ' $(CHECKS_BUILD)/summary.txt) -eq $(words $(OWN_CHECKS)) ]
 
-# Each step runs after a failure of the one before, so that one run shows
-# every miss. Only SIGNOFF PASS at both levels and every own check passing make
-# the target pass, so SIGNOFF OPEN is listed and fails it too.
-SIGNOFF_BUILDS ?=
+# Both levels are built first, to GDS and the slice's views. Each step after
+# that runs after a failure of the one before, so that one run shows every
+# miss. Only SIGNOFF PASS at both levels and every own check passing make the
+# target pass, so SIGNOFF OPEN is listed and fails it too.
+SIGNOFF_BUILDS ?= slice-views top-gds
 SIGNOFF_DESIGNS := fidx_slice fidx
 
 signoff: $(SIGNOFF_BUILDS)

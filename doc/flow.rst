@@ -499,7 +499,9 @@ Placement and repair
      - ``detailed_placement``, ``optimize_mirroring``, ``check_placement``
 
 Routing uses M2 to M6. Only the slow corner (SS, 0.63 V, 100 C) is loaded in
-these stages, and hold is left to the stages after the clock tree.
+these stages, and hold is left to the stages after the clock tree. Every
+input port gets a buffer of its own, since sign-off wants a buffer between
+each switching port and the logic.
 
 Corners
 -------
@@ -542,9 +544,10 @@ average clock wire (51.4 ohm/um), which is closer to where the router puts
 them and keeps the builder from adding buffers for resistance that isn't
 there.
 
-Of the 3,788 registers, 3,433 sit behind the 30 clock gates (``ICGx1_ASAP7_75t_R``). The
-builder gives each gate a subtree and balances the gated branches against the
-free ones by a chain of delay buffers (``delaybuf_*``) in the free trunk.
+Of the 3,788 registers, 3,433 sit behind the 30 clock gates
+(``ICGx1_ASAP7_75t_R``). The builder gives each gate a subtree and balances
+the gated branches against the free ones by a chain of delay buffers
+(``delaybuf_*``) in the free trunk.
 
 Each SRAM clock pin loads 25 fF, as much as 40 flops, and lies near the north
 end of its channel, 35 um (banks) or 42 um (flow tables) from the nearest
@@ -553,11 +556,9 @@ a leaf buffer of its own below its pin edge, and the builder balances those
 leaves against the registers. A leaf that drives both pins of a bank leaves
 them at 130 ps of slew at the slow corner, over the SDC's limit of 120 ps, so
 each SRAM clock pin then gets a buffer of its own beside its leaf buffer
-(``buffer_macro_clock_pins`` in ``flow/common/finish.tcl``), and the wire
-from that buffer to the pin is routed at twice the width and spacing
-(``macro_clock``). The SRAMs then
-arrive a few picoseconds ahead of the register mean, which eases their 50 ps
-hold and costs the write paths as much.
+(``buffer_macro_clock_pins`` in ``flow/common/finish.tcl``). The SRAMs then arrive about 15 ps ahead of the register
+mean at the typical corner, which eases their 50 ps hold and costs the write
+paths as much.
 
 Taking the SRAM pins off the clock before the tree and hanging each SRAM on a
 buffer of its own off the register tree afterwards left them 75 ps behind the
@@ -568,20 +569,20 @@ Once the tree stands, ``clock_tree_built`` is set and the SDC is read again,
 so that the port delays count from the mean register arrival. Setup is then
 repaired with no margin and hold with a margin of 12 ps, with ``ss`` and ``ff``
 loaded, and ``repair_design`` runs last, because the hold buffers on the long
-SRAM input wires break the slew limit. Hold inside a block reads 4 to 6 ps worse in flat timing at the top
-than in the block alone, and the SDC's 5 ps hold uncertainty is already in
-every check, so 12 ps leaves 6 ps or more for the change from estimated wires
-to extracted parasitics. The SRAMs' 50 ps hold is met by buffers on their
-inputs, which is why the logic band below the macro row is not filled beyond
-the target of the floorplan.
+SRAM input wires break the slew limit. Hold inside a block reads 4 to 6 ps
+worse in flat timing at the top than in the block alone, and the SDC's 5 ps
+hold uncertainty is already in every check, so 12 ps leaves 6 ps or more for
+the change from estimated wires to extracted parasitics. The SRAMs' 50 ps
+hold is met by buffers on their inputs, which is why the logic band below the
+macro row is not filled beyond the target of the floorplan.
 
 ``flow/common/clock_report.tcl`` measures the tree at one corner a session,
 with the estimated wires after ``4_cts`` and the extracted SPEF after
 ``6_final``. A pin's latency is taken midway between its early and late
 arrival, as sign-off takes it, and clock gates are left out. Its reports are
 ``reports/STAGE.clock_CORNER.rpt``. The clock slew at the register clock pins
-at the typical corner must be at most 60 ps. The SRAM clock pins are not
-held to that limit, since their Liberty models accept any slew.
+at the typical corner must be at most 60 ps. The SRAM clock pins are held to
+the SDC's 120 ps at every corner.
 
 Routing
 -------
@@ -595,10 +596,10 @@ tree, and the changed nets are routed again incrementally. The buffers that
 repair puts beside an SRAM pin land in a channel, and legalizing moves them
 back to the rows, up to 35 um away, which breaks the slew limit again. The
 repair therefore runs in rounds, each on the wires of the round before, until
-no slew violation and no setup violation is left, three rounds at most. The fill and
-decap cells of all three threshold voltages fill every row before detailed
-routing, so that no spacer lands beside a finished wire and the detailed
-placer finds a filler for each implant.
+no slew violation and no setup violation is left, three rounds at most. The
+fill and decap cells of all three threshold voltages fill every row before
+detailed routing, so that no spacer lands beside a finished wire and the
+detailed placer finds a filler for each implant.
 
 ``5_route`` runs ``detailed_route`` with six threads and at most 64
 iterations. The stage fails on any DRC marker that the router leaves. ASAP7
@@ -606,20 +607,25 @@ has no antenna rules, so no antenna repair is run. The routed wires are then
 extracted by OpenRCX into ``5_route.spef``.
 
 ``5_2_eco`` repairs slew, setup and hold once more on the extracted wires,
-since setup at the slow corner moves by some picoseconds either way from the
-global-route estimate and a few SRAM input nets come out over the slew limit.
-Setup is repaired with a margin of 5 ps, as room for sign-off's own
-extraction. The fill is taken out for the repair and placed again afterwards.
-Every net of a cell that is new, resized or moved loses its wires, and the
-router takes those nets up again from the incremental global routes. The
-stage fails on any DRC marker, as ``5_route`` does.
+since setup at the slow corner and hold at the fast corner both move by some
+picoseconds from the global-route estimate, and a few SRAM input nets come
+out over the slew limit. Setup is repaired with a margin of 10 ps and slews
+to 15% under the limit, as room for the difference between the estimate of
+a rerouted net and its extraction. The fill is taken out for the repair and
+placed again afterwards. Every net of a cell that is new, resized or moved
+loses its wires, and the router takes those nets up again from the
+incremental global routes. The router can stall for many iterations on its
+last few markers, so it stops after 12 iterations, and the nets at any
+marker left are routed again from scratch, twice at most. The wires are then
+extracted, and a second round runs when setup, hold or a slew is still
+short. The stage fails on any DRC marker, as ``5_route`` does.
 
 Final database and GDS
 ----------------------
 
 ``6_final`` reads ``5_2_eco.odb``, connects the supplies of every cell once
-more and writes the
-final database, its DEF, a Verilog netlist without fill and taps
+more and writes the final database, its DEF, a Verilog netlist without fill
+and taps
 (``6_final.v``) and a SPEF from OpenRCX with the platform's rules. ASAP7 has
 a single set of extraction rules, so one SPEF serves all three corners. It is
 read back with ``read_spef -corner`` for each corner, because the extraction

@@ -124,21 +124,22 @@ Buses to the north row
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A north slice's pins face the row channel. Its bus leaves the column register
-in the strip, runs north on M7 over the south slice, whose abstract blocks M1
-to M5, and drops to the pins on M5 in the row channel. The slice's 457 signal
-pins are spread along its whole south edge, 3 to 141 um from its west corner,
-over which M7 offers about 2,000 tracks beside the top's supply straps. The
-wire from the strip to a north pin is about 115 um long and has no repeater
-over the slice.
+in the strip, runs north on M7 over the south slice and drops to the pins on
+M5 in the row channel. The slice's 457 signal pins are spread along its
+whole south edge, 3 to 141 um from its west corner, over which M7 offers
+about 2,000 tracks beside the top's supply straps. The wire from the strip
+to a north pin is about 115 um long.
 
-The global router takes M7 as full wherever an abstract blocks M6. With the
-slice's M6 blocked over its whole outline, as ``write_abstract_lef
--bloat_occupied_layers`` writes it, the router sent every north-row net round
-the slices through the side channels, up to 290 um for a 125 um connection.
-The same happens over each M6 supply strap when the straps stand in the
-abstract as obstructions, which cuts M7 into rows 5.4 um apart. The top
-therefore writes its own abstract (see `Slice views`_), in which M6 holds
-only the slice's signal wires.
+The global router takes M7 as full wherever a slice has M6 metal, whether
+pin or blockage, while the detailed router finds M7 free there. With M6
+blocked over the whole outline it sends every north-row net round the slices
+through the side channels, up to 290 um for a 125 um connection. With only
+the slice's own M6 wires and supply straps in the abstract, M7 is cut into
+rows 5.4 um apart at the straps, and the detailed router laid top wires on M6
+between the slice's own wires and left 104 shorts against them after 64
+iterations. The top's abstract therefore blocks M1 to M6 over the whole
+slice, and the global router sees a routing view of it without M6 (see
+`Routing`_).
 
 Pins
 ----
@@ -435,43 +436,33 @@ each chain after each run.
 Slice views
 -----------
 
-The top sees each slice through a LEF abstract and a Liberty view of each
-corner. The Liberty views are the slice's own, from ``build/slice/views``,
-which carry its clock tree as a minimum and a maximum clock tree path on its
-clock pin. The abstract is always the top's own, written by
-``flow/fidx/slice_views.tcl`` into ``build/top/abstract`` from the furthest
-slice database there is (``6_final.odb``, else ``4_cts.odb``, else
-``3_place.odb``), so that its obstructions can differ from the slice's.
+The top's flow sees each slice through a LEF abstract and a Liberty view of
+each corner, which ``flow/fidx/slice_views.tcl`` writes into
+``build/top/abstract`` from the slice's clock tree database
+(``build/slice/4_cts.odb``). Neither depends on the slice's routing or its
+repair, so the top's stages run beside the slice's and are not redone when
+the slice is repaired. Sign-off of the top reads the slice's final views
+(``build/slice/views``) and its GDS instead.
 
 .. list-table::
    :header-rows: 1
 
    * - Layers
      - Obstruction in the top's abstract
-   * - M1 to M5
-     - the occupied area, as ``-bloat_occupied_layers`` writes it, which also
-       covers the cells' own metal that an exact abstract leaves out
-   * - M6
-     - the exact shapes of the slice's M6 wires, without the supply straps,
-       which are pins of the abstract already
+   * - M1 to M6
+     - the whole outline, 144.342 x 99.36 um
    * - M7 and above
      - none
 
-The slice is routed up to M6, and its abstract with M6 blocked over the
-whole outline sends the north buses round the slices (see `Buses to the north
-row`_). Sign-off compares the layout with the LEF named under ``[[macro]]``,
-so ``signoff/fidx.toml`` names the top's abstract there, next to the slice's
-Liberty views and GDS.
-
-The same script also writes a Liberty view of each corner beside the
-abstract, from the same database. These serve only while the slice has no
-views of its own, ``make top-views`` being the fallback. Each corner is
-written in a session of its own, since with several corners loaded the fast
-view would get the slow clock-to-output. The slice SDC is read in its flow
-mode, where ``scan_en`` is free, so that the scan pins keep their arcs, and
-without its driving cell, which would otherwise be counted into every arc.
-``make`` picks the Liberty folder when it starts, so a change of the slice's
-views reruns the top from synthesis.
+The Liberty views carry the slice's clock tree, with wires estimated from
+placement, as a minimum and a maximum clock tree path on its clock pin. Each
+corner is written in a session of its own, since with several corners loaded
+the fast view would get the slow clock-to-output. The slice SDC is read in
+its flow mode, where ``scan_en`` is free, so that the scan pins keep their
+arcs, and without its driving cell, which would otherwise be counted into
+every arc. Sign-off compares the layout with the LEF named under
+``[[macro]]``, so ``signoff/fidx.toml`` names the top's abstract there, next
+to the slice's final Liberty views and GDS.
 
 Stages
 ------
@@ -557,7 +548,14 @@ and repair at both, each with the slice's view of that corner
    * - ``5_route``
      - ``route.tcl``
      - detailed routing, M2 to M7 with M1 for pin access, 64 iterations at
-       most; fails on any marker
+       most, then up to two reroutes of the nets at markers; fails on any
+       marker
+   * - ``5_2_eco``
+     - ``eco.tcl``
+     - extraction, design rule, setup (5 ps margin) and hold repair on the
+       routed wires at SS and FF, incremental global routing with the
+       slices' routing view, detailed routing of the touched nets; fails on
+       any marker
    * - ``6_final``
      - ``final.tcl``
      - final database, DEF, netlist without fill and taps, SPEF, routed length
@@ -581,23 +579,39 @@ Routing
 -------
 
 Global routing runs on M2 to M7 with every layer derated by 0.25, and the
-clock nets from M4 up. The router counts M7 as full over any M6 obstruction of
-a slice, where the detailed router finds it free. A net from the strip to a
-repeater in the row channel that is boxed in over a slice then overflows there
-however long the router iterates (13 units on 3 nets after 50 iterations,
-which took 25 minutes). The stage therefore allows congestion, stops after 5
-iterations and leaves the rest to the detailed router, which must end with no
-marker. The design rules are repaired on the global routing parasitics too,
-because the long nets into the north slices and the port nets break the
-transition limit only once they are routed. Fill is placed before detailed
-routing, so that no spacer lands beside a wire.
+clock nets from M4 up. While it runs, each slice is swapped for a routing
+view, a copy of the abstract without M6 whose supply pins keep only their
+ends at the outline, under its own name and with the slice's Liberty views
+renamed to match, and M6 is blocked over each slice by a routing blockage of
+the top. The router then lays the north buses on M7 over the south slices,
+as the detailed router can. On one placement (runs ``top_groute_detour`` and
+``top_groute_view``), the nets took 519,184 um of wire with the routing view
+and 675,084 um without it, and setup before repair read -66.2 ps against
+-324.8 ps. The slices get their own master back
+and the blockages are removed before the database is written.
+
+The design rules are repaired on the global routing parasitics too, because
+the long nets into the north slices and the port nets break the transition
+limit only once they are routed. Setup and hold are repaired at both corners
+in the same step, and fill is placed before detailed routing, so that no
+spacer lands beside a wire.
+
+Detailed routing runs on M2 to M7, with M1 for pin access, for at most 64
+iterations. The nets at any marker left then lose their wires and are routed
+again from their guides, twice at most, and the stage fails on a marker.
+
+The routed top is repaired once more on its extracted wires, since the long
+nets into the slices read slower than global routing estimated them. Only
+cells that are new, resized or moved lose their nets' wires, and the
+incremental global routing that guides the detailed router sees the slices'
+routing view, as the first global routing did.
 
 Final stages
 ------------
 
-``6_final`` writes the database and the DEF, the netlist without fill and tap
-cells (``6_final.v``) and one SPEF, since ASAP7 has a single set of
-extraction rules, which serves every corner. It also lists the routed length
+``6_final`` writes the database of ``5_2_eco``, the DEF, the netlist without
+fill and tap cells (``6_final.v``) and one SPEF, since ASAP7 has a single set
+of extraction rules, which serves every corner. It also lists the routed length
 of the nets into each slice against their bounding boxes
 (``reports/6_final.detours``). ``gds.tcl`` streams the DEF with KLayout and
 the platform's technology file, whose LEF paths count from the DEF's folder,

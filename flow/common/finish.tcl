@@ -110,9 +110,9 @@ proc placed_cell_area {block} {
 # Each SRAM clock pin loads 25 fF and lies 35 to 42 um from the nearest row.
 # A leaf that drives the two pins of a bank leaves them at 130 ps of slew at
 # the slow corner, over the SDC's 120 ps, so every pin gets a buffer of its
-# own beside the leaf buffer, and a wire of twice the width and spacing.
-# Names are kept flat, since a '/' in a net name hides it from read_spef.
-proc buffer_macro_clock_pins {block ndr} {
+# own beside the leaf buffer. Names are kept flat, since a '/' in a net name
+# hides it from read_spef.
+proc buffer_macro_clock_pins {block} {
   set count 0
   foreach inst [macro_instances $block] {
     foreach iterm [$inst getITerms] {
@@ -123,7 +123,6 @@ proc buffer_macro_clock_pins {block ndr} {
       set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
       set pin_net [odb::dbNet_create $block clknet_macro_[string range $name 13 end]]
       $pin_net setSigType CLOCK
-      $pin_net setNonDefaultRule $ndr
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $pin_net
       $iterm disconnect

@@ -95,7 +95,7 @@ set worst [dict create slice inf interface inf top inf]
 set ends [find_timing_paths -path_delay min -group_path_count 200000 -endpoint_path_count 1 \
   -unique_paths_to_endpoint -slack_max 1e6]
 foreach end $ends {
-  set slack [sta::time_sta_ui [get_property $end slack]]
+  set slack [get_property $end slack]
   set from [place_of [get_property $end startpoint]]
   set to [place_of [get_property $end endpoint]]
   if {$from eq $to} {

@@ -4,14 +4,14 @@ TOP_OPENROAD := openroad -exit -no_init -threads $(TOP_CORES)
 TOP_STAGE := $(PYTHON) flow/common/stage.py --build $(TOP_BUILD)
 
 # slice views
-# The abstract is always the top's own, written from the newest slice database.
-# The Liberty views are the slice's own from build/slice/views once they exist,
-# and until then those written beside the abstract from the same database.
+# The top is built on views of the slice's clock tree database, an abstract
+# that blocks M1 to M6 over the whole outline and Liberty views with estimated
+# wires. Neither changes when the slice is routed or repaired, so the top's
+# stages don't wait for the slice's. Sign-off reads the slice's final views.
 TOP_VIEWS := $(TOP_BUILD)/abstract
 TOP_VIEWS_WRITTEN := $(TOP_VIEWS)/fidx_slice.lef $(addprefix $(TOP_VIEWS)/fidx_slice_,ss.lib tt.lib ff.lib)
-TOP_SLICE_VIEWS := build/slice/views
-TOP_LIB_DIR ?= $(if $(wildcard $(TOP_SLICE_VIEWS)/fidx_slice_ss.lib),$(TOP_SLICE_VIEWS),$(TOP_VIEWS))
-TOP_VIEW_FILES := $(TOP_VIEWS)/fidx_slice.lef $(addprefix $(TOP_LIB_DIR)/fidx_slice_,ss.lib tt.lib ff.lib)
+TOP_LIB_DIR := $(TOP_VIEWS)
+TOP_VIEW_FILES := $(TOP_VIEWS_WRITTEN)
 TOP_RTL := rtl/fidx_pkg.sv $(filter-out %/fidx_ram_1p_256x64.sv %/fidx_ram_2p_128x64.sv,$(sort $(wildcard rtl/lib/*.sv))) \
            $(sort $(wildcard rtl/top/*.sv)) rtl/fidx.sv
 TOP_COMMON := flow/fidx/settings.tcl flow/common/load.tcl constraints/fidx.sdc $(TOP_BUILD)/orfs_vars.tcl $(TOP_VIEW_FILES)
@@ -24,25 +24,19 @@ TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             "DONT_USE_CELLS=$(TOP_DONT_USE)"
 TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/fidx/base
 
-# The views are written from the furthest slice database there is. The top
-# builds none of the slice's stages, since those are run from the slice's own
-# targets; TOP_SLICE_TARGET can name one to chain them.
-TOP_SLICE_DB ?= $(firstword $(wildcard $(addprefix build/slice/,6_final.odb 4_cts.odb 3_place.odb)))
-TOP_SLICE_TARGET ?=
+TOP_SLICE_DB := build/slice/4_cts.odb
+TOP_SLICE_TARGET ?= slice-cts
 TOP_VIEWS_TARGET ?= top-views
 
 .PHONY: top-views top-synth top-floorplan top-macros top-pins top-taps top-pdn \
         top-global-place top-scan top-resize top-detail-place top-place
 
-# With the slice's own Liberty views at hand, only the abstract is written.
-TOP_VIEW_CORNERS := $(if $(filter $(TOP_SLICE_VIEWS),$(TOP_LIB_DIR)),ss,ss tt ff)
-TOP_VIEW_LIBERTY := $(if $(filter $(TOP_SLICE_VIEWS),$(TOP_LIB_DIR)),0,1)
 top-views: $(TOP_SLICE_TARGET)
 	$(TOP_STAGE) --name 0_slice_views \
 	  --inputs flow/fidx/slice_views.tcl constraints/fidx_slice.sdc build/slice/orfs_vars.tcl $(TOP_SLICE_DB) \
-	  --outputs $(if $(filter 0,$(TOP_VIEW_LIBERTY)),$(TOP_VIEWS)/fidx_slice.lef,$(TOP_VIEWS_WRITTEN)) \
-	  -- $(SHELL) -c 'for corner in $(TOP_VIEW_CORNERS); do \
-	       SLICE_VIEW_DB=$(TOP_SLICE_DB) SLICE_VIEW_CORNER=$$corner SLICE_VIEW_LIBERTY=$(TOP_VIEW_LIBERTY) \
+	  --outputs $(TOP_VIEWS_WRITTEN) \
+	  -- $(SHELL) -c 'for corner in ss tt ff; do \
+	       SLICE_VIEW_DB=$(TOP_SLICE_DB) SLICE_VIEW_CORNER=$$corner \
 	         $(TOP_OPENROAD) flow/fidx/slice_views.tcl || exit 1; done'
 
 top-synth: $(TOP_VIEWS_TARGET)
@@ -148,7 +142,7 @@ TOP_CORNERS := ss tt ff
 TOP_CLOCK_REPORT = $(SHELL) -c 'for corner in $(TOP_CORNERS); do \
   CLOCK_DB=$(TOP_BUILD)/$(1).odb CLOCK_CORNER=$$corner $(2) $(TOP_OPENROAD) flow/fidx/clock_report.tcl || exit 1; done'
 
-.PHONY: top-cts top-global-route top-route top-final top-gds top-flat-timing top-signoff
+.PHONY: top-cts top-global-route top-route top-eco top-final top-gds top-flat-timing top-signoff
 
 top-cts: top-place
 	$(TOP_STAGE) --name 4_cts \
@@ -172,9 +166,15 @@ top-route: top-global-route
 	  --outputs $(TOP_BUILD)/5_route.odb \
 	  -- $(TOP_OPENROAD) flow/fidx/route.tcl
 
-top-final: top-route
+top-eco: top-route
+	$(TOP_STAGE) --name 5_2_eco \
+	  --inputs flow/fidx/eco.tcl flow/fidx/route_view.tcl $(TOP_FINISH) $(TOP_BUILD)/5_route.odb \
+	  --outputs $(TOP_BUILD)/5_2_eco.odb \
+	  -- $(TOP_OPENROAD) flow/fidx/eco.tcl
+
+top-final: top-eco
 	$(TOP_STAGE) --name 6_final \
-	  --inputs flow/fidx/final.tcl $(TOP_FINISH) $(TOP_BUILD)/5_route.odb \
+	  --inputs flow/fidx/final.tcl $(TOP_FINISH) $(TOP_BUILD)/5_2_eco.odb \
 	  --outputs $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef \
 	  -- $(TOP_OPENROAD) flow/fidx/final.tcl
 	$(TOP_STAGE) --name 6_final_clock \
@@ -182,7 +182,7 @@ top-final: top-route
 	  --outputs $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/6_final.clock_$(corner).rpt) \
 	  -- $(call TOP_CLOCK_REPORT,6_final,CLOCK_SPEF=$(TOP_BUILD)/6_final.spef)
 
-top-gds: top-final
+top-gds: top-final slice-gds
 	$(TOP_STAGE) --name 6_final_gds \
 	  --inputs flow/fidx/gds.tcl flow/fidx/settings.tcl flow/fidx/settings_finish.tcl \
 	    $(TOP_BUILD)/orfs_vars.tcl $(TOP_BUILD)/6_final.def build/slice/6_final.gds \
@@ -196,7 +196,7 @@ top-gds: top-final
 
 # flat timing of both levels, one corner and mode to a session
 TOP_FLAT_SESSIONS := ss:func ss:shift ff:func ff:shift
-top-flat-timing: top-final
+top-flat-timing: top-final slice-final
 	$(TOP_STAGE) --name flat_timing \
 	  --inputs flow/fidx/flat_timing.tcl flow/fidx/settings.tcl constraints/fidx.sdc $(TOP_BUILD)/orfs_vars.tcl \
 	    $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef build/slice/6_final.v build/slice/6_final.spef \

@@ -26,8 +26,9 @@ set hold_buffer_percent 40
 # routing
 set clock_min_routing_layer M4
 set layer_adjustment 0.25
-set congestion_iterations 1
+set congestion_iterations 30
 set route_end_iteration 64
+set reroute_iterations 12
 
 # final
 set gds_allow_empty {fake.*}

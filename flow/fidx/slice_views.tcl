@@ -21,71 +21,38 @@ foreach library $libraries {
 }
 read_db $::env(SLICE_VIEW_DB)
 
-# These Liberty views are the fallback while the slice has none of its own,
-# and SLICE_VIEW_LIBERTY=0 leaves them out. They are written in the flow's own
-# mode, where scan_en is free, so that the scan pins keep their arcs, and
-# without the slice SDC's driving cell, which would otherwise be counted into
-# every arc.
-if {![info exists ::env(SLICE_VIEW_LIBERTY)] || $::env(SLICE_VIEW_LIBERTY)} {
-  set ::sdc_mode flow
-  set ::sdc_views 1
-  set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
-  read_sdc constraints/fidx_slice.sdc
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
-  set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name fidx_slice_$corner $views/fidx_slice_$corner.lib
-}
+# Liberty views
+# They are written in the flow's own mode, where scan_en is free, so that the
+# scan pins keep their arcs, and without the slice SDC's driving cell, which
+# would otherwise be counted into every arc.
+set ::sdc_mode flow
+set ::sdc_views 1
+set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
+read_sdc constraints/fidx_slice.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name fidx_slice_$corner $views/fidx_slice_$corner.lib
 
-proc read_text {name} {
-  set stream [open $name]
+# abstract
+# The top routes over a slice on M7 alone, so M1 to M6 are blocked over the
+# whole outline, whatever the slice's own wires. The bloated abstract stops
+# its blockage at the last row, and the blockage is stretched to the outline.
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $views/fidx_slice.lef
+  set stream [open $views/fidx_slice.lef]
   set text [read $stream]
   close $stream
-  return $text
-}
-
-# The supply straps cross the whole slice and are pins of the abstract
-# already, so only the shapes narrower than the slice are kept.
-proc wire_obstructions {text layer width} {
-  set obstructions [string range $text [string first "\n  OBS\n" $text] end]
-  set pattern "\n    LAYER $layer ;\n((?: +RECT \[^\n\]+\n)+)"
-  if {![regexp $pattern $obstructions -> rectangles]} {
-    return ""
-  }
-  set kept ""
-  foreach line [split [string trimright $rectangles] "\n"] {
-    lassign [regexp -inline -all {[-0-9.]+} $line] x1 y1 x2 y2
-    if {$x2 - $x1 < $width - 0.001} {
-      append kept "$line\n"
-    }
-  }
-  return $kept
-}
-
-if {$corner eq "ss"} {
-  # abstract
-  # The global router takes M7 as full wherever the abstract blocks M6, so an
-  # M6 blockage over the whole outline, or over each supply strap, sends the
-  # north row's buses round the slices. M1 to M5 keep the blockage over the
-  # occupied area, which also covers the cells' own metal that an exact
-  # abstract leaves out, and M6 gets the exact shapes of the slice's wires.
-  set bloated $views/fidx_slice.bloated.lef
-  set exact $views/fidx_slice.exact.lef
-  write_abstract_lef -bloat_occupied_layers $bloated
-  write_abstract_lef $exact
-
-  set text [read_text $bloated]
   set block [ord::get_db_block]
-  set width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
-  set m6_shapes [wire_obstructions [read_text $exact] M6 $width]
-  set blockage "\n    LAYER M6 ;\n( +RECT \[^\n\]+\n)+"
-  set replacement [expr {$m6_shapes eq "" ? "\n" : "\n    LAYER M6 ;\n$m6_shapes"}]
-  if {![regsub $blockage $text [string map {\\ \\\\ & \\&} $replacement] text]} {
-    error "slice views: no M6 blockage in the abstract"
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set outline [format "RECT  0 0 %g %g ;" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+  foreach layer {M1 M2 M3 M4 M5 M6} {
+    if {![regsub "(\n    LAYER $layer ;\n +)RECT \[^\n\]+" $text "\\1$outline" text]} {
+      error "slice views: no $layer blockage in the abstract"
+    }
   }
   set stream [open $views/fidx_slice.lef w]
   puts -nonewline $stream $text
   close $stream
-  file delete $bloated $exact
-  puts "slice views: [regexp -all {RECT} $m6_shapes] M6 obstruction shapes"
 }

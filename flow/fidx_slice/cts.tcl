@@ -14,9 +14,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -macro_clustering_size $macro_cluster_size -macro_clustering_max_diameter $macro_cluster_diameter \
   -repair_clock_nets
-create_ndr -name $macro_clock_ndr -width *2 -spacing *2
-set ndr [[ord::get_db_block] findNonDefaultRule $macro_clock_ndr]
-puts "cts: [buffer_macro_clock_pins [ord::get_db_block] $ndr] SRAM clock pins buffered"
+puts "cts: [buffer_macro_clock_pins [ord::get_db_block]] SRAM clock pins buffered"
 detailed_placement
 
 # port budgets against the mean register arrival
