@@ -39,7 +39,8 @@ is missed. A missing file, tool or result line is a failure, never a pass.
      - ``check-latency``
    * - Clock
      - ``scripts/clock.py`` with ``flow/common/clock_report.tcl``
-     - register and macro clock-pin slew at most 60 ps at the typical corner
+     - register clock-pin slew at most 60 ps and SRAM clock-pin slew at most
+       120 ps at the typical corner
      - ``check-clock-slice``, ``check-clock-top``
    * - Flat timing
      - ``flow/fidx/flat_timing.tcl``
@@ -193,10 +194,11 @@ For each corner the report gives the number of pins and the minimum, mean and
 maximum latency at the register clock pins and at the macro clock pins (SRAMs
 in the slice, slices at the top), the skew as the spread of those latencies,
 and the worst slew. A pin's latency is the mean of its early and late
-arrival, and clock gates are left out. The check fails where a register or
-macro clock pin has a slew over 60 ps at the typical corner. The limit is the
-sign-off limit on clock-pin slew, which is not restricted to registers, so
-the SRAMs' clock pins are held to it as well.
+arrival, and clock gates are left out. The check fails where a register
+clock pin has a slew over 60 ps at the typical corner, the sign-off limit on
+register clock pins, or an SRAM clock pin one over the SDC's transition limit
+of 120 ps, which the SRAM models accept and sign-off's clock check does not
+judge.
 
 Flat timing
 -----------

@@ -617,8 +617,10 @@ loses its wires, and the router takes those nets up again from the
 incremental global routes. The router can stall for many iterations on its
 last few markers, so it stops after 12 iterations, and the nets at any
 marker left are routed again from scratch, twice at most. The wires are then
-extracted, and a second round runs when setup, hold or a slew is still
-short. The stage fails on any DRC marker, as ``5_route`` does.
+extracted. A second round of the same, tried when the first left setup
+short, stopped in detailed routing on a moved flop whose pin had no access
+point (DRT-1231), so the stage runs one round. It fails on any DRC marker,
+as ``5_route`` does.
 
 Final database and GDS
 ----------------------

@@ -550,12 +550,6 @@ and repair at both, each with the slice's view of that corner
      - detailed routing, M2 to M7 with M1 for pin access, 64 iterations at
        most, then up to two reroutes of the nets at markers; fails on any
        marker
-   * - ``5_2_eco``
-     - ``eco.tcl``
-     - extraction, design rule, setup (5 ps margin) and hold repair on the
-       routed wires at SS and FF, incremental global routing with the
-       slices' routing view, detailed routing of the touched nets; fails on
-       any marker
    * - ``6_final``
      - ``final.tcl``
      - final database, DEF, netlist without fill and taps, SPEF, routed length
@@ -600,16 +594,19 @@ Detailed routing runs on M2 to M7, with M1 for pin access, for at most 64
 iterations. The nets at any marker left then lose their wires and are routed
 again from their guides, twice at most, and the stage fails on a marker.
 
-The routed top is repaired once more on its extracted wires, since the long
-nets into the slices read slower than global routing estimated them. Only
-cells that are new, resized or moved lose their nets' wires, and the
-incremental global routing that guides the detailed router sees the slices'
-routing view, as the first global routing did.
+The routed top is not repaired again on its extracted wires. A repair stage
+that swapped the slices for their routing view around an incremental global
+routing, as ``5_1_global_route`` does, was tried on the routed top. Its
+detailed router counted 876,419 markers at 70% of the first iteration, where
+the same repair on the slice starts from about 2,500, and the stage was
+stopped. The likely cause, which was not verified, is that swapping a master
+on a routed database detaches the wires at its pins. The repair of the routed
+top therefore remains open.
 
 Final stages
 ------------
 
-``6_final`` writes the database of ``5_2_eco``, the DEF, the netlist without
+``6_final`` writes the database of ``5_route``, the DEF, the netlist without
 fill and tap cells (``6_final.v``) and one SPEF, since ASAP7 has a single set
 of extraction rules, which serves every corner. It also lists the routed length
 of the nets into each slice against their bounding boxes

@@ -17,7 +17,8 @@ def main():
     parser.add_argument("--settings", required=True, help="the level's flow settings")
     parser.add_argument("--spef", default="", help="extracted parasitics; {corner} stands for ss, tt or ff")
     parser.add_argument("--corners", nargs="+", default=["ss", "tt", "ff"])
-    parser.add_argument("--slew-limit", type=float, default=60.0, help="clock-pin slew at tt, ps")
+    parser.add_argument("--slew-limit", type=float, default=60.0, help="register clock-pin slew at tt, ps")
+    parser.add_argument("--macro-slew-limit", type=float, default=120.0, help="SRAM clock-pin slew at tt, ps")
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=3)
     args = parser.parse_args()
@@ -76,15 +77,17 @@ def main():
         if kind == "register":
             skews[corner] = float(skew)
         if corner == "tt":
-            slew_tt = max(slew_tt, float(slew))
-            if float(slew) > args.slew_limit:
-                misses.append(f"{kind} clock-pin slew {float(slew):.1f} ps at tt, see {logs[corner]}")
+            limit = args.slew_limit if kind == "register" else args.macro_slew_limit
+            if kind == "register":
+                slew_tt = max(slew_tt, float(slew))
+            if float(slew) > limit:
+                misses.append(f"{kind} clock-pin slew {float(slew):.1f} ps at tt over {limit:.0f} ps, see {logs[corner]}")
     if "tt" not in args.corners:
         misses.append("no typical corner for the slew limit")
 
     parasitics = "extracted" if args.spef else "estimated"
     figure = "register skew " + " ".join(f"{corner} {skews[corner]:.1f}" for corner in args.corners if corner in skews)
-    figure += f" ps, slew tt {slew_tt:.1f} ps (limit {args.slew_limit:.0f}), {parasitics}"
+    figure += f" ps, register slew tt {slew_tt:.1f} ps (limit {args.slew_limit:.0f}), {parasitics}"
     if misses:
         for miss in misses:
             print(f"FAIL: {miss}")

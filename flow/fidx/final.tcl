@@ -5,7 +5,7 @@ source flow/common/finish.tcl
 source flow/fidx/corners.tcl
 
 set clock_tree_built 1
-open_finish_stage 5_2_eco $report_corners
+open_finish_stage 5_route $report_corners
 
 close_finish_stage 6_final
 write_def $build_dir/6_final.def
@@ -21,10 +21,14 @@ foreach library [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical_only $build_dir/6_final.v
 
-# ASAP7 has one set of extraction rules, so one SPEF serves every corner
+# ASAP7 has one set of extraction rules, so one SPEF serves every corner.
+# Read back into each corner, since the extraction annotates only one.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build_dir/6_final.spef
+foreach corner $report_corners {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
 report_finish_stage 6_final
 
 # routed length of the nets into each slice against their bounding boxes

@@ -142,7 +142,7 @@ TOP_CORNERS := ss tt ff
 TOP_CLOCK_REPORT = $(SHELL) -c 'for corner in $(TOP_CORNERS); do \
   CLOCK_DB=$(TOP_BUILD)/$(1).odb CLOCK_CORNER=$$corner $(2) $(TOP_OPENROAD) flow/fidx/clock_report.tcl || exit 1; done'
 
-.PHONY: top-cts top-global-route top-route top-eco top-final top-gds top-flat-timing top-signoff
+.PHONY: top-cts top-global-route top-route top-final top-gds top-flat-timing top-signoff
 
 top-cts: top-place
 	$(TOP_STAGE) --name 4_cts \
@@ -166,15 +166,9 @@ top-route: top-global-route
 	  --outputs $(TOP_BUILD)/5_route.odb \
 	  -- $(TOP_OPENROAD) flow/fidx/route.tcl
 
-top-eco: top-route
-	$(TOP_STAGE) --name 5_2_eco \
-	  --inputs flow/fidx/eco.tcl flow/fidx/route_view.tcl $(TOP_FINISH) $(TOP_BUILD)/5_route.odb \
-	  --outputs $(TOP_BUILD)/5_2_eco.odb \
-	  -- $(TOP_OPENROAD) flow/fidx/eco.tcl
-
-top-final: top-eco
+top-final: top-route
 	$(TOP_STAGE) --name 6_final \
-	  --inputs flow/fidx/final.tcl $(TOP_FINISH) $(TOP_BUILD)/5_2_eco.odb \
+	  --inputs flow/fidx/final.tcl $(TOP_FINISH) $(TOP_BUILD)/5_route.odb \
 	  --outputs $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef \
 	  -- $(TOP_OPENROAD) flow/fidx/final.tcl
 	$(TOP_STAGE) --name 6_final_clock \

@@ -16,12 +16,13 @@ report_worst_slack -min
 
 # repair on the routed wires
 # A round repairs, places and routes the touched nets again, then extracts.
-# A second round runs when the first leaves setup, hold or a slew short,
-# since the new wires read slower than their estimate.
 # Setup is repaired 10 ps and slews 15% beyond the limits, for the
-# difference between the estimate and the extracted wires.
+# difference between the estimate and the extracted wires. A second round
+# stopped in detailed routing on a moved flop whose pin had no access point
+# (DRT-1231), so one round is run.
 set eco_setup_margin 10.0
 set eco_slew_margin 15
+set eco_rounds 1
 
 proc eco_round {round} {
   global block build_dir eco_setup_margin eco_slew_margin hold_margin
@@ -89,7 +90,7 @@ proc eco_round {round} {
 }
 
 define_process_corner -ext_model_index 0 X
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= $eco_rounds} {incr round} {
   eco_round $round
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
