@@ -616,11 +616,13 @@ placed again afterwards. Every net of a cell that is new, resized or moved
 loses its wires, and the router takes those nets up again from the
 incremental global routes. The router can stall for many iterations on its
 last few markers, so it stops after 12 iterations, and the nets at any
-marker left are routed again from scratch, twice at most. The wires are then
-extracted. A second round of the same, tried when the first left setup
-short, stopped in detailed routing on a moved flop whose pin had no access
-point (DRT-1231), so the stage runs one round. It fails on any DRC marker,
-as ``5_route`` does.
+marker left are routed again from scratch, twice at most. A second round
+of the same on the new extraction, tried when the first left setup short,
+stopped in detailed routing on a moved flop whose pin had no access point
+(DRT-1231), so the stage runs one round. The database is written before the
+wires are extracted, since the extraction drops the router's patches, which
+then count as minimum-area and corner-spacing errors in sign-off's routing
+check. The stage fails on any DRC marker, as ``5_route`` does.
 
 Final database and GDS
 ----------------------

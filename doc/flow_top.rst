@@ -608,13 +608,11 @@ Final stages
 
 ``6_final`` writes the database of ``5_route``, the DEF, the netlist without
 fill and tap cells (``6_final.v``) and one SPEF, since ASAP7 has a single set
-of extraction rules, which serves every corner. It also lists the routed length
-of the nets into each slice against their bounding boxes
-(``reports/6_final.detours``). ``gds.tcl`` streams the DEF with KLayout and
-the platform's technology file, whose LEF paths count from the DEF's folder,
-and merges the cells' GDS and the slice's own, ``build/slice/6_final.gds``.
-The SRAM models inside the slice have no layout, so their cells may stay empty
-(``GDS_ALLOW_EMPTY = fake.*``).
+of extraction rules, which serves every corner. ``gds.tcl`` streams the DEF
+with KLayout and the platform's technology file, whose LEF paths count from
+the DEF's folder, and merges the cells' GDS and the slice's own,
+``build/slice/6_final.gds``. The SRAM models inside the slice have no layout,
+so their cells may stay empty (``GDS_ALLOW_EMPTY = fake.*``).
 
 Flat timing
 -----------

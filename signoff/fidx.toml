@@ -47,6 +47,31 @@ scheme = "qualified"
 from = ["u_index_fifo.g_entry*"]
 reason = "FIFO entries are read only after the synchronized write pointer shows them written"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_index_fifo.read_ptr[3]", "u_index_fifo.write_ptr[3]"]
+reason = "top bits of the FIFO pointers, which synthesis merged with the equal top bits of their Gray codes; they feed the same two-stage synchronizers"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from flops of one clock to those of the other, added with the chains after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["idx_tdata[96]", "idx_tdata[97]", "idx_tdata[98]", "idx_tdata[99]", "idx_tdata[100]", "idx_tdata[101]", "idx_tdata[102]", "idx_tdata[103]", "idx_tdata[104]", "idx_tdata[105]", "idx_tdata[106]", "idx_tdata[107]", "idx_tdata[108]", "idx_tdata[109]", "idx_tdata[110]", "idx_tdata[111]", "idx_tdata[112]", "idx_tdata[113]", "idx_tdata[114]", "idx_tdata[115]", "idx_tdata[116]", "idx_tdata[117]", "idx_tdata[118]", "idx_tdata[119]", "idx_tdata[120]", "idx_tdata[121]", "idx_tdata[122]", "idx_tdata[123]", "idx_tdata[124]", "idx_tdata[125]", "idx_tdata[126]", "idx_tdata[127]"]
+reason = "bits 127:96 of an index word are reserved and always zero (interface chapter, index record format)"
+
+[[allow]]
+what = "unread_input"
+names = ["rec_tdata[328]", "rec_tdata[329]", "rec_tdata[330]", "rec_tdata[331]", "rec_tdata[332]", "rec_tdata[333]", "rec_tdata[334]", "rec_tdata[335]", "rec_tdata[336]", "rec_tdata[337]", "rec_tdata[338]", "rec_tdata[339]", "rec_tdata[340]", "rec_tdata[341]", "rec_tdata[342]", "rec_tdata[343]", "rec_tdata[344]", "rec_tdata[345]", "rec_tdata[346]", "rec_tdata[347]", "rec_tdata[348]", "rec_tdata[349]", "rec_tdata[350]", "rec_tdata[351]", "rec_tdata[352]", "rec_tdata[353]", "rec_tdata[354]", "rec_tdata[355]", "rec_tdata[356]", "rec_tdata[357]", "rec_tdata[358]", "rec_tdata[359]", "rec_tdata[360]", "rec_tdata[361]", "rec_tdata[362]", "rec_tdata[363]", "rec_tdata[364]", "rec_tdata[365]", "rec_tdata[366]", "rec_tdata[367]", "rec_tdata[368]", "rec_tdata[369]", "rec_tdata[370]", "rec_tdata[371]", "rec_tdata[372]", "rec_tdata[373]", "rec_tdata[374]", "rec_tdata[375]", "rec_tdata[376]", "rec_tdata[377]", "rec_tdata[378]", "rec_tdata[379]"]
+reason = "record bits 379:344 are reserved and ignored, and the frame length in bits 343:328 is carried for the data mover and not indexed (interface chapter, record format)"
+
+[[allow]]
+what = "unread_input"
+names = ["rec_tlast"]
+reason = "every record beat is complete in itself, so rec_tlast is accepted and ignored (interface chapter, ports)"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

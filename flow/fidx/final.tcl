@@ -31,31 +31,3 @@ foreach corner $report_corners {
 }
 report_finish_stage 6_final
 
-# routed length of the nets into each slice against their bounding boxes
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set detours [open $build_dir/reports/6_final.detours w]
-puts $detours [format "%-10s %6s %10s %10s %6s %10s" slice nets routed_um box_um ratio worst_um]
-foreach inst [macro_instances $block] {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-      dict set nets [$net getName] $net
-    }
-  }
-  set routed 0.0
-  set box 0.0
-  set worst 0.0
-  dict for {name net} $nets {
-    set length [expr {double([[$net getWire] getLength]) / $dbu}]
-    set routed [expr {$routed + $length}]
-    set bounds [$net getTermBBox]
-    set box [expr {$box + double([$bounds dx] + [$bounds dy]) / $dbu}]
-    set worst [expr {max($worst, $length)}]
-  }
-  puts $detours [format "%-10s %6d %10.0f %10.0f %6.2f %10.1f" [$inst getName] [dict size $nets] \
-    $routed $box [expr {$routed / max(1.0, $box)}] $worst]
-}
-close $detours
-puts [exec cat $build_dir/reports/6_final.detours]

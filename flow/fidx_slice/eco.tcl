@@ -15,89 +15,65 @@ report_wns
 report_worst_slack -min
 
 # repair on the routed wires
-# A round repairs, places and routes the touched nets again, then extracts.
 # Setup is repaired 10 ps and slews 15% beyond the limits, for the
-# difference between the estimate and the extracted wires. A second round
-# stopped in detailed routing on a moved flop whose pin had no access point
-# (DRT-1231), so one round is run.
-set eco_setup_margin 10.0
-set eco_slew_margin 15
-set eco_rounds 1
+# difference between the estimate of a rerouted net and its extraction.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 15
+repair_timing -setup -setup_margin 10.0 -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
 
-proc eco_round {round} {
-  global block build_dir eco_setup_margin eco_slew_margin hold_margin
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  remove_fillers
-  global_route -start_incremental
-  repair_design -slew_margin $eco_slew_margin
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin
-  detailed_placement
-
-  # Every net of a cell that is new, resized or moved loses its wires, so
-  # that the router takes it up again from the incremental guides.
-  set touched {}
-  foreach inst [$block getInsts] {
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
+# Every net of a cell that is new, resized or moved loses its wires, so that
+# the router takes it up again from the incremental guides.
+set touched {}
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
     }
   }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_2_eco.congestion.rpt
+filler_placement $::env(FILL_CELLS)
+check_placement
+
+# The router can stall for many iterations on its last few markers, so it
+# stops early, and the nets at any marker left are routed again from scratch.
+set drc_report $build_dir/reports/5_2_eco.drc.rpt
+set eco_iterations 12
+detailed_route -output_drc $drc_report -droute_end_iter $eco_iterations -verbose 1
+for {set round 1} {$round <= 2 && [drt::detailed_route_num_drvs]} {incr round} {
+  set stream [open $drc_report]
+  set names [lsort -unique [regexp -all -inline -- {net:\S+} [read $stream]]]
+  close $stream
+  foreach name $names {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco: round $round routes [dict size $touched] nets again"
-  global_route -end_incremental -congestion_report_file $build_dir/reports/5_2_eco.congestion.rpt
-  filler_placement $::env(FILL_CELLS)
-  check_placement
-
-  # The router can stall for many iterations on its last few markers, so it
-  # stops early, and the nets at any marker left are routed again from
-  # scratch.
-  set drc_report $build_dir/reports/5_2_eco.drc.rpt
-  set eco_iterations 12
+  puts "eco: round $round routes [llength $names] nets at markers again"
   detailed_route -output_drc $drc_report -droute_end_iter $eco_iterations -verbose 1
-  for {set pass 1} {$pass <= 2 && [drt::detailed_route_num_drvs]} {incr pass} {
-    set stream [open $drc_report]
-    set names [lsort -unique [regexp -all -inline -- {net:\S+} [read $stream]]]
-    close $stream
-    foreach name $names {
-      set net [$block findNet [string range $name 4 end]]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "eco: round $round routes [llength $names] nets at markers again"
-    detailed_route -output_drc $drc_report -droute_end_iter $eco_iterations -verbose 1
-  }
-
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $build_dir/5_2_eco.spef
-  foreach corner $::repair_corners {
-    read_spef -corner $corner $build_dir/5_2_eco.spef
-  }
 }
 
-define_process_corner -ext_model_index 0 X
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-  eco_round $round
-  set setup [sta::worst_slack_cmd max]
-  set hold [sta::worst_slack_cmd min]
-  set slews [sta::max_slew_violation_count]
-  puts "eco: round $round setup [sta::format_time $setup 1] hold [sta::format_time $hold 1] slews $slews"
-  if {$setup >= 0 && $hold >= 0 && $slews == 0} break
-}
+# The database is written ahead of the extraction, which drops the router's
+# patches.
 close_finish_stage 5_2_eco
 set markers [drt::detailed_route_num_drvs]
 puts "eco: $markers DRC markers"
@@ -105,4 +81,10 @@ if {$markers} {
   error "eco: detailed routing ended with $markers DRC markers"
 }
 
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build_dir/5_2_eco.spef
+foreach corner $repair_corners {
+  read_spef -corner $corner $build_dir/5_2_eco.spef
+}
 report_finish_stage 5_2_eco
