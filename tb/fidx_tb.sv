@@ -3,10 +3,12 @@
 module fidx_tb;
   import fidx_tb_pkg::*;
 
-  logic         core_clk;
-  logic         core_rst_n;
-  logic         stg_clk;
-  logic         stg_rst_n;
+  // Clocks and resets start defined, so that no random start value of a
+  // netlist makes a clock edge or releases a reset at time 0.
+  logic         core_clk = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic         stg_clk = 1'b0;
+  logic         stg_rst_n = 1'b0;
   logic         rec_tvalid;
   logic         rec_tready;
   logic [383:0] rec_tdata;
