@@ -552,8 +552,7 @@ and repair at both, each with the slice's view of that corner
        marker
    * - ``6_final``
      - ``final.tcl``
-     - final database, DEF, netlist without fill and taps, SPEF, routed length
-       of the slice nets
+     - final database, DEF, netlist without fill and taps, SPEF
    * - ``6_final_clock``
      - ``clock_report.tcl``
      - clock arrivals on the extracted parasitics

@@ -158,3 +158,27 @@ slices, far more than the top's own cells, so an analysis that leaves the
 slices out would not measure the drop across the M7 straps. The sign-off of
 the top takes each slice's power from the slice's own sign-off run, and the
 top's analysis cannot run without it.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen from the commit that declares it in the
+README. The outlines are frozen with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Basis
+   * - ``fidx_slice``
+     - 144.342 x 99.36 um
+     - core sized at 52% utilization of the synthesized cells at
+       ``QUEUE_DEPTH`` 6 after the scan swap and the ten SRAMs
+   * - ``fidx``
+     - 473.04 x 247.59 um
+     - six slice outlines in three columns of two, channels of 11.61 um and
+       11.88 um, the south strip and margins
+
+A later change to the RTL needs a reason from a report, a review finding or
+a failing test, and is named in the commit that makes it.
