@@ -12,6 +12,17 @@ top_route_m6_blocked,top,3_5_route_estimate,-100.0,-325.7,,0,,3139.0,22608
 top_route_m6_open,top,3_5_route_estimate,-133.4,-156.3,,,,2999.4,21740
 top_place_chain_ends,top,3_4_detail_place,112.9,0.0,14.2,,,3001.6,21769
 top_route_chain_ends,top,3_5_route_estimate,21.7,0.0,,0,,3001.6,21769
-slice_cts,slice,4_cts,-16.1,-101.9,10.7,,,4075.3,30052
-slice_route,slice,6_final,-9.0,-52.5,7.3,0,0,4089.3,29222
+slice_cts_first,slice,4_cts,-16.1,-101.9,10.7,,,4075.3,30052
+slice_route_first,slice,6_final,-9.0,-52.5,7.3,0,0,4089.3,29222
 top_cts,top,4_cts,17.1,0.0,6.4,,,3478.3,26877
+slice_cts_port_buffers,slice,4_cts,-20.4,-136.4,-4.0,,,4083.6,29904
+slice_global_route_rounds,slice,5_1_global_route,-1.7,-3.3,12.0,0,,4112.3,30142
+slice_route_no_eco,slice,6_final,1.1,0.0,-12.7,0,0,4112.3,30142
+slice_eco_first,slice,6_final,-4.4,-19.4,9.6,0,0,4097.4,29303
+slice_eco_patch_loss,slice,6_final,-3.5,-6.8,3.5,0,10543,4137.1,30418
+top_groute_detour,top,5_1_global_route,-324.8,,,0,,,
+top_groute_view,top,5_1_global_route,-66.2,,,0,,,
+top_route_view,top,5_1_global_route,-34.9,-642.2,-29.9,0,,3611.5,27874
+top_route_view,top,6_final,-58.8,-1627.0,-29.8,0,0,3611.5,27874
+top_eco_swap,top,5_2_eco,-58.8,,-29.8,,876419,,
+slice_eco_round,slice,6_final,-3.5,-6.8,3.5,0,0,4137.1,30418

@@ -8,7 +8,7 @@ as 128-bit index records on a second stream when a storage block closes. It
 is built in ASAP7 at 1.2 GHz as a top level, `fidx`, holding six identical
 hardened slices, `fidx_slice`, each with ten SRAM macros.
 
-![Top level after placement, six slices in three columns over the south strip](runs/top_place.png)
+![Routed top level, six slices in three columns over the south strip](runs/top_route.png)
 
 ## Targets
 
@@ -19,47 +19,55 @@ described in `runs/*.rst`; `build/` is not part of the repository.
 |---|---|---|---|
 | Sustained rate, uniform keys, `rec_tvalid` always high | at least 0.9 records per cycle | 0.9715 at `QUEUE_DEPTH` 6 (queueing model 0.973) | bench `workload`, `model/queueing.py` |
 | Latency, accept to bits and entry written | at most 9 cycles | 9 worst case (three rows of one bank), 7 bank and 6 flow path typical | bench `latency` |
-| Core clock, setup at SS with 5% OCV, 25 ps | 833.3 ps, slack at least 0 | slice routed: -9.0 ps on 8 of 8,906 endpoints; top after its clock tree: +17.1 ps (estimate on the slice's views) | slice sign-off run; `top_cts` |
-| Hold at SS and FF, 5 ps | slack at least 0 | slice routed: +7.3 ps; top after its clock tree: +6.4 ps (estimate) | slice sign-off run; `top_cts` |
-| Data-net transition | 120 ps | slice routed: 22 pins over, worst 141 ps | slice sign-off run |
-| SLVT share | at most 28% of cells | slice 1.3%, top 0.7% | `slice_route`, `top_cts` |
-| Slice utilization | 52% | core sized at 52% of the synthesized cells and macros; 58.4% routed | `slice_route` |
-| Top channels | at most 12 um | 11.61 um between columns, 11.88 um between rows | `top_place_chain_ends` |
-| Hold buffers | under 8% of cell area per level | slice 6.2% | own `targets` check on the slice's clock tree |
-| Static IR drop | 3% per rail, 1% slice and 2% top | slice 1.09% (over its 1%); top not run | slice sign-off run |
-| Cells | slice about 22,000, top about 18,000 | slice 23,225 synthesized (30,052 after the clock tree); top 12,490 synthesized | `slice_synth_no_slvt`, `top_synth` |
+| Core clock, setup at SS with 5% OCV, 25 ps | 833.3 ps, slack at least 0 | slice -3.5 ps on 2 of 8,906 endpoints; top -51.5 ps on 40 of 8,917 endpoints | sign-off runs `slice_eco_round`, `top_route_view` |
+| Hold at SS and FF, 5 ps | slack at least 0 | slice +3.5 ps; top +2.2 ps | sign-off runs |
+| Data-net transition | 120 ps | slice none over; top 583 pins over at SS, worst 338 ps | sign-off runs |
+| SLVT share | at most 28% of cells | slice 1.7%, top 1.7% | own `targets` checks on the final databases |
+| Slice utilization | 52% | core sized at 52% of the synthesized cells and macros; 58.5% final | own `targets` check |
+| Top channels | at most 12 um | 11.61 um between columns, 11.88 um between rows | own `targets` check |
+| Hold buffers | under 8% of cell area per level | slice 5.76%, top 8.68% | own `targets` checks |
+| Static IR drop | 3% per rail, 1% slice and 2% top | slice 0.55%; top 1.59% (each slice loaded with its own 96.5 mW) | sign-off runs |
+| Cells | slice about 22,000, top about 18,000 | slice 23,321 synthesized, 30,418 final; top 12,490 synthesized, 27,874 final | `slice_synth_no_slvt`, `top_synth`, sign-off runs |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `make ci` |
 | Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20; slice 30 of 30 and 19 of 20 | `make ci` |
 
 ## Status
 
 The design is **not signed off**. Every open item stands in
-`signoff/pending` with its figure.
+`signoff/pending` with its figure. The RTL of both levels is frozen from this
+commit on, with the slice's outline of 144.342 x 99.36 um and the top's of
+473.04 x 247.59 um (specification chapter, RTL freeze).
 
 Closed:
 - Specification, interface, review table and reference model, with the hash
   constants checked for rank on IPv4 and port-protocol keys.
-- RTL of both levels at full size, `QUEUE_DEPTH` 6 (23,225 cells per slice at
-  synthesis, nearest the planned 22,000), and the self-checking testbench:
-  twelve runs pass, 100% line and branch coverage at both levels, mutants
-  caught above the bars.
-- Both levels placed at 1.2 GHz with scan chains and clock gates: slice WNS
-  +46.3 ps, top +112.9 ps (ideal clocks, placement parasitics), within the
-  -42 ps allowed at placement.
-- The slice carried through its clock tree, routing (0 router violations),
-  GDS and a whole sign-off run, in which 24 checks pass, among them gate-level
-  simulation, equivalence, crossings, DRC and LVS.
+- RTL of both levels at full size, `QUEUE_DEPTH` 6, and the self-checking
+  testbench: twelve runs pass, 100% line and branch coverage at both levels,
+  mutants caught above the bars.
+- Both levels built by `make` from the committed scripts through scan,
+  clock trees, routing and GDS, and each judged by a whole run of the
+  `signoff` command, whose figures are recorded in `runs/signoff.csv`. Flat
+  timing and the project's own scripts ran on the final databases.
 
 Open:
-- Slice: setup misses by 9 ps on 8 endpoints, 22 pins exceed the 120 ps
-  transition limit, three ports lack a buffer, and the static drop is 1.09%
-  against its 1% share. Its utilization ends at 58.4% after routing, against
-  the 52% that sized it.
-- Top: the clock tree is built (WNS +17.1 ps, hold +6.4 ps on the slice's
-  views), but global routing has not yet converged, so the top has no GDS,
-  no whole sign-off run and no flat timing.
-- Rev B (the hold and transition ECO) has not started, and RTL freeze is not
-  declared.
+- Slice: setup misses by 3.5 ps on 2 of 8,906 endpoints, the write masks of
+  the bank 2 queue, after one round of repair on the extracted wires, since
+  a second round stopped in detailed routing (DRT-1231). Its utilization
+  ends at 58.5% against the 52% that sized it.
+- Top: the routed top has had no repair on its extracted wires, since the
+  repair stage tried on it left its detailed router with 876,419 markers
+  (`runs/top_route.rst`). Setup misses by 51.5 ps on 40 endpoints, 583 pins
+  exceed the 120 ps transition limit at SS (the slice clock trunk has no
+  repeater between its root and the column buffers), the port skew at SS is
+  56.5 ps against 41.7 ps, and hold buffers take 8.68% of its cell area
+  against 8%. Flat timing fails in func mode at both corners.
+- Top logic: the slices' scan inputs are stitched into the top's chains
+  after synthesis while the RTL ties them low, so equivalence and the RTL
+  comparison stay open on those 24 pins; gate-level simulation of the final
+  netlist fails from one of its random starts at 0 ns.
+- The locked limits carry no outline yet; the frozen outlines stand in the
+  specification.
+- Rev B (the hold and transition ECO) has not started.
 
 The `signoff` command is the project's sign-off; the scripts in `scripts/`
 cover only what it does not measure (scan shift through every chain, a
@@ -88,7 +96,9 @@ It runs the model's tests, `signoff run --only lock,design,bench,mutants` at
 both levels, the slice's flow through placement with its flow and floorplan
 checks, and `signoff run --early` on the placed slice and on the top's
 synthesized netlist. `make signoff` rebuilds both levels to GDS and runs the
-whole sign-off and the project's own scripts.
+whole sign-off and the project's own scripts. The top is built on views of
+the slice's clock tree database, so its stages do not wait for the slice's
+routing.
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD,
 OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yosys with
