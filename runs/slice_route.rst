@@ -173,8 +173,8 @@ session:
 The repair on the extracted wires (``5_2_eco``) added 16 slew buffers and 226
 hold buffers and met setup by 5.1 ps and hold by 12.0 ps before routing, but
 its detailed routing of 1,262 nets stalled on ten markers, all on SRAM clock
-wires that were then routed at twice the width and spacing, and the session
-ended before it finished. The wide rule is taken out again. The final
+wires that were then routed at twice the width and spacing, and the run was
+stopped before it finished. The wide rule is taken out again. The final
 database of this pass was therefore written from ``5_route`` by hand, and
 sign-off read it:
 

@@ -1,8 +1,8 @@
 Top back end: clock trees, routing over the slices and the stream
 ==================================================================
 
-The top was taken from its placed database to a routed, repaired and
-streamed layout on views of the slice's clock tree database
+The top was taken from its placed database to a routed and streamed layout
+on views of the slice's clock tree database
 (``build/slice/4_cts.odb``): an abstract that blocks M1 to M6 over the whole
 outline and Liberty views with estimated wires. Every OpenROAD stage ran with
 six threads.
@@ -13,7 +13,7 @@ six threads.
 Clock trees
 -----------
 
-Five runs of ``4_cts`` in the earlier session settled the tree:
+Five earlier runs of ``4_cts`` settled the tree:
 
 .. list-table::
    :header-rows: 1
@@ -45,8 +45,8 @@ column, a bend and a leaf buffer in front of each slice), balanced against
 the registers at FF, and the register tree is delayed as a whole by a chain
 of ``BUFx4``. Delay buffers scale with the corner and wire hardly does, so
 the offset between the slices and the registers moves by about 90 ps from FF
-to SS whatever the corner of the balance. After ``4_cts`` of this session's
-run, with estimated wires:
+to SS whatever the corner of the balance. After ``4_cts`` of run
+``top_route_view``, with estimated wires:
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +107,7 @@ Three global routings of the same placed top, 30 iterations allowed:
      - Overflow
      - Wire
      - WNS before repair
-   * - ``top_groute_exact`` (earlier session)
+   * - ``top_groute_exact`` (earlier)
      - own M6 wires and straps, one iteration
      - 49,516, 48,629 on M7
      - 535,516 um
