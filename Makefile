@@ -36,8 +36,10 @@ slice-synth:
 	  -- $(OPENROAD) flow/fidx_slice/synth_report.tcl
 
 .PHONY: slice-orfs-synth
+# Under make -j the goals clean_synth, synth and vars would run at once and
+# two Yosys runs would share one folder, so ORFS gets a single job.
 slice-orfs-synth:
-	$(SLICE_ORFS) FLOW_VARIANT=base clean_synth synth vars
+	$(SLICE_ORFS) -j1 FLOW_VARIANT=base clean_synth synth vars
 	cp $(SLICE_RESULTS)/base/1_2_yosys.v $(SLICE_BUILD)/1_synth.v
 	cp $(SLICE_BUILD)/orfs/objects/asap7/fidx_slice/base/vars.tcl $(SLICE_BUILD)/orfs_vars.tcl
 

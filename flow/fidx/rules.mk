@@ -50,8 +50,10 @@ top-synth: $(TOP_VIEWS_TARGET)
 	  -- $(TOP_OPENROAD) flow/fidx/synth_report.tcl
 
 .PHONY: top-orfs-synth
+# Under make -j the goals clean_synth, synth and vars would run at once and
+# two Yosys runs would share one folder, so ORFS gets a single job.
 top-orfs-synth:
-	$(TOP_ORFS) FLOW_VARIANT=base clean_synth synth vars
+	$(TOP_ORFS) -j1 FLOW_VARIANT=base clean_synth synth vars
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/1_synth.v
 	cp $(TOP_BUILD)/orfs/objects/asap7/fidx/base/vars.tcl $(TOP_BUILD)/orfs_vars.tcl
 
