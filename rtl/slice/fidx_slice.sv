@@ -339,6 +339,13 @@ module fidx_slice
     end
   end
 
-  beat_without_room: assert property (@(posedge core_clk) disable iff (!core_rst_n) !(bc_valid && !st_init_done));
+  // assertions wait for a reset seen at a clock edge, since core_rst_n comes
+  // from registers that start at any value. an assertion's pass action
+  // sets the flag, so synthesis, which drops assertions, keeps no logic.
+  logic reset_seen = 1'b0;
+
+  reset_at_edge: assert property (@(posedge core_clk) disable iff (core_rst_n) 1'b1) reset_seen <= 1'b1;
+
+  beat_without_room: assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen) !(bc_valid && !st_init_done));
 
 endmodule

@@ -184,6 +184,13 @@ module fidx_slice_bank_queue #(
 
   assign write_valid = pop;
 
-  overflow: assert property (@(posedge clk) disable iff (!rst_n) !(dispatch && (32'(count) - 32'(pop) + 32'(new_count) > 32'(DEPTH))));
+  // assertions wait for a reset seen at a clock edge, since rst_n comes
+  // from registers that start at any value. an assertion's pass action
+  // sets the flag, so synthesis, which drops assertions, keeps no logic.
+  logic reset_seen = 1'b0;
+
+  reset_at_edge: assert property (@(posedge clk) disable iff (rst_n) 1'b1) reset_seen <= 1'b1;
+
+  overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(dispatch && (32'(count) - 32'(pop) + 32'(new_count) > 32'(DEPTH))));
 
 endmodule

@@ -180,6 +180,13 @@ module fidx_slice_drain
     spare_addr <= return_addr;
   end
 
-  buffer_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(spare_load && spare_valid && !out_from_spare));
+  // assertions wait for a reset seen at a clock edge, since rst_n comes
+  // from registers that start at any value. an assertion's pass action
+  // sets the flag, so synthesis, which drops assertions, keeps no logic.
+  logic reset_seen = 1'b0;
+
+  reset_at_edge: assert property (@(posedge clk) disable iff (rst_n) 1'b1) reset_seen <= 1'b1;
+
+  buffer_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(spare_load && spare_valid && !out_from_spare));
 
 endmodule

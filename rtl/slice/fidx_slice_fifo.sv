@@ -93,7 +93,14 @@ module fidx_slice_fifo #(
     assign body[e] = word;
   end
 
-  overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == COUNT_WIDTH'(DEPTH)));
-  underflow: assert property (@(posedge clk) disable iff (!rst_n) !(pop && !head_valid));
+  // assertions wait for a reset seen at a clock edge, since rst_n comes
+  // from registers that start at any value. an assertion's pass action
+  // sets the flag, so synthesis, which drops assertions, keeps no logic.
+  logic reset_seen = 1'b0;
+
+  reset_at_edge: assert property (@(posedge clk) disable iff (rst_n) 1'b1) reset_seen <= 1'b1;
+
+  overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push && !pop && count == COUNT_WIDTH'(DEPTH)));
+  underflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(pop && !head_valid));
 
 endmodule

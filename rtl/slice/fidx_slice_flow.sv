@@ -182,6 +182,13 @@ module fidx_slice_flow #(
   assign idle = !read_valid && !update_valid && !collision;
   assign busy = request_valid || (fifo_count != '0) || read_valid || update_valid;
 
-  swap_at_head: assert property (@(posedge clk) disable iff (!rst_n) !swap || (marker_ready && idle));
+  // assertions wait for a reset seen at a clock edge, since rst_n comes
+  // from registers that start at any value. an assertion's pass action
+  // sets the flag, so synthesis, which drops assertions, keeps no logic.
+  logic reset_seen = 1'b0;
+
+  reset_at_edge: assert property (@(posedge clk) disable iff (rst_n) 1'b1) reset_seen <= 1'b1;
+
+  swap_at_head: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !swap || (marker_ready && idle));
 
 endmodule
