@@ -80,15 +80,16 @@ set_output_delay {*}$stg_ref -max $idx_budget $idx_outputs
 set_output_delay {*}$stg_ref -min 0 $idx_outputs
 
 # scan
-# The last chain opens with the storage clock's flops, so its scan input is
+# The last chain ends on the storage clock's flops, so its scan output is
 # timed against stg_clk.
-set scan_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$core_ref -max $other_budget $scan_inputs
 set_input_delay {*}$core_ref -min 0 $scan_inputs
-set_input_delay {*}$stg_ref -max $other_budget [get_ports {scan_in[7]}]
-set_input_delay {*}$stg_ref -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$core_ref -max $other_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$core_ref -min 0 [get_ports {scan_out[*]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core_ref -max $other_budget $core_scan_outputs
+set_output_delay {*}$core_ref -min 0 $core_scan_outputs
+set_output_delay {*}$stg_ref -max $other_budget [get_ports {scan_out[7]}]
+set_output_delay {*}$stg_ref -min 0 [get_ports {scan_out[7]}]
 
 # asynchronous resets
 # Both resets are asserted without a clock and reach only the reset
@@ -119,14 +120,14 @@ set_false_path -hold -from $fifo_entries -to [get_clocks stg_clk]
 
 # scan crossing
 # The scan inputs of the flops keep their setup checks while scan_en is 0, so
-# the last chain's step from the lockup latch on the storage clock into its
-# first core flop is a crossing outside shift mode. Only the shift clock moves
+# the last chain's step from the lockup latch on the core clock into its first
+# storage flop is a crossing outside shift mode. Only the shift clock moves
 # data along it, and it is bounded like the other crossings. The latch exists
 # once the chains are stitched.
 set lockups [get_cells -quiet scan_lockup_*]
 if {$mode ne "shift" && [llength $lockups]} {
-  set_max_delay -ignore_clock_latency 833 -from $lockups -to [get_clocks core_clk]
-  set_false_path -hold -from $lockups -to [get_clocks core_clk]
+  set_max_delay -ignore_clock_latency 833 -from $lockups -to [get_clocks stg_clk]
+  set_false_path -hold -from $lockups -to [get_clocks stg_clk]
 }
 
 # flow mode

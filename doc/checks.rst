@@ -79,7 +79,7 @@ cycles. From cycle L on, ``scan_out`` must equal the bit that entered L
 cycles earlier, inverted when L is odd, since ``SDFH`` has only ``QN``. The
 lengths come from ``scan_chains.txt``. A top chain is as long as its own
 flops plus its three slice chains, and its lockup latch adds no cycle,
-because the latch passes the last storage bit while the clock is low. A cut
+because the latch passes the last core bit while the clock is low. A cut
 chain, a chain that skips or repeats a flop, and two crossed chains all fail.
 Building the simulation takes about 1 minute for the slice and 6 minutes for
 the top.

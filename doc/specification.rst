@@ -182,3 +182,15 @@ README. The outlines are frozen with it.
 
 A later change to the RTL needs a reason from a report, a review finding or
 a failing test, and is named in the commit that makes it.
+
+.. list-table:: Changes after the freeze
+   :header-rows: 1
+
+   * - Level
+     - Change
+     - Reason
+   * - ``fidx``
+     - the RTL strings the slices' scan chains between ``scan_in`` and
+       ``scan_out``, and the flow stitches only the top's own flops
+     - sign-off's equivalence and RTL checks found the 24 slice ``scan_in``
+       pins driven differently in the RTL and in the netlist

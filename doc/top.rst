@@ -436,7 +436,9 @@ they cost no timing: the hash register, the three column registers, the
 clock-crossing FIFO entries. The ingress and output registers are not gated
 because their enables come from ports.
 
-``scan_out`` is tied low in the RTL. Slices 0, 2 and 4 take ``scan_in[3:0]``
-and slices 1, 3 and 5 take ``scan_in[7:4]``. The slices' ``scan_out`` pins
-are left open. The flow restitches all chains, including the top's own
-flops, after synthesis.
+The RTL strings the 24 slice chains into the eight top chains. Chain k runs
+from ``scan_in[k]`` through slice chains 3k, 3k+1 and 3k+2, counted four to a
+slice in slice order (chain 0 takes chains 0 to 2 of slice 0, chain 1 takes
+chain 3 of slice 0 and chains 0 and 1 of slice 1, and so on), to
+``scan_out[k]``. The flow stitches the top's own flops in ahead of
+``scan_out[k]`` after synthesis.

@@ -69,6 +69,9 @@ module fidx (
   logic [7:0]  latency_bank;
   logic [7:0]  latency_flow;
 
+  logic [23:0] slice_scan_in;
+  logic [23:0] slice_scan_out;
+
   logic                                granted;
   logic                                fifo_write;
   logic [96:0]                         fifo_word;
@@ -82,8 +85,16 @@ module fidx (
   assign test_enable = test_mode || scan_en;
   assign both_rst_n  = core_rst_n && stg_rst_n;
 
-  // the flow stitches the scan chains
-  assign scan_out = '0;
+  // scan chains
+  // Chain k runs from scan_in[k] through slice chains 3k to 3k+2, counted four
+  // to a slice, and the flow stitches the top's own flops in ahead of
+  // scan_out[k].
+  for (genvar chain = 0; chain < 8; chain++) begin : g_scan
+    assign slice_scan_in[3*chain] = scan_in[chain];
+    assign slice_scan_in[3*chain+1] = slice_scan_out[3*chain];
+    assign slice_scan_in[3*chain+2] = slice_scan_out[3*chain+1];
+    assign scan_out[chain] = slice_scan_out[3*chain+2];
+  end
 
   // resets
   fidx_reset_sync u_core_reset (
@@ -191,8 +202,8 @@ module fidx (
     .st_flow_busy (flow_busy[0]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (scan_in[3:0]),
-    .scan_out     ()
+    .scan_in      (slice_scan_in[3:0]),
+    .scan_out     (slice_scan_out[3:0])
   );
 
   fidx_slice u_slice_1 (
@@ -221,8 +232,8 @@ module fidx (
     .st_flow_busy (flow_busy[1]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (scan_in[7:4]),
-    .scan_out     ()
+    .scan_in      (slice_scan_in[7:4]),
+    .scan_out     (slice_scan_out[7:4])
   );
 
   fidx_slice u_slice_2 (
@@ -251,8 +262,8 @@ module fidx (
     .st_flow_busy (flow_busy[2]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (scan_in[3:0]),
-    .scan_out     ()
+    .scan_in      (slice_scan_in[11:8]),
+    .scan_out     (slice_scan_out[11:8])
   );
 
   fidx_slice u_slice_3 (
@@ -281,8 +292,8 @@ module fidx (
     .st_flow_busy (flow_busy[3]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (scan_in[7:4]),
-    .scan_out     ()
+    .scan_in      (slice_scan_in[15:12]),
+    .scan_out     (slice_scan_out[15:12])
   );
 
   fidx_slice u_slice_4 (
@@ -311,8 +322,8 @@ module fidx (
     .st_flow_busy (flow_busy[4]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (scan_in[3:0]),
-    .scan_out     ()
+    .scan_in      (slice_scan_in[19:16]),
+    .scan_out     (slice_scan_out[19:16])
   );
 
   fidx_slice u_slice_5 (
@@ -341,8 +352,8 @@ module fidx (
     .st_flow_busy (flow_busy[5]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (scan_in[7:4]),
-    .scan_out     ()
+    .scan_in      (slice_scan_in[23:20]),
+    .scan_out     (slice_scan_out[23:20])
   );
 
   // registers

@@ -7,10 +7,10 @@ open_stage 3_1_global_place
 set block [ord::get_db_block]
 
 # scan chains
-# Chains are stitched once the flops have places, so that each runs through its
-# own neighbourhood. The slices' scan inputs are tied to the top's scan inputs in
-# the RTL, and every one of them is moved onto its chain here.
-set chains [build_scan_chains $block $scan_chain_count $slice_chain_count $scan_column_width $lockup_latch]
+# The RTL strings the slice chains from the scan inputs to the scan outputs,
+# and the top's flops are stitched in behind them once they have places, so
+# that each chain runs through its own neighbourhood.
+set chains [build_scan_chains $block $scan_chain_count $scan_column_width $lockup_latch]
 write_chain_list $chains $build_dir/scan_chains.txt
 
 # port buffers

@@ -53,10 +53,70 @@ proc output_net {block iterm name} {
   return $net
 }
 
-# An element is {flop INST}, {slice INST CHAIN} or {lockup INST}. It takes the
-# previous output on its scan input and passes its own output on.
-proc stitch_chain {block chain elements} {
-  set previous [port_net $block "scan_in\[$chain\]"]
+# the loads of a net, seen through the buffers that placement put on it
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend loads {*}[net_loads [iterm_net $inst Y]]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend loads $bterm
+    }
+  }
+  return $loads
+}
+
+# the slice chains that the RTL strings from scan_in[k] to scan_out[k]
+proc slice_chain {block chain} {
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set net [port_net $block "scan_in\[$chain\]"]
+  set elements {}
+  while {1} {
+    set loads [net_loads $net]
+    if {$loads eq [list $out_port]} break
+    if {[llength $loads] != 1 || ![string match *dbITerm [lindex $loads 0]]} {
+      error "scan: chain $chain does not run through the slices to scan_out\[$chain\]"
+    }
+    set iterm [lindex $loads 0]
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock] || ![regexp {^scan_in\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> index]} {
+      error "scan: chain $chain reaches [$inst getName] instead of a slice scan input"
+    }
+    lappend elements [list slice $inst $index]
+    set net [iterm_net $inst "scan_out\[$index\]"]
+    if {$net eq "NULL"} {
+      error "scan: [$inst getName]/scan_out\[$index\] is open"
+    }
+  }
+  return $elements
+}
+
+# An element is {flop INST}, {slice INST CHAIN} or {lockup INST}. The slice
+# chains are wired in the RTL, and the top's own elements follow the last one,
+# whose buffers to the scan output go.
+proc stitch_chain {block chain last_slice elements} {
+  lassign $last_slice kind slice index
+  set previous [iterm_net $slice "scan_out\[$index\]"]
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set net [$out_port getNet]
+  $out_port disconnect
+  while {$net ne $previous} {
+    set driver [[$net getFirstOutput] getInst]
+    set input [iterm_net $driver A]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+  if {[$previous getName] eq "scan_out\[$chain\]"} {
+    $previous rename "slice_scan_out_$chain"
+  }
   foreach element $elements {
     lassign $element kind inst index
     switch $kind {
@@ -68,34 +128,19 @@ proc stitch_chain {block chain elements} {
         [$inst findITerm D] connect $previous
         set previous [output_net $block [$inst findITerm Q] "[$inst getName]_q"]
       }
-      slice {
-        set input [$inst findITerm "scan_in\[$index\]"]
-        if {[$input getNet] ne "NULL"} {
-          $input disconnect
-        }
-        $input connect $previous
-        set previous [output_net $block [$inst findITerm "scan_out\[$index\]"] \
-          "[$inst getName]_scan_out_$index"]
-      }
     }
-  }
-  set out_port [$block findBTerm "scan_out\[$chain\]"]
-  set tie_net [$out_port getNet]
-  if {$tie_net ne "NULL"} {
-    $out_port disconnect
-    remove_idle_tie $tie_net
   }
   $out_port connect $previous
 }
 
-# Top flops are shared out west to east, one share to a chain, and each chain
-# takes three slice chains from the column above its share. Every chain ends on
-# one of the core flops nearest the scan pins at the east end of the strip, so
-# that no functional path runs from a far flop to a scan output. The storage
-# clock flops, which sit at the east end with the egress, open the last chain
-# and end on a lockup latch, which holds their last bit for half a cycle of the
-# storage clock.
-proc build_scan_chains {block chain_count slice_chains column_width lockup_master} {
+# Top flops are shared out west to east, one share to a chain, each behind
+# the chain's three slice chains, which lie in the column above its share.
+# Every chain but the last ends on one of the core flops nearest the scan
+# pins at the east end of the strip, so that no functional path runs from a
+# far flop to a scan output. The last one then passes through a lockup latch
+# on the core clock into the storage clock flops, which sit at the east end
+# with the egress, and ends on them.
+proc build_scan_chains {block chain_count column_width lockup_master} {
   set core_flops {}
   set storage_flops {}
   foreach flop [scan_flops $block] {
@@ -105,14 +150,6 @@ proc build_scan_chains {block chain_count slice_chains column_width lockup_maste
       default {error "scan: [$flop getName] has no clock port"}
     }
   }
-
-  set slice_elements {}
-  foreach inst [macro_instances $block] {
-    for {set index 0} {$index < $slice_chains} {incr index} {
-      lappend slice_elements [list slice $inst $index]
-    }
-  }
-  set per_chain [expr {[llength $slice_elements] / $chain_count}]
 
   set sorted {}
   foreach flop $core_flops {
@@ -131,32 +168,26 @@ proc build_scan_chains {block chain_count slice_chains column_width lockup_maste
     foreach entry [lrange $sorted $first $last] {
       lappend share [lindex $entry 1]
     }
-    set share [snake_order $share $column_width]
-    set half [expr {[llength $share] / 2}]
+    set slices [slice_chain $block $chain]
 
     set elements {}
+    foreach flop [snake_order $share $column_width] {
+      lappend elements [list flop $flop]
+    }
+    set tail [lindex $tails $chain 1]
+    lappend elements [list flop $tail]
     if {$chain == $chain_count - 1 && [llength $storage_flops]} {
-      set ordered [snake_order $storage_flops $column_width]
-      foreach flop $ordered {
-        lappend elements [list flop $flop]
-      }
-      set tail [lindex $ordered end]
       set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_master] "scan_lockup_$chain"]
       [$latch findITerm CLK] connect [[$tail findITerm CLK] getNet]
       $latch setLocation [[$tail getBBox] xMin] [[$tail getBBox] yMin]
       $latch setPlacementStatus PLACED
       lappend elements [list lockup $latch]
+      foreach flop [snake_order $storage_flops $column_width] {
+        lappend elements [list flop $flop]
+      }
     }
-    foreach flop [lrange $share 0 [expr {$half - 1}]] {
-      lappend elements [list flop $flop]
-    }
-    lappend elements {*}[lrange $slice_elements [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-    foreach flop [lrange $share $half end] {
-      lappend elements [list flop $flop]
-    }
-    lappend elements [list flop [lindex $tails $chain 1]]
-    stitch_chain $block $chain $elements
-    lappend chains $elements
+    stitch_chain $block $chain [lindex $slices end] $elements
+    lappend chains [concat $slices $elements]
   }
   return $chains
 }

@@ -48,6 +48,5 @@ set setup_margin 20.0
 
 # scan
 set scan_chain_count 8
-set slice_chain_count 4
 set scan_column_width 6.0
 set lockup_latch DLLx1_ASAP7_75t_L
