@@ -37,8 +37,10 @@ slice-synth:
 
 .PHONY: slice-orfs-synth
 # Under make -j the goals clean_synth, synth and vars would run at once and
-# two Yosys runs would share one folder, so ORFS gets a single job.
+# two Yosys runs would share one folder, so ORFS gets a single job. The vars
+# goal appends to its Tcl file, so the old one goes first.
 slice-orfs-synth:
+	rm -f $(SLICE_BUILD)/orfs/objects/asap7/fidx_slice/base/vars.*
 	$(SLICE_ORFS) -j1 FLOW_VARIANT=base clean_synth synth vars
 	cp $(SLICE_RESULTS)/base/1_2_yosys.v $(SLICE_BUILD)/1_synth.v
 	cp $(SLICE_BUILD)/orfs/objects/asap7/fidx_slice/base/vars.tcl $(SLICE_BUILD)/orfs_vars.tcl
@@ -113,7 +115,7 @@ SLICE_CORNERS := ss tt ff
 SLICE_CLOCK_REPORT = $(SHELL) -c 'for corner in $(SLICE_CORNERS); do \
   CLOCK_DB=$(SLICE_BUILD)/$(1).odb CLOCK_CORNER=$$corner $(2) $(OPENROAD) flow/common/clock_report.tcl || exit 1; done'
 
-.PHONY: slice-cts slice-global-route slice-route slice-eco slice-final slice-gds slice-views slice-signoff
+.PHONY: slice-cts slice-global-route slice-route slice-eco slice-eco-timing slice-final slice-gds slice-views slice-signoff
 
 slice-cts: slice-place
 	$(SLICE_STAGE) --name 4_cts \
@@ -143,9 +145,15 @@ slice-eco: slice-route
 	  --outputs $(SLICE_BUILD)/5_2_eco.odb \
 	  -- $(OPENROAD) flow/fidx_slice/eco.tcl
 
-slice-final: slice-eco
+slice-eco-timing: slice-eco
+	$(SLICE_STAGE) --name 5_3_eco \
+	  --inputs flow/fidx_slice/eco_timing.tcl $(SLICE_FINISH) $(SLICE_BUILD)/5_2_eco.odb $(SLICE_BUILD)/5_2_eco.spef \
+	  --outputs $(SLICE_BUILD)/5_3_eco.odb $(SLICE_BUILD)/5_3_eco.spef \
+	  -- $(OPENROAD) flow/fidx_slice/eco_timing.tcl
+
+slice-final: slice-eco-timing
 	$(SLICE_STAGE) --name 6_final \
-	  --inputs flow/fidx_slice/final.tcl $(SLICE_FINISH) $(SLICE_BUILD)/5_2_eco.odb \
+	  --inputs flow/fidx_slice/final.tcl $(SLICE_FINISH) $(SLICE_BUILD)/5_3_eco.odb \
 	  --outputs $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/6_final.v \
 	    $(SLICE_BUILD)/6_final.spef \
 	  -- $(OPENROAD) flow/fidx_slice/final.tcl

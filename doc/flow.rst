@@ -81,6 +81,11 @@ short list of figures (``reports/STAGE.metrics``).
      - ``eco.tcl``
      - ``5_2_eco.odb``
      - repair on the extracted wires, routed again where changed
+   * - ``5_3_eco``
+     - ``eco_timing.tcl``
+     - ``5_3_eco.odb``, ``5_3_eco.spef``
+     - setup repair on the extraction of ``5_2_eco`` by threshold voltage
+       swaps alone, with no wire changed
    * - ``6_final``
      - ``final.tcl``
      - ``6_final.odb``, ``.def``, ``.v``, ``.spef``
@@ -616,18 +621,30 @@ placed again afterwards. Every net of a cell that is new, resized or moved
 loses its wires, and the router takes those nets up again from the
 incremental global routes. The router can stall for many iterations on its
 last few markers, so it stops after 12 iterations, and the nets at any
-marker left are routed again from scratch, twice at most. A second round
-of the same on the new extraction, tried when the first left setup short,
-stopped in detailed routing on a moved flop whose pin had no access point
-(DRT-1231), so the stage runs one round. The database is written before the
-wires are extracted, since the extraction drops the router's patches, which
-then count as minimum-area and corner-spacing errors in sign-off's routing
-check. The stage fails on any DRC marker, as ``5_route`` does.
+marker left are routed again from scratch, twice at most. The database is
+written before the wires are extracted, since the extraction drops the
+router's patches, which then count as minimum-area and corner-spacing errors
+in sign-off's routing check. The stage fails on any DRC marker, as
+``5_route`` does.
+
+``5_3_eco`` repairs setup once more, on the extraction of ``5_2_eco``,
+where the first repair left it a few picoseconds short with hold met (run
+``slice_eco_round``). It only swaps cells to a faster threshold voltage, with
+the same 10 ps margin. A cell and its twins share one footprint and pin
+layout, so every wire stays in place and the extraction of ``5_2_eco`` still
+holds, and the stage fails on any other change. Rerouting was tried first
+and given up: a second round of the first repair had stopped in detailed
+routing on a moved flop whose pin had no access point (DRT-1231), and a
+round that resized cells, with every other cell locked, stopped the same way
+on a flop beside a widened neighbour, even after that net lost its wires
+(run ``slice_eco_timing``). The swaps need the global router's incremental
+mode open, since each swap marks its nets for the router, which otherwise
+crashes.
 
 Final database and GDS
 ----------------------
 
-``6_final`` reads ``5_2_eco.odb``, connects the supplies of every cell once
+``6_final`` reads ``5_3_eco.odb``, connects the supplies of every cell once
 more and writes the final database, its DEF, a Verilog netlist without fill
 and taps
 (``6_final.v``) and a SPEF from OpenRCX with the platform's rules. ASAP7 has

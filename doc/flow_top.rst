@@ -254,24 +254,25 @@ all at SS). The slice trunk is then built by hand:
    * - root
      - ``BUFx24``
      - at the ``core_clk`` pin
+   * - repeater
+     - ``BUFx12``
+     - north side of the strip, one every 52 um from the root to each outer
+       column (two a side)
    * - column
      - ``BUFx24``
-     - north side of the strip, under the south slice's pin; the middle
-       column's 78 um west of it
+     - north side of the strip, under the south slice's pin
    * - bend
      - ``BUFx12``
-     - north slice: beside its leaf; south slice: 56 um aside, towards the
-       middle of the die
+     - beside its leaf
    * - leaf
      - ``BUFx12``
      - 3 um south of the slice pin, the north ones in the row channel
 
-The north pins lie 112 um of wire further from their column buffer than the
-south ones, and the outer columns hang 156 um from the root, while the middle
-one stands right above it. The bends and the middle column's offset put the
-same amount of wire into the other paths, so that the paths stay level at
-every corner. Buffers alone would level them at one corner only, since wire
-delay hardly changes between corners and cell delay changes by half.
+The outer columns hang 156 um from the root, and a single wire of that
+length reached 340 ps of slew at the column buffer once extracted (run
+``top_route_view``), so the repeaters split it. The north pins lie 112 um of
+wire further from their column buffer than the south ones, over the south
+slice on M7, where no repeater can stand.
 
 A slice's registers are clocked at the arrival on its pin plus its own
 insertion delay, the mean of the two clock tree paths of its view. The
@@ -282,7 +283,9 @@ root) until the mean of the slices is within 10 ps of the mean of the top's
 ``core_clk`` registers. The balance is struck at FF, where hold is repaired,
 because the top's tree slows down more than the slice trunk and the slice's
 own tree towards SS (1.70 against 1.45 times). The slices are then early at
-SS, which favours their outputs, the longest paths of the top.
+SS, which favours their outputs, the longest paths of the top. The delays in
+front of the bends slow down with the cells, so the slices spread by about
+20 ps at SS where they are level at FF.
 
 After the tree, ``::clock_tree_built`` is set and the SDC is read again, so
 that the port budgets count from the mean register arrival. The builder
@@ -345,12 +348,12 @@ outputs carry 5 fF. The data transition is held to 120 ps.
      - ``stg_clk``
      - 450 ps
      - 4 ns
-   * - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[6]``,
-       ``scan_out``
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out[0]`` to
+       ``scan_out[6]``
      - ``core_clk``
      - 320 ps
      - 4 ns
-   * - ``scan_in[7]``
+   * - ``scan_out[7]``
      - ``stg_clk``
      - 320 ps
      - 4 ns
@@ -358,8 +361,9 @@ outputs carry 5 fF. The data transition is held to 120 ps.
 Each budget is the largest delay outside the die, and the smallest is 0. It
 counts from the mean clock arrival at the top's registers
 (``at_mean_arrival`` of ``/opt/signoff/sdc.tcl``), which is the clock edge
-itself until the tree is built. ``scan_in[7]`` feeds the storage clock's
-flops at the head of the last chain, so it is timed against ``stg_clk``.
+itself until the tree is built. ``scan_out[7]`` comes from the storage
+clock's flops at the end of the last chain, so it is timed against
+``stg_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -379,7 +383,7 @@ flops at the head of the last chain, so it is timed against ``stg_clk``.
    * - ``u_index_fifo/g_entry*`` to ``stg_clk``
      - 833 ps, no hold
      - FIFO entries, read two synchronizer stages after their pointer
-   * - ``scan_lockup_*`` to ``core_clk`` (func and flow)
+   * - ``scan_lockup_*`` to ``stg_clk`` (func and flow)
      - 833 ps, no hold
      - scan step that only the shift clock uses
 
@@ -399,23 +403,25 @@ synchronizers, the reset synchronizers, ``rec_tready`` and ``idx_tvalid``)
 have no scan twin and stay off the chains. ``SDFH`` has only an inverted
 output, so each chain inverts at every flop.
 
-The chains are stitched after global placement. The eight core flops nearest
-the east end of the strip are kept as chain ends, one for each chain, so that
-no functional path runs from a far flop to a scan output. The other 3,214
-core flops are shared out west to east, one share to each of the eight
-chains, and each share is walked up and down in columns 6 um wide. Each chain
-then takes three of the 24 slice chains (four per slice), in slice order, so
-that chain k carries slice chains 3k to 3k+2, which lie in the column above
-its share. A chain runs from ``scan_in[k]`` through the first half of its
-share, the three slice chains, the second half of its share and its end flop
-to ``scan_out[k]``.
+The RTL strings the slices' chains: chain k runs from ``scan_in[k]`` through
+slice chains 3k to 3k+2, counted four to a slice in slice order, and ends on
+``scan_out[k]``, so that the slices' scan pins are driven alike in the RTL
+and in the netlist. The top's own flops are stitched in after global
+placement, between the last slice chain and ``scan_out[k]``, where
+``flow/fidx/scan_chains.tcl`` finds each chain by following it from its scan
+input through the slices and the buffers that placement put on it. The eight
+core flops nearest the east end of the strip are kept as chain ends, one for
+each chain, so that no functional path runs from a far flop to a scan output.
+The other 3,214 core flops are shared out west to east, one share to each of
+the eight chains, which lies under the chain's slice chains, and each share
+is walked up and down in columns 6 um wide.
 
-The 123 flops on ``stg_clk`` sit at the east end with the egress. They open
-the last chain and end on a lockup latch (``DLLx1``) clocked by ``stg_clk``,
-which passes the last storage bit on the falling edge, half a shift cycle
-before the core flop that follows captures it, whatever the skew between the
-two trees. No other chain changes clock. ``build/top/scan_chains.txt`` lists
-each chain after each run.
+The 123 flops on ``stg_clk`` sit at the east end with the egress. The last
+chain passes from its end flop through a lockup latch (``DLLx1``) clocked by
+``core_clk`` into them and ends on them. The latch passes the last core bit
+on the falling edge, half a shift cycle before the storage flop that follows
+captures it, whatever the skew between the two trees. No other chain changes
+clock. ``build/top/scan_chains.txt`` lists each chain after each run.
 
 .. list-table::
    :header-rows: 1
@@ -426,12 +432,12 @@ each chain after each run.
      - Length
    * - 0 to 6
      - 402 or 403
-     - 3 x 1,096
-     - 3,690 or 3,691
+     - 3 x 947
+     - 3,243 or 3,244
    * - 7
      - 526 and a lockup latch
-     - 3 x 1,096
-     - 3,814 and the latch
+     - 3 x 947
+     - 3,367 and the latch
 
 Slice views
 -----------
@@ -550,6 +556,10 @@ and repair at both, each with the slice's view of that corner
      - detailed routing, M2 to M7 with M1 for pin access, 64 iterations at
        most, then up to two reroutes of the nets at markers; fails on any
        marker
+   * - ``5_2_eco``
+     - ``eco_timing.tcl``
+     - extraction, setup repair by threshold voltage swaps with no wire
+       changed
    * - ``6_final``
      - ``final.tcl``
      - final database, DEF, netlist without fill and taps, SPEF
@@ -561,7 +571,8 @@ and repair at both, each with the slice's view of that corner
      - stream with the slices' GDS merged in
    * - ``flat_timing``
      - ``flat_timing.tcl``
-     - both levels flat, by ``sta``, at SS and FF in the func and shift modes
+     - both levels flat, by ``sta``, at SS, TT and FF in the func and shift
+       modes
 
 The ports are buffered after the chains are stitched, because the chains
 reach the scan ports only then. Setup is repaired with a margin of 20 ps,
@@ -586,26 +597,39 @@ and the blockages are removed before the database is written.
 The design rules are repaired on the global routing parasitics too, because
 the long nets into the north slices and the port nets break the transition
 limit only once they are routed. Setup and hold are repaired at both corners
-in the same step, and fill is placed before detailed routing, so that no
-spacer lands beside a wire.
+in the same step, in two rounds, each followed by incremental global routing,
+and fill is placed before detailed routing, so that no spacer lands beside a
+wire.
+
+The repair reads every layer's resistance and capacitance 1.3 times the
+platform's values. On the routed top of run ``top_route_view``, extraction
+gave about 25 fF on two-pin nets whose global routes were estimated at 18 to
+20 fF, and 238 to 243 ps of slew where the estimate showed 127 to 155 ps,
+which left 583 pins over the slew limit at SS after a repair that had
+cleared them on the estimate.
 
 Detailed routing runs on M2 to M7, with M1 for pin access, for at most 64
 iterations. The nets at any marker left then lose their wires and are routed
 again from their guides, twice at most, and the stage fails on a marker.
 
-The routed top is not repaired again on its extracted wires. A repair stage
-that swapped the slices for their routing view around an incremental global
-routing, as ``5_1_global_route`` does, was tried on the routed top. Its
-detailed router counted 876,419 markers at 70% of the first iteration, where
-the same repair on the slice starts from about 2,500, and the stage was
-stopped. The likely cause, which was not verified, is that swapping a master
-on a routed database detaches the wires at its pins. The repair of the routed
-top therefore remains open.
+The routed top is repaired on its extracted wires by threshold voltage
+swaps alone (``5_2_eco``, ``flow/fidx/eco_timing.tcl``). A cell and its twins
+of the other threshold voltages share one footprint and pin layout, so no
+wire changes and the extraction still holds. Setup is repaired with a margin
+of 10 ps, and the stage fails on a new cell, another master or a pin that
+changes its net, since the resizer would otherwise also swap the inputs of a
+gate. A repair that adds or moves cells was tried first. It swapped the
+slices for their routing view around an incremental global routing, as
+``5_1_global_route`` does, and its detailed router counted 876,419 markers at
+70% of the first iteration, where the same repair on the slice starts from
+about 2,500, so it was stopped (run ``top_eco_swap``). On the routed top of
+run ``top_route_view``, the swaps alone took setup from -58.8 ps to -4.0 ps
+with 82 cells, on the stage's own extraction.
 
 Final stages
 ------------
 
-``6_final`` writes the database of ``5_route``, the DEF, the netlist without
+``6_final`` writes the database of ``5_2_eco``, the DEF, the netlist without
 fill and tap cells (``6_final.v``) and one SPEF, since ASAP7 has a single set
 of extraction rules, which serves every corner. ``gds.tcl`` streams the DEF
 with KLayout and the platform's technology file, whose LEF paths count from

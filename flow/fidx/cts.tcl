@@ -63,14 +63,13 @@ repair_clock_nets -max_wire_length $clock_max_wire
 set register_roots [lmap iterm [$clock_net getITerms] {expr {$iterm}}]
 
 # slice trunk
-# A root buffer at the clock pin drives a buffer at each column on the north
-# side of the strip. Each column buffer drives a bend buffer and a leaf buffer
-# for each of its two slices, the north ones in the row channel. The north
-# pins lie 112 um of wire further out, so each south bend is moved aside by
-# half of that and the wire runs back to its leaf. The middle column's buffer
-# stands half a column west of its pins for the same reason, since the outer
-# columns hang 156 um from the root. Wire then makes up most of the difference
-# at every corner, and delay buffers only the rest, while every slice pin is
+# A root buffer at the clock pin drives a column buffer under the middle
+# column's pins and a chain of repeaters along the north side of the strip to
+# each outer column, one every 52 um, since a single wire of 160 um there
+# reached 340 ps of slew once extracted. Each column buffer drives a bend
+# buffer and a leaf buffer for each of its two slices, the north ones in the
+# row channel, 112 um of wire further out. The balance below then delays the
+# early slices by buffers in front of their bends, while every slice pin is
 # driven from a leaf right beside it.
 set pin_box [lindex [[$block findBTerm core_clk] getBPins] 0]
 set root_x [expr {double([[$pin_box getBBox] xMin]) / $dbu}]
@@ -82,14 +81,18 @@ foreach inst $slices {
   set y [expr {double([[$pin getBBox] yMin]) / $dbu}]
   set leaf_y [expr {$y - $slice_halo - $slice_leaf_gap}]
   set column [expr {$number / 2}]
-  set bend_x $x
   if {$number % 2 == 0} {
-    set column_x [expr {$column == 1 ? $x - $slice_middle_column_shift : $x}]
+    set feed $trunk
+    set hops [expr {int(ceil(abs($x - $root_x) / $slice_repeater_spacing)) - 1}]
+    for {set hop 1} {$hop <= $hops} {incr hop} {
+      set hop_x [expr {$root_x + ($x - $root_x) * $hop / ($hops + 1)}]
+      set feed [place_buffer $slice_repeater_buffer clock_slice_repeater_${column}_$hop \
+        $hop_x $slice_column_y $feed]
+    }
     set column_net($column) [place_buffer $slice_column_buffer clock_slice_column_$column \
-      $column_x $slice_column_y $trunk]
-    set bend_x [expr {$column == 2 ? $x - $slice_south_leaf_shift : $x + $slice_south_leaf_shift}]
+      $x $slice_column_y $feed]
   }
-  set bend [place_buffer $slice_bend_buffer clock_slice_bend_$number $bend_x $leaf_y $column_net($column)]
+  set bend [place_buffer $slice_bend_buffer clock_slice_bend_$number $x $leaf_y $column_net($column)]
   $pin connect [place_buffer $slice_leaf_buffer clock_slice_leaf_$number $x $leaf_y $bend]
 }
 detailed_placement

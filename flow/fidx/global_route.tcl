@@ -101,15 +101,31 @@ report_worst_slack -min
 report_check_types -max_slew -violators
 
 # repair on global route parasitics
-# The long nets into the north slices and the port nets break the slew limit
-# only once they are routed, so the design rules are repaired here too.
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $build_dir/reports/5_1_global_route.congestion_repair.rpt
+# Extraction of the routed top gave 25 fF on two-pin nets that the global
+# routes estimate at 18 to 20 fF, and up to 243 ps of slew where they showed
+# 127 to 155 ps, so every layer's resistance and capacitance is raised by
+# that ratio while the nets are repaired. The long nets into the north slices
+# and the port nets break the slew limit only once they are routed, so the
+# design rules are repaired here too. The second round repairs what the
+# incremental routing of the first one moved.
+set platform_rc [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach line [split [read $platform_rc] "\n"] {
+  if {[regexp {^set_layer_rc -layer (M[0-9]) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+    set_layer_rc -layer $layer -resistance [expr {$resistance * $wire_rc_scale}] \
+      -capacitance [expr {$capacitance * $wire_rc_scale}]
+  }
+}
+close $platform_rc
+for {set round 1} {$round <= $repair_rounds} {incr round} {
+  estimate_parasitics -global_routing
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build_dir/reports/5_1_global_route.congestion_repair_$round.rpt
+}
 
 # fill ahead of detailed routing, so that no spacer lands beside a wire
 filler_placement $::env(FILL_CELLS)

@@ -51,8 +51,10 @@ top-synth: $(TOP_VIEWS_TARGET)
 
 .PHONY: top-orfs-synth
 # Under make -j the goals clean_synth, synth and vars would run at once and
-# two Yosys runs would share one folder, so ORFS gets a single job.
+# two Yosys runs would share one folder, so ORFS gets a single job. The vars
+# goal appends to its Tcl file, so the old one goes first.
 top-orfs-synth:
+	rm -f $(TOP_BUILD)/orfs/objects/asap7/fidx/base/vars.*
 	$(TOP_ORFS) -j1 FLOW_VARIANT=base clean_synth synth vars
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/1_synth.v
 	cp $(TOP_BUILD)/orfs/objects/asap7/fidx/base/vars.tcl $(TOP_BUILD)/orfs_vars.tcl
@@ -144,7 +146,7 @@ TOP_CORNERS := ss tt ff
 TOP_CLOCK_REPORT = $(SHELL) -c 'for corner in $(TOP_CORNERS); do \
   CLOCK_DB=$(TOP_BUILD)/$(1).odb CLOCK_CORNER=$$corner $(2) $(TOP_OPENROAD) flow/fidx/clock_report.tcl || exit 1; done'
 
-.PHONY: top-cts top-global-route top-route top-final top-gds top-flat-timing top-signoff
+.PHONY: top-cts top-global-route top-route top-eco-timing top-final top-gds top-flat-timing top-signoff
 
 top-cts: top-place
 	$(TOP_STAGE) --name 4_cts \
@@ -168,9 +170,15 @@ top-route: top-global-route
 	  --outputs $(TOP_BUILD)/5_route.odb \
 	  -- $(TOP_OPENROAD) flow/fidx/route.tcl
 
-top-final: top-route
+top-eco-timing: top-route
+	$(TOP_STAGE) --name 5_2_eco \
+	  --inputs flow/fidx/eco_timing.tcl $(TOP_FINISH) $(TOP_BUILD)/5_route.odb \
+	  --outputs $(TOP_BUILD)/5_2_eco.odb $(TOP_BUILD)/5_route.spef \
+	  -- $(TOP_OPENROAD) flow/fidx/eco_timing.tcl
+
+top-final: top-eco-timing
 	$(TOP_STAGE) --name 6_final \
-	  --inputs flow/fidx/final.tcl $(TOP_FINISH) $(TOP_BUILD)/5_route.odb \
+	  --inputs flow/fidx/final.tcl $(TOP_FINISH) $(TOP_BUILD)/5_2_eco.odb \
 	  --outputs $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef \
 	  -- $(TOP_OPENROAD) flow/fidx/final.tcl
 	$(TOP_STAGE) --name 6_final_clock \
@@ -191,7 +199,7 @@ top-gds: top-final slice-gds
 	    PICTURE_LYP=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp klayout -zz -r flow/common/gds_picture.py
 
 # flat timing of both levels, one corner and mode to a session
-TOP_FLAT_SESSIONS := ss:func ss:shift ff:func ff:shift
+TOP_FLAT_SESSIONS := ss:func ss:shift tt:func tt:shift ff:func ff:shift
 top-flat-timing: top-final slice-final
 	$(TOP_STAGE) --name flat_timing \
 	  --inputs flow/fidx/flat_timing.tcl flow/fidx/settings.tcl constraints/fidx.sdc $(TOP_BUILD)/orfs_vars.tcl \

@@ -2,8 +2,8 @@
 set clock_wire_layer M5
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L}
-set clock_cluster_size 20
-set clock_cluster_diameter 40
+set clock_cluster_size 12
+set clock_cluster_diameter 25
 set clock_max_wire 50
 set slice_root_buffer BUFx24_ASAP7_75t_L
 set slice_column_buffer BUFx24_ASAP7_75t_L
@@ -12,8 +12,8 @@ set slice_leaf_buffer BUFx12_ASAP7_75t_L
 set slice_root_y 1.5
 set slice_column_y 26.0
 set slice_leaf_gap 1.0
-set slice_middle_column_shift 78.0
-set slice_south_leaf_shift 56.0
+set slice_repeater_buffer BUFx12_ASAP7_75t_L
+set slice_repeater_spacing 52.0
 set balance_buffer BUFx4_ASAP7_75t_L
 set balance_corners {ff}
 set balance_steps 16
@@ -29,6 +29,8 @@ set layer_adjustment 0.25
 set congestion_iterations 30
 set route_end_iteration 64
 set reroute_iterations 12
+set wire_rc_scale 1.3
+set repair_rounds 2
 
 # final
 set gds_allow_empty {fake.*}

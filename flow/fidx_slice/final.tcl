@@ -4,7 +4,7 @@ source flow/common/load.tcl
 source flow/common/finish.tcl
 
 set clock_tree_built 1
-open_finish_stage 5_2_eco $view_corners
+open_finish_stage 5_3_eco $view_corners
 
 close_finish_stage 6_final
 write_def $build_dir/6_final.def

@@ -1,0 +1,62 @@
+source flow/fidx_slice/settings.tcl
+source flow/fidx_slice/settings_finish.tcl
+source flow/common/load.tcl
+source flow/common/finish.tcl
+
+set clock_tree_built 1
+open_finish_stage 5_2_eco $repair_corners
+set block [ord::get_db_block]
+
+foreach corner $repair_corners {
+  read_spef -corner $corner $build_dir/5_2_eco.spef
+}
+report_wns
+report_worst_slack -min
+
+# threshold voltage swap on the extracted wires of the first repair
+# The first repair left setup a few picoseconds short with hold met. A cell
+# and its twins of the other threshold voltages share one footprint and pin
+# layout, so a swap leaves every wire in place. Setup is repaired 10 ps
+# beyond the limit, as in the first repair. A second round of that repair
+# stopped in detailed routing (DRT-1231), and so did one that resized cells
+# here, on a pin beside a widened neighbour.
+set before {}
+set pins {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+  foreach iterm [$inst getITerms] {
+    dict set pins [$inst getName]/[[$iterm getMTerm] getName] [$iterm getNet]
+  }
+}
+# A swap marks the cell's nets for the global router, which crashes unless
+# its incremental mode holds the routes (signal 11 in addDirtyNet). The
+# routes are not ended, since no net is routed again.
+global_route -start_incremental
+repair_timing -setup -setup_margin 10.0 -repair_tns 100 -sequence vt_swap \
+  -skip_pin_swap -skip_last_gasp
+
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    error "eco timing: new instance $name"
+  }
+  foreach iterm [$inst getITerms] {
+    set pin $name/[[$iterm getMTerm] getName]
+    if {![dict exists $pins $pin] || [dict get $pins $pin] ne [$iterm getNet]} {
+      error "eco timing: $pin changed its net"
+    }
+  }
+  set old [dict get $before $name]
+  set new [[$inst getMaster] getName]
+  if {$old eq $new} continue
+  if {[regsub {_ASAP7_75t_(L|R|SL)$} $old {}] ne [regsub {_ASAP7_75t_(L|R|SL)$} $new {}]} {
+    error "eco timing: $name changed from $old to $new, not a threshold voltage twin"
+  }
+  incr swapped
+}
+puts "eco timing: $swapped cells swapped to another threshold voltage"
+
+close_finish_stage 5_3_eco
+file copy -force $build_dir/5_2_eco.spef $build_dir/5_3_eco.spef
+report_finish_stage 5_3_eco
