@@ -147,9 +147,12 @@ slice-eco: slice-route
 
 slice-eco-timing: slice-eco
 	$(SLICE_STAGE) --name 5_3_eco \
-	  --inputs flow/fidx_slice/eco_timing.tcl $(SLICE_FINISH) $(SLICE_BUILD)/5_2_eco.odb $(SLICE_BUILD)/5_2_eco.spef \
-	  --outputs $(SLICE_BUILD)/5_3_eco.odb $(SLICE_BUILD)/5_3_eco.spef \
-	  -- $(OPENROAD) flow/fidx_slice/eco_timing.tcl
+	  --inputs flow/fidx_slice/eco_timing.tcl flow/common/apply_swaps.tcl $(SLICE_FINISH) \
+	    $(SLICE_BUILD)/5_2_eco.odb $(SLICE_BUILD)/5_2_eco.spef \
+	  --outputs $(SLICE_BUILD)/5_3_eco.odb $(SLICE_BUILD)/5_3_eco.spef $(SLICE_BUILD)/reports/5_3_eco.swaps \
+	  -- $(SHELL) -c '$(OPENROAD) flow/fidx_slice/eco_timing.tcl && \
+	       APPLY_FROM=$(SLICE_BUILD)/5_2_eco.odb APPLY_SWAPS=$(SLICE_BUILD)/reports/5_3_eco.swaps \
+	       APPLY_TO=$(SLICE_BUILD)/5_3_eco.odb $(OPENROAD) flow/common/apply_swaps.tcl'
 
 slice-final: slice-eco-timing
 	$(SLICE_STAGE) --name 6_final \

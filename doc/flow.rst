@@ -636,10 +636,13 @@ holds, and the stage fails on any other change. Rerouting was tried first
 and given up: a second round of the first repair had stopped in detailed
 routing on a moved flop whose pin had no access point (DRT-1231), and a
 round that resized cells, with every other cell locked, stopped the same way
-on a flop beside a widened neighbour, even after that net lost its wires
-(run ``slice_eco_timing``). The swaps need the global router's incremental
-mode open, since each swap marks its nets for the router, which otherwise
-crashes.
+on a flop beside a widened neighbour (run ``slice_eco_timing``). The resizer's swaps need the global router's
+incremental mode open, since each swap marks its nets for the router, which
+otherwise crashes, and the router then drops those nets' wires (9 nets open
+in sign-off's routing check). The stage therefore only lists the swaps
+(``reports/5_3_eco.swaps``), and ``flow/common/apply_swaps.tcl`` makes them on
+``5_2_eco.odb`` in a session of its own, without the resizer or the router,
+and fails if a net of a swapped cell loses its wires.
 
 Final database and GDS
 ----------------------

@@ -618,7 +618,10 @@ of the other threshold voltages share one footprint and pin layout, so no
 wire changes and the extraction still holds. Setup is repaired with a margin
 of 10 ps, and the stage fails on a new cell, another master or a pin that
 changes its net, since the resizer would otherwise also swap the inputs of a
-gate. A repair that adds or moves cells was tried first. It swapped the
+gate. As at the slice, the swaps are listed by the resizer and made in a
+session of their own (``flow/common/apply_swaps.tcl``), since the global
+router, which the resizer's swaps need, drops the wires of every net that it
+marks. A repair that adds or moves cells was tried first. It swapped the
 slices for their routing view around an incremental global routing, as
 ``5_1_global_route`` does, and its detailed router counted 876,419 markers at
 70% of the first iteration, where the same repair on the slice starts from

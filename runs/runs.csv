@@ -26,3 +26,4 @@ top_route_view,top,5_1_global_route,-34.9,-642.2,-29.9,0,,3611.5,27874
 top_route_view,top,6_final,-58.8,-1627.0,-29.8,0,0,3611.5,27874
 top_eco_swap,top,5_2_eco,-58.8,,-29.8,,876419,,
 slice_eco_round,slice,6_final,-3.5,-6.8,3.5,0,0,4137.1,30418
+slice_eco_timing,slice,6_final,11.4,0.0,3.5,0,0,4137.1,30418

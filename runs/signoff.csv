@@ -34,8 +34,8 @@ fidx_slice,exceptions,6
 fidx_slice,hold_slack_ns,0.003467
 fidx_slice,max_delays_ns,10.8333
 fidx_slice,period_ns,0.8333
-fidx_slice,power_mw,96.4798
-fidx_slice,setup_slack_ns,-0.00354
+fidx_slice,power_mw,96.4765
+fidx_slice,setup_slack_ns,0.011418
 fidx_slice,synth_cells,23321
 fidx_slice,timed_endpoints,17984
 fidx_slice,wire_length_um,206609

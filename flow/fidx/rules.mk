@@ -172,9 +172,11 @@ top-route: top-global-route
 
 top-eco-timing: top-route
 	$(TOP_STAGE) --name 5_2_eco \
-	  --inputs flow/fidx/eco_timing.tcl $(TOP_FINISH) $(TOP_BUILD)/5_route.odb \
-	  --outputs $(TOP_BUILD)/5_2_eco.odb $(TOP_BUILD)/5_route.spef \
-	  -- $(TOP_OPENROAD) flow/fidx/eco_timing.tcl
+	  --inputs flow/fidx/eco_timing.tcl flow/common/apply_swaps.tcl $(TOP_FINISH) $(TOP_BUILD)/5_route.odb \
+	  --outputs $(TOP_BUILD)/5_2_eco.odb $(TOP_BUILD)/5_route.spef $(TOP_BUILD)/reports/5_2_eco.swaps \
+	  -- $(SHELL) -c '$(TOP_OPENROAD) flow/fidx/eco_timing.tcl && \
+	       APPLY_FROM=$(TOP_BUILD)/5_route.odb APPLY_SWAPS=$(TOP_BUILD)/reports/5_2_eco.swaps \
+	       APPLY_TO=$(TOP_BUILD)/5_2_eco.odb $(TOP_OPENROAD) flow/common/apply_swaps.tcl'
 
 top-final: top-eco-timing
 	$(TOP_STAGE) --name 6_final \

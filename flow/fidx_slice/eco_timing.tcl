@@ -29,13 +29,16 @@ foreach inst [$block getInsts] {
   }
 }
 # A swap marks the cell's nets for the global router, which crashes unless
-# its incremental mode holds the routes (signal 11 in addDirtyNet). The
-# routes are not ended, since no net is routed again.
+# its incremental mode holds the routes (signal 11 in addDirtyNet), and which
+# then drops their wires. The swaps are therefore only listed here, and
+# flow/common/apply_swaps.tcl makes them on the routed database in a session
+# of its own.
 global_route -start_incremental
 repair_timing -setup -setup_margin 10.0 -repair_tns 100 -sequence vt_swap \
   -skip_pin_swap -skip_last_gasp
 
 set swapped 0
+set swap_list [open $build_dir/reports/5_3_eco.swaps w]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
@@ -53,10 +56,11 @@ foreach inst [$block getInsts] {
   if {[regsub {_ASAP7_75t_(L|R|SL)$} $old {}] ne [regsub {_ASAP7_75t_(L|R|SL)$} $new {}]} {
     error "eco timing: $name changed from $old to $new, not a threshold voltage twin"
   }
+  puts $swap_list [list $name $new]
   incr swapped
 }
 puts "eco timing: $swapped cells swapped to another threshold voltage"
+close $swap_list
 
-close_finish_stage 5_3_eco
 file copy -force $build_dir/5_2_eco.spef $build_dir/5_3_eco.spef
 report_finish_stage 5_3_eco
