@@ -284,14 +284,18 @@ root) until the mean of the slices is within 10 ps of the mean of the top's
 because the top's tree slows down more than the slice trunk and the slice's
 own tree towards SS (1.70 against 1.45 times). The slices are then early at
 SS, which favours their outputs, the longest paths of the top. The delays in
-front of the bends slow down with the cells, so the slices spread by about
-20 ps at SS where they are level at FF.
+front of the bends slow down with the cells, so the slices spread by
+22.3 ps at SS where they are within 10.9 ps at FF (run
+``top_scaled_repair``, after the tree).
 
 After the tree, ``::clock_tree_built`` is set and the SDC is read again, so
 that the port budgets count from the mean register arrival. The builder
-leaves a few leaf clusters of 120 um, whose far registers see 80 ps of clock
-slew at TT, so ``repair_clock_nets`` splits every clock wire longer than
-50 um. ``flow/fidx/clock_report.tcl`` gives the arrivals at each corner
+clusters at most 12 registers within 25 um on a leaf. With 20 within 40 um
+it left leaf clusters up to 110 um wide behind the column clock gates, whose
+far registers came 103 ps after the mean at SS, and register skew was
+135 ps at SS against 77 ps now (runs ``top_cts_repeaters`` and
+``top_cts_cluster12``). ``repair_clock_nets`` then splits every clock wire
+longer than 50 um. ``flow/fidx/clock_report.tcl`` gives the arrivals at each corner
 (``reports/STAGE.clock_CORNER.rpt``).
 
 Constraints

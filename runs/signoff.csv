@@ -6,19 +6,19 @@ fidx,bench_latency_cycles,9
 fidx,bench_records_per_cycle,0.9715
 fidx,bench_workload_end_ns,13402
 fidx,bench_workload_start_ns,240
-fidx,cell_area_um2,3564.66
+fidx,cell_area_um2,3844.72
 fidx,core_area_um2,115568
 fidx,die_area_um2,117120
 fidx,excepted_endpoints,494
 fidx,exceptions,16
-fidx,hold_slack_ns,0.002224
+fidx,hold_slack_ns,-0.010263
 fidx,max_delays_ns,0.833
 fidx,period_ns,0.8333
-fidx,power_mw,597.317
-fidx,setup_slack_ns,-0.051539
-fidx,synth_cells,12490
+fidx,power_mw,598.649
+fidx,setup_slack_ns,-0.286477
+fidx,synth_cells,12482
 fidx,timed_endpoints,18108
-fidx,wire_length_um,479550
+fidx,wire_length_um,478391
 fidx_slice,bench_burst_records_per_cycle,0.5029
 fidx_slice,bench_cycles,16214
 fidx_slice,bench_init_cycles,262

@@ -8,7 +8,7 @@ as 128-bit index records on a second stream when a storage block closes. It
 is built in ASAP7 at 1.2 GHz as a top level, `fidx`, holding six identical
 hardened slices, `fidx_slice`, each with ten SRAM macros.
 
-![Routed top level, six slices in three columns over the south strip](runs/top_route.png)
+![Routed top level, six slices in three columns over the south strip](runs/top_scaled_repair.png)
 
 ## Targets
 
@@ -19,24 +19,26 @@ described in `runs/*.rst`; `build/` is not part of the repository.
 |---|---|---|---|
 | Sustained rate, uniform keys, `rec_tvalid` always high | at least 0.9 records per cycle | 0.9715 at `QUEUE_DEPTH` 6 (queueing model 0.973) | bench `workload`, `model/queueing.py` |
 | Latency, accept to bits and entry written | at most 9 cycles | 9 worst case (three rows of one bank), 7 bank and 6 flow path typical | bench `latency` |
-| Core clock, setup at SS with 5% OCV, 25 ps | 833.3 ps, slack at least 0 | slice -3.5 ps on 2 of 8,906 endpoints; top -51.5 ps on 40 of 8,917 endpoints | sign-off runs `slice_eco_round`, `top_route_view` |
-| Hold at SS and FF, 5 ps | slack at least 0 | slice +3.5 ps; top +2.2 ps | sign-off runs |
-| Data-net transition | 120 ps | slice none over; top 583 pins over at SS, worst 338 ps | sign-off runs |
-| SLVT share | at most 28% of cells | slice 1.7%, top 1.7% | own `targets` checks on the final databases |
+| Core clock, setup at SS with 5% OCV, 25 ps | 833.3 ps, slack at least 0 | slice +11.4 ps; top -33.8 ps on 43 functional endpoints, and -286.5 ps on 5 test-only paths from `scan_in` into the slices | sign-off runs `slice_eco_timing`, `top_scaled_repair` |
+| Hold at SS and FF, 5 ps | slack at least 0 | slice +3.5 ps; top -10.3 ps on one endpoint (a slice scan output into the top's chain) | sign-off runs |
+| Data-net transition | 120 ps | slice none over; top 267 pins over at SS, worst 229 ps | sign-off runs |
+| SLVT share | at most 28% of cells | slice 1.7%, top 4.9% | own `targets` checks on the final databases |
 | Slice utilization | 52% | core sized at 52% of the synthesized cells and macros; 58.5% final | own `targets` check |
 | Top channels | at most 12 um | 11.61 um between columns, 11.88 um between rows | own `targets` check |
-| Hold buffers | under 8% of cell area per level | slice 5.76%, top 8.68% | own `targets` checks |
+| Hold buffers | under 8% of cell area per level | slice 5.76%, top 7.27% | own `targets` checks |
 | Static IR drop | 3% per rail, 1% slice and 2% top | slice 0.55%; top 1.59% (each slice loaded with its own 96.5 mW) | sign-off runs |
-| Cells | slice about 22,000, top about 18,000 | slice 23,321 synthesized, 30,418 final; top 12,490 synthesized, 27,874 final | `slice_synth_no_slvt`, `top_synth`, sign-off runs |
+| Cells | slice about 22,000, top about 18,000 | slice 23,321 synthesized, 30,418 final; top 12,490 synthesized, 29,217 final | `slice_synth_no_slvt`, `top_synth`, sign-off runs |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `make ci` |
 | Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20; slice 30 of 30 and 19 of 20 | `make ci` |
 
 ## Status
 
-The design is **not signed off**. Every open item stands in
-`signoff/pending` with its figure. The RTL of both levels is frozen from this
-commit on, with the slice's outline of 144.342 x 99.36 um and the top's of
-473.04 x 247.59 um (specification chapter, RTL freeze).
+The slice is **signed off**: its whole run of `signoff` ends in
+`SIGNOFF PASS` (run `slice_eco_timing`). The top is **not signed off**, and
+every open item stands in `signoff/pending` with its figure. The RTL of both
+levels is frozen, with the slice's outline of 144.342 x 99.36 um and the
+top's of 473.04 x 247.59 um (specification chapter, RTL freeze); the changes
+made after the freeze are listed there with their reasons.
 
 Closed:
 - Specification, interface, review table and reference model, with the hash
@@ -45,26 +47,28 @@ Closed:
   testbench: twelve runs pass, 100% line and branch coverage at both levels,
   mutants caught above the bars.
 - Both levels built by `make` from the committed scripts through scan,
-  clock trees, routing and GDS, and each judged by a whole run of the
-  `signoff` command, whose figures are recorded in `runs/signoff.csv`. Flat
-  timing and the project's own scripts ran on the final databases.
+  clock trees, routing, a threshold voltage repair on the extracted wires and
+  GDS, and each judged by a whole run of the `signoff` command, whose figures
+  are recorded in `runs/signoff.csv`. Flat timing and the project's own
+  scripts ran on the final databases.
+- Top: gate-level simulation, equivalence and the RTL comparison pass, since
+  the RTL now strings the slices' scan chains and the slices' assertions wait
+  for a reset; routing, DRC, LVS, power and IR drop (1.59%, each slice loaded
+  with its own 96.5 mW) pass, and hold buffers take 7.27% of the cell area.
 
-Open:
-- Slice: setup misses by 3.5 ps on 2 of 8,906 endpoints, the write masks of
-  the bank 2 queue, after one round of repair on the extracted wires, since
-  a second round stopped in detailed routing (DRT-1231). Its utilization
-  ends at 58.5% against the 52% that sized it.
-- Top: the routed top has had no repair on its extracted wires, since the
-  repair stage tried on it left its detailed router with 876,419 markers
-  (`runs/top_route.rst`). Setup misses by 51.5 ps on 40 endpoints, 583 pins
-  exceed the 120 ps transition limit at SS (the slice clock trunk has no
-  repeater between its root and the column buffers), the port skew at SS is
-  56.5 ps against 41.7 ps, and hold buffers take 8.68% of its cell area
-  against 8%. Flat timing fails in func mode at both corners.
-- Top logic: the slices' scan inputs are stitched into the top's chains
-  after synthesis while the RTL ties them low, so equivalence and the RTL
-  comparison stay open on those 24 pins; gate-level simulation of the final
-  netlist fails from one of its random starts at 0 ns.
+Open (top):
+- Setup at SS misses by 33.8 ps on 43 functional endpoints, from the north
+  slices' `dr_valid` and status outputs into the arbiter and the register
+  block, on the slice's Liberty views. Five test-only paths from `scan_in`
+  into the slices miss by up to 286.5 ps, because func mode times them with
+  a functional input budget. Flat timing misses too (-254.2 ps at SS on the
+  same `scan_in` paths).
+- Hold misses by 10.3 ps at SS on one endpoint, a slice scan output into the
+  top's chain, since the repair at global routing read its wires with the
+  raised RC.
+- 267 pins exceed the 120 ps transition limit at SS (worst 229 ps), the port
+  registers of the broadcast's column 2 arrive up to 70.4 ps from the mean
+  against 41.7 ps, and two clock pins see 60.7 ps of slew at TT against 60.
 - The locked limits carry no outline yet; the frozen outlines stand in the
   specification.
 - Rev B (the hold and transition ECO) has not started.
