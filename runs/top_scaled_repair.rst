@@ -120,7 +120,8 @@ platform's and runs two rounds:
 The stage ended with no overflow, setup -143.3 ps and hold +8.0 ps on the
 scaled estimate, 29,217 cells and 4.6% SLVT. The worst paths run from the
 north slices' ``dr_valid`` outputs (437.5 ps after the clock at SS in the
-slice's view) through the arbiter into the block counter of ``u_config``.
+slice's clock tree view) through the arbiter into the block counter of
+``u_config``.
 
 Detailed routing and the swap repair
 ------------------------------------
@@ -152,10 +153,18 @@ cells (4.6% SLVT against 1.6% in ``top_route_view``):
 
 The calibrated repair therefore did not bring setup closer than the
 uncalibrated one (-58.8 ps at the same point of ``top_route_view``). The
-paths that miss start at the slices' ``dr_valid`` and ``st_*`` outputs of the
-north row, whose clock-to-output in the slice's view is already 437.5 ps of
-the 833.3 ps cycle, and cross 250 um of wire into the arbiter and the
-register block in the strip, so no buffering of the wire closes them.
+worst paths start at ``dr_valid`` of ``u_slice_1``, in the north row, which
+comes 404.0 ps after the slice's clock pin in its final view (437.5 ps in
+the clock tree view that the flow reads), and cross about 250 um of wire
+into the arbiter and the register block in the strip:
+
+.. code-block:: text
+
+   Startpoint: u_slice_1 (rising edge-triggered flip-flop clocked by core_clk)
+   Endpoint: u_arbiter/block_number[14]$_SDFFE_PN0P_
+      0.0  317.6 ^ u_slice_1/core_clk (fidx_slice)
+    404.0  721.6 ^ u_slice_1/dr_valid (fidx_slice)
+           -33.8   slack (VIOLATED)
 
 Sign-off
 --------

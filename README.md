@@ -56,10 +56,11 @@ Closed:
   for a reset; routing, DRC, LVS, power and IR drop (1.59%, each slice loaded
   with its own 96.5 mW) pass, and hold buffers take 7.27% of the cell area.
 
-Open (top):
-- Setup at SS misses by 33.8 ps on 43 functional endpoints, from the north
-  slices' `dr_valid` and status outputs into the arbiter and the register
-  block, on the slice's Liberty views. Five test-only paths from `scan_in`
+Open:
+- Setup at SS misses by 33.8 ps on 43 functional endpoints, on the slice's
+  Liberty views: most run from the slices' `dr_valid` and status outputs
+  into the arbiter and the register block, a few from the broadcast into
+  `u_slice_5` and into the index FIFO's write pointer. Five test-only paths from `scan_in`
   into the slices miss by up to 286.5 ps, because func mode times them with
   a functional input budget. Flat timing misses too (-254.2 ps at SS on the
   same `scan_in` paths).
@@ -69,6 +70,8 @@ Open (top):
 - 267 pins exceed the 120 ps transition limit at SS (worst 229 ps), the port
   registers of the broadcast's column 2 arrive up to 70.4 ps from the mean
   against 41.7 ps, and two clock pins see 60.7 ps of slew at TT against 60.
+- Slice: its utilization ends at 58.5% against the 52% that sized its core,
+  by the project's own check on the final database.
 - The locked limits carry no outline yet; the frozen outlines stand in the
   specification.
 - Rev B (the hold and transition ECO) has not started.
