@@ -29,6 +29,7 @@ slice_eco_round,slice,6_final,-3.5,-6.8,3.5,0,0,4137.1,30418
 slice_eco_timing,slice,6_final,11.4,0.0,3.5,0,0,4137.1,30418
 top_cts_repeaters,top,4_cts,10.7,0.0,8.5,,,3419.0,26111
 top_cts_balance_levels,top,4_cts,10.7,0.0,8.5,,,3419.0,26111
-top_cts_cluster12,top,4_cts,12.9,0.0,8.1,,,,
+top_cts_cluster12,top,4_cts,12.9,0.0,8.1,,,3427.3,26034
 top_scaled_repair,top,5_1_global_route,-143.3,-7165.4,8.0,0,,3891.5,29217
 top_scaled_repair,top,6_final,-64.2,-1954.5,6.7,0,0,3891.5,29217
+top_hold_platform_rc,top,4_cts,12.9,0.0,8.1,,,3427.3,26034

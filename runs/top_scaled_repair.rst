@@ -250,4 +250,11 @@ pin slew. Flat timing (``make top-flat-timing``, now at SS, TT and FF):
 Not done in this pass: a func-mode bound on the ``scan_in`` paths like the
 one that the flow's own mode has, a hold repair on the platform's RC, and a
 fix for the gated branch of column 2. Each needs a rebuild of the top from
-its clock tree or earlier.
+its clock tree or earlier. A run that tried the first two
+(``top_hold_platform_rc``, outside the flow and not landed) was stopped in
+the second repair round of ``5_1_global_route``. Its hold repair on the
+platform's RC inserted 471 buffers in the first round, against 3 on the
+raised RC, and the second round then started from -189.9 ps of setup on the
+scaled estimate, against -175.7 ps here. Hold repair on the platform's RC
+alone would thus cost setup and hold-buffer area, and the one hold miss is
+better mended at that endpoint.
