@@ -64,6 +64,11 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# outline at RTL freeze: six slice outlines at 52% utilization, channels of at most 12 um, the south strip
+[[goal]]
+figure = "die_area_um2"
+max = 133000
+
 # sustained rate on uniformly hashed keys, and the uncontended latency from accept to written
 [[goal]]
 figure = "bench_records_per_cycle"

@@ -18,6 +18,9 @@ sdc = ["constraints/fidx.sdc"]
 name = "shift"
 sdc = ["constraints/fidx.sdc"]
 
+[timing]
+max_slew_ns = 0.120
+
 [[macro]]
 name = "fidx_slice"
 lef = "build/top/abstract/fidx_slice.lef"

@@ -28,3 +28,8 @@ period_ns = 0.8333
 name = "*"
 modes = ["shift"]
 period_ns = 10.0
+
+# outline at RTL freeze: 52% utilization of the final cells and macros
+[[goal]]
+figure = "die_area_um2"
+max = 16600

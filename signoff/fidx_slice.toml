@@ -23,6 +23,9 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
 
+[timing]
+max_slew_ns = 0.120
+
 # port budgets of the slice, split with the top's column registers and arbiter
 [[timing.port]]
 name = "*"
