@@ -51,8 +51,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 *
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
 
 # electrical
+# loads from the routed top, the largest at any slice instance plus about 20%
 set_max_transition 120.0 [current_design]
-set_load 5.0 [all_outputs]
+set_load 16.0 [get_ports {bc_ready dr_valid dr_data[*] dr_kind[*] dr_bank[*] dr_addr[*] scan_out[*]}]
+set_load 32.0 [get_ports {st_*}]
 # timing views are written without the driver, which would otherwise be counted
 # into every arc of the view
 if {![info exists ::sdc_views] || !$::sdc_views} {
@@ -60,23 +62,38 @@ if {![info exists ::sdc_views] || !$::sdc_views} {
 }
 
 # port budgets against the mean clock arrival at the slice registers
+# The figures come from the routed top (specification chapter, port budgets).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
+if {$mode eq "shift"} {
+  set broadcast_max $outside_max
+  set return_max $outside_max
+} else {
+  set broadcast_max 530.0
+  set return_max 620.0
+}
 
 # broadcast beat from the column registers of the top
 set broadcast [get_ports {bc_valid bc_kind bc_sel bc_src[*] bc_dst[*] bc_pp[*] bc_index[*] bc_tag[*] bc_offset[*]}]
-set_input_delay {*}$outside -max $outside_max $broadcast
+set_input_delay {*}$outside -max $broadcast_max $broadcast
 set_input_delay {*}$outside -min 0.0 $broadcast
 
-# reset, drain handshake and test inputs from registers of the top
-set control [get_ports {core_rst_n dr_ready scan_en test_mode scan_in[*]}]
+# reset and drain handshake from registers of the top
+set control [get_ports {core_rst_n dr_ready scan_en test_mode}]
 set_input_delay {*}$outside -max $outside_max $control
 set_input_delay {*}$outside -min 0.0 $control
 
+# scan data from the top's chain, which can arrive just ahead of the mean clock
+set scan_data [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max $outside_max $scan_data
+set_input_delay {*}$outside -min -10.0 $scan_data
+
 # ready, drain words, status and scan outputs to registers of the top
+# The negative minimum holds every return for the clock offset between the
+# levels, the derate on the insertion that they don't share, and 10 ps.
 set returns [get_ports {bc_ready dr_valid dr_data[*] dr_kind[*] dr_bank[*] dr_addr[*] st_* scan_out[*]}]
-set_output_delay {*}$outside -max $outside_max $returns
-set_output_delay {*}$outside -min 0.0 $returns
+set_output_delay {*}$outside -max $return_max $returns
+set_output_delay {*}$outside -min -65.0 $returns
 
 # test inputs in the flow mode
 # The flow times scan_en and test_mode at the core clock so that shift paths get

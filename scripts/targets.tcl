@@ -4,6 +4,7 @@ set database $::env(TARGETS_DB)
 set utilization_target [expr {[info exists ::env(TARGETS_UTILIZATION)] ? $::env(TARGETS_UTILIZATION) : 52.0}]
 set utilization_tolerance [expr {[info exists ::env(TARGETS_UTILIZATION_TOLERANCE)] ? $::env(TARGETS_UTILIZATION_TOLERANCE) : 3.0}]
 set channel_limit [expr {[info exists ::env(TARGETS_CHANNEL_MAX)] ? $::env(TARGETS_CHANNEL_MAX) : 12.0}]
+set aspect_range [expr {[info exists ::env(TARGETS_ASPECT)] ? $::env(TARGETS_ASPECT) : {1.8 2.2}}]
 set slvt_limit [expr {[info exists ::env(TARGETS_SLVT_MAX)] ? $::env(TARGETS_SLVT_MAX) : 28.0}]
 set hold_limit [expr {[info exists ::env(TARGETS_HOLD_MAX)] ? $::env(TARGETS_HOLD_MAX) : 8.0}]
 set hold_patterns [expr {[info exists ::env(TARGETS_HOLD_PATTERNS)] ? $::env(TARGETS_HOLD_PATTERNS) : {hold[0-9]*}}]
@@ -151,6 +152,17 @@ if {$level eq "top"} {
     }
   }
   lappend figures [format "widest channel %.3f um" $widest]
+
+  # die about twice as wide as deep
+  set die [$block getDieArea]
+  set aspect [expr {double([$die dx]) / [$die dy]}]
+  lassign $aspect_range aspect_low aspect_high
+  puts [format "aspect: %.3f x %.3f um, %.2f (%.1f to %.1f)" \
+    [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] $aspect $aspect_low $aspect_high]
+  lappend figures [format "aspect %.2f" $aspect]
+  if {$aspect < $aspect_low || $aspect > $aspect_high} {
+    miss [format "die aspect %.2f is outside %.1f to %.1f" $aspect $aspect_low $aspect_high]
+  }
 }
 
 finish

@@ -26,23 +26,36 @@ model = ["tb/macros/fakeram_256x64.sv"]
 [timing]
 max_slew_ns = 0.120
 
-# port budgets of the slice, split with the top's column registers and arbiter
+# port budgets of the slice, from the routed top (specification chapter, port budgets)
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
+load_ff = 16.0
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+output_ns = [-0.065, 0.62]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+output_ns = [-0.065, 4.0]
+
+[[timing.port]]
+name = "st_*"
+load_ff = 32.0
+
+[[timing.port]]
+name = "bc_*"
+modes = ["func"]
+input_ns = [0.0, 0.53]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [-0.01, 0.5]
 
 [[crossing]]
 scheme = "static"

@@ -18,7 +18,7 @@ remove_buffers
 
 # core size
 # The width follows the macro row and its channels, and the depth gives the
-# target utilization over cells and macros together.
+# target utilization over the final cells and the macros.
 set dbu [$block getDbUnitsPerMicron]
 set cell_area [std_cell_area $block]
 set macro_area 0.0
@@ -33,7 +33,8 @@ foreach inst [macro_instances $block] {
 set pairs [expr {[llength [macro_instances $block]] / 2}]
 set site_width 0.054
 set core_width [expr {ceil(($row_width + $pairs * $channel_width) / $site_width) * $site_width}]
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set final_cell_area [expr {$cell_area * (1.0 + $added_cell_fraction)}]
+set core_area [expr {($final_cell_area + $macro_area) / $target_utilization}]
 # depth in steps of 2.16 um, a multiple of both the row height and the M4 pitch,
 # so that the north edge stays on the M4 tracks of the macro pins
 set depth_step 2.16

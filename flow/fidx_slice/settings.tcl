@@ -5,10 +5,13 @@ set orfs_vars $build_dir/orfs_vars.tcl
 
 # floorplan
 set target_utilization 0.52
+# cell area that the tree, hold buffers and repair add after the scan swap
+# (slice_eco_timing: 3,238.6 um2 at the floorplan, 4,137.1 um2 final)
+set added_cell_fraction 0.277
 # placement and repair may add up to 8 points before the clock tree
 set utilization_margin {0.04 0.08}
 set core_margin 2.16
-set channel_width 7.938
+set channel_width 9.45
 set macro_halo 2.0
 set row_min_width 10.0
 set tap_distance 25
