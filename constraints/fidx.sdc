@@ -91,6 +91,17 @@ set_output_delay {*}$core_ref -min 0 $core_scan_outputs
 set_output_delay {*}$stg_ref -max $other_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$stg_ref -min 0 [get_ports {scan_out[7]}]
 
+# scan data in functional operation
+# Every scan flop takes its D input while scan_en is 0, so scan_in and the
+# slices' scan pins carry no function in func mode, and their setup is timed
+# in shift mode only. Their hold check stays. The testbench's scan noise run
+# drives random scan_in during traffic and sees every output unchanged.
+if {$mode eq "func"} {
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+  set_false_path -setup -through [get_pins {u_slice_*/scan_in[*]}]
+  set_false_path -setup -through [get_pins {u_slice_*/scan_out[*]}]
+}
+
 # asynchronous resets
 # Both resets are asserted without a clock and reach only the reset
 # synchronizers, directly and through the AND that holds the index FIFO in

@@ -60,6 +60,97 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # The builder leaves a few leaf clusters 120 um wide, whose far registers see
 # 80 ps of clock slew at TT against the 60 ps that sign-off allows.
 repair_clock_nets -max_wire_length $clock_max_wire
+
+# clock gates
+# The builder hangs each gate's branch below a leaf of the register tree, so
+# the gated broadcast registers came 76 ps after the mean of the registers at
+# SS, where a register on a port path may stray 41.7 ps. A gate whose
+# registers are late by more than the tolerance takes its clock from one
+# buffer further up the tree, for as long as that brings them nearer the mean.
+set clock_tree_built 1
+read_sdc $sdc_file
+source flow/fidx/clock_balance.tcl
+
+proc clock_gate_of {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+}
+
+proc gate_offsets {gated} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set offsets {}
+  foreach corner $::repair_corners {
+    set all [lmap pin [register_clock_pins core_clk] {pin_latency $pin $corner}]
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    dict for {gate pins} $gated {
+      set group [lmap pin $pins {pin_latency $pin $corner}]
+      dict lappend offsets $gate [expr {[tcl::mathop::+ {*}$group] / [llength $group] - $mean}]
+    }
+  }
+  return [dict map {gate values} $offsets {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
+
+set gated {}
+foreach pin [register_clock_pins core_clk] {
+  set gate [clock_gate_of [sta::sta_to_db_pin $pin]]
+  if {$gate ne ""} {
+    dict lappend gated [$gate getName] $pin
+  }
+}
+set offsets [gate_offsets $gated]
+for {set step 0} {$step < $balance_steps} {incr step} {
+  set moved {}
+  dict for {name offset} $offsets {
+    if {$offset <= $balance_tolerance} continue
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    set driver ""
+    foreach candidate [[$clock_pin getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} continue
+    set previous [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect [[[$driver getInst] findITerm A] getNet]
+    dict set moved $name [list $previous $offset]
+  }
+  if {![dict size $moved]} break
+  set offsets [gate_offsets $gated]
+  dict for {name entry} $moved {
+    lassign $entry previous offset
+    set now [dict get $offsets $name]
+    puts [format "clock gates: %s from %+.1f to %+.1f ps" $name $offset $now]
+    if {abs($now) > abs($offset)} {
+      set clock_pin [[$block findInst $name] findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $previous
+      dict set offsets $name -inf
+    }
+  }
+}
 set register_roots [lmap iterm [$clock_net getITerms] {expr {$iterm}}]
 
 # slice trunk
