@@ -119,27 +119,145 @@ plan was 8, and 6 to 16 is accepted, with the sustained rate holding at 6.
 Floorplan
 ---------
 
-The slice core is sized from its synthesized cell area and its macros at 52%
-utilization. With about 3,100 um2 of cells and 3,651 um2 of SRAM
-(8 x 8.36 x 33.6 um plus 2 x 16.72 x 42.0 um), that is about 13,000 um2,
-about 140 um wide and 93 um deep. The ten SRAMs sit in one row along the
-north edge in pairs whose pin edges face one shared channel, with the flow
-tables in the middle beside the flow pipeline. Logic fills the south band,
-and every slice pin is on the south edge on M5. The built slice, sized from
-its synthesized cells at ``QUEUE_DEPTH`` 6 after the scan swap, is
-144.342 x 99.36 um (run ``slice_route``).
+The slice core is sized for 52% utilization of its final cells and its
+macros. The flow adds cells after synthesis (the clock tree, hold buffers and
+timing repair), so the floorplan scales the cell area after the scan swap by
+the growth measured in the last full run: 3,238.6 um2 at the floorplan and
+4,137.1 um2 in the final slice of run ``slice_eco_timing``, 27.7% more. With
+3,651.6 um2 of SRAM (8 x 8.36 x 33.6 um plus 2 x 16.72 x 42.0 um) the core is
+(1.277 x 3,238.6 + 3,651.6) / 0.52 = 14,976 um2.
+
+The width follows the macro row. The ten SRAMs sit in one row along the north
+edge in pairs whose pin edges face one shared channel, with the flow tables in
+the middle beside the flow pipeline. The SRAMs take 99.33 um, and five
+channels of 9.45 um make the core 147.58 um wide, so that the top stays about
+twice as wide as deep. The depth then comes to 101.52 um, in steps of 2.16 um
+that keep the north edge on the M4 tracks of the SRAM pins, and the slice is
+151.902 x 105.84 um (16,077 um2) with its 2.16 um margins. Logic fills the
+south band, and every slice pin is on the south edge on M5. The first slice,
+sized from its synthesized cells alone, was 144.342 x 99.36 um and ended at
+58.5% utilization (run ``slice_eco_timing``).
 
 The top places the six slices in three columns of two, all in R0, with
 channels of at most 12 um between them. A strip of about 30 um along the
 south edge holds the ingress, the top hash, the column registers, the arbiter,
 the clock-crossing FIFO and the registers. The die is then about
-3 x 140 + 2 x 12 + margins = 460 um wide and 2 x 93 + 12 + 30 + margins =
-235 um deep, about twice as wide as deep. Buses to the north row run on M7
+3 x 152 + 2 x 12 + margins = 496 um wide and 2 x 106 + 12 + 30 + margins =
+261 um deep, 1.90 times as wide as deep, and the top's own check holds the
+aspect between 1.8 and 2.2. Buses to the north row run on M7
 over the south-row slices and drop to the north slices' pins in the channel
 between the rows. The core clock enters at the middle of the south edge. Built from the
 slice's outline, the die is 473.04 x 247.59 um with channels of 11.61 um
 between the columns and 11.88 um between the rows (run
 ``top_place_chain_ends``).
+
+Port budgets
+------------
+
+Both levels count their port budgets from their own mean register clock. The
+slice's budgets are taken from the routed top of run ``top_scaled_repair``,
+read at each corner in a session of its own by ``scripts/port_budgets.tcl``.
+For every slice instance and port group it gives the clock at the slice pin,
+the arrival and required times at the pins, the input slew and the load. A
+top figure is turned into the slice's terms by subtracting the slice's mean
+register clock behind its pin (259.5, 189.2 and 150.5 ps at SS, TT and FF).
+An input's need is its latest arrival less the earliest clock at the pin, and
+an output's is the time that the top's own path takes from the pin, both
+after the slice's mean register clock. The hold need of an output is how long
+after that clock the top requires the return to stay. These figures already
+hold the clock offset between the levels (the top's registers sat 5 to 35 ps
+after the slices' at SS) and the derate on the insertion that launch and
+capture do not share.
+
+.. list-table:: Port figures of the routed top, worst slice instance
+   :header-rows: 1
+
+   * - Group
+     - Need at SS / TT / FF (ps)
+     - Hold need at SS / TT / FF (ps)
+     - Slew at SS (ps)
+     - Load (fF)
+   * - ``bc_*`` inputs
+     - 622 / 462 / 385
+     - -26 / -14 / -5
+     - 105
+     -
+   * - ``core_rst_n``, ``dr_ready``
+     - 446 / 331 / 265
+     - -107 / -84 / -69
+     - 88
+     -
+   * - ``scan_in``
+     - 902 / 738 / 644
+     - 2 / -2 / -3
+     - 76
+     -
+   * - ``bc_ready``
+     - 495 / 370 / 297
+     - 20 / 24 / 25
+     - 52
+     - 7.8
+   * - ``dr_*``
+     - 698 / 542 / 468
+     - 41 / 40 / 39
+     - 79
+     - 12.5
+   * - ``st_*``
+     - 604 / 453 / 368
+     - -34 / -22 / -14
+     - 70
+     - 27.6
+   * - ``scan_out``
+     - 468 / 331 / 257
+     - 56 / 44 / 36
+     - 39
+     - 15.6
+
+The slice's constraints take these figures with a margin, as below. Loads are
+the largest at any instance plus about 20%. Every input keeps its ``BUFx2``
+driver, whose own delay stands for the slower slew of the top's wires. The
+negative minimum output delay holds every return 70 ps after the slice's mean
+register clock, against the 56 ps that the worst return needs, so the 10 ps
+of Rev B's larger hold uncertainty is already paid once in the shared slice
+netlist and not six times at the top. The minimum of ``scan_in`` allows the
+top's scan data to arrive just ahead of the slice's clock.
+
+.. list-table:: Slice port budgets in func mode
+   :header-rows: 1
+
+   * - Group
+     - Maximum (ps)
+     - Minimum (ps)
+     - Load (fF)
+   * - ``bc_*`` inputs
+     - 530
+     - 0
+     -
+   * - ``core_rst_n``, ``dr_ready``, ``scan_en``, ``test_mode``
+     - 500
+     - 0
+     -
+   * - ``scan_in``
+     - 500
+     - -10
+     -
+   * - ``bc_ready``, ``dr_*``, ``scan_out``
+     - 620
+     - -65
+     - 16
+   * - ``st_*``
+     - 620
+     - -65
+     - 32
+
+Two needs are beyond what the slice can take, and the top meets them itself.
+The broadcast into the north slices needs 622 ps where the slice's input
+logic leaves room for about 520, so each column has a second register set for
+its north slice, placed in the channel between the rows. The drain words
+need 698 ps, because the arbiter's decision logic sits right behind the long
+wire from the north row, so the strip registers the drain words and status
+before any decision logic (RTL freeze, changes after the freeze). In shift
+mode every maximum is 4,000 ps.
 
 Power
 -----

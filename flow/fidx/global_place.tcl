@@ -2,6 +2,35 @@ source flow/fidx/settings.tcl
 source flow/common/load.tcl
 
 open_stage 2_5_pdn
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# north copies of the column registers
+# Each column's second register set drives only the north slice, so it is
+# fenced into the row channel under that slice's pins, and its wire to the
+# strip lies ahead of the register, where a whole cycle covers it. The fence
+# leaves a tenth of the channel free at each end for buffers.
+set halo [expr {round($slice_halo * $dbu)}]
+for {set column 0} {$column < 3} {incr column} {
+  set south_box [[$block findInst u_slice_[expr {2 * $column}]] getBBox]
+  set north_box [[$block findInst u_slice_[expr {2 * $column + 1}]] getBBox]
+  set margin [expr {([$north_box xMax] - [$north_box xMin]) / 10}]
+  set region [odb::dbRegion_create $block north_copy_$column]
+  odb::dbBox_create $region [expr {[$north_box xMin] + $margin}] [expr {[$south_box yMax] + $halo}] \
+    [expr {[$north_box xMax] - $margin}] [expr {[$north_box yMin] - $halo}]
+  set group [odb::dbGroup_create $region north_copy_$column]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[regexp "^u_broadcast/g_column\\\[$column\\\]\\.(north_|u_gate_north)" [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {!$members} {
+    error "global place: no north copy in column $column"
+  }
+  puts "global place: $members cells of column $column in the row channel"
+}
 
 global_placement -timing_driven -density $place_density
 
