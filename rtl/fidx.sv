@@ -55,10 +55,21 @@ module fidx (
   logic [5:0][1:0]  dr_kind;
   logic [5:0][1:0]  dr_bank;
   logic [5:0][7:0]  dr_addr;
+  logic [5:0]       st_init_done;
+  logic [5:0]       st_swapped;
+  logic [5:0]       st_bank_busy;
+  logic [5:0]       st_flow_busy;
   logic [5:0]       init_done;
   logic [5:0]       swapped;
   logic [5:0]       bank_busy;
   logic [5:0]       flow_busy;
+
+  logic [5:0]       drain_valid;
+  logic [5:0]       drain_ready;
+  logic [5:0][63:0] drain_data;
+  logic [5:0][1:0]  drain_kind;
+  logic [5:0][1:0]  drain_bank;
+  logic [5:0][7:0]  drain_addr;
 
   logic        reply_push;
   logic [71:0] reply_word;
@@ -196,10 +207,10 @@ module fidx (
     .dr_kind      (dr_kind[0]),
     .dr_bank      (dr_bank[0]),
     .dr_addr      (dr_addr[0]),
-    .st_init_done (init_done[0]),
-    .st_swapped   (swapped[0]),
-    .st_bank_busy (bank_busy[0]),
-    .st_flow_busy (flow_busy[0]),
+    .st_init_done (st_init_done[0]),
+    .st_swapped   (st_swapped[0]),
+    .st_bank_busy (st_bank_busy[0]),
+    .st_flow_busy (st_flow_busy[0]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .scan_in      (slice_scan_in[3:0]),
@@ -226,10 +237,10 @@ module fidx (
     .dr_kind      (dr_kind[1]),
     .dr_bank      (dr_bank[1]),
     .dr_addr      (dr_addr[1]),
-    .st_init_done (init_done[1]),
-    .st_swapped   (swapped[1]),
-    .st_bank_busy (bank_busy[1]),
-    .st_flow_busy (flow_busy[1]),
+    .st_init_done (st_init_done[1]),
+    .st_swapped   (st_swapped[1]),
+    .st_bank_busy (st_bank_busy[1]),
+    .st_flow_busy (st_flow_busy[1]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .scan_in      (slice_scan_in[7:4]),
@@ -256,10 +267,10 @@ module fidx (
     .dr_kind      (dr_kind[2]),
     .dr_bank      (dr_bank[2]),
     .dr_addr      (dr_addr[2]),
-    .st_init_done (init_done[2]),
-    .st_swapped   (swapped[2]),
-    .st_bank_busy (bank_busy[2]),
-    .st_flow_busy (flow_busy[2]),
+    .st_init_done (st_init_done[2]),
+    .st_swapped   (st_swapped[2]),
+    .st_bank_busy (st_bank_busy[2]),
+    .st_flow_busy (st_flow_busy[2]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .scan_in      (slice_scan_in[11:8]),
@@ -286,10 +297,10 @@ module fidx (
     .dr_kind      (dr_kind[3]),
     .dr_bank      (dr_bank[3]),
     .dr_addr      (dr_addr[3]),
-    .st_init_done (init_done[3]),
-    .st_swapped   (swapped[3]),
-    .st_bank_busy (bank_busy[3]),
-    .st_flow_busy (flow_busy[3]),
+    .st_init_done (st_init_done[3]),
+    .st_swapped   (st_swapped[3]),
+    .st_bank_busy (st_bank_busy[3]),
+    .st_flow_busy (st_flow_busy[3]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .scan_in      (slice_scan_in[15:12]),
@@ -316,10 +327,10 @@ module fidx (
     .dr_kind      (dr_kind[4]),
     .dr_bank      (dr_bank[4]),
     .dr_addr      (dr_addr[4]),
-    .st_init_done (init_done[4]),
-    .st_swapped   (swapped[4]),
-    .st_bank_busy (bank_busy[4]),
-    .st_flow_busy (flow_busy[4]),
+    .st_init_done (st_init_done[4]),
+    .st_swapped   (st_swapped[4]),
+    .st_bank_busy (st_bank_busy[4]),
+    .st_flow_busy (st_flow_busy[4]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .scan_in      (slice_scan_in[19:16]),
@@ -346,15 +357,52 @@ module fidx (
     .dr_kind      (dr_kind[5]),
     .dr_bank      (dr_bank[5]),
     .dr_addr      (dr_addr[5]),
-    .st_init_done (init_done[5]),
-    .st_swapped   (swapped[5]),
-    .st_bank_busy (bank_busy[5]),
-    .st_flow_busy (flow_busy[5]),
+    .st_init_done (st_init_done[5]),
+    .st_swapped   (st_swapped[5]),
+    .st_bank_busy (st_bank_busy[5]),
+    .st_flow_busy (st_flow_busy[5]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .scan_in      (slice_scan_in[23:20]),
     .scan_out     (slice_scan_out[23:20])
   );
+
+  // strip registers on the slices' returns
+  // Every slice output crosses up to 250 um of wire to the strip, so it is
+  // taken into a flop here before any decision logic reads it.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      init_done <= '0;
+      swapped   <= '0;
+      bank_busy <= '0;
+      flow_busy <= '0;
+    end else begin
+      init_done <= st_init_done;
+      swapped   <= st_swapped;
+      bank_busy <= st_bank_busy;
+      flow_busy <= st_flow_busy;
+    end
+  end
+
+  for (genvar s = 0; s < 6; s++) begin : g_drain_skid
+    fidx_drain_skid u_drain_skid (
+      .clk         (core_clk),
+      .rst_n       (core_reset_n),
+      .test_enable (test_enable),
+      .in_valid    (dr_valid[s]),
+      .in_ready    (dr_ready[s]),
+      .in_data     (dr_data[s]),
+      .in_kind     (dr_kind[s]),
+      .in_bank     (dr_bank[s]),
+      .in_addr     (dr_addr[s]),
+      .out_valid   (drain_valid[s]),
+      .out_ready   (drain_ready[s]),
+      .out_data    (drain_data[s]),
+      .out_kind    (drain_kind[s]),
+      .out_bank    (drain_bank[s]),
+      .out_addr    (drain_addr[s])
+    );
+  end
 
   // registers
   fidx_config u_config (
@@ -407,12 +455,12 @@ module fidx (
     .rst_n        (core_reset_n),
     .fifo_enable  (core_fifo_rst_n),
     .fifo_level   (fifo_level),
-    .dr_valid     (dr_valid),
-    .dr_ready     (dr_ready),
-    .dr_data      (dr_data),
-    .dr_kind      (dr_kind),
-    .dr_bank      (dr_bank),
-    .dr_addr      (dr_addr),
+    .dr_valid     (drain_valid),
+    .dr_ready     (drain_ready),
+    .dr_data      (drain_data),
+    .dr_kind      (drain_kind),
+    .dr_bank      (drain_bank),
+    .dr_addr      (drain_addr),
     .reply_valid  (reply_valid),
     .reply_head   (reply_head),
     .reply_pop    (reply_pop),

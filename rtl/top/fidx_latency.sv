@@ -13,10 +13,12 @@ module fidx_latency
   output logic [7:0] latency_flow
 );
 
-  // edges from a slice write to the fall of its busy flag
-  localparam int BUSY_FALL_OFFSET = 1;
+  // edges from a slice write to the fall of its busy flag, one in the slice
+  // and one in the strip register in front of this module
+  localparam int BUSY_FALL_OFFSET = 2;
 
   logic       pipeline_idle;
+  logic [1:0] entry_stage;
   logic       entry_busy;
   logic       idle_at_accept;
   logic       record;
@@ -33,16 +35,19 @@ module fidx_latency
   assign traffic       = in_valid && (in_kind == KIND_RECORD || in_kind == KIND_MARKER);
   assign pipeline_idle = !traffic && !hash_busy && !column_busy && !entry_busy && bank_busy == '0 && flow_busy == '0;
 
-  // covers the slice input register, whose beat the registered busy flags show one cycle late
+  // covers the two cycles after a column beat, which the busy flags show
+  // only through the slice's flop and the strip's
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_busy     <= 1'b0;
+      entry_stage    <= '0;
       idle_at_accept <= 1'b0;
     end else begin
-      entry_busy     <= column_busy;
+      entry_stage    <= {entry_stage[0], column_busy};
       idle_at_accept <= pipeline_idle;
     end
   end
+
+  assign entry_busy = entry_stage != '0;
 
   assign start = record && idle_at_accept;
   assign busy  = {flow_busy != '0, bank_busy != '0};
