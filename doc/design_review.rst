@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed against the statement of work before design work
 started, and reviewed again when the slice hashes, the top's IR-drop check and
-the ordering of blocks on the index stream were examined. Each row gives the
+the ordering of blocks on the index stream were examined. Rows 13 to 16 come
+from the review of the strip registers on the slices' returns and the second
+broadcast register set of each column, which the routed top's functional
+setup misses called for. Each row gives the
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Run names are those of the top-level testbench
 (``+test=NAME``) and of the flow.
@@ -120,3 +123,48 @@ run that covers it. Run names are those of the top-level testbench
        block N are sent. The sixth trailer carries ``idx_tlast``, every word
        carries its block number, and replies are told apart by kind.
      - ``ordering``: one slice swaps late behind a single-flow burst, then an early marker, with ``idx_tready`` high 60% of the time
+   * - 13
+     - A registered ``dr_ready`` in front of a single strip register would
+       let a slice send only every other word, and a word sent at the edge
+       after the buffer filled would be lost.
+     - serious
+     - Each drain interface ends in a two-entry skid buffer. Its ready is a
+       flop that is high while the skid register is empty, so the word sent
+       after ready falls always has a place, and the arbiter reads the main
+       register directly.
+     - ``workload`` (0.9715 records per cycle, as before), ``replies`` and
+       ``ordering``, whose low ``idx_tready`` stalls the arbiter and fills
+       the skid registers, and the mutant check on ``fidx_drain_skid``
+   * - 14
+     - A slice's trailer of block N waiting in the strip could be overtaken
+       by its first words of block N + 1, or be missed by the arbiter's
+       block ordering.
+     - serious
+     - The buffer passes words in order. The arbiter decodes the trailer
+       from the main register at the transfer, so the hold on block N + 1 is
+       unchanged.
+     - ``ordering`` and ``markers``, each block compared with the model
+   * - 15
+     - The strip register delays every busy flag by one edge, so
+       ``LATENCY_BANK`` and ``LATENCY_FLOW`` would read one cycle high, and
+       a record accepted shortly behind another could see the flags low
+       while the first was in the slice's input or hash stage and be
+       measured as isolated.
+     - serious
+     - ``BUSY_FALL_OFFSET`` is 2, and the idle test covers the two cycles
+       after a beat in the broadcast registers.
+     - ``latency``: 9 worst case, 7 bank and 6 flow path typical, and 7 for
+       records 1 to 6 cycles behind an isolated one
+   * - 16
+     - The second broadcast set and the skid buffers raise the top from
+       3,375 to 5,406 flops and add clock load. Synthesis could merge each
+       column's two sets back into one, so the layout could not place the
+       north set at its slice.
+     - minor
+     - Every added data register is behind a clock gate that opens only for
+       a beat or a drain word, so idle power grows by the leakage of the
+       added flops and the ungated clock tree up to the gates. The broadcast processes carry a keep attribute.
+     - Top synthesis (``top-synth``): 2,154 broadcast flops, with both
+       ``valid`` flops and all 128 ``north_src`` bits of each column present
+       by name, and 155 flops in each skid buffer. The top's power check has not been run on
+       this RTL

@@ -194,3 +194,22 @@ a failing test, and is named in the commit that makes it.
        ``scan_out``, and the flow stitches only the top's own flops
      - sign-off's equivalence and RTL checks found the 24 slice ``scan_in``
        pins driven differently in the RTL and in the netlist
+   * - ``fidx``
+     - every slice's ``dr_`` bus ends in a two-entry skid buffer in the strip
+       (``fidx_drain_skid``) whose main register feeds the arbiter and whose
+       ready is a flop, and the four ``st_`` flags are registered once in
+       the strip. ``LATENCY_BANK`` and ``LATENCY_FLOW`` are corrected for
+       the extra flop, so they read as before
+     - the routed top of run ``top_scaled_repair`` missed functional setup
+       by 33.8 ps at SS on 43 endpoints. The worst path leaves
+       ``u_slice_1/dr_valid`` 404 ps after the slice's clock pin and crosses
+       about 250 um into ``u_arbiter`` and ``u_config`` (worst
+       ``u_arbiter/block_number[14]``)
+   * - ``fidx``
+     - each broadcast column holds a second register set for its north
+       slice, loaded at the same edge behind its own clock gate, so that
+       every slice has its own ``bc_`` register. No register is added
+       between the accept and the bank writes
+     - in the same run the broadcast into the north row arrived 622 ps after
+       the slice's mean register clock at SS (worst ``u_slice_5/bc_src``),
+       where the slice can take 530 ps

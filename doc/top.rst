@@ -31,11 +31,15 @@ Block structure
    * - ``u_broadcast``
      - ``fidx_broadcast``
      - ``core_clk``
-     - Slice decode and the three column broadcast registers
+     - Slice decode and the six broadcast register sets, two per column
    * - ``u_slice_0`` to ``u_slice_5``
      - ``fidx_slice``
      - ``core_clk``
      - Hardened slices
+   * - ``g_drain_skid[0]`` to ``g_drain_skid[5]``, ``.u_drain_skid``
+     - ``fidx_drain_skid``
+     - ``core_clk``
+     - Two-word skid buffer at the end of each slice's ``dr_`` bus
    * - ``u_config``
      - ``fidx_config``
      - ``core_clk``
@@ -89,8 +93,8 @@ Nothing in this pipeline stalls. ``rec_tready`` alone throttles it.
      - Registers, counters, reply FIFO
      - Register write, register read into the reply FIFO, counts
    * - 2
-     - Column broadcast registers
-     - ``bc_`` beat of each column, with one ``bc_sel`` bit per slice
+     - Broadcast registers
+     - ``bc_`` beat of each slice, from its own register set
    * - 3
      - Slice input register
      - First register of the slice
@@ -110,16 +114,72 @@ masks are computed at elaboration by a constant function that steps
 ``x^i * C mod p`` for i from 0 to 127, so no table is typed in. A hash bit
 has up to 296 inputs, about 9 levels of two-input XOR, which fills the stage
 from the ingress register. The slice decode ``(h[35:28] * 6) >> 8`` is
-therefore done in the next stage, in front of the column registers.
+therefore done in the next stage, in front of the broadcast registers.
 
 Broadcast
 ---------
 
-Each column register drives the ``bc_`` buses of two slices: column 0
-feeds slices 0 and 1, column 1 slices 2 and 3, and column 2 slices 4 and 5.
-The three registers hold the same beat and are placed next to their
-columns. ``bc_sel`` is set for the selected slice of a record and is zero
-for a marker. ``bc_index`` is ``h[7:0]`` and ``bc_tag`` is ``h[27:8]``.
+Every slice has its own broadcast register set, so each ``bc_`` bus is
+driven by one register over the shortest wire. Column c (``g_column[c]``)
+holds two sets loaded at the same edge from the same inputs: the south set
+for slice 2c, placed in the strip, and the north set for slice 2c+1, placed
+in the channel between the rows beside that slice's pins. The north row was
+fed from the strip until the routed top showed ``u_slice_5/bc_src``
+arriving 622 ps after the slice's mean register clock at SS, where the
+slice can take 530 ps. A register between the accept and the bank writes
+would have cost a cycle of latency, so the set was duplicated instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - South set (slice 2c)
+     - North set (slice 2c+1)
+     - Bits
+     - Drives
+   * - ``valid``
+     - ``north_valid``
+     - 1
+     - ``bc_valid``
+   * - ``sel``
+     - ``north_sel``
+     - 1
+     - ``bc_sel``
+   * - ``marker``
+     - ``north_marker``
+     - 1
+     - ``bc_kind``
+   * - ``src``
+     - ``north_src``
+     - 128
+     - ``bc_src``
+   * - ``dst``
+     - ``north_dst``
+     - 128
+     - ``bc_dst``
+   * - ``pp``
+     - ``north_pp``
+     - 40
+     - ``bc_pp``
+   * - ``index``
+     - ``north_index``
+     - 8
+     - ``bc_index``, ``h[7:0]``
+   * - ``tag``
+     - ``north_tag``
+     - 20
+     - ``bc_tag``, ``h[27:8]``
+   * - ``offset``
+     - ``north_offset``
+     - 32
+     - ``bc_offset``
+
+``valid`` and ``sel`` are reset. The others are loaded through the set's
+own clock gate (``u_gate`` or ``u_gate_north``), which opens when the hash
+register holds a beat. ``sel`` is set for the selected slice of a record and is
+zero for a marker. The registers carry a ``keep`` attribute, because
+synthesis would otherwise merge the two sets of a column. The latency
+measurement takes its column term from the three south ``valid`` flops, so
+the north sets load only their own slice.
 
 Ready path
 ----------
@@ -127,8 +187,11 @@ Ready path
 ``rec_tready`` is a flop that is set at each edge to the AND of the six
 slices' ``bc_ready``, the six ``st_init_done`` and the reply FIFO's room
 term. It is cleared asynchronously by the core reset and is low until every
-slice reports ``st_init_done``. The slices' flags feed the flop directly,
+slice reports ``st_init_done``. ``bc_ready`` feeds the flop directly,
 without a further register, so the timing seen by a slice is fixed.
+``st_init_done`` passes through its strip register first. A slice's
+``bc_ready`` rises one edge after its ``st_init_done`` in any case, so the
+strip register does not delay the first ``rec_tready`` after a reset.
 
 .. list-table::
    :header-rows: 1
@@ -198,27 +261,97 @@ Latency registers
 -----------------
 
 ``LATENCY_BANK`` and ``LATENCY_FLOW`` are measured from the slices'
-``st_bank_busy`` and ``st_flow_busy`` flags. A record is measured when, in
-the cycle before its accept edge, no record or marker is in the ingress,
-hash or column registers and every slice's two busy flags are low. Register
-accesses do not count as traffic. The measurement starts at edge 1 and ends
-at the first edge at which the OR of the six flags of that path is sampled
-low after it was seen high. The flag is taken to fall one edge after the
-write edge (``BUSY_FALL_OFFSET`` in ``fidx_latency``), and the register is
-loaded with the write edge minus the accept edge. The bank path takes the
-last of the six slices, which is the last filter bit written. The flow path
-takes the selected slice.
+``st_bank_busy`` and ``st_flow_busy`` flags, as seen after their strip
+registers. A record is measured when, in the cycle before its accept edge,
+no record or marker is in the ingress, hash or broadcast registers, none
+was in the broadcast registers in the two cycles before, and every slice's
+two busy flags are low. The two cycles cover a beat in the slice's input
+and hash stages, which the flags show only through the slice's flop and
+the strip's. Register accesses do not count as traffic. The measurement
+starts at edge 1 and ends at the first edge at which the OR of the six
+flags of that path is sampled low after it was seen high. The flag is seen
+to fall two edges after the write edge, one for the slice's flop and one
+for the strip's (``BUSY_FALL_OFFSET`` in ``fidx_latency``), and the
+register is loaded with the write edge minus the accept edge. The bank path
+takes the last of the six slices, which is the last filter bit written. The
+flow path takes the selected slice.
 
 If another record or marker is accepted before the flag falls, the
 measurement is dropped and the register keeps its previous value, because
 the later record would hold the flag high. The registers are 8 bits wide
 and reset to zero. The count stops at 255.
 
+Strip registers on the slice returns
+------------------------------------
+
+Every slice output crosses up to 250 um of wire to the strip, so the strip
+registers it before any decision logic reads it. The routed top of run
+``top_scaled_repair`` had its worst functional setup path from
+``u_slice_1/dr_valid``, launched 404 ps after the slice's clock pin, across
+that wire and into the arbiter's grant and block number logic
+(``u_arbiter/block_number[14]``, -33.8 ps at SS). ``bc_ready`` is the one
+slice output that is not registered, because it feeds the ``rec_tready``
+flop alone and an extra flop would deepen the slice's skid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice output
+     - Strip register
+     - Read by
+   * - ``dr_valid``, ``dr_data``, ``dr_kind``, ``dr_bank``, ``dr_addr``
+     - Main and skid registers of ``g_drain_skid[s].u_drain_skid``
+     - ``u_arbiter``
+   * - ``st_init_done``
+     - ``init_done[s]``
+     - ``u_ingress``, ``u_config``
+   * - ``st_swapped``
+     - ``swapped[s]``
+     - ``u_config``
+   * - ``st_bank_busy``, ``st_flow_busy``
+     - ``bank_busy[s]``, ``flow_busy[s]``
+     - ``u_latency``
+
+A ``STATUS`` read therefore shows a slice's swap one cycle later than the
+slice does, which no register rule depends on.
+
+Drain skid buffer
+~~~~~~~~~~~~~~~~~
+
+Each ``fidx_drain_skid`` holds up to two drain words in a main register and
+a skid register, each 76 bits behind its own clock gate. The arbiter reads
+valid and the word straight from the main register. ``dr_ready`` to the
+slice is a flop that is high while the skid register is empty, so the
+buffer can always take the word that the slice sends in the cycle after
+ready falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition at an edge
+     - Main register
+     - Skid register
+   * - Main empty or popped, skid empty, word taken
+     - Loads the slice's word
+     - Stays empty
+   * - Main empty or popped, skid full
+     - Loads the skid's word
+     - Empties, since ready was low and no word is taken
+   * - Main full and not popped, word taken
+     - Holds
+     - Loads the slice's word
+
+Words leave in the order the slice sent them, so a slice's trailer stays
+behind its last word of the block. A slice that is granted in every cycle
+passes one word per cycle through the buffer. A word reaches the arbiter
+one cycle later than before, which adds one cycle to the drain of a block
+and nothing to its rate.
+
 Drain arbiter
 -------------
 
-The arbiter has seven sources: the six ``dr_`` buses and the reply FIFO.
-Its grant is a one-hot register, and ``dr_ready`` of each slice is a bit of
+The arbiter has seven sources: the six skid buffers and the reply FIFO.
+Its grant is a one-hot register, and each skid buffer's pop is a bit of
 it. At each edge the next grant goes round-robin to the first requesting
 source after the last one granted, so every waiting source is served within
 seven grants. A word transfers when its source's grant and valid are both
@@ -431,7 +564,8 @@ Clock gating and scan
 
 Clock gates (``fidx_clock_gate``, test enable ``test_mode`` or ``scan_en``)
 are placed where the enable comes from a register of the same clock, so
-they cost no timing: the hash register, the three column registers, the
+they cost no timing: the hash register, the six broadcast register sets,
+the main and skid registers of the six drain skid buffers, the
 ``SCRATCH`` register, the five reply FIFO entries and the eight
 clock-crossing FIFO entries. The ingress and output registers are not gated
 because their enables come from ports.
