@@ -38,15 +38,16 @@ module fidx (
   logic [39:0]  hash_pp;
   logic [31:0]  hash_offset;
 
-  logic [2:0]        column_valid;
-  logic [2:0]        column_marker;
+  logic              column_busy;
+  logic [5:0]        slice_valid;
+  logic [5:0]        slice_marker;
   logic [5:0]        slice_sel;
-  logic [2:0][127:0] column_src;
-  logic [2:0][127:0] column_dst;
-  logic [2:0][39:0]  column_pp;
-  logic [2:0][7:0]   column_index;
-  logic [2:0][19:0]  column_tag;
-  logic [2:0][31:0]  column_offset;
+  logic [5:0][127:0] slice_src;
+  logic [5:0][127:0] slice_dst;
+  logic [5:0][39:0]  slice_pp;
+  logic [5:0][7:0]   slice_index;
+  logic [5:0][19:0]  slice_tag;
+  logic [5:0][31:0]  slice_offset;
 
   logic [5:0]       bc_ready;
   logic [5:0]       dr_valid;
@@ -55,10 +56,21 @@ module fidx (
   logic [5:0][1:0]  dr_kind;
   logic [5:0][1:0]  dr_bank;
   logic [5:0][7:0]  dr_addr;
+  logic [5:0]       st_init_done;
+  logic [5:0]       st_swapped;
+  logic [5:0]       st_bank_busy;
+  logic [5:0]       st_flow_busy;
   logic [5:0]       init_done;
   logic [5:0]       swapped;
   logic [5:0]       bank_busy;
   logic [5:0]       flow_busy;
+
+  logic [5:0]       drain_valid;
+  logic [5:0]       drain_ready;
+  logic [5:0][63:0] drain_data;
+  logic [5:0][1:0]  drain_kind;
+  logic [5:0][1:0]  drain_bank;
+  logic [5:0][7:0]  drain_addr;
 
   logic        reply_push;
   logic [71:0] reply_word;
@@ -164,15 +176,16 @@ module fidx (
     .hash_dst      (hash_dst),
     .hash_pp       (hash_pp),
     .hash_offset   (hash_offset),
-    .column_valid  (column_valid),
-    .column_marker (column_marker),
+    .column_busy   (column_busy),
+    .slice_valid   (slice_valid),
+    .slice_marker  (slice_marker),
     .slice_sel     (slice_sel),
-    .column_src    (column_src),
-    .column_dst    (column_dst),
-    .column_pp     (column_pp),
-    .column_index  (column_index),
-    .column_tag    (column_tag),
-    .column_offset (column_offset)
+    .slice_src     (slice_src),
+    .slice_dst     (slice_dst),
+    .slice_pp      (slice_pp),
+    .slice_index   (slice_index),
+    .slice_tag     (slice_tag),
+    .slice_offset  (slice_offset)
   );
 
   // slices
@@ -180,26 +193,26 @@ module fidx (
     .core_clk     (core_clk),
     .core_rst_n   (core_reset_n),
     .slice_id     (3'd0),
-    .bc_valid     (column_valid[0]),
+    .bc_valid     (slice_valid[0]),
     .bc_ready     (bc_ready[0]),
-    .bc_kind      (column_marker[0]),
+    .bc_kind      (slice_marker[0]),
     .bc_sel       (slice_sel[0]),
-    .bc_src       (column_src[0]),
-    .bc_dst       (column_dst[0]),
-    .bc_pp        (column_pp[0]),
-    .bc_index     (column_index[0]),
-    .bc_tag       (column_tag[0]),
-    .bc_offset    (column_offset[0]),
+    .bc_src       (slice_src[0]),
+    .bc_dst       (slice_dst[0]),
+    .bc_pp        (slice_pp[0]),
+    .bc_index     (slice_index[0]),
+    .bc_tag       (slice_tag[0]),
+    .bc_offset    (slice_offset[0]),
     .dr_valid     (dr_valid[0]),
     .dr_ready     (dr_ready[0]),
     .dr_data      (dr_data[0]),
     .dr_kind      (dr_kind[0]),
     .dr_bank      (dr_bank[0]),
     .dr_addr      (dr_addr[0]),
-    .st_init_done (init_done[0]),
-    .st_swapped   (swapped[0]),
-    .st_bank_busy (bank_busy[0]),
-    .st_flow_busy (flow_busy[0]),
+    .st_init_done (st_init_done[0]),
+    .st_swapped   (st_swapped[0]),
+    .st_bank_busy (st_bank_busy[0]),
+    .st_flow_busy (st_flow_busy[0]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .scan_in      (slice_scan_in[3:0]),
@@ -210,26 +223,26 @@ module fidx (
     .core_clk     (core_clk),
     .core_rst_n   (core_reset_n),
     .slice_id     (3'd1),
-    .bc_valid     (column_valid[0]),
+    .bc_valid     (slice_valid[1]),
     .bc_ready     (bc_ready[1]),
-    .bc_kind      (column_marker[0]),
+    .bc_kind      (slice_marker[1]),
     .bc_sel       (slice_sel[1]),
-    .bc_src       (column_src[0]),
-    .bc_dst       (column_dst[0]),
-    .bc_pp        (column_pp[0]),
-    .bc_index     (column_index[0]),
-    .bc_tag       (column_tag[0]),
-    .bc_offset    (column_offset[0]),
+    .bc_src       (slice_src[1]),
+    .bc_dst       (slice_dst[1]),
+    .bc_pp        (slice_pp[1]),
+    .bc_index     (slice_index[1]),
+    .bc_tag       (slice_tag[1]),
+    .bc_offset    (slice_offset[1]),
     .dr_valid     (dr_valid[1]),
     .dr_ready     (dr_ready[1]),
     .dr_data      (dr_data[1]),
     .dr_kind      (dr_kind[1]),
     .dr_bank      (dr_bank[1]),
     .dr_addr      (dr_addr[1]),
-    .st_init_done (init_done[1]),
-    .st_swapped   (swapped[1]),
-    .st_bank_busy (bank_busy[1]),
-    .st_flow_busy (flow_busy[1]),
+    .st_init_done (st_init_done[1]),
+    .st_swapped   (st_swapped[1]),
+    .st_bank_busy (st_bank_busy[1]),
+    .st_flow_busy (st_flow_busy[1]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .scan_in      (slice_scan_in[7:4]),
@@ -240,26 +253,26 @@ module fidx (
     .core_clk     (core_clk),
     .core_rst_n   (core_reset_n),
     .slice_id     (3'd2),
-    .bc_valid     (column_valid[1]),
+    .bc_valid     (slice_valid[2]),
     .bc_ready     (bc_ready[2]),
-    .bc_kind      (column_marker[1]),
+    .bc_kind      (slice_marker[2]),
     .bc_sel       (slice_sel[2]),
-    .bc_src       (column_src[1]),
-    .bc_dst       (column_dst[1]),
-    .bc_pp        (column_pp[1]),
-    .bc_index     (column_index[1]),
-    .bc_tag       (column_tag[1]),
-    .bc_offset    (column_offset[1]),
+    .bc_src       (slice_src[2]),
+    .bc_dst       (slice_dst[2]),
+    .bc_pp        (slice_pp[2]),
+    .bc_index     (slice_index[2]),
+    .bc_tag       (slice_tag[2]),
+    .bc_offset    (slice_offset[2]),
     .dr_valid     (dr_valid[2]),
     .dr_ready     (dr_ready[2]),
     .dr_data      (dr_data[2]),
     .dr_kind      (dr_kind[2]),
     .dr_bank      (dr_bank[2]),
     .dr_addr      (dr_addr[2]),
-    .st_init_done (init_done[2]),
-    .st_swapped   (swapped[2]),
-    .st_bank_busy (bank_busy[2]),
-    .st_flow_busy (flow_busy[2]),
+    .st_init_done (st_init_done[2]),
+    .st_swapped   (st_swapped[2]),
+    .st_bank_busy (st_bank_busy[2]),
+    .st_flow_busy (st_flow_busy[2]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .scan_in      (slice_scan_in[11:8]),
@@ -270,26 +283,26 @@ module fidx (
     .core_clk     (core_clk),
     .core_rst_n   (core_reset_n),
     .slice_id     (3'd3),
-    .bc_valid     (column_valid[1]),
+    .bc_valid     (slice_valid[3]),
     .bc_ready     (bc_ready[3]),
-    .bc_kind      (column_marker[1]),
+    .bc_kind      (slice_marker[3]),
     .bc_sel       (slice_sel[3]),
-    .bc_src       (column_src[1]),
-    .bc_dst       (column_dst[1]),
-    .bc_pp        (column_pp[1]),
-    .bc_index     (column_index[1]),
-    .bc_tag       (column_tag[1]),
-    .bc_offset    (column_offset[1]),
+    .bc_src       (slice_src[3]),
+    .bc_dst       (slice_dst[3]),
+    .bc_pp        (slice_pp[3]),
+    .bc_index     (slice_index[3]),
+    .bc_tag       (slice_tag[3]),
+    .bc_offset    (slice_offset[3]),
     .dr_valid     (dr_valid[3]),
     .dr_ready     (dr_ready[3]),
     .dr_data      (dr_data[3]),
     .dr_kind      (dr_kind[3]),
     .dr_bank      (dr_bank[3]),
     .dr_addr      (dr_addr[3]),
-    .st_init_done (init_done[3]),
-    .st_swapped   (swapped[3]),
-    .st_bank_busy (bank_busy[3]),
-    .st_flow_busy (flow_busy[3]),
+    .st_init_done (st_init_done[3]),
+    .st_swapped   (st_swapped[3]),
+    .st_bank_busy (st_bank_busy[3]),
+    .st_flow_busy (st_flow_busy[3]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .scan_in      (slice_scan_in[15:12]),
@@ -300,26 +313,26 @@ module fidx (
     .core_clk     (core_clk),
     .core_rst_n   (core_reset_n),
     .slice_id     (3'd4),
-    .bc_valid     (column_valid[2]),
+    .bc_valid     (slice_valid[4]),
     .bc_ready     (bc_ready[4]),
-    .bc_kind      (column_marker[2]),
+    .bc_kind      (slice_marker[4]),
     .bc_sel       (slice_sel[4]),
-    .bc_src       (column_src[2]),
-    .bc_dst       (column_dst[2]),
-    .bc_pp        (column_pp[2]),
-    .bc_index     (column_index[2]),
-    .bc_tag       (column_tag[2]),
-    .bc_offset    (column_offset[2]),
+    .bc_src       (slice_src[4]),
+    .bc_dst       (slice_dst[4]),
+    .bc_pp        (slice_pp[4]),
+    .bc_index     (slice_index[4]),
+    .bc_tag       (slice_tag[4]),
+    .bc_offset    (slice_offset[4]),
     .dr_valid     (dr_valid[4]),
     .dr_ready     (dr_ready[4]),
     .dr_data      (dr_data[4]),
     .dr_kind      (dr_kind[4]),
     .dr_bank      (dr_bank[4]),
     .dr_addr      (dr_addr[4]),
-    .st_init_done (init_done[4]),
-    .st_swapped   (swapped[4]),
-    .st_bank_busy (bank_busy[4]),
-    .st_flow_busy (flow_busy[4]),
+    .st_init_done (st_init_done[4]),
+    .st_swapped   (st_swapped[4]),
+    .st_bank_busy (st_bank_busy[4]),
+    .st_flow_busy (st_flow_busy[4]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .scan_in      (slice_scan_in[19:16]),
@@ -330,31 +343,68 @@ module fidx (
     .core_clk     (core_clk),
     .core_rst_n   (core_reset_n),
     .slice_id     (3'd5),
-    .bc_valid     (column_valid[2]),
+    .bc_valid     (slice_valid[5]),
     .bc_ready     (bc_ready[5]),
-    .bc_kind      (column_marker[2]),
+    .bc_kind      (slice_marker[5]),
     .bc_sel       (slice_sel[5]),
-    .bc_src       (column_src[2]),
-    .bc_dst       (column_dst[2]),
-    .bc_pp        (column_pp[2]),
-    .bc_index     (column_index[2]),
-    .bc_tag       (column_tag[2]),
-    .bc_offset    (column_offset[2]),
+    .bc_src       (slice_src[5]),
+    .bc_dst       (slice_dst[5]),
+    .bc_pp        (slice_pp[5]),
+    .bc_index     (slice_index[5]),
+    .bc_tag       (slice_tag[5]),
+    .bc_offset    (slice_offset[5]),
     .dr_valid     (dr_valid[5]),
     .dr_ready     (dr_ready[5]),
     .dr_data      (dr_data[5]),
     .dr_kind      (dr_kind[5]),
     .dr_bank      (dr_bank[5]),
     .dr_addr      (dr_addr[5]),
-    .st_init_done (init_done[5]),
-    .st_swapped   (swapped[5]),
-    .st_bank_busy (bank_busy[5]),
-    .st_flow_busy (flow_busy[5]),
+    .st_init_done (st_init_done[5]),
+    .st_swapped   (st_swapped[5]),
+    .st_bank_busy (st_bank_busy[5]),
+    .st_flow_busy (st_flow_busy[5]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .scan_in      (slice_scan_in[23:20]),
     .scan_out     (slice_scan_out[23:20])
   );
+
+  // strip registers on the slices' returns
+  // Every slice output crosses up to 250 um of wire to the strip, so it is
+  // taken into a flop here before any decision logic reads it.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      init_done <= '0;
+      swapped   <= '0;
+      bank_busy <= '0;
+      flow_busy <= '0;
+    end else begin
+      init_done <= st_init_done;
+      swapped   <= st_swapped;
+      bank_busy <= st_bank_busy;
+      flow_busy <= st_flow_busy;
+    end
+  end
+
+  for (genvar s = 0; s < 6; s++) begin : g_drain_skid
+    fidx_drain_skid u_drain_skid (
+      .clk         (core_clk),
+      .rst_n       (core_reset_n),
+      .test_enable (test_enable),
+      .in_valid    (dr_valid[s]),
+      .in_ready    (dr_ready[s]),
+      .in_data     (dr_data[s]),
+      .in_kind     (dr_kind[s]),
+      .in_bank     (dr_bank[s]),
+      .in_addr     (dr_addr[s]),
+      .out_valid   (drain_valid[s]),
+      .out_ready   (drain_ready[s]),
+      .out_data    (drain_data[s]),
+      .out_kind    (drain_kind[s]),
+      .out_bank    (drain_bank[s]),
+      .out_addr    (drain_addr[s])
+    );
+  end
 
   // registers
   fidx_config u_config (
@@ -380,7 +430,7 @@ module fidx (
     .in_valid     (in_valid),
     .in_kind      (in_kind),
     .hash_busy    (hash_valid),
-    .column_busy  (column_valid != '0),
+    .column_busy  (column_busy),
     .bank_busy    (bank_busy),
     .flow_busy    (flow_busy),
     .latency_bank (latency_bank),
@@ -407,12 +457,12 @@ module fidx (
     .rst_n        (core_reset_n),
     .fifo_enable  (core_fifo_rst_n),
     .fifo_level   (fifo_level),
-    .dr_valid     (dr_valid),
-    .dr_ready     (dr_ready),
-    .dr_data      (dr_data),
-    .dr_kind      (dr_kind),
-    .dr_bank      (dr_bank),
-    .dr_addr      (dr_addr),
+    .dr_valid     (drain_valid),
+    .dr_ready     (drain_ready),
+    .dr_data      (drain_data),
+    .dr_kind      (drain_kind),
+    .dr_bank      (drain_bank),
+    .dr_addr      (drain_addr),
     .reply_valid  (reply_valid),
     .reply_head   (reply_head),
     .reply_pop    (reply_pop),
