@@ -48,8 +48,12 @@ set_timing_derate -late -net_delay 1.05
 set_max_transition 120 [current_design]
 
 # outside drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# timing views are written without the driver, which would otherwise be counted
+# into every arc of the view
+if {![info exists ::sdc_views] || !$::sdc_views} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # port budgets
 source /opt/signoff/sdc.tcl

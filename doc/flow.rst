@@ -691,7 +691,10 @@ clock's source latency is set to 0, since the top adds its own. The views of
 ``6_final`` use its SPEF. ``make slice-views SLICE_VIEW_STAGE=4_cts`` writes an
 early set from the clock tree, with estimated wires, for the top to start on.
 Their latency is some picoseconds off the routed slice's, so the top must
-read the final set before its own tree is balanced.
+read the final set before its own tree is balanced. ``make views`` runs the
+same script for the hand-off views of each revision, with ``VIEW_DIR`` and
+``VIEW_SDC`` naming the folder and the revision's SDC (integration notes,
+Views).
 
 Checks
 ------

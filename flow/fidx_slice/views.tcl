@@ -1,9 +1,16 @@
 # VIEW_DB names the database and VIEW_CORNER the corner (ss, tt or ff).
 # VIEW_SPEF, if set, gives extracted parasitics in place of the estimate.
+# VIEW_DIR and VIEW_SDC, if set, replace the folder and the SDC.
 source flow/fidx_slice/settings.tcl
 source flow/fidx_slice/settings_finish.tcl
 source flow/common/load.tcl
 source flow/common/finish.tcl
+if {[info exists ::env(VIEW_DIR)]} {
+  set view_dir $::env(VIEW_DIR)
+}
+if {[info exists ::env(VIEW_SDC)]} {
+  set sdc_file $::env(VIEW_SDC)
+}
 
 set corner $::env(VIEW_CORNER)
 file mkdir $view_dir
