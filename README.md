@@ -8,7 +8,11 @@ as 128-bit index records on a second stream when a storage block closes. It
 is built in ASAP7 at 1.2 GHz as a top level, `fidx`, holding six identical
 hardened slices, `fidx_slice`, each with ten SRAM macros.
 
-![Routed top level, six slices in three columns over the south strip](runs/top_scaled_repair.png)
+![Top level: six slices in three columns, their SRAMs in blue and cells in grey, over the south strip of top logic in orange, with the pins in red on the south edge](runs/top_layout.png)
+
+The picture shows the Rev A databases of runs `top_scaled_repair` and
+`slice_eco_timing`, and `runs/slice_layout.png` shows the slice alone. Both
+are drawn from the final databases by `make layout-pictures`.
 
 ## Targets
 
@@ -103,7 +107,9 @@ It runs the model's tests, `signoff run --only lock,design,bench,mutants` at
 both levels, the slice's flow through placement with its flow and floorplan
 checks, and `signoff run --early` on the placed slice and on the top's
 synthesized netlist. `make signoff` rebuilds both levels to GDS and runs the
-whole sign-off and the project's own scripts. The top is built on views of
+whole sign-off and the project's own scripts, and `make views` writes the
+hand-off views of both levels and revisions into `build/views` (integration
+notes, Views). The top is built on views of
 the slice's clock tree database, so its stages do not wait for the slice's
 routing.
 
