@@ -2,42 +2,332 @@ Integration notes
 =================
 
 The flow index builder is delivered as the hardened block ``fidx`` with its
-GDS, LEF abstract, Liberty views of the SS, TT and FF corners, netlist, SPEF
-and SDC. The slice ``fidx_slice`` is hardened inside it and needs no
-handling of its own at the chip level.
+GDS, LEF abstract, Liberty views of the SS, TT and FF corners, final netlist,
+SPEF of each corner and the SDC of each mode. Rev A (engineering samples) and
+Rev B (production, after the hold and transition ECO) each have their own
+set. The slice ``fidx_slice`` is hardened inside the block and needs no
+handling of its own at the chip level, but its views are delivered too, since
+the block's views and sign-off rest on them.
 
-Placement and pins
-------------------
+Outline and pins
+----------------
 
-The block is a rectangle about twice as wide as it is deep. Every signal pin
-is on the south edge on M5, in the data mover's pin order that the top's
-flow chapter lists: the record stream west of the middle, the two clocks at
-the middle, then the index stream and the test pins to the east. The supply
-pins ``VDD`` and ``VSS`` are straps on M7 over the whole block. Routing over
-the block is blocked up to M7.
+The block is a rectangle about twice as wide as it is deep, with every
+signal pin on its south edge. Its outline follows the slice's, so both are
+given here from the last run of each level. The LEF abstract of the views is
+the reference for every later run.
 
-Clocks and constraints
-----------------------
+.. list-table::
+   :header-rows: 1
 
-``core_clk`` (1.2 GHz) and ``stg_clk`` (1.0 GHz) are asynchronous to each
-other. The chip must time them as unrelated clocks. The block's port budgets
-assume that the record stream's inputs arrive 320 ps after ``core_clk`` and
-that the index stream's outputs are needed 450 ps before the next
-``stg_clk`` edge, counted from the mean clock arrival at the block's
-registers. In ``shift`` mode both clock pins carry the 100 MHz scan clock,
-and ``scan_en`` and ``test_mode`` are held at 1. The delivered SDC sets both
-modes by the Tcl variable or environment variable ``SIGNOFF_MODE`` (``func``
-or ``shift``).
+   * - Level
+     - Outline (um)
+     - Area (um2)
+     - Run
+   * - ``fidx``
+     - 473.04 x 247.59
+     - 117,120
+     - ``top_scaled_repair``
+   * - ``fidx_slice``
+     - 144.342 x 99.36
+     - 14,342
+     - ``slice_eco_timing``
+
+The closure work moves the slice to about 151.9 x 105.8 um and the block to
+about 496 x 261 um (specification chapter, RTL freeze).
+
+Every signal pin is on the south edge on M5, 0.024 um wide and 0.384 um
+deep, in the data mover's order from west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Pins
+   * - 1
+     - ``rec_tdata[0]`` to ``rec_tdata[383]``
+   * - 2
+     - ``rec_tvalid``, ``rec_tlast``, ``rec_tready``, ``core_rst_n``
+   * - 3
+     - ``core_clk``, at the middle of the edge
+   * - 4
+     - ``stg_clk``
+   * - 5
+     - ``stg_rst_n``, ``idx_tready``, ``idx_tvalid``, ``idx_tlast``
+   * - 6
+     - ``idx_tdata[0]`` to ``idx_tdata[127]``
+   * - 7
+     - ``scan_en``, ``test_mode``
+   * - 8
+     - ``scan_in[0]`` to ``scan_in[7]``, then ``scan_out[0]`` to
+       ``scan_out[7]``
+
+The record pins are 0.576 um (12 M5 tracks) apart and the pins east of the
+clocks about 1.5 um. The span of each group in the last run is listed in the
+top level's flow chapter (Pins).
+
+Supply and layers
+-----------------
+
+The supply pins ``VDD`` and ``VSS`` are the block's M7 straps, which run
+north to south over the whole block: pairs of 0.544 um straps with 0.352 um
+between them, every 10.8 um from an offset of 2.0 um. The nominal supply is
+0.7 V (0.63 V at SS, 0.77 V at FF). The block routes signals on M2 to M7,
+and its abstract blocks M1 to M7 over all but the outer 1.1 um of the
+outline, so the chip's grid and signals use M8 and M9 above it. The drops
+below assume that the chip's grid feeds every M7 strap pair.
+
+The static drop is 3% of the supply per rail from the block's M7 straps to
+any cell, shared between the levels. Sign-off feeds the block over its M7
+straps, so the drop in the chip's grid up to them is the chip's own and is
+not part of this budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured
+     - Run
+   * - ``fidx`` (M7 straps to the slices' M6 straps and the top's cells)
+     - 2%
+     - 1.59% (11.14 mV), each slice loaded with its own 96.5 mW
+     - ``top_scaled_repair``
+   * - ``fidx_slice`` (M6 straps to its cells and SRAMs)
+     - 1%
+     - 0.55% (3.83 mV)
+     - ``slice_eco_timing``
+
+Both drops are computed at the power figures below, so they are estimates in
+the same way.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+     - Source in the chip
+   * - ``core_clk``
+     - ``core_clk``
+     - 1.2 GHz (833.3 ps)
+     - 100 MHz
+     - the data mover's clock, which launches and captures the record stream
+   * - ``stg_clk``
+     - ``stg_clk``
+     - 1.0 GHz (1000 ps)
+     - 100 MHz
+     - the storage controller's clock, which launches and captures the
+       index stream
+
+The two clocks are asynchronous to each other, and the chip must time them as
+unrelated clocks. In ``shift`` mode both ports carry the tester's 100 MHz
+scan clock. No clock is generated or divided inside the block.
+
+The block's clock trees start at its ports. Their mean insertion to the
+block's registers, from the final clock reports of run ``top_scaled_repair``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``core_clk``
+     - 563.3
+     - 418.1
+     - 334.6
+   * - ``stg_clk``
+     - 129.7
+     - 97.9
+     - 80.3
+
+The Liberty views carry this insertion in their setup, hold and
+clock-to-output arcs, so chip timing that propagates its clock to the block's
+clock pins sees it without further annotation. The port budgets count from
+the block's registers, so a chip tree that is balanced to the block's clock
+pins instead of its registers shifts every port path by the insertion
+above.
+
+Port budgets
+------------
+
+Each port budget is an input or output delay that counts from the edge at
+the block's mean register clock arrival (the register nearest that mean is
+the SDC's reference pin). An input delay is the time that the chip may use
+after that edge, and an output delay the time that the chip needs before the
+next one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - ``func`` max, min (ps)
+     - ``shift`` max, min (ps)
+   * - Record stream
+     - ``rec_tvalid``, ``rec_tdata``, ``rec_tlast`` in; ``rec_tready`` out
+     - ``core_clk``
+     - 320, 0
+     - 4000, 0
+   * - Index stream
+     - ``idx_tready`` in; ``idx_tvalid``, ``idx_tdata``, ``idx_tlast`` out
+     - ``stg_clk``
+     - 450, 0
+     - 4000, 0
+   * - Test inputs
+     - ``scan_en``, ``test_mode``, ``scan_in``
+     - ``core_clk``
+     - 320, 0
+     - 4000, 0
+   * - Scan outputs
+     - ``scan_out[0]`` to ``scan_out[6]``
+     - ``core_clk``
+     - 320, 0
+     - 4000, 0
+   * - Scan output of the last chain
+     - ``scan_out[7]``
+     - ``stg_clk``
+     - 320, 0
+     - 4000, 0
+   * - Resets
+     - ``core_rst_n``, ``stg_rst_n``
+     - none
+     - at most 833 ps to the synchronizers, no hold check
+     - as ``func``
+
+In ``func`` mode ``scan_en`` and ``test_mode`` are held at 0, and in
+``shift`` mode at 1. Every input is driven by a ``BUFx2_ASAP7_75t_R`` and
+every output loads 5 fF. The clock uncertainty is 25 ps for setup and 5 ps
+for hold (10 ps in Rev B), with 5% on-chip variation on cells and nets. The
+data-net transition limit is 120 ps (90 ps in Rev B).
 
 Resets and start-up
 -------------------
 
 ``core_rst_n`` and ``stg_rst_n`` are asynchronous and active low, and each
-must be held low for at least 10 ns. They may be released in either order.
+must be held low for at least 10 ns, which is 12 cycles of ``core_clk`` and
+10 of ``stg_clk``. They may be asserted at any time and released in either
+order, since each is released through a two-stage synchronizer in the block.
 After the core reset ends, ``rec_tready`` stays low for about 260 cycles
 while the slices clear their memories. The data mover needs no other
 start-up sequence, and a register read of ``STATUS`` shows the clear done in
 every slice.
+
+Power
+-----
+
+Power is taken on the testbench's workload (uniformly hashed keys with
+``rec_tvalid`` always high, 0.97 records per cycle over 13.5 us) at TT in
+``func`` mode, with extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Total (mW)
+     - Of it
+     - Run
+   * - ``fidx``
+     - 598.6
+     - 578.9 in the six slices (each its own run's 96.5 mW), 19.8 in the
+       top's cells
+     - ``top_scaled_repair``
+   * - ``fidx_slice``
+     - 96.5
+     - 85.4 in the ten SRAMs, 2.9 in the clock tree, 1.3 leakage
+     - ``slice_eco_timing``
+
+The SRAM models have a typical view only. Their power is that model's, with
+the figures of the slice's locked limits added (2.5 mW for each register
+file, 3.0 mW for each RAM). The SRAMs take about 86% of the block's power, so
+both totals and the IR drops above are estimates until the SRAMs have
+characterized views.
+
+Figures that rest on the typical-only SRAM models
+-------------------------------------------------
+
+The SRAMs are timed from their typical view at every corner, derated by 10%
+instead of the cells' 5%, while the cells are about 1.35 times slower at SS
+than at TT. The following are therefore estimates:
+
+- Every setup and hold slack on a path that starts or ends at an SRAM inside
+  the slice, at SS and FF.
+- The power of both levels and the IR drops derived from it.
+
+The Liberty views and the clock insertion are not. In the slice of run
+``slice_eco_timing`` no path timed in ``func`` mode runs from an input to an
+SRAM or from an SRAM to an output, and the block's own ports reach only its
+registers and the slices' scan pins. No SRAM arc therefore lies on a port
+path or in a clock tree.
+
+Views
+-----
+
+``make views`` writes the views of both levels and revisions into
+``build/views/LEVEL/REVISION``, with ``LEVEL`` ``slice`` or ``top`` and
+``REVISION`` ``reva`` or ``revb``. None of them is committed. ``make
+views-reva`` and ``make views-revb`` write one revision. Rev A reads the final
+databases in ``build/slice`` and ``build/top`` and the committed SDCs. Rev B
+reads the ECO's databases in ``build/slice_revb`` and ``build/top_revb`` and
+the Rev B SDCs in ``eco/``, and needs those databases in place. The make
+variables ``VIEWS_SLICE_DB_revb``, ``VIEWS_TOP_DB_revb``,
+``VIEWS_SLICE_SDC_revb`` and ``VIEWS_TOP_SDC_revb`` (and their ``reva``
+twins) name other folders or SDCs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Written by
+     - Corner
+   * - ``DESIGN.gds``
+     - the level's final GDS, the block's with the slice's stream merged in
+     - none
+   * - ``DESIGN.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``
+     - written in the SS session, and the same at every corner
+   * - ``DESIGN_ss.lib``, ``DESIGN_tt.lib``, ``DESIGN_ff.lib``
+     - ``write_timing_model``, one session for each corner
+     - that corner's cells, and at the top the slice's view of the same
+       corner and revision
+   * - ``DESIGN.v``
+     - the final netlist, without fill and taps
+     - none
+   * - ``DESIGN_ss.spef``, ``DESIGN_tt.spef``, ``DESIGN_ff.spef``
+     - ``extract_parasitics`` with the kit's rules
+     - one extraction, written under each corner's name
+   * - ``DESIGN_func.sdc``, ``DESIGN_shift.sdc``
+     - ``write_sdc`` after reading the level's SDC in that mode
+     - SS, TT and FF loaded together, with their SPEF
+   * - ``SOURCE``
+     - the database, SDC and slice views that the set was written from
+     - none
+
+Each Liberty view is written in a session with one corner loaded, because
+with several corners loaded every view gets the slow clock-to-output, which
+hides hold misses in the chip. The SDC is read with ``sdc_views`` set, which
+leaves out the driving cell of the inputs, since ``write_timing_model``
+otherwise counts the clock port's driver into every arc (about 25 ps). It is
+read in the flow's own mode, where ``scan_en`` and ``test_mode`` are free, so
+that the scan pins keep their arcs, and the chip applies its own case
+analysis. The clock's source latency is set to 0 and the SPEF of the same
+corner is read. ASAP7 has one set of extraction rules, so the three SPEF
+files carry the same values.
+
+The mode SDCs are the level's SDC resolved by the timer: every pattern is
+expanded into the objects that it matched, and each port budget names its
+reference register pin. They keep the driving cell and loads, since they are
+the constraints that the block was signed off with, and they begin with
+``set_units -time ps -capacitance fF``, which ``write_sdc`` leaves out. With
+all three corners loaded, the reference register is the one nearest the mean
+clock arrival at every corner.
 
 Record and index streams
 ------------------------
@@ -63,4 +353,5 @@ The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``,
 which include the slices' chains. ASAP7's scan flop has an inverting output
 only, so every flop inverts the bit that passes it, and the test pattern
 generator must allow for each chain's length. ``build/top/scan_chains.txt``
-lists each chain's order and length after a build.
+lists each chain's order and length after a build. The last chain ends on
+the storage clock's flops, so ``scan_out[7]`` is timed against ``stg_clk``.
