@@ -644,6 +644,13 @@ the DEF's folder, and merges the cells' GDS and the slice's own,
 ``build/slice/6_final.gds``. The SRAM models inside the slice have no layout,
 so their cells may stay empty (``GDS_ALLOW_EMPTY = fake.*``).
 
+``flow/fidx/views.tcl`` writes the top's abstract and its Liberty view of one
+corner for the chip, in the way that the slice's views are written, with the
+slice's view of the same corner and revision loaded. ``make views`` runs it
+at each corner with the parasitics that ``flow/common/extract.tcl`` writes,
+and ``flow/common/mode_sdc.tcl`` writes the SDC of each mode (integration
+notes, Views).
+
 Flat timing
 -----------
 

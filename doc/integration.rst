@@ -319,7 +319,10 @@ read in the flow's own mode, where ``scan_en`` and ``test_mode`` are free, so
 that the scan pins keep their arcs, and the chip applies its own case
 analysis. The clock's source latency is set to 0 and the SPEF of the same
 corner is read. ASAP7 has one set of extraction rules, so the three SPEF
-files carry the same values.
+files carry the same values. ``write_timing_model`` takes no clock
+uncertainty or transition limit from the SDC, so Rev B's 10 ps of hold
+uncertainty and 90 ps limit appear in its mode SDCs only, and the chip's own
+timing must apply them.
 
 The mode SDCs are the level's SDC resolved by the timer: every pattern is
 expanded into the objects that it matched, and each port budget names its
