@@ -16,6 +16,7 @@ styles = {
     "outline": (0x202020, 0x202020, 1),
     "die": (0x000000, 0x000000, 1),
     "pin": (0xd01010, 0xd01010, 0),
+    "label": (0x202020, 0x202020, 0),
 }
 frame_width = {"outline": 2, "die": 2, "macro": 1, "block_macro": 1}
 # pins are drawn at least this many pixels wide and deep
@@ -66,12 +67,18 @@ if block_path:
         if master == block_design:
             transform = pya.Trans(orients[orient], x, y)
             top.insert(pya.CellInstArray(block.cell_index(), transform))
+            middle = block.bbox().transformed(transform).center()
+            label = pya.Text(name, pya.Trans(middle.x, middle.y))
+            label.halign = pya.Text.HAlignCenter
+            label.valign = pya.Text.VAlignCenter
+            top.shapes(layers["label"]).insert(label)
 
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("cell-box-visible", "false")
-view.set_config("text-visible", "false")
+view.set_config("text-visible", "true")
+view.set_config("text-font", "0")
 view.show_layout(layout, False)
 view.max_hier()
 view.clear_layers()
