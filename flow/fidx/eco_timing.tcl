@@ -5,19 +5,25 @@ source flow/common/finish.tcl
 source flow/fidx/corners.tcl
 
 set clock_tree_built 1
-open_finish_stage 5_2_eco $repair_corners
+open_finish_stage 5_route $repair_corners
 set block [ord::get_db_block]
+
+# extraction of the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build_dir/5_route.spef
 foreach corner $repair_corners {
-  read_spef -corner $corner $build_dir/5_2_eco.spef
+  read_spef -corner $corner $build_dir/5_route.spef
 }
 report_wns
 report_worst_slack -min
 
 # threshold voltage swap on the extracted wires
-# The last setup is closed by swaps alone. A cell and its twins of the other
-# threshold voltages share one footprint and pin layout, so a swap leaves
-# every wire in place and the extraction still holds. The stage fails on any
-# other change.
+# A repair that adds or moves cells needs the slices' routing view for its
+# global routes, and a master swap on the routed top left its detailed router
+# with 876,419 markers. A cell and its twins of the other threshold voltages
+# share one footprint and pin layout, so a swap leaves every wire in place
+# and the extraction still holds. The stage fails on any other change.
 set before {}
 set pins {}
 foreach inst [$block getInsts] {
@@ -36,7 +42,7 @@ repair_timing -setup -setup_margin 10.0 -repair_tns 100 -sequence vt_swap \
   -skip_pin_swap -skip_last_gasp
 
 set swapped 0
-set swap_list [open $build_dir/reports/5_3_eco.swaps w]
+set swap_list [open $build_dir/reports/5_2_eco.swaps w]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
@@ -60,4 +66,4 @@ foreach inst [$block getInsts] {
 puts "eco timing: $swapped cells swapped to another threshold voltage"
 close $swap_list
 
-report_finish_stage 5_3_eco
+report_finish_stage 5_2_eco

@@ -11,17 +11,23 @@ set dbu [$block getDbUnitsPerMicron]
 # strip lies ahead of the register, where a whole cycle covers it. The fence
 # leaves a tenth of the channel free at each end for buffers.
 set halo [expr {round($slice_halo * $dbu)}]
+set regions {}
+set groups {}
 for {set column 0} {$column < 3} {incr column} {
   set south_box [[$block findInst u_slice_[expr {2 * $column}]] getBBox]
   set north_box [[$block findInst u_slice_[expr {2 * $column + 1}]] getBBox]
   set margin [expr {([$north_box xMax] - [$north_box xMin]) / 10}]
   set region [odb::dbRegion_create $block north_copy_$column]
+  lappend regions $region
   odb::dbBox_create $region [expr {[$north_box xMin] + $margin}] [expr {[$south_box yMax] + $halo}] \
     [expr {[$north_box xMax] - $margin}] [expr {[$north_box yMin] - $halo}]
   set group [odb::dbGroup_create $region north_copy_$column]
+  lappend groups $group
   set members 0
   foreach inst [$block getInsts] {
-    if {[regexp "^u_broadcast/g_column\\\[$column\\\]\\.(north_|u_gate_north)" [$inst getName]]} {
+    # the database escapes the brackets of generate blocks
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp "^u_broadcast/g_column\\\[$column\\\]\\.(north_|u_gate_north)" $name]} {
       $group addInst $inst
       incr members
     }
@@ -33,5 +39,15 @@ for {set column 0} {$column < 3} {incr column} {
 }
 
 global_placement -timing_driven -density $place_density
+
+# The fences go once the cells are placed, since check_placement fails on a
+# database with groups (a vector range error), and legalization then keeps
+# the copies where they are.
+foreach group $groups {
+  odb::dbGroup_destroy $group
+}
+foreach region $regions {
+  odb::dbRegion_destroy $region
+}
 
 close_stage 3_1_global_place

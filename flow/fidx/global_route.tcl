@@ -25,13 +25,38 @@ report_worst_slack -min
 report_check_types -max_slew -violators
 
 # repair on global route parasitics
-# Slews and setup are repaired on the estimate of the global routes. Hold waits
-# for the routed ECO stage and its extracted wires, since the estimate reads the
-# long nets into the north slices up to 1.3 times short and so over-repairs.
+# Extraction of the routed top gave 25 fF on two-pin nets that the global
+# routes estimate at 18 to 20 fF, and up to 243 ps of slew where they showed
+# 127 to 155 ps, so every layer's resistance and capacitance is raised by
+# that ratio while slews and setup are repaired. Hold is repaired on the
+# platform's own figures, since the raised ones make a short path look slower
+# than it is. A routed repair on the extracted wires was tried instead and
+# left the detailed router with 372,185 markers (run top_routed_eco). The
+# second round repairs what the incremental routing of the first one moved.
+set platform_rc {}
+set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach line [split [read $stream] "\n"] {
+  if {[regexp {^set_layer_rc -layer (M[0-9]) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+    lappend platform_rc $layer $resistance $capacitance
+  }
+}
+close $stream
+
+proc scale_layer_rc {layers scale} {
+  foreach {layer resistance capacitance} $layers {
+    set_layer_rc -layer $layer -resistance [expr {$resistance * $scale}] \
+      -capacitance [expr {$capacitance * $scale}]
+  }
+}
+
 for {set round 1} {$round <= $repair_rounds} {incr round} {
+  scale_layer_rc $platform_rc $wire_rc_scale
   estimate_parasitics -global_routing
   repair_design
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  scale_layer_rc $platform_rc 1.0
+  estimate_parasitics -global_routing
+  repair_timing -hold -hold_margin $hold_margin
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion \

@@ -29,12 +29,8 @@ set layer_adjustment 0.25
 set congestion_iterations 30
 set route_end_iteration 64
 set reroute_iterations 12
-set repair_rounds 1
-
-# routed eco
-set eco_slew_margin 10
-set eco_setup_margin 10.0
-set eco_iterations 12
+set wire_rc_scale 1.3
+set repair_rounds 2
 
 # final
 set gds_allow_empty {fake.*}
