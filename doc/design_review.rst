@@ -6,7 +6,8 @@ started, and reviewed again when the slice hashes, the top's IR-drop check and
 the ordering of blocks on the index stream were examined. Rows 13 to 16 come
 from the review of the strip registers on the slices' returns and the second
 broadcast register set of each column, which the routed top's functional
-setup misses called for. Each row gives the
+setup misses called for. Rows 17 to 21 come from the review of the closure
+plan for Rev A. Each row gives the
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Run names are those of the top-level testbench
 (``+test=NAME``) and of the flow.
@@ -113,7 +114,8 @@ run that covers it. Run names are those of the top-level testbench
      - The top's IR run loads each ``fidx_slice`` with its own measured
        power, SRAMs included, at its M6 supply pins, and the figure is named
        in the top's configuration.
-     - Top-level ``ir`` check (not run yet)
+     - Top-level ``ir`` check: 1.59% with each slice loaded with its own
+       96.5 mW (run ``top_scaled_repair``)
    * - 12
      - A slice that swaps late behind a single-flow burst lets the other
        slices start draining block N+1 before its last words of block N, and
@@ -168,3 +170,55 @@ run that covers it. Run names are those of the top-level testbench
        ``valid`` flops and all 128 ``north_src`` bits of each column present
        by name, and 155 flops in each skid buffer. The top's power check has not been run on
        this RTL
+   * - 17
+     - A record with r rows in one bank writes last at edge 7 + r - 1, and
+       with six slices about 31% of isolated records already write at edge
+       9, the latency bound. A register between the accept and the bank
+       writes would break the bound for them.
+     - serious
+     - No register is added on the forward path. The broadcast into the
+       north slices is shortened by a second column register set in the row
+       channel, loaded at the same edge as the first.
+     - ``latency`` (9 cycles worst case) after the RTL change, and the
+       routed top's setup at SS (run ``top_closure``)
+   * - 18
+     - Each level counts its port budgets from its own mean register clock,
+       and the two means differ by up to 35 ps at SS, with 5% derate on the
+       insertion that launch and capture don't share. A split of 500 ps each
+       way gave the top only about 404 ps of a broadcast cycle.
+     - serious
+     - The slice's budgets are derived from the routed top's arrival and
+       required times, which carry the offset and the derate (specification,
+       port budgets).
+     - ``scripts/port_budgets.tcl`` on run ``top_scaled_repair``, the slice's
+       sign-off at its new budgets (run ``slice_outline``)
+   * - 19
+     - The slice's returns were held with a minimum output delay of 0, while
+       the top's registers sit up to 35 ps after the slice's and the
+       unshared insertion takes its derate, so a return could race the top's
+       capture (-10.3 ps on a slice scan output at SS).
+     - serious
+     - A minimum output delay of -65 ps on every return holds it 70 ps after
+       the slice's mean clock, against a measured need of 56 ps, which also
+       pays Rev B's extra 5 ps of hold once in the shared slice.
+     - The slice's hold at its own sign-off, the top's hold at SS and FF
+       (runs ``slice_outline``, ``top_closure``)
+   * - 20
+     - A slice core sized from its synthesized cells ended at 58.5%
+       utilization, and a slice grown in depth alone would make the top
+       1.73 times as wide as deep.
+     - minor
+     - The core is sized for the final cell area measured in the last run,
+       and grows in width through 9.45 um macro channels (151.902 x 105.84 um
+       slice, 495.936 x 260.55 um top).
+     - Own ``targets`` checks of both levels, which hold utilization and the
+       top's aspect between 1.8 and 2.2
+   * - 21
+     - The SRAMs have a typical view only, derated by 10%, while the cells
+       are about 1.35 times slower at SS than at TT, so slacks on SRAM paths
+       read optimistic.
+     - minor
+     - Slacks on SRAM paths are stated as estimates. The worst SRAM-launched
+       and SRAM-captured paths are reported with the SRAM arcs scaled by the
+       cells' ratio, as a listed risk.
+     - ``scripts/sram_risk.tcl`` in the slice's run record

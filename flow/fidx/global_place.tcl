@@ -38,6 +38,34 @@ for {set column 0} {$column < 3} {incr column} {
   puts "global place: $members cells of column $column in the row channel"
 }
 
+# drain skid buffers
+# The skid registers of both slices of a column and their clock gates are
+# fenced into the strip under the column, so that the wire from a north slice
+# lies ahead of them and each gated branch stays compact. Placed freely, some
+# sat in the row channel and some in the strip, and one branch of the tree
+# reached 126 ps after the mean at FF.
+set core_box [$block getCoreArea]
+for {set column 0} {$column < 3} {incr column} {
+  set south_box [[$block findInst u_slice_[expr {2 * $column}]] getBBox]
+  set region [odb::dbRegion_create $block drain_skid_$column]
+  lappend regions $region
+  odb::dbBox_create $region [$south_box xMin] [$core_box yMin] [$south_box xMax] [expr {[$south_box yMin] - $halo}]
+  set group [odb::dbGroup_create $region drain_skid_$column]
+  lappend groups $group
+  set members 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^g_drain_skid\[([0-9])\]\.u_drain_skid/} $name -> slice] && $slice / 2 == $column} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {!$members} {
+    error "global place: no skid buffer in column $column"
+  }
+  puts "global place: $members cells of the skid buffers of column $column in the strip"
+}
+
 global_placement -timing_driven -density $place_density
 
 # The fences go once the cells are placed, since check_placement fails on a
