@@ -26,10 +26,10 @@ define run_check
 	exit $$status
 endef
 
-OWN_CHECKS := check-scan-slice check-scan-top check-reset check-targets-slice check-targets-top \
-              check-clock-slice check-clock-top check-latency check-flat-timing
+OWN_CHECKS := check-scan-slice check-scan-top check-scan-noise check-reset check-targets-slice \
+              check-targets-top check-clock-slice check-clock-top check-latency check-flat-timing
 
-.PHONY: own-checks check-demos signoff $(OWN_CHECKS)
+.PHONY: own-checks check-demos signoff check-scan-noise-rtl $(OWN_CHECKS)
 
 # scan shift
 check-scan-slice:
@@ -40,6 +40,19 @@ check-scan-top:
 	$(call run_check,$(PYTHON) scripts/scan_shift.py --level top --netlist $(CHECK_TOP_NETLIST) \
 	  --chains $(CHECK_TOP_CHAINS) --slice-netlist $(CHECK_SLICE_NETLIST) --slice-chains $(CHECK_SLICE_CHAINS) \
 	  --work $(CHECKS_BUILD)/scan_top --threads $(CHECKS_THREADS))
+
+# scan_in random against scan_in at zero in func traffic, on the final
+# netlists and on the RTL
+SCAN_NOISE_TESTS := --test workload=1 --test cases=12 --test replies=6
+
+check-scan-noise:
+	$(call run_check,$(PYTHON) scripts/scan_noise.py --level gates --netlist $(CHECK_TOP_NETLIST) \
+	  --slice-netlist $(CHECK_SLICE_NETLIST) $(SCAN_NOISE_TESTS) --work $(CHECKS_BUILD)/scan_noise_gates \
+	  --threads $(CHECKS_THREADS))
+
+check-scan-noise-rtl:
+	$(call run_check,$(PYTHON) scripts/scan_noise.py --level rtl $(SCAN_NOISE_TESTS) \
+	  --work $(CHECKS_BUILD)/scan_noise_rtl --threads $(CHECKS_THREADS))
 
 # reset in four states
 check-reset:

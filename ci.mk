@@ -2,9 +2,9 @@
 SIGNOFF ?= signoff
 CI_OUT := build/signoff
 
-.PHONY: ci-model ci-function-slice ci-function-top ci-early-slice ci-early-top
+.PHONY: ci-model ci-function-slice ci-function-top ci-early-slice ci-early-top ci-scan-noise
 
-ci: ci-model ci-function-slice ci-function-top ci-early-slice ci-early-top
+ci: ci-model ci-function-slice ci-function-top ci-early-slice ci-early-top ci-scan-noise
 
 ci-model:
 	$(PYTHON) model/check_constants.py
@@ -16,6 +16,9 @@ ci-function-slice:
 
 ci-function-top:
 	$(SIGNOFF) run signoff/fidx.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci-fidx
+
+# scan_in random against scan_in at zero, on the RTL
+ci-scan-noise: check-scan-noise-rtl
 
 # constraints and taps before routing: the slice on its placed database,
 # the top on its synthesized netlist with the slice's placed views

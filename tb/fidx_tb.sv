@@ -46,6 +46,9 @@ module fidx_tb;
   int    seed;
   real   core_period;
   real   stg_phase;
+  string scan_setting;
+  bit    scan_noise;
+  bit    trace;
 
   // Words that a storage reset may drop: eight in the crossing FIFO, the
   // idx_ output register and the word written at the edge after the fall.
@@ -118,6 +121,9 @@ module fidx_tb;
   bit     held;
   word_t  held_data;
   bit     held_last;
+  logic [7:0] scan_noise_word;
+  logic [7:0] scan_last;
+  longint scan_changes;
 
   // case replay
   localparam int CASE_BEATS = 1024;
@@ -141,6 +147,9 @@ module fidx_tb;
   endtask
 
   task automatic finish_run();
+`ifdef SCAN_NOISE_COUNT
+    $display("scan_in %0s: %0d bit changes in %0d cycles", scan_setting, scan_changes, core_cycle);
+`endif
     $display("FIGURE cycles %0d", core_cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -230,7 +239,31 @@ module fidx_tb;
       end
       rec_tlast <= 1'($urandom);
     end
-    scan_in <= 8'($urandom);
+
+    // The noise is drawn in both settings, so that zero and random runs
+    // present the same records and can be compared cycle by cycle.
+    scan_noise_word = 8'($urandom);
+    scan_in <= scan_noise ? scan_noise_word : '0;
+  end
+
+  // output record, one line per cycle of each clock
+  // Counting the scan_in changes moves Verilator's order among processes that
+  // draw from $urandom in one time step, which changes the records of every
+  // run, so only the scan noise check compiles it in.
+  always @(negedge core_clk) begin
+`ifdef SCAN_NOISE_COUNT
+    scan_changes += $countones(scan_in ^ scan_last);
+    scan_last = scan_in;
+`endif
+    if (trace) begin
+      $display("TRACE core %0d %b %h", core_cycle, rec_tready, scan_out);
+    end
+  end
+
+  always @(negedge stg_clk) begin
+    if (trace) begin
+      $display("TRACE stg %0d %b %b %h", stg_cycle, idx_tvalid, idx_tlast, idx_tdata);
+    end
   end
 
   task automatic accept(beat_t data);
@@ -1156,6 +1189,8 @@ module fidx_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
+    scan_changes = 0;
+    scan_last = '0;
     errors = 0;
     core_cycle = 0;
     stg_cycle = 0;
@@ -1193,6 +1228,15 @@ module fidx_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    if (!$value$plusargs("scan_in=%s", scan_setting)) begin
+      scan_setting = "random";
+    end
+    case (scan_setting)
+      "random": scan_noise = 1;
+      "zero": scan_noise = 0;
+      default: fail($sformatf("unknown scan_in setting %s", scan_setting));
+    endcase
+    trace = $test$plusargs("trace");
     void'($urandom(seed));
     flow_hash::build_columns();
     model = new();
