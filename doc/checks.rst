@@ -24,6 +24,11 @@ is missed. A missing file, tool or result line is a failure, never a pass.
      - every chain of each level shifts a pattern from ``scan_in`` to
        ``scan_out`` over its listed length
      - ``check-scan-slice``, ``check-scan-top``
+   * - Scan inputs in func traffic
+     - ``scripts/scan_noise.py``
+     - the outputs are the same cycle for cycle with ``scan_in`` random and
+       at 0, and the bench passes with both
+     - ``check-scan-noise``, and ``check-scan-noise-rtl`` in ``make ci``
    * - Reset in four states
      - ``scripts/reset_xcheck.py``
      - no control output is unknown once a reset has acted
@@ -83,6 +88,16 @@ because the latch passes the last core bit while the clock is low. A cut
 chain, a chain that skips or repeats a flop, and two crossed chains all fail.
 Building the simulation takes about 1 minute for the slice and 6 minutes for
 the top.
+
+Scan inputs in func traffic
+---------------------------
+
+The check runs the testbench's ``workload``, ``cases`` and ``replies`` on
+the top's final netlist, with the slice's in all six instances and the cell
+models of the scan shift check, once with ``scan_in`` random on every cycle
+and once with it at 0. It is the evidence for the setup-only false path on
+the scan inputs in func mode, and is described with its results in the
+testbench chapter (Testbench, Scan inputs in functional traffic).
 
 Reset in four states
 --------------------
@@ -240,10 +255,12 @@ input counts only when its own failure is printed and the clean input does
 not print it, so the scan and reset checks are first run clean, and the
 planted databases are compared with the database they were copied from.
 ``tests/checks/cut_scan_in.py`` ties one flop's ``SI`` low in a copy of a
-netlist, and ``tests/checks/plant_targets.tcl`` writes a copy of a database
-with one fault. The inputs are given as ``SLICE_NETLIST``, ``SLICE_CHAINS``,
-``SLICE_DB``, ``SLICE_PLACED_DB``, ``SLICE_VARS`` and ``TOP_DB``, and default
-to the final files and the slice's ``3_place.odb``.
+netlist, ``tests/checks/tie_scan_enable.py`` ties one flop's ``SE`` high, and
+``tests/checks/plant_targets.tcl`` writes a copy of a database with one
+fault. The inputs are given as ``SLICE_NETLIST``, ``SLICE_CHAINS``,
+``SLICE_DB``, ``SLICE_PLACED_DB``, ``SLICE_VARS``, ``TOP_DB`` and
+``TOP_NETLIST``, and default to the final files and the slice's
+``3_place.odb``.
 
 .. list-table::
    :header-rows: 1
@@ -293,11 +310,22 @@ to the final files and the slice's ``3_place.odb``.
    * - Flat timing
      - the script absent
      - ``CHECK flat_timing FAIL exit 1 of openroad ... flat_timing.tcl``
+   * - Scan inputs in func traffic
+     - slice RTL with ``scan_in[0]`` into bit 16 of ``in_src``
+     - ``CHECK scan_noise_rtl FAIL ... outputs differ in 128 of 29712
+       samples``
+   * - Scan inputs in func traffic
+     - slice netlist with the ``SE`` of ``in_src[16]``, first flop of chain
+       0, tied high
+     - ``CHECK scan_noise_gates FAIL ... outputs differ in 1771 of 4313
+       samples``
 
 These were run on the placed databases of both levels (``3_place.odb``,
 ``QUEUE_DEPTH`` 6). The slice's utilization was already outside its band
 there, so the planted hold and SLVT faults were judged by their own failure
 lines, which the clean database does not print.
+The two scan input rows were run on the routed Rev A netlists of both
+levels, with the workload alone.
 
 Results
 -------

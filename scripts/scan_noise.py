@@ -192,7 +192,8 @@ def main():
     print(f"build {built - started:.0f} s, runs {time.time() - built:.0f} s")
     if problems:
         fail(name, "; ".join(problems))
-    print(f"CHECK {name} PASS {len(tests)} tests, both settings BENCH PASS, outputs identical "
+    plural = "s" if len(tests) > 1 else ""
+    print(f"CHECK {name} PASS {len(tests)} test{plural}, both settings BENCH PASS, outputs identical "
           f"in {cycles} core cycles")
 
 

@@ -8,6 +8,7 @@ slice_chains=${SLICE_CHAINS:-build/slice/scan_chains.txt}
 slice_db=${SLICE_DB:-build/slice/6_final.odb}
 slice_placed_db=${SLICE_PLACED_DB:-build/slice/3_place.odb}
 top_db=${TOP_DB:-build/top/6_final.odb}
+top_netlist=${TOP_NETLIST:-build/top/6_final.v}
 status=0
 rm -rf "$work"
 mkdir -p "$work"
@@ -61,6 +62,26 @@ expect_pass scan_shift_clean python3 scripts/scan_shift.py --level slice --netli
 python3 tests/checks/cut_scan_in.py "$slice_netlist" "$slice_chains" "$work/slice_cut.v" --chain 1
 expect_fail scan_shift_cut "chains 1 broken" "" python3 scripts/scan_shift.py --level slice --netlist "$work/slice_cut.v" \
   --chains "$slice_chains" --work "$work/scan_cut"
+
+# scan noise: scan_in leaks into the slice's input register in a copy of the
+# RTL, and one scan flop's SE is tied high in a copy of the slice netlist
+expect_pass scan_noise_rtl_clean python3 scripts/scan_noise.py --level rtl --work "$work/noise_rtl_clean"
+sed 's/in_src <= bc_src;/in_src <= bc_src ^ (128'"'"'(scan_in[0]) << 16);/' rtl/slice/fidx_slice.sv \
+  > "$work/fidx_slice.sv"
+if cmp -s rtl/slice/fidx_slice.sv "$work/fidx_slice.sv"; then
+  echo "DEMO scan_noise_rtl_leak could not route scan_in into in_src"
+  status=1
+else
+  expect_fail scan_noise_rtl_leak "outputs differ" "$work/scan_noise_rtl_clean.log" \
+    python3 scripts/scan_noise.py --level rtl --work "$work/noise_rtl" \
+    --replace "rtl/slice/fidx_slice.sv=$work/fidx_slice.sv"
+fi
+expect_pass scan_noise_gates_clean python3 scripts/scan_noise.py --level gates --netlist "$top_netlist" \
+  --slice-netlist "$slice_netlist" --work "$work/noise_gates_clean"
+python3 tests/checks/tie_scan_enable.py "$slice_netlist" "$slice_chains" "$work/slice_se_high.v" --chain 0
+expect_fail scan_noise_se_high "outputs differ" "$work/scan_noise_gates_clean.log" \
+  python3 scripts/scan_noise.py --level gates --netlist "$top_netlist" --slice-netlist "$work/slice_se_high.v" \
+  --work "$work/noise_gates"
 
 # reset: the drain's dr_valid loses its reset
 expect_pass reset_clean python3 scripts/reset_xcheck.py --work "$work/reset_clean"

@@ -77,7 +77,8 @@ Open:
 - Rev B (the hold and transition ECO) has not started.
 
 The `signoff` command is the project's sign-off; the scripts in `scripts/`
-cover only what it does not measure (scan shift through every chain, a
+cover only what it does not measure (scan shift through every chain, the
+final netlists' outputs unchanged by random `scan_in` in func traffic, a
 four-state reset simulation, flat timing, utilization, channels, SLVT and
 hold-buffer shares, latency and clock trees).
 
@@ -85,7 +86,7 @@ hold-buffer shares, latency and clock trees).
 
 | Path | Content |
 |---|---|
-| `doc/` | specification (`specification.rst`, `interface.rst`, `slice.rst`, `top.rst`), flow chapters, own checks, integration notes, design review |
+| `doc/` | specification (`specification.rst`, `interface.rst`, `slice.rst`, `top.rst`), testbench, flow chapters, own checks, integration notes, design review |
 | `rtl/` | SystemVerilog of both levels; SRAMs, clock gates and synchronizers behind the wrappers in `rtl/lib/` |
 | `tb/` | self-checking top-level testbench and the SRAM models |
 | `model/`, `tests/` | Python reference and queueing models, directed test cases, model tests, demonstrations of the own checks |
@@ -100,7 +101,8 @@ The test command, which CI runs on a clean checkout, is
     make ci
 
 It runs the model's tests, `signoff run --only lock,design,bench,mutants` at
-both levels, the slice's flow through placement with its flow and floorplan
+both levels, the bench's RTL runs with `scan_in` random and at 0 compared
+cycle by cycle, the slice's flow through placement with its flow and floorplan
 checks, and `signoff run --early` on the placed slice and on the top's
 synthesized netlist. `make signoff` rebuilds both levels to GDS and runs the
 whole sign-off and the project's own scripts. The top is built on views of
