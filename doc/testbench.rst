@@ -95,10 +95,10 @@ The sign-off configurations run each test once, with the seed given.
 Scan inputs in functional traffic
 ---------------------------------
 
-In func mode the top does not time setup from the ``scan_in`` ports to the
-slices' ``scan_in`` pins, and keeps the hold checks. This holds only if no
+A setup-only false path in func mode from the ``scan_in`` ports to the
+slices' ``scan_in`` pins, with the hold checks kept, is safe only if no
 value on those pins reaches a functional register or an output while
-``scan_en`` is 0. ``scripts/scan_noise.py`` shows it by running each test
+``scan_en`` is 0. ``scripts/scan_noise.py`` shows this by running each test
 twice from one build, with ``+scan_in=random`` and with ``+scan_in=zero``,
 and the same seed and the same random start of every register
 (``+verilator+rand+reset+2``). Both runs must print ``BENCH PASS``, and
@@ -106,7 +106,7 @@ their ``TRACE`` lines must be identical line for line. These record
 ``rec_tready`` and ``scan_out`` at every falling edge of ``core_clk``, and
 ``idx_tvalid``, ``idx_tlast`` and ``idx_tdata`` at every falling edge of
 ``stg_clk``. The noise byte is drawn from ``$urandom`` in both settings, so
-that the records presented are the same. The script's build defines
+that the same records are presented. The script's build defines
 ``SCAN_NOISE_COUNT``, which makes each run print how many ``scan_in`` bits
 changed, and the check fails when the random run shows none.
 
@@ -163,4 +163,9 @@ Signoff's own gate-level runs also drive ``scan_in`` at random, since that
 is the default. At the top they show nothing about scan, because the slices
 are RTL there. At the slice they do, with the same eight chains on noise as
 above, but they judge the bench's verdict alone, not the comparison with
-``scan_in`` at 0.
+``scan_in`` at 0. The configurations carry no ``[[extra_bench]]`` for the
+noise. Such an entry would repeat runs that already have it, and signoff's
+``bench`` and ``gatesim`` checks do not run it: with one added to a copy of
+the top's configuration, ``signoff run --only gatesim`` on the Rev A
+netlists ran and passed the twelve runs of the design file alone, each from
+three random starts and from all ones.
