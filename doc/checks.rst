@@ -4,7 +4,8 @@ Own sign-off checks
 The flow index builder is signed off by the ``signoff`` command at both
 levels, ``fidx_slice`` and ``fidx``, and by the project's own scripts in
 ``scripts/``. The scripts measure what the command does not: the scan chains
-through the final netlists, the reset behaviour in four states, the
+through the final netlists, the outputs of the final netlists with
+``scan_in`` random in func traffic, the reset behaviour in four states, the
 floorplan and cell targets of the specification, the uncontended latency, the
 clock trees at every corner and the timing across the hierarchy.
 
