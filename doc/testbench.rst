@@ -163,7 +163,9 @@ Signoff's own gate-level runs also drive ``scan_in`` at random, since that
 is the default. At the top they show nothing about scan, because the slices
 are RTL there. At the slice they do, with the same eight chains on noise as
 above, but they judge the bench's verdict alone, not the comparison with
-``scan_in`` at 0. The configurations carry no ``[[extra_bench]]`` for the
+``scan_in`` at 0. With this bench, ``signoff run --only gatesim`` of the
+slice on its Rev A netlist passed all 24 items, each from three random
+starts and from all ones. The configurations carry no ``[[extra_bench]]`` for the
 noise. Such an entry would repeat runs that already have it, and signoff's
 ``bench`` and ``gatesim`` checks do not run it: with one added to a copy of
 the top's configuration, ``signoff run --only gatesim`` on the Rev A
