@@ -18,8 +18,8 @@ at random with a percentage that each test sets. Every accepted beat updates
 the model, every word taken on ``idx_`` is compared with the model's words of
 its slice in order, and replies are compared in order (Reference model,
 Timing in the expectations). A run prints ``BENCH PASS``, or ``BENCH FAIL``
-after its errors, with at most ten printed, and a watchdog ends it after
-150 us.
+after its errors, and stops at the tenth error or when a watchdog ends it
+after 150 us.
 
 ``scan_en`` and ``test_mode`` are held at 0. ``scan_in`` takes a new random
 byte at every ``core_clk`` edge unless ``+scan_in=zero`` is given.
