@@ -69,18 +69,29 @@ check-clock-top:
 check-latency:
 	$(call run_check,$(PYTHON) scripts/latency.py --report $(CHECK_LATENCY_REPORT))
 
-# Flat timing is the top flow's own script, which exits non-zero on a missing
-# input or a negative slack and prints no CHECK line of its own.
-FLAT_TIMING_COMMAND := $(if $(shell grep -s -l '^top-flat-timing:' Makefile flow/fidx/rules.mk), \
-  $(MAKE) --no-print-directory top-flat-timing, \
-  openroad -exit -no_init -threads $(CHECKS_THREADS) flow/fidx/flat_timing.tcl)
+# flat timing of both levels, one corner and mode to a session
+FLAT_SESSIONS ?= ss:func ss:shift tt:func tt:shift ff:func ff:shift
+FLAT_WORK := $(CHECKS_BUILD)/flat_timing
+FLAT_INPUTS := FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_SLICE_NETLIST=$(CHECK_SLICE_NETLIST) \
+  FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) FLAT_SLICE_SPEF=$(CHECK_SLICE_SPEF) FLAT_REPORTS=$(FLAT_WORK)
 
+# A session that ends without its own PASS or FAIL line counts as failed.
 check-flat-timing:
-	@mkdir -p $(CHECKS_BUILD)/logs
-	@$(FLAT_TIMING_COMMAND) > $(CHECKS_BUILD)/logs/$@.log 2>&1; status=$$?; \
-	cat $(CHECKS_BUILD)/logs/$@.log; \
+	@rm -rf $(FLAT_WORK); mkdir -p $(FLAT_WORK) $(CHECKS_BUILD)/logs; : > $(CHECKS_BUILD)/logs/$@.log
+	@printf '%s\n' $(FLAT_SESSIONS) | xargs -P $(CHECKS_THREADS) -I {} sh -c \
+	  'session={}; env $(FLAT_INPUTS) FLAT_CORNER=$${session%:*} FLAT_MODE=$${session#*:} \
+	   sta -no_init -exit flow/fidx/flat_timing.tcl > $(FLAT_WORK)/$$(echo {} | tr : _).log 2>&1'; \
+	status=0; figures=""; \
+	for session in $(FLAT_SESSIONS); do \
+	  log=$(FLAT_WORK)/$$(echo $$session | tr : _).log; \
+	  line=$$(grep -s -E '^flat timing: [a-z]+ [a-z]+ (PASS|FAIL)' $$log | tail -1); \
+	  [ -n "$$line" ] || line="flat timing: $$session FAIL: no result line, see $$log"; \
+	  echo "$$line" | grep -q ' PASS ' || status=1; \
+	  echo "$$line" | tee -a $(CHECKS_BUILD)/logs/$@.log; \
+	  figures="$$figures$${figures:+; }$${line#flat timing: }"; \
+	done; \
 	if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
-	echo "CHECK flat_timing $$verdict exit $$status of$(FLAT_TIMING_COMMAND)" | tee -a $(CHECKS_BUILD)/logs/$@.log; \
+	echo "CHECK flat_timing $$verdict $$figures" | tee -a $(CHECKS_BUILD)/logs/$@.log; \
 	exit $$status
 
 # every check runs, whether or not an earlier one failed

@@ -650,15 +650,31 @@ Flat timing
 ``flow/fidx/flat_timing.tcl`` times both levels as one netlist with ``sta``,
 one corner and one mode to a session (``FLAT_CORNER``, ``FLAT_MODE``). It
 reads the top's final netlist and the slice's (``build/slice/6_final.v``),
-links the top, reads the top's SPEF and the slice's SPEF once for each copy
-with ``-path u_slice_N``, and reads ``constraints/fidx.sdc`` with propagated
-clocks. The SRAM models have a typical view only and get the slice's derate of
-0.90 and 1.10. ``make top-flat-timing`` runs SS and FF in the func and shift
-modes and writes ``reports/flat_CORNER_MODE.rpt`` with the worst paths, WNS
-and TNS of setup and hold, the worst hold slack inside a slice, across a slice
-edge and in the top alone, and a histogram of hold slack by endpoint. The
-script exits with 1 on a missing or empty input, on a slice count other than
-six, and on a negative setup or hold slack.
+links the top, reads the top's SPEF once and the slice's SPEF once for each
+of the six copies with ``-path u_slice_N``, and reads ``constraints/fidx.sdc``
+with propagated clocks. Each SPEF must name its own level in its ``*DESIGN``
+line, and any warning from reading the netlists or the SPEF files, such as a
+net or pin that the netlist does not have, stops the session. The SRAM
+models have a typical view only and get the slice's derate of 0.90 and 1.10.
+
+Before any path is timed, the script lists every driver without parasitics
+from ``report_parasitic_annotation``. A driver whose net has no load (the
+clock tree's dummy loads ``clkload*``, whose outputs are left open, and the
+53 record inputs that the top does not read) has no wire to annotate and is
+counted apart. Any other unannotated driver, and any driver whose parasitic
+network misses one of its loads, fails the session with the list, because
+its delays would rest on pin capacitance alone. A slice copy read without its
+SPEF, for example, leaves 29,828 more drivers unannotated and 455 top
+drivers whose networks miss the loads inside it.
+
+``make top-flat-timing`` runs SS, TT and FF in the func and shift modes and
+writes ``reports/flat_CORNER_MODE.rpt`` with the annotation summary, the
+worst paths, WNS, TNS and failing endpoints of setup and hold, the worst hold
+slack inside a slice, across a slice edge and in the top alone, and a
+histogram of hold slack by endpoint. The script exits with 1 on a missing or
+empty input, on a slice count other than six, on a loaded net without
+parasitics and on a negative setup or hold slack. The own check
+``check-flat-timing`` runs the same sessions on the files that it is given.
 
 Results
 -------

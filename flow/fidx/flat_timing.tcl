@@ -1,6 +1,7 @@
 # FLAT_CORNER (ss, tt or ff) and FLAT_MODE (func or shift) choose the session.
 # FLAT_TOP_NETLIST, FLAT_SLICE_NETLIST, FLAT_TOP_SPEF and FLAT_SLICE_SPEF can
-# name other inputs than the routed databases' own.
+# name other inputs than the routed databases' own, and FLAT_REPORTS another
+# folder for the report.
 source flow/fidx/settings.tcl
 
 proc setting {name default} {
@@ -10,13 +11,31 @@ proc setting {name default} {
   return $default
 }
 
+set corner [setting FLAT_CORNER ss]
+set mode [setting FLAT_MODE func]
+
 proc fail {message} {
-  puts "flat timing: FAIL: $message"
+  puts "flat timing: $::corner $::mode FAIL: $message"
   exit 1
 }
 
-set corner [setting FLAT_CORNER ss]
-set mode [setting FLAT_MODE func]
+# Runs a command with its messages captured, and fails on any warning or
+# error in them, so that a name that the netlist or SPEF does not match is
+# never dropped in silence.
+proc run_clean {what args} {
+  sta::redirect_string_begin
+  set status [catch {uplevel 1 $args} result]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {$status} {
+    fail "$what: $result"
+  }
+  set messages [regexp -all -inline -line {^(?:Warning|Error).*$} $text]
+  if {[llength $messages] > 0} {
+    fail "$what: [llength $messages] messages, first: [lindex $messages 0]"
+  }
+}
+
 set inputs [dict create \
   variables $orfs_vars \
   top_netlist [setting FLAT_TOP_NETLIST $build_dir/6_final.v] \
@@ -31,6 +50,20 @@ dict for {kind file} $inputs {
 }
 source $orfs_vars
 
+# Each SPEF must be the one of its level, since read_spef -path would
+# otherwise annotate the top's nets from the slice's file without a word.
+foreach {kind level} [list top_spef $design slice_spef $slice_master] {
+  set stream [open [dict get $inputs $kind]]
+  set header [read $stream 4096]
+  close $stream
+  if {![regexp -line {^\*DESIGN\s+"([^"]*)"} $header -> name]} {
+    fail "no *DESIGN line in [dict get $inputs $kind]"
+  }
+  if {$name ne $level} {
+    fail "[dict get $inputs $kind] is the SPEF of $name, not of $level"
+  }
+}
+
 # libraries of one corner
 # The SRAM models have a typical view only, which every corner reads with the
 # slice's wider derate.
@@ -39,6 +72,9 @@ switch $corner {
   tt {set libraries $::env(TC_NLDM_LIB_FILES)}
   ff {set libraries $::env(BC_NLDM_LIB_FILES)}
   default {fail "unknown corner $corner"}
+}
+if {$mode ni {func shift}} {
+  fail "unknown mode $mode"
 }
 set sram_masters {fakeregfile_128x64 fakeram_256x64}
 foreach master $sram_masters {
@@ -49,16 +85,19 @@ foreach library $libraries {
 }
 
 # both levels
-read_verilog [dict get $inputs top_netlist]
-read_verilog [dict get $inputs slice_netlist]
-link_design $design
-set slices [get_cells -filter "ref_name == fidx_slice" *]
+run_clean "top netlist" read_verilog [dict get $inputs top_netlist]
+run_clean "slice netlist" read_verilog [dict get $inputs slice_netlist]
+run_clean "link" link_design $design
+set slices [get_cells -filter "ref_name == $slice_master" *]
 if {[llength $slices] != 6} {
   fail "found [llength $slices] slice instances, expected 6"
 }
-read_spef [dict get $inputs top_spef]
+
+# parasitics, the slice's once for each copy under its instance path
+run_clean "top SPEF" read_spef [dict get $inputs top_spef]
 foreach slice $slices {
-  read_spef -path [get_full_name $slice] [dict get $inputs slice_spef]
+  run_clean "slice SPEF at [get_full_name $slice]" \
+    read_spef -path [get_full_name $slice] [dict get $inputs slice_spef]
 }
 
 set sdc_mode $mode
@@ -68,12 +107,109 @@ set sram_cells [get_lib_cells [lmap master $sram_masters {format "*/%s" $master}
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
+file mkdir [setting FLAT_REPORTS $build_dir/reports]
+set report_name [setting FLAT_REPORTS $build_dir/reports]/flat_${corner}_$mode.rpt
+set report [open $report_name w]
+
+# annotation
+# Drivers without parasitics are split by their loads. Those without a load
+# (the tree's dummy loads, unread inputs) have no wire and no delay to
+# compute. Any other one, and any driver whose network misses a load, fails
+# the session, because its delays would come from pin capacitance alone.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+
+proc load_count {pin} {
+  set count 0
+  set iterator [$pin connected_pin_iterator]
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {$other ne $pin && [$other is_load]} {
+      incr count
+    }
+  }
+  $iterator finish
+  return $count
+}
+
+set section ""
+set unloaded [dict create]
+set missing {}
+set partial {}
+set counted [dict create unannotated -1 partial -1]
+foreach line [split $annotation "\n"] {
+  if {[string trim $line] eq ""} continue
+  if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
+    set section unannotated
+    dict set counted unannotated $count
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
+    set section partial
+    dict set counted partial $count
+  } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> name]} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      fail "annotation report names $name, which the netlist does not have"
+    }
+    if {$section eq "partial"} {
+      lappend partial $name
+    } elseif {[load_count $pin] == 0} {
+      if {[$pin is_top_level_port]} {
+        set kind "unread input ports"
+      } elseif {[get_nets -quiet -of_objects $pin] in {"" NULL}} {
+        set kind "cell outputs without a net"
+      } else {
+        set kind "cell outputs with a net but no load"
+      }
+      dict lappend unloaded $kind $name
+    } else {
+      lappend missing $name
+    }
+  } else {
+    fail "unparsed line in the annotation report: $line"
+  }
+}
+set listed [expr {[llength $missing] + [llength $partial]}]
+dict for {kind names} $unloaded {
+  incr listed [llength $names]
+}
+if {[dict get $counted unannotated] < 0 || [dict get $counted partial] < 0 \
+      || $listed != [dict get $counted unannotated] + [dict get $counted partial]} {
+  fail "annotation report gives counts $counted but lists $listed drivers"
+}
+
+puts $report "parasitics: [dict get $inputs top_spef] on $design,\
+  [dict get $inputs slice_spef] on [lmap slice $slices {get_full_name $slice}]"
+puts $report "drivers without parasitics and without a load:"
+dict for {kind names} $unloaded {
+  puts $report [format "  %6d %s" [llength $names] $kind]
+  foreach name $names {
+    puts $report "         $name"
+  }
+}
+puts $report "loaded drivers without parasitics: [llength $missing]"
+foreach name $missing {
+  puts $report "  $name"
+}
+puts $report "drivers whose parasitics miss a load: [llength $partial]"
+foreach name $partial {
+  puts $report "  $name"
+}
+close $report
+
+set lacking [concat $missing $partial]
+if {[llength $lacking] > 0} {
+  foreach name [lrange $lacking 0 19] {
+    puts "flat timing: no parasitics on the net of $name"
+  }
+  fail "loaded nets without parasitics: [llength $lacking], listed in $report_name"
+}
+puts "flat timing: every loaded net has parasitics\
+  ([dict get $counted unannotated] drivers without a load left out)"
+
 # report
-file mkdir $build_dir/reports
-set report_name $build_dir/reports/flat_${corner}_$mode.rpt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $report_name
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 >> $report_name
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report_name
-report_parasitic_annotation >> $report_name
 
 # Each hold endpoint is sorted by where its path starts and ends: inside one
 # slice, across a slice edge, or at the top alone.
@@ -88,14 +224,20 @@ set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+set setup_failing [llength [find_timing_paths -path_delay max -group_path_count 200000 \
+  -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max -1e-6]]
 
 set bin_width 10
 set bins {}
 set worst [dict create slice inf interface inf top inf]
 set ends [find_timing_paths -path_delay min -group_path_count 200000 -endpoint_path_count 1 \
   -unique_paths_to_endpoint -slack_max 1e6]
+set hold_failing 0
 foreach end $ends {
   set slack [get_property $end slack]
+  if {$slack < 0} {
+    incr hold_failing
+  }
   set from [place_of [get_property $end startpoint]]
   set to [place_of [get_property $end endpoint]]
   if {$from eq $to} {
@@ -109,8 +251,8 @@ foreach end $ends {
 
 set out [open $report_name a]
 puts $out "\nflat timing at $corner in $mode"
-puts $out [format "setup wns %.1f ps tns %.1f ps" $setup_wns $setup_tns]
-puts $out [format "hold wns %.1f ps tns %.1f ps" $hold_wns $hold_tns]
+puts $out [format "setup wns %.1f ps tns %.1f ps, %d failing endpoints" $setup_wns $setup_tns $setup_failing]
+puts $out [format "hold wns %.1f ps tns %.1f ps, %d failing endpoints" $hold_wns $hold_tns $hold_failing]
 dict for {kind slack} $worst {
   puts $out [format "hold worst %-9s %8.1f ps" $kind $slack]
 }
@@ -125,9 +267,11 @@ foreach low [lsort -integer [dict keys $bins]] {
 }
 puts $out [format "  100 ps and more %7d" $shown]
 close $out
-puts [exec tail -n 40 $report_name]
+puts [exec tail -n 20 $report_name]
 
+set figures [format "setup %.1f ps (%d failing), hold %.1f ps (%d failing)" \
+  $setup_wns $setup_failing $hold_wns $hold_failing]
 if {$setup_wns < 0 || $hold_wns < 0} {
-  fail [format "negative slack at %s in %s: setup %.1f ps, hold %.1f ps" $corner $mode $setup_wns $hold_wns]
+  fail "negative slack, $figures"
 }
-puts "flat timing: $corner $mode passes"
+puts "flat timing: $corner $mode PASS $figures"

@@ -8,6 +8,7 @@ slice_chains=${SLICE_CHAINS:-build/slice/scan_chains.txt}
 slice_db=${SLICE_DB:-build/slice/6_final.odb}
 slice_placed_db=${SLICE_PLACED_DB:-build/slice/3_place.odb}
 top_db=${TOP_DB:-build/top/6_final.odb}
+slice_spef=${SLICE_SPEF:-build/slice/6_final.spef}
 status=0
 rm -rf "$work"
 mkdir -p "$work"
@@ -105,5 +106,15 @@ expect_fail clock_no_tree "FAIL: register clock-pin slew" "" python3 scripts/clo
 expect_fail clock_no_spef "missing .*spef" "" python3 scripts/clock.py --level slice \
   --db "$slice_db" --settings flow/fidx_slice/settings.tcl --spef "$work/missing.spef" --corners tt \
   --work "$work/clock"
+
+# flat timing: one loaded net left out of the slice's SPEF, in shift mode at SS,
+# where the clean input passes
+flat_inputs=(FLAT_SESSIONS=ss:shift CHECK_SLICE_NETLIST="$slice_netlist" CHECK_SLICE_SPEF="$slice_spef")
+expect_pass flat_timing_clean make --no-print-directory check-flat-timing "${flat_inputs[@]}" \
+  CHECKS_BUILD="$work/flat_clean"
+python3 tests/checks/cut_spef_net.py "$slice_spef" "$work/slice_cut.spef"
+expect_fail flat_timing_cut "loaded nets without parasitics" "$work/flat_timing_clean.log" \
+  make --no-print-directory check-flat-timing "${flat_inputs[@]}" CHECK_SLICE_SPEF="$work/slice_cut.spef" \
+  CHECKS_BUILD="$work/flat_cut"
 
 exit $status
