@@ -224,19 +224,26 @@ set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
-set setup_failing [llength [find_timing_paths -path_delay max -group_path_count 200000 \
-  -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max -1e-6]]
+
+# Path ends are freed by the next search, so each is written out at once.
+proc describe {end} {
+  format "  %8.1f %s %s" [get_property $end slack] \
+    [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]
+}
+set setup_misses [lmap end [find_timing_paths -path_delay max -group_path_count 200000 \
+  -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max -1e-6] {describe $end}]
+set setup_failing [llength $setup_misses]
 
 set bin_width 10
 set bins {}
 set worst [dict create slice inf interface inf top inf]
 set ends [find_timing_paths -path_delay min -group_path_count 200000 -endpoint_path_count 1 \
   -unique_paths_to_endpoint -slack_max 1e6]
-set hold_failing 0
+set hold_misses {}
 foreach end $ends {
   set slack [get_property $end slack]
   if {$slack < 0} {
-    incr hold_failing
+    lappend hold_misses [describe $end]
   }
   set from [place_of [get_property $end startpoint]]
   set to [place_of [get_property $end endpoint]]
@@ -252,7 +259,7 @@ foreach end $ends {
 set out [open $report_name a]
 puts $out "\nflat timing at $corner in $mode"
 puts $out [format "setup wns %.1f ps tns %.1f ps, %d failing endpoints" $setup_wns $setup_tns $setup_failing]
-puts $out [format "hold wns %.1f ps tns %.1f ps, %d failing endpoints" $hold_wns $hold_tns $hold_failing]
+puts $out [format "hold wns %.1f ps tns %.1f ps, %d failing endpoints" $hold_wns $hold_tns [llength $hold_misses]]
 dict for {kind slack} $worst {
   puts $out [format "hold worst %-9s %8.1f ps" $kind $slack]
 }
@@ -266,11 +273,17 @@ foreach low [lsort -integer [dict keys $bins]] {
   puts $out [format "  %5d to %5d ps %7d" $low [expr {$low + $bin_width}] [dict get $bins $low]]
 }
 puts $out [format "  100 ps and more %7d" $shown]
+foreach {check misses} [list setup $setup_misses hold $hold_misses] {
+  puts $out "failing $check endpoints, slack in ps, startpoint and endpoint"
+  foreach line $misses {
+    puts $out $line
+  }
+}
 close $out
-puts [exec tail -n 20 $report_name]
+puts [exec sed -n {/^flat timing at/,/^  100 ps and more/p} $report_name]
 
 set figures [format "setup %.1f ps (%d failing), hold %.1f ps (%d failing)" \
-  $setup_wns $setup_failing $hold_wns $hold_failing]
+  $setup_wns $setup_failing $hold_wns [llength $hold_misses]]
 if {$setup_wns < 0 || $hold_wns < 0} {
   fail "negative slack, $figures"
 }
