@@ -29,7 +29,7 @@ endef
 OWN_CHECKS := check-scan-slice check-scan-top check-reset check-targets-slice check-targets-top \
               check-clock-slice check-clock-top check-latency check-flat-timing
 
-.PHONY: own-checks check-demos signoff $(OWN_CHECKS)
+.PHONY: own-checks check-demos signoff revb-exposure $(OWN_CHECKS)
 
 # scan shift
 check-scan-slice:
@@ -93,6 +93,15 @@ check-flat-timing:
 	if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
 	echo "CHECK flat_timing $$verdict $$figures" | tee -a $(CHECKS_BUILD)/logs/$@.log; \
 	exit $$status
+
+# Rev B exposure, a planning figure for the ECO and no check: hold endpoints
+# under 5 ps and pins over 90 ps at any corner and mode, one session each
+CHECK_SLICE_VIEWS ?= build/slice/views
+
+revb-exposure:
+	$(PYTHON) scripts/revb_exposure.py --slice-db $(CHECK_SLICE_DB) --slice-spef $(CHECK_SLICE_SPEF) \
+	  --top-db $(CHECK_TOP_DB) --top-spef $(CHECK_TOP_SPEF) --slice-views $(CHECK_SLICE_VIEWS) \
+	  --work $(CHECKS_BUILD)/revb_exposure --threads $(CHECKS_THREADS)
 
 # every check runs, whether or not an earlier one failed
 OWN_CHECK_LOGS := $(addprefix $(CHECKS_BUILD)/logs/,$(addsuffix .log,$(OWN_CHECKS)))
