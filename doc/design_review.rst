@@ -68,8 +68,12 @@ run that covers it. Run names are those of the top-level testbench
      - The slice's hold repair keeps a margin beyond 5 ps, which also covers
        the 4 to 6 ps by which hold reads worse in flat timing. Rev B uses
        resizing and Vt swaps before buffers.
-     - Rev A hold-slack histogram at FF from flat timing, Rev B
-       changed-instance count (not run yet)
+     - Rev A hold-slack histogram at FF from flat timing (run
+       ``top_flat_annotated``). Rev B exposure on the Rev A databases
+       (``make revb-exposure``): the slice has 1 endpoint under 5 ps of hold
+       and 782 pins over 90 ps on 156 nets, against 882 instances (3%), and
+       the top has 1 endpoint and 1,533 pins on 849 nets, against 828. Rev B
+       changed-instance count not run yet
    * - 7
      - ``QUEUE_DEPTH`` moved the slice by about 2% while dense XOR trees took
        40% of its cells, so the sizing parameter could not set the size.

@@ -33,3 +33,9 @@ top_cts_cluster12,top,4_cts,12.9,0.0,8.1,,,3427.3,26034
 top_scaled_repair,top,5_1_global_route,-143.3,-7165.4,8.0,0,,3891.5,29217
 top_scaled_repair,top,6_final,-64.2,-1954.5,6.7,0,0,3891.5,29217
 top_hold_platform_rc,top,4_cts,12.9,0.0,8.1,,,3427.3,26034
+top_flat_annotated,top,flat_ss_func,-254.2,-1834.6,-26.1,,,,
+top_flat_annotated,top,flat_ss_shift,679.6,0.0,22.5,,,,
+top_flat_annotated,top,flat_tt_func,-39.7,-39.7,-14.6,,,,
+top_flat_annotated,top,flat_tt_shift,727.1,0.0,11.2,,,,
+top_flat_annotated,top,flat_ff_func,84.9,0.0,-9.0,,,,
+top_flat_annotated,top,flat_ff_shift,754.7,0.0,1.1,,,,
