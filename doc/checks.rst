@@ -44,7 +44,8 @@ is missed. A missing file, tool or result line is a failure, never a pass.
      - ``check-clock-slice``, ``check-clock-top``
    * - Flat timing
      - ``flow/fidx/flat_timing.tcl``
-     - no negative slack with both levels' netlists and parasitics
+     - parasitics on every loaded net, and no negative setup or hold slack
+       with both levels' netlists at SS, TT and FF in func and shift
      - ``check-flat-timing``
 
 The make targets stand in ``checks.mk``. They read the final databases
@@ -203,11 +204,82 @@ judge.
 Flat timing
 -----------
 
-Flat timing is the top flow's ``flow/fidx/flat_timing.tcl``, described with
-the top's flow. ``check-flat-timing`` runs the make target
-``top-flat-timing`` where the Makefile or ``flow/fidx/rules.mk`` defines it,
-else the script in OpenROAD, and reports its exit status as the check's
-result.
+``check-flat-timing`` runs the top flow's ``flow/fidx/flat_timing.tcl``,
+described with the top's flow, in ``sta``, one session for each corner and
+mode of ``FLAT_SESSIONS`` (all six by default), up to ``CHECKS_THREADS`` at
+a time. It reads ``CHECK_TOP_NETLIST``, ``CHECK_SLICE_NETLIST``,
+``CHECK_TOP_SPEF`` and ``CHECK_SLICE_SPEF``, and writes each session's log
+and report (``flat_CORNER_MODE.rpt``) to ``build/checks/flat_timing``. A
+session takes about three minutes and 3 GB.
+
+A session fails on a missing input, a SPEF whose ``*DESIGN`` is not its
+level's, any warning from reading the netlists or the SPEF files, a loaded
+net without parasitics, and a negative setup or hold slack. Its last line is
+``flat timing: CORNER MODE PASS`` or ``FAIL`` with the worst slacks and the
+number of failing endpoints, and the check's summary line joins the six. A
+session that ends without that line counts as failed.
+
+Drivers without a load are listed in the report and left out of the rule.
+On the Rev A databases these are 927 outputs of the clock tree's dummy load
+cells (``clkload*``, 133 in each slice and 129 in the top), which have no
+net, and the 53 record inputs that the top does not read
+(``rec_tdata[379:328]`` and ``rec_tlast``). These 980 are the unannotated
+drivers that ``report_parasitic_annotation`` counts. Each report also lists
+every failing endpoint with its startpoint.
+
+Rev B exposure
+--------------
+
+``make revb-exposure`` runs ``scripts/revb_exposure.py``, which gives a
+planning figure for the Rev B ECO and is not a pass or fail check. For each
+level it runs ``scripts/revb_exposure.tcl`` in OpenROAD, one session for
+each corner (SS, TT, FF) and mode (func, shift), on the final database and
+its SPEF under the Rev A constraints. The top reads the slice's Liberty view
+of the session's corner from ``build/slice/views``. Each session lists
+
+- every endpoint whose hold slack is under 5 ps, which fails once the hold
+  uncertainty rises from 5 to 10 ps,
+- every instance pin whose transition is over 90 ps, marked as a data or a
+  clock network pin,
+- the level's instance count, fill and tap cells left out.
+
+The script takes each endpoint and pin at its worst over the six sessions,
+counts the hold endpoints and the data pins over 90 ps, and sets their sum
+against 3% of the instance count, the ECO's allowance of added and moved
+instances. The summary is printed as ``EXPOSURE`` lines and the full lists
+are written to ``build/checks/revb_exposure/exposure.rpt``. The script exits
+with 1 and an ``EXPOSURE FAIL`` line when an input is missing, when
+``read_spef`` warns, when a session crashes or times out, and when a session
+lacks one of its sections, prints a line that does not parse or lists another
+number of entries than it counts.
+
+On the final databases of runs ``slice_eco_timing`` and ``top_scaled_repair``
+it gave the figures below. A slew repair acts on a net, by resizing its
+driver or buffering it, so the nets count closer to the instances that the
+ECO will touch than the pins do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Hold endpoints under 5 ps
+     - Data pins over 90 ps
+     - Allowance, 3% of instances
+   * - ``fidx_slice``
+     - 1, worst +3.5 ps (an SRAM address pin at FF)
+     - 782 on 156 nets, worst 118.8 ps at SS (774 at SS, 49 at TT, 76 at
+       FF)
+     - 882 of 29,417
+   * - ``fidx``
+     - 1, worst -10.3 ps (``u_broadcast/g_column[0].src[31]/SI`` at SS)
+     - 1,533 on 849 nets, worst 229.1 ps at SS (1,533 at SS, 338 at TT,
+       260 at FF)
+     - 828 of 27,618
+
+Both modes give the same pins, and the top's hold endpoint shows in func
+mode only. One SRAM clock pin of the slice reaches 97.6 ps at SS. It is not
+counted, since the 90 ps limit is on data nets and the clock check holds
+SRAM clock pins to 120 ps.
 
 Sign-off run
 ------------
@@ -242,8 +314,10 @@ planted databases are compared with the database they were copied from.
 ``tests/checks/cut_scan_in.py`` ties one flop's ``SI`` low in a copy of a
 netlist, and ``tests/checks/plant_targets.tcl`` writes a copy of a database
 with one fault. The inputs are given as ``SLICE_NETLIST``, ``SLICE_CHAINS``,
-``SLICE_DB``, ``SLICE_PLACED_DB``, ``SLICE_VARS`` and ``TOP_DB``, and default
-to the final files and the slice's ``3_place.odb``.
+``SLICE_DB``, ``SLICE_PLACED_DB``, ``SLICE_SPEF``, ``SLICE_VARS`` and
+``TOP_DB``, and default to the final files and the slice's ``3_place.odb``.
+``tests/checks/cut_spef_net.py`` writes a copy of a SPEF without one of its
+loaded nets.
 
 .. list-table::
    :header-rows: 1
@@ -291,13 +365,70 @@ to the final files and the slice's ``3_place.odb``.
      - a SPEF that does not exist
      - ``CHECK clock_slice FAIL tt: missing ...``
    * - Flat timing
-     - the script absent
-     - ``CHECK flat_timing FAIL exit 1 of openroad ... flat_timing.tcl``
+     - slice SPEF without its net ``_0999_``, SS in shift mode
+     - ``flat timing: ss shift FAIL: loaded nets without parasitics: 6``,
+       one for each slice copy
+   * - Rev B exposure
+     - the top's SPEF given for the slice
+     - ``EXPOSURE FAIL slice ss func: read_spef: ... messages``
 
 These were run on the placed databases of both levels (``3_place.odb``,
 ``QUEUE_DEPTH`` 6). The slice's utilization was already outside its band
 there, so the planted hold and SLVT faults were judged by their own failure
-lines, which the clean database does not print.
+lines, which the clean database does not print. The flat timing and Rev B
+exposure inputs were run on the final databases of runs ``slice_eco_timing``
+and ``top_scaled_repair``.
+
+Faults in the sign-off runs
+---------------------------
+
+The bad inputs above stand as ``[[fault]]`` entries at the end of each Rev A
+configuration, so that every whole run of ``signoff`` shows that each script
+still fails on its bad input. ``signoff`` plants each entry in a copy of the
+project and its build: the entry's ``build`` damages the copy, and its
+``command`` must pass on a clean copy and fail on the damaged one with the
+text of ``says``, which the clean run does not print. The commands use one
+thread, and read the same files as the make targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Fault
+     - Bad input
+     - ``says``
+   * - ``fidx_slice``
+     - ``scan_shift_cut_chain``
+     - final slice netlist with the ``SI`` of the middle flop of chain 1 tied
+       low
+     - ``chains 1 broken``
+   * - ``fidx_slice``
+     - ``clock_without_tree``
+     - placed slice database (``3_place.odb``) in place of the final one
+     - ``FAIL: register clock-pin slew``
+   * - ``fidx``
+     - ``reset_lost_on_dr_valid``
+     - ``fidx_slice_drain.sv`` without the reset of ``dr_valid``
+     - ``dr_valid = x``
+   * - ``fidx``
+     - ``flat_timing_net_without_parasitics``
+     - slice SPEF without one loaded net, SS in shift mode
+     - ``loaded nets without parasitics``
+   * - ``fidx``
+     - ``targets_channel_too_wide``
+     - final top database with ``u_slice_1`` moved 2 um north
+     - ``FAIL: channel from``
+   * - ``fidx``
+     - ``latency_over_nine_cycles``
+     - ``tests/checks/latency_report.json`` with a latency of 10 cycles
+     - ``FAIL 10 cycles``
+
+The latency check reads the top run's own report, which does not exist in
+the copy while that run goes on, so its fault runs on the committed report
+``tests/checks/latency_report.json`` (9 cycles, bench passed). The targets
+check has no slice entry: the final slice fails it on the clean database
+(utilization 58.5% against 49% to 55%), so no fault on it can turn a pass
+into a failure. The slice entry is to be added once the slice closes at 52%.
 
 Results
 -------
@@ -339,8 +470,12 @@ is a sign-off figure.
      - FAIL register skew ss 18330.8 tt 13777.6 ff 11743.2 ps, slew tt
        44758.9 ps (limit 60), estimated
    * - ``flat_timing``
-     -
-     - FAIL, ``flow/fidx/flat_timing.tcl`` not yet written
+     - final databases of ``slice_eco_timing`` and ``top_scaled_repair``
+       (run ``top_flat_annotated``)
+     - FAIL: shift passes at SS, TT and FF; func misses setup at SS
+       (-254.2 ps, 61 endpoints) and TT (-39.7 ps, 1), and hold at SS
+       (-26.1 ps), TT (-14.6 ps) and FF (-9.0 ps, 20 endpoints). Every
+       loaded net has parasitics.
 
 The slice's clock tree gives 200.6 ps of mean insertion at TT with 24.6 ps of
 skew, and its register clock pins stay at 26.8 ps of slew. The SRAMs' clock

@@ -85,3 +85,30 @@ reason = "the flow swaps flops for scan flops and stitches eight chains, with th
 module = "fidx_latency"
 text = ["count[p] != 8'hff"]
 reason = "a measurement starts only for a record taken with the pipeline idle, whose busy flags fall within ten cycles, and any later record or marker ends it first, so the count never reaches 255"
+
+# own checks on their bad inputs
+[[fault]]
+name = "reset_lost_on_dr_valid"
+build = "sed -i -e '/if (!rst_n) begin/,/end else/{/dr_valid <= 1.b0;/d}' rtl/slice/fidx_slice_drain.sv"
+command = "python3 scripts/reset_xcheck.py --work build/checks/fault_reset"
+says = "dr_valid = x"
+
+[[fault]]
+name = "flat_timing_net_without_parasitics"
+build = "python3 tests/checks/cut_spef_net.py build/slice/6_final.spef build/slice/6_final.spef"
+command = "make --no-print-directory check-flat-timing FLAT_SESSIONS=ss:shift CHECKS_THREADS=1"
+says = "loaded nets without parasitics"
+needs = ["build/top/6_final.v", "build/top/6_final.spef", "build/slice/6_final.v", "build/slice/6_final.spef"]
+
+[[fault]]
+name = "targets_channel_too_wide"
+build = "env PLANT_FAULT=channel PLANT_DB=build/top/6_final.odb PLANT_OUT=build/top/6_final.odb openroad -exit -no_init tests/checks/plant_targets.tcl"
+command = "env TARGETS_LEVEL=top TARGETS_DB=build/top/6_final.odb openroad -exit -no_init -threads 1 scripts/targets.tcl"
+says = "FAIL: channel from"
+needs = ["build/top/6_final.odb"]
+
+[[fault]]
+name = "latency_over_nine_cycles"
+build = "sed -i -e 's/\"bench_max_latency_cycles\": 9.0/\"bench_max_latency_cycles\": 10.0/' tests/checks/latency_report.json"
+command = "python3 scripts/latency.py --report tests/checks/latency_report.json"
+says = "FAIL 10 cycles"

@@ -54,3 +54,18 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops and stitches four chains after global placement; the RTL ties scan_out low"
+
+# own checks on their bad inputs
+[[fault]]
+name = "scan_shift_cut_chain"
+build = "python3 tests/checks/cut_scan_in.py build/slice/6_final.v build/slice/scan_chains.txt build/slice/6_final.v --chain 1"
+command = "python3 scripts/scan_shift.py --level slice --netlist build/slice/6_final.v --chains build/slice/scan_chains.txt --work build/checks/fault_scan --threads 1"
+says = "chains 1 broken"
+needs = ["build/slice/6_final.v", "build/slice/scan_chains.txt"]
+
+[[fault]]
+name = "clock_without_tree"
+build = "cp build/slice/3_place.odb build/slice/6_final.odb"
+command = "python3 scripts/clock.py --level slice --db build/slice/6_final.odb --settings flow/fidx_slice/settings.tcl --corners tt --work build/checks/fault_clock --threads 1"
+says = "FAIL: register clock-pin slew"
+needs = ["build/slice/3_place.odb", "build/slice/6_final.odb"]
