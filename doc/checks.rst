@@ -249,7 +249,8 @@ against 3% of the instance count, the ECO's allowance of added and moved
 instances. The summary is printed as ``EXPOSURE`` lines and the full lists
 are written to ``build/checks/revb_exposure/exposure.rpt``. The script exits
 with 1 and an ``EXPOSURE FAIL`` line when an input is missing, when
-``read_spef`` warns, when a session crashes or times out, and when a session
+``read_spef`` warns or a loaded net has no parasitics, when a session
+crashes or times out, and when a session
 lacks one of its sections, prints a line that does not parse or lists another
 number of entries than it counts.
 
@@ -317,7 +318,8 @@ with one fault. The inputs are given as ``SLICE_NETLIST``, ``SLICE_CHAINS``,
 ``SLICE_DB``, ``SLICE_PLACED_DB``, ``SLICE_SPEF``, ``SLICE_VARS`` and
 ``TOP_DB``, and default to the final files and the slice's ``3_place.odb``.
 ``tests/checks/cut_spef_net.py`` writes a copy of a SPEF without one of its
-loaded nets.
+loaded nets, or with ``--load`` without one load of a net and the wires to
+it.
 
 .. list-table::
    :header-rows: 1
@@ -368,9 +370,17 @@ loaded nets.
      - slice SPEF without its net ``_0999_``, SS in shift mode
      - ``flat timing: ss shift FAIL: loaded nets without parasitics: 6``,
        one for each slice copy
+   * - Flat timing
+     - slice SPEF without the load ``_3317_/C`` of the net
+       ``queue_write_mask[154]`` and the wire to it, SS in shift mode
+     - ``nets whose parasitics miss a load: 6``
    * - Rev B exposure
      - the top's SPEF given for the slice
-     - ``EXPOSURE FAIL slice ss func: read_spef: ... messages``
+     - ``EXPOSURE FAIL slice tt func: build/top/6_final.spef is not the
+       SPEF of fidx_slice``, from whichever session ends first
+   * - Rev B exposure
+     - slice SPEF without its net ``_0999_``
+     - ``EXPOSURE FAIL slice ss shift: 1 loaded nets without parasitics``
 
 These were run on the placed databases of both levels (``3_place.odb``,
 ``QUEUE_DEPTH`` 6). The slice's utilization was already outside its band

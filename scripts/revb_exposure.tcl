@@ -57,6 +57,14 @@ foreach library $libraries {
   read_liberty $library
 }
 
+# the SPEF must be this level's
+set stream [open $spef]
+set header [read $stream 4096]
+close $stream
+if {![regexp -line {^\*DESIGN\s+"([^"]*)"} $header -> name] || $name ne $design} {
+  fail "$spef is not the SPEF of $design"
+}
+
 read_db $database
 sta::redirect_string_begin
 set status [catch {read_spef $spef} result]
@@ -64,7 +72,7 @@ set messages [sta::redirect_string_end]
 if {$status} {
   fail "read_spef: $result"
 }
-set warnings [regexp -all -inline -line {^(?:Warning|Error).*$} $messages]
+set warnings [regexp -all -inline -line {^(?:Warning|Error|\[WARNING|\[ERROR).*$} $messages]
 if {[llength $warnings] > 0} {
   fail "read_spef: [llength $warnings] messages, first: [lindex $warnings 0]"
 }
@@ -85,6 +93,9 @@ foreach line [split $annotation "\n"] {
     set section unannotated
   } elseif {[regexp {^Found \d+ partially unannotated drivers\.$} $line]} {
     set section partial
+  } elseif {$section eq "partial" && [regexp {^  (\S+)$} $line]} {
+    # a load that the network of the driver above misses
+    continue
   } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> name]} {
     set pin [sta::find_pin $name]
     if {$pin in {"" NULL}} {

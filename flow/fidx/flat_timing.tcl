@@ -30,7 +30,7 @@ proc run_clean {what args} {
   if {$status} {
     fail "$what: $result"
   }
-  set messages [regexp -all -inline -line {^(?:Warning|Error).*$} $text]
+  set messages [regexp -all -inline -line {^(?:Warning|Error|\[WARNING|\[ERROR).*$} $text]
   if {[llength $messages] > 0} {
     fail "$what: [llength $messages] messages, first: [lindex $messages 0]"
   }
@@ -146,13 +146,16 @@ foreach line [split $annotation "\n"] {
   } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
     set section partial
     dict set counted partial $count
+  } elseif {$section eq "partial" && [llength $partial] > 0 && [regexp {^  (\S+)$} $line -> name]} {
+    # a load that the network of the driver above misses
+    lset partial end [concat [lindex $partial end] $name]
   } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> name]} {
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} {
       fail "annotation report names $name, which the netlist does not have"
     }
     if {$section eq "partial"} {
-      lappend partial $name
+      lappend partial [list $name]
     } elseif {[load_count $pin] == 0} {
       if {[$pin is_top_level_port]} {
         set kind "unread input ports"
@@ -191,18 +194,21 @@ puts $report "loaded drivers without parasitics: [llength $missing]"
 foreach name $missing {
   puts $report "  $name"
 }
-puts $report "drivers whose parasitics miss a load: [llength $partial]"
-foreach name $partial {
-  puts $report "  $name"
+puts $report "drivers whose parasitics miss a load, and the loads: [llength $partial]"
+foreach entry $partial {
+  puts $report "  [lindex $entry 0]: [join [lrange $entry 1 end]]"
 }
 close $report
 
-set lacking [concat $missing $partial]
-if {[llength $lacking] > 0} {
-  foreach name [lrange $lacking 0 19] {
-    puts "flat timing: no parasitics on the net of $name"
-  }
-  fail "loaded nets without parasitics: [llength $lacking], listed in $report_name"
+foreach name [lrange $missing 0 19] {
+  puts "flat timing: no parasitics on the net of $name"
+}
+foreach entry [lrange $partial 0 19] {
+  puts "flat timing: the parasitics of the net of [lindex $entry 0] miss [join [lrange $entry 1 end]]"
+}
+if {[llength $missing] + [llength $partial] > 0} {
+  fail "loaded nets without parasitics: [llength $missing], nets whose parasitics miss a load:\
+    [llength $partial], listed in $report_name"
 }
 puts "flat timing: every loaded net has parasitics\
   ([dict get $counted unannotated] drivers without a load left out)"

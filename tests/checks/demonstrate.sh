@@ -9,6 +9,7 @@ slice_db=${SLICE_DB:-build/slice/6_final.odb}
 slice_placed_db=${SLICE_PLACED_DB:-build/slice/3_place.odb}
 top_db=${TOP_DB:-build/top/6_final.odb}
 slice_spef=${SLICE_SPEF:-build/slice/6_final.spef}
+top_spef=${TOP_SPEF:-build/top/6_final.spef}
 status=0
 rm -rf "$work"
 mkdir -p "$work"
@@ -47,6 +48,23 @@ expect_pass() {
     echo "DEMO $name passed as it must: $line"
   else
     echo "DEMO $name did not pass on the clean input (exit $code): ${line:-no CHECK line}"
+    status=1
+  fi
+}
+
+# for a script without a CHECK line: a non-zero exit and a line that matches
+expect_error() {
+  local name=$1
+  local pattern=$2
+  shift 2
+  "$@" > "$work/$name.log" 2>&1
+  local code=$?
+  local line
+  line=$(grep -m1 -e "$pattern" "$work/$name.log")
+  if [ $code -ne 0 ] && [ -n "$line" ]; then
+    echo "DEMO $name failed as it must: $line"
+  else
+    echo "DEMO $name was not caught (exit $code): $(tail -1 "$work/$name.log")"
     status=1
   fi
 }
@@ -109,12 +127,23 @@ expect_fail clock_no_spef "missing .*spef" "" python3 scripts/clock.py --level s
 
 # flat timing: one loaded net left out of the slice's SPEF, in shift mode at SS,
 # where the clean input passes
-flat_inputs=(FLAT_SESSIONS=ss:shift CHECK_SLICE_NETLIST="$slice_netlist" CHECK_SLICE_SPEF="$slice_spef")
+flat_inputs=(FLAT_SESSIONS=ss:shift CHECK_SLICE_NETLIST="$slice_netlist" CHECK_SLICE_SPEF="$slice_spef" CHECK_TOP_SPEF="$top_spef")
 expect_pass flat_timing_clean make --no-print-directory check-flat-timing "${flat_inputs[@]}" \
   CHECKS_BUILD="$work/flat_clean"
 python3 tests/checks/cut_spef_net.py "$slice_spef" "$work/slice_cut.spef"
-expect_fail flat_timing_cut "loaded nets without parasitics" "$work/flat_timing_clean.log" \
+expect_fail flat_timing_cut "loaded nets without parasitics: 6" "$work/flat_timing_clean.log" \
   make --no-print-directory check-flat-timing "${flat_inputs[@]}" CHECK_SLICE_SPEF="$work/slice_cut.spef" \
   CHECKS_BUILD="$work/flat_cut"
+python3 tests/checks/cut_spef_net.py --load "$slice_spef" "$work/slice_cut_load.spef"
+expect_fail flat_timing_cut_load "nets whose parasitics miss a load: 6" "$work/flat_timing_clean.log" \
+  make --no-print-directory check-flat-timing "${flat_inputs[@]}" CHECK_SLICE_SPEF="$work/slice_cut_load.spef" \
+  CHECKS_BUILD="$work/flat_cut_load"
+
+# Rev B exposure: the top's SPEF given for the slice, and the slice's SPEF
+# without a loaded net
+expect_error exposure_wrong_spef "^EXPOSURE FAIL .*is not the SPEF of fidx_slice" python3 scripts/revb_exposure.py \
+  --levels slice --slice-db "$slice_db" --slice-spef "$top_spef" --work "$work/exposure_wrong"
+expect_error exposure_cut_net "^EXPOSURE FAIL .*loaded nets without parasitics" python3 scripts/revb_exposure.py \
+  --levels slice --slice-db "$slice_db" --slice-spef "$work/slice_cut.spef" --work "$work/exposure_cut"
 
 exit $status
