@@ -315,8 +315,8 @@ planted databases are compared with the database they were copied from.
 ``tests/checks/cut_scan_in.py`` ties one flop's ``SI`` low in a copy of a
 netlist, and ``tests/checks/plant_targets.tcl`` writes a copy of a database
 with one fault. The inputs are given as ``SLICE_NETLIST``, ``SLICE_CHAINS``,
-``SLICE_DB``, ``SLICE_PLACED_DB``, ``SLICE_SPEF``, ``SLICE_VARS`` and
-``TOP_DB``, and default to the final files and the slice's ``3_place.odb``.
+``SLICE_DB``, ``SLICE_PLACED_DB``, ``SLICE_SPEF``, ``SLICE_VARS``,
+``TOP_DB`` and ``TOP_SPEF``, and default to the final files and the slice's ``3_place.odb``.
 ``tests/checks/cut_spef_net.py`` writes a copy of a SPEF without one of its
 loaded nets, or with ``--load`` without one load of a net and the wires to
 it.
