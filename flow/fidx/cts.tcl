@@ -97,34 +97,39 @@ proc clock_gate_of {iterm} {
   }
 }
 
-proc gate_offsets {gated} {
+proc group_offsets {groups} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set offsets {}
   foreach corner $::repair_corners {
     set all [lmap pin [register_clock_pins core_clk] {pin_latency $pin $corner}]
     set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-    dict for {gate pins} $gated {
+    dict for {name pins} $groups {
       set group [lmap pin $pins {pin_latency $pin $corner}]
-      dict lappend offsets $gate [expr {[tcl::mathop::+ {*}$group] / [llength $group] - $mean}]
+      dict lappend offsets $name [expr {[tcl::mathop::+ {*}$group] / [llength $group] - $mean}]
     }
   }
-  return [dict map {gate values} $offsets {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+  return [dict map {name values} $offsets {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
 }
 
-set gated {}
+# Moving a lone late register the same way left long clock wires and 108 ps
+# of clock slew at TT, so only gates move.
+set groups {}
+set clock_pins {}
 foreach pin [register_clock_pins core_clk] {
   set gate [clock_gate_of [sta::sta_to_db_pin $pin]]
   if {$gate ne ""} {
-    dict lappend gated [$gate getName] $pin
+    dict lappend groups [$gate getName] $pin
+    dict set clock_pins [$gate getName] [$gate findITerm CLK]
   }
 }
-set offsets [gate_offsets $gated]
+
+set offsets [group_offsets $groups]
 for {set step 0} {$step < $balance_steps} {incr step} {
   set moved {}
   dict for {name offset} $offsets {
     if {$offset <= $balance_tolerance} continue
-    set clock_pin [[$block findInst $name] findITerm CLK]
+    set clock_pin [dict get $clock_pins $name]
     set driver ""
     foreach candidate [[$clock_pin getNet] getITerms] {
       if {[$candidate isOutputSignal]} {
@@ -138,13 +143,13 @@ for {set step 0} {$step < $balance_steps} {incr step} {
     dict set moved $name [list $previous $offset]
   }
   if {![dict size $moved]} break
-  set offsets [gate_offsets $gated]
+  set offsets [group_offsets $groups]
   dict for {name entry} $moved {
     lassign $entry previous offset
     set now [dict get $offsets $name]
     puts [format "clock gates: %s from %+.1f to %+.1f ps" $name $offset $now]
     if {abs($now) > abs($offset)} {
-      set clock_pin [[$block findInst $name] findITerm CLK]
+      set clock_pin [dict get $clock_pins $name]
       $clock_pin disconnect
       $clock_pin connect $previous
       dict set offsets $name -inf

@@ -44,6 +44,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set min_routing_layer M2
 set max_routing_layer M7
 set place_density 0.55
+set skid_fence_depth 12.0
 set setup_margin 20.0
 
 # scan
