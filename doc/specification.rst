@@ -147,9 +147,9 @@ the clock-crossing FIFO and the registers. The die is then about
 aspect between 1.8 and 2.2. Buses to the north row run on M7
 over the south-row slices and drop to the north slices' pins in the channel
 between the rows. The core clock enters at the middle of the south edge. Built from the
-slice's outline, the die is 473.04 x 247.59 um with channels of 11.61 um
-between the columns and 11.88 um between the rows (run
-``top_place_chain_ends``).
+slice's outline, the die is 495.936 x 260.55 um (129,216 um2, 1.90 times as
+wide as deep) with channels of 11.826 um between the columns and 11.88 um
+between the rows (run ``top_closure``).
 
 Port budgets
 ------------
@@ -216,11 +216,18 @@ capture do not share.
 The slice's constraints take these figures with a margin, as below. Loads are
 the largest at any instance plus about 20%. Every input keeps its ``BUFx2``
 driver, whose own delay stands for the slower slew of the top's wires. The
-negative minimum output delay holds every return 70 ps after the slice's mean
-register clock, against the 56 ps that the worst return needs, so the 10 ps
-of Rev B's larger hold uncertainty is already paid once in the shared slice
-netlist and not six times at the top. The minimum of ``scan_in`` allows the
-top's scan data to arrive just ahead of the slice's clock.
+returns keep a maximum of 500 ps, since the strip now registers the drain
+words and status (below), so that the top's paths from them end at the
+strip's registers without decision logic. One minimum output delay must serve every corner, and
+the slice's own delays grow towards SS faster than the top's hold need does,
+so it is set at FF. There the worst return needs 36 ps, and with 10 ps of
+margin and the 5 ps hold uncertainty the minimum is -45 ps, so the 10 ps of
+Rev B's larger hold uncertainty is already paid once in the shared slice
+netlist and not six times at the top. A minimum of -65 ps, set from the SS
+need, was tried first (run ``slice_outline``): at FF it asked 20 ps more of
+the returns than their 620 ps maximum left room for at SS, and the hold
+repair made no change. The minimum of ``scan_in`` allows the top's scan data
+to arrive just ahead of the slice's clock.
 
 .. list-table:: Slice port budgets in func mode
    :header-rows: 1
@@ -242,12 +249,12 @@ top's scan data to arrive just ahead of the slice's clock.
      - -10
      -
    * - ``bc_ready``, ``dr_*``, ``scan_out``
-     - 620
-     - -65
+     - 500
+     - -45
      - 16
    * - ``st_*``
-     - 620
-     - -65
+     - 500
+     - -45
      - 32
 
 Two needs are beyond what the slice can take, and the top meets them itself.
@@ -281,7 +288,11 @@ RTL freeze
 ----------
 
 The RTL of both levels is frozen from the commit that declares it in the
-README. The outlines are frozen with it.
+README. The outlines are frozen with it. They were set again when the first
+slice ended at 58.5% utilization against 52%, so that the core holds the
+cells that the flow adds after synthesis, and the slice grew in width too to
+keep the top about twice as wide as deep. The locked limits cap the die
+areas about 3% above them (16,600 and 133,000 um2).
 
 .. list-table::
    :header-rows: 1
@@ -290,12 +301,13 @@ README. The outlines are frozen with it.
      - Outline
      - Basis
    * - ``fidx_slice``
-     - 144.342 x 99.36 um
-     - core sized at 52% utilization of the synthesized cells at
-       ``QUEUE_DEPTH`` 6 after the scan swap and the ten SRAMs
+     - 151.902 x 105.84 um
+     - core sized at 52% utilization of the final cells, 27.7% above the
+       synthesized cells after the scan swap, and the ten SRAMs, with 9.45 um
+       macro channels
    * - ``fidx``
-     - 473.04 x 247.59 um
-     - six slice outlines in three columns of two, channels of 11.61 um and
+     - 495.936 x 260.55 um
+     - six slice outlines in three columns of two, channels of 11.826 um and
        11.88 um, the south strip and margins
 
 A later change to the RTL needs a reason from a report, a review finding or
