@@ -236,5 +236,8 @@ ci: slice-check-flow slice-check-targets
 # the project's own sign-off scripts and make signoff
 include checks.mk
 
+# rev b
+include eco.mk
+
 # continuous integration
 include ci.mk

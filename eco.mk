@@ -1,0 +1,81 @@
+# rev b: the hold and transition ECO, on copies of the routed rev a databases
+REVB_SLICE := build/slice_revb
+REVB_TOP := build/top_revb
+REVB_SLICE_STAGE := $(PYTHON) flow/common/stage.py --build $(REVB_SLICE)
+REVB_TOP_STAGE := $(PYTHON) flow/common/stage.py --build $(REVB_TOP)
+REVB_CORNERS := ss tt ff
+REVB_COMMON := eco/common.tcl flow/common/load.tcl flow/common/finish.tcl
+REVB_SLICE_SETTINGS := eco/fidx_slice_settings.tcl flow/fidx_slice/settings.tcl flow/fidx_slice/settings_finish.tcl \
+                       build/slice/orfs_vars.tcl
+REVB_TOP_SETTINGS := eco/fidx_settings.tcl flow/fidx/settings.tcl flow/fidx/settings_finish.tcl flow/fidx/corners.tcl \
+                     build/top/orfs_vars.tcl
+REVB_SLICE_VIEWS := $(REVB_SLICE)/views/fidx_slice.lef $(foreach corner,$(REVB_CORNERS),$(REVB_SLICE)/views/fidx_slice_$(corner).lib)
+
+.PHONY: eco slice-revb slice-revb-gds slice-revb-views top-revb top-revb-gds signoff-revb
+
+eco: slice-revb-views top-revb-gds
+
+# slice
+slice-revb:
+	$(REVB_SLICE_STAGE) --name 0_reva \
+	  --inputs build/slice/6_final.odb build/slice/6_final.spef \
+	  --outputs $(REVB_SLICE)/reva.odb $(REVB_SLICE)/reva.spef \
+	  -- $(SHELL) -c 'cp build/slice/6_final.odb $(REVB_SLICE)/reva.odb && cp build/slice/6_final.spef $(REVB_SLICE)/reva.spef'
+	$(REVB_SLICE_STAGE) --name 6_final \
+	  --inputs eco/fidx_slice.tcl eco/fidx_slice_revb.sdc constraints/fidx_slice.sdc $(REVB_SLICE_SETTINGS) $(REVB_COMMON) \
+	    $(REVB_SLICE)/reva.odb $(REVB_SLICE)/reva.spef \
+	  --outputs $(REVB_SLICE)/6_final.odb $(REVB_SLICE)/6_final.def $(REVB_SLICE)/6_final.v \
+	    $(REVB_SLICE)/6_final.spef $(REVB_SLICE)/reports/6_final.eco \
+	  -- $(OPENROAD) eco/fidx_slice.tcl
+
+slice-revb-gds: slice-revb
+	$(REVB_SLICE_STAGE) --name 6_final_gds \
+	  --inputs eco/fidx_slice_gds.tcl $(REVB_SLICE_SETTINGS) $(REVB_SLICE)/6_final.def \
+	  --outputs $(REVB_SLICE)/6_final.gds \
+	  -- tclsh eco/fidx_slice_gds.tcl
+
+# views for the top, one corner to a session
+slice-revb-views: slice-revb-gds
+	$(REVB_SLICE_STAGE) --name views \
+	  --inputs eco/fidx_slice_views.tcl eco/fidx_slice_revb.sdc constraints/fidx_slice.sdc $(REVB_SLICE_SETTINGS) \
+	    $(REVB_COMMON) $(REVB_SLICE)/6_final.odb $(REVB_SLICE)/6_final.spef \
+	  --outputs $(REVB_SLICE_VIEWS) \
+	  -- $(SHELL) -c 'for corner in $(REVB_CORNERS); do \
+	       VIEW_CORNER=$$corner $(OPENROAD) eco/fidx_slice_views.tcl || exit 1; done'
+
+# top, on the slice's rev b views
+top-revb: slice-revb-views
+	$(REVB_TOP_STAGE) --name 0_reva \
+	  --inputs build/top/6_final.odb build/top/6_final.spef \
+	  --outputs $(REVB_TOP)/reva.odb $(REVB_TOP)/reva.spef \
+	  -- $(SHELL) -c 'cp build/top/6_final.odb $(REVB_TOP)/reva.odb && cp build/top/6_final.spef $(REVB_TOP)/reva.spef'
+	$(REVB_TOP_STAGE) --name 6_final \
+	  --inputs eco/fidx.tcl eco/fidx_revb.sdc constraints/fidx.sdc $(REVB_TOP_SETTINGS) $(REVB_COMMON) \
+	    $(REVB_SLICE_VIEWS) $(REVB_TOP)/reva.odb $(REVB_TOP)/reva.spef \
+	  --outputs $(REVB_TOP)/6_final.odb $(REVB_TOP)/6_final.def $(REVB_TOP)/6_final.v \
+	    $(REVB_TOP)/6_final.spef $(REVB_TOP)/reports/6_final.eco \
+	  -- $(TOP_OPENROAD) eco/fidx.tcl
+
+top-revb-gds: top-revb
+	$(REVB_TOP_STAGE) --name 6_final_gds \
+	  --inputs eco/fidx_gds.tcl $(REVB_TOP_SETTINGS) $(REVB_TOP)/6_final.def $(REVB_SLICE)/6_final.gds \
+	  --outputs $(REVB_TOP)/6_final.gds \
+	  -- tclsh eco/fidx_gds.tcl
+
+# Sign-off of both levels, on the databases as they stand. Each run goes on
+# after a failure of the other, and only SIGNOFF PASS at both passes.
+REVB_DESIGNS := fidx_slice_revb fidx_revb
+
+signoff-revb: eco
+	@mkdir -p $(CHECKS_BUILD)
+	-signoff run signoff/fidx_slice_revb.toml --out build/signoff/fidx_slice_revb -j $(NUM_CORES) \
+	  > $(CHECKS_BUILD)/signoff_fidx_slice_revb.log 2>&1
+	-signoff run signoff/fidx_revb.toml --out build/signoff/fidx_revb -j $(NUM_CORES) \
+	  > $(CHECKS_BUILD)/signoff_fidx_revb.log 2>&1
+	@status=0; \
+	for design in $(REVB_DESIGNS); do \
+	  verdict=$$(grep -s -o '^SIGNOFF [A-Z]*' $(CHECKS_BUILD)/signoff_$$design.log | tail -1); \
+	  echo "$$design: $${verdict:-no verdict, see $(CHECKS_BUILD)/signoff_$$design.log}"; \
+	  [ "$$verdict" = "SIGNOFF PASS" ] || status=1; \
+	done; \
+	exit $$status

@@ -1,0 +1,93 @@
+source flow/fidx/settings.tcl
+source flow/fidx/settings_finish.tcl
+source flow/common/load.tcl
+source flow/common/finish.tcl
+source flow/fidx/corners.tcl
+source eco/fidx_settings.tcl
+source eco/common.tcl
+
+set clock_tree_built 1
+read_corner_libraries $repair_corners
+read_db $build_dir/reva.odb
+set_flow_options
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -clock $clock_min_routing_layer-$max_routing_layer
+set block [ord::get_db_block]
+file mkdir $build_dir/reports
+set exposure $build_dir/reports/6_final.exposure
+file delete $exposure
+
+# rev a wires
+# Nets that the repair changes are estimated from wire load models. An
+# estimate from placement beside the extracted wires stops repair_design
+# (EST-0104).
+foreach corner $repair_corners {
+  read_spef -corner $corner $build_dir/reva.spef
+}
+report_exposure reva $exposure
+report_checks -path_delay min -group_path_count 100 -format end -digits 1 -slack_max 0 \
+  > $build_dir/reports/reva.hold.rpt
+
+freeze_clock_tree $block
+set before [instance_state $block]
+
+remove_fillers
+global_route -start_incremental
+
+# transition
+# Drivers are swapped to SLVT first. repair_design then sizes each driver
+# before it buffers the driver's net.
+swap_slew_drivers $block $build_dir/reports/reva.slew.rpt
+repair_design -slew_margin $eco_slew_margin
+set restored [restore_crowded_sizes $block $before]
+for {set round 1} {$round <= 2 && $restored} {incr round} {
+  repair_design -slew_margin $eco_slew_margin
+  set restored [restore_crowded_sizes $block $before]
+}
+
+# setup, by threshold voltage swaps alone
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence vt_swap \
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+
+# hold buffers, at the endpoints
+repair_timing -hold -hold_margin $eco_hold_margin
+report_exposure repaired $exposure
+
+place_new_cells $block $before
+clear_changed_nets $block $before
+# The slices' abstract blocks M1 to M6 and leaves M7 over them short, so
+# the incremental routes may overflow there. The detailed router finds room.
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/6_final.congestion.rpt
+filler_placement $::env(FILL_CELLS)
+check_placement
+set markers [route_eco $block $build_dir/reports/6_final.drc.rpt $eco_route_iterations]
+
+# The database is written ahead of the extraction, which drops the router's
+# patches.
+close_finish_stage 6_final
+if {$markers} {
+  error "eco: detailed routing ended with $markers DRC markers"
+}
+write_def $build_dir/6_final.def
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[physical_only $master]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $build_dir/6_final.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build_dir/6_final.spef
+foreach corner $repair_corners {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
+report_exposure revb $exposure
+report_finish_stage 6_final
+set share [report_eco_counts $block $before $eco_limit_percent $build_dir/reports/6_final.eco]
+if {$share > $eco_limit_percent} {
+  error "eco: added and moved cells are [format %.2f $share]% of the start's, over $eco_limit_percent%"
+}
