@@ -16,17 +16,32 @@ REVB_SLICE_VIEWS := $(REVB_SLICE)/views/fidx_slice.lef $(foreach corner,$(REVB_C
 eco: slice-revb-views top-revb-gds
 
 # slice
+# The first session repairs and routes. The second lists threshold voltage
+# swaps on the extracted wires, which apply_swaps.tcl makes in a session
+# without resizer or router, and the last writes the final views.
 slice-revb:
 	$(REVB_SLICE_STAGE) --name 0_reva \
 	  --inputs build/slice/6_final.odb build/slice/6_final.spef \
 	  --outputs $(REVB_SLICE)/reva.odb $(REVB_SLICE)/reva.spef \
 	  -- $(SHELL) -c 'cp build/slice/6_final.odb $(REVB_SLICE)/reva.odb && cp build/slice/6_final.spef $(REVB_SLICE)/reva.spef'
-	$(REVB_SLICE_STAGE) --name 6_final \
+	$(REVB_SLICE_STAGE) --name 6_1_eco \
 	  --inputs eco/fidx_slice.tcl eco/fidx_slice_revb.sdc constraints/fidx_slice.sdc $(REVB_SLICE_SETTINGS) $(REVB_COMMON) \
 	    $(REVB_SLICE)/reva.odb $(REVB_SLICE)/reva.spef \
+	  --outputs $(REVB_SLICE)/6_1_eco.odb $(REVB_SLICE)/6_1_eco.spef $(REVB_SLICE)/reports/reva.instances \
+	  -- $(OPENROAD) eco/fidx_slice.tcl
+	$(REVB_SLICE_STAGE) --name 6_2_swaps \
+	  --inputs eco/fidx_slice_swaps.tcl flow/common/apply_swaps.tcl eco/fidx_slice_revb.sdc constraints/fidx_slice.sdc \
+	    $(REVB_SLICE_SETTINGS) $(REVB_COMMON) $(REVB_SLICE)/6_1_eco.odb $(REVB_SLICE)/6_1_eco.spef \
+	  --outputs $(REVB_SLICE)/6_2_swaps.odb $(REVB_SLICE)/reports/6_2_swaps.txt \
+	  -- $(SHELL) -c '$(OPENROAD) eco/fidx_slice_swaps.tcl && \
+	       APPLY_FROM=$(REVB_SLICE)/6_1_eco.odb APPLY_SWAPS=$(REVB_SLICE)/reports/6_2_swaps.txt \
+	       APPLY_TO=$(REVB_SLICE)/6_2_swaps.odb $(OPENROAD) flow/common/apply_swaps.tcl'
+	$(REVB_SLICE_STAGE) --name 6_final \
+	  --inputs eco/fidx_slice_final.tcl eco/fidx_slice_revb.sdc constraints/fidx_slice.sdc $(REVB_SLICE_SETTINGS) \
+	    $(REVB_COMMON) $(REVB_SLICE)/6_2_swaps.odb $(REVB_SLICE)/reports/reva.instances \
 	  --outputs $(REVB_SLICE)/6_final.odb $(REVB_SLICE)/6_final.def $(REVB_SLICE)/6_final.v \
 	    $(REVB_SLICE)/6_final.spef $(REVB_SLICE)/reports/6_final.eco \
-	  -- $(OPENROAD) eco/fidx_slice.tcl
+	  -- $(OPENROAD) eco/fidx_slice_final.tcl
 
 slice-revb-gds: slice-revb
 	$(REVB_SLICE_STAGE) --name 6_final_gds \
@@ -43,18 +58,30 @@ slice-revb-views: slice-revb-gds
 	  -- $(SHELL) -c 'for corner in $(REVB_CORNERS); do \
 	       VIEW_CORNER=$$corner $(OPENROAD) eco/fidx_slice_views.tcl || exit 1; done'
 
-# top, on the slice's rev b views
+# top, on the slice's rev b views, in the same sessions as the slice
 top-revb: slice-revb-views
 	$(REVB_TOP_STAGE) --name 0_reva \
 	  --inputs build/top/6_final.odb build/top/6_final.spef \
 	  --outputs $(REVB_TOP)/reva.odb $(REVB_TOP)/reva.spef \
 	  -- $(SHELL) -c 'cp build/top/6_final.odb $(REVB_TOP)/reva.odb && cp build/top/6_final.spef $(REVB_TOP)/reva.spef'
-	$(REVB_TOP_STAGE) --name 6_final \
+	$(REVB_TOP_STAGE) --name 6_1_eco \
 	  --inputs eco/fidx.tcl eco/fidx_revb.sdc constraints/fidx.sdc $(REVB_TOP_SETTINGS) $(REVB_COMMON) \
 	    $(REVB_SLICE_VIEWS) $(REVB_TOP)/reva.odb $(REVB_TOP)/reva.spef \
+	  --outputs $(REVB_TOP)/6_1_eco.odb $(REVB_TOP)/6_1_eco.spef $(REVB_TOP)/reports/reva.instances \
+	  -- $(TOP_OPENROAD) eco/fidx.tcl
+	$(REVB_TOP_STAGE) --name 6_2_swaps \
+	  --inputs eco/fidx_swaps.tcl flow/common/apply_swaps.tcl eco/fidx_revb.sdc constraints/fidx.sdc \
+	    $(REVB_TOP_SETTINGS) $(REVB_COMMON) $(REVB_SLICE_VIEWS) $(REVB_TOP)/6_1_eco.odb $(REVB_TOP)/6_1_eco.spef \
+	  --outputs $(REVB_TOP)/6_2_swaps.odb $(REVB_TOP)/reports/6_2_swaps.txt \
+	  -- $(SHELL) -c '$(TOP_OPENROAD) eco/fidx_swaps.tcl && \
+	       APPLY_FROM=$(REVB_TOP)/6_1_eco.odb APPLY_SWAPS=$(REVB_TOP)/reports/6_2_swaps.txt \
+	       APPLY_TO=$(REVB_TOP)/6_2_swaps.odb $(TOP_OPENROAD) flow/common/apply_swaps.tcl'
+	$(REVB_TOP_STAGE) --name 6_final \
+	  --inputs eco/fidx_final.tcl eco/fidx_revb.sdc constraints/fidx.sdc $(REVB_TOP_SETTINGS) \
+	    $(REVB_COMMON) $(REVB_SLICE_VIEWS) $(REVB_TOP)/6_2_swaps.odb $(REVB_TOP)/reports/reva.instances \
 	  --outputs $(REVB_TOP)/6_final.odb $(REVB_TOP)/6_final.def $(REVB_TOP)/6_final.v \
 	    $(REVB_TOP)/6_final.spef $(REVB_TOP)/reports/6_final.eco \
-	  -- $(TOP_OPENROAD) eco/fidx.tcl
+	  -- $(TOP_OPENROAD) eco/fidx_final.tcl
 
 top-revb-gds: top-revb
 	$(REVB_TOP_STAGE) --name 6_final_gds \

@@ -151,6 +151,20 @@ proc restore_crowded_sizes {block before} {
   return [llength $restored]
 }
 
+# dont_touch is kept in the database, and no later session should inherit it
+proc clear_dont_touch {block} {
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+    }
+  }
+}
+
 # Cells that were there before are locked while the new ones are legalized,
 # and placed again after.
 proc place_new_cells {block before} {
@@ -241,6 +255,38 @@ proc report_exposure {label file} {
   }
   puts $stream "$label slew_violations [sta::max_slew_violation_count]"
   close $stream
+}
+
+proc read_instance_state {file} {
+  set stream [open $file]
+  set state [read $stream]
+  close $stream
+  return $state
+}
+
+# A swap on the routed database only changes masters. The global router
+# drops the wires of a swapped cell's nets, so the swaps are listed here
+# and flow/common/apply_swaps.tcl makes them in a session of its own.
+proc write_swaps {block before file} {
+  set count 0
+  set stream [open $file w]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[physical_only [$inst getMaster]]} continue
+    if {![dict exists $before $name]} {
+      error "eco: new instance $name in a swap round"
+    }
+    set old [lindex [dict get $before $name] 0]
+    set new [[$inst getMaster] getName]
+    if {$old eq $new} continue
+    if {[regsub {_ASAP7_75t_(L|R|SL)$} $old {}] ne [regsub {_ASAP7_75t_(L|R|SL)$} $new {}]} {
+      error "eco: $name changed from $old to $new, not a threshold voltage twin"
+    }
+    puts $stream [list $name $new]
+    incr count
+  }
+  close $stream
+  puts "eco: $count cells swapped to another threshold voltage"
 }
 
 # Added and moved cells are held to a share of the start's cells, fill and

@@ -8,8 +8,8 @@ set slice_gds build/slice_revb/6_final.gds
 # their own name from the folder of the SS view.
 set ::env(ADDITIONAL_LIBS) $slice_views/fidx_slice_ss.lib
 
-# repair
-set eco_slew_margin 5
+# repair, with the slice's margins
+set eco_slew_margin 10
 set eco_hold_margin 4.0
 set eco_setup_margin 5.0
 set eco_limit_percent 3.0

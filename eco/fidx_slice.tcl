@@ -13,7 +13,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -clock $clock_min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
 file mkdir $build_dir/reports
-set exposure $build_dir/reports/6_final.exposure
+set exposure $build_dir/reports/eco.exposure
 file delete $exposure
 
 # rev a wires
@@ -54,37 +54,27 @@ report_exposure repaired $exposure
 
 place_new_cells $block $before
 clear_changed_nets $block $before
-global_route -end_incremental -congestion_report_file $build_dir/reports/6_final.congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/reports/6_1_eco.congestion.rpt
 filler_placement $::env(FILL_CELLS)
 check_placement
-set markers [route_eco $block $build_dir/reports/6_final.drc.rpt $eco_route_iterations]
+set markers [route_eco $block $build_dir/reports/6_1_eco.drc.rpt $eco_route_iterations]
 
 # The database is written ahead of the extraction, which drops the router's
 # patches.
-close_finish_stage 6_final
+clear_dont_touch $block
+close_finish_stage 6_1_eco
 if {$markers} {
   error "eco: detailed routing ended with $markers DRC markers"
 }
-write_def $build_dir/6_final.def
-set physical {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    if {[physical_only $master]} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $build_dir/6_final.v
+set stream [open $build_dir/reports/reva.instances w]
+puts $stream $before
+close $stream
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build_dir/6_final.spef
+write_spef $build_dir/6_1_eco.spef
 foreach corner $repair_corners {
-  read_spef -corner $corner $build_dir/6_final.spef
+  read_spef -corner $corner $build_dir/6_1_eco.spef
 }
-report_exposure revb $exposure
-report_finish_stage 6_final
-set share [report_eco_counts $block $before $eco_limit_percent $build_dir/reports/6_final.eco]
-if {$share > $eco_limit_percent} {
-  error "eco: added and moved cells are [format %.2f $share]% of the start's, over $eco_limit_percent%"
-}
+report_exposure routed $exposure
+report_finish_stage 6_1_eco

@@ -5,9 +5,9 @@ set view_dir $build_dir/views
 
 # repair
 # Buffered and resized nets are estimated from placement until they are
-# extracted, so the transition limit is repaired 20% beyond it. Hold is
+# extracted, so the transition limit is repaired 10% beyond it. Hold is
 # repaired 4 ps beyond the 10 ps uncertainty, setup 5 ps beyond its limit.
-set eco_slew_margin 5
+set eco_slew_margin 10
 set eco_hold_margin 4.0
 set eco_setup_margin 5.0
 set eco_limit_percent 3.0

@@ -1,0 +1,209 @@
+Rev B: hold and transition ECO
+==============================
+
+Rev B is the production revision of the flow index builder. Engineering
+samples tape out as Rev A. The customer's production qualification changes
+two limits after netlist freeze, and nothing else:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Rev A
+     - Rev B
+   * - Hold uncertainty, ``core_clk`` and ``stg_clk``
+     - 5 ps
+     - 10 ps
+   * - Transition on data nets, every corner
+     - 120 ps
+     - 90 ps
+   * - Setup at SS, 5% OCV, both modes
+     - 25 ps uncertainty, slack at least 0
+     - unchanged
+
+Rev B is made as an ECO on the routed Rev A database of each level. One
+slice ECO serves all six slice instances, and the top's ECO reads the
+slice's Rev B views and GDS.
+
+Rules
+-----
+
+- The ECO starts from a copy of the routed Rev A database and its
+  extraction. The Rev A RTL, constraints and scripts are not changed, so
+  ``make`` still rebuilds Rev A.
+- The clock tree, the macros, the pins and their order, and the outline are
+  frozen. No cell of Rev A moves.
+- Cells may be swapped to another threshold voltage, resized and buffered.
+  No flop is added.
+- Added and moved instances are at most 3% of the level's Rev A instances.
+  Fill and tap cells are not counted, on either side of the ratio.
+- Setup still closes at SS with 5% OCV and 25 ps of uncertainty, in func
+  and shift mode.
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``eco/fidx_slice_revb.sdc``, ``eco/fidx_revb.sdc``
+     - Rev B constraints: the Rev A SDC of the level, then 10 ps of hold
+       uncertainty (``core_clk``, and ``stg_clk`` at the top) and the 90 ps
+       transition limit
+   * - ``eco/fidx_slice.tcl``, ``eco/fidx.tcl``
+     - first session of each level's ECO: repair, legalization and routing
+   * - ``eco/fidx_slice_swaps.tcl``, ``eco/fidx_swaps.tcl``
+     - second session: threshold voltage swaps on the extracted wires, listed
+       for ``flow/common/apply_swaps.tcl``
+   * - ``eco/fidx_slice_final.tcl``, ``eco/fidx_final.tcl``
+     - last session: final database, netlist, extraction and counts
+   * - ``eco/fidx_slice_settings.tcl``, ``eco/fidx_settings.tcl``
+     - paths and margins of the ECO, read after the Rev A settings
+   * - ``eco/common.tcl``
+     - the steps that both levels repeat
+   * - ``eco/fidx_slice_gds.tcl``, ``eco/fidx_gds.tcl``
+     - GDS of each level, the top's with the slice's Rev B stream
+   * - ``eco/fidx_slice_views.tcl``
+     - the slice's Rev B Liberty views, one corner to a session
+   * - ``signoff/fidx_slice_revb.toml``, ``signoff/fidx_revb.toml``
+     - sign-off configuration of each level
+   * - ``eco.mk``
+     - ``make eco`` and ``make signoff-revb``
+
+The stages write into ``build/slice_revb`` and ``build/top_revb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``reva.odb``, ``reva.spef``
+     - the copy of the Rev A database and extraction that the ECO starts
+       from, and the start of the ``[frozen]`` comparison
+   * - ``6_1_eco.odb``, ``6_1_eco.spef``
+     - repaired and routed database, and its extraction
+   * - ``6_2_swaps.odb``
+     - the same with the swaps of the second session
+   * - ``6_final.odb``, ``.def``, ``.v``, ``.spef``, ``.gds``
+     - Rev B database, netlist without fill and taps, extraction (one set of
+       rules serves every ASAP7 corner) and stream
+   * - ``views/fidx_slice_{ss,tt,ff}.lib``, ``views/fidx_slice.lef``
+     - the slice's Rev B views (slice only)
+   * - ``reports/eco.exposure``
+     - worst setup and hold at each corner and the count of transition
+       violations: on Rev A, after the repair (estimated), after routing and
+       in the final database (both extracted)
+   * - ``reports/6_2_swaps.txt``
+     - the swaps of the second session
+   * - ``reports/6_final.eco``
+     - added, moved, resized and removed instances against the Rev A count
+
+Method
+------
+
+The first session reads the copy with the SS and FF libraries, the Rev B
+SDC in the flow's own mode (scan enable free, so that shift paths are
+repaired too) and the Rev A extraction at both corners. Nets that the
+repair changes have no extraction and are estimated from wire load models,
+since an estimate from placement beside the annotated nets stops
+``repair_design`` (EST-0104). The margins below cover part of that
+difference, and the second session mends the rest on extracted wires.
+
+Clock nets, and the buffers and inverters that drive them, are set
+``dont_touch``. Clock gates are left free, because a ``dont_touch`` enable
+pin stops ``repair_design`` on the enable's net (RSZ-3006). Every
+``dont_touch`` is cleared before the database is written.
+
+The fill is removed and the global router's incremental mode is opened
+before any cell changes, since a master swap otherwise crashes the router
+(signal 11 in ``addDirtyNet``). The repair then runs in this order, so that
+the allowance goes to buffers only where a swap or a size can't serve:
+
+1. The driver of every net over 90 ps is swapped to its SLVT twin, which
+   has the same footprint and pins.
+2. ``repair_design`` with a slew margin of 10% sizes each remaining driver,
+   and buffers the net where sizing is not enough.
+3. A cell sized up beyond the free space of its row would have to move. It
+   takes the SLVT twin of its old master instead and becomes
+   ``dont_touch``, and ``repair_design`` runs again on what is left, with
+   buffers. Two such rounds are allowed.
+4. Setup is repaired with threshold voltage swaps alone, 5 ps beyond the
+   limit.
+5. ``repair_timing -hold`` puts hold buffers at the endpoints' pins, on the
+   short side of each path, 4 ps beyond the 10 ps uncertainty.
+
+Every Rev A cell is then locked while ``detailed_placement`` legalizes the
+new cells, so only new cells move. Every net of a new or resized cell loses
+its wires, the incremental routing is closed, fill goes back and
+``detailed_route`` routes the changed nets in at most 12 iterations. Where
+the router stops on a pin without access point (DRT-1231) beside a changed
+cell, that pin's net loses its wires too and the routing starts again. Nets
+at markers after the last iteration are routed again from their guides, in
+up to two rounds, and the stage fails on any marker left. The database is
+written before extraction, which drops the router's patches.
+
+The second session reads the routed database with its extraction and
+repeats steps 1 and 4 on the extracted wires. The global router drops the
+wires of a swapped cell's nets, so the swaps are only listed, and
+``flow/common/apply_swaps.tcl`` of the Rev A flow makes them in a session
+without resizer or router, which fails if a wire is lost. A swap keeps
+every footprint, pin and wire.
+
+The last session writes the final database, DEF and netlist, extracts,
+reports the exposure and the counts, and fails when added and moved
+instances exceed 3%. The slice's views are written from the Rev B database
+and extraction, one corner to a session and without the SDC's driving
+cell, as Rev A's are.
+
+Sign-off
+--------
+
+Each level's Rev B configuration includes the level's locked limits and
+repeats the Rev A configuration's other entries, with the Rev B files and
+SDC. It adds:
+
+- ``[[timing.clock]]`` entries for ``core_clk`` and ``stg_clk`` with
+  ``uncertainty_ns = [0.010, 0.025]`` (the slice's ``stg_clk`` entry is
+  optional, since the slice has no such clock), and ``max_slew_ns =
+  0.090``.
+- A ``[frozen]`` table on ``reva.odb`` that keeps the clock tree, pins, pin
+  order, outline and placement. The placement item shows every Rev A cell
+  and macro in its place.
+- A ``[[goal]]`` ``eco_added_moved_pct``, the added and moved instances
+  against the Rev A count (the final placed cells, less the added, plus the
+  removed), at most 3, and goals that record ``cells_added``,
+  ``cells_moved`` and ``cells_resized``.
+
+``make eco`` runs the slice's stage, GDS and views, then the top's stage
+and GDS, on the Rev A databases in ``build/slice`` and ``build/top`` as they
+stand. ``make signoff-revb`` runs both sign-off configurations after it.
+
+Exposure
+--------
+
+Rev B's exposure on the routed Rev A databases of run ``slice_eco_timing``
+and of the top's run ``top_scaled_repair``, read by the ECO stages before
+any change (flow mode, SS and FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Hold, worst under Rev B
+     - Pins over 90 ps at SS (func), nets
+     - Setup at SS
+   * - Slice
+     - -1.5 ps at FF, 1 endpoint (``g_copy[0].u_table/u_macro/addr_in[7]``)
+     - 777 pins, 157 nets and 2 ports, worst 118.7 ps
+     - +11.4 ps
+   * - Top
+     - -15.3 ps at SS, 1 endpoint (``u_broadcast/g_column[0].src[31]/SI``)
+     - 1,533 pins, 849 nets, worst 229.1 ps
+     - -33.8 ps (a Rev A miss)
+
+Results
+-------
+
+RESULTS
