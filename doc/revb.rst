@@ -196,14 +196,134 @@ any change (flow mode, SS and FF):
      - Setup at SS
    * - Slice
      - -1.5 ps at FF, 1 endpoint (``g_copy[0].u_table/u_macro/addr_in[7]``)
-     - 777 pins, 157 nets and 2 ports, worst 118.7 ps
+     - 777 pins on 159 nets (two of them output ports), worst 118.7 ps
      - +11.4 ps
    * - Top
      - -15.3 ps at SS, 1 endpoint (``u_broadcast/g_column[0].src[31]/SI``)
      - 1,533 pins, 849 nets, worst 229.1 ps
      - -33.8 ps (a Rev A miss)
 
+The slice's transition misses are spread over the core. One of them is a
+clock pin (``g_copy[1].g_bank[3].u_ram/u_macro/rclk``, 97.6 ps at SS),
+which its own buffer in the nearest row drives over 34 um of wire. The clock
+tree is frozen, and even a ``BUFx24`` SLVT in that buffer's place gave
+90.5 ps in a trial swap, so Rev B can't mend it.
+
+Most of the top's misses are two-pin nets of the broadcast into the north
+slices. A repeater in the strip drives about 105 um of wire straight over a
+south slice (26 fF of wire) to the next repeater in the row channel, and the
+far end reaches up to 229 ps at SS. Of the 849 nets over 90 ps, 677 have
+two pins and 455 span a slice outline from one side to the other, where no
+row offers a site for a buffer.
+
 Results
 -------
 
-RESULTS
+The trial runs read the routed Rev A databases named above, copied into
+the build folder. Every OpenROAD session ran with four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Repair
+     - Added, moved, resized
+     - Added and moved against 3%
+   * - ``revb_slice_margin5``
+     - slice
+     - slew margin 5%, 63 SLVT drivers, 16 cells back to their width
+     - 392, 0, 106 of 29,417
+     - 1.33%
+   * - ``revb_slice_trial``
+     - slice
+     - slew margin 10%, 63 SLVT drivers, 52 cells back to their width,
+       18 swaps on the extraction
+     - 609, 0, 187 of 29,417
+     - 2.07%
+   * - ``revb_top_margin5``
+     - top
+     - slew margin 5%, 781 SLVT drivers, 23 cells back to their width
+     - 1,213 buffers of 27,618, not routed
+     - 4.39%
+   * - ``revb_top_margin10``
+     - top
+     - slew margin 10%, 781 SLVT drivers, 30 cells back to their width
+     - 1,745 buffers of 27,618, not routed
+     - 6.32%
+
+The slice's figures from the stage's own reports (flow mode, ``reports/eco.exposure``
+of ``revb_slice_trial``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup at SS
+     - Hold at FF
+     - Pins over 90 ps
+   * - Rev A
+     - +11.4 ps
+     - -1.5 ps
+     - 785
+   * - after the repair, estimated
+     - +5.9 ps
+     - +4.4 ps
+     - 1
+   * - routed and extracted
+     - -23.3 ps
+     - +2.2 ps
+     - 11
+   * - after the swaps (final)
+     - +5.0 ps
+     - +2.2 ps
+     - 5
+
+Routing took 1,304 nets up again and ended with no marker, and no DRT-1231
+was met. The first session took 40 minutes, 34 of them in detailed routing.
+
+A whole run of ``signoff run signoff/fidx_slice_revb.toml`` on the database
+of ``revb_slice_trial`` ended ``SIGNOFF FAIL``, with 28 checks passed and two
+failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``slack``
+     - pass at SS, TT and FF in both modes: setup +5.0 ps, hold +2.2 ps
+       (10 ps of uncertainty)
+   * - ``sdc``
+     - pass, with the 10 ps hold uncertainty and the 90 ps limit
+   * - ``frozen``
+     - pass: clock tree, pins, pin order, outline and placement
+   * - ``goals``
+     - pass: ``eco_added_moved_pct`` 2.07, 609 added, 0 moved, 187 resized
+   * - ``routing``, ``drc``, ``lvs``, ``equiv``, ``rtl``, ``gatesim``
+     - pass
+   * - ``power``, ``ir``
+     - pass, 96.55 mW (Rev A 96.48 mW)
+   * - ``electrical``
+     - fail: 5 pins over 90 ps at SS and 1 at TT in both modes, the SRAM
+       clock pin above (97.7 ps at SS, 92.6 ps at TT) and four outputs of
+       repeaters and hold buffers before SRAM pins in ``g_copy[0]``, up to
+       94.6 ps (``g_copy[0].g_bank[2].u_ram/place7950/Y``)
+   * - ``record``
+     - fail: ``runs/signoff.csv`` has no row for ``fidx_slice_revb`` yet
+
+No Rev B top was routed, so the top has not been signed off. Its repair
+alone added 4.4% to 6.3% of its instances, and the stage fails past 3%.
+
+Open items
+----------
+
+- The four data pins over 90 ps at the slice come from nets that the first
+  session estimated without wires. A second repair round with routing, or
+  a larger share of the 3% for the SRAM input nets, is the next step.
+- The slice's SRAM clock pin needs its buffer nearer the macro, or a wider
+  wire, in the Rev A clock tree, since Rev B keeps the tree.
+- The top's transition limit can't be met within 3% on a floorplan where
+  the broadcast crosses a south slice in one hop. Rev A's own repair would
+  have to hold the top's data nets to 90 ps, for example by repeaters in
+  the column channels, before Rev B's allowance can cover the rest.

@@ -33,3 +33,7 @@ top_cts_cluster12,top,4_cts,12.9,0.0,8.1,,,3427.3,26034
 top_scaled_repair,top,5_1_global_route,-143.3,-7165.4,8.0,0,,3891.5,29217
 top_scaled_repair,top,6_final,-64.2,-1954.5,6.7,0,0,3891.5,29217
 top_hold_platform_rc,top,4_cts,12.9,0.0,8.1,,,3427.3,26034
+revb_slice_margin5,slice,6_1_eco,-10.6,,6.7,,0,,30810
+revb_slice_trial,slice,6_final,5.0,0.0,2.2,,0,4194.3,31027
+revb_top_margin5,top,6_1_eco repair,,,,,,,30430
+revb_top_margin10,top,6_1_eco repair,,,,,,,30962
