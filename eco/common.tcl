@@ -216,12 +216,21 @@ proc clear_net_wires {block names} {
 
 # An ECO's detailed routing can stop on a pin without access point
 # (DRT-1231) beside a changed cell, on a net that was not changed. That net
-# loses its wires and the routing starts again. Nets at markers left after
-# the last iteration are routed again from their guides.
+# loses its wires and the routing starts again. A caught error holds only the
+# message's number, so the pin is read from a copy of the router's output.
+# Nets at markers left after the last iteration are routed again from their
+# guides.
 proc route_eco {block drc_report iterations} {
+  set transcript [file rootname $drc_report].log
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    if {![catch {detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1} message]} break
-    if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    utl::teeFileBegin $transcript
+    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1} message]
+    utl::teeFileEnd
+    if {!$failed} break
+    set stream [open $transcript]
+    set text [read $stream]
+    close $stream
+    if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
       error $message
     }
     set split [string last / $pin]
