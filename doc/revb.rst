@@ -315,6 +315,19 @@ failed:
 No Rev B top was routed, so the top has not been signed off. Its repair
 alone added 4.4% to 6.3% of its instances, and the stage fails past 3%.
 
+The top's second and third sessions and its GDS step were run on a copy of
+the Rev A top in place of a routed first session (``revb_top_swaps``), to
+try those scripts and ``signoff/fidx_revb.toml``. The SLVT swaps alone (781
+drivers and 7 setup swaps, no cell added) brought the pins over 90 ps at SS
+from 1,533 to 792. ``signoff run signoff/fidx_revb.toml --only
+timing,frozen,placement,goals`` on it passed ``sdc`` (23 of 23, with the
+named clock entries), ``frozen`` (5 of 5) and ``placement``, and computed
+``eco_added_moved_pct`` as 0. It failed slack on Rev A's own misses (setup
+-286.7 ps from ``scan_in[2]``, hold -15.3 ps at SS on
+``u_broadcast/g_column[0].src[31]/SI``, the Rev A miss with the 5 ps more),
+clocks on Rev A's port skew and clock pin slew, and electrical on the 792
+pins.
+
 Open items
 ----------
 

@@ -96,3 +96,17 @@ channel:
 No row lies between the two, so a buffer that the repair puts on such a net
 is legalized into a channel (up to 55 um away), and the ECO can't meet the
 limit there within 3%. No Rev B top was routed or signed off.
+
+The top's swap session, ``apply_swaps.tcl``, final session and GDS step
+were then run on a copy of the Rev A top (``revb_top_swaps``), with no
+first session, to try them and the top's configuration. The swaps alone
+(788, none added) brought the pins over 90 ps at SS from 1,533 to 792.
+``signoff run signoff/fidx_revb.toml --only timing,frozen,placement,goals``
+passed sdc, frozen and placement, and failed slack, clocks and electrical
+on Rev A's misses and the 792 pins:
+
+.. code-block:: text
+
+   fail slew/func/SS: 792 pins over; worst wire27439/A 0.2242 ns (at most 0.09), wire27246/A 0.2186 ns (at most 0.09)
+   fail hold/func/SS: -0.015288 ns (at least 0), u_slice_0/scan_out[2] to u_broadcast/g_column[0].src[31]$_DFF_P_/SI; 1 of 8908 endpoints miss
+   PASS  sdc          23 of 23 items passed, 245 s

@@ -37,3 +37,4 @@ revb_slice_margin5,slice,6_1_eco,-10.6,,6.7,,0,,30810
 revb_slice_trial,slice,6_final,5.0,0.0,2.2,,0,4194.3,31027
 revb_top_margin5,top,6_1_eco repair,,,,,,,30430
 revb_top_margin10,top,6_1_eco repair,,,,,,,30962
+revb_top_swaps,top,6_final swaps only,-286.7,,-15.3,,,3844.7,29217
