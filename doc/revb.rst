@@ -14,7 +14,7 @@ two limits after netlist freeze, and nothing else:
    * - Hold uncertainty, ``core_clk`` and ``stg_clk``
      - 5 ps
      - 10 ps
-   * - Transition on data nets, every corner
+   * - Transition limit on the design, every corner
      - 120 ps
      - 90 ps
    * - Setup at SS, 5% OCV, both modes
@@ -203,7 +203,8 @@ any change (flow mode, SS and FF):
      - 1,533 pins, 849 nets, worst 229.1 ps
      - -33.8 ps (a Rev A miss)
 
-The slice's transition misses are spread over the core. One of them is a
+The slice's transition misses are spread over the core. The SDC sets the
+limit on the design, so it binds clock pins too, and one of the misses is a
 clock pin (``g_copy[1].g_bank[3].u_ram/u_macro/rclk``, 97.6 ps at SS),
 which its own buffer in the nearest row drives over 34 um of wire. The clock
 tree is frozen, and even a ``BUFx24`` SLVT in that buffer's place gave
