@@ -239,5 +239,8 @@ include checks.mk
 # hand-off views of both levels and revisions
 include views.mk
 
+# rev b
+include eco.mk
+
 # continuous integration
 include ci.mk
