@@ -30,13 +30,13 @@ both.
      - Value
    * - Slice outline
      - from the slice's abstract
-     - 144.342 x 99.360 um
+     - 151.902 x 105.840 um
    * - Column pitch
      - slice width plus 12 um, rounded down to 0.432 um
-     - 155.952 um (channel 11.610 um)
+     - 163.728 um (channel 11.826 um)
    * - Row pitch
      - slice depth plus 12 um, rounded down to a row (0.27 um)
-     - 111.240 um (channel 11.880 um)
+     - 117.720 um (channel 11.880 um)
    * - South strip
      - 30 um, rounded up to a row
      - 30.240 um
@@ -48,17 +48,16 @@ both.
      - 6.750 um
    * - Die
      - margins, strip, slices and channels
-     - 473.040 x 247.590 um
+     - 495.936 x 260.550 um
    * - Core
      - die less 1.08 um on each side
-     - 470.880 x 245.430 um
+     - 493.776 x 258.390 um
 
 The slice origins sit on a grid of 0.432 um, a multiple of both the site
 width (0.054 um) and the M5 pitch (0.048 um), so that each slice pin lands on
 an M5 track of the top. Both channels are rounded down, so that neither
-exceeds the specification's 12 um. The slice came out at 144.342 x 99.36 um
-against the 140 x 93 um of the plan, so the die is 473 x 248 um rather than
-about 460 x 235 um. It is still about twice as wide as deep (1.91).
+exceeds the specification's 12 um. With the slice of 151.902 x 105.84 um the
+die is 1.90 times as wide as deep (run ``top_closure``).
 
 .. list-table::
    :header-rows: 1
@@ -107,6 +106,18 @@ the record bits gather into the hash. Between there and the last column 600 to
 tracks at a line (M2 810, M4 600, M6 about 400 beside its supply straps), so
 the busiest line uses about half of them. A strip of 20 um would have been
 three quarters full there.
+
+Two groups of the strip's registers are fenced during global placement.
+Each column's second broadcast register set, which drives only its north
+slice, sits in the row channel under that slice's pins, a tenth of the
+channel left free at each end, so that the wire from the strip lies ahead of
+the registers. The copy's valid and select flops, which run on the free
+clock, stay in the strip, since the tree reached them in the channel 106 ps
+after the mean. The drain skid buffers of both slices of a column sit in a
+band 12 um deep at the top of the strip under the column, so that each of
+their gated branches stays compact. A fence over the whole depth of the strip
+left the placer diverging (GPL-0305), and the fences are removed once the
+cells are placed, because ``check_placement`` fails on a database with groups.
 
 Channels
 ~~~~~~~~
@@ -295,7 +306,15 @@ it left leaf clusters up to 110 um wide behind the column clock gates, whose
 far registers came 103 ps after the mean at SS, and register skew was
 135 ps at SS against 77 ps now (runs ``top_cts_repeaters`` and
 ``top_cts_cluster12``). ``repair_clock_nets`` then splits every clock wire
-longer than 50 um. ``flow/fidx/clock_report.tcl`` gives the arrivals at each corner
+longer than 50 um.
+
+The builder hangs each clock gate's branch below a leaf of the register
+tree, so a gate's registers come one branch later than the free registers.
+After the tree, each gate whose registers are on average more than 10 ps
+after the mean of all ``core_clk`` registers, at SS and FF together, takes
+its clock from one buffer further up, for as long as that brings them nearer
+the mean; a move that does not is undone. Moving lone late registers the
+same way was tried and left 108 ps of clock slew at TT, so only gates move. ``flow/fidx/clock_report.tcl`` gives the arrivals at each corner
 (``reports/STAGE.clock_CORNER.rpt``).
 
 Constraints
@@ -605,8 +624,10 @@ in the same step, in two rounds, each followed by incremental global routing,
 and fill is placed before detailed routing, so that no spacer lands beside a
 wire.
 
-The repair reads every layer's resistance and capacitance 1.3 times the
-platform's values. On the routed top of run ``top_route_view``, extraction
+The repair of slews and setup reads every layer's resistance and capacitance
+1.3 times the platform's values, and the hold repair the platform's own, since
+the raised figures make a short path look slower than it is and left a slice
+scan output 10.3 ps short of hold at SS (run ``top_scaled_repair``). On the routed top of run ``top_route_view``, extraction
 gave about 25 fF on two-pin nets whose global routes were estimated at 18 to
 20 fF, and 238 to 243 ps of slew where the estimate showed 127 to 155 ps,
 which left 583 pins over the slew limit at SS after a repair that had
@@ -629,7 +650,10 @@ marks. A repair that adds or moves cells was tried first. It swapped the
 slices for their routing view around an incremental global routing, as
 ``5_1_global_route`` does, and its detailed router counted 876,419 markers at
 70% of the first iteration, where the same repair on the slice starts from
-about 2,500, so it was stopped (run ``top_eco_swap``). On the routed top of
+about 2,500, so it was stopped (run ``top_eco_swap``). The same repair
+with the slices kept in their own view throughout met 372,185 markers at 20%
+of the first iteration (run ``top_routed_eco``), so the router's trouble does
+not come from the swap of the slices. On the routed top of
 run ``top_route_view``, the swaps alone took setup from -58.8 ps to -4.0 ps
 with 82 cells, on the stage's own extraction.
 

@@ -25,16 +25,13 @@ the reference for every later run.
      - Area (um2)
      - Run
    * - ``fidx``
-     - 473.04 x 247.59
-     - 117,120
-     - ``top_scaled_repair``
+     - 495.936 x 260.55
+     - 129,216
+     - ``top_closure``
    * - ``fidx_slice``
-     - 144.342 x 99.36
-     - 14,342
-     - ``slice_eco_timing``
-
-The closure work moves the slice to about 151.9 x 105.8 um and the block to
-about 496 x 261 um (specification chapter, RTL freeze).
+     - 151.902 x 105.84
+     - 16,077
+     - ``slice_budgets``
 
 Every signal pin is on the south edge on M5, 0.024 um wide and 0.384 um
 deep, in the data mover's order from west to east:
