@@ -44,3 +44,6 @@ revb_slice_trial,slice,6_final,5.0,0.0,2.2,,0,4194.3,31027
 revb_top_margin5,top,6_1_eco repair,,,,,,,30430
 revb_top_margin10,top,6_1_eco repair,,,,,,,30962
 revb_top_swaps,top,6_final swaps only,-286.7,,-15.3,,,3844.7,29217
+top_routed_eco,top,5_2_eco trial,-64.2,,6.7,,372185,,
+slice_outline,slice,4_cts,-5.3,-27.3,-14.2,,,4117.1,30328
+slice_outline,slice,6_final,0.1,0.0,-13.1,0,0,4173.0,30938
