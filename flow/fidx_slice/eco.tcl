@@ -56,7 +56,34 @@ check_placement
 # stops early, and the nets at any marker left are routed again from scratch.
 set drc_report $build_dir/reports/5_2_eco.drc.rpt
 set eco_iterations 12
-detailed_route -output_drc $drc_report -droute_end_iter $eco_iterations -verbose 1
+
+# Routing can stop on a pin without access point (DRT-1231) beside a new
+# cell, on a net that was not changed. That net loses its wires and routing
+# starts again. A caught error holds only the message number, so the pin is
+# read from a copy of the router's output.
+set transcript $build_dir/reports/5_2_eco.route.log
+for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  utl::teeFileBegin $transcript
+  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $eco_iterations -verbose 1} message]
+  utl::teeFileEnd
+  if {!$failed} break
+  set stream [open $transcript]
+  set text [read $stream]
+  close $stream
+  if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
+    error $message
+  }
+  set split [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco: no instance for $pin"
+  }
+  set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+  puts "eco: DRT-1231 on $pin, net [$net getName] routed again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 for {set round 1} {$round <= 2 && [drt::detailed_route_num_drvs]} {incr round} {
   set stream [open $drc_report]
   set names [lsort -unique [regexp -all -inline -- {net:\S+} [read $stream]]]
