@@ -28,5 +28,5 @@ ci-early-slice: slice-place
 # the top's views come from the slice database that this run placed, so the
 # top is made in a second pass that sees it
 ci-early-top: slice-place
-	$(MAKE) --no-print-directory top-synth TOP_SLICE_DB=build/slice/3_place.odb TOP_SLICE_TARGET=slice-place
+	$(MAKE) --no-print-directory top-synth TOP_SLICE_DB=build/slice/3_place.odb TOP_SLICE_SPEF= TOP_SLICE_TARGET=slice-place
 	$(SIGNOFF) run signoff/fidx.toml --early build/top/1_synth.v -D slice_views=build/top/abstract --out $(CI_OUT)/ci-early-fidx

@@ -68,9 +68,11 @@ set outside [at_mean_arrival core_clk]
 if {$mode eq "shift"} {
   set broadcast_max $outside_max
   set return_max $outside_max
+  set ready_max $outside_max
 } else {
   set broadcast_max 530.0
-  set return_max 620.0
+  set return_max 500.0
+  set ready_max 530.0
 }
 
 # broadcast beat from the column registers of the top
@@ -91,9 +93,12 @@ set_input_delay {*}$outside -min -10.0 $scan_data
 # ready, drain words, status and scan outputs to registers of the top
 # The negative minimum holds every return for the clock offset between the
 # levels, the derate on the insertion that they don't share, and 10 ps.
-set returns [get_ports {bc_ready dr_valid dr_data[*] dr_kind[*] dr_bank[*] dr_addr[*] st_* scan_out[*]}]
+# bc_ready alone reaches decision logic in the strip without a register.
+set returns [get_ports {dr_valid dr_data[*] dr_kind[*] dr_bank[*] dr_addr[*] st_* scan_out[*]}]
 set_output_delay {*}$outside -max $return_max $returns
-set_output_delay {*}$outside -min -65.0 $returns
+set_output_delay {*}$outside -min -70.0 $returns
+set_output_delay {*}$outside -max $ready_max [get_ports bc_ready]
+set_output_delay {*}$outside -min -70.0 [get_ports bc_ready]
 
 # test inputs in the flow mode
 # The flow times scan_en and test_mode at the core clock so that shift paths get

@@ -195,19 +195,21 @@ run that covers it. Run names are those of the top-level testbench
        required times, which carry the offset and the derate (specification,
        port budgets).
      - ``scripts/port_budgets.tcl`` on run ``top_scaled_repair``, the slice's
-       sign-off at its new budgets (run ``slice_budgets``)
+       sign-off at its new budgets (not run yet)
    * - 19
      - The slice's returns were held with a minimum output delay of 0, while
        the top's registers sit up to 35 ps after the slice's and the
        unshared insertion takes its derate, so a return could race the top's
        capture (-10.3 ps on a slice scan output at SS).
      - serious
-     - A minimum output delay of -45 ps on every return holds it 50 ps after
-       the slice's mean clock at FF, against a measured need of 36 ps, and
-       the slice's slower delays cover the SS need of 56 ps. This also pays
-       Rev B's extra 5 ps of hold once in the shared slice.
+     - A minimum output delay of -70 ps on every return holds it 75 ps after
+       the slice's mean clock, the SS need of 65 ps measured on the top of
+       run ``top_closure`` and 10 ps. This also pays Rev B's extra 5 ps of
+       hold once in the shared slice. The top is built on the routed slice's
+       views, since views of the slice's clock tree left it 32 ps short of
+       hold at the skid registers.
      - The slice's hold at its own sign-off, the top's hold at SS and FF
-       (runs ``slice_budgets``, ``top_closure``)
+       (run ``top_closure``, and the next slice run)
    * - 20
      - A slice core sized from its synthesized cells ended at 58.5%
        utilization, and a slice grown in depth alone would make the top

@@ -31,7 +31,7 @@ the reference for every later run.
    * - ``fidx_slice``
      - 151.902 x 105.84
      - 16,077
-     - ``slice_budgets``
+     - ``slice_outline``
 
 Every signal pin is on the south edge on M5, 0.024 um wide and 0.384 um
 deep, in the data mover's order from west to east:

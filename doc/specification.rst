@@ -213,21 +213,26 @@ capture do not share.
      - 39
      - 15.6
 
-The slice's constraints take these figures with a margin, as below. Loads are
-the largest at any instance plus about 20%. Every input keeps its ``BUFx2``
-driver, whose own delay stands for the slower slew of the top's wires. The
-returns keep a maximum of 500 ps, since the strip now registers the drain
-words and status (below), so that the top's paths from them end at the
-strip's registers without decision logic. One minimum output delay must serve every corner, and
-the slice's own delays grow towards SS faster than the top's hold need does,
-so it is set at FF. There the worst return needs 36 ps, and with 10 ps of
-margin and the 5 ps hold uncertainty the minimum is -45 ps, so the 10 ps of
-Rev B's larger hold uncertainty is already paid once in the shared slice
-netlist and not six times at the top. A minimum of -65 ps, set from the SS
-need, was tried first (run ``slice_outline``): at FF it asked 20 ps more of
-the returns than their 620 ps maximum left room for at SS, and the hold
-repair made no change. The minimum of ``scan_in`` allows the top's scan data
-to arrive just ahead of the slice's clock.
+The slice's constraints take these figures with a margin. Loads are the
+largest at any instance plus about 20%. Every input keeps its ``BUFx2``
+driver, whose own delay stands for the slower slew of the top's wires.
+
+The figures were read again on the top of run ``top_closure``, which has the
+strip registers and the north copies described below. There the broadcast
+needs 449 ps, the drain words 437 ps, the status 456 ps and ``bc_ready``,
+which still reaches decision logic, 525 ps at SS. The returns' hold need grew
+to 65 ps at SS and 57 ps at FF (status), because the skid registers now sit
+beside the south slices' pins. One minimum output delay must serve every
+corner, and -70 ps holds each return 75 ps after the slice's mean register
+clock, the SS need and 10 ps. The 10 ps of Rev B's larger hold uncertainty
+is so paid once in the shared slice netlist and not six times at the top.
+
+A first slice at the new outline (run ``slice_outline``) had -65 ps and a
+620 ps maximum on the returns. At FF the minimum asked 20 ps more of 75
+returns than the maximum left room for at SS, and the hold repair made no
+change. A second choice of -45 ps, taken from the FF need of the first top,
+was withdrawn before its run ended, since the top of run ``top_closure``
+needs more.
 
 .. list-table:: Slice port budgets in func mode
    :header-rows: 1
@@ -248,13 +253,17 @@ to arrive just ahead of the slice's clock.
      - 500
      - -10
      -
-   * - ``bc_ready``, ``dr_*``, ``scan_out``
+   * - ``bc_ready``
+     - 530
+     - -70
+     - 16
+   * - ``dr_*``, ``scan_out``
      - 500
-     - -45
+     - -70
      - 16
    * - ``st_*``
      - 500
-     - -45
+     - -70
      - 32
 
 Two needs are beyond what the slice can take, and the top meets them itself.

@@ -46,4 +46,8 @@ revb_top_margin10,top,6_1_eco repair,,,,,,,30962
 revb_top_swaps,top,6_final swaps only,-286.7,,-15.3,,,3844.7,29217
 top_routed_eco,top,5_2_eco trial,-64.2,,6.7,,372185,,
 slice_outline,slice,4_cts,-5.3,-27.3,-14.2,,,4117.1,30328
-slice_outline,slice,6_final,0.1,0.0,-13.1,0,0,4173.0,30938
+slice_outline,slice,6_final,3.4,0.0,-20.9,0,0,4173.0,30938
+top_closure,top,3_4_detail_place,8.7,0.0,14.2,,,4287.8,29378
+top_closure,top,4_cts,13.2,0.0,8.3,,,4938.3,35298
+top_closure,top,5_1_global_route,19.5,0.0,9.6,0,,5402.1,37995
+top_closure,top,6_final,10.7,0.0,-32.1,0,0,5402.1,37995

@@ -24,17 +24,18 @@ final cell area (27.7% above the cells at the floorplan, as measured) with
    * - Utilization, final
      - 58.5%
      - 52.2%
-   * - Setup at SS, final
+   * - Setup at SS, sign-off
      - +11.4 ps
-     - +0.1 ps
-   * - Hold at FF, final
+     - +3.4 ps
+   * - Hold at FF, sign-off
      - +3.5 ps
-     - -13.1 ps on 171 return ports
+     - -20.9 ps on 75 of 86 returns
    * - Cells, final
      - 30,418
      - 30,938
 
-The hold misses are all on the returns (``dr_data``, ``dr_*``, ``st_*``,
+The flow's own report after the ECO read -13.1 ps at FF. The hold misses are
+all on the returns (``dr_data``, ``dr_*``, ``st_*``,
 ``scan_out``) against their minimum output delay of -65 ps, which holds each
 return 70 ps after the slice's mean register clock at every corner. That
 figure came from the SS need of 56 ps. At FF the same returns had to stay
@@ -48,7 +49,13 @@ endpoints and inserted nothing:
        0 |       0 |       0 |            0 |    +0.0% | -13.100 | -684.455 | dr_data[17]
    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
 
-The budgets were set again from the FF need (-45 ps) and with the 500 ps
-maximum that the strip's new return registers allow, in run
-``slice_budgets``. The top of run ``top_closure`` is built on this run's
-clock tree views, whose outline and pins are the same.
+The slice's own sign-off of this database (``signoff run
+signoff/fidx_slice.toml --record``) fails only on these holds: output hold
+-20.9 ps at FF on 75 of 86 returns and -3.2 ps at TT on 30, and one internal
+hold of -2.4 ps at FF, in both modes. A second slice with -45 ps and a
+500 ps maximum (run ``slice_budgets``, in a worktree of its own) was stopped
+in its ECO routing, after its DRT-1231 retry had worked once, because the top
+of run ``top_closure`` needs 65 ps of hold at SS. The committed budgets are
+-70 ps and 500 ps (530 ps for ``bc_ready``), and no slice has been built with
+them yet. The top of run ``top_closure`` is built on this run's clock tree
+views and signed off with its final views and GDS.

@@ -36,13 +36,13 @@ load_ff = 16.0
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.5]
-output_ns = [-0.065, 0.62]
+output_ns = [-0.07, 0.5]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
-output_ns = [-0.065, 4.0]
+output_ns = [-0.07, 4.0]
 
 [[timing.port]]
 name = "st_*"
@@ -52,6 +52,11 @@ load_ff = 32.0
 name = "bc_*"
 modes = ["func"]
 input_ns = [0.0, 0.53]
+
+[[timing.port]]
+name = "bc_ready"
+modes = ["func"]
+output_ns = [-0.07, 0.53]
 
 [[timing.port]]
 name = "scan_in*"

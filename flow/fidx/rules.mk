@@ -4,10 +4,12 @@ TOP_OPENROAD := openroad -exit -no_init -threads $(TOP_CORES)
 TOP_STAGE := $(PYTHON) flow/common/stage.py --build $(TOP_BUILD)
 
 # slice views
-# The top is built on views of the slice's clock tree database, an abstract
-# that blocks M1 to M6 over the whole outline and Liberty views with estimated
-# wires. Neither changes when the slice is routed or repaired, so the top's
-# stages don't wait for the slice's. Sign-off reads the slice's final views.
+# The top is built on views of the routed slice, an abstract that blocks M1 to
+# M6 over the whole outline and Liberty views on the slice's extracted wires.
+# Views of the slice's clock tree database let the top start an hour earlier,
+# but their clock-to-output was longer than the routed slice's, and the top
+# balanced to them missed hold by 32 ps at SS on the final views (run
+# top_closure).
 TOP_VIEWS := $(TOP_BUILD)/abstract
 TOP_VIEWS_WRITTEN := $(TOP_VIEWS)/fidx_slice.lef $(addprefix $(TOP_VIEWS)/fidx_slice_,ss.lib tt.lib ff.lib)
 TOP_LIB_DIR := $(TOP_VIEWS)
@@ -24,8 +26,9 @@ TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             "DONT_USE_CELLS=$(TOP_DONT_USE)"
 TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/fidx/base
 
-TOP_SLICE_DB := build/slice/4_cts.odb
-TOP_SLICE_TARGET ?= slice-cts
+TOP_SLICE_DB := build/slice/6_final.odb
+TOP_SLICE_SPEF := build/slice/6_final.spef
+TOP_SLICE_TARGET ?= slice-final
 TOP_VIEWS_TARGET ?= top-views
 
 .PHONY: top-views top-synth top-floorplan top-macros top-pins top-taps top-pdn \
@@ -33,10 +36,10 @@ TOP_VIEWS_TARGET ?= top-views
 
 top-views: $(TOP_SLICE_TARGET)
 	$(TOP_STAGE) --name 0_slice_views \
-	  --inputs flow/fidx/slice_views.tcl constraints/fidx_slice.sdc build/slice/orfs_vars.tcl $(TOP_SLICE_DB) \
+	  --inputs flow/fidx/slice_views.tcl constraints/fidx_slice.sdc build/slice/orfs_vars.tcl $(TOP_SLICE_DB) $(TOP_SLICE_SPEF) \
 	  --outputs $(TOP_VIEWS_WRITTEN) \
 	  -- $(SHELL) -c 'for corner in ss tt ff; do \
-	       SLICE_VIEW_DB=$(TOP_SLICE_DB) SLICE_VIEW_CORNER=$$corner \
+	       SLICE_VIEW_DB=$(TOP_SLICE_DB) $(if $(TOP_SLICE_SPEF),SLICE_VIEW_SPEF=$(TOP_SLICE_SPEF)) SLICE_VIEW_CORNER=$$corner \
 	         $(TOP_OPENROAD) flow/fidx/slice_views.tcl || exit 1; done'
 
 top-synth: $(TOP_VIEWS_TARGET)

@@ -29,8 +29,12 @@ set ::sdc_mode flow
 set ::sdc_views 1
 set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 read_sdc constraints/fidx_slice.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(SLICE_VIEW_SPEF)]} {
+  read_spef $::env(SLICE_VIEW_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name fidx_slice_$corner $views/fidx_slice_$corner.lib
 

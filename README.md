@@ -8,77 +8,77 @@ as 128-bit index records on a second stream when a storage block closes. It
 is built in ASAP7 at 1.2 GHz as a top level, `fidx`, holding six identical
 hardened slices, `fidx_slice`, each with ten SRAM macros.
 
-![Top level: six slices in three columns, their SRAMs in blue and cells in grey, over the south strip of top logic in orange, with the pins in red on the south edge](runs/top_layout.png)
+![Top level: six slices in three columns, their SRAMs in blue and cells in grey, the north copies of the column registers in the channel between the rows, and the south strip of top logic in orange, with the pins in red on the south edge](runs/top_layout.png)
 
-The picture shows the Rev A databases of runs `top_scaled_repair` and
-`slice_eco_timing`, and `runs/slice_layout.png` shows the slice alone. Both
-are drawn from the final databases by `make layout-pictures`.
+The picture shows the Rev A top of run `top_closure` with the slices of run
+`slice_outline`, and `runs/slice_layout.png` shows the slice alone. Both are
+drawn from the final databases by `make layout-pictures`.
 
 ## Targets
 
 Figures name the run that gave them. Runs are listed in `runs/runs.csv` and
-described in `runs/*.rst`; `build/` is not part of the repository.
+described in `runs/*.rst`; `build/` is not part of the repository. The
+layout figures come from the slice built from the files of commit `6df1e0e`
+(its views written after `37c7836`) and the top built from those of commit
+`e8afbc0`. The commits that follow change the slice's return budgets and
+build the top on the routed slice's views; they have not been built yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained rate, uniform keys, `rec_tvalid` always high | at least 0.9 records per cycle | 0.9715 at `QUEUE_DEPTH` 6 (queueing model 0.973) | bench `workload`, `model/queueing.py` |
 | Latency, accept to bits and entry written | at most 9 cycles | 9 worst case (three rows of one bank), 7 bank and 6 flow path typical | bench `latency` |
-| Core clock, setup at SS with 5% OCV, 25 ps | 833.3 ps, slack at least 0 | slice +11.4 ps; top -33.8 ps on 43 functional endpoints, and -286.5 ps on 5 test-only paths from `scan_in` into the slices | sign-off runs `slice_eco_timing`, `top_scaled_repair` |
-| Hold at SS and FF, 5 ps | slack at least 0 | slice +3.5 ps; top -10.3 ps on one endpoint (a slice scan output into the top's chain) | sign-off runs |
-| Data-net transition | 120 ps | slice none over; top 267 pins over at SS, worst 229 ps | sign-off runs |
-| SLVT share | at most 28% of cells | slice 1.7%, top 4.9% | own `targets` checks on the final databases |
-| Slice utilization | 52% | core sized at 52% of the synthesized cells and macros; 58.5% final | own `targets` check |
-| Top channels | at most 12 um | 11.61 um between columns, 11.88 um between rows | own `targets` check |
-| Hold buffers | under 8% of cell area per level | slice 5.76%, top 7.27% | own `targets` checks |
-| Static IR drop | 3% per rail, 1% slice and 2% top | slice 0.55%; top 1.59% (each slice loaded with its own 96.5 mW) | sign-off runs |
-| Cells | slice about 22,000, top about 18,000 | slice 23,321 synthesized, 30,418 final; top 12,490 synthesized, 29,217 final | `slice_synth_no_slvt`, `top_synth`, sign-off runs |
+| Core clock, setup at SS with 5% OCV, 25 ps | 833.3 ps, slack at least 0 | slice +3.4 ps; top +10.7 ps, every corner and mode | sign-off runs `slice_outline`, `top_closure` |
+| Hold at SS and FF, 5 ps | slack at least 0 | slice -20.9 ps at FF on its returns; top -32.1 ps at SS on the returns into the strip's skid registers | sign-off runs |
+| Data-net transition | 120 ps | slice none over; top 286 pins over at SS, worst 267 ps | sign-off runs |
+| Port register skew, clock-pin slew | 41.7 ps, 60 ps at TT | slice pass; top 46.1 ps at SS (TT and FF pass), slew 54.9 ps | sign-off runs |
+| SLVT share | at most 28% of cells | slice 1.7%, top 1.9% | own `targets` checks on the final databases |
+| Slice utilization | 52% | 52.2% final | own `targets` check, `slice_outline` |
+| Top channels, aspect | at most 12 um, 1.8 to 2.2 | 11.826 um between columns, 11.88 um between rows, 1.90 | own `targets` check, `top_closure` |
+| Outlines | at most 16,600 and 133,000 um2 | slice 151.902 x 105.84 um (16,077 um2), top 495.936 x 260.55 um (129,216 um2) | `slice_outline`, `top_closure` |
+| Hold buffers | under 8% of cell area per level | slice 6.09%, top 6.45% | own `targets` checks |
+| Static IR drop | 3% per rail, 1% slice and 2% top | slice 0.57%; top 1.59% with each slice loaded (run `top_scaled_repair`; the `top_closure` run loaded no slice power) | sign-off runs |
+| Cells | slice about 22,000, top about 18,000 | slice 23,321 synthesized, 30,938 final; top 17,224 synthesized, 37,995 final | sign-off runs |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `make ci` |
-| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20; slice 30 of 30 and 19 of 20 | `make ci` |
+| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 20 of 20 | `top_closure` |
 
 ## Status
 
-The slice is **signed off**: its whole run of `signoff` ends in
-`SIGNOFF PASS` (run `slice_eco_timing`). The top is **not signed off**, and
-every open item stands in `signoff/pending` with its figure. The RTL of both
-levels is frozen, with the slice's outline of 144.342 x 99.36 um and the
-top's of 473.04 x 247.59 um (specification chapter, RTL freeze); the changes
-made after the freeze are listed there with their reasons.
+Neither level is signed off in this pass. Every open item stands in
+`signoff/pending` with its figure and cause.
 
-Closed:
-- Specification, interface, review table and reference model, with the hash
-  constants checked for rank on IPv4 and port-protocol keys.
-- RTL of both levels at full size, `QUEUE_DEPTH` 6, and the self-checking
-  testbench: twelve runs pass, 100% line and branch coverage at both levels,
-  mutants caught above the bars.
-- Both levels built by `make` from the committed scripts through scan,
-  clock trees, routing, a threshold voltage repair on the extracted wires and
-  GDS, and each judged by a whole run of the `signoff` command, whose figures
-  are recorded in `runs/signoff.csv`. Flat timing and the project's own
-  scripts ran on the final databases.
-- Top: gate-level simulation, equivalence and the RTL comparison pass, since
-  the RTL now strings the slices' scan chains and the slices' assertions wait
-  for a reset; routing, DRC, LVS, power and IR drop (1.59%, each slice loaded
-  with its own 96.5 mW) pass, and hold buffers take 7.27% of the cell area.
+Closed in this pass:
+- The slice is sized for its final cells (52.2%) and grows in width, the top
+  is 1.90 times as wide as deep, and both outlines sit under the locked caps.
+- The slice's port budgets are derived from the routed top (specification,
+  port budgets), and the strip registers the slices' drain words and status
+  and drives each north slice from a second column register set in the row
+  channel. With the setup exception on the scan data in func mode, the top's
+  setup closes at every corner and mode (+10.7 ps at SS), and flat timing's
+  setup too (+1.8 ps).
+- Port register skew fell from 70.4 to 46.1 ps at SS and passes at TT and FF,
+  and clock-pin slew at TT passes (54.9 ps).
+- The scan noise run drives random `scan_in` during traffic and sees every
+  output unchanged at RTL and on the routed netlists.
+- Flat timing fails on any loaded net without parasitics, the own scripts'
+  bad inputs are registered as `[[fault]]` entries, and the Rev B ECO stages,
+  constraints and configurations exist for both levels (`make eco`,
+  Rev B chapter).
 
 Open:
-- Setup at SS misses by 33.8 ps on 43 functional endpoints, on the slice's
-  Liberty views: most run from the slices' `dr_valid` and status outputs
-  into the arbiter and the register block, a few from the broadcast into
-  `u_slice_5` and into the index FIFO's write pointer. Five test-only paths from `scan_in`
-  into the slices miss by up to 286.5 ps, because func mode times them with
-  a functional input budget. Flat timing misses too (-254.2 ps at SS on the
-  same `scan_in` paths).
-- Hold misses by 10.3 ps at SS on one endpoint, a slice scan output into the
-  top's chain, since the repair at global routing read its wires with the
-  raised RC.
-- 267 pins exceed the 120 ps transition limit at SS (worst 229 ps), the port
-  registers of the broadcast's column 2 arrive up to 70.4 ps from the mean
-  against 41.7 ps, and two clock pins see 60.7 ps of slew at TT against 60.
-- Slice: its utilization ends at 58.5% against the 52% that sized its core,
-  by the project's own check on the final database.
-- The locked limits carry no outline yet; the frozen outlines stand in the
-  specification.
-- Rev B (the hold and transition ECO) has not started.
+- Hold: the slice misses its own return hold at FF (-20.9 ps), since the
+  620 ps maximum left no room for the -65 ps minimum, and the top misses
+  hold on the returns into its skid registers (-32.1 ps at SS), since it was
+  balanced on the slice's clock-tree views. The committed slice budgets
+  (-70 ps, 500 ps) and the top's build on the routed slice's views address
+  both and have not been built yet.
+- 286 pins over 120 ps at the top, long nets across the south slices on M7.
+  The routed repair on extracted wires stopped in the detailed router at the
+  top (run `top_routed_eco`).
+- Port skew 46.1 ps at SS on the record input registers.
+- Rev B: the slice's trial passed every check but electrical (5 pins over
+  90 ps) on the previous Rev A slice; the top needs more than its 3% to bring
+  data nets to 90 ps on this floorplan (Rev B chapter). No Rev B run on
+  these databases, no views of record, no release.
 
 The `signoff` command is the project's sign-off; the scripts in `scripts/`
 cover only what it does not measure (scan shift through every chain, the
