@@ -119,7 +119,8 @@ run that covers it. Run names are those of the top-level testbench
        power, SRAMs included, at its M6 supply pins, and the figure is named
        in the top's configuration.
      - Top-level ``ir`` check: 1.59% with each slice loaded with its own
-       96.5 mW (run ``top_scaled_repair``)
+       96.5 mW (run ``top_scaled_repair``), 1.98% with 96.56 mW on the new
+       outline (run ``top_closure``)
    * - 12
      - A slice that swaps late behind a single-flow burst lets the other
        slices start draining block N+1 before its last words of block N, and

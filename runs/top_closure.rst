@@ -89,7 +89,14 @@ Other checks of the run pass, among them DRC, LVS, routing, equivalence and
 gate-level simulation (24 of 24). Its IR drop of 0.68% and power of 26.3 mW
 are those of the top's own cells alone: the slice's run was still going, so
 no slice power was loaded (the levels check says so), and they are not
-comparable with the 1.59% of run ``top_scaled_repair``. The crossing check failed
+comparable with the 1.59% of run ``top_scaled_repair``. A run of the power
+and IR checks alone after the slice's run (``--only power,ir,levels``) loaded
+each slice with its 96.56 mW and gave 605.7 mW and 1.98% of drop, within the
+top's 2%.
+
+A run of the open groups alone on the committed configuration (``--only
+crossings,slack,clocks,electrical,levels``) ended ``SIGNOFF PARTIAL`` with
+crossings passing and every other failure on the pending list. The crossing check failed
 on ``scan_in``, which the setup exception makes an asynchronous input; the
 configuration now lists it with its reason, which a run of that check alone
 confirmed (below). The levels check fails because the slice's GDS is that of

@@ -36,7 +36,7 @@ build the top on the routed slice's views; they have not been built yet.
 | Top channels, aspect | at most 12 um, 1.8 to 2.2 | 11.826 um between columns, 11.88 um between rows, 1.90 | own `targets` check, `top_closure` |
 | Outlines | at most 16,600 and 133,000 um2 | slice 151.902 x 105.84 um (16,077 um2), top 495.936 x 260.55 um (129,216 um2) | `slice_outline`, `top_closure` |
 | Hold buffers | under 8% of cell area per level | slice 6.09%, top 6.45% | own `targets` checks |
-| Static IR drop | 3% per rail, 1% slice and 2% top | slice 0.57%; top 1.59% with each slice loaded (run `top_scaled_repair`; the `top_closure` run loaded no slice power) | sign-off runs |
+| Static IR drop | 3% per rail, 1% slice and 2% top | slice 0.57%; top 1.98% with each slice loaded with its own 96.56 mW (605.7 mW in all) | sign-off runs; the top's from `--only power,ir` on `top_closure` |
 | Cells | slice about 22,000, top about 18,000 | slice 23,321 synthesized, 30,938 final; top 17,224 synthesized, 37,995 final | sign-off runs |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `make ci` |
 | Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 20 of 20 | `top_closure` |
