@@ -59,3 +59,22 @@ of run ``top_closure`` needs 65 ps of hold at SS. The committed budgets are
 -70 ps and 500 ps (530 ps for ``bc_ready``), and no slice has been built with
 them yet. The top of run ``top_closure`` is built on this run's clock tree
 views and signed off with its final views and GDS.
+
+Listed risk: SRAM paths
+-----------------------
+
+The SRAMs have a typical view only, derated by 10%, while the cells are about
+1.35 times slower at SS than at TT, so slacks on SRAM paths are estimates.
+``scripts/sram_risk.tcl`` on this run's final slice at SS:
+
+.. code-block:: text
+
+   SDC derate       SRAM-launched slack   107.5 ps
+   SDC derate       SRAM-captured slack    18.1 ps
+   scaled by 1.35   SRAM-launched slack    23.5 ps
+   scaled by 1.35   SRAM-captured slack    18.1 ps
+
+With the SRAM arcs slowed by the cells' ratio the worst SRAM-launched path
+keeps 23.5 ps. The captured slack does not move, because the derate scales
+the SRAM's delays and not its setup check, so that figure rests on the
+typical setup time as given. This is not a sign-off criterion.
