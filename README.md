@@ -64,6 +64,12 @@ Closed in this pass:
   constraints and configurations exist for both levels (`make eco`,
   Rev B chapter).
 
+The project's own scripts on these final databases: scan shift (slice 4 x 947
+flops, top 8 chains of 3,497 to 3,621), scan noise on the routed netlists,
+four-state reset, targets and clock of both levels, and latency pass. Flat
+timing passes setup everywhere and fails on hold (-52.0 ps at SS in func), on
+the same returns as below.
+
 Open:
 - Hold: the slice misses its own return hold at FF (-20.9 ps), since the
   620 ps maximum left no room for the -65 ps minimum, and the top misses
