@@ -33,6 +33,12 @@ report_check_types -max_slew -violators
 # than it is. A routed repair on the extracted wires was tried instead and
 # left the detailed router with 372,185 markers (run top_routed_eco). The
 # second round repairs what the incremental routing of the first one moved.
+# Run top_closure still ended with 286 pins over 120 ps on the extracted
+# wires, most of them the inputs of long-wire buffers: a buffer that the
+# repair puts over a slice is legalised into a channel or the strip, and the
+# wire in front of it grows after it was judged. Slews are therefore repaired
+# 25% inside the limit (90 ps, Rev B's own limit, on the raised figures), and
+# a third round repairs what the second one's legalisation moved.
 set platform_rc {}
 set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
 foreach line [split [read $stream] "\n"] {
@@ -52,7 +58,7 @@ proc scale_layer_rc {layers scale} {
 for {set round 1} {$round <= $repair_rounds} {incr round} {
   scale_layer_rc $platform_rc $wire_rc_scale
   estimate_parasitics -global_routing
-  repair_design
+  repair_design -slew_margin $slew_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   scale_layer_rc $platform_rc 1.0
   estimate_parasitics -global_routing
@@ -61,6 +67,10 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   detailed_placement
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $build_dir/reports/5_1_global_route.congestion_repair_$round.rpt
+  scale_layer_rc $platform_rc $wire_rc_scale
+  estimate_parasitics -global_routing
+  puts "global route: round $round leaves [sta::max_slew_violation_count] slew violations on the raised figures"
+  scale_layer_rc $platform_rc 1.0
 }
 
 # fill ahead of detailed routing, so that no spacer lands beside a wire
