@@ -563,7 +563,12 @@ them at 130 ps of slew at the slow corner, over the SDC's limit of 120 ps, so
 each SRAM clock pin then gets a buffer of its own beside its leaf buffer
 (``buffer_macro_clock_pins`` in ``flow/common/finish.tcl``). The SRAMs then arrive about 15 ps ahead of the register
 mean at the typical corner, which eases their 50 ps hold and costs the write
-paths as much.
+paths as much. The wire from each of these buffers to its pin is routed at
+twice the width and spacing (a non-default rule, ``macro_clock_2w``): the
+Rev B trial on run ``slice_outline`` found one SRAM clock pin at 97.7 ps at
+SS, over Rev B's 90 ps, and a ``BUFx24`` in SLVT there still gave 90.5 ps,
+so the wire's resistance sets the slew, and the Rev B ECO may not change the
+tree.
 
 Taking the SRAM pins off the clock before the tree and hanging each SRAM on a
 buffer of its own off the register tree afterwards left them 75 ps behind the

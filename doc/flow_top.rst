@@ -620,9 +620,15 @@ and the blockages are removed before the database is written.
 The design rules are repaired on the global routing parasitics too, because
 the long nets into the north slices and the port nets break the transition
 limit only once they are routed. Setup and hold are repaired at both corners
-in the same step, in two rounds, each followed by incremental global routing,
-and fill is placed before detailed routing, so that no spacer lands beside a
-wire.
+in the same step, in three rounds, each followed by incremental global
+routing, and fill is placed before detailed routing, so that no spacer lands
+beside a wire. Slews are repaired 25% inside the limit, to 90 ps on the
+raised figures, which is also Rev B's limit: run ``top_closure`` ended with
+286 pins over 120 ps once extracted, most of them inputs of long-wire buffers
+that the repair had put over a slice and the legaliser had moved into a
+channel or the strip, lengthening the wire in front of them after it was
+judged. The third round repairs what the second one's legalisation moved,
+and each round logs the violations that it leaves on the raised figures.
 
 The repair of slews and setup reads every layer's resistance and capacitance
 1.3 times the platform's values, and the hold repair the platform's own, since
