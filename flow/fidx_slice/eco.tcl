@@ -26,7 +26,24 @@ global_route -start_incremental
 repair_design -slew_margin 15
 repair_timing -setup -setup_margin 10.0 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+# Cells that kept their master are locked while the new and resized ones are
+# legalised, so that only those move. Without it, the legaliser moved clock
+# gates and root buffers, whose nets carry the tree's non-default rule (twice
+# the spacing on M1 to M3), and their rerouting left 506 markers at the rails
+# that twelve iterations and a second routing of the nets did not clear.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $locked] cells held in place while the others were legalised"
 
 # Every net of a cell that is new, resized or moved loses its wires, so that
 # the router takes it up again from the incremental guides.
