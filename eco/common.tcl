@@ -204,19 +204,21 @@ proc clear_changed_nets {block before} {
   puts "eco: [dict size $changed] nets to route again"
 }
 
-# A net that is routed again loses the tree's non-default rule (twice the
-# spacing on M1 to M3): with it, the Rev A slice's ECO left 452 markers at the
-# rails beside resized registers on their clock nets. The global router drops
-# the wires of every net that it marks, so the test is on the wires.
-proc clear_unrouted_ndrs {block} {
+# The tree's non-default rules (CTS_NDR_*, default widths at twice the
+# spacing) come off every net before an ECO's routing; the wires stay as
+# routed. With them, the Rev A slice's ECO router found 452 markers on routed
+# clock nets at their own root buffers and clock gates, which the full
+# routing had left clean. The SRAM clock pins' rule (twice the width) stays.
+proc clear_tree_ndrs {block} {
   set cleared 0
   foreach net [$block getNets] {
-    if {[$net getWire] eq "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [string match CTS_NDR_* [$rule getName]]} {
       $net setNonDefaultRule NULL
       incr cleared
     }
   }
-  puts "eco: $cleared nets to route again without their non-default rule"
+  puts "eco: $cleared clock nets without the tree's non-default rule"
 }
 
 proc clear_net_wires {block names} {
@@ -262,7 +264,6 @@ proc route_eco {block drc_report iterations} {
     set names [lsort -unique [regexp -all -inline -- {net:\S+} [read $stream]]]
     close $stream
     clear_net_wires $block [lmap name $names {string range $name 4 end}]
-    clear_unrouted_ndrs $block
     puts "eco: round $round routes [llength $names] nets at markers again"
     detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
   }

@@ -58,7 +58,7 @@ clear_changed_nets $block $before
 # The slices' abstract blocks M1 to M6 and leaves M7 over them short, so
 # the incremental routes may overflow there. The detailed router finds room.
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/6_1_eco.congestion.rpt
-clear_unrouted_ndrs $block
+clear_tree_ndrs $block
 filler_placement $::env(FILL_CELLS)
 check_placement
 set markers [route_eco $block $build_dir/reports/6_1_eco.drc.rpt $eco_route_iterations]

@@ -55,7 +55,7 @@ report_exposure repaired $exposure
 place_new_cells $block $before
 clear_changed_nets $block $before
 global_route -end_incremental -congestion_report_file $build_dir/reports/6_1_eco.congestion.rpt
-clear_unrouted_ndrs $block
+clear_tree_ndrs $block
 filler_placement $::env(FILL_CELLS)
 check_placement
 set markers [route_eco $block $build_dir/reports/6_1_eco.drc.rpt $eco_route_iterations]

@@ -66,19 +66,23 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_2_eco.congestion.rpt
-# A net that is routed again loses the tree's non-default rule (twice the
-# spacing on M1 to M3). With it, the router left 452 markers at the rails
-# beside resized registers on their clock nets, which twelve iterations and
-# a second routing of the nets did not clear. The global router also drops
-# the wires of nets that it marks, so the test is on the wires.
+# The tree's non-default rules (CTS_NDR_*, default widths at twice the
+# spacing) come off every net before the ECO's routing; the wires stay as
+# routed. With them, the ECO's router found 452 markers on the routed clock
+# nets at their own root buffers and clock gates, between the wire and the
+# cell's supply pins on M1 and M2, which the full routing had left clean and
+# which twelve iterations and a second routing of the nets did not clear; the
+# clock nets themselves were not routed again. The SRAM clock pins' rule
+# (twice the width) stays.
 set cleared 0
 foreach net [$block getNets] {
-  if {[$net getWire] eq "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [string match CTS_NDR_* [$rule getName]]} {
     $net setNonDefaultRule NULL
     incr cleared
   }
 }
-puts "eco: $cleared nets to route again without their non-default rule"
+puts "eco: $cleared clock nets without the tree's non-default rule"
 filler_placement $::env(FILL_CELLS)
 check_placement
 
@@ -124,7 +128,6 @@ for {set round 1} {$round <= 2 && [drt::detailed_route_num_drvs]} {incr round} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    $net setNonDefaultRule NULL
   }
   puts "eco: round $round routes [llength $names] nets at markers again"
   detailed_route -output_drc $drc_report -droute_end_iter $eco_iterations -verbose 1

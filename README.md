@@ -118,8 +118,8 @@ synthesized netlist. `make signoff` rebuilds both levels to GDS and runs the
 whole sign-off and the project's own scripts, and `make views` writes the
 hand-off views of both levels and revisions into `build/views` (integration
 notes, Views). The top is built on views of
-the slice's clock tree database, so its stages do not wait for the slice's
-routing.
+the routed slice, so its stages start once the slice's final database and
+extraction exist.
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD,
 OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yosys with
