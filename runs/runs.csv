@@ -51,3 +51,6 @@ top_closure,top,3_4_detail_place,8.7,0.0,14.2,,,4287.8,29378
 top_closure,top,4_cts,13.2,0.0,8.3,,,4938.3,35298
 top_closure,top,5_1_global_route,19.5,0.0,9.6,0,,5402.1,37995
 top_closure,top,6_final,10.7,0.0,-32.1,0,0,5402.1,37995
+slice_returns,slice,4_cts,-8.8,-241.6,5.1,,,4136.9,30562
+slice_returns,slice,5_1_global_route,-12.3,-13.5,12.1,0,,4151.3,30712
+slice_returns,slice,5_route,0.4,0.0,0.7,0,0,4151.3,30712

@@ -76,10 +76,20 @@ Open:
   hold on the returns into its skid registers (-32.1 ps at SS), since it was
   balanced on the slice's clock-tree views. The committed slice budgets
   (-70 ps, 500 ps) and the top's build on the routed slice's views address
-  both and have not been built yet.
+  both. A slice built with those budgets (run `slice_returns`) reached its
+  routed database at +0.4 ps of setup and +0.7 ps of hold by the flow's own
+  extraction, but its ECO routing stalled on 452 markers on routed clock
+  nets that carry the tree's non-default rule, so it has no final database
+  and no sign-off run, and the top was not rebuilt on it. The ECO stages now
+  take that rule off before routing; not yet run to the end.
+- SRAM clock pins: on that run's extraction the two flow tables' clock pins
+  read 99.4 and 100.2 ps at SS, over Rev B's 90 ps, even with their wires at
+  twice the width; the banks read at most 85.3 ps. Rev B's frozen tree can't
+  change them.
 - 286 pins over 120 ps at the top, long nets across the south slices on M7.
   The routed repair on extracted wires stopped in the detailed router at the
-  top (run `top_routed_eco`).
+  top (run `top_routed_eco`). The global route stage now repairs slews 25%
+  inside the limit in three rounds; not yet built.
 - Port skew 46.1 ps at SS on the record input registers.
 - Rev B: the slice's trial passed every check but electrical (5 pins over
   90 ps) on the previous Rev A slice; the top needs more than its 3% to bring
