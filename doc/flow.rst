@@ -622,9 +622,17 @@ picoseconds from the global-route estimate, and a few SRAM input nets come
 out over the slew limit. Setup is repaired with a margin of 10 ps and slews
 to 15% under the limit, as room for the difference between the estimate of
 a rerouted net and its extraction. The fill is taken out for the repair and
-placed again afterwards. Every net of a cell that is new, resized or moved
-loses its wires, and the router takes those nets up again from the
-incremental global routes. The router can stall for many iterations on its
+placed again afterwards. Cells that keep their master are locked while the
+new and resized ones are legalised, so that only those move: legalising
+every cell moved clock gates and root buffers and left 2,435 nets to route
+again, against 777 locked (run ``slice_returns``). Every net of a cell that
+is new, resized or moved loses its wires, and the router takes those nets up
+again from the incremental global routes. The tree's non-default rules
+(``CTS_NDR_*``, twice the spacing) come off every net before this routing,
+and the wires stay: with them, the router of run ``slice_returns`` found 452
+markers on clock nets that it had not routed again, at their own root
+buffers and clock gates, and did not clear them. That change has not yet
+been run to the end. The router can stall for many iterations on its
 last few markers, so it stops after 12 iterations, and the nets at any
 marker left are routed again from scratch, twice at most. The database is
 written before the wires are extracted, since the extraction drops the
