@@ -631,8 +631,9 @@ again from the incremental global routes. The tree's non-default rules
 (``CTS_NDR_*``, twice the spacing) come off every net before this routing,
 and the wires stay: with them, the router of run ``slice_returns`` found 452
 markers on clock nets that it had not routed again, at their own root
-buffers and clock gates, and did not clear them. That change has not yet
-been run to the end. The router can stall for many iterations on its
+buffers and clock gates, and did not clear them. Without the rule, the
+same routing had 169 markers after its second iteration against 452; that
+run did not reach its end. The router can stall for many iterations on its
 last few markers, so it stops after 12 iterations, and the nets at any
 marker left are routed again from scratch, twice at most. The database is
 written before the wires are extracted, since the extraction drops the

@@ -65,7 +65,14 @@ The ECO stage
        lose the tree's non-default rule
      - no net lost the rule (none of the clock nets had been routed again);
        452 markers again, and 524 after the marker nets' second routing;
-       stopped by the end of the session
+       stopped
+   * - 4
+     - as 2, and the tree's non-default rule taken off all 69 clock nets
+       that carry it, their wires kept (the committed stage)
+     - 2,492 markers after the first iteration and 169 after the second,
+       against 2,836 and 452 in attempt 2; then DRT-1231 and the retry's
+       restart; still running when the session ended, so its outcome is not
+       known
 
 Each attempt stopped once on DRT-1231 in the second iteration, on the same
 pin, ``g_queue[3].u_queue/mask[0][61]$_DFF_P_/SE``; the stage's retry routed
@@ -81,4 +88,5 @@ the routed database, and one in a decap. Those nets carry the tree's
 non-default rule (default widths, twice the spacing on M1 to M6), their
 wires were not routed again, and the full routing had left them clean. The
 ECO stages now take the tree's rule off every net before routing and keep
-the wires; this has not been run.
+the wires (attempt 4), which cut the markers after the second iteration
+from 452 to 169; that run did not reach its end in the session.

@@ -21,7 +21,9 @@ described in `runs/*.rst`; `build/` is not part of the repository. The
 layout figures come from the slice built from the files of commit `6df1e0e`
 (its views written after `37c7836`) and the top built from those of commit
 `e8afbc0`. The commits that follow change the slice's return budgets and
-build the top on the routed slice's views; they have not been built yet.
+build the top on the routed slice's views. A slice with those budgets (run
+`slice_returns`) reached its routed database only, and no top has been
+built on it, so the table's figures are still those of the two runs above.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -81,7 +83,8 @@ Open:
   extraction, but its ECO routing stalled on 452 markers on routed clock
   nets that carry the tree's non-default rule, so it has no final database
   and no sign-off run, and the top was not rebuilt on it. The ECO stages now
-  take that rule off before routing; not yet run to the end.
+  take that rule off before routing, which cut the markers after the
+  second iteration from 452 to 169; that run did not reach its end.
 - SRAM clock pins: on that run's extraction the two flow tables' clock pins
   read 99.4 and 100.2 ps at SS, over Rev B's 90 ps, even with their wires at
   twice the width; the banks read at most 85.3 ps. Rev B's frozen tree can't
