@@ -70,7 +70,8 @@ The ECO stage
      - as 2, and the tree's non-default rule taken off all 69 clock nets
        that carry it, their wires kept (the committed stage)
      - 2,492 markers after the first iteration and 169 after the second,
-       against 2,836 and 452 in attempt 2; then DRT-1231 and the retry's
+       against 2,836 and 452 in attempt 2; then DRT-1231, and after the
+       retry's restart 2,663 and 335, against 3,290 and 901 in attempt 2's
        restart; still running when the session ended, so its outcome is not
        known
 
