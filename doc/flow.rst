@@ -625,16 +625,19 @@ a rerouted net and its extraction. The fill is taken out for the repair and
 placed again afterwards. Cells that keep their master are locked while the
 new and resized ones are legalised, so that only those move: legalising
 every cell moved clock gates and root buffers and left 2,435 nets to route
-again, against 777 locked (run ``slice_returns``). Every net of a cell that
-is new, resized or moved loses its wires, and the router takes those nets up
-again from the incremental global routes. The tree's non-default rules
-(``CTS_NDR_*``, twice the spacing) come off every net before this routing,
-and the wires stay: with them, the router of run ``slice_returns`` found 452
-markers on clock nets that it had not routed again, at their own root
-buffers and clock gates, and did not clear them. Without the rule, the
-same routing had 169 markers after its second iteration against 452; that
-run did not reach its end. The router can stall for many iterations on its
-last few markers, so it stops after 12 iterations, and the nets at any
+again, against 777 locked (run ``slice_returns``). Every signal net then
+loses its wires and is routed again from its guides, with the full routing's
+limit of 64 iterations, while the clock nets keep theirs. Routing only the
+777 nets of the new, resized or moved cells stalled at 169 markers beside
+those cells, shorts and spacing on M2 and M3, and routing the nets at the
+markers again from scratch in two more rounds left the same 169 (run
+``slice_returns``, attempt 4); the full routing of the same placement
+(``5_route``) ends clean. The tree's non-default rules (``CTS_NDR_*``, twice
+the spacing) come off every net before this routing, and the clock wires
+stay: read back with them, the unchanged routed slice shows 247 spacing
+markers between the tree's nets and the rails at the clock gates' and
+buffers' own pins on M1 and M2, which the first routing had not reported
+(a diagnostic session of the router on ``5_route.odb``). The nets at any
 marker left are routed again from scratch, twice at most. The database is
 written before the wires are extracted, since the extraction drops the
 router's patches, which then count as minimum-area and corner-spacing errors

@@ -135,9 +135,12 @@ the allowance goes to buffers only where a swap or a size can't serve:
    short side of each path, 4 ps beyond the 10 ps uncertainty.
 
 Every Rev A cell is then locked while ``detailed_placement`` legalizes the
-new cells, so only new cells move. Every net of a new or resized cell loses
-its wires, the incremental routing is closed, fill goes back and
-``detailed_route`` routes the changed nets in at most 12 iterations. Where
+new cells, so only new cells move. Every signal net loses its wires, the incremental routing
+is closed, fill goes back and ``detailed_route`` routes the signal nets
+again in at most 64 iterations, the full routing's limit; the frozen tree
+keeps its wires. Routing only the nets of changed cells left the Rev A
+slice's ECO stalled at 169 markers beside those cells (run
+``slice_returns``), where the full routing of the same placement ends clean. Where
 the router stops on a pin without access point (DRT-1231) beside a changed
 cell, that pin's net loses its wires too and the routing starts again. Nets
 at markers after the last iteration are routed again from their guides, in

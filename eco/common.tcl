@@ -180,28 +180,21 @@ proc place_new_cells {block before} {
   }
 }
 
-# Every net of a cell that is new, resized or moved loses its wires, so that
-# the router takes it up again from the incremental guides.
-proc clear_changed_nets {block before} {
-  set changed {}
-  foreach inst [$block getInsts] {
-    if {[physical_only [$inst getMaster]]} continue
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set changed [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $changed {
+# Every signal net loses its wires and is routed again from its guides; the
+# clock nets keep theirs. The Rev A slice's ECO routed only the nets of new,
+# resized or moved cells, and its router stalled at 169 markers beside the
+# new cells that two more rounds on the nets at the markers did not clear
+# (run slice_returns); the full routing of the same placement ends clean.
+proc clear_signal_wires {block} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr cleared
     }
   }
-  puts "eco: [dict size $changed] nets to route again"
+  puts "eco: $cleared signal nets to route again"
 }
 
 # The tree's non-default rules (CTS_NDR_*, default widths at twice the

@@ -54,7 +54,7 @@ repair_timing -hold -hold_margin $eco_hold_margin
 report_exposure repaired $exposure
 
 place_new_cells $block $before
-clear_changed_nets $block $before
+clear_signal_wires $block
 # The slices' abstract blocks M1 to M6 and leaves M7 over them short, so
 # the incremental routes may overflow there. The detailed router finds room.
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/6_1_eco.congestion.rpt

@@ -14,5 +14,5 @@ set eco_hold_margin 4.0
 set eco_setup_margin 5.0
 set eco_limit_percent 3.0
 
-# routing
-set eco_route_iterations 12
+# routing: every signal net is routed again, with the full routing's limit
+set eco_route_iterations 64

@@ -53,7 +53,7 @@ repair_timing -hold -hold_margin $eco_hold_margin
 report_exposure repaired $exposure
 
 place_new_cells $block $before
-clear_changed_nets $block $before
+clear_signal_wires $block
 global_route -end_incremental -congestion_report_file $build_dir/reports/6_1_eco.congestion.rpt
 clear_tree_ndrs $block
 filler_placement $::env(FILL_CELLS)

@@ -54,3 +54,6 @@ top_closure,top,6_final,10.7,0.0,-32.1,0,0,5402.1,37995
 slice_returns,slice,4_cts,-8.8,-241.6,5.1,,,4136.9,30562
 slice_returns,slice,5_1_global_route,-12.3,-13.5,12.1,0,,4151.3,30712
 slice_returns,slice,5_route,0.4,0.0,0.7,0,0,4151.3,30712
+slice_returns,slice,5_2_eco,-17.5,-194.5,10.4,,0,4183.3,31070
+slice_returns,slice,5_3_eco,2.4,0.0,10.4,,0,4183.3,31070
+slice_returns,slice,6_final,2.4,0.0,10.4,,0,4183.3,31070

@@ -45,35 +45,32 @@ foreach inst $locked {
 }
 puts "eco: [llength $locked] cells held in place while the others were legalised"
 
-# Every net of a cell that is new, resized or moved loses its wires, so that
-# the router takes it up again from the incremental guides.
-set touched {}
-foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
+# Every signal net loses its wires and is routed again from its guides, and
+# the clock nets keep theirs. Run slice_returns routed only the nets of new,
+# resized or moved cells (777): the router then stalled at 169 markers, shorts
+# and spacing on M2 and M3 beside the new buffers and the upsized gates, and
+# routing the nets at the markers again from scratch, in two more rounds,
+# left the same 169. The full routing of the same placement (stage 5_route)
+# ends clean, so the ECO routes the signal nets the same way, with the full
+# routing's iteration limit, at the cost of about 40 minutes.
+set touched 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr touched
   }
 }
-puts "eco: [dict size $touched] nets to route again"
+puts "eco: $touched signal nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_2_eco.congestion.rpt
 # The tree's non-default rules (CTS_NDR_*, default widths at twice the
 # spacing) come off every net before the ECO's routing; the wires stay as
-# routed. With them, the ECO's router found 452 markers on the routed clock
-# nets at their own root buffers and clock gates, between the wire and the
-# cell's supply pins on M1 and M2, which the full routing had left clean and
-# which twelve iterations and a second routing of the nets did not clear; the
-# clock nets themselves were not routed again. The SRAM clock pins' rule
-# (twice the width) stays.
+# routed. Read back with them, the routed slice of run slice_returns showed
+# 247 spacing markers between the tree's nets and the rails at the clock
+# gates' and buffers' own pins on M1 and M2 (a diagnostic run of the router
+# on the unchanged database), where the rule's spacing can't be kept. The
+# SRAM clock pins' rule (twice the width) stays.
 set cleared 0
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
@@ -86,8 +83,8 @@ puts "eco: $cleared clock nets without the tree's non-default rule"
 filler_placement $::env(FILL_CELLS)
 check_placement
 
-# The router can stall for many iterations on its last few markers, so it
-# stops early, and the nets at any marker left are routed again from scratch.
+# Any marker left after the full routing's iteration limit has its nets
+# routed again from scratch, with a shorter limit.
 set drc_report $build_dir/reports/5_2_eco.drc.rpt
 set eco_iterations 12
 
@@ -98,7 +95,7 @@ set eco_iterations 12
 set transcript $build_dir/reports/5_2_eco.route.log
 for {set attempt 1} {$attempt <= 4} {incr attempt} {
   utl::teeFileBegin $transcript
-  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $eco_iterations -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1} message]
   utl::teeFileEnd
   if {!$failed} break
   set stream [open $transcript]
