@@ -563,12 +563,17 @@ them at 130 ps of slew at the slow corner, over the SDC's limit of 120 ps, so
 each SRAM clock pin then gets a buffer of its own beside its leaf buffer
 (``buffer_macro_clock_pins`` in ``flow/common/finish.tcl``). The SRAMs then arrive about 15 ps ahead of the register
 mean at the typical corner, which eases their 50 ps hold and costs the write
-paths as much. The wire from each of these buffers to its pin is routed at
-twice the width and spacing (a non-default rule, ``macro_clock_2w``): the
-Rev B trial on run ``slice_outline`` found one SRAM clock pin at 97.7 ps at
-SS, over Rev B's 90 ps, and a ``BUFx24`` in SLVT there still gave 90.5 ps,
-so the wire's resistance sets the slew, and the Rev B ECO may not change the
-tree.
+paths as much. The wire from each of these buffers to its pin takes the
+default width. Run ``slice_returns`` routed it at twice the width and spacing
+(a non-default rule), since the Rev B trial on run ``slice_outline`` had
+found one SRAM clock pin at 97.7 ps at SS, over Rev B's 90 ps, with a
+``BUFx24`` in SLVT there still at 90.5 ps. The wide wires brought the banks'
+pins to 85.3 ps at most but left the flow tables' at 99.4 and 100.2 ps, and
+sign-off's routing check found 117 errors on them on M4 and M5 (Rect_Only,
+spacing and corner spacing to VDD, and shorts into the flow tables'
+obstruction at their pins) that the detailed router had not reported, so the
+rule was taken out. Rev B's limit at these pins needs a buffer nearer to them
+(rows in the channels), which is open.
 
 Taking the SRAM pins off the clock before the tree and hanging each SRAM on a
 buffer of its own off the register tree afterwards left them 75 ps behind the
@@ -619,9 +624,13 @@ extracted by OpenRCX into ``5_route.spef``.
 ``5_2_eco`` repairs slew, setup and hold once more on the extracted wires,
 since setup at the slow corner and hold at the fast corner both move by some
 picoseconds from the global-route estimate, and a few SRAM input nets come
-out over the slew limit. Setup is repaired with a margin of 10 ps and slews
+out over the slew limit. Setup is repaired with a margin of 20 ps and slews
 to 15% under the limit, as room for the difference between the estimate of
-a rerouted net and its extraction. The fill is taken out for the repair and
+a rerouted net and its extraction: with every signal net routed again, a
+10 ps margin left setup at -17.5 ps on the new extraction, the swaps of
+``5_3_eco`` brought it to +2.4 ps, and sign-off's own extraction read
+-1.9 ps on an input to a clock gate's enable whose cells were SLVT already
+(run ``slice_returns``). The fill is taken out for the repair and
 placed again afterwards. Cells that keep their master are locked while the
 new and resized ones are legalised, so that only those move: legalising
 every cell moved clock gates and root buffers and left 2,435 nets to route
@@ -647,7 +656,7 @@ in sign-off's routing check. The stage fails on any DRC marker, as
 ``5_3_eco`` repairs setup once more, on the extraction of ``5_2_eco``,
 where the first repair left it a few picoseconds short with hold met (run
 ``slice_eco_round``). It only swaps cells to a faster threshold voltage, with
-the same 10 ps margin. A cell and its twins share one footprint and pin
+a 10 ps margin. A cell and its twins share one footprint and pin
 layout, so every wire stays in place and the extraction of ``5_2_eco`` still
 holds, and the stage fails on any other change. Rerouting was tried first
 and given up: a second round of the first repair had stopped in detailed

@@ -15,19 +15,12 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -macro_clustering_size $macro_cluster_size -macro_clustering_max_diameter $macro_cluster_diameter \
   -repair_clock_nets
 puts "cts: [buffer_macro_clock_pins [ord::get_db_block]] SRAM clock pins buffered"
-# The nearest row lies 35 to 42 um from an SRAM clock pin, and the Rev B trial
-# on run slice_outline's routed slice found 97.7 ps of slew on one of them at
-# SS, over Rev B's 90 ps, with a BUFx24 there still at 90.5 ps: the wire's
-# resistance sets it. The frozen tree can't change in the Rev B ECO, so the
-# wires from these buffers to their pins are routed here at twice the width
-# and spacing, which halves their resistance.
-create_ndr -name $macro_clock_ndr -width [list $clock_min_routing_layer:$max_routing_layer *2] \
-  -spacing [list $clock_min_routing_layer:$max_routing_layer *2]
-foreach net [[ord::get_db_block] getNets] {
-  if {[string match clknet_macro_* [$net getName]]} {
-    assign_ndr -ndr $macro_clock_ndr -net [$net getName]
-  }
-}
+# The SRAM clock pins' wires take the default width. At twice the width and
+# spacing (a non-default rule), sign-off's routing check of run slice_returns
+# found 117 errors on those wires on M4 and M5 (Rect_Only, spacing, corner
+# spacing to VDD, and shorts into the flow tables' obstruction at their
+# pins), which the detailed router had not reported, and the flow tables'
+# pins still read 99.4 and 100.2 ps at SS, over Rev B's 90 ps.
 detailed_placement
 
 # port budgets against the mean register arrival

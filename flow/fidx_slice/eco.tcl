@@ -15,8 +15,13 @@ report_wns
 report_worst_slack -min
 
 # repair on the routed wires
-# Setup is repaired 10 ps and slews 15% beyond the limits, for the
+# Setup is repaired 20 ps and slews 15% beyond the limits, for the
 # difference between the estimate of a rerouted net and its extraction.
+# Every signal net is routed again below, which moved setup at SS from
+# +0.4 ps to -17.5 ps after a repair 10 ps beyond the limit (run
+# slice_returns); the threshold voltage swaps of 5_3_eco then reached +2.4 ps,
+# and sign-off's own extraction read -1.9 ps on an input to a clock gate's
+# enable whose cells were SLVT already.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -24,7 +29,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 15
-repair_timing -setup -setup_margin 10.0 -repair_tns 100
+repair_timing -setup -setup_margin 20.0 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 # Cells that kept their master are locked while the new and resized ones are
 # legalised, so that only those move. Without it, the legaliser moved clock
@@ -69,8 +74,7 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/5_2_eco
 # routed. Read back with them, the routed slice of run slice_returns showed
 # 247 spacing markers between the tree's nets and the rails at the clock
 # gates' and buffers' own pins on M1 and M2 (a diagnostic run of the router
-# on the unchanged database), where the rule's spacing can't be kept. The
-# SRAM clock pins' rule (twice the width) stays.
+# on the unchanged database), where the rule's spacing can't be kept.
 set cleared 0
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]

@@ -7,7 +7,6 @@ set clock_cluster_size 20
 set clock_cluster_diameter 40
 set macro_cluster_size 2
 set macro_cluster_diameter 4
-set macro_clock_ndr macro_clock_2w
 set repair_corners {ss ff}
 # above the SDC's 5 ps, for the 4 to 6 ps by which hold inside the slice reads
 # worse in flat timing at the top
