@@ -152,3 +152,33 @@ Clock at SS on ``6_final`` with its extraction (``reports/6_final.clock_ss.rpt``
 registers 257.4 to 300.5 ps after the clock port, mean 270.0 ps, skew
 43.0 ps, worst clock-pin slew 36.6 ps; SRAM clock pins 197.6 to 299.2 ps,
 worst slew 101.3 ps.
+
+Sign-off
+--------
+
+``signoff run signoff/fidx_slice.toml --record -j 4`` on the final database
+of attempt 5 (commit e15784d): SIGNOFF FAIL, 26 checks passed, three failed.
+
+- slack: setup at SS in func -1.9 ps on one of 8,906 endpoints, ``dr_ready``
+  into the enable of ``u_drain/u_spare_gate/u_icg``, a clock gate's enable
+  behind three SLVT cells (+2.4 ps on the flow's extraction). Hold passed in
+  every mode and corner, the returns' output hold too, so the two pending
+  rows of the slice's hold have nothing under them.
+- routing: 117 errors on the SRAM clock pins' wide wires on M4 and M5 (54
+  Rect_Only, 42 and 9 metal spacing, 8 corner spacing to VDD, 4 shorts into
+  the flow tables' obstruction at their pins).
+- drc: 2 markers of M4.W.3 (a vertical M4 width that is an even multiple of
+  the minimum) at 131.1 and 131.3 um by 67.8 um, on the same wide wires.
+
+The mutants check passed with one survivor in the control draw, number 90:
+``u_drain.clearing`` stuck at 0 in ``idle = !active && !clearing``
+(``rtl/slice/fidx_slice_drain.sv``). By reading the sequencer, ``clearing``
+is set only at an issue, which needs ``active``, and ``active`` falls only at
+the trailer's issue, which needs ``!clearing``; so ``clearing`` implies
+``active`` and the mutant changes no output. This is reasoning only: no
+assertion or proof of that invariant exists yet, and it is listed as a
+weakness of the bench.
+
+The rebuild that follows (run ``slice_clock_wires``) routes those wires at
+the default width and repairs setup 20 ps beyond the limit before the ECO's
+routing.
