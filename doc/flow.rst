@@ -646,7 +646,11 @@ the spacing) come off every net before this routing, and the clock wires
 stay: read back with them, the unchanged routed slice shows 247 spacing
 markers between the tree's nets and the rails at the clock gates' and
 buffers' own pins on M1 and M2, which the first routing had not reported
-(a diagnostic session of the router on ``5_route.odb``). The nets at any
+(a diagnostic session of the router on ``5_route.odb``). The incremental
+global routing is closed with congestion allowed: after a repair 20 ps
+beyond the setup limit, it stopped on GRT-0232 (run ``slice_clock_wires``),
+and the detailed router, which routes every signal net again, resolves the
+overflow or leaves markers that fail the stage. The nets at any
 marker left are routed again from scratch, twice at most. The database is
 written before the wires are extracted, since the extraction drops the
 router's patches, which then count as minimum-area and corner-spacing errors

@@ -68,7 +68,13 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $touched signal nets to route again"
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_2_eco.congestion.rpt
+# The incremental global routes may overflow where the new buffers sit: with
+# setup repaired 20 ps beyond the limit (8 cells sized up, 175 buffers, 114
+# hold buffers) the router stopped on GRT-0232 (run slice_clock_wires). The
+# detailed router routes every signal net again and finds room, and the
+# stage fails on any marker it leaves; the overflow is in the congestion
+# report.
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/5_2_eco.congestion.rpt
 # The tree's non-default rules (CTS_NDR_*, default widths at twice the
 # spacing) come off every net before the ECO's routing; the wires stay as
 # routed. Read back with them, the routed slice of run slice_returns showed
