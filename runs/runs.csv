@@ -57,3 +57,12 @@ slice_returns,slice,5_route,0.4,0.0,0.7,0,0,4151.3,30712
 slice_returns,slice,5_2_eco,-17.5,-194.5,10.4,,0,4183.3,31070
 slice_returns,slice,5_3_eco,2.4,0.0,10.4,,0,4183.3,31070
 slice_returns,slice,6_final,2.4,0.0,10.4,,0,4183.3,31070
+slice_clock_wires,slice,4_cts,-8.8,-241.6,5.1,,,4136.9,30562
+slice_clock_wires,slice,5_1_global_route,-12.3,-13.7,12.0,0,,4160.6,30841
+slice_clock_wires,slice,5_route,-6.7,-12.6,4.4,0,0,4160.6,30841
+slice_clock_wires,slice,5_2_eco,-11.0,-52.4,9.9,,0,4186.9,31130
+slice_clock_wires,slice,5_3_eco,3.2,0.0,9.9,,0,4186.9,31130
+slice_clock_wires,slice,6_final,3.2,0.0,9.9,,0,4186.9,31130
+top_slew_rounds,top,3_4_detail_place,4.9,0.0,14.2,,,4287.9,29517
+top_slew_rounds,top,4_cts,11.0,0.0,8.7,,,4921.0,35260
+top_slew_rounds,top,5_1_global_route,26.4,0.0,2.5,0,,5967.6,41491
