@@ -79,9 +79,13 @@ The worst setup path of ``6_final`` is the one that failed sign-off in run
 ``slice_returns``: ``dr_ready`` through an input buffer, an ``OR2x6`` and an
 ``AOI21x1`` (all SLVT) into the enable of ``u_drain/u_spare_gate/u_icg``,
 +3.2 ps, with 68.5 ps of slew at the enable and a 74 ps setup time of the
-clock gate. Neither the 20 ps repair nor the swaps changed it, so the
-resizer's setup repair does not take up this clock-gating check; the next
-change sizes the enable's driver.
+clock gate. Neither the 20 ps repair nor the swaps changed it. The
+``AOI21x1`` is the largest AOI21 of the library and lies 29 um from the
+gate (4.5 fF of wire). A diagnostic session on ``6_final.odb`` with wires
+estimated from placement read -1.6 ps on this path, and -13.0 ps with a
+``BUFx4`` in SLVT put midway on the wire: the gate's setup time fell from
+74 to 63.6 ps, less than the buffer's 34 ps. The fix left open is
+placement, the enable's logic beside its clock gate.
 
 Clock at SS on ``6_final`` with its extraction
 (``reports/6_final.clock_ss.rpt``): registers 256.2 to 301.0 ps after the

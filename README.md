@@ -68,10 +68,12 @@ Closed in this pass:
 
 Open:
 - Slice setup: -0.8 ps at SS in func on one endpoint, `dr_ready` into the
-  enable of the clock gate `u_drain/u_spare_gate/u_icg`, whose driving
-  cells are SLVT already. The resizer's setup repair does not take up this
-  clock-gating check. Next: size the enable's driver before the ECO's
-  routing.
+  enable of the clock gate `u_drain/u_spare_gate/u_icg`. The cells that
+  drive it are SLVT already, and the last, an `AOI21x1` (the library's
+  largest AOI21), sits 29 um from the gate. A buffer on that wire made it
+  worse (-13.0 ps against -1.6 ps, both on estimated wires, in a diagnostic
+  session). The fix still open is placement: the enable's logic beside its
+  clock gate.
 - Top: no top has been routed on the current slice. Run `top_slew_rounds`
   built one on the previous slice's views up to global routing. There,
   setup is +26.4 ps at SS, hold +2.5 ps at FF and 35 pins are over 120 ps
