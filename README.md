@@ -63,8 +63,7 @@ Closed in this pass:
 - The slice's own targets (52.3%, SLVT 1.9%, hold buffers 6.20%), clock and
   scan shift (4 chains of 947 flops) checks pass on that database; the
   four-state reset, latency and flat timing checks were not run this pass.
-- CI (`make ci`, empty HOME) passed on a clean clone of commit `947c355`;
-  later commits change flow scripts, docs and records only.
+- CI (`make ci`, empty HOME) passed on a clean clone of commit `b6fecd5`.
 
 Open:
 - Slice setup: -0.8 ps at SS in func on one endpoint, `dr_ready` into the
