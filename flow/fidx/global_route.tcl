@@ -37,8 +37,12 @@ report_check_types -max_slew -violators
 # wires, most of them the inputs of long-wire buffers: a buffer that the
 # repair puts over a slice is legalised into a channel or the strip, and the
 # wire in front of it grows after it was judged. Slews are therefore repaired
-# 25% inside the limit (90 ps, Rev B's own limit, on the raised figures), and
-# a third round repairs what the second one's legalisation moved.
+# 25% inside the limit (90 ps, Rev B's own limit, on the raised figures).
+# Run top_slew_rounds repaired in three rounds: the first found 2,489
+# violations and left 365, the second and third left 379 and 398, so each
+# round's legalisation undoes as much as it repairs, and the stage took
+# 2 h 40 min. One round is kept (repair_rounds); the rest is the routed
+# wires' to show.
 set platform_rc {}
 set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
 foreach line [split [read $stream] "\n"] {

@@ -30,7 +30,7 @@ set congestion_iterations 30
 set route_end_iteration 64
 set reroute_iterations 12
 set wire_rc_scale 1.3
-set repair_rounds 3
+set repair_rounds 1
 set slew_margin 25
 
 # final

@@ -11,8 +11,62 @@ set block [ord::get_db_block]
 foreach corner $repair_corners {
   read_spef -corner $corner $build_dir/5_route.spef
 }
+# Nets that the repair creates or changes are estimated from placement; the
+# others keep their extracted wires. Without a source, a new net had no wire
+# at all (its load was its pins'), which is part of why setup read better
+# here than after the routing below.
+est::set_parasitics_src placement
 report_wns
 report_worst_slack -min
+
+# Clock gates are clocked about 150 ps ahead of their registers, so their
+# enables have the least time of any path. The placer left the driver of
+# u_drain/u_spare_gate's enable, an AOI21x1 (the library's largest), 29 um
+# from the gate; sign-off read -0.8 ps there (run slice_clock_wires), and a
+# buffer on the wire read worse, since the gate's setup time follows the
+# enable's slew. A gate's enable that is within the setup margin below, and
+# whose only load is the gate, gets its driver moved beside the gate; the
+# driver's nets are then estimated from the new placement. On 5_route of run
+# slice_clock_wires that moved two drivers, and the enables read +37.0 and
+# +45.5 ps after repair_design, against +5.4 and +18.7 (a diagnostic session).
+proc move_gate_enable_drivers {block margin distance} {
+  set dbu [$block getDbUnitsPerMicron]
+  set moved {}
+  foreach pin [get_pins -hierarchical */ENA] {
+    set path [find_timing_paths -to $pin -path_delay max]
+    if {$path eq "" || [get_property $path slack] > $margin} continue
+    set gate [sta::sta_to_db_inst [$pin instance]]
+    set net [[$gate findITerm ENA] getNet]
+    if {$net eq "NULL"} continue
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads != 1 || [llength [$net getBTerms]]} continue
+    lassign [$gate getLocation] gx gy
+    lassign [$driver getLocation] dx dy
+    set far [expr {double(abs($gx - $dx) + abs($gy - $dy)) / $dbu}]
+    if {$far <= $distance} continue
+    $driver setLocation [expr {$gx - [[$driver getMaster] getWidth]}] $gy
+    # Reconnecting the pins drops the moved nets' extracted parasitics, so
+    # that the repair estimates them from the new placement.
+    foreach iterm [$driver getITerms] {
+      set n [$iterm getNet]
+      if {$n eq "NULL" || [$n getSigType] in {POWER GROUND}} continue
+      $iterm disconnect
+      $iterm connect $n
+    }
+    puts [format "eco: %s (%s) moved %.1f um to the clock gate %s, enable slack %.1f ps" \
+      [$driver getName] [[$driver getMaster] getName] $far [$gate getName] [get_property $path slack]]
+    lappend moved [$driver getName]
+  }
+  return $moved
+}
 
 # repair on the routed wires
 # Setup is repaired 20 ps and slews 15% beyond the limits, for the
@@ -22,6 +76,8 @@ report_worst_slack -min
 # slice_returns); the threshold voltage swaps of 5_3_eco then reached +2.4 ps,
 # and sign-off's own extraction read -1.9 ps on an input to a clock gate's
 # enable whose cells were SLVT already.
+# The margin is the setup repair's and 10 ps, for the reading after routing.
+set moved [move_gate_enable_drivers $block 30.0 10.0]
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -41,6 +97,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
   if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {$name in $moved} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
