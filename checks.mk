@@ -26,7 +26,7 @@ define run_check
 	exit $$status
 endef
 
-OWN_CHECKS := check-scan-slice check-scan-top check-scan-noise check-reset check-targets-slice \
+OWN_CHECKS := check-drain-proof check-scan-slice check-scan-top check-scan-noise check-reset check-targets-slice \
               check-targets-top check-clock-slice check-clock-top check-latency check-flat-timing
 
 .PHONY: own-checks check-demos signoff check-scan-noise-rtl revb-exposure $(OWN_CHECKS)
@@ -53,6 +53,11 @@ check-scan-noise:
 check-scan-noise-rtl:
 	$(call run_check,$(PYTHON) scripts/scan_noise.py --level rtl $(SCAN_NOISE_TESTS) \
 	  --work $(CHECKS_BUILD)/scan_noise_rtl --threads $(CHECKS_THREADS))
+
+# the drain's clearing implies active (mutant 90 of the slice's control draw
+# is equivalent), by k-induction
+check-drain-proof:
+	$(call run_check,$(PYTHON) scripts/prove_drain.py --work $(CHECKS_BUILD)/drain_proof)
 
 # reset in four states
 check-reset:

@@ -2,9 +2,9 @@
 SIGNOFF ?= signoff
 CI_OUT := build/signoff
 
-.PHONY: ci-model ci-function-slice ci-function-top ci-early-slice ci-early-top ci-scan-noise
+.PHONY: ci-model ci-drain-proof ci-function-slice ci-function-top ci-early-slice ci-early-top ci-scan-noise
 
-ci: ci-model ci-function-slice ci-function-top ci-early-slice ci-early-top ci-scan-noise
+ci: ci-model ci-drain-proof ci-function-slice ci-function-top ci-early-slice ci-early-top ci-scan-noise
 
 ci-model:
 	$(PYTHON) model/check_constants.py
@@ -19,6 +19,8 @@ ci-function-top:
 
 # scan_in random against scan_in at zero, on the RTL
 ci-scan-noise: check-scan-noise-rtl
+
+ci-drain-proof: check-drain-proof
 
 # constraints and taps before routing: the slice on its placed database,
 # the top on its synthesized netlist with the slice's placed views

@@ -34,6 +34,11 @@ is missed. A missing file, tool or result line is a failure, never a pass.
      - ``scripts/reset_xcheck.py``
      - no control output is unknown once a reset has acted
      - ``check-reset``
+   * - Drain proof
+     - ``scripts/prove_drain.py`` with ``tests/formal/fidx_slice_drain_props.sv``
+     - after a reset the drain's ``clearing`` implies ``active`` and ``idle``
+       equals ``!active``, proved by k-induction
+     - ``check-drain-proof``, also in ``make ci``
    * - Targets
      - ``scripts/targets.tcl``
      - slice utilization 52% (49% to 55%), top channels at most 12 um, SLVT
@@ -100,6 +105,25 @@ models of the scan shift check, once with ``scan_in`` random on every cycle
 and once with it at 0. It is the evidence for the setup-only false path on
 the scan inputs in func mode, and is described with its results in the
 testbench chapter (Testbench, Scan inputs in functional traffic).
+
+Drain proof
+-----------
+
+Mutant 90 of the slice's control draw holds ``u_drain.clearing`` at 0 in
+``idle = !active && !clearing``, and no test of the bench tells it apart. The
+check proves that it can't be told apart. SymbiYosys reads the drain's RTL
+with ``read_slang``, binds ``tests/formal/fidx_slice_drain_props.sv`` into it
+and runs yices in prove mode (k-induction, depth 8, ``multiclock on``). Once
+a reset has been seen, two immediate assertions must hold on every cycle:
+``!clearing || active``, and ``idle == !active``, which is the mutant's
+output. The clock gate cell is modelled without its latch as
+``CLK & (ENA | SE)``; the properties read no gated clock.
+
+A proof that is not finished (a base-case failure, an induction that fails
+or an unknown result), a missing tool or source, or a model without an
+assertion fails the check. ``make check-demos`` runs it once on the RTL and
+once on a copy whose drain drops ``active`` at any issue, where the proof
+must fail.
 
 Reset in four states
 --------------------

@@ -160,6 +160,15 @@ expect_fail flat_timing_cut_load "nets whose parasitics miss a load: 6" "$work/f
   make --no-print-directory check-flat-timing "${flat_inputs[@]}" CHECK_SLICE_SPEF="$work/slice_cut_load.spef" \
   CHECKS_BUILD="$work/flat_cut_load"
 
+# drain proof: active dropped at any issue, so that clearing can outlive it
+expect_pass drain_proof_clean python3 scripts/prove_drain.py --work "$work/drain_proof_clean"
+mkdir -p "$work/drain_bad"
+cp -r rtl "$work/drain_bad/"
+sed -i 's/if (issue \&\& (word_kind == DR_TRAILER)) begin/if (issue) begin/' \
+  "$work/drain_bad/rtl/slice/fidx_slice_drain.sv"
+expect_fail drain_proof_bad "proof not finished" "$work/drain_proof_clean.log" \
+  python3 scripts/prove_drain.py --rtl-root "$work/drain_bad" --work "$work/drain_proof_bad"
+
 # Rev B exposure: the top's SPEF given for the slice, and the slice's SPEF
 # without a loaded net
 expect_error exposure_wrong_spef "^EXPOSURE FAIL .*is not the SPEF of fidx_slice" python3 scripts/revb_exposure.py \

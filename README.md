@@ -87,14 +87,16 @@ Open:
 - Rev B: the ECO stages of both levels now route every signal net again. No
   Rev B run on these databases, no views of record, no release.
 - Mutant 90 of the slice's control draw survives (`u_drain.clearing` stuck
-  at 0 in `idle`). By reading the RTL, `clearing` implies `active`, so the
-  mutant changes no output. This is reasoning only: no assertion or proof
-  of that invariant exists, and it is listed as a weakness of the bench.
+  at 0 in `idle`). It is equivalent: the own check `drain_proof`
+  (`make check-drain-proof`, also in `make ci`) proves by k-induction, with
+  SymbiYosys and yices on the RTL, that after a reset `clearing` implies
+  `active` and `idle` equals `!active`. It fails on a copy of the RTL that
+  drops `active` at any issue (`make check-demos`).
 
 The `signoff` command is the project's sign-off; the scripts in `scripts/`
 cover only what it does not measure (scan shift through every chain, the
 final netlists' outputs unchanged by random `scan_in` in func traffic, a
-four-state reset simulation, flat timing, utilization, channels, SLVT and
+four-state reset simulation, the drain's invariant proof, flat timing, utilization, channels, SLVT and
 hold-buffer shares, latency and clock trees).
 
 ## Using the repository
@@ -115,7 +117,7 @@ The test command, which CI runs on a clean checkout, is
 
     make ci
 
-It runs the model's tests, `signoff run --only lock,design,bench,mutants` at
+It runs the model's tests, the drain's proof, `signoff run --only lock,design,bench,mutants` at
 both levels, the bench's RTL runs with `scan_in` random and at 0 compared
 cycle by cycle, the slice's flow through placement with its flow and floorplan
 checks, and `signoff run --early` on the placed slice and on the top's
@@ -128,5 +130,5 @@ extraction exist.
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD,
 OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yosys with
-`read_slang`, Verilator, Icarus Verilog, KLayout, GNU make and Python 3 with
+`read_slang`, SymbiYosys with yices, Verilator, Icarus Verilog, KLayout, GNU make and Python 3 with
 NumPy. Only `SIGNOFF PASS` from `signoff` counts as signed off.
