@@ -87,3 +87,9 @@ build = "cp build/slice/3_place.odb build/slice/6_final.odb"
 command = "python3 scripts/clock.py --level slice --db build/slice/6_final.odb --settings flow/fidx_slice/settings.tcl --corners tt --work build/checks/fault_clock --threads 1"
 says = "FAIL: register clock-pin slew"
 needs = ["build/slice/3_place.odb", "build/slice/6_final.odb"]
+
+[[fault]]
+name = "drain_proof_active_dropped"
+build = "sed -i 's/if (issue \\&\\& (word_kind == DR_TRAILER)) begin/if (issue) begin/' rtl/slice/fidx_slice_drain.sv"
+command = "python3 scripts/prove_drain.py --work build/checks/fault_drain_proof"
+says = "proof not finished"
