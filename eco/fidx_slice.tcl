@@ -17,12 +17,16 @@ set exposure $build_dir/reports/eco.exposure
 file delete $exposure
 
 # rev a wires
-# Nets that the repair changes are estimated from wire load models. An
-# estimate from placement beside the extracted wires stops repair_design
-# (EST-0104).
+# The other nets keep their extracted wires, and nets that the repair
+# creates or changes are estimated from placement. Without a source a new net
+# had no wire at all, only its pins' load (a diagnostic session on the
+# slice's 5_route). An estimate of every net from placement, over the
+# extracted wires, stops repair_design (EST-0104); setting the source alone
+# does not.
 foreach corner $repair_corners {
   read_spef -corner $corner $build_dir/reva.spef
 }
+est::set_parasitics_src placement
 report_exposure reva $exposure
 report_checks -path_delay min -group_path_count 100 -format end -digits 1 -slack_max 0 \
   > $build_dir/reports/reva.hold.rpt
