@@ -630,7 +630,16 @@ a rerouted net and its extraction: with every signal net routed again, a
 10 ps margin left setup at -17.5 ps on the new extraction, the swaps of
 ``5_3_eco`` brought it to +2.4 ps, and sign-off's own extraction read
 -1.9 ps on an input to a clock gate's enable whose cells were SLVT already
-(run ``slice_returns``). The fill is taken out for the repair and
+(run ``slice_returns``). Nets that the repair creates or changes are
+estimated from placement, while the others keep their extraction; before
+that setting a new net carried only its pins' load. Clock gates are clocked
+about 150 ps ahead of their registers, so their enables have the least time
+of any path: a gate whose enable is within 30 ps of setup, and whose enable
+has the gate as its only load, gets the enable's driver moved beside it
+before the repair. Sign-off read -0.8 ps at ``u_drain/u_spare_gate``'s
+enable, driven by an ``AOI21x1`` 29 um away (run ``slice_clock_wires``),
+and a buffer on that wire read worse, since the gate's setup time follows
+the enable's slew. The fill is taken out for the repair and
 placed again afterwards. Cells that keep their master are locked while the
 new and resized ones are legalised, so that only those move: legalising
 every cell moved clock gates and root buffers and left 2,435 nets to route

@@ -106,10 +106,16 @@ Method
 The first session reads the copy with the SS and FF libraries, the Rev B
 SDC in the flow's own mode (scan enable free, so that shift paths are
 repaired too) and the Rev A extraction at both corners. Nets that the
-repair changes have no extraction and are estimated from wire load models,
-since an estimate from placement beside the annotated nets stops
-``repair_design`` (EST-0104). The margins below cover part of that
-difference, and the second session mends the rest on extracted wires.
+repair creates or changes have no extraction; they are estimated from
+placement (``est::set_parasitics_src placement`` after the SPEF is read),
+while every other net keeps its extracted wires. Before that setting, such a
+net had no source at all and carried only its pins' load (a diagnostic
+session on the slice's ``5_route``), which is why the four data pins below
+read under 90 ps in the session and over it after routing. An estimate of
+every net from placement over the annotated ones stops ``repair_design``
+(EST-0104); setting the source alone does not. The margins below cover the
+rest of the difference, and the second session mends what is left on
+extracted wires.
 
 Clock nets, and the buffers and inverters that drive them, are set
 ``dont_touch``. Clock gates are left free, because a ``dont_touch`` enable
