@@ -66,3 +66,6 @@ slice_clock_wires,slice,6_final,3.2,0.0,9.9,,0,4186.9,31130
 top_slew_rounds,top,3_4_detail_place,4.9,0.0,14.2,,,4287.9,29517
 top_slew_rounds,top,4_cts,11.0,0.0,8.7,,,4921.0,35260
 top_slew_rounds,top,5_1_global_route,26.4,0.0,2.5,0,,5967.6,41491
+slice_gate_enables,slice,5_2_eco,-3.9,-3.9,4.2,,0,4188.4,31118
+slice_gate_enables,slice,5_3_eco,8.6,0.0,4.2,,,4188.4,31118
+slice_gate_enables,slice,6_final,8.6,0.0,4.2,,,4188.4,31118

@@ -26,16 +26,16 @@ fidx_slice,bench_latency_cycles,9
 fidx_slice,bench_records_per_cycle,0.9715
 fidx_slice,bench_workload_end_ns,13402
 fidx_slice,bench_workload_start_ns,240
-fidx_slice,cell_area_um2,4153.29
+fidx_slice,cell_area_um2,4154.82
 fidx_slice,core_area_um2,14982.5
 fidx_slice,die_area_um2,16077.3
 fidx_slice,excepted_endpoints,180
 fidx_slice,exceptions,6
-fidx_slice,hold_slack_ns,0.008261
+fidx_slice,hold_slack_ns,0.000638
 fidx_slice,max_delays_ns,10.8333
 fidx_slice,period_ns,0.8333
-fidx_slice,power_mw,96.5756
-fidx_slice,setup_slack_ns,-0.000803
+fidx_slice,power_mw,96.5801
+fidx_slice,setup_slack_ns,0.004499
 fidx_slice,synth_cells,23321
 fidx_slice,timed_endpoints,17984
-fidx_slice,wire_length_um,207879
+fidx_slice,wire_length_um,208014
