@@ -338,6 +338,31 @@ named clock entries), ``frozen`` (5 of 5) and ``placement``, and computed
 clocks on Rev A's port skew and clock pin slew, and electrical on the 792
 pins.
 
+Rev B slice on the signed-off Rev A slice
+-----------------------------------------
+
+Run ``revb_slice_gate_enables`` made the slice's ECO (six threads) on the
+Rev A slice of run ``slice_gate_enables``, which passes sign-off, with the
+nets that the repair changes estimated from placement. It added 655 cells,
+moved none and resized 213, of 29,977 Rev A instances: 2.19% against 3%.
+Every signal net was routed again with no marker left. The flow read
+setup +5.2 ps at SS, hold -0.8 ps at FF and 11 pins over 90 ps after the
+second session's swaps (``reports/eco.exposure``).
+
+``signoff run signoff/fidx_slice_revb.toml --record -j 6`` ended
+``SIGNOFF FAIL`` with 27 checks passed, frozen (5 of 5) and goals
+(``eco_added_moved_pct`` 2.19) among them, and two failed:
+
+- slack: output hold -4.6 ps at FF on ``dr_data[53]``, one of 86 output
+  endpoints. The first session had estimated it at +4.1 ps after its hold
+  repair, from a placement estimate of the output net that was slower than
+  the extraction, and put no buffer on it.
+- electrical: 11 pins over 90 ps at SS, among them the SRAM clock pin
+  ``g_copy[1].u_table/u_macro/clk`` at 108.0 ps on the frozen tree, and
+  ten data pins up to 105.4 ps whose drivers are SLVT already.
+
+The run record is ``runs/revb_slice_gate_enables.rst``.
+
 Open items
 ----------
 

@@ -69,3 +69,9 @@ top_slew_rounds,top,5_1_global_route,26.4,0.0,2.5,0,,5967.6,41491
 slice_gate_enables,slice,5_2_eco,-3.9,-3.9,4.2,,0,4188.4,31118
 slice_gate_enables,slice,5_3_eco,8.6,0.0,4.2,,,4188.4,31118
 slice_gate_enables,slice,6_final,8.6,0.0,4.2,,,4188.4,31118
+revb_slice_gate_enables,slice_revb,6_final,5.2,0.0,-0.8,,0,4261.3,31773
+top_one_round,top,3_4_detail_place,33.3,0.0,14.2,,,4287.3,29501
+top_one_round,top,4_cts,11.7,0.0,8.5,,,4914.7,35223
+top_one_round,top,5_1_global_route,37.7,0.0,2.9,0,,5587.0,39767
+top_one_round,top,5_route,,,,0,0,5587.0,39767
+top_one_round,top,6_final,11.8,0.0,3.2,,,5587.0,39767

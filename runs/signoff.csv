@@ -6,19 +6,19 @@ fidx,bench_latency_cycles,9
 fidx,bench_records_per_cycle,0.9715
 fidx,bench_workload_end_ns,13402
 fidx,bench_workload_start_ns,240
-fidx,cell_area_um2,5353.12
+fidx,cell_area_um2,5538.05
 fidx,core_area_um2,127587
 fidx,die_area_um2,129216
 fidx,excepted_endpoints,550
 fidx,exceptions,19
-fidx,hold_slack_ns,-0.032084
+fidx,hold_slack_ns,0.003184
 fidx,max_delays_ns,0.833
 fidx,period_ns,0.8333
-fidx,power_mw,26.3234
-fidx,setup_slack_ns,0.010732
+fidx,power_mw,606.071
+fidx,setup_slack_ns,0.011827
 fidx,synth_cells,17224
 fidx,timed_endpoints,26230
-fidx,wire_length_um,571886
+fidx,wire_length_um,567619
 fidx_slice,bench_burst_records_per_cycle,0.5029
 fidx_slice,bench_cycles,16214
 fidx_slice,bench_init_cycles,262
@@ -39,3 +39,24 @@ fidx_slice,setup_slack_ns,0.004499
 fidx_slice,synth_cells,23321
 fidx_slice,timed_endpoints,17984
 fidx_slice,wire_length_um,208014
+fidx_slice_revb,bench_burst_records_per_cycle,0.5029
+fidx_slice_revb,bench_cycles,16214
+fidx_slice_revb,bench_init_cycles,262
+fidx_slice_revb,bench_latency_cycles,9
+fidx_slice_revb,bench_records_per_cycle,0.9715
+fidx_slice_revb,bench_workload_end_ns,13402
+fidx_slice_revb,bench_workload_start_ns,240
+fidx_slice_revb,cell_area_um2,4227.73
+fidx_slice_revb,core_area_um2,14982.5
+fidx_slice_revb,die_area_um2,16077.3
+fidx_slice_revb,eco_added_moved_pct,2.18574
+fidx_slice_revb,excepted_endpoints,180
+fidx_slice_revb,exceptions,6
+fidx_slice_revb,hold_slack_ns,-0.004583
+fidx_slice_revb,max_delays_ns,10.8333
+fidx_slice_revb,period_ns,0.8333
+fidx_slice_revb,power_mw,96.6751
+fidx_slice_revb,setup_slack_ns,0.005173
+fidx_slice_revb,synth_cells,23321
+fidx_slice_revb,timed_endpoints,17984
+fidx_slice_revb,wire_length_um,209461
