@@ -620,15 +620,28 @@ and the blockages are removed before the database is written.
 The design rules are repaired on the global routing parasitics too, because
 the long nets into the north slices and the port nets break the transition
 limit only once they are routed. Setup and hold are repaired at both corners
-in the same step, in three rounds, each followed by incremental global
-routing, and fill is placed before detailed routing, so that no spacer lands
-beside a wire. Slews are repaired 25% inside the limit, to 90 ps on the
-raised figures, which is also Rev B's limit: run ``top_closure`` ended with
-286 pins over 120 ps once extracted, most of them inputs of long-wire buffers
+in the same step, in one round followed by incremental global routing, and
+fill is placed before detailed routing, so that no spacer lands beside a
+wire. Slews are repaired 25% inside the limit, to 90 ps on the raised
+figures, which is also Rev B's limit: run ``top_closure`` ended with 286
+pins over 120 ps once extracted, most of them inputs of long-wire buffers
 that the repair had put over a slice and the legaliser had moved into a
 channel or the strip, lengthening the wire in front of them after it was
-judged. The third round repairs what the second one's legalisation moved,
-and each round logs the violations that it leaves on the raised figures.
+judged. Three rounds (run ``top_slew_rounds``) left 365, 379 and 398
+violations on the raised figures and took 2 h 40 min, so one is kept; it
+took 54 minutes in run ``top_one_round``, which still ended with 317 pins
+over 120 ps at SS once extracted.
+
+In that run, 204 of the 316 nets over the limit ran mostly on M3 in the
+vertical channels between the slice columns and at the die's edges, from
+the strip north to the row channel (23,101 um of M3 against 5,293 um of M7
+on those nets, about 28 ohm/um after extraction and up to 4.6 kohm on one
+net). Before routing, 95% of M3's capacity is therefore taken in those
+channels (``channel_m3_adjustment``), so that long runs there take M5 and
+M7. On that run's ``4_cts`` database, the guides of the 1,387 nets that span
+more than 80 um north to south then held 7,387 um of M3 and 29,486 um of M5,
+against 27,529 and 11,711 um without it, with no overflow; no top has been
+routed in detail with it yet.
 
 The repair of slews and setup reads every layer's resistance and capacitance
 1.3 times the platform's values, and the hold repair the platform's own, since

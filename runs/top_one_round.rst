@@ -94,12 +94,17 @@ widest channel 11.880 um, aspect 1.90) and ``make check-clock-top``
 Causes left
 -----------
 
-- Slew: the repair at global routing judges a long wire before its
-  buffers are legalised into the channels and the strip; the 1.3 times
-  raised resistance and capacitance left 35 pins over the limit on the
-  estimates and 317 on the extraction. A repair on the extracted wires in a
-  routed ECO stage of the top, with every signal net routed again as the
-  slice's ECO does, is the fix left open.
+- Slew: the violating pins are the far ends of two-pin nets about 118 um
+  long, from the strip north to the row channel (worst: ``place22825``, a
+  ``BUFx6f``, driving 29.9 fF with 87.2 ps of wire delay). A diagnostic
+  session read the routed wires of the 316 nets: 204 run mostly on M3 in
+  the vertical channels between the slice columns and at the die's edges
+  (x = 7.9, 170.5 and 333.9 um), 23,101 um of M3 against 5,293 um of M7 and
+  7,310 um of M5 in all; the worst net has 4.6 kohm in its SPEF, one M3
+  segment of 3.3 kohm. The global route stage now takes 95% of M3's
+  capacity in those channels (commit after this run); at global routing
+  alone, the long nets' M3 fell from 27,529 to 7,387 um with no overflow.
+  Whether that clears the slews needs a routed top.
 - Port skew: the record input registers of ``u_ingress`` sit on the late
   leaves of the top's tree (register arrivals 445.1 to 574.5 ps at SS, own
   clock report), 77 ps after the port registers' mean.

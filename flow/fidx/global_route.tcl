@@ -14,6 +14,46 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set blockages [route_view_begin]
 
+# vertical channels
+# The nets from the strip to the row channel run about 118 um north. In run
+# top_one_round, 204 of the 316 nets over the slew limit at sign-off ran
+# mostly on M3 in the vertical channels between the slice columns and at
+# the die's edges (23,101 um of M3 against 5,293 um of M7 on those nets),
+# about 28 ohm/um after extraction, and their far ends reached up to
+# 265.8 ps at SS. M3 keeps a share of its capacity in those channels for
+# the channel cells' own connections, so that the long runs take M5 and
+# M7. On the 4_cts database of that run, the guides of the 1,387 nets that
+# span more than 80 um north to south held 27,529 um of M3 and 11,711 um of
+# M5 without the adjustment, 11,588 and 25,979 um with 80% of M3 taken, and
+# 7,387 and 29,486 um with 95% taken, each with no overflow (diagnostic
+# sessions of global routing alone). Not yet routed in detail.
+set dbu [$block getDbUnitsPerMicron]
+set columns {}
+set channel_bottom {}
+set channel_top {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "${slice_master}_route" && [[$inst getMaster] getName] ne $slice_master} continue
+  set box [$inst getBBox]
+  lappend columns [list [$box xMin] [$box xMax]]
+  lappend channel_bottom [$box yMin]
+  lappend channel_top [$box yMax]
+}
+set columns [lsort -unique -integer -index 0 $columns]
+set core [$block getCoreArea]
+set edges [list [$core xMin]]
+foreach column $columns {
+  lappend edges {*}$column
+}
+lappend edges [$core xMax]
+set bottom [expr {[tcl::mathfunc::min {*}$channel_bottom] / double($dbu)}]
+set top [expr {[tcl::mathfunc::max {*}$channel_top] / double($dbu)}]
+foreach {left right} $edges {
+  if {$right <= $left} continue
+  set channel [list [expr {$left / double($dbu)}] $bottom [expr {$right / double($dbu)}] $top]
+  set_global_routing_region_adjustment $channel -layer M3 -adjustment $channel_m3_adjustment
+  puts "global route: M3 at [expr {int(100 * (1 - $channel_m3_adjustment))}]% in the channel $channel"
+}
+
 # global route
 file mkdir $build_dir/reports
 pin_access
