@@ -105,6 +105,10 @@ Causes left
   capacity in those channels (commit after this run); at global routing
   alone, the long nets' M3 fell from 27,529 to 7,387 um with no overflow.
   Whether that clears the slews needs a routed top.
-- Port skew: the record input registers of ``u_ingress`` sit on the late
-  leaves of the top's tree (register arrivals 445.1 to 574.5 ps at SS, own
-  clock report), 77 ps after the port registers' mean.
+- Port skew: ``u_ingress/in_kind[0]``, ``[1]`` and ``[3]`` take their
+  clock through ``wire29785``, a ``BUFx6f`` that ``repair_clock_nets
+  -max_wire_length 50`` of the top's clock tree stage put in series on a
+  37 um leaf wire; ``4_cts`` has 13 such buffers on leaf nets (a diagnostic
+  session read them from ``4_cts.odb``), and every register behind one is
+  late by its delay: 573.9 ps at SS against the port registers' mean of
+  496.4 ps.

@@ -87,8 +87,9 @@ Open:
   runs off M3 in the channels at global routing, so that they take M5 or
   M7; see `runs/top_one_round.rst`.
 - Top port skew: 77.4 ps at SS (60.0 at TT, 50.3 at FF) against 41.7 ps,
-  8 of 341 port registers, the record input registers of `u_ingress` on
-  late leaves of the top's tree.
+  8 of 341 port registers. The worst, record input registers of
+  `u_ingress`, take their clock through a buffer that `repair_clock_nets`
+  put in series on a long leaf wire in the top's clock tree stage.
 - The top of run `top_one_round` was built on the views of run
   `slice_clock_wires` while the slice was rebuilt; a clean `make signoff`
   builds it on the views of run `slice_gate_enables`.
