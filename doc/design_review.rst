@@ -74,10 +74,14 @@ run that covers it. Run names are those of the top-level testbench
        resizing and Vt swaps before buffers.
      - Rev A hold-slack histogram at FF from flat timing (run
        ``top_flat_annotated``). Rev B exposure on the Rev A databases
-       (``make revb-exposure``): the slice has 1 endpoint under 5 ps of hold
-       and 782 pins over 90 ps on 156 nets, against 882 instances (3%), and
-       the top has 1 endpoint and 1,533 pins on 849 nets, against 828. Rev B
-       changed-instance count not run yet
+       (``make revb-exposure``) on the slice of run ``slice_gate_enables``
+       and the top of run ``top_one_round``: the slice has 5 endpoints under
+       5 ps of hold and 737 data pins over 90 ps on 177 nets, plus 1 clock
+       pin, against 899 instances (3% of 29,977); the top has 2 endpoints
+       and 567 data pins on 526 nets, plus 2 clock pins, against 1,142 (3%
+       of 38,095). Rev B slice ECO (run ``revb_slice_gate_enables``): 655
+       added, 0 moved, 213 resized, 2.19%; no Rev B top run on these
+       databases
    * - 7
      - ``QUEUE_DEPTH`` moved the slice by about 2% while dense XOR trees took
        40% of its cells, so the sizing parameter could not set the size.
