@@ -59,6 +59,75 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
 # The builder leaves a few leaf clusters 120 um wide, whose far registers see
 # 80 ps of clock slew at TT against the 60 ps that sign-off allows.
+# repair_clock_nets mends them with buffers in series on the leaf wire, and
+# every register behind such a buffer is late by its delay: in run
+# top_one_round, 13 of them stood on leaf nets, and the record input
+# registers u_ingress/in_kind behind one came 77 ps after the port registers'
+# mean at SS (port skew 77.4 ps against 41.7 ps). A leaf whose registers
+# spread wider than the wire limit is therefore first split in two, along its
+# longer side at the median register, with a copy of its buffer beside each
+# half, so that both halves arrive together. On estimated wires at SS, the
+# 341 port registers' worst offset from their mean was 73.6 ps with 8 over
+# 41.7 ps (run top_one_round); one split of each wide leaf (13 leaves) gave
+# 49.1 ps with 3 over and left 7 series buffers on leaf nets, and up to four
+# passes (13, 7, 6 and 2 leaves) 46.4 ps with 3 over and 3 series buffers.
+# The 3 left are the skid registers of g_drain_skid[4], whose clock gate
+# takes its clock through three series buffers from a leaf far from it.
+set leaf_splits 0
+proc split_wide_leaves {block limit} {
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set leaf [$driver getInst]
+    if {![string match clkbuf_leaf_* [$leaf getName]] && ![string match clkbuf_split_* [$leaf getName]]} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
+      }
+    }
+    if {[llength $sinks] < 2} continue
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($width, $height) <= $limit * $dbu} continue
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set far [lrange $sinks $half end]
+    set near [lrange $sinks 0 [expr {$half - 1}]]
+    set name clkbuf_split_[incr ::leaf_splits]
+    set copy [odb::dbInst_create $block [$leaf getMaster] $name]
+    [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+    set output [odb::dbNet_create $block clknet_[string range $name 7 end]]
+    $output setSigType CLOCK
+    [$copy findITerm Y] connect $output
+    foreach sink $far {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    foreach {inst group} [list $copy $far $leaf $near] {
+      set x [expr {round(([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]]) / double([llength $group]))}]
+      set y [expr {round(([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]]) / double([llength $group]))}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    incr split
+  }
+  return $split
+}
+# A half that is still wider is split again, four times at most.
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set split [split_wide_leaves $block $clock_max_wire]
+  puts "cts: pass $pass split $split leaf nets in two"
+  if {!$split} break
+}
+detailed_placement
 repair_clock_nets -max_wire_length $clock_max_wire
 
 # clock gates
