@@ -308,6 +308,20 @@ far registers came 103 ps after the mean at SS, and register skew was
 ``top_cts_cluster12``). ``repair_clock_nets`` then splits every clock wire
 longer than 50 um.
 
+That repair puts buffers in series on a long leaf wire, and every register
+behind one is late by its delay. In run ``top_one_round``, 13 leaf nets had
+one, and the record input registers ``u_ingress/in_kind`` behind one came
+77 ps after the port registers' mean at SS (port skew 77.4 ps against
+41.7 ps). Before that repair, a leaf whose registers spread wider than
+50 um is therefore split in two, along its longer side at the median
+register, with a copy of its buffer beside each half, so that both halves
+arrive together; a half that is still wider is split again, four passes at
+most. At ``4_cts`` on estimated wires at SS, the worst of the 341 port
+registers then stood 46.4 ps from their mean with 3 over 41.7 ps, against
+73.6 ps and 8 before (a diagnostic session read both databases); the three
+are skid registers behind a clock gate that still takes its clock through
+three series buffers. No top has been routed with it yet.
+
 The builder hangs each clock gate's branch below a leaf of the register
 tree, so a gate's registers come one branch later than the free registers.
 After the tree, each gate whose registers are on average more than 10 ps
