@@ -89,7 +89,10 @@ Open:
 - Top port skew: 77.4 ps at SS (60.0 at TT, 50.3 at FF) against 41.7 ps,
   8 of 341 port registers. The worst, record input registers of
   `u_ingress`, take their clock through a buffer that `repair_clock_nets`
-  put in series on a long leaf wire in the top's clock tree stage.
+  put in series on a long leaf wire in the top's clock tree stage. The
+  clock tree stage now splits wide leaves first (commit `3e5500b`): at
+  `4_cts` on estimated wires the worst offset fell from 73.6 to 46.4 ps (3
+  registers over, behind one clock gate); not yet routed.
 - The top of run `top_one_round` was built on the views of run
   `slice_clock_wires` while the slice was rebuilt; a clean `make signoff`
   builds it on the views of run `slice_gate_enables`.
