@@ -75,3 +75,5 @@ top_one_round,top,4_cts,11.7,0.0,8.5,,,4914.7,35223
 top_one_round,top,5_1_global_route,37.7,0.0,2.9,0,,5587.0,39767
 top_one_round,top,5_route,,,,0,0,5587.0,39767
 top_one_round,top,6_final,11.8,0.0,3.2,,,5587.0,39767
+top_split_leaves,top,4_cts,3.3,0.0,8.5,,,4925.6,35308
+top_split_leaves,top,5_1_global_route,25.8,0.0,0.4,0,,5588.8,39860

@@ -85,7 +85,9 @@ Open:
   about 28 ohm/um after extraction (4.6 kohm on the worst net), which the
   repair at global routing did not foresee. The open fix is to keep those
   runs off M3 in the channels at global routing, so that they take M5 or
-  M7; see `runs/top_one_round.rst`.
+  M7; see `runs/top_one_round.rst`. With that and the split clock leaves,
+  run `top_split_leaves` (global routing only) reads 19 pins over 120 ps
+  on the estimates against 35, setup +25.8 ps and hold +0.4 ps; not routed.
 - Top port skew: 77.4 ps at SS (60.0 at TT, 50.3 at FF) against 41.7 ps,
   8 of 341 port registers. The worst, record input registers of
   `u_ingress`, take their clock through a buffer that `repair_clock_nets`
