@@ -74,7 +74,8 @@ Closed in this pass:
   is gone. The own flat timing check of both levels passes in all six
   sessions (+11.8 ps setup, +2.6 ps hold at FF in func), as do the top's
   targets, clock, latency (9 cycles) and four-state reset checks.
-- CI (`make ci`, empty HOME) passed on a clean clone of commit `a15a39b`.
+- CI (`make ci`, empty HOME) passed on clean clones of commits `a15a39b`
+  and `00e5886`.
 
 Open:
 - Top slew: 317 pins over 120 ps at SS (worst 265.8 ps), the inputs of
