@@ -320,7 +320,7 @@ most. At ``4_cts`` on estimated wires at SS, the worst of the 341 port
 registers then stood 46.4 ps from their mean with 3 over 41.7 ps, against
 73.6 ps and 8 before (a diagnostic session read both databases); the three
 are skid registers behind a clock gate that still takes its clock through
-three series buffers. No top has been routed with it yet.
+three series buffers.
 
 The builder hangs each clock gate's branch below a leaf of the register
 tree, so a gate's registers come one branch later than the free registers.
@@ -328,7 +328,27 @@ After the tree, each gate whose registers are on average more than 10 ps
 after the mean of all ``core_clk`` registers, at SS and FF together, takes
 its clock from one buffer further up, for as long as that brings them nearer
 the mean; a move that does not is undone. Moving lone late registers the
-same way was tried and left 108 ps of clock slew at TT, so only gates move. ``flow/fidx/clock_report.tcl`` gives the arrivals at each corner
+same way was tried and left 108 ps of clock slew at TT, so only gates move.
+
+Moving up the tree fails where a gate's clock comes through buffers that
+``repair_clock_nets`` put in series on a long wire from a far leaf: the
+wire from the buffer further up is as long again. A gate that is still more
+than 10 ps late after the balance is therefore tried on each of the six
+buffers of the register tree nearest to it (buffers below a clock gate are
+left out), and keeps the one that brings its registers nearest the mean, if
+any does; buffers that then drive nothing are removed. In a diagnostic
+session on the ``4_cts`` database of run ``top_split_leaves``, the skid
+gate of ``g_drain_skid[4]`` went from +65.2 and +55.9 ps (SS, FF) to
++6.6 and +0.6 ps on a tree buffer 13.6 um away. In run ``top_rehang_gates``
+it went from +51.5 to +8.2 ps, and the north broadcast gate of column 0
+stayed at +49.9 ps, since none of its six candidates brought it nearer; its
+registers drive the slices and are no port registers. The step accepts any
+nearer offset, also one of the other sign (the diagnostic session, where
+the slice trunk already stood, chose a trunk buffer that took that gate from
++50.5 to -50.3 ps); in the flow the trunk is built after it. A diagnostic
+session on that run's ``4_cts`` read the worst of the 341 port registers at
+38.3 ps from their mean on estimated wires, none over 41.7 ps.
+``flow/fidx/clock_report.tcl`` gives the arrivals at each corner
 (``reports/STAGE.clock_CORNER.rpt``).
 
 Constraints

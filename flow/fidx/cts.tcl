@@ -225,6 +225,104 @@ for {set step 0} {$step < $balance_steps} {incr step} {
     }
   }
 }
+
+# A gate that is still late takes its clock from whichever of the nearest
+# buffers of the register tree brings its registers nearest the mean. Moving
+# up the tree fails where the gate's clock came through buffers that
+# repair_clock_nets put in series on a long wire from a far leaf: in run
+# top_split_leaves the skid registers of g_drain_skid[4] stayed 46.4 ps after
+# the port registers' mean, three over 41.7 ps, behind three such buffers.
+# In a diagnostic session on that database, the gate's group went from +65.2
+# and +55.9 ps (SS, FF) to +6.6 and +0.6 ps on a tree buffer 13.6 um away.
+# Buffers that then drive nothing are removed, up to the tree's own.
+proc below_clock_gate {inst} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+  }
+  return 1
+}
+
+proc remove_dead_clock_buffers {net} {
+  set removed 0
+  while {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    set sinks [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr sinks
+      }
+    }
+    if {$sinks} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input
+  }
+  return $removed
+}
+
+proc tree_buffers {block} {
+  set buffers {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [below_clock_gate $inst]} continue
+    lappend buffers $inst
+  }
+  return $buffers
+}
+
+set offsets [group_offsets $groups]
+dict for {name offset} $offsets {
+  if {$offset <= $balance_tolerance} continue
+  set tree_buffers [tree_buffers $block]
+  set clock_pin [dict get $clock_pins $name]
+  lassign [[$clock_pin getInst] getLocation] gate_x gate_y
+  set nearest [lsort -integer -index 0 [lmap inst $tree_buffers {
+    lassign [$inst getLocation] x y
+    list [expr {abs($x - $gate_x) + abs($y - $gate_y)}] $inst
+  }]]
+  set previous [$clock_pin getNet]
+  set best [list $offset $previous]
+  foreach candidate [lrange $nearest 0 [expr {$gate_rehang_candidates - 1}]] {
+    set net [[[lindex $candidate 1] findITerm Y] getNet]
+    if {$net eq $previous} continue
+    $clock_pin disconnect
+    $clock_pin connect $net
+    set now [dict get [group_offsets [dict create $name [dict get $groups $name]]] $name]
+    if {abs($now) < abs([lindex $best 0])} {
+      set best [list $now $net]
+    }
+  }
+  $clock_pin disconnect
+  $clock_pin connect [lindex $best 1]
+  if {[lindex $best 1] ne $previous} {
+    set removed [remove_dead_clock_buffers $previous]
+    puts [format "clock gates: %s from %+.1f to %+.1f ps on %s, %d buffers removed" \
+      $name $offset [lindex $best 0] [[lindex $best 1] getName] $removed]
+  } else {
+    puts [format "clock gates: %s left at %+.1f ps" $name $offset]
+  }
+}
+detailed_placement
+
 set register_roots [lmap iterm [$clock_net getITerms] {expr {$iterm}}]
 
 # slice trunk

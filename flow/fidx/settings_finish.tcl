@@ -18,6 +18,8 @@ set balance_buffer BUFx4_ASAP7_75t_L
 set balance_corners {ff}
 set balance_steps 16
 set balance_tolerance 10.0
+# a gate still late after the balance tries the nearest of the tree's buffers
+set gate_rehang_candidates 6
 set repair_corners {ss ff}
 set report_corners {ss tt ff}
 set hold_margin 10.0
