@@ -140,6 +140,19 @@ the allowance goes to buffers only where a swap or a size can't serve:
 5. ``repair_timing -hold`` puts hold buffers at the endpoints' pins, on the
    short side of each path, 4 ps beyond the 10 ps uncertainty.
 
+At the slice, the output ports (the returns and ``bc_ready``) get more of
+both margins, because their nets are routed again after the repair: in run
+``revb_slice_gate_enables`` the extraction read the hold of ``dr_data[53]``
+8.7 ps worse than the estimate that the repair had judged, and four outputs
+came out at 90.8 to 94.5 ps. Their own transition limit is 75 ps while
+``repair_design`` runs, and their hold is repaired against a minimum output
+delay 10 ps lower than the SDC's. The lowered delay refers to the register
+that the SDC chose when it was read: a new choice on the extracted wires
+moved the slack by 14.1 ps instead of 10, and the session stopped on that
+check. The session checks that the lowered delay moves the worst output's
+hold slack by exactly 10 ps, and that the SDC's delay and the 90 ps limit
+are put back before anything is written.
+
 Every Rev A cell is then locked while ``detailed_placement`` legalizes the
 new cells, so only new cells move. Every signal net loses its wires, the incremental routing
 is closed, fill goes back and ``detailed_route`` routes the signal nets

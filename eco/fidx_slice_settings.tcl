@@ -12,5 +12,16 @@ set eco_hold_margin 4.0
 set eco_setup_margin 5.0
 set eco_limit_percent 3.0
 
+# output ports
+# The returns and bc_ready, with the Rev A SDC's minimum output delay, whose
+# hold is repaired eco_output_hold_margin beyond eco_hold_margin.
+set eco_return_ports {bc_ready dr_valid dr_data[*] dr_kind[*] dr_bank[*] dr_addr[*] st_* scan_out[*]}
+set eco_return_min_delay -70.0
+set eco_output_hold_margin 10.0
+# Their transition is repaired against a limit of eco_output_slew_limit, and
+# the Rev B SDC's eco_slew_limit is put back on them after.
+set eco_output_slew_limit 75.0
+set eco_slew_limit 90.0
+
 # routing: every signal net is routed again, with the full routing's limit
 set eco_route_iterations 64

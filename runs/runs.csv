@@ -77,3 +77,4 @@ top_one_round,top,5_route,,,,0,0,5587.0,39767
 top_one_round,top,6_final,11.8,0.0,3.2,,,5587.0,39767
 top_split_leaves,top,4_cts,3.3,0.0,8.5,,,4925.6,35308
 top_split_leaves,top,5_1_global_route,25.8,0.0,0.4,0,,5588.8,39860
+revb_slice_output_margin,slice_revb,6_final,5.0,0.0,3.2,,0,4265.8,31835
