@@ -79,9 +79,9 @@ run that covers it. Run names are those of the top-level testbench
        5 ps of hold and 737 data pins over 90 ps on 177 nets, plus 1 clock
        pin, against 899 instances (3% of 29,977); the top has 2 endpoints
        and 567 data pins on 526 nets, plus 2 clock pins, against 1,142 (3%
-       of 38,095). Rev B slice ECO (run ``revb_slice_gate_enables``): 655
-       added, 0 moved, 213 resized, 2.19%; no Rev B top run on these
-       databases
+       of 38,095). Rev B slice ECO (run ``revb_slice_output_margin``): 717
+       added, 0 moved, 218 resized, 2.39%, hold +3.2 ps at FF; no Rev B
+       top run on these databases
    * - 7
      - ``QUEUE_DEPTH`` moved the slice by about 2% while dense XOR trees took
        40% of its cells, so the sizing parameter could not set the size.

@@ -354,36 +354,43 @@ pins.
 Rev B slice on the signed-off Rev A slice
 -----------------------------------------
 
-Run ``revb_slice_gate_enables`` made the slice's ECO (six threads) on the
+Run ``revb_slice_output_margin`` made the slice's ECO (six threads) on the
 Rev A slice of run ``slice_gate_enables``, which passes sign-off, with the
-nets that the repair changes estimated from placement. It added 655 cells,
-moved none and resized 213, of 29,977 Rev A instances: 2.19% against 3%.
-Every signal net was routed again with no marker left. The flow read
-setup +5.2 ps at SS, hold -0.8 ps at FF and 11 pins over 90 ps after the
-second session's swaps (``reports/eco.exposure``).
+output ports' own margins above. It added 717 cells, moved none and
+resized 218, of 29,977 Rev A instances: 2.39% against 3%. Every signal net
+was routed again with no marker left. The flow read setup +5.0 ps at SS,
+hold +3.2 ps at FF and 12 pins over 90 ps after the second session's swaps
+(``reports/eco.exposure``).
 
 ``signoff run signoff/fidx_slice_revb.toml --record -j 6`` ended
 ``SIGNOFF FAIL`` with 27 checks passed, frozen (5 of 5) and goals
-(``eco_added_moved_pct`` 2.19) among them, and two failed:
+(``eco_added_moved_pct`` 2.39) among them:
 
-- slack: output hold -4.6 ps at FF on ``dr_data[53]``, one of 86 output
-  endpoints. The first session had estimated it at +4.1 ps after its hold
-  repair, from a placement estimate of the output net that was slower than
-  the extraction, and put no buffer on it.
-- electrical: 11 pins over 90 ps at SS, among them the SRAM clock pin
+- slack: setup +5.0 ps at SS and hold +3.2 ps at FF in func and shift.
+  The output hold miss of run ``revb_slice_gate_enables`` (-4.6 ps at FF on
+  ``dr_data[53]``, which that run's repair had estimated at +4.1 ps) is
+  gone; the check failed only on its pending row, now removed.
+- electrical: 12 pins over 90 ps at SS, among them the SRAM clock pin
   ``g_copy[1].u_table/u_macro/clk`` at 108.0 ps on the frozen tree, and
-  ten data pins up to 105.4 ps whose drivers are SLVT already.
+  data pins up to 106.5 ps; four are output ports at 90.8 to 94.5 ps,
+  whose Rev A drivers the repair left as they were.
 
-The run record is ``runs/revb_slice_gate_enables.rst``.
+The run records are ``runs/revb_slice_gate_enables.rst`` and
+``runs/revb_slice_output_margin.rst``.
 
 Open items
 ----------
 
-- The four data pins over 90 ps at the slice come from nets that the first
-  session estimated without wires. A second repair round with routing, or
-  a larger share of the 3% for the SRAM input nets, is the next step.
-- The slice's SRAM clock pin needs its buffer nearer the macro, or a wider
-  wire, in the Rev A clock tree, since Rev B keeps the tree.
+- The data pins over 90 ps at the slice: the output ports kept their
+  Rev A drivers under a 75 ps limit on the ports, and the internal pins
+  need a second repair round on the extracted wires, within the 0.61% of
+  the allowance that is left.
+- The slice's SRAM clock pin needs its buffer nearer the macro in the
+  Rev A clock tree, since Rev B keeps the tree. The clock tree stage places
+  each SRAM's clock buffer at the leaf that fed the pin, 44 um below the
+  pin; the net of ``g_copy[1]`` runs on M3 and M2 there (108.1 ps), that of
+  ``g_copy[0]`` on M5 and M6 (63.6 ps), read in a diagnostic session on the
+  Rev A slice's ``6_final``.
 - The top's transition limit can't be met within 3% on a floorplan where
   the broadcast crosses a south slice in one hop. Rev A's own repair would
   have to hold the top's data nets to 90 ps, for example by repeaters in
