@@ -617,6 +617,11 @@ and repair at both, each with the slice's view of that corner
      - ``eco_timing.tcl``
      - extraction, setup repair by threshold voltage swaps with no wire
        changed
+   * - ``5_3_hold``
+     - ``eco_hold.tcl``
+     - hold repair on the extraction, new buffers legalised with every other
+       cell locked, the nets of the new cells routed again; fails on any
+       marker
    * - ``6_final``
      - ``final.tcl``
      - final database, DEF, netlist without fill and taps, SPEF
@@ -674,8 +679,15 @@ net). Before routing, 95% of M3's capacity is therefore taken in those
 channels (``channel_m3_adjustment``), so that long runs there take M5 and
 M7. On that run's ``4_cts`` database, the guides of the 1,387 nets that span
 more than 80 um north to south then held 7,387 um of M3 and 29,486 um of M5,
-against 27,529 and 11,711 um without it, with no overflow; no top has been
-routed in detail with it yet.
+against 27,529 and 11,711 um without it, with no overflow. Routed in run
+``top_rehang_gates``, the 201 nets over the limit at sign-off held 1,993 um
+of M3 and 16,638 um of M5 (a diagnostic session on its ``6_final``): the
+crossings moved from M3 to M5 in the same channels, and 202 pins at SS
+stayed over 120 ps (317 before), at up to 242.4 ps. The nets run about
+112 um north in channels that have no rows, so no repeater can stand
+between their ends; the open fix is to keep M4 and M5 out of those
+channels as well, so that the crossings take M7 over the slices, or to give
+the channels rows.
 
 The repair of slews and setup reads every layer's resistance and capacitance
 1.3 times the platform's values, and the hold repair the platform's own, since
@@ -710,10 +722,27 @@ not come from the swap of the slices. On the routed top of
 run ``top_route_view``, the swaps alone took setup from -58.8 ps to -4.0 ps
 with 82 cells, on the stage's own extraction.
 
+Hold is then repaired once more on the same extraction (``5_3_hold``,
+``flow/fidx/eco_hold.tcl``), since the extraction reads it worse than the
+global routes did: in run ``top_rehang_gates``, +1.5 ps at FF at
+``5_1_global_route`` and -6.3 ps at ``5_2_eco``, on 46 endpoints, the record inputs ``u_ingress/in_data``, whose
+registers sit behind a late leaf of the register tree, and sign-off -1.3 ps
+on one scan input. The stage freezes the clock tree, removes the fill,
+opens the global router's incremental mode, repairs hold 6 ps beyond the
+SDC's 5 ps uncertainty with the new nets estimated from placement, and
+legalises the new buffers with every other cell locked. Only the nets of the
+new cells lose their wires; the incremental global routing draws their
+guides, and the detailed router routes them with up to 64 iterations, then
+routes the nets at any marker again. In that run 163 hold buffers went on
+161 endpoints, their 326 nets routed with 427 markers after the first
+iteration and none after the fourth (29 minutes), and the stage read hold
++5.6 ps at FF and setup +30.6 ps at SS on its own extraction. It uses the
+procedures of the Rev B ECO (``eco/common.tcl``).
+
 Final stages
 ------------
 
-``6_final`` writes the database of ``5_2_eco``, the DEF, the netlist without
+``6_final`` writes the database of ``5_3_hold``, the DEF, the netlist without
 fill and tap cells (``6_final.v``) and one SPEF, since ASAP7 has a single set
 of extraction rules, which serves every corner. ``gds.tcl`` streams the DEF
 with KLayout and the platform's technology file, whose LEF paths count from

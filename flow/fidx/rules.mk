@@ -149,7 +149,7 @@ TOP_CORNERS := ss tt ff
 TOP_CLOCK_REPORT = $(SHELL) -c 'for corner in $(TOP_CORNERS); do \
   CLOCK_DB=$(TOP_BUILD)/$(1).odb CLOCK_CORNER=$$corner $(2) $(TOP_OPENROAD) flow/fidx/clock_report.tcl || exit 1; done'
 
-.PHONY: top-cts top-global-route top-route top-eco-timing top-final top-gds top-flat-timing top-signoff
+.PHONY: top-cts top-global-route top-route top-eco-timing top-eco-hold top-final top-gds top-flat-timing top-signoff
 
 top-cts: top-place
 	$(TOP_STAGE) --name 4_cts \
@@ -181,9 +181,15 @@ top-eco-timing: top-route
 	       APPLY_FROM=$(TOP_BUILD)/5_route.odb APPLY_SWAPS=$(TOP_BUILD)/reports/5_2_eco.swaps \
 	       APPLY_TO=$(TOP_BUILD)/5_2_eco.odb $(TOP_OPENROAD) flow/common/apply_swaps.tcl'
 
-top-final: top-eco-timing
+top-eco-hold: top-eco-timing
+	$(TOP_STAGE) --name 5_3_hold \
+	  --inputs flow/fidx/eco_hold.tcl eco/common.tcl $(TOP_FINISH) $(TOP_BUILD)/5_2_eco.odb $(TOP_BUILD)/5_route.spef \
+	  --outputs $(TOP_BUILD)/5_3_hold.odb $(TOP_BUILD)/5_3_hold.spef \
+	  -- $(TOP_OPENROAD) flow/fidx/eco_hold.tcl
+
+top-final: top-eco-hold
 	$(TOP_STAGE) --name 6_final \
-	  --inputs flow/fidx/final.tcl $(TOP_FINISH) $(TOP_BUILD)/5_2_eco.odb \
+	  --inputs flow/fidx/final.tcl $(TOP_FINISH) $(TOP_BUILD)/5_3_hold.odb \
 	  --outputs $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef \
 	  -- $(TOP_OPENROAD) flow/fidx/final.tcl
 	$(TOP_STAGE) --name 6_final_clock \
