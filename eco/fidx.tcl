@@ -58,7 +58,33 @@ repair_timing -hold -hold_margin $eco_hold_margin
 report_exposure repaired $exposure
 
 place_new_cells $block $before
-clear_signal_wires $block
+
+# The nets of new, resized or moved cells lose their wires; every other net
+# keeps its wires. Routing every signal net again from guides that the
+# global router draws without the slices' routing view sent the buses round
+# the slices, and a routed repair of that kind left the detailed router with
+# 372,185 markers (run top_routed_eco); the Rev A top's own hold stage
+# (flow/fidx/eco_hold.tcl) routed the 326 nets of its 163 new cells this way
+# with no marker left (run top_rehang_gates). A threshold voltage twin keeps
+# the footprint and the pins, so a swap alone leaves the nets' wires.
+set names {}
+dict for {name state} [instance_state $block] {
+  if {[dict exists $before $name]} {
+    set was [dict get $before $name]
+    set same_place [expr {[lrange $was 1 end] eq [lrange $state 1 end]}]
+    set twin [expr {[regsub {_ASAP7_75t_(L|R|SL)$} [lindex $was 0] {}] eq [regsub {_ASAP7_75t_(L|R|SL)$} [lindex $state 0] {}]}]
+    if {$same_place && $twin} continue
+  }
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend names [$net getName]
+    }
+  }
+}
+set names [lsort -unique $names]
+puts "eco: [llength $names] nets of new, resized or moved cells to route again"
+clear_net_wires $block $names
 # The slices' abstract blocks M1 to M6 and leaves M7 over them short, so
 # the incremental routes may overflow there. The detailed router finds room.
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/6_1_eco.congestion.rpt
