@@ -75,11 +75,12 @@ run that covers it. Run names are those of the top-level testbench
      - Rev A hold-slack histogram at FF from flat timing (run
        ``top_flat_annotated``). Rev B exposure on the Rev A databases
        (``make revb-exposure``) on the slice of run ``slice_gate_enables``
-       and the top of run ``top_one_round``: the slice has 5 endpoints under
-       5 ps of hold and 737 data pins over 90 ps on 177 nets, plus 1 clock
-       pin, against 899 instances (3% of 29,977); the top has 2 endpoints
-       and 567 data pins on 526 nets, plus 2 clock pins, against 1,142 (3%
-       of 38,095). Rev B slice ECO (run ``revb_slice_output_margin``): 717
+       and the top of run ``top_rehang_gates``: the slice has 5 endpoints
+       under 5 ps of hold and 737 data pins over 90 ps on 177 nets, plus 1
+       clock pin, against 899 instances (3% of 29,977); the top has no
+       endpoint under 5 ps and 520 data pins on 471 nets, no clock pin,
+       against 1,119 (3% of 37,324); on run ``top_one_round`` it had 2
+       endpoints, 567 data pins on 526 nets and 2 clock pins. Rev B slice ECO (run ``revb_slice_output_margin``): 717
        added, 0 moved, 218 resized, 2.39%, hold +3.2 ps at FF; no Rev B
        top run on these databases
    * - 7

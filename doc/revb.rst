@@ -154,10 +154,15 @@ hold slack by exactly 10 ps, and that the SDC's delay and the 90 ps limit
 are put back before anything is written.
 
 Every Rev A cell is then locked while ``detailed_placement`` legalizes the
-new cells, so only new cells move. Every signal net loses its wires, the incremental routing
-is closed, fill goes back and ``detailed_route`` routes the signal nets
-again in at most 64 iterations, the full routing's limit; the frozen tree
-keeps its wires. Routing only the nets of changed cells left the Rev A
+new cells, so only new cells move. At the slice every signal net loses its
+wires; at the top only the nets of new, resized or moved cells do, since the
+global router draws the top's guides without the slices' routing view and
+a routed repair that routed every net again met 372,185 markers (run
+``top_routed_eco``), while the Rev A top's hold stage, routing only its new
+cells' nets, ended clean (run ``top_rehang_gates``). The incremental routing
+is then closed, fill goes back and ``detailed_route`` routes those nets in
+at most 64 iterations, the full routing's limit; the frozen tree keeps its
+wires. Routing only the nets of changed cells left the Rev A
 slice's ECO stalled at 169 markers beside those cells (run
 ``slice_returns``), where the full routing of the same placement ends clean. Where
 the router stops on a pin without access point (DRT-1231) beside a changed

@@ -78,3 +78,9 @@ top_one_round,top,6_final,11.8,0.0,3.2,,,5587.0,39767
 top_split_leaves,top,4_cts,3.3,0.0,8.5,,,4925.6,35308
 top_split_leaves,top,5_1_global_route,25.8,0.0,0.4,0,,5588.8,39860
 revb_slice_output_margin,slice_revb,6_final,5.0,0.0,3.2,,0,4265.8,31835
+top_rehang_gates,top,4_cts,7.2,0.0,8.0,,,4873.7,34506
+top_rehang_gates,top,5_1_global_route,43.4,0.0,1.5,0,,5518.5,38833
+top_rehang_gates,top,5_route,,,,0,0,5518.5,38833
+top_rehang_gates,top,5_2_eco,30.9,0.0,-6.3,,,5518.5,38833
+top_rehang_gates,top,5_3_hold,30.6,0.0,5.6,,0,5530.4,38996
+top_rehang_gates,top,6_final,30.6,0.0,5.6,,,5530.4,38996
