@@ -676,7 +676,7 @@ vertical channels between the slice columns and at the die's edges, from
 the strip north to the row channel (23,101 um of M3 against 5,293 um of M7
 on those nets, about 28 ohm/um after extraction and up to 4.6 kohm on one
 net). Before routing, 95% of M3's capacity is therefore taken in those
-channels (``channel_m3_adjustment``), so that long runs there take M5 and
+channels (``channel_adjustment``), so that long runs there take M5 and
 M7. On that run's ``4_cts`` database, the guides of the 1,387 nets that span
 more than 80 um north to south then held 7,387 um of M3 and 29,486 um of M5,
 against 27,529 and 11,711 um without it, with no overflow. Routed in run
@@ -685,9 +685,14 @@ of M3 and 16,638 um of M5 (a diagnostic session on its ``6_final``): the
 crossings moved from M3 to M5 in the same channels, and 202 pins at SS
 stayed over 120 ps (317 before), at up to 242.4 ps. The nets run about
 112 um north in channels that have no rows, so no repeater can stand
-between their ends; the open fix is to keep M4 and M5 out of those
-channels as well, so that the crossings take M7 over the slices, or to give
-the channels rows.
+between their ends. M5, the other vertical layer below M7, is therefore
+kept out of those channels as well (``channel_layers``), so that the
+crossings take M7 over the slices. On that run's ``4_cts``, global routing
+alone (diagnostic sessions, four threads) gave the 1,387 nets that span more
+than 80 um north to south 6,947 um of M3, 29,019 um of M5 and 119,834 um of
+M7 with M3 kept out, and 7,175, 6,634 and 141,973 um with M3 and M5 kept
+out, with no overflow either way and setup before repair at -8.7 and
+-2.6 ps. No top has been routed in detail with it yet.
 
 The repair of slews and setup reads every layer's resistance and capacitance
 1.3 times the platform's values, and the hold repair the platform's own, since

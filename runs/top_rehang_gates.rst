@@ -125,9 +125,11 @@ Causes left
   325 to 345 and 473 to 481 um. With M3 kept out, they took M5 in the same
   channels: 16,638 um of M5, 1,993 um of M3 and 3,972 um of M7 in all. The
   channels have no rows (the layout picture shows no cell in them), so no
-  repeater can stand between the ends. The open fix is to keep M4 and M5
-  out of those channels too, so that the crossings take M7 over the
-  slices, or to give the channels rows.
+  repeater can stand between the ends. Global routing alone on this run's
+  ``4_cts`` (diagnostic sessions) with M5 kept out of the channels as well
+  gave the long nets 6,634 um of M5 and 141,973 um of M7, against 29,019
+  and 119,834 um with M3 alone kept out, with no overflow; the global route
+  stage now does so (``channel_layers``), not yet routed in detail.
 - Port skew: the late registers (``u_ingress/in_data[251]`` and
   ``[31x]`` to ``[32x]``) hang on ``clkbuf_leaf_33`` and ``clkbuf_split_22``,
   fed through ``max_length29836`` and ``max_length29835``, two buffers that

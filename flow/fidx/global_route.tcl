@@ -26,7 +26,16 @@ set blockages [route_view_begin]
 # span more than 80 um north to south held 27,529 um of M3 and 11,711 um of
 # M5 without the adjustment, 11,588 and 25,979 um with 80% of M3 taken, and
 # 7,387 and 29,486 um with 95% taken, each with no overflow (diagnostic
-# sessions of global routing alone). Not yet routed in detail.
+# sessions of global routing alone). Routed in run top_rehang_gates, the
+# crossings then ran on M5 in the same channels, and 202 pins stayed over
+# 120 ps at SS (317 before), up to 242.4 ps: the channels have no rows, so
+# no repeater stands between the strip and the row channel, about 112 um.
+# M5 is therefore kept out of them too, so that the crossings take M7 over
+# the slices. On that run's 4_cts, global routing alone gave the long nets
+# 6,947 um of M3, 29,019 um of M5 and 119,834 um of M7 with M3 kept out,
+# and 7,175, 6,634 and 141,973 um with M3 and M5 kept out, each with no
+# overflow, and setup before repair -8.7 and -2.6 ps. Not yet routed in
+# detail.
 set dbu [$block getDbUnitsPerMicron]
 set columns {}
 set channel_bottom {}
@@ -50,8 +59,10 @@ set top [expr {[tcl::mathfunc::max {*}$channel_top] / double($dbu)}]
 foreach {left right} $edges {
   if {$right <= $left} continue
   set channel [list [expr {$left / double($dbu)}] $bottom [expr {$right / double($dbu)}] $top]
-  set_global_routing_region_adjustment $channel -layer M3 -adjustment $channel_m3_adjustment
-  puts "global route: M3 at [expr {int(100 * (1 - $channel_m3_adjustment))}]% in the channel $channel"
+  foreach layer $channel_layers {
+    set_global_routing_region_adjustment $channel -layer $layer -adjustment $channel_adjustment
+  }
+  puts "global route: $channel_layers at [expr {int(round(100 * (1 - $channel_adjustment)))}]% in the channel $channel"
 }
 
 # global route

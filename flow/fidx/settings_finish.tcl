@@ -28,8 +28,10 @@ set hold_buffer_percent 40
 # routing
 set clock_min_routing_layer M4
 set layer_adjustment 0.25
-# share of M3 taken in the vertical channels (global_route.tcl)
-set channel_m3_adjustment 0.95
+# share of the vertical layers M3 and M5 taken in the vertical channels
+# (global_route.tcl)
+set channel_layers {M3 M5}
+set channel_adjustment 0.95
 set congestion_iterations 30
 set route_end_iteration 64
 set reroute_iterations 12

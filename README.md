@@ -78,9 +78,10 @@ Open:
 - Top slew: 202 pins over 120 ps at SS (worst 242.4 ps). The nets run
   about 112 um north from the strip to the row channel in the vertical
   channels, now on M5; the channels have no rows, so no repeater can stand
-  between the ends. The fix is to keep M4 and M5 out of those channels as
-  well, so that the crossings take M7 over the slices, or to give the
-  channels rows; see `runs/top_rehang_gates.rst`.
+  between the ends. M5 is now kept out of those channels as well, so that
+  the crossings take M7 over the slices: at global routing alone the long
+  nets' M5 fell from 29,019 to 6,634 um with no overflow; not yet routed.
+  See `runs/top_rehang_gates.rst`.
 - Top port skew: 52.1 ps at SS and 43.8 ps at TT against 41.7 ps. The late
   record input registers hang behind two buffers that `repair_clock_nets`
   put in series on a branch net of the register tree; the leaves no longer
