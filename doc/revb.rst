@@ -396,6 +396,14 @@ Open items
   pin; the net of ``g_copy[1]`` runs on M3 and M2 there (108.1 ps), that of
   ``g_copy[0]`` on M5 and M6 (63.6 ps), read in a diagnostic session on the
   Rev A slice's ``6_final``.
+- The top's ECO (run ``revb_top_local_routes``, on the top of run
+  ``top_rehang_gates``) swapped 468 drivers to SLVT and put 771 buffers on
+  700 nets for slew and 94 for hold, which cleared every pin over 90 ps on
+  its estimates, and routed only the 1,681 nets of changed cells again. The
+  detailed router stopped three times with DRT-1231 on pins of unchanged
+  cells beside new ones, and the fourth attempt stalled at 2,042 markers;
+  the run was stopped. The nets of cells that abut new ones are the next
+  to clear.
 - The top's transition limit can't be met within 3% on a floorplan where
   the broadcast crosses a south slice in one hop. Rev A's own repair would
   have to hold the top's data nets to 90 ps, for example by repeaters in

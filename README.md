@@ -39,7 +39,7 @@ commit `93797a6` (one header comment of `flow/fidx/eco_hold.tcl` corrected after
 | Hold buffers | under 8% of cell area per level | slice 6.20%, top 5.29% | own `targets` checks (`slice_gate_enables`, `top_rehang_gates`) |
 | Static IR drop | 3% per rail, 1% slice and 2% top | slice 0.62%; top 1.98% with each slice loaded with its own 96.58 mW (606.14 mW in all) | sign-off runs `slice_gate_enables`, `top_rehang_gates` |
 | Cells | slice about 22,000, top about 18,000 | slice 23,321 synthesized, 31,118 final; top 17,224 synthesized, 38,996 final | sign-off runs, `slice_gate_enables` and `top_rehang_gates` metrics |
-| Rev B: added and moved instances | at most 3% per level | slice 2.39% (717 added, 0 moved, 218 resized of 29,977); top not yet measured | goals of the Rev B sign-off runs, `revb_slice_output_margin` |
+| Rev B: added and moved instances | at most 3% per level | slice 2.39% (717 added, 0 moved, 218 resized of 29,977); top not measured: the first session put 865 buffers (771 for slew, 94 for hold) on the top of run `top_rehang_gates`, and its routing did not converge (run `revb_top_local_routes`) | goals of the Rev B sign-off runs, `revb_slice_output_margin` |
 | Rev B: hold with 10 ps, transition 90 ps | slack at least 0, none over | slice setup +5.0 ps, hold +3.2 ps at FF; 12 pins over 90 ps at SS, the SRAM clock pin at 108.0 ps on the frozen tree | sign-off run `revb_slice_output_margin` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `make ci` |
 | Mutants | 26 of 30, 14 of 20 in control | slice passes with one survivor in the control draw (number 90, proved equivalent by the own `drain_proof` check); top passes (survivors 2, 16, 17) | `slice_gate_enables`, `top_rehang_gates` |
@@ -95,8 +95,12 @@ Open:
   clock tree stage and a top on the new views. Four output ports (90.8 to
   94.5 ps) kept their Rev A drivers.
 - Rev B top: no Rev B top has finished. Its ECO now routes only the nets of
-  new, resized or moved cells, as the Rev A hold stage does; no views of
-  record, no release.
+  new, resized or moved cells, as the Rev A hold stage does. On the top of
+  run `top_rehang_gates` (run `revb_top_local_routes`) its repair cleared
+  every pin over 90 ps on its estimates with 865 buffers, but the detailed
+  router stopped three times on pins of unchanged cells without access
+  points (DRT-1231) and then stalled at 2,042 markers; the run was stopped.
+  No views of record, no release.
 - Mutant 90 of the slice's control draw still survives (`u_drain.clearing`
   stuck at 0 in `idle`), and sign-off lists it. It is equivalent: the own check `drain_proof`
   (`make check-drain-proof`, also in `make ci`) proves by k-induction, with
