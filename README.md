@@ -72,8 +72,8 @@ Closed in this pass:
 - Rev B slice: the output hold miss (-4.6 ps at FF) is closed; the output
   ports are repaired 10 ps beyond the hold margin (run
   `revb_slice_output_margin`, hold +3.2 ps at FF, 2.39% of the allowance).
-- CI (`make ci`, empty HOME) passed on clean clones of commits `2fe816c`
-  and `9ea1b63`.
+- CI (`make ci`, empty HOME) passed on clean clones of commits `2fe816c`,
+  `9ea1b63` and `00c3991`.
 
 Open:
 - Top slew: 202 pins over 120 ps at SS (worst 242.4 ps). The nets run
