@@ -128,7 +128,16 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   if {!$split} break
 }
 detailed_placement
-repair_clock_nets -max_wire_length $clock_max_wire
+# repair_clock_nets buffers a clock wire longer than its limit in series, and
+# every register behind such a buffer is late by its delay. At 50 um, in run
+# top_rehang_gates, it put max_length29835 and max_length29836 in series on a
+# branch net of the register tree, and the port registers behind them,
+# u_ingress/in_data[251] and [31x..32x], came up to 52.1 ps after the port
+# registers' mean at SS (limit 41.7 ps). A clock tree stage on that run's
+# 3_place with 80 um read the worst port register 31.6 ps from the mean, none
+# over, and the register clock slew at 52.1 ps at TT (limit 60 ps), both on
+# estimated wires; the leaf splits above keep their 50 um.
+repair_clock_nets -max_wire_length $clock_repair_wire
 
 # clock gates
 # The builder hangs each gate's branch below a leaf of the register tree, so

@@ -5,6 +5,9 @@ set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_cluster_size 12
 set clock_cluster_diameter 25
 set clock_max_wire 50
+# wire limit of repair_clock_nets after the leaf splits (cts.tcl): series
+# buffers on branch nets at 50 um made the late port registers (cts.tcl)
+set clock_repair_wire 80
 set slice_root_buffer BUFx24_ASAP7_75t_L
 set slice_column_buffer BUFx24_ASAP7_75t_L
 set slice_bend_buffer BUFx12_ASAP7_75t_L
