@@ -16,7 +16,8 @@ REVB_SLICE_VIEWS := $(REVB_SLICE)/views/fidx_slice.lef $(foreach corner,$(REVB_C
 eco: slice-revb-views top-revb-gds
 
 # slice
-# The first session repairs and routes. The second lists threshold voltage
+# The first session repairs and routes, the second repairs again on the
+# extraction and routes only what it changed. The third lists threshold voltage
 # swaps on the extracted wires, which apply_swaps.tcl makes in a session
 # without resizer or router, and the last writes the final views.
 slice-revb:
@@ -29,12 +30,17 @@ slice-revb:
 	    $(REVB_SLICE)/reva.odb $(REVB_SLICE)/reva.spef \
 	  --outputs $(REVB_SLICE)/6_1_eco.odb $(REVB_SLICE)/6_1_eco.spef $(REVB_SLICE)/reports/reva.instances \
 	  -- $(OPENROAD) eco/fidx_slice.tcl
+	$(REVB_SLICE_STAGE) --name 6_1_local \
+	  --inputs eco/fidx_slice_local.tcl eco/local.tcl eco/fidx_slice_revb.sdc constraints/fidx_slice.sdc \
+	    $(REVB_SLICE_SETTINGS) $(REVB_COMMON) $(REVB_SLICE)/6_1_eco.odb $(REVB_SLICE)/6_1_eco.spef \
+	  --outputs $(REVB_SLICE)/6_1_local.odb $(REVB_SLICE)/6_1_local.spef \
+	  -- $(OPENROAD) eco/fidx_slice_local.tcl
 	$(REVB_SLICE_STAGE) --name 6_2_swaps \
 	  --inputs eco/fidx_slice_swaps.tcl flow/common/apply_swaps.tcl eco/fidx_slice_revb.sdc constraints/fidx_slice.sdc \
-	    $(REVB_SLICE_SETTINGS) $(REVB_COMMON) $(REVB_SLICE)/6_1_eco.odb $(REVB_SLICE)/6_1_eco.spef \
+	    $(REVB_SLICE_SETTINGS) $(REVB_COMMON) $(REVB_SLICE)/6_1_local.odb $(REVB_SLICE)/6_1_local.spef \
 	  --outputs $(REVB_SLICE)/6_2_swaps.odb $(REVB_SLICE)/reports/6_2_swaps.txt \
 	  -- $(SHELL) -c '$(OPENROAD) eco/fidx_slice_swaps.tcl && \
-	       APPLY_FROM=$(REVB_SLICE)/6_1_eco.odb APPLY_SWAPS=$(REVB_SLICE)/reports/6_2_swaps.txt \
+	       APPLY_FROM=$(REVB_SLICE)/6_1_local.odb APPLY_SWAPS=$(REVB_SLICE)/reports/6_2_swaps.txt \
 	       APPLY_TO=$(REVB_SLICE)/6_2_swaps.odb $(OPENROAD) flow/common/apply_swaps.tcl'
 	$(REVB_SLICE_STAGE) --name 6_final \
 	  --inputs eco/fidx_slice_final.tcl eco/fidx_slice_revb.sdc constraints/fidx_slice.sdc $(REVB_SLICE_SETTINGS) \
@@ -65,7 +71,7 @@ top-revb: slice-revb-views
 	  --outputs $(REVB_TOP)/reva.odb $(REVB_TOP)/reva.spef \
 	  -- $(SHELL) -c 'cp build/top/6_final.odb $(REVB_TOP)/reva.odb && cp build/top/6_final.spef $(REVB_TOP)/reva.spef'
 	$(REVB_TOP_STAGE) --name 6_1_eco \
-	  --inputs eco/fidx.tcl eco/fidx_revb.sdc constraints/fidx.sdc $(REVB_TOP_SETTINGS) $(REVB_COMMON) \
+	  --inputs eco/fidx.tcl eco/local.tcl eco/fidx_revb.sdc constraints/fidx.sdc $(REVB_TOP_SETTINGS) $(REVB_COMMON) \
 	    $(REVB_SLICE_VIEWS) $(REVB_TOP)/reva.odb $(REVB_TOP)/reva.spef \
 	  --outputs $(REVB_TOP)/6_1_eco.odb $(REVB_TOP)/6_1_eco.spef $(REVB_TOP)/reports/reva.instances \
 	  -- $(TOP_OPENROAD) eco/fidx.tcl
