@@ -30,39 +30,45 @@ set blockages [route_view_begin]
 # crossings then ran on M5 in the same channels, and 202 pins stayed over
 # 120 ps at SS (317 before), up to 242.4 ps: the channels have no rows, so
 # no repeater stands between the strip and the row channel, about 112 um.
-# M5 is therefore kept out of them too, so that the crossings take M7 over
-# the slices. On that run's 4_cts, global routing alone gave the long nets
-# 6,947 um of M3, 29,019 um of M5 and 119,834 um of M7 with M3 kept out,
-# and 7,175, 6,634 and 141,973 um with M3 and M5 kept out, each with no
-# overflow, and setup before repair -8.7 and -2.6 ps. Not yet routed in
-# detail.
+# M5 was then kept out of them too, with 95% of both layers taken by a
+# region adjustment (global routing alone on that run's 4_cts: 7,175 um of
+# M3, 6,634 um of M5 and 141,973 um of M7 on the long nets, no overflow),
+# and the next run's global routing still put the nets of the repair's
+# long-wire buffers on M3 there: 27 pins over 120 ps on its estimates, up
+# to 159.2 ps at wire28290/A, whose guide ran 110 um up M3 in the channel
+# at the die's west edge (a diagnostic session on its 5_1_global_route).
+# The channels have no rows, so no cell pin needs those layers there, and
+# a routing blockage on each of them over each channel, beside each slice
+# row, keeps them out entirely while the nets are routed globally. The
+# blockages go with the slices' routing view, before detailed routing,
+# which follows the guides.
 set dbu [$block getDbUnitsPerMicron]
 set columns {}
-set channel_bottom {}
-set channel_top {}
+set slice_rows {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "${slice_master}_route" && [[$inst getMaster] getName] ne $slice_master} continue
   set box [$inst getBBox]
   lappend columns [list [$box xMin] [$box xMax]]
-  lappend channel_bottom [$box yMin]
-  lappend channel_top [$box yMax]
+  lappend slice_rows [list [$box yMin] [$box yMax]]
 }
 set columns [lsort -unique -integer -index 0 $columns]
+set slice_rows [lsort -unique -integer -index 0 $slice_rows]
 set core [$block getCoreArea]
 set edges [list [$core xMin]]
 foreach column $columns {
   lappend edges {*}$column
 }
 lappend edges [$core xMax]
-set bottom [expr {[tcl::mathfunc::min {*}$channel_bottom] / double($dbu)}]
-set top [expr {[tcl::mathfunc::max {*}$channel_top] / double($dbu)}]
 foreach {left right} $edges {
   if {$right <= $left} continue
-  set channel [list [expr {$left / double($dbu)}] $bottom [expr {$right / double($dbu)}] $top]
-  foreach layer $channel_layers {
-    set_global_routing_region_adjustment $channel -layer $layer -adjustment $channel_adjustment
+  foreach row $slice_rows {
+    lassign $row bottom top
+    foreach name $channel_layers {
+      lappend blockages [odb::dbObstruction_create $block [[$db getTech] findLayer $name] $left $bottom $right $top]
+    }
+    puts [format "global route: %s blocked in the channel %.3f %.3f %.3f %.3f" $channel_layers \
+      [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}] [expr {$right / double($dbu)}] [expr {$top / double($dbu)}]]
   }
-  puts "global route: $channel_layers at [expr {int(round(100 * (1 - $channel_adjustment)))}]% in the channel $channel"
 }
 
 # global route

@@ -31,10 +31,9 @@ set hold_buffer_percent 40
 # routing
 set clock_min_routing_layer M4
 set layer_adjustment 0.25
-# share of the vertical layers M3 and M5 taken in the vertical channels
+# vertical layers blocked in the vertical channels during global routing
 # (global_route.tcl)
 set channel_layers {M3 M5}
-set channel_adjustment 0.95
 set congestion_iterations 30
 set route_end_iteration 64
 set reroute_iterations 12
