@@ -5,6 +5,7 @@ source flow/common/finish.tcl
 source flow/fidx/corners.tcl
 source eco/fidx_settings.tcl
 source eco/common.tcl
+source eco/local.tcl
 
 set clock_tree_built 1
 read_corner_libraries $repair_corners
@@ -59,35 +60,24 @@ report_exposure repaired $exposure
 
 place_new_cells $block $before
 
-# The nets of new, resized or moved cells lose their wires; every other net
-# keeps its wires. Routing every signal net again from guides that the
-# global router draws without the slices' routing view sent the buses round
-# the slices, and a routed repair of that kind left the detailed router with
-# 372,185 markers (run top_routed_eco); the Rev A top's own hold stage
-# (flow/fidx/eco_hold.tcl) routed the 326 nets of its 163 new cells this way
-# with no marker left (run top_rehang_gates). A threshold voltage twin keeps
-# the footprint and the pins, so a swap alone leaves the nets' wires.
-set names {}
-dict for {name state} [instance_state $block] {
-  if {[dict exists $before $name]} {
-    set was [dict get $before $name]
-    set same_place [expr {[lrange $was 1 end] eq [lrange $state 1 end]}]
-    set twin [expr {[regsub {_ASAP7_75t_(L|R|SL)$} [lindex $was 0] {}] eq [regsub {_ASAP7_75t_(L|R|SL)$} [lindex $state 0] {}]}]
-    if {$same_place && $twin} continue
-  }
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      lappend names [$net getName]
-    }
-  }
-}
-set names [lsort -unique $names]
+# The nets of new, resized or moved cells lose their wires, and the global
+# router draws their guides; every other net keeps the guides of the Rev A
+# global routing, which had the slices' routing view (flow/fidx/route_view.tcl).
+# Routing every signal net again from guides that the global router draws
+# without that view sent the buses round the slices, and left the detailed
+# router with 372,185 markers (run top_routed_eco).
+set names [changed_cell_nets $block $before]
 puts "eco: [llength $names] nets of new, resized or moved cells to route again"
 clear_net_wires $block $names
 # The slices' abstract blocks M1 to M6 and leaves M7 over them short, so
 # the incremental routes may overflow there. The detailed router finds room.
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/6_1_eco.congestion.rpt
+# Then every signal net loses its wires and is routed from its guides, as in
+# the Rev A routing stage, which ended clean. With the other nets' wires
+# kept, the router met DRT-1231 on pins of unchanged cells beside the new
+# buffers in three attempts and then stalled at 2,042 markers (run
+# revb_top_local_routes). The clock nets keep their wires.
+clear_signal_wires $block
 clear_tree_ndrs $block
 filler_placement $::env(FILL_CELLS)
 check_placement
