@@ -46,17 +46,17 @@ fidx_slice_revb,bench_latency_cycles,9
 fidx_slice_revb,bench_records_per_cycle,0.9715
 fidx_slice_revb,bench_workload_end_ns,13402
 fidx_slice_revb,bench_workload_start_ns,240
-fidx_slice_revb,cell_area_um2,4232.25
+fidx_slice_revb,cell_area_um2,4244.28
 fidx_slice_revb,core_area_um2,14982.5
 fidx_slice_revb,die_area_um2,16077.3
-fidx_slice_revb,eco_added_moved_pct,2.39263
+fidx_slice_revb,eco_added_moved_pct,2.76304
 fidx_slice_revb,excepted_endpoints,180
 fidx_slice_revb,exceptions,6
-fidx_slice_revb,hold_slack_ns,0.003214
+fidx_slice_revb,hold_slack_ns,0.004241
 fidx_slice_revb,max_delays_ns,10.8333
 fidx_slice_revb,period_ns,0.8333
-fidx_slice_revb,power_mw,96.6781
-fidx_slice_revb,setup_slack_ns,0.005033
+fidx_slice_revb,power_mw,96.6915
+fidx_slice_revb,setup_slack_ns,0.005523
 fidx_slice_revb,synth_cells,23321
 fidx_slice_revb,timed_endpoints,17984
-fidx_slice_revb,wire_length_um,209528
+fidx_slice_revb,wire_length_um,209711
