@@ -32,14 +32,27 @@ foreach corner $repair_corners {
 est::set_parasitics_src placement
 report_exposure extracted $exposure
 
+# The clock pin of a table SRAM read 108.0 ps at SS in run
+# revb_slice_output_margin and 101.4 ps in run revb_slice_local_repair: its
+# buffer stands below the macro row, since the channel of the macro pair and
+# the halos are placement blockages (flow/fidx_slice/macros.tcl), and the
+# pin sits 44 um up that channel, at the top of the macro. The Rev A router
+# drew that run on M3 and M2, under the clock layers (M4 and up), where the
+# other table SRAM's net runs on M5 and M6 and reads 63.6 ps. Such a net is
+# drawn again; its buffer, its sink and the tree stay. Its guide, made
+# afresh (renew_net), ran on M4 to M6 in a diagnostic session on 6_1_eco.
 # Output ports over the limit on the extraction: the repair judges their
 # nets on placement estimates, and left dr_data[57] at 94.5 ps with its
 # driver's pin at 86.2 ps, 14.7 ps of wire before the port (a first try).
 report_check_types -max_slew -violators -digits 1 > $build_dir/reports/local.extracted_slew.rpt
 set slow_ports [slow_output_ports $block $eco_return_ports $eco_slew_limit $build_dir/reports/local.extracted_slew.rpt]
+set clock_names [slow_macro_clock_nets $block $eco_slew_limit $build_dir/reports/local.extracted_slew.rpt]
 
 remove_fillers
 global_route -start_incremental
+foreach name $clock_names {
+  renew_net $block $name
+}
 freeze_clock_tree $block
 set before [instance_state $block]
 
