@@ -41,7 +41,10 @@ set blockages [route_view_begin]
 # a routing blockage on each of them over each channel, beside each slice
 # row, keeps them out entirely while the nets are routed globally. The
 # blockages go with the slices' routing view, before detailed routing,
-# which follows the guides.
+# which follows the guides. The outer channels reach the die's edges: with
+# them ending at the core's, the same run's nets took M3 in the core margin
+# instead (wire34913/A at 159.4 ps on the estimates, its guide 110 um up M3
+# at x 0.57 to 1.14 um).
 set dbu [$block getDbUnitsPerMicron]
 set columns {}
 set slice_rows {}
@@ -53,12 +56,12 @@ foreach inst [$block getInsts] {
 }
 set columns [lsort -unique -integer -index 0 $columns]
 set slice_rows [lsort -unique -integer -index 0 $slice_rows]
-set core [$block getCoreArea]
-set edges [list [$core xMin]]
+set die [$block getDieArea]
+set edges [list [$die xMin]]
 foreach column $columns {
   lappend edges {*}$column
 }
-lappend edges [$core xMax]
+lappend edges [$die xMax]
 foreach {left right} $edges {
   if {$right <= $left} continue
   foreach row $slice_rows {
