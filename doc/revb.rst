@@ -54,8 +54,17 @@ Files
        transition limit
    * - ``eco/fidx_slice.tcl``, ``eco/fidx.tcl``
      - first session of each level's ECO: repair, legalization and routing
+   * - ``eco/fidx_slice_local.tcl``
+     - the slice's second session: a repair on the first session's
+       extraction, buffers beside output pins still over the limit, a new
+       guide for an SRAM clock net over the limit, and routing of only what
+       it changed
+   * - ``eco/local.tcl``
+     - the steps of that session that the top's ECO shares: the nets of
+       changed cells, the ports and macro clock pins over the limit, and a
+       net made again under its own name
    * - ``eco/fidx_slice_swaps.tcl``, ``eco/fidx_swaps.tcl``
-     - second session: threshold voltage swaps on the extracted wires, listed
+     - next session: threshold voltage swaps on the extracted wires, listed
        for ``flow/common/apply_swaps.tcl``
    * - ``eco/fidx_slice_final.tcl``, ``eco/fidx_final.tcl``
      - last session: final database, netlist, extraction and counts
@@ -84,13 +93,18 @@ The stages write into ``build/slice_revb`` and ``build/top_revb``:
        from, and the start of the ``[frozen]`` comparison
    * - ``6_1_eco.odb``, ``6_1_eco.spef``
      - repaired and routed database, and its extraction
+   * - ``6_1_local.odb``, ``6_1_local.spef``
+     - the slice's second repair, routed, and its extraction (slice only)
    * - ``6_2_swaps.odb``
-     - the same with the swaps of the second session
+     - the same with the swaps
    * - ``6_final.odb``, ``.def``, ``.v``, ``.spef``, ``.gds``
      - Rev B database, netlist without fill and taps, extraction (one set of
        rules serves every ASAP7 corner) and stream
    * - ``views/fidx_slice_{ss,tt,ff}.lib``, ``views/fidx_slice.lef``
      - the slice's Rev B views (slice only)
+   * - ``reports/local.exposure``
+     - the same figures for the slice's second session: on its start's
+       extraction, after its repair (estimated) and after its routing
    * - ``reports/eco.exposure``
      - worst setup and hold at each corner and the count of transition
        violations: on Rev A, after the repair (estimated), after routing and
@@ -171,7 +185,33 @@ at markers after the last iteration are routed again from their guides, in
 up to two rounds, and the stage fails on any marker left. The database is
 written before extraction, which drops the router's patches.
 
-The second session reads the routed database with its extraction and
+At the slice, a second repair session (``eco/fidx_slice_local.tcl``) reads
+the first session's routed database and extraction, so that only the nets
+that it changes are estimated. The first session's legalization moved some
+of its 717 new cells up to 37 um from where the repair put them, and its 9
+pins over 90 ps on the estimates were 21 once routed and extracted (run
+``revb_slice_output_margin``). The second session:
+
+1. reads the timer's violator report on the extraction for output ports and
+   macro clock pins over 90 ps;
+2. makes the clock net of each such macro pin again under its own name,
+   with the same pins, inside the incremental global routing, so that its
+   guide is drawn afresh on the clock layers (M4 and up). A table SRAM's
+   clock pin sits 44 um up the placement-blocked channel of its macro pair
+   from the nearest row, where its buffer stands; the Rev A router drew
+   that net on M3 and M2 (108.0 ps at SS), where the other table SRAM's
+   net runs on M5 and M6 (63.6 ps). A net that only loses its wire keeps
+   its guide through the incremental routing, and the router drew the same
+   wire again. The tree's cells, places and sinks stay;
+3. repeats steps 1 to 5 above on the extraction;
+4. puts a ``BUFx4f`` SLVT beside the pin of each output port still over
+   90 ps. The repair judges a port's net on its placement estimate, and
+   left ``dr_data[57]`` at 94.5 ps with its driver's pin at 86.2 ps and
+   14.7 ps of wire before the port;
+5. legalizes the new cells, and routes only the nets of new, resized or
+   moved cells, and the renewed clock net, as above.
+
+The swaps session reads the last routed database with its extraction and
 repeats steps 1 and 4 on the extracted wires. The global router drops the
 wires of a swapped cell's nets, so the swaps are only listed, and
 ``flow/common/apply_swaps.tcl`` of the Rev A flow makes them in a session
@@ -383,27 +423,49 @@ hold +3.2 ps at FF and 12 pins over 90 ps after the second session's swaps
 The run records are ``runs/revb_slice_gate_enables.rst`` and
 ``runs/revb_slice_output_margin.rst``.
 
+Run ``revb_slice_local_repair`` added the second session on the same first
+session: 105 buffers for slew, 4 beside output ports and 2 for hold, 188
+nets routed again with no marker. It left one pin over 90 ps, the SRAM
+clock pin (101.4 ps at SS), whose wire the router had drawn again on M3 and
+M2 from the net's old guide. Run ``revb_slice_clock_layers`` (commit
+65ed5d1) made that net again, and its wire now runs 44.2 um on M5 and
+7.3 um on M6. ``signoff run signoff/fidx_slice_revb.toml --record -j 6``
+ended **SIGNOFF PASS**, 29 checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rev B slice (run ``revb_slice_clock_layers``)
+   * - Setup at SS, func
+     - +5.4 ps
+   * - Hold at FF, 10 ps uncertainty
+     - +4.2 ps
+   * - Pins over 90 ps
+     - none, every corner and mode
+   * - Added, moved, resized
+     - 828, 0, 221 of 29,977 Rev A instances: 2.76% against 3%
+   * - Frozen clock tree, pins, pin order, outline, placement
+     - pass, 5 of 5
+   * - Power, IR drop
+     - 96.69 mW, 0.57%
+
+The run records are ``runs/revb_slice_local_repair.rst`` and
+``runs/revb_slice_clock_layers.rst``.
+
 Open items
 ----------
 
-- The data pins over 90 ps at the slice: the output ports kept their
-  Rev A drivers under a 75 ps limit on the ports, and the internal pins
-  need a second repair round on the extracted wires, within the 0.61% of
-  the allowance that is left.
-- The slice's SRAM clock pin needs its buffer nearer the macro in the
-  Rev A clock tree, since Rev B keeps the tree. The clock tree stage places
-  each SRAM's clock buffer at the leaf that fed the pin, 44 um below the
-  pin; the net of ``g_copy[1]`` runs on M3 and M2 there (108.1 ps), that of
-  ``g_copy[0]`` on M5 and M6 (63.6 ps), read in a diagnostic session on the
-  Rev A slice's ``6_final``.
 - The top's ECO (run ``revb_top_local_routes``, on the top of run
   ``top_rehang_gates``) swapped 468 drivers to SLVT and put 771 buffers on
   700 nets for slew and 94 for hold, which cleared every pin over 90 ps on
   its estimates, and routed only the 1,681 nets of changed cells again. The
   detailed router stopped three times with DRT-1231 on pins of unchanged
   cells beside new ones, and the fourth attempt stalled at 2,042 markers;
-  the run was stopped. The nets of cells that abut new ones are the next
-  to clear.
+  the run was stopped. The top's ECO now keeps the global routing's guides
+  of every unchanged net, draws new guides only for the changed nets, and
+  then clears every signal wire, so that the detailed router routes from
+  guides as the Rev A routing stage does (commit f4795ab); not yet run.
 - The top's transition limit can't be met within 3% on a floorplan where
   the broadcast crosses a south slice in one hop. Rev A's own repair would
   have to hold the top's data nets to 90 ps, for example by repeaters in

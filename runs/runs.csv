@@ -87,3 +87,5 @@ top_rehang_gates,top,6_final,30.6,0.0,5.6,,,5530.4,38996
 revb_top_local_routes,top_revb,6_1_eco repair,18.5,,4.0,,,,
 revb_slice_local_repair,slice_revb,6_1_local,-1.7,-5.1,4.2,,0,,
 revb_slice_local_repair,slice_revb,6_final,5.5,0.0,4.2,,0,4277.8,31946
+revb_slice_clock_layers,slice_revb,6_1_local,-1.4,-3.6,4.2,,0,,
+revb_slice_clock_layers,slice_revb,6_final,5.4,0.0,4.2,,0,4277.8,31946

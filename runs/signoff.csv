@@ -52,11 +52,11 @@ fidx_slice_revb,die_area_um2,16077.3
 fidx_slice_revb,eco_added_moved_pct,2.76304
 fidx_slice_revb,excepted_endpoints,180
 fidx_slice_revb,exceptions,6
-fidx_slice_revb,hold_slack_ns,0.004241
+fidx_slice_revb,hold_slack_ns,0.004243
 fidx_slice_revb,max_delays_ns,10.8333
 fidx_slice_revb,period_ns,0.8333
-fidx_slice_revb,power_mw,96.6915
-fidx_slice_revb,setup_slack_ns,0.005523
+fidx_slice_revb,power_mw,96.6907
+fidx_slice_revb,setup_slack_ns,0.005445
 fidx_slice_revb,synth_cells,23321
 fidx_slice_revb,timed_endpoints,17984
-fidx_slice_revb,wire_length_um,209711
+fidx_slice_revb,wire_length_um,209706

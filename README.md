@@ -22,7 +22,7 @@ described in `runs/*.rst`; `build/` is not part of the repository. The
 slice's figures come from run `slice_gate_enables`, built from the files of
 commit `199b245`, which is signed off (SIGNOFF PASS). The top's come from run `top_rehang_gates`, built from the files of
 commit `93797a6` (one header comment of `flow/fidx/eco_hold.tcl` corrected after the run) on the views and GDS of the slice of run
-`slice_gate_enables`. The Rev B slice's come from run `revb_slice_output_margin`, commit `b1b6b62`.
+`slice_gate_enables`. The Rev B slice's come from run `revb_slice_clock_layers`, built from the files of commit `65ed5d1` on the Rev A slice of run `slice_gate_enables`, which is signed off (SIGNOFF PASS).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -39,8 +39,8 @@ commit `93797a6` (one header comment of `flow/fidx/eco_hold.tcl` corrected after
 | Hold buffers | under 8% of cell area per level | slice 6.20%, top 5.29% | own `targets` checks (`slice_gate_enables`, `top_rehang_gates`) |
 | Static IR drop | 3% per rail, 1% slice and 2% top | slice 0.62%; top 1.98% with each slice loaded with its own 96.58 mW (606.14 mW in all) | sign-off runs `slice_gate_enables`, `top_rehang_gates` |
 | Cells | slice about 22,000, top about 18,000 | slice 23,321 synthesized, 31,118 final; top 17,224 synthesized, 38,996 final | sign-off runs, `slice_gate_enables` and `top_rehang_gates` metrics |
-| Rev B: added and moved instances | at most 3% per level | slice 2.39% (717 added, 0 moved, 218 resized of 29,977); top not measured: the first session put 865 buffers (771 for slew, 94 for hold) on the top of run `top_rehang_gates`, and its routing did not converge (run `revb_top_local_routes`) | goals of the Rev B sign-off runs, `revb_slice_output_margin` |
-| Rev B: hold with 10 ps, transition 90 ps | slack at least 0, none over | slice setup +5.0 ps, hold +3.2 ps at FF; 12 pins over 90 ps at SS, the SRAM clock pin at 108.0 ps on the frozen tree | sign-off run `revb_slice_output_margin` |
+| Rev B: added and moved instances | at most 3% per level | slice 2.76% (828 added, 0 moved, 221 resized of 29,977); top not measured: the first session put 865 buffers (771 for slew, 94 for hold) on the top of run `top_rehang_gates`, and its routing did not converge (run `revb_top_local_routes`) | goals of the Rev B sign-off run `revb_slice_clock_layers` |
+| Rev B: hold with 10 ps, transition 90 ps | slack at least 0, none over | slice setup +5.4 ps at SS, hold +4.2 ps at FF, none over 90 ps; top not measured | sign-off run `revb_slice_clock_layers` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `make ci` |
 | Mutants | 26 of 30, 14 of 20 in control | slice passes with one survivor in the control draw (number 90, proved equivalent by the own `drain_proof` check); top passes (survivors 2, 16, 17) | `slice_gate_enables`, `top_rehang_gates` |
 
@@ -48,8 +48,10 @@ commit `93797a6` (one header comment of `flow/fidx/eco_hold.tcl` corrected after
 
 The slice `fidx_slice` is signed off: `signoff run signoff/fidx_slice.toml`
 ends in SIGNOFF PASS (29 checks passed, 5 not applicable) on run
-`slice_gate_enables`, built from commit `199b245`. The top `fidx` is not
-signed off, and neither level's Rev B is; there is no release. Every open
+`slice_gate_enables`, built from commit `199b245`, and so is its Rev B:
+`signoff run signoff/fidx_slice_revb.toml` ends in SIGNOFF PASS (29 checks
+passed) on run `revb_slice_clock_layers`, built from commit `65ed5d1`. The
+top `fidx` is not signed off in either revision; there is no release. Every open
 item stands in `signoff/pending` with its figure and cause.
 
 Closed in this pass:
@@ -69,9 +71,14 @@ Closed in this pass:
   +8.2 ps).
 - Top slew from 317 to 202 pins over 120 ps at SS: with 95% of M3 taken in
   the vertical channels, the crossings left M3.
-- Rev B slice: the output hold miss (-4.6 ps at FF) is closed; the output
-  ports are repaired 10 ps beyond the hold margin (run
-  `revb_slice_output_margin`, hold +3.2 ps at FF, 2.39% of the allowance).
+- Rev B slice signed off (run `revb_slice_clock_layers`: setup +5.4 ps at
+  SS, hold +4.2 ps at FF, no pin over 90 ps, 2.76% of the allowance). A
+  second ECO session repairs on the first session's extraction and routes
+  only what it changes: it buffers the four output ports still over 90 ps
+  beside their pins, and makes the table SRAM's clock net again inside the
+  incremental global routing, so that its wire runs on M5 and M6 instead of
+  M3 and M2 (108.0 ps before). The output hold miss (-4.6 ps at FF) had
+  closed before (run `revb_slice_output_margin`).
 - CI (`make ci`, empty HOME) passed on clean clones of commits `2fe816c`,
   `9ea1b63` and `00c3991`.
 
@@ -87,13 +94,6 @@ Open:
   record input registers hang behind two buffers that `repair_clock_nets`
   put in series on a branch net of the register tree; the leaves no longer
   have such buffers, the branches still do.
-- Rev B slice: 12 pins over 90 ps at SS. The SRAM clock pin of
-  `g_copy[1].u_table` reads 108.0 ps on the tree that Rev B freezes: the
-  Rev A clock tree stage places that SRAM's clock buffer at the old leaf,
-  44 um below the pin, and the net runs on M3 and M2. The fix (the buffer
-  beside the pin, the net on M4 and above) needs a slice rebuild from its
-  clock tree stage and a top on the new views. Four output ports (90.8 to
-  94.5 ps) kept their Rev A drivers.
 - Rev B top: no Rev B top has finished. Its ECO now routes only the nets of
   new, resized or moved cells, as the Rev A hold stage does. On the top of
   run `top_rehang_gates` (run `revb_top_local_routes`) its repair cleared
