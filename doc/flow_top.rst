@@ -306,7 +306,12 @@ it left leaf clusters up to 110 um wide behind the column clock gates, whose
 far registers came 103 ps after the mean at SS, and register skew was
 135 ps at SS against 77 ps now (runs ``top_cts_repeaters`` and
 ``top_cts_cluster12``). ``repair_clock_nets`` then splits every clock wire
-longer than 50 um.
+longer than 80 um (``clock_repair_wire``). At 50 um it put two buffers in
+series on a branch net of the register tree in run ``top_rehang_gates``,
+and the record input registers behind them came up to 52.1 ps after the
+port registers' mean at SS; on that run's ``3_place``, 80 um gave a worst
+offset of 31.6 ps and a register clock slew of 52.1 ps at TT (limit 60 ps)
+on estimated wires, against 38.3 and 40.8 ps with 50 um.
 
 That repair puts buffers in series on a long leaf wire, and every register
 behind one is late by its delay. In run ``top_one_round``, 13 leaf nets had
@@ -675,9 +680,9 @@ In that run, 204 of the 316 nets over the limit ran mostly on M3 in the
 vertical channels between the slice columns and at the die's edges, from
 the strip north to the row channel (23,101 um of M3 against 5,293 um of M7
 on those nets, about 28 ohm/um after extraction and up to 4.6 kohm on one
-net). Before routing, 95% of M3's capacity is therefore taken in those
-channels (``channel_adjustment``), so that long runs there take M5 and
-M7. On that run's ``4_cts`` database, the guides of the 1,387 nets that span
+net). Before routing, 95% of M3's capacity was therefore taken in those
+channels by a region adjustment, so that long runs there would take M5
+and M7. On that run's ``4_cts`` database, the guides of the 1,387 nets that span
 more than 80 um north to south then held 7,387 um of M3 and 29,486 um of M5,
 against 27,529 and 11,711 um without it, with no overflow. Routed in run
 ``top_rehang_gates``, the 201 nets over the limit at sign-off held 1,993 um
@@ -692,7 +697,19 @@ alone (diagnostic sessions, four threads) gave the 1,387 nets that span more
 than 80 um north to south 6,947 um of M3, 29,019 um of M5 and 119,834 um of
 M7 with M3 kept out, and 7,175, 6,634 and 141,973 um with M3 and M5 kept
 out, with no overflow either way and setup before repair at -8.7 and
--2.6 ps. No top has been routed in detail with it yet.
+-2.6 ps. The next run's global routing still put the nets of the repair's
+long-wire buffers on M3 in the channels: 27 pins over 120 ps on its
+estimates, up to 159.2 ps, whose guides ran 110 um up M3 in the channel at
+the die's west edge. A region adjustment leaves a share of the capacity,
+and the incremental routes after the repair took it. Routing blockages on
+M3 and M5 over each vertical channel, beside each slice row, now keep
+those layers out entirely while the nets are routed globally; they go with
+the slices' routing view before detailed routing. With the outer channels
+ending at the core's edge, the nets took M3 in the core margin instead
+(up to 159.4 ps at x 0.57 to 1.14 um), so the outer blockages reach the
+die's edges. With both, the global routing stage of run
+``top_channel_blockages`` ended with 4 pins over 120 ps on its estimates,
+all of them long runs on M2 in the strip, and setup +39.9 ps at SS.
 
 The repair of slews and setup reads every layer's resistance and capacitance
 1.3 times the platform's values, and the hold repair the platform's own, since
@@ -727,16 +744,21 @@ not come from the swap of the slices. On the routed top of
 run ``top_route_view``, the swaps alone took setup from -58.8 ps to -4.0 ps
 with 82 cells, on the stage's own extraction.
 
-Hold is then repaired once more on the same extraction (``5_3_hold``,
-``flow/fidx/eco_hold.tcl``), since the extraction reads it worse than the
-global routes did: in run ``top_rehang_gates``, +1.5 ps at FF at
+Transitions and hold are then repaired once more on the same extraction
+(``5_3_hold``, ``flow/fidx/eco_hold.tcl``). Transitions come first: the
+driver of each net over the limit takes its SLVT twin, and
+``repair_design`` sizes and buffers 10% inside the limit, with a cell that
+has no room to grow back at its old width, as in the Rev B ECO; the global
+routing stage repairs them on raised estimates, and the routed wires are
+the first that show a long run in the strip as it is. Hold is repaired
+there since the extraction reads it worse than the global routes did: in run ``top_rehang_gates``, +1.5 ps at FF at
 ``5_1_global_route`` and -6.3 ps at ``5_2_eco``, on 46 endpoints, the record inputs ``u_ingress/in_data``, whose
 registers sit behind a late leaf of the register tree, and sign-off -1.3 ps
 on one scan input. The stage freezes the clock tree, removes the fill,
 opens the global router's incremental mode, repairs hold 6 ps beyond the
 SDC's 5 ps uncertainty with the new nets estimated from placement, and
 legalises the new buffers with every other cell locked. Only the nets of the
-new cells lose their wires; the incremental global routing draws their
+new and resized cells lose their wires; the incremental global routing draws their
 guides, and the detailed router routes them with up to 64 iterations, then
 routes the nets at any marker again. In that run 163 hold buffers went on
 161 endpoints, their 326 nets routed with 427 markers after the first
