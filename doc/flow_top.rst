@@ -744,27 +744,37 @@ not come from the swap of the slices. On the routed top of
 run ``top_route_view``, the swaps alone took setup from -58.8 ps to -4.0 ps
 with 82 cells, on the stage's own extraction.
 
-Transitions and hold are then repaired once more on the same extraction
-(``5_3_hold``, ``flow/fidx/eco_hold.tcl``). Transitions come first: the
-driver of each net over the limit takes its SLVT twin, and
-``repair_design`` sizes and buffers 10% inside the limit, with a cell that
-has no room to grow back at its old width, as in the Rev B ECO; the global
-routing stage repairs them on raised estimates, and the routed wires are
-the first that show a long run in the strip as it is. Hold is repaired
-there since the extraction reads it worse than the global routes did: in run ``top_rehang_gates``, +1.5 ps at FF at
+Hold is then repaired once more on the same extraction (``5_3_hold``,
+``flow/fidx/eco_hold.tcl``), since the extraction reads it worse than the
+global routes did: in run ``top_rehang_gates``, +1.5 ps at FF at
 ``5_1_global_route`` and -6.3 ps at ``5_2_eco``, on 46 endpoints, the record inputs ``u_ingress/in_data``, whose
 registers sit behind a late leaf of the register tree, and sign-off -1.3 ps
 on one scan input. The stage freezes the clock tree, removes the fill,
 opens the global router's incremental mode, repairs hold 6 ps beyond the
 SDC's 5 ps uncertainty with the new nets estimated from placement, and
 legalises the new buffers with every other cell locked. Only the nets of the
-new and resized cells lose their wires; the incremental global routing draws their
+new cells lose their wires; the incremental global routing draws their
 guides, and the detailed router routes them with up to 64 iterations, then
 routes the nets at any marker again. In that run 163 hold buffers went on
 161 endpoints, their 326 nets routed with 427 markers after the first
 iteration and none after the fourth (29 minutes), and the stage read hold
 +5.6 ps at FF and setup +30.6 ps at SS on its own extraction. It uses the
 procedures of the Rev B ECO (``eco/common.tcl``).
+
+A repair of transitions in the same stage, ahead of hold, was tried in run
+``top_channel_blockages``: on the routed extraction 59 pins were over
+120 ps, each the far end of a two-pin net that runs about 110 um straight
+north on M7 over a south slice, from the strip to the row channel (6,498 um
+of M7 on the 59 nets, a diagnostic session on ``5_2_eco``). The stage
+swapped the 59 drivers to SLVT, ``repair_design`` put 88 buffers on 88
+nets, and with 89 hold buffers the 351 nets of changed cells were routed
+again; the detailed router met 1,171, 346 and then more than 1,200 markers,
+stopped on DRT-1231 on an unchanged scan flop's pin, and started again at
+1,500, so the run was stopped and the step taken out. Such a net's wire
+alone is about 31 fF: in a diagnostic session, its driver as ``BUFx6f``
+SLVT gave 139.3 ps, ``BUFx12f`` 122.8 ps, ``BUFx16f`` 119.1 ps and
+``BUFx24`` 116.4 ps at SS, so one hop over a slice stays near the limit
+with any driver, and over Rev B's 90 ps.
 
 Final stages
 ------------

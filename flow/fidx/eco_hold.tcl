@@ -5,7 +5,7 @@ source flow/common/finish.tcl
 source flow/fidx/corners.tcl
 source eco/common.tcl
 
-# transition and hold on the routed top
+# hold on the routed top
 # Hold is repaired at global routing on estimated wires. In run
 # top_rehang_gates the routed extraction then read -6.3 ps at FF on the
 # record inputs u_ingress/in_data (46 endpoints under 0), whose registers
@@ -17,13 +17,6 @@ source eco/common.tcl
 # Hold is repaired 6 ps beyond the SDC's 5 ps uncertainty; the flow's
 # extraction and sign-off's read the same hold at FF in run top_one_round.
 set eco_hold_margin 6.0
-# Transitions are repaired on the same extracted wires first, 10% inside the
-# limit. After global routing the estimates of run top_channel_blockages read
-# 4 pins over 120 ps, long runs of the strip on M2 (place20706/A at 146.3 ps,
-# 80 um from its driver); the global routing stage repairs on raised
-# estimates, and the routed wires are the first that show such a net as it
-# is. The procedures are again the Rev B ECO's.
-set eco_slew_margin 10
 
 set clock_tree_built 1
 open_finish_stage 5_2_eco $repair_corners
@@ -44,25 +37,13 @@ freeze_clock_tree $block
 set before [instance_state $block]
 remove_fillers
 global_route -start_incremental
-swap_slew_drivers $block $build_dir/reports/5_3_hold.slew.rpt
-repair_design -slew_margin $eco_slew_margin
-set restored [restore_crowded_sizes $block $before]
-for {set round 1} {$round <= 2 && $restored} {incr round} {
-  repair_design -slew_margin $eco_slew_margin
-  set restored [restore_crowded_sizes $block $before]
-}
 repair_timing -hold -hold_margin $eco_hold_margin
 place_new_cells $block $before
 
-# The nets of new or resized cells lose their wires. A threshold voltage
-# twin keeps the footprint and the pins, so a swap alone keeps them.
+# the nets of new cells lose their wires
 set names {}
 dict for {name state} [instance_state $block] {
-  if {[dict exists $before $name]} {
-    set was [lindex [dict get $before $name] 0]
-    set now [lindex $state 0]
-    if {[regsub {_ASAP7_75t_(L|R|SL)$} $was {}] eq [regsub {_ASAP7_75t_(L|R|SL)$} $now {}]} continue
-  }
+  if {[dict exists $before $name]} continue
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -71,7 +52,7 @@ dict for {name state} [instance_state $block] {
   }
 }
 set names [lsort -unique $names]
-puts "eco hold: [llength $names] nets of new or resized cells to route again"
+puts "eco hold: [llength $names] nets of new cells to route again"
 clear_net_wires $block $names
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $build_dir/reports/5_3_hold.congestion.rpt
