@@ -89,3 +89,6 @@ revb_slice_local_repair,slice_revb,6_1_local,-1.7,-5.1,4.2,,0,,
 revb_slice_local_repair,slice_revb,6_final,5.5,0.0,4.2,,0,4277.8,31946
 revb_slice_clock_layers,slice_revb,6_1_local,-1.4,-3.6,4.2,,0,,
 revb_slice_clock_layers,slice_revb,6_final,5.4,0.0,4.2,,0,4277.8,31946
+top_channel_blockages,top,5_1_global_route,39.9,0.0,-1.8,0,,5462.0,38548
+top_channel_blockages,top,5_route,,,,0,0,5460.2,38548
+top_channel_blockages,top,5_2_eco,25.7,0.0,-4.8,,0,,

@@ -30,8 +30,8 @@ commit `93797a6` (one header comment of `flow/fidx/eco_hold.tcl` corrected after
 | Latency, accept to bits and entry written | at most 9 cycles | 9 worst case (three rows of one bank), 7 bank and 6 flow path typical | bench `latency` |
 | Core clock, setup at SS with 5% OCV, 25 ps | 833.3 ps, slack at least 0 | slice +4.5 ps at SS (+8.6 ps on the flow's extraction); top +30.6 ps at SS, every corner and mode; flat timing of both levels +20.1 ps | sign-off runs `slice_gate_enables`, `top_rehang_gates`; own `flat_timing` check |
 | Hold at SS and FF, 5 ps | slack at least 0 | slice +0.6 ps at FF (the returns' output hold), every mode and corner; top +5.6 ps at FF, every mode and corner; flat timing +5.6 ps at FF | sign-off runs `slice_gate_enables`, `top_rehang_gates`; own `flat_timing` check |
-| Data-net transition | 120 ps | slice none over; top 202 pins over at SS, worst 242.4 ps | sign-off runs `slice_gate_enables`, `top_rehang_gates` |
-| Port register skew, clock-pin slew | 41.7 ps, 60 ps at TT | slice pass (register skew 44.2 ps at SS, slew 30.2 ps at TT, own clock check); top 52.1 ps at SS, 43.8 at TT, FF passing, slew 45.3 ps at TT (run `top_rehang_gates`) | sign-off runs, own `clock` checks |
+| Data-net transition | 120 ps | slice none over; top 202 pins over at SS, worst 242.4 ps (sign-off); 59 over on the routed extraction of run `top_channel_blockages` (flow, not signed off) | sign-off runs `slice_gate_enables`, `top_rehang_gates`; flow report of `top_channel_blockages` |
+| Port register skew, clock-pin slew | 41.7 ps, 60 ps at TT | slice pass (register skew 44.2 ps at SS, slew 30.2 ps at TT, own clock check); top 52.1 ps at SS, 43.8 at TT, FF passing, slew 45.3 ps at TT (run `top_rehang_gates`); 32.2 ps at SS on the routed extraction of run `top_channel_blockages` (diagnostic session, not signed off) | sign-off runs, own `clock` checks |
 | SLVT share | at most 28% of cells | slice 1.8%, top 2.0% | own `targets` checks (`slice_gate_enables`, `top_rehang_gates`) |
 | Slice utilization | 52% | 52.3% final | own `targets` check, `slice_gate_enables` |
 | Top channels, aspect | at most 12 um, 1.8 to 2.2 | 11.88 um widest, 1.90 | own `targets` check, `top_rehang_gates` |
@@ -55,52 +55,47 @@ top `fidx` is not signed off in either revision; there is no release. Every open
 item stands in `signoff/pending` with its figure and cause.
 
 Closed in this pass:
-- Top timing: run `top_rehang_gates`, the first full top on the signed-off
-  slice's views, meets setup and hold at every corner and mode at sign-off
-  (setup +30.6 ps at SS, hold +5.6 ps at FF; sign-off ends SIGNOFF OPEN,
-  28 checks passed, open only on the two pending rows below). A new stage, `5_3_hold`, repairs hold on the routed
-  extraction and routes only the nets of its new cells again: 163 hold
-  buffers took the record inputs from -6.3 to +5.6 ps at FF with no
-  routing marker left. Flat timing of both levels passes in all six
-  sessions (setup +20.1 ps at SS, hold +5.6 ps at FF), as do the top's
-  targets, clock, scan shift and scan noise checks.
-- Top port skew from 77.4 to 52.1 ps at SS (60.0 to 43.8 ps at TT, FF now
-  passing): wide clock leaves are split before `repair_clock_nets`, and a
-  clock gate that is still late takes its clock from the best of the six
-  nearest tree buffers (the skid gate of `g_drain_skid[4]` from +51.5 to
-  +8.2 ps).
-- Top slew from 317 to 202 pins over 120 ps at SS: with 95% of M3 taken in
-  the vertical channels, the crossings left M3.
 - Rev B slice signed off (run `revb_slice_clock_layers`: setup +5.4 ps at
   SS, hold +4.2 ps at FF, no pin over 90 ps, 2.76% of the allowance). A
   second ECO session repairs on the first session's extraction and routes
   only what it changes: it buffers the four output ports still over 90 ps
   beside their pins, and makes the table SRAM's clock net again inside the
   incremental global routing, so that its wire runs on M5 and M6 instead of
-  M3 and M2 (108.0 ps before). The output hold miss (-4.6 ps at FF) had
-  closed before (run `revb_slice_output_margin`).
+  M3 and M2 (108.0 ps before).
+- Top crossings off M3 and M5: routing blockages on those layers over the
+  vertical channels, to the die's edges, left 4 pins over 120 ps on the
+  global routing's estimates (22 in run `top_rehang_gates`) and setup
+  +39.9 ps at SS; the routed top of run `top_channel_blockages` has no
+  marker.
+- Top port skew on the routed extraction: with `repair_clock_nets` at
+  80 um, the port registers stand within 32.2 ps of their mean at SS
+  (diagnostic session on run `top_channel_blockages`, not a sign-off).
 - CI (`make ci`, empty HOME) passed on clean clones of commits `2fe816c`,
-  `9ea1b63` and `00c3991`.
+  `9ea1b63`, `00c3991` and `8a00bf6`.
 
 Open:
-- Top slew: 202 pins over 120 ps at SS (worst 242.4 ps). The nets run
-  about 112 um north from the strip to the row channel in the vertical
-  channels, now on M5; the channels have no rows, so no repeater can stand
-  between the ends. M5 is now kept out of those channels as well, so that
-  the crossings take M7 over the slices: at global routing alone the long
-  nets' M5 fell from 29,019 to 6,634 um with no overflow; not yet routed.
-  See `runs/top_rehang_gates.rst`.
-- Top port skew: 52.1 ps at SS and 43.8 ps at TT against 41.7 ps. The late
-  record input registers hang behind two buffers that `repair_clock_nets`
-  put in series on a branch net of the register tree; the leaves no longer
-  have such buffers, the branches still do.
-- Rev B top: no Rev B top has finished. Its ECO now routes only the nets of
-  new, resized or moved cells, as the Rev A hold stage does. On the top of
-  run `top_rehang_gates` (run `revb_top_local_routes`) its repair cleared
-  every pin over 90 ps on its estimates with 865 buffers, but the detailed
-  router stopped three times on pins of unchanged cells without access
-  points (DRT-1231) and then stalled at 2,042 markers; the run was stopped.
-  No views of record, no release.
+- Top slew. The sign-off of record (run `top_rehang_gates`) has 202 pins
+  over 120 ps at SS. In run `top_channel_blockages` the crossings from the
+  strip to the row channel now run about 110 um straight north on M7 over
+  the south slices, and its routed extraction reads 59 pins over 120 ps.
+  Such a net carries about 31 fF of wire, and its far end reads 139.3 ps
+  with a `BUFx6f` SLVT driver and still 116.4 ps with a `BUFx24`: the next
+  step is a double width and spacing rule on those nets, with strong
+  drivers, set at global routing. A transition repair on the routed
+  extraction in `5_3_hold` was tried and stopped, its detailed routing not
+  converging (`runs/top_channel_blockages.rst`).
+- Top hold stage: in run `top_channel_blockages` the detailed router of
+  `5_3_hold` stopped on a pin without access point (DRT-1231) on an
+  unchanged scan flop beside the new hold buffers, and started again; the
+  session ended before the stage, so that run has no final database or
+  sign-off.
+- Top port skew: 52.1 ps at SS at the sign-off of record (run
+  `top_rehang_gates`), against 41.7 ps; see the closed item above for the
+  routed figure of the new tree.
+- Rev B top: not run this pass. Its ECO now keeps the guides of every
+  unchanged net, draws new guides for the changed nets, and routes every
+  signal net from its guides, as the Rev A routing stage does (commit
+  `f4795ab`). No Rev B top views, no release.
 - Mutant 90 of the slice's control draw still survives (`u_drain.clearing`
   stuck at 0 in `idle`), and sign-off lists it. It is equivalent: the own check `drain_proof`
   (`make check-drain-proof`, also in `make ci`) proves by k-induction, with
