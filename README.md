@@ -71,7 +71,7 @@ Closed in this pass:
   80 um, the port registers stand within 32.2 ps of their mean at SS
   (diagnostic session on run `top_channel_blockages`, not a sign-off).
 - CI (`make ci`, empty HOME) passed on clean clones of commits `2fe816c`,
-  `9ea1b63`, `00c3991` and `8a00bf6`.
+  `9ea1b63`, `00c3991`, `8a00bf6` and `4e1cc05`.
 
 Open:
 - Top slew. The sign-off of record (run `top_rehang_gates`) has 202 pins
