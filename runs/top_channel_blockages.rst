@@ -95,7 +95,11 @@ Stages
      - 84 endpoints, 87 hold buffers, 173 nets routed again; the router
        stopped on DRT-1231 at ``g_drain_skid[0].u_drain_skid/out_data[15]/SI``
        (an unchanged scan flop) after its second iteration (388, 317
-       markers), and started again with that net cleared
+       markers), started again with that net cleared (698, 627, 620, 314),
+       and stayed at 310 markers from its fifth to its 64th iteration; the
+       first reroute of the 166 nets at markers had started when the run
+       was stopped (its process group ended by its id), so that the session
+       could land: no final database, views or sign-off
 
 On the routed extraction of ``5_2_eco`` (a diagnostic session at SS, flow
 libraries, no OCV), the 341 port registers stood within 32.2 ps of their
@@ -130,5 +134,7 @@ Next
 - A non-default rule of double width and spacing on the nets that cross a
   slice, with drivers of ``BUFx16f`` and up, set in the global routing
   stage before detailed routing, so that no routed ECO has to change them.
-- A hold stage that meets no DRT-1231: the nets of the cells that abut the
-  new buffers routed again with theirs.
+- A hold stage that converges: here 87 hold buffers stalled the router at
+  310 markers after DRT-1231 on a scan flop beside them, where 163 buffers
+  in run ``top_rehang_gates`` routed clean. The nets of the cells that abut
+  the new buffers are the next to route again with theirs.

@@ -86,9 +86,9 @@ Open:
   converging (`runs/top_channel_blockages.rst`).
 - Top hold stage: in run `top_channel_blockages` the detailed router of
   `5_3_hold` stopped on a pin without access point (DRT-1231) on an
-  unchanged scan flop beside the new hold buffers, and started again; the
-  session ended before the stage, so that run has no final database or
-  sign-off.
+  unchanged scan flop beside the new hold buffers, started again, and
+  stayed at 310 markers through its last 60 iterations; the run was
+  stopped, so it has no final database or sign-off.
 - Top port skew: 52.1 ps at SS at the sign-off of record (run
   `top_rehang_gates`), against 41.7 ps; see the closed item above for the
   routed figure of the new tree.
