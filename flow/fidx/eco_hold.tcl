@@ -56,6 +56,17 @@ puts "eco hold: [llength $names] nets of new cells to route again"
 clear_net_wires $block $names
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $build_dir/reports/5_3_hold.congestion.rpt
+
+# every signal net is routed again from its guide
+# In run top_channel_blockages the detailed router stopped on a pin without
+# access point (DRT-1231) on an unchanged scan flop beside the new buffers;
+# with that net's wire cleared, it stayed at 310 markers for 60 iterations.
+# The guides of unchanged nets are kept, so the full detailed routing
+# follows the same paths as the routing of 5_route, which ended clean. The
+# clock nets keep their wires.
+if {[llength $names]} {
+  clear_signal_wires $block
+}
 filler_placement $::env(FILL_CELLS)
 check_placement
 set markers [route_eco $block $build_dir/reports/5_3_hold.drc.rpt $route_end_iteration]

@@ -137,6 +137,95 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   scale_layer_rc $platform_rc 1.0
 }
 
+# nets over the south slices
+# Every net from the strip to the row channel, or from a south slice's
+# north edge to the strip, crosses a south slice, about 110 um with no row
+# for a repeater. On the routed extraction of run top_channel_blockages,
+# 1,385 such two-pin nets, each driven by a buffer, carried about 31 fF and
+# 1.7 kohm on M7 (1.36 kohm of it on the crossing), and 59 far ends were
+# over 120 ps at SS, up to 145.9 ps behind BUFx6f; with a BUFx24 driver the
+# worst stayed at 116.4 ps, so the wire's resistance sets the slew. The
+# same extraction with the crossing's resistance at a fifth (a wire five
+# times as wide, the next width in M7's width table) and every capacitance
+# raised by 30% read 54 to 67 ps behind BUFx16f SLVT, 64 to 80 ps with the
+# capacitance raised by 60% (a diagnostic session on 5_2_eco of that run,
+# with edited parasitics of five nets), within Rev B's 90 ps. These nets
+# therefore get a rule of the wide width, with the spacing that M7's
+# spacing table asks of it, and BUFx16f SLVT drivers. Each takes about
+# 3.6 of M7's tracks; 440 of them cross a slice, where M7 is the only
+# layer, so M7 keeps only 10% of its tracks aside at global routing. The
+# drivers' own inputs are repaired for slew with the crossings held, and
+# all nets are then routed again with the rule.
+set crossing_rule_name crossing_m7
+set crossing_layer M7
+set crossing_width 0.160
+set crossing_spacing 0.072
+set crossing_layer_adjustment 0.10
+set crossing_driver BUFx16f_ASAP7_75t_SL
+set crossing_keep_drivers {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set tech [$db getTech]
+set crossing_rule [odb::dbTechNonDefaultRule_create $block $crossing_rule_name]
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  set rule [odb::dbTechLayerRule_create $crossing_rule $layer]
+  if {[$layer getName] eq $crossing_layer} {
+    $rule setWidth [expr {round($crossing_width * $dbu)}]
+    $rule setSpacing [expr {round($crossing_spacing * $dbu)}]
+  } else {
+    $rule setWidth [$layer getWidth]
+    $rule setSpacing [$layer getSpacing]
+  }
+}
+set south_bottom [lindex $slice_rows 0 0]
+set south_top [lindex $slice_rows 0 1]
+set crossing_nets {}
+set crossing_swaps 0
+set crossing_master [$db findMaster $crossing_driver]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+  set ys {}
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend ys $y
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    lappend ys $y
+  }
+  if {[llength $ys] < 2} continue
+  if {[tcl::mathfunc::min {*}$ys] > $south_bottom || [tcl::mathfunc::max {*}$ys] < $south_top} continue
+  $net setNonDefaultRule $crossing_rule
+  lappend crossing_nets $net
+  if {$driver ne "NULL" && ![[$driver getMaster] isBlock]} {
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master] && $master ni $crossing_keep_drivers} {
+      $driver swapMaster $crossing_master
+      incr crossing_swaps
+    }
+  }
+}
+puts "global route: [llength $crossing_nets] nets over the south slices get rule $crossing_rule_name, $crossing_swaps drivers become $crossing_driver"
+set held [lmap net $crossing_nets {get_nets [$net getName]}]
+set_dont_touch $held
+estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin
+unset_dont_touch $held
+detailed_placement
+set_global_routing_layer_adjustment $crossing_layer $crossing_layer_adjustment
+global_route -allow_congestion -congestion_iterations $congestion_iterations \
+  -congestion_report_file $build_dir/reports/5_1_global_route.congestion_rule.rpt -verbose
+estimate_parasitics -global_routing
+report_wns
+report_worst_slack -min
+
 # fill ahead of detailed routing, so that no spacer lands beside a wire
 filler_placement $::env(FILL_CELLS)
 check_placement
