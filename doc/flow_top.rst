@@ -711,6 +711,31 @@ die's edges. With both, the global routing stage of run
 ``top_channel_blockages`` ended with 4 pins over 120 ps on its estimates,
 all of them long runs on M2 in the strip, and setup +39.9 ps at SS.
 
+Routed and extracted, that run still had 59 pins over 120 ps at SS, each the
+far end of a two-pin net from the strip to the row channel that runs about
+110 um straight north on M7 over a south slice. Every net from the strip to
+the row channel, or from a south slice's north edge to the strip, makes
+that hop, with no row for a repeater between its ends: 1,385 two-pin nets,
+each driven by a buffer, 440 of them over each of the two western slices and
+386 over the eastern one. One of them carried 1.7 kohm, 1.36 kohm of it on
+the crossing, and about 31 fF. Its far end read 145.9 ps behind its
+``BUFx6f`` LVT driver, and no driver brought it under Rev B's 90 ps
+(``BUFx24`` SLVT 116.4 ps), so the wire's resistance sets the slew. M7's
+width table allows 0.032 um and then 0.16 um; with the crossing's
+resistance at a fifth and every capacitance raised by 30%, five such nets
+read 54 to 67 ps behind ``BUFx16f`` SLVT, and 64 to 80 ps with the
+capacitance raised by 60% (a diagnostic session on that run's ``5_2_eco``,
+with the five nets' parasitics edited). After the repair, the stage
+therefore gives every net whose pins span the south slice row a
+non-default rule (``crossing_m7``) of 0.16 um on M7, at the 0.072 um
+spacing that M7's spacing table asks of a wire that wide, and swaps its
+buffer driver for ``BUFx16f`` SLVT. Each such wire takes about 3.6 of M7's
+tracks, and over a slice M7 is the only layer, so M7 keeps only 10% of its
+tracks aside from then on. The drivers' own inputs are repaired for slew
+with the crossing nets held (``set_dont_touch``), the cells are legalised,
+and every net is routed globally again with the rule. The estimates do
+not see the rule's width; its effect shows on the routed extraction.
+
 The repair of slews and setup reads every layer's resistance and capacitance
 1.3 times the platform's values, and the hold repair the platform's own, since
 the raised figures make a short path look slower than it is and left a slice
@@ -752,10 +777,16 @@ registers sit behind a late leaf of the register tree, and sign-off -1.3 ps
 on one scan input. The stage freezes the clock tree, removes the fill,
 opens the global router's incremental mode, repairs hold 6 ps beyond the
 SDC's 5 ps uncertainty with the new nets estimated from placement, and
-legalises the new buffers with every other cell locked. Only the nets of the
-new cells lose their wires; the incremental global routing draws their
-guides, and the detailed router routes them with up to 64 iterations, then
-routes the nets at any marker again. In that run 163 hold buffers went on
+legalises the new buffers with every other cell locked. The nets of the
+new cells lose their wires, and the incremental global routing draws their
+guides. Every signal net then loses its wires and the detailed router routes
+them all from their guides, with up to 64 iterations, then routes the nets
+at any marker again; the clock nets keep theirs. With only the new cells'
+nets cleared, run ``top_channel_blockages`` stopped on DRT-1231 at an
+unchanged scan flop beside the new buffers and then stayed at 310 markers
+for 60 iterations; the full routing from kept guides follows the paths of
+``5_route``, which ended clean. In run ``top_rehang_gates``, with only the
+new cells' nets routed again, 163 hold buffers went on
 161 endpoints, their 326 nets routed with 427 markers after the first
 iteration and none after the fourth (29 minutes), and the stage read hold
 +5.6 ps at FF and setup +30.6 ps at SS on its own extraction. It uses the

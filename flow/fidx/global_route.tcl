@@ -141,41 +141,51 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
 # Every net from the strip to the row channel, or from a south slice's
 # north edge to the strip, crosses a south slice, about 110 um with no row
 # for a repeater. On the routed extraction of run top_channel_blockages,
-# 1,385 such two-pin nets, each driven by a buffer, carried about 31 fF and
-# 1.7 kohm on M7 (1.36 kohm of it on the crossing), and 59 far ends were
-# over 120 ps at SS, up to 145.9 ps behind BUFx6f; with a BUFx24 driver the
-# worst stayed at 116.4 ps, so the wire's resistance sets the slew. The
-# same extraction with the crossing's resistance at a fifth (a wire five
-# times as wide, the next width in M7's width table) and every capacitance
-# raised by 30% read 54 to 67 ps behind BUFx16f SLVT, 64 to 80 ps with the
-# capacitance raised by 60% (a diagnostic session on 5_2_eco of that run,
-# with edited parasitics of five nets), within Rev B's 90 ps. These nets
-# therefore get a rule of the wide width, with the spacing that M7's
-# spacing table asks of it, and BUFx16f SLVT drivers. Each takes about
-# 3.6 of M7's tracks; 440 of them cross a slice, where M7 is the only
-# layer, so M7 keeps only 10% of its tracks aside at global routing. The
-# drivers' own inputs are repaired for slew with the crossings held, and
-# all nets are then routed again with the rule.
+# 1,385 such two-pin nets, each driven by a buffer, carried about 1.7 kohm
+# (1.36 kohm of it on the crossing) and 31.4 fF, 28.3 fF of it coupling to
+# the neighbouring M7 wires at the minimum spacing, and 59 far ends were
+# over 120 ps at SS, up to 145.9 ps behind BUFx6f LVT. With the worst
+# nets' drivers swapped, BUFx16f SLVT read 119.1 ps and BUFx24 SLVT
+# 116.4 ps, so the wire sets the slew, and every crossing's driver becomes
+# BUFx24 SLVT here; its own input is then repaired for slew with the
+# crossings held (a diagnostic session on 5_2_eco of that run).
+# That leaves the crossings over Rev B's 90 ps. The same extraction of
+# five such nets, edited to a third of the coupling and twice the ground
+# capacitance, read 52.8 to 58.1 ps behind BUFx16f SLVT, and 65.3 to
+# 70.3 ps with half the coupling, so a rule of wider spacing on M7 would
+# serve Rev B. It is written below and left off: in diagnostic sessions of
+# global routing alone on that run's 4_cts, a rule of M7's next width
+# (0.16 um at 0.072 um spacing, about four tracks a net) made the router
+# drop it on 138 nets and more to remove overflow, and so did a rule of
+# three times the minimum spacing (two tracks a net) on 30 nets and more,
+# each routing every net again; given only to the swapped drivers' nets
+# in the router's incremental mode, it had not ended after ten minutes.
 set crossing_rule_name crossing_m7
 set crossing_layer M7
-set crossing_width 0.160
-set crossing_spacing 0.072
-set crossing_layer_adjustment 0.10
-set crossing_driver BUFx16f_ASAP7_75t_SL
-set crossing_keep_drivers {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set crossing_width 0.032
+set crossing_spacing 0.096
+# the rule is left off for now (see above)
+set crossing_rule_on 0
+set crossing_driver BUFx24_ASAP7_75t_SL
+set crossing_keep_drivers {BUFx24_ASAP7_75t_SL}
 set tech [$db getTech]
-set crossing_rule [odb::dbTechNonDefaultRule_create $block $crossing_rule_name]
-foreach layer [$tech getLayers] {
-  if {[$layer getType] ne "ROUTING"} continue
-  set rule [odb::dbTechLayerRule_create $crossing_rule $layer]
-  if {[$layer getName] eq $crossing_layer} {
-    $rule setWidth [expr {round($crossing_width * $dbu)}]
-    $rule setSpacing [expr {round($crossing_spacing * $dbu)}]
-  } else {
-    $rule setWidth [$layer getWidth]
-    $rule setSpacing [$layer getSpacing]
+if {$crossing_rule_on} {
+  set crossing_rule [odb::dbTechNonDefaultRule_create $block $crossing_rule_name]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set rule [odb::dbTechLayerRule_create $crossing_rule $layer]
+    if {[$layer getName] eq $crossing_layer} {
+      $rule setWidth [expr {round($crossing_width * $dbu)}]
+      $rule setSpacing [expr {round($crossing_spacing * $dbu)}]
+    } else {
+      $rule setWidth [$layer getWidth]
+      $rule setSpacing [$layer getSpacing]
+    }
   }
 }
+# The swaps and the rule go in inside the global router's incremental mode,
+# which routes the swapped drivers' nets again, as in the repair above.
+global_route -start_incremental
 set south_bottom [lindex $slice_rows 0 0]
 set south_top [lindex $slice_rows 0 1]
 set crossing_nets {}
@@ -202,7 +212,9 @@ foreach net [$block getNets] {
   }
   if {[llength $ys] < 2} continue
   if {[tcl::mathfunc::min {*}$ys] > $south_bottom || [tcl::mathfunc::max {*}$ys] < $south_top} continue
-  $net setNonDefaultRule $crossing_rule
+  if {$crossing_rule_on} {
+    $net setNonDefaultRule $crossing_rule
+  }
   lappend crossing_nets $net
   if {$driver ne "NULL" && ![[$driver getMaster] isBlock]} {
     set master [[$driver getMaster] getName]
@@ -212,16 +224,19 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "global route: [llength $crossing_nets] nets over the south slices get rule $crossing_rule_name, $crossing_swaps drivers become $crossing_driver"
+puts "global route: [llength $crossing_nets] nets over the south slices, rule $crossing_rule_name [expr {$crossing_rule_on ? {set} : {not set}}], $crossing_swaps drivers become $crossing_driver"
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $build_dir/reports/5_1_global_route.congestion_rule.rpt
+estimate_parasitics -global_routing
 set held [lmap net $crossing_nets {get_nets [$net getName]}]
 set_dont_touch $held
-estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin
 unset_dont_touch $held
+global_route -start_incremental
 detailed_placement
-set_global_routing_layer_adjustment $crossing_layer $crossing_layer_adjustment
-global_route -allow_congestion -congestion_iterations $congestion_iterations \
-  -congestion_report_file $build_dir/reports/5_1_global_route.congestion_rule.rpt -verbose
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $build_dir/reports/5_1_global_route.congestion_drivers.rpt
 estimate_parasitics -global_routing
 report_wns
 report_worst_slack -min
