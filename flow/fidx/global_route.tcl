@@ -228,7 +228,10 @@ puts "global route: [llength $crossing_nets] nets over the south slices, rule $c
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $build_dir/reports/5_1_global_route.congestion_rule.rpt
-estimate_parasitics -global_routing
+# After the swaps, repair_design on the global routes' estimates stops on
+# EST-0104, with or without the incremental mode, so this repair reads
+# estimates from placement, as the Rev B ECO does after its swaps.
+estimate_parasitics -placement
 set held [lmap net $crossing_nets {get_nets [$net getName]}]
 set_dont_touch $held
 repair_design -slew_margin $slew_margin
