@@ -225,18 +225,15 @@ foreach net [$block getNets] {
   }
 }
 puts "global route: [llength $crossing_nets] nets over the south slices, rule $crossing_rule_name [expr {$crossing_rule_on ? {set} : {not set}}], $crossing_swaps drivers become $crossing_driver"
-detailed_placement
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $build_dir/reports/5_1_global_route.congestion_rule.rpt
-# After the swaps, repair_design on the global routes' estimates stops on
-# EST-0104, with or without the incremental mode, so this repair reads
-# estimates from placement, as the Rev B ECO does after its swaps.
+# The repair reads estimates from placement, as the Rev B ECO does after
+# its swaps, inside the same incremental mode: on the global routes'
+# estimates it stopped on EST-0104 after the swaps, and with the mode
+# closed before it, the placement of its buffers crashed the router.
 estimate_parasitics -placement
 set held [lmap net $crossing_nets {get_nets [$net getName]}]
 set_dont_touch $held
 repair_design -slew_margin $slew_margin
 unset_dont_touch $held
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $build_dir/reports/5_1_global_route.congestion_drivers.rpt
