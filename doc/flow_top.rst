@@ -718,23 +718,39 @@ the row channel, or from a south slice's north edge to the strip, makes
 that hop, with no row for a repeater between its ends: 1,385 two-pin nets,
 each driven by a buffer, 440 of them over each of the two western slices and
 386 over the eastern one. One of them carried 1.7 kohm, 1.36 kohm of it on
-the crossing, and about 31 fF. Its far end read 145.9 ps behind its
-``BUFx6f`` LVT driver, and no driver brought it under Rev B's 90 ps
-(``BUFx24`` SLVT 116.4 ps), so the wire's resistance sets the slew. M7's
-width table allows 0.032 um and then 0.16 um; with the crossing's
-resistance at a fifth and every capacitance raised by 30%, five such nets
-read 54 to 67 ps behind ``BUFx16f`` SLVT, and 64 to 80 ps with the
-capacitance raised by 60% (a diagnostic session on that run's ``5_2_eco``,
-with the five nets' parasitics edited). After the repair, the stage
-therefore gives every net whose pins span the south slice row a
-non-default rule (``crossing_m7``) of 0.16 um on M7, at the 0.072 um
-spacing that M7's spacing table asks of a wire that wide, and swaps its
-buffer driver for ``BUFx16f`` SLVT. Each such wire takes about 3.6 of M7's
-tracks, and over a slice M7 is the only layer, so M7 keeps only 10% of its
-tracks aside from then on. The drivers' own inputs are repaired for slew
-with the crossing nets held (``set_dont_touch``), the cells are legalised,
-and every net is routed globally again with the rule. The estimates do
-not see the rule's width; its effect shows on the routed extraction.
+the crossing, and 31.4 fF, of which 28.3 fF was coupling to the
+neighbouring M7 wires at the minimum spacing. Its far end read 145.9 ps
+behind its ``BUFx6f`` LVT driver; with the worst nets' drivers swapped,
+``BUFx16f`` SLVT read 119.1 ps and ``BUFx24`` SLVT 116.4 ps, so the wire
+sets the slew (diagnostic sessions on that run's ``5_2_eco``). After the
+repair, the stage therefore swaps the driver of every net whose pins span
+the south slice row for ``BUFx24`` SLVT, inside the global router's
+incremental mode, repairs the drivers' own inputs for slew on placement
+estimates with the crossing nets held (``set_dont_touch``), legalises the
+cells and routes the changed nets globally. On the global routes'
+estimates, ``repair_design`` stopped on EST-0104 after the swaps, with the
+incremental mode open or closed, and with the mode closed before the
+repair, the legalisation of its buffers crashed the global router; the
+Rev B ECO repairs on placement estimates after its swaps in the same way.
+
+That still leaves every crossing over Rev B's 90 ps. The same extraction of
+five such nets, edited to a third of the coupling and twice the ground
+capacitance, read 52.8 to 58.1 ps behind ``BUFx16f`` SLVT, and 65.3 to
+70.3 ps with half the coupling and 1.5 times the ground capacitance, and
+with the crossing's resistance at a fifth (M7's next width in its width
+table, 0.16 um) and every capacitance raised by 30%, 54 to 67 ps. A
+non-default rule on M7 would therefore serve Rev B, and the stage holds one
+(``crossing_m7``, left off by ``crossing_rule_on``). In diagnostic sessions
+of global routing alone on the ``4_cts`` database of run
+``top_channel_blockages``, the 0.16 um rule at its 0.072 um spacing (about
+four tracks a net) made the router drop it on 138 nets and more to remove
+overflow when every net was routed again, a rule of three times the minimum
+spacing (two tracks a net) on 30 nets and more, and the same spacing rule
+given only to the swapped drivers' nets in the incremental mode on 58 nets,
+its routing unfinished after 40 minutes. Over a slice M7 is the only layer
+for these nets, and 440 of them take 880 of about 2,375 tracks there with
+the rule; where the global router drops it, the guide is too narrow for
+the rule in detailed routing.
 
 The repair of slews and setup reads every layer's resistance and capacitance
 1.3 times the platform's values, and the hold repair the platform's own, since

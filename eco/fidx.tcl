@@ -43,12 +43,50 @@ global_route -start_incremental
 # Drivers are swapped to SLVT first. repair_design then sizes each driver
 # before it buffers the driver's net.
 swap_slew_drivers $block $build_dir/reports/reva.slew.rpt
+# The nets over the south slices (flow/fidx/global_route.tcl) run about
+# 110 um on M7 with no row for a repeater between their ends, and their
+# drivers are BUFx24 SLVT already, so a buffer could only stand beside
+# one end. They are held while the transitions are repaired, and stay
+# over 90 ps where their wire sets the slew.
+set south_bottom {}
+set south_top {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {$south_bottom eq "" || [$box yMin] < $south_bottom} {
+    set south_bottom [$box yMin]
+    set south_top [$box yMax]
+  }
+}
+set crossing {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    lappend ys $y
+  }
+  if {[llength $ys] < 2} continue
+  if {[tcl::mathfunc::min {*}$ys] > $south_bottom || [tcl::mathfunc::max {*}$ys] < $south_top} continue
+  lappend crossing [get_nets [$net getName]]
+}
+puts "eco: [llength $crossing] nets over the south slices held"
+set_dont_touch $crossing
 repair_design -slew_margin $eco_slew_margin
 set restored [restore_crowded_sizes $block $before]
 for {set round 1} {$round <= 2 && $restored} {incr round} {
   repair_design -slew_margin $eco_slew_margin
   set restored [restore_crowded_sizes $block $before]
 }
+unset_dont_touch $crossing
 
 # setup, by threshold voltage swaps alone
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence vt_swap \
