@@ -46,8 +46,16 @@ swap_slew_drivers $block $build_dir/reports/reva.slew.rpt
 # The nets over the south slices (flow/fidx/global_route.tcl) run about
 # 110 um on M7 with no row for a repeater between their ends, and their
 # drivers are BUFx24 SLVT already, so a buffer could only stand beside
-# one end. They are held while the transitions are repaired, and stay
-# over 90 ps where their wire sets the slew.
+# one end. Their capacitance is mostly coupling to the M7 wires beside
+# them. On the routed extraction of the Rev A top of run
+# top_crossing_drivers (5_2_eco), 217 pins were over 90 ps at SS, 112 of
+# them such crossings, from 90.0 to 137.9 ps (a diagnostic session). Each
+# crossing over the limit gets the rule of three times M7's minimum
+# spacing that the Rev A hold stage gives those over 120 ps
+# (flow/fidx/eco_hold.tcl), and its driver is swapped to its LVT twin and
+# back, so that the incremental global routing draws its guide again with
+# the rule. Every crossing is held while the transitions are repaired.
+set crossing_spacing 0.096
 set south_bottom {}
 set south_top {}
 foreach inst [$block getInsts] {
@@ -78,6 +86,51 @@ foreach net [$block getNets] {
   if {[tcl::mathfunc::min {*}$ys] > $south_bottom || [tcl::mathfunc::max {*}$ys] < $south_top} continue
   lappend crossing [get_nets [$net getName]]
 }
+set crossing_rule [$block findNonDefaultRule crossing_m7]
+if {$crossing_rule eq "NULL"} {
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set crossing_rule [odb::dbTechNonDefaultRule_create $block crossing_m7]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set rule [odb::dbTechLayerRule_create $crossing_rule $layer]
+    $rule setWidth [$layer getWidth]
+    if {[$layer getName] eq "M7"} {
+      $rule setSpacing [expr {round($crossing_spacing * $dbu)}]
+    } else {
+      $rule setSpacing [$layer getSpacing]
+    }
+  }
+}
+set slow_crossing {}
+set stream [open $build_dir/reports/reva.slew.rpt]
+set slew_lines [split [read $stream] "\n"]
+close $stream
+foreach line $slew_lines {
+  if {![string match *VIOLATED* $line]} continue
+  set pin [get_pins -quiet [lindex $line 0]]
+  if {$pin eq ""} continue
+  set net [get_nets -of_objects $pin]
+  if {[lsearch -exact $crossing $net] < 0} continue
+  dict set slow_crossing [get_full_name $net] 1
+}
+set slow_crossing [dict keys $slow_crossing]
+foreach name $slow_crossing {
+  set net [$block findNet $name]
+  $net setNonDefaultRule $crossing_rule
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    set master [$driver getMaster]
+    if {[$master isBlock]} continue
+    set twin [[ord::get_db] findMaster [regsub {_ASAP7_75t_(SL|R|L)$} [$master getName] {_ASAP7_75t_L}]]
+    if {$twin eq "NULL" || $twin eq $master} continue
+    $driver swapMaster $twin
+    $driver swapMaster $master
+  }
+}
+clear_net_wires $block $slow_crossing
+puts "eco: [llength $slow_crossing] crossings over the transition limit get rule crossing_m7"
 puts "eco: [llength $crossing] nets over the south slices held"
 set_dont_touch $crossing
 repair_design -slew_margin $eco_slew_margin
