@@ -785,6 +785,16 @@ not come from the swap of the slices. On the routed top of
 run ``top_route_view``, the swaps alone took setup from -58.8 ps to -4.0 ps
 with 82 cells, on the stage's own extraction.
 
+The hold stage first reads the slews on that extraction: in run
+``top_crossing_drivers``, 8 crossings with ``BUFx24`` SLVT drivers were
+still over 120 ps at SS, up to 137.9 ps, each 107 to 113 um of M7. Each
+crossing over the limit gets a rule of three times M7's minimum spacing at
+its minimum width (``crossing_m7``), since its capacitance is mostly
+coupling to the wires beside it, and its driver is swapped to its LVT twin
+and back inside the incremental mode, so that the global router draws its
+guide again. After the stage the final top read no pin over 120 ps on the
+flow's extraction.
+
 Hold is then repaired once more on the same extraction (``5_3_hold``,
 ``flow/fidx/eco_hold.tcl``), since the extraction reads it worse than the
 global routes did: in run ``top_rehang_gates``, +1.5 ps at FF at

@@ -466,7 +466,14 @@ Open items
   of every unchanged net, draws new guides only for the changed nets, and
   then clears every signal wire, so that the detailed router routes from
   guides as the Rev A routing stage does (commit f4795ab); not yet run.
-- The top's transition limit can't be met within 3% on a floorplan where
-  the broadcast crosses a south slice in one hop. Rev A's own repair would
-  have to hold the top's data nets to 90 ps, for example by repeaters in
-  the column channels, before Rev B's allowance can cover the rest.
+- The top's transition limit: on a floorplan where the broadcast crosses
+  a south slice in one hop, no buffer can stand between a crossing's ends.
+  Rev A now drives every crossing with ``BUFx24`` SLVT (run
+  ``top_crossing_drivers``), and on its routed extraction 217 pins were
+  over 90 ps at SS, 112 of them crossings (a diagnostic session). The
+  top's ECO gives the crossings over 90 ps a rule of three times M7's
+  minimum spacing and new guides, since their capacitance is mostly
+  coupling (diagnostic sessions with edited parasitics read 52.8 to
+  70.3 ps), holds every crossing during its transition repair, and repairs
+  the other 105 pins as before (commit ``57e91f8``); not yet run to its
+  end.

@@ -92,3 +92,8 @@ revb_slice_clock_layers,slice_revb,6_final,5.4,0.0,4.2,,0,4277.8,31946
 top_channel_blockages,top,5_1_global_route,39.9,0.0,-1.8,0,,5462.0,38548
 top_channel_blockages,top,5_route,,,,0,0,5460.2,38548
 top_channel_blockages,top,5_2_eco,25.7,0.0,-4.8,,0,,
+top_crossing_drivers,top,5_1_global_route,44.7,0.0,-4.4,0,,5787.0,38549
+top_crossing_drivers,top,5_route,,,,0,0,5787.0,38549
+top_crossing_drivers,top,5_2_eco,35.4,0.0,-6.9,,0,,
+top_crossing_drivers,top,5_3_hold,37.8,0.0,5.0,,0,5795.8,38670
+top_crossing_drivers,top,6_final,37.8,0.0,5.0,,0,5795.8,38670

@@ -130,3 +130,30 @@ Stages
        in run ``top_channel_blockages``), up to 137.9 ps at
        ``wire35278/A``, every one a crossing with a ``BUFx24`` SLVT
        driver and 107 to 113 um of M7
+   * - ``5_3_hold``
+     - +37.8 ps
+     - +5.0 ps
+     - 38,670
+     - the 8 crossings over 120 ps took rule ``crossing_m7`` and new
+       guides; 110 endpoints under the margin, 121 hold buffers; every
+       signal net (36,625) routed again from its guide, the clock nets
+       kept: 11,439, 1,261, 865, 51, 9, 9 and 0 markers over the
+       iterations, about 80 minutes
+   * - ``6_final``
+     - +37.8 ps
+     - +5.0 ps
+     - 38,670
+     - TT setup +202.6 ps, hold +8.5 ps; no pin over 120 ps on the
+       flow's extraction; SLVT 5.5% of cells, cell area 5,795.8 um2
+
+Clock report of ``6_final`` (``flow/fidx/clock_report.tcl``, the flow's
+extraction): ``core_clk`` registers 450.1 to 579.3 ps at SS (slew
+51.5 ps), 342.5 to 444.8 ps at TT (slew 49.1 ps, limit 60 ps), 278.5 to
+369.7 ps at FF; the slices' clock pins within 34.9 ps of each other at TT.
+
+On the routed extraction of ``5_2_eco`` (a diagnostic session at SS, flow
+libraries, no OCV, the limit set to 90 ps), 217 pins were over Rev B's
+90 ps: 112 crossings (90.0 to 137.9 ps) and 105 other pins, mostly behind
+``BUFx2`` to ``BUFx5`` LVT drivers. The Rev B top ECO now gives the
+crossings over 90 ps the spacing rule and new guides (commit 57e91f8),
+which the hold stage here did for the 8 over 120 ps.

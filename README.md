@@ -10,7 +10,7 @@ hardened slices, `fidx_slice`, each with ten SRAM macros.
 
 ![Top level: six slices in three columns, their SRAMs in blue and cells in grey, the north copies of the column registers in the channel between the rows, and the south strip of top logic in orange, with the pins in red on the south edge](runs/top_layout.png)
 
-The picture shows the Rev A top of run `top_rehang_gates` with the slices of
+The picture shows the Rev A top of run `top_crossing_drivers` with the slices of
 run `slice_gate_enables`, and `runs/slice_layout.png` shows that slice. Both are drawn from the final databases by
 `make layout-pictures`; the slice's alone by
 `sh flow/common/picture.sh build/slice/6_final.odb build/views/slice_layout`.
@@ -30,7 +30,7 @@ commit `93797a6` (one header comment of `flow/fidx/eco_hold.tcl` corrected after
 | Latency, accept to bits and entry written | at most 9 cycles | 9 worst case (three rows of one bank), 7 bank and 6 flow path typical | bench `latency` |
 | Core clock, setup at SS with 5% OCV, 25 ps | 833.3 ps, slack at least 0 | slice +4.5 ps at SS (+8.6 ps on the flow's extraction); top +30.6 ps at SS, every corner and mode; flat timing of both levels +20.1 ps | sign-off runs `slice_gate_enables`, `top_rehang_gates`; own `flat_timing` check |
 | Hold at SS and FF, 5 ps | slack at least 0 | slice +0.6 ps at FF (the returns' output hold), every mode and corner; top +5.6 ps at FF, every mode and corner; flat timing +5.6 ps at FF | sign-off runs `slice_gate_enables`, `top_rehang_gates`; own `flat_timing` check |
-| Data-net transition | 120 ps | slice none over; top 202 pins over at SS, worst 242.4 ps (sign-off); 59 over on the routed extraction of run `top_channel_blockages` (flow, not signed off) | sign-off runs `slice_gate_enables`, `top_rehang_gates`; flow report of `top_channel_blockages` |
+| Data-net transition | 120 ps | slice none over; top 202 pins over at SS, worst 242.4 ps (sign-off of run `top_rehang_gates`); none over on the flow's extraction of run `top_crossing_drivers` (59 in run `top_channel_blockages`), not yet signed off | sign-off runs `slice_gate_enables`, `top_rehang_gates`; flow reports of `top_crossing_drivers` |
 | Port register skew, clock-pin slew | 41.7 ps, 60 ps at TT | slice pass (register skew 44.2 ps at SS, slew 30.2 ps at TT, own clock check); top 52.1 ps at SS, 43.8 at TT, FF passing, slew 45.3 ps at TT (run `top_rehang_gates`); 32.2 ps at SS on the routed extraction of run `top_channel_blockages` (diagnostic session, not signed off) | sign-off runs, own `clock` checks |
 | SLVT share | at most 28% of cells | slice 1.8%, top 2.0% | own `targets` checks (`slice_gate_enables`, `top_rehang_gates`) |
 | Slice utilization | 52% | 52.3% final | own `targets` check, `slice_gate_enables` |
@@ -55,47 +55,42 @@ top `fidx` is not signed off in either revision; there is no release. Every open
 item stands in `signoff/pending` with its figure and cause.
 
 Closed in this pass:
+- Top crossings over the south slices (run `top_crossing_drivers`, from
+  commit `e2dd749`). The 1,385 two-pin nets that hop about 110 um over a
+  south slice on M7 get `BUFx24` SLVT drivers at global routing; on the
+  routed extraction 8 were still over 120 ps (59 in run
+  `top_channel_blockages`), and the hold stage gives those a rule of three
+  times M7's minimum spacing, since their capacitance is mostly coupling.
+  The final top has no pin over 120 ps on the flow's extraction, setup
+  +37.8 ps at SS and hold +5.0 ps at FF (flow figures; sign-off below).
+- Top hold stage converges: after its 121 hold buffers, every signal net
+  is routed again from its kept guide (clock nets keep their wires), and
+  the router ended with no marker (11,439 markers after the first
+  iteration, 0 after the seventh), where routing only the new cells' nets
+  had stalled at 310 markers after DRT-1231 (run `top_channel_blockages`).
 - Rev B slice signed off (run `revb_slice_clock_layers`: setup +5.4 ps at
-  SS, hold +4.2 ps at FF, no pin over 90 ps, 2.76% of the allowance). A
-  second ECO session repairs on the first session's extraction and routes
-  only what it changes: it buffers the four output ports still over 90 ps
-  beside their pins, and makes the table SRAM's clock net again inside the
-  incremental global routing, so that its wire runs on M5 and M6 instead of
-  M3 and M2 (108.0 ps before).
-- Top crossings off M3 and M5: routing blockages on those layers over the
-  vertical channels, to the die's edges, left 4 pins over 120 ps on the
-  global routing's estimates (22 in run `top_rehang_gates`) and setup
-  +39.9 ps at SS; the routed top of run `top_channel_blockages` has no
-  marker.
-- Top port skew on the routed extraction: with `repair_clock_nets` at
-  80 um, the port registers stand within 32.2 ps of their mean at SS
-  (diagnostic session on run `top_channel_blockages`, not a sign-off).
+  SS, hold +4.2 ps at FF, no pin over 90 ps, 2.76% of the allowance).
+- Slice views of both revisions (`make views-slice-reva`,
+  `views-slice-revb`) written in `build/views/slice`, one corner to a
+  session.
 - CI (`make ci`, empty HOME) passed on clean clones of commits `2fe816c`,
   `9ea1b63`, `00c3991`, `8a00bf6` and `4e1cc05`.
 
 Open:
-- Top slew. The sign-off of record (run `top_rehang_gates`) has 202 pins
-  over 120 ps at SS. In run `top_channel_blockages` the crossings from the
-  strip to the row channel now run about 110 um straight north on M7 over
-  the south slices, and its routed extraction reads 59 pins over 120 ps.
-  Such a net carries about 31 fF of wire, and its far end reads 139.3 ps
-  with a `BUFx6f` SLVT driver and still 116.4 ps with a `BUFx24`: the next
-  step is a double width and spacing rule on those nets, with strong
-  drivers, set at global routing. A transition repair on the routed
-  extraction in `5_3_hold` was tried and stopped, its detailed routing not
-  converging (`runs/top_channel_blockages.rst`).
-- Top hold stage: in run `top_channel_blockages` the detailed router of
-  `5_3_hold` stopped on a pin without access point (DRT-1231) on an
-  unchanged scan flop beside the new hold buffers, started again, and
-  stayed at 310 markers through its last 60 iterations; the run was
-  stopped, so it has no final database or sign-off.
-- Top port skew: 52.1 ps at SS at the sign-off of record (run
-  `top_rehang_gates`), against 41.7 ps; see the closed item above for the
-  routed figure of the new tree.
-- Rev B top: not run this pass. Its ECO now keeps the guides of every
-  unchanged net, draws new guides for the changed nets, and routes every
-  signal net from its guides, as the Rev A routing stage does (commit
-  `f4795ab`). No Rev B top views, no release.
+- Top sign-off: `signoff run signoff/fidx.toml` on run
+  `top_crossing_drivers` had not ended when this commit landed; the
+  sign-off of record is still run `top_rehang_gates` (SIGNOFF OPEN: 202
+  pins over 120 ps at SS, port register skew 52.1 ps at SS against
+  41.7 ps).
+- Rev B top slew: on the routed extraction of run `top_crossing_drivers`,
+  217 pins are over 90 ps at SS, 112 of them crossings (a diagnostic
+  session). Its ECO now gives those crossings the same spacing rule and new
+  guides and holds every crossing during its transition repair (commit
+  `57e91f8`); its first run on this top had not ended when this commit
+  landed. A rule on all 1,385 crossings at global routing was tried and
+  dropped by the global router to remove overflow
+  (`runs/top_crossing_drivers.rst`).
+- No Rev B top views, no top views of either revision, no release.
 - Mutant 90 of the slice's control draw still survives (`u_drain.clearing`
   stuck at 0 in `idle`), and sign-off lists it. It is equivalent: the own check `drain_proof`
   (`make check-drain-proof`, also in `make ci`) proves by k-induction, with
