@@ -74,14 +74,17 @@ Closed in this pass:
   `views-slice-revb`) written in `build/views/slice`, one corner to a
   session.
 - CI (`make ci`, empty HOME) passed on clean clones of commits `2fe816c`,
-  `9ea1b63`, `00c3991`, `8a00bf6` and `4e1cc05`.
+  `9ea1b63`, `00c3991`, `8a00bf6`, `4e1cc05` and `67ab5c6`.
 
 Open:
-- Top sign-off: `signoff run signoff/fidx.toml` on run
-  `top_crossing_drivers` had not ended when this commit landed; the
-  sign-off of record is still run `top_rehang_gates` (SIGNOFF OPEN: 202
-  pins over 120 ps at SS, port register skew 52.1 ps at SS against
-  41.7 ps).
+- Top sign-off: a first `signoff run signoff/fidx.toml --record` on run
+  `top_crossing_drivers` failed its `electrical` and `clocks` checks only
+  because nothing failed under the pending rows of slew and port skew any
+  more; it was stopped there (before `drc` and the record) and those rows
+  were removed (commit `3d791f1`). The whole run started again had not
+  ended when this commit landed, so the sign-off of record is still run
+  `top_rehang_gates` (SIGNOFF OPEN: 202 pins over 120 ps at SS, port
+  register skew 52.1 ps at SS against 41.7 ps).
 - Rev B top slew: on the routed extraction of run `top_crossing_drivers`,
   217 pins are over 90 ps at SS, 112 of them crossings (a diagnostic
   session). Its ECO now gives those crossings the same spacing rule and new
