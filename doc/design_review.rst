@@ -80,7 +80,12 @@ run that covers it. Run names are those of the top-level testbench
        clock pin, against 899 instances (3% of 29,977); the top has no
        endpoint under 5 ps and 520 data pins on 471 nets, no clock pin,
        against 1,119 (3% of 37,324); on run ``top_one_round`` it had 2
-       endpoints, 567 data pins on 526 nets and 2 clock pins. Rev B slice ECO (run ``revb_slice_clock_layers``,
+       endpoints, 567 data pins on 526 nets and 2 clock pins. On the top
+       of run ``top_crossing_drivers`` (``make revb-exposure``): 1 endpoint
+       under 5 ps (worst 3.3 ps), 187 data pins over 90 ps on 155 nets
+       (worst 118.5 ps), and 10 clock pins over 90 ps, the inputs of leaf
+       buffers on the branch net ``clknet_2_2__leaf_core_clk_regs`` (up to
+       112.1 ps at FF), against 1,109 (3% of 36,998). Rev B slice ECO (run ``revb_slice_clock_layers``,
        SIGNOFF PASS): 828 added, 0 moved, 221 resized, 2.76%, hold +4.2 ps
        at FF with 10 ps of uncertainty, no pin over 90 ps. Rev B top
        ECO (run ``revb_top_local_routes``): 865 buffers on the repair's
