@@ -6,19 +6,19 @@ fidx,bench_latency_cycles,9
 fidx,bench_records_per_cycle,0.9715
 fidx,bench_workload_end_ns,13402
 fidx,bench_workload_start_ns,240
-fidx,cell_area_um2,5481.45
+fidx,cell_area_um2,5746.88
 fidx,core_area_um2,127587
 fidx,die_area_um2,129216
 fidx,excepted_endpoints,550
 fidx,exceptions,19
-fidx,hold_slack_ns,0.005551
+fidx,hold_slack_ns,0.003272
 fidx,max_delays_ns,0.833
 fidx,period_ns,0.8333
-fidx,power_mw,606.143
-fidx,setup_slack_ns,0.030583
+fidx,power_mw,607.929
+fidx,setup_slack_ns,0.037825
 fidx,synth_cells,17224
 fidx,timed_endpoints,26230
-fidx,wire_length_um,568815
+fidx,wire_length_um,564989
 fidx_slice,bench_burst_records_per_cycle,0.5029
 fidx_slice,bench_cycles,16214
 fidx_slice,bench_init_cycles,262

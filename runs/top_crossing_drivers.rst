@@ -157,3 +157,46 @@ libraries, no OCV, the limit set to 90 ps), 217 pins were over Rev B's
 ``BUFx2`` to ``BUFx5`` LVT drivers. The Rev B top ECO now gives the
 crossings over 90 ps the spacing rule and new guides (commit 57e91f8),
 which the hold stage here did for the 8 over 120 ps.
+
+Sign-off
+--------
+
+``signoff run signoff/fidx.toml --record --out build/signoff/fidx -j 7``
+on ``6_final`` and the GDS of this run, with the files of commit 3d791f1:
+SIGNOFF PASS, 30 checks passed, not applicable ``frozen``, ``antenna``,
+``rebuilt`` and ``record`` (about 57 minutes). A first run with the files
+of commit 67ab5c6 failed ``electrical`` and ``clocks`` only with "nothing
+fails under the pending row" for ``fidx:electrical:slew/*`` and
+``fidx:clocks:port_skew/*``; it was stopped before ``drc`` and the record,
+and the two rows were removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - setup, func, SS
+     - +37.8 ps, ``u_hash/hash[22]`` to ``u_broadcast/g_column[2].north_tag[14]``
+   * - hold, func, FF
+     - +3.3 ps, ``rec_tdata[2]`` to ``u_ingress/in_data[2]``
+   * - slew, SS / TT / FF
+     - no pin over 120 ps; worst 118.5 / 116.3 / 115.2 ps at ``wire34877/A``
+   * - port register skew, ``core_clk``, SS / TT / FF
+     - 40.6 / 37.0 / 35.3 ps against 41.7 ps, none of 341 over
+   * - clock-pin slew, TT
+     - 49.1 ps against 60 ps
+   * - IR drop, VSS / VDD
+     - 1.98% / 1.94% against 2%, at ``u_slice_1``
+   * - power, workload at TT
+     - 607.9 mW
+   * - DRC deck
+     - ran 258 rules, no violation judged
+
+The worst slew is a crossing over a south slice, 1.5 ps inside the limit,
+and the IR drop 0.02 points inside the top's share: both are close, and
+both are listed as risks for a rebuild that moves them.
+
+Rev B exposure of ``6_final`` (``make revb-exposure``): 1 endpoint under
+5 ps of hold (worst 3.3 ps), 187 data pins over 90 ps on 155 nets (worst
+118.5 ps), 10 clock pins over 90 ps on ``clknet_2_2__leaf_core_clk_regs``
+(up to 112.1 ps at FF), against 1,109 instances (3% of 36,998).
