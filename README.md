@@ -22,21 +22,21 @@ described in `runs/*.rst`; `build/` is not part of the repository. The
 slice's figures come from run `slice_gate_enables`, built from the files of
 commit `199b245`, which is signed off (SIGNOFF PASS). The top's come from run `top_crossing_drivers`, built from the files of
 commit `e2dd749` on the views and GDS of the slice of run
-`slice_gate_enables`, and signed off (SIGNOFF PASS) with the configuration and pending list of commit `3d791f1`; rows that still name run `top_rehang_gates` come from the own checks of that run, which have not yet been run again on the new top. The Rev B slice's come from run `revb_slice_clock_layers`, built from the files of commit `65ed5d1` on the Rev A slice of run `slice_gate_enables`, which is signed off (SIGNOFF PASS).
+`slice_gate_enables`, and signed off (SIGNOFF PASS) with the configuration and pending list of commit `3d791f1`; its own checks (`make own-checks`) pass on it. The Rev B slice's come from run `revb_slice_clock_layers`, built from the files of commit `65ed5d1` on the Rev A slice of run `slice_gate_enables`, which is signed off (SIGNOFF PASS).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained rate, uniform keys, `rec_tvalid` always high | at least 0.9 records per cycle | 0.9715 at `QUEUE_DEPTH` 6 (queueing model 0.973) | bench `workload`, `model/queueing.py` |
 | Latency, accept to bits and entry written | at most 9 cycles | 9 worst case (three rows of one bank), 7 bank and 6 flow path typical | bench `latency` |
-| Core clock, setup at SS with 5% OCV, 25 ps | 833.3 ps, slack at least 0 | slice +4.5 ps at SS (+8.6 ps on the flow's extraction); top +37.8 ps at SS, every corner and mode; flat timing of both levels +20.1 ps (run `top_rehang_gates`) | sign-off runs `slice_gate_enables`, `top_crossing_drivers`; own `flat_timing` check |
-| Hold at SS and FF, 5 ps | slack at least 0 | slice +0.6 ps at FF (the returns' output hold), every mode and corner; top +3.3 ps at FF (`rec_tdata[2]` into `u_ingress/in_data[2]`), every mode and corner; flat timing +5.6 ps at FF (run `top_rehang_gates`) | sign-off runs `slice_gate_enables`, `top_crossing_drivers`; own `flat_timing` check |
+| Core clock, setup at SS with 5% OCV, 25 ps | 833.3 ps, slack at least 0 | slice +4.5 ps at SS (+8.6 ps on the flow's extraction); top +37.8 ps at SS, every corner and mode; flat timing of both levels +20.1 ps | sign-off runs `slice_gate_enables`, `top_crossing_drivers`; own `flat_timing` check |
+| Hold at SS and FF, 5 ps | slack at least 0 | slice +0.6 ps at FF (the returns' output hold), every mode and corner; top +3.3 ps at FF (`rec_tdata[2]` into `u_ingress/in_data[2]`), every mode and corner; flat timing +3.2 ps at FF | sign-off runs `slice_gate_enables`, `top_crossing_drivers`; own `flat_timing` check |
 | Data-net transition | 120 ps | slice none over; top none over at SS, TT and FF, worst 118.5 ps at SS (`wire34877/A`, a crossing over a south slice); 202 over in run `top_rehang_gates` | sign-off runs `slice_gate_enables`, `top_crossing_drivers` |
 | Port register skew, clock-pin slew | 41.7 ps, 60 ps at TT | slice pass (register skew 44.2 ps at SS, slew 30.2 ps at TT, own clock check); top 40.6 ps at SS, 37.0 ps at TT, 35.3 ps at FF, clock-pin slew 49.1 ps at TT (52.1 ps at SS in run `top_rehang_gates`) | sign-off runs `slice_gate_enables`, `top_crossing_drivers`, own `clock` checks |
-| SLVT share | at most 28% of cells | slice 1.8%, top 2.0% | own `targets` checks (`slice_gate_enables`, `top_rehang_gates`) |
+| SLVT share | at most 28% of cells | slice 1.8%, top 5.8% | own `targets` checks (`slice_gate_enables`, `top_crossing_drivers`) |
 | Slice utilization | 52% | 52.3% final | own `targets` check, `slice_gate_enables` |
-| Top channels, aspect | at most 12 um, 1.8 to 2.2 | 11.88 um widest, 1.90 | own `targets` check, `top_rehang_gates` |
+| Top channels, aspect | at most 12 um, 1.8 to 2.2 | 11.88 um widest, 1.90 | own `targets` check, `top_crossing_drivers` |
 | Outlines | at most 16,600 and 133,000 um2 | slice 151.902 x 105.84 um (16,077 um2), top 495.936 x 260.55 um (129,216 um2) | `slice_gate_enables`, `top_rehang_gates` |
-| Hold buffers | under 8% of cell area per level | slice 6.20%, top 5.29% | own `targets` checks (`slice_gate_enables`, `top_rehang_gates`) |
+| Hold buffers | under 8% of cell area per level | slice 6.20%, top 4.99% | own `targets` checks (`slice_gate_enables`, `top_crossing_drivers`) |
 | Static IR drop | 3% per rail, 1% slice and 2% top | slice 0.62%; top 1.98% (VSS) and 1.94% (VDD), 607.9 mW in all on the workload at TT | sign-off runs `slice_gate_enables`, `top_crossing_drivers` |
 | Cells | slice about 22,000, top about 18,000 | slice 23,321 synthesized, 31,118 final; top 17,224 synthesized, 38,670 final | sign-off runs, `slice_gate_enables` and `top_crossing_drivers` metrics |
 | Rev B: added and moved instances | at most 3% per level | slice 2.76% (828 added, 0 moved, 221 resized of 29,977); top not measured: the first session put 865 buffers (771 for slew, 94 for hold) on the top of run `top_rehang_gates`, and its routing did not converge (run `revb_top_local_routes`) | goals of the Rev B sign-off run `revb_slice_clock_layers` |
@@ -59,6 +59,12 @@ release. Every open item stands in `signoff/pending` with its figure and
 cause, or below.
 
 Closed in this pass:
+- Own checks on both levels pass (`make own-checks` on run
+  `top_crossing_drivers`): scan shift through every chain, scan noise on
+  the final netlists, four-state reset, targets (top SLVT 5.8%, hold
+  buffers 4.99%, widest channel 11.88 um, aspect 1.90), clocks, latency
+  (9 cycles) and flat timing (setup +20.1 ps at SS, hold +3.2 ps at FF,
+  every corner and mode).
 - Top sign-off (run `top_crossing_drivers`): SIGNOFF PASS. A first run
   failed its `electrical` and `clocks` checks only because nothing failed
   under the pending rows of slew and port skew any more; it was stopped and
@@ -85,10 +91,6 @@ Closed in this pass:
   `9ea1b63`, `00c3991`, `8a00bf6`, `4e1cc05` and `67ab5c6`.
 
 Open:
-- The own checks (`make own-checks`: scan shift, four-state reset, flat
-  timing, targets, latency, clocks) had not ended on the new top when this
-  commit landed; their figures in the table are still those of run
-  `top_rehang_gates`.
 - Rev B top: on the final top of run `top_crossing_drivers`, `make
   revb-exposure` finds 187 data pins over 90 ps on 155 nets, 1 endpoint
   under 5 ps of hold and 10 clock pins over 90 ps, the leaf buffers on one
