@@ -35,14 +35,14 @@ commit `e2dd749` on the views and GDS of the slice of run
 | SLVT share | at most 28% of cells | slice 1.8%, top 5.8% | own `targets` checks (`slice_gate_enables`, `top_crossing_drivers`) |
 | Slice utilization | 52% | 52.3% final | own `targets` check, `slice_gate_enables` |
 | Top channels, aspect | at most 12 um, 1.8 to 2.2 | 11.88 um widest, 1.90 | own `targets` check, `top_crossing_drivers` |
-| Outlines | at most 16,600 and 133,000 um2 | slice 151.902 x 105.84 um (16,077 um2), top 495.936 x 260.55 um (129,216 um2) | `slice_gate_enables`, `top_rehang_gates` |
+| Outlines | at most 16,600 and 133,000 um2 | slice 151.902 x 105.84 um (16,077 um2), top 495.936 x 260.55 um (129,216 um2) | `slice_gate_enables`, `top_crossing_drivers` |
 | Hold buffers | under 8% of cell area per level | slice 6.20%, top 4.99% | own `targets` checks (`slice_gate_enables`, `top_crossing_drivers`) |
 | Static IR drop | 3% per rail, 1% slice and 2% top | slice 0.62%; top 1.98% (VSS) and 1.94% (VDD), 607.9 mW in all on the workload at TT | sign-off runs `slice_gate_enables`, `top_crossing_drivers` |
 | Cells | slice about 22,000, top about 18,000 | slice 23,321 synthesized, 31,118 final; top 17,224 synthesized, 38,670 final | sign-off runs, `slice_gate_enables` and `top_crossing_drivers` metrics |
 | Rev B: added and moved instances | at most 3% per level | slice 2.76% (828 added, 0 moved, 221 resized of 29,977); top not measured: the first session put 865 buffers (771 for slew, 94 for hold) on the top of run `top_rehang_gates`, and its routing did not converge (run `revb_top_local_routes`) | goals of the Rev B sign-off run `revb_slice_clock_layers` |
 | Rev B: hold with 10 ps, transition 90 ps | slack at least 0, none over | slice setup +5.4 ps at SS, hold +4.2 ps at FF, none over 90 ps; top not measured | sign-off run `revb_slice_clock_layers` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `make ci` |
-| Mutants | 26 of 30, 14 of 20 in control | slice passes with one survivor in the control draw (number 90, proved equivalent by the own `drain_proof` check); top passes (survivors 2, 16, 17) | `slice_gate_enables`, `top_rehang_gates` |
+| Mutants | 26 of 30, 14 of 20 in control | slice passes with one survivor in the control draw (number 90, proved equivalent by the own `drain_proof` check); top passes (27 of 30, survivors 2, 16, 17; 20 of 20 in control) | `slice_gate_enables`, `top_crossing_drivers` |
 
 ## Status
 
