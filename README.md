@@ -88,7 +88,7 @@ Closed in this pass:
   `views-slice-revb`) written in `build/views/slice`, one corner to a
   session.
 - CI (`make ci`, empty HOME) passed on clean clones of commits `2fe816c`,
-  `9ea1b63`, `00c3991`, `8a00bf6`, `4e1cc05` and `67ab5c6`.
+  `9ea1b63`, `00c3991`, `8a00bf6`, `4e1cc05`, `67ab5c6` and `36c80de`.
 
 Open:
 - Rev B top: on the final top of run `top_crossing_drivers`, `make
@@ -99,8 +99,11 @@ Open:
   the hold stage, 217 pins were over 90 ps at SS, 112 of them crossings (a
   diagnostic session). Its ECO now gives those crossings the same spacing rule and new
   guides and holds every crossing during its transition repair (commit
-  `57e91f8`); its first run on this top had not ended when this commit
-  landed. A rule on all 1,385 crossings at global routing was tried and
+  `57e91f8`). Its first run on this top (`make top-revb-gds`) swapped 54
+  drivers to SLVT, gave 100 crossings the rule, and read 110 pins over
+  90 ps and hold +4.0 ps at FF on its repair's estimates; its detailed
+  routing of all 36,361 signal nets was at 4 markers after its sixth
+  iteration when this commit landed, with no result yet. A rule on all 1,385 crossings at global routing was tried and
   dropped by the global router to remove overflow
   (`runs/top_crossing_drivers.rst`).
 - No Rev B top views, no top views of either revision, no release.
