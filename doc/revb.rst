@@ -475,5 +475,17 @@ Open items
   minimum spacing and new guides, since their capacitance is mostly
   coupling (diagnostic sessions with edited parasitics read 52.8 to
   70.3 ps), holds every crossing during its transition repair, and repairs
-  the other 105 pins as before (commit ``57e91f8``); not yet run to its
-  end.
+  the other 105 pins as before (commit ``57e91f8``).
+- Its first run on the signed-off Rev A top of run
+  ``top_crossing_drivers`` (``make top-revb-gds``, eight threads, commit
+  ``57e91f8``; run ``revb_top_crossing_rule``) swapped 54 drivers to SLVT,
+  gave 100 crossings the rule, and added 231 cells, moved none and resized
+  69 of 36,998 (0.62% against 3%). Every signal net was routed again from
+  its guide and the router ended with no marker. On its own extraction
+  (flow figures, not signed off): setup +16.1 ps at SS, hold +1.6 ps at FF
+  and +15.0 ps at SS with the 10 ps uncertainty, and 18 pins over 90 ps at
+  SS: the 10 leaf-buffer inputs on the register tree's branch net
+  ``clknet_2_2__leaf_core_clk_regs`` (up to 111.9 ps; the tree is frozen,
+  and the top's ECO does not yet renew a clock net's wire as the slice's
+  second session does) and 8 data pins, up to 117.7 ps at
+  ``wire28472/A``. No whole sign-off of the Rev B top was run.

@@ -39,8 +39,8 @@ commit `e2dd749` on the views and GDS of the slice of run
 | Hold buffers | under 8% of cell area per level | slice 6.20%, top 4.99% | own `targets` checks (`slice_gate_enables`, `top_crossing_drivers`) |
 | Static IR drop | 3% per rail, 1% slice and 2% top | slice 0.62%; top 1.98% (VSS) and 1.94% (VDD), 607.9 mW in all on the workload at TT | sign-off runs `slice_gate_enables`, `top_crossing_drivers` |
 | Cells | slice about 22,000, top about 18,000 | slice 23,321 synthesized, 31,118 final; top 17,224 synthesized, 38,670 final | sign-off runs, `slice_gate_enables` and `top_crossing_drivers` metrics |
-| Rev B: added and moved instances | at most 3% per level | slice 2.76% (828 added, 0 moved, 221 resized of 29,977); top not measured: the first session put 865 buffers (771 for slew, 94 for hold) on the top of run `top_rehang_gates`, and its routing did not converge (run `revb_top_local_routes`) | goals of the Rev B sign-off run `revb_slice_clock_layers` |
-| Rev B: hold with 10 ps, transition 90 ps | slack at least 0, none over | slice setup +5.4 ps at SS, hold +4.2 ps at FF, none over 90 ps; top not measured | sign-off run `revb_slice_clock_layers` |
+| Rev B: added and moved instances | at most 3% per level | slice 2.76% (828 added, 0 moved, 221 resized of 29,977); top 0.62% (231 added, 0 moved, 69 resized of 36,998), not signed off | goals of the Rev B sign-off run `revb_slice_clock_layers`; stage report of run `revb_top_crossing_rule` |
+| Rev B: hold with 10 ps, transition 90 ps | slack at least 0, none over | slice setup +5.4 ps at SS, hold +4.2 ps at FF, none over 90 ps; top setup +16.1 ps at SS, hold +1.6 ps at FF, 18 pins over 90 ps (flow's extraction, not signed off) | sign-off run `revb_slice_clock_layers`; stage reports of run `revb_top_crossing_rule` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `make ci` |
 | Mutants | 26 of 30, 14 of 20 in control | slice passes with one survivor in the control draw (number 90, proved equivalent by the own `drain_proof` check); top passes (27 of 30, survivors 2, 16, 17; 20 of 20 in control) | `slice_gate_enables`, `top_crossing_drivers` |
 
@@ -99,13 +99,14 @@ Open:
   the hold stage, 217 pins were over 90 ps at SS, 112 of them crossings (a
   diagnostic session). Its ECO now gives those crossings the same spacing rule and new
   guides and holds every crossing during its transition repair (commit
-  `57e91f8`). Its first run on this top (`make top-revb-gds`) swapped 54
-  drivers to SLVT, gave 100 crossings the rule, and read 110 pins over
-  90 ps and hold +4.0 ps at FF on its repair's estimates; its detailed
-  routing of all 36,361 signal nets was at 4 markers after its sixth
-  iteration when this commit landed, with no result yet. A rule on all 1,385 crossings at global routing was tried and
-  dropped by the global router to remove overflow
-  (`runs/top_crossing_drivers.rst`).
+  `57e91f8`). Its first run on this top (`make top-revb-gds`, run
+  `revb_top_crossing_rule`) added 231 cells, moved none and resized 69 of
+  36,998 (0.62% against 3%), routed with no marker, and reads on its own
+  extraction setup +16.1 ps at SS, hold +1.6 ps at FF with 10 ps, and 18
+  pins over 90 ps at SS: 10 leaf-buffer inputs on one branch net of the
+  frozen register tree (up to 111.9 ps) and 8 data pins (up to 117.7 ps).
+  Flow figures; no whole sign-off of the Rev B top was run
+  (`doc/revb.rst`).
 - No Rev B top views, no top views of either revision, no release.
 - Mutant 90 of the slice's control draw still survives (`u_drain.clearing`
   stuck at 0 in `idle`), and sign-off lists it. It is equivalent: the own check `drain_proof`
