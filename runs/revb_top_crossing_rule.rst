@@ -35,8 +35,7 @@ extraction (``build/top_revb/reports/eco.exposure``, ``6_final.eco``,
   against 3%.
 - Routing: the 460 nets of changed cells got new guides, then all 36,361
   signal nets were routed again from their guides (clock nets kept):
-  10,562 and 976 markers after the first two iterations, 0 after the
-  ninth.
+  10,562, 976, 566, 32, 5, 4, 4 and 0 markers over the iterations.
 - Left over 90 ps: the 10 inputs of leaf buffers on the register tree's
   branch net ``clknet_2_2__leaf_core_clk_regs`` (up to 111.9 ps at
   ``clkbuf_leaf_25_core_clk_regs/A``), which the frozen tree keeps, and 8
