@@ -41,6 +41,16 @@ extraction (``build/top_revb/reports/eco.exposure``, ``6_final.eco``,
   ``clkbuf_leaf_25_core_clk_regs/A``), which the frozen tree keeps, and 8
   data pins, up to 117.7 ps at ``wire28472/A``.
 
+A partial sign-off, ``signoff run signoff/fidx_revb.toml --only
+timing,electrical,clocks,goals,frozen --out build/signoff/fidx_revb_partial
+-j 7`` (SIGNOFF FAIL, a partial run): ``slack`` 42 of 42 (setup +16.1 ps
+at SS, hold +1.6 ps at FF and +15.0 ps at SS with 10 ps), ``clocks`` 16
+of 16, ``frozen`` 5 of 5, ``sdc``, ``corners``, ``constrained`` and
+``exceptions`` passed; ``electrical`` failed on the same 18 pins at SS (13
+at TT, 14 at FF), worst ``wire28472/A`` 117.7 ps and
+``clkbuf_leaf_25_core_clk_regs/A`` 109.7 ps; ``goals`` could not be judged
+in a partial run, whose other checks give its figures.
+
 Next: renew the wire of that clock net inside the incremental global
 routing, as the Rev B slice's second session does for its SRAM clock net,
 and find why the 8 data pins stayed over (whether the router dropped the

@@ -105,8 +105,10 @@ Open:
   extraction setup +16.1 ps at SS, hold +1.6 ps at FF with 10 ps, and 18
   pins over 90 ps at SS: 10 leaf-buffer inputs on one branch net of the
   frozen register tree (up to 111.9 ps) and 8 data pins (up to 117.7 ps).
-  Flow figures; no whole sign-off of the Rev B top was run
-  (`doc/revb.rst`).
+  A partial sign-off (`--only timing,electrical,clocks,goals,frozen`)
+  passed slack, clocks and frozen and failed electrical on the same 18
+  pins; no whole sign-off of the Rev B top was run
+  (`runs/revb_top_crossing_rule.rst`).
 - No Rev B top views, no top views of either revision, no release.
 - Mutant 90 of the slice's control draw still survives (`u_drain.clearing`
   stuck at 0 in `idle`), and sign-off lists it. It is equivalent: the own check `drain_proof`
