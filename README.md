@@ -84,9 +84,11 @@ Closed in this pass:
   had stalled at 310 markers after DRT-1231 (run `top_channel_blockages`).
 - Rev B slice signed off (run `revb_slice_clock_layers`: setup +5.4 ps at
   SS, hold +4.2 ps at FF, no pin over 90 ps, 2.76% of the allowance).
-- Slice views of both revisions (`make views-slice-reva`,
-  `views-slice-revb`) written in `build/views/slice`, one corner to a
-  session.
+- Views written by make, one corner to a session: the slice's of both
+  revisions (`make views-slice-reva`, `views-slice-revb`) and the Rev A
+  top's (`make views-top-reva`, on the signed-off top): GDS, LEF, Liberty
+  and SPEF at SS, TT and FF, netlist and the SDC of each mode, in
+  `build/views` (not committed).
 - CI (`make ci`, empty HOME) passed on clean clones of commits `2fe816c`,
   `9ea1b63`, `00c3991`, `8a00bf6`, `4e1cc05`, `67ab5c6` and `36c80de`.
 
@@ -109,7 +111,7 @@ Open:
   passed slack, clocks and frozen and failed electrical on the same 18
   pins; no whole sign-off of the Rev B top was run
   (`runs/revb_top_crossing_rule.rst`).
-- No Rev B top views, no top views of either revision, no release.
+- No Rev B top views (its database is not signed off), no release.
 - Mutant 90 of the slice's control draw still survives (`u_drain.clearing`
   stuck at 0 in `idle`), and sign-off lists it. It is equivalent: the own check `drain_proof`
   (`make check-drain-proof`, also in `make ci`) proves by k-induction, with
