@@ -75,12 +75,22 @@ top-revb: slice-revb-views
 	    $(REVB_SLICE_VIEWS) $(REVB_TOP)/reva.odb $(REVB_TOP)/reva.spef \
 	  --outputs $(REVB_TOP)/6_1_eco.odb $(REVB_TOP)/6_1_eco.spef $(REVB_TOP)/reports/reva.instances \
 	  -- $(TOP_OPENROAD) eco/fidx.tcl
+	$(REVB_TOP_STAGE) --name 6_1_local \
+	  --inputs eco/fidx_local.tcl eco/crossings.tcl eco/local.tcl eco/fidx_revb.sdc constraints/fidx.sdc \
+	    $(REVB_TOP_SETTINGS) $(REVB_COMMON) $(REVB_SLICE_VIEWS) $(REVB_TOP)/6_1_eco.odb $(REVB_TOP)/6_1_eco.spef \
+	  --outputs $(REVB_TOP)/6_1_local.odb $(REVB_TOP)/6_1_local.spef \
+	  -- $(TOP_OPENROAD) eco/fidx_local.tcl
+	$(REVB_TOP_STAGE) --name 6_1_hold \
+	  --inputs eco/fidx_hold.tcl eco/crossings.tcl eco/m7_runs.tcl eco/local.tcl eco/fidx_revb.sdc constraints/fidx.sdc \
+	    $(REVB_TOP_SETTINGS) $(REVB_COMMON) $(REVB_SLICE_VIEWS) $(REVB_TOP)/6_1_local.odb $(REVB_TOP)/6_1_local.spef \
+	  --outputs $(REVB_TOP)/6_1_hold.odb $(REVB_TOP)/6_1_hold.spef \
+	  -- $(TOP_OPENROAD) eco/fidx_hold.tcl
 	$(REVB_TOP_STAGE) --name 6_2_swaps \
 	  --inputs eco/fidx_swaps.tcl flow/common/apply_swaps.tcl eco/fidx_revb.sdc constraints/fidx.sdc \
-	    $(REVB_TOP_SETTINGS) $(REVB_COMMON) $(REVB_SLICE_VIEWS) $(REVB_TOP)/6_1_eco.odb $(REVB_TOP)/6_1_eco.spef \
+	    $(REVB_TOP_SETTINGS) $(REVB_COMMON) $(REVB_SLICE_VIEWS) $(REVB_TOP)/6_1_hold.odb $(REVB_TOP)/6_1_hold.spef \
 	  --outputs $(REVB_TOP)/6_2_swaps.odb $(REVB_TOP)/reports/6_2_swaps.txt \
 	  -- $(SHELL) -c '$(TOP_OPENROAD) eco/fidx_swaps.tcl && \
-	       APPLY_FROM=$(REVB_TOP)/6_1_eco.odb APPLY_SWAPS=$(REVB_TOP)/reports/6_2_swaps.txt \
+	       APPLY_FROM=$(REVB_TOP)/6_1_hold.odb APPLY_SWAPS=$(REVB_TOP)/reports/6_2_swaps.txt \
 	       APPLY_TO=$(REVB_TOP)/6_2_swaps.odb $(TOP_OPENROAD) flow/common/apply_swaps.tcl'
 	$(REVB_TOP_STAGE) --name 6_final \
 	  --inputs eco/fidx_final.tcl eco/fidx_revb.sdc constraints/fidx.sdc $(REVB_TOP_SETTINGS) \

@@ -7,15 +7,16 @@ SPEF of each corner and the SDC of each mode. Rev A (engineering samples) and
 Rev B (production, after the hold and transition ECO) each have their own
 set. The slice ``fidx_slice`` is hardened inside the block and needs no
 handling of its own at the chip level, but its views are delivered too, since
-the block's views and sign-off rest on them.
+the block's views and sign-off rest on them. The Rev B top is not signed off
+yet, so none of its figures is given here.
 
 Outline and pins
 ----------------
 
 The block is a rectangle about twice as wide as it is deep, with every
 signal pin on its south edge. Its outline follows the slice's, so both are
-given here from the last run of each level. The LEF abstract of the views is
-the reference for every later run.
+given here from the signed-off runs. The LEF abstract of the views is the
+reference for every later run.
 
 .. list-table::
    :header-rows: 1
@@ -24,14 +25,18 @@ the reference for every later run.
      - Outline (um)
      - Area (um2)
      - Run
-   * - ``fidx``
+   * - ``fidx``, Rev A
      - 495.936 x 260.55
      - 129,216
-     - ``top_closure``
-   * - ``fidx_slice``
+     - ``top_crossing_drivers``
+   * - ``fidx_slice``, Rev A
      - 151.902 x 105.84
      - 16,077
-     - ``slice_outline``
+     - ``slice_gate_enables``
+   * - ``fidx_slice``, Rev B
+     - 151.902 x 105.84
+     - 16,077
+     - ``revb_slice_clock_layers``
 
 Every signal pin is on the south edge on M5, 0.024 um wide and 0.384 um
 deep, in the data mover's order from west to east:
@@ -86,14 +91,20 @@ not part of this budget.
      - Share
      - Measured
      - Run
-   * - ``fidx`` (M7 straps to the slices' M6 straps and the top's cells)
+   * - ``fidx``, Rev A (M7 straps to the slices' M6 straps and the top's
+       cells)
      - 2%
-     - 1.59% (11.14 mV), each slice loaded with its own 96.5 mW
-     - ``top_scaled_repair``
-   * - ``fidx_slice`` (M6 straps to its cells and SRAMs)
+     - VSS 1.98% (13.8 mV), VDD 1.94% (13.6 mV), at 607.9 mW with each
+       slice loaded with the 96.58 mW of run ``slice_gate_enables``
+     - ``top_crossing_drivers``
+   * - ``fidx_slice``, Rev A (M6 straps to its cells and SRAMs)
      - 1%
-     - 0.55% (3.83 mV)
-     - ``slice_eco_timing``
+     - VSS 0.62% (4.33 mV), VDD 0.57% (3.98 mV), at 96.58 mW
+     - ``slice_gate_enables``
+   * - ``fidx_slice``, Rev B (M6 straps to its cells and SRAMs)
+     - 1%
+     - VDD 0.57% (3.98 mV), VSS 0.57% (3.96 mV), at 96.69 mW
+     - ``revb_slice_clock_layers``
 
 Both drops are computed at the power figures below, so they are estimates in
 the same way.
@@ -126,7 +137,8 @@ unrelated clocks. In ``shift`` mode both ports carry the tester's 100 MHz
 scan clock. No clock is generated or divided inside the block.
 
 The block's clock trees start at its ports. Their mean insertion to the
-block's registers, from the final clock reports of run ``top_scaled_repair``:
+block's registers is taken from the clock reports of the final stage
+(``6_final``) of the Rev A top, run ``top_crossing_drivers``:
 
 .. list-table::
    :header-rows: 1
@@ -136,13 +148,13 @@ block's registers, from the final clock reports of run ``top_scaled_repair``:
      - TT (ps)
      - FF (ps)
    * - ``core_clk``
-     - 563.3
-     - 418.1
-     - 334.6
+     - 495.1
+     - 372.6
+     - 303.6
    * - ``stg_clk``
-     - 129.7
-     - 97.9
-     - 80.3
+     - 202.8
+     - 152.2
+     - 123.4
 
 The Liberty views carry this insertion in their setup, hold and
 clock-to-output arcs, so chip timing that propagates its clock to the block's
@@ -231,19 +243,23 @@ Power is taken on the testbench's workload (uniformly hashed keys with
      - Total (mW)
      - Of it
      - Run
-   * - ``fidx``
-     - 598.6
-     - 578.9 in the six slices (each its own run's 96.5 mW), 19.8 in the
-       top's cells
-     - ``top_scaled_repair``
-   * - ``fidx_slice``
-     - 96.5
-     - 85.4 in the ten SRAMs, 2.9 in the clock tree, 1.3 leakage
-     - ``slice_eco_timing``
+   * - ``fidx``, Rev A
+     - 607.9
+     - 579.5 in the six slices (each counted at the 96.58 mW of run
+       ``slice_gate_enables``), 28.4 in the top's cells
+     - ``top_crossing_drivers``
+   * - ``fidx_slice``, Rev A
+     - 96.58
+     - 85.39 in the ten SRAMs, 2.98 in the clock tree, 1.33 leakage
+     - ``slice_gate_enables``
+   * - ``fidx_slice``, Rev B
+     - 96.69
+     - 85.39 in the ten SRAMs, 2.98 in the clock tree, 1.33 leakage
+     - ``revb_slice_clock_layers``
 
 The SRAM models have a typical view only. Their power is that model's, with
 the figures of the slice's locked limits added (2.5 mW for each register
-file, 3.0 mW for each RAM). The SRAMs take about 86% of the block's power, so
+file, 3.0 mW for each RAM). The SRAMs take about 84% of the block's power, so
 both totals and the IR drops above are estimates until the SRAMs have
 characterized views.
 
@@ -258,9 +274,11 @@ than at TT. The following are therefore estimates:
   the slice, at SS and FF.
 - The power of both levels and the IR drops derived from it.
 
-The Liberty views and the clock insertion are not. In the slice of run
-``slice_eco_timing`` no path timed in ``func`` mode runs from an input to an
-SRAM or from an SRAM to an output, and the block's own ports reach only its
+The Liberty views and the clock insertion are not. In the final netlists of
+the slice of runs ``slice_gate_enables`` (Rev A) and
+``revb_slice_clock_layers`` (Rev B), a register lies between every input and
+the SRAMs and between the SRAMs and every output. In the final netlist of the
+top of run ``top_crossing_drivers``, the block's ports reach only its
 registers and the slices' scan pins. No SRAM arc therefore lies on a port
 path or in a clock tree.
 
