@@ -98,3 +98,6 @@ top_crossing_drivers,top,5_2_eco,35.4,0.0,-6.9,,0,,
 top_crossing_drivers,top,5_3_hold,37.8,0.0,5.0,,0,5795.8,38670
 top_crossing_drivers,top,6_final,37.8,0.0,5.0,,0,5795.8,38670
 revb_top_crossing_rule,top_revb,6_final,16.1,0.0,1.6,,0,5817.2,38901
+revb_top_local_wires,top_revb,6_1_local,16.1,0.0,-0.3,,0,,
+revb_top_local_wires,top_revb,6_1_hold,16.1,0.0,4.0,,0,,
+revb_top_local_wires,top_revb,6_final,16.1,0.0,4.0,,0,5818.5,38919
