@@ -453,6 +453,42 @@ ended **SIGNOFF PASS**, 29 checks passed:
 The run records are ``runs/revb_slice_local_repair.rst`` and
 ``runs/revb_slice_clock_layers.rst``.
 
+Rev B top with local wires
+--------------------------
+
+Run ``revb_top_local_wires`` added two sessions on the routed ECO of run
+``revb_top_crossing_rule``. ``6_1_local`` (``eco/fidx_local.tcl``) makes
+the register tree's branch net ``clknet_2_2__leaf_core_clk_regs`` again
+inside the incremental global routing with the clock layers set to M6 and
+M7, whose resistance per micron is about 40% below M4's, and gives the M7
+spacing rule to the crossings over 85 ps, which keep their guides.
+``6_1_hold`` (``eco/fidx_hold.tcl``) repairs hold on that extraction and
+rules the crossings still over 85 ps with their unruled neighbours one
+track away. Each routes only the nets it changes. The swaps of
+``revb_top_crossing_rule`` that ``eco/fidx.tcl`` meant to redraw the ruled
+crossings' guides left the Rev A guides in place, which served, since this
+session's global router lacks the slices' routing view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rev B top (run ``revb_top_local_wires``, flow's extraction)
+   * - Setup at SS
+     - +16.1 ps
+   * - Hold at FF, 10 ps uncertainty
+     - +4.0 ps
+   * - Pins over 90 ps
+     - none (branch net's pins 68.2 to 78.2 ps, from 111.9 ps)
+   * - Added, moved, resized
+     - 249, 0, 69 of 36,998 Rev A instances: 0.67% against 3%
+
+Its whole sign-off run had passed slack, electrical, clocks and frozen
+when this was written, and failed crossings on an entry that the Rev B
+configuration lacked (``scan_in`` into the slices), since added; the
+crossings check alone then passed. No whole run of the Rev B top has
+passed, so it is not signed off (``runs/revb_top_local_wires.rst``).
+
 Open items
 ----------
 

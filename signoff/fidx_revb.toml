@@ -64,6 +64,13 @@ scheme = "synchroniser"
 from = ["u_index_fifo.read_ptr[3]", "u_index_fifo.write_ptr[3]"]
 reason = "top bits of the FIFO pointers, which synthesis merged with the equal top bits of their Gray codes; they feed the same two-stage synchronizers"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice_*.scan_in"]
+modes = ["func"]
+reason = "scan data, timed for setup in shift mode only: with scan_en held at 0 every scan flop takes its D input, and the testbench's scan noise run (testbench chapter, scan inputs in functional traffic) drives random scan_in during traffic with every output unchanged at RTL and on the routed netlists"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]

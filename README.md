@@ -22,7 +22,7 @@ described in `runs/*.rst`; `build/` is not part of the repository. The
 slice's figures come from run `slice_gate_enables`, built from the files of
 commit `199b245`, which is signed off (SIGNOFF PASS). The top's come from run `top_crossing_drivers`, built from the files of
 commit `e2dd749` on the views and GDS of the slice of run
-`slice_gate_enables`, and signed off (SIGNOFF PASS) with the configuration and pending list of commit `3d791f1`; its own checks (`make own-checks`) pass on it. The Rev B slice's come from run `revb_slice_clock_layers`, built from the files of commit `65ed5d1` on the Rev A slice of run `slice_gate_enables`, which is signed off (SIGNOFF PASS).
+`slice_gate_enables`, and signed off (SIGNOFF PASS) with the configuration and pending list of commit `3d791f1`; its own checks (`make own-checks`) pass on it. The Rev B slice's come from run `revb_slice_clock_layers`, built from the files of commit `65ed5d1` on the Rev A slice of run `slice_gate_enables`, which is signed off (SIGNOFF PASS). The Rev B top's come from run `revb_top_local_wires`, built from the files of commit `2229c9d` on the Rev A top of run `top_crossing_drivers`; they are the flow's figures on its own extraction, and that top is not signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -39,85 +39,48 @@ commit `e2dd749` on the views and GDS of the slice of run
 | Hold buffers | under 8% of cell area per level | slice 6.20%, top 4.99% | own `targets` checks (`slice_gate_enables`, `top_crossing_drivers`) |
 | Static IR drop | 3% per rail, 1% slice and 2% top | slice 0.62%; top 1.98% (VSS) and 1.94% (VDD), 607.9 mW in all on the workload at TT | sign-off runs `slice_gate_enables`, `top_crossing_drivers` |
 | Cells | slice about 22,000, top about 18,000 | slice 23,321 synthesized, 31,118 final; top 17,224 synthesized, 38,670 final | sign-off runs, `slice_gate_enables` and `top_crossing_drivers` metrics |
-| Rev B: added and moved instances | at most 3% per level | slice 2.76% (828 added, 0 moved, 221 resized of 29,977); top 0.62% (231 added, 0 moved, 69 resized of 36,998), not signed off | goals of the Rev B sign-off run `revb_slice_clock_layers`; stage report of run `revb_top_crossing_rule` |
-| Rev B: hold with 10 ps, transition 90 ps | slack at least 0, none over | slice setup +5.4 ps at SS, hold +4.2 ps at FF, none over 90 ps; top setup +16.1 ps at SS, hold +1.6 ps at FF, 18 pins over 90 ps (flow's extraction, not signed off) | sign-off run `revb_slice_clock_layers`; stage reports of run `revb_top_crossing_rule` |
+| Rev B: added and moved instances | at most 3% per level | slice 2.76% (828 added, 0 moved, 221 resized of 29,977); top 0.67% (249 added, 0 moved, 69 resized of 36,998) | goals of the Rev B sign-off run `revb_slice_clock_layers`; stage report of run `revb_top_local_wires` |
+| Rev B: hold with 10 ps, transition 90 ps | slack at least 0, none over | slice setup +5.4 ps at SS, hold +4.2 ps at FF, none over 90 ps; top setup +16.1 ps at SS, hold +4.0 ps at FF, none over 90 ps (its sign-off checks slack, electrical and clocks pass; no whole run has passed) | sign-off run `revb_slice_clock_layers`; run `revb_top_local_wires` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `make ci` |
 | Mutants | 26 of 30, 14 of 20 in control | slice passes with one survivor in the control draw (number 90, proved equivalent by the own `drain_proof` check); top passes (27 of 30, survivors 2, 16, 17; 20 of 20 in control) | `slice_gate_enables`, `top_crossing_drivers` |
 
 ## Status
 
-The slice `fidx_slice` is signed off: `signoff run signoff/fidx_slice.toml`
-ends in SIGNOFF PASS (29 checks passed, 5 not applicable) on run
-`slice_gate_enables`, built from commit `199b245`, and so is its Rev B:
-`signoff run signoff/fidx_slice_revb.toml` ends in SIGNOFF PASS (29 checks
-passed) on run `revb_slice_clock_layers`, built from commit `65ed5d1`. The
-Rev A top `fidx` is signed off: `signoff run signoff/fidx.toml --record`
-ends in SIGNOFF PASS (30 checks passed, 4 not applicable) on run
-`top_crossing_drivers`, built from commit `e2dd749` and judged with the
-files of commit `3d791f1`. The Rev B top is not signed off, and there is no
-release. Every open item stands in `signoff/pending` with its figure and
-cause, or below.
+The Rev A slice (run `slice_gate_enables`), the Rev A top (run
+`top_crossing_drivers`) and the Rev B slice (run `revb_slice_clock_layers`)
+are signed off. The Rev B top (run `revb_top_local_wires`) is not: its one
+whole sign-off run was started with a configuration that lacked the Rev A
+top's `scan_in` crossing entry, and failed `crossings` on it. The entry was
+added, and `signoff run signoff/fidx_revb.toml --only crossings` then passed
+(7 of 7). Every other check of that run that had ended when this was written
+passed: slack (42 of 42), electrical (no pin over 90 ps), clocks, frozen (5
+of 5), equiv, gatesim, routing, LVS, power, IR and the rest; DRC, RTL and
+mutants had not ended, and goals and record had not run.
 
-Closed in this pass:
-- Own checks on both levels pass (`make own-checks` on run
-  `top_crossing_drivers`): scan shift through every chain, scan noise on
-  the final netlists, four-state reset, targets (top SLVT 5.8%, hold
-  buffers 4.99%, widest channel 11.88 um, aspect 1.90), clocks, latency
-  (9 cycles) and flat timing (setup +20.1 ps at SS, hold +3.2 ps at FF,
-  every corner and mode).
-- Top sign-off (run `top_crossing_drivers`): SIGNOFF PASS. A first run
-  failed its `electrical` and `clocks` checks only because nothing failed
-  under the pending rows of slew and port skew any more; it was stopped and
-  the rows were removed (commit `3d791f1`) before the whole run of record.
-- Top crossings over the south slices (run `top_crossing_drivers`, from
-  commit `e2dd749`). The 1,385 two-pin nets that hop about 110 um over a
-  south slice on M7 get `BUFx24` SLVT drivers at global routing; on the
-  routed extraction 8 were still over 120 ps (59 in run
-  `top_channel_blockages`), and the hold stage gives those a rule of three
-  times M7's minimum spacing, since their capacitance is mostly coupling.
-  The final top has no pin over 120 ps on the flow's extraction, setup
-  +37.8 ps at SS and hold +5.0 ps at FF; sign-off reads 118.5 ps at worst.
-- Top hold stage converges: after its 121 hold buffers, every signal net
-  is routed again from its kept guide (clock nets keep their wires), and
-  the router ended with no marker (11,439 markers after the first
-  iteration, 0 after the seventh), where routing only the new cells' nets
-  had stalled at 310 markers after DRT-1231 (run `top_channel_blockages`).
-- Rev B slice signed off (run `revb_slice_clock_layers`: setup +5.4 ps at
-  SS, hold +4.2 ps at FF, no pin over 90 ps, 2.76% of the allowance).
-- Views written by make, one corner to a session: the slice's of both
-  revisions (`make views-slice-reva`, `views-slice-revb`) and the Rev A
-  top's (`make views-top-reva`, on the signed-off top): GDS, LEF, Liberty
-  and SPEF at SS, TT and FF, netlist and the SDC of each mode, in
-  `build/views` (not committed).
-- CI (`make ci`, empty HOME) passed on clean clones of commits `2fe816c`,
-  `9ea1b63`, `00c3991`, `8a00bf6`, `4e1cc05`, `67ab5c6` and `36c80de`.
+## Release 1.0
 
-Open:
-- Rev B top: on the final top of run `top_crossing_drivers`, `make
-  revb-exposure` finds 187 data pins over 90 ps on 155 nets, 1 endpoint
-  under 5 ps of hold and 10 clock pins over 90 ps, the leaf buffers on one
-  branch net (`clknet_2_2__leaf_core_clk_regs`, up to 112.1 ps at FF),
-  which the top's ECO does not yet mend; on its routed extraction before
-  the hold stage, 217 pins were over 90 ps at SS, 112 of them crossings (a
-  diagnostic session). Its ECO now gives those crossings the same spacing rule and new
-  guides and holds every crossing during its transition repair (commit
-  `57e91f8`). Its first run on this top (`make top-revb-gds`, run
-  `revb_top_crossing_rule`) added 231 cells, moved none and resized 69 of
-  36,998 (0.62% against 3%), routed with no marker, and reads on its own
-  extraction setup +16.1 ps at SS, hold +1.6 ps at FF with 10 ps, and 18
-  pins over 90 ps at SS: 10 leaf-buffer inputs on one branch net of the
-  frozen register tree (up to 111.9 ps) and 8 data pins (up to 117.7 ps).
-  A partial sign-off (`--only timing,electrical,clocks,goals,frozen`)
-  passed slack, clocks and frozen and failed electrical on the same 18
-  pins; no whole sign-off of the Rev B top was run
-  (`runs/revb_top_crossing_rule.rst`).
-- No Rev B top views (its database is not signed off), no release.
-- Mutant 90 of the slice's control draw still survives (`u_drain.clearing`
-  stuck at 0 in `idle`), and sign-off lists it. It is equivalent: the own check `drain_proof`
-  (`make check-drain-proof`, also in `make ci`) proves by k-induction, with
-  SymbiYosys and yices on the RTL, that after a reset `clearing` implies
-  `active` and `idle` equals `!active`. It fails on a copy of the RTL that
-  drops `active` at any issue (`make check-demos`).
+`signoff run --release` (each with its own `--out`) ended in SIGNOFF PASS on
+three of the four configurations, on the databases of the runs above
+(`runs/release_1_0.rst`):
+
+| Configuration | Run | Verdict |
+|---|---|---|
+| `signoff/fidx_slice.toml` | `slice_gate_enables` | SIGNOFF PASS, 30 passed |
+| `signoff/fidx.toml` | `top_crossing_drivers` | SIGNOFF PASS, 31 passed |
+| `signoff/fidx_slice_revb.toml` | `revb_slice_clock_layers` | SIGNOFF PASS, 30 passed |
+| `signoff/fidx_revb.toml` | `revb_top_local_wires` | not run: no whole `--record` run has passed, and a release compares with the record |
+
+Release 1.0 is therefore not complete. Open:
+- Rev B top: a whole `signoff run signoff/fidx_revb.toml --record`, then
+  `--release`, on the database of run `revb_top_local_wires`.
+- The databases come from the committed make stages, rebuilt stage by stage
+  (content-hashed), not from one `make signoff` on a clean checkout.
+- Mutant 90 of the slice's control draw survives; it is equivalent, as the
+  own check `drain_proof` (`make check-drain-proof`, also in `make ci`)
+  proves by k-induction on the RTL.
+- The Rev B top's views (`make views-top-revb`) were written from its
+  database before its sign-off; the views of the other three are from
+  signed-off databases.
 
 The `signoff` command is the project's sign-off; the scripts in `scripts/`
 cover only what it does not measure (scan shift through every chain, the
