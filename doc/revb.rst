@@ -483,10 +483,11 @@ session's global router lacks the slices' routing view.
    * - Added, moved, resized
      - 249, 0, 69 of 36,998 Rev A instances: 0.67% against 3%
 
-Its whole sign-off run had passed slack, electrical, clocks and frozen
-when this was written, and failed crossings on an entry that the Rev B
-configuration lacked (``scan_in`` into the slices), since added; the
-crossings check alone then passed. No whole run of the Rev B top has
+Its whole sign-off run ended SIGNOFF FAIL with 29 checks passed (hold
++3.3 ps at FF, no pin over 90 ps, frozen, goals, DRC and LVS among them).
+It failed crossings on an entry that the Rev B configuration lacked
+(``scan_in`` into the slices), since added, and the crossings check alone
+then passed. No whole run of the Rev B top has
 passed, so it is not signed off (``runs/revb_top_local_wires.rst``).
 
 Open items

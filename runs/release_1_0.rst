@@ -30,5 +30,7 @@ recorded row in ``runs/signoff.csv``: its ``--record`` run was started on
 run ``revb_top_local_wires`` and failed ``crossings`` on a missing
 configuration entry (``scan_in`` into the slices, present in
 ``signoff/fidx.toml``), now added; ``--only crossings`` then passed, 7 of 7.
-Its other checks that had ended passed. The release run of that
-configuration is the next step.
+That run ended SIGNOFF FAIL with 29 checks passed and crossings failed, and
+wrote its 21 figures to ``runs/signoff.csv`` (setup +16.1 ps, hold +3.3 ps,
+608.47 mW, ``eco_added_moved_pct`` 0.67). A whole run with the mended
+configuration, then its release run, are the next steps.

@@ -19,6 +19,27 @@ fidx,setup_slack_ns,0.037825
 fidx,synth_cells,17224
 fidx,timed_endpoints,26230
 fidx,wire_length_um,564989
+fidx_revb,bench_burst_records_per_cycle,0.5029
+fidx_revb,bench_cycles,16214
+fidx_revb,bench_init_cycles,262
+fidx_revb,bench_latency_cycles,9
+fidx_revb,bench_records_per_cycle,0.9715
+fidx_revb,bench_workload_end_ns,13402
+fidx_revb,bench_workload_start_ns,240
+fidx_revb,cell_area_um2,5769.55
+fidx_revb,core_area_um2,127587
+fidx_revb,die_area_um2,129216
+fidx_revb,eco_added_moved_pct,0.673119
+fidx_revb,excepted_endpoints,550
+fidx_revb,exceptions,19
+fidx_revb,hold_slack_ns,0.003309
+fidx_revb,max_delays_ns,0.833
+fidx_revb,period_ns,0.8333
+fidx_revb,power_mw,608.473
+fidx_revb,setup_slack_ns,0.016118
+fidx_revb,synth_cells,17224
+fidx_revb,timed_endpoints,26230
+fidx_revb,wire_length_um,564669
 fidx_slice,bench_burst_records_per_cycle,0.5029
 fidx_slice,bench_cycles,16214
 fidx_slice,bench_init_cycles,262

@@ -48,14 +48,15 @@ commit `e2dd749` on the views and GDS of the slice of run
 
 The Rev A slice (run `slice_gate_enables`), the Rev A top (run
 `top_crossing_drivers`) and the Rev B slice (run `revb_slice_clock_layers`)
-are signed off. The Rev B top (run `revb_top_local_wires`) is not: its one
-whole sign-off run was started with a configuration that lacked the Rev A
-top's `scan_in` crossing entry, and failed `crossings` on it. The entry was
-added, and `signoff run signoff/fidx_revb.toml --only crossings` then passed
-(7 of 7). Every other check of that run that had ended when this was written
-passed: slack (42 of 42), electrical (no pin over 90 ps), clocks, frozen (5
-of 5), equiv, gatesim, routing, LVS, power, IR and the rest; DRC, RTL and
-mutants had not ended, and goals and record had not run.
+are signed off. The Rev B top (run `revb_top_local_wires`) is not: its
+whole sign-off run, `signoff run signoff/fidx_revb.toml --record`, ended in
+SIGNOFF FAIL with 29 checks passed and only `crossings` failed. Its
+configuration lacked the Rev A top's `scan_in` crossing entry, which was
+then added, and `signoff run signoff/fidx_revb.toml --only crossings` passed
+(7 of 7). Every other check passed, among them slack (setup +16.1 ps at SS,
+hold +3.3 ps at FF with 10 ps), electrical (no pin over 90 ps), clocks,
+frozen, goals (0.67% added and moved), DRC, LVS, IR and mutants. A whole
+run with the mended configuration has not been made.
 
 ## Release 1.0
 
@@ -68,11 +69,12 @@ three of the four configurations, on the databases of the runs above
 | `signoff/fidx_slice.toml` | `slice_gate_enables` | SIGNOFF PASS, 30 passed |
 | `signoff/fidx.toml` | `top_crossing_drivers` | SIGNOFF PASS, 31 passed |
 | `signoff/fidx_slice_revb.toml` | `revb_slice_clock_layers` | SIGNOFF PASS, 30 passed |
-| `signoff/fidx_revb.toml` | `revb_top_local_wires` | not run: no whole `--record` run has passed, and a release compares with the record |
+| `signoff/fidx_revb.toml` | `revb_top_local_wires` | not run: its `--record` run failed `crossings` on the configuration's missing entry (figures recorded in `runs/signoff.csv`) |
 
 Release 1.0 is therefore not complete. Open:
-- Rev B top: a whole `signoff run signoff/fidx_revb.toml --record`, then
-  `--release`, on the database of run `revb_top_local_wires`.
+- Rev B top: a whole `signoff run signoff/fidx_revb.toml`, then
+  `--release`, with the mended configuration, on the database of run
+  `revb_top_local_wires`.
 - The databases come from the committed make stages, rebuilt stage by stage
   (content-hashed), not from one `make signoff` on a clean checkout.
 - Mutant 90 of the slice's control draw survives; it is equivalent, as the
