@@ -133,18 +133,23 @@ own-checks:
 
 # Both levels are built first, to GDS and the slice's views. Each step after
 # that runs after a failure of the one before, so that one run shows every
-# miss. Only SIGNOFF PASS at both levels and every own check passing make the
-# target pass, so SIGNOFF OPEN is listed and fails it too.
+# miss: the Rev A sign-off of both levels, the own checks, then the Rev B ECO
+# of both levels on those databases (make eco) and its sign-off. Only SIGNOFF
+# PASS on all four configurations and every own check passing make the target
+# pass, so SIGNOFF OPEN is listed and fails it too. The logs of the last run
+# are removed first, so that a build that fails leaves no old verdict behind.
 SIGNOFF_BUILDS ?= slice-views top-gds
-SIGNOFF_DESIGNS := fidx_slice fidx
+SIGNOFF_DESIGNS := fidx_slice fidx fidx_slice_revb fidx_revb
 
 signoff: $(SIGNOFF_BUILDS)
 	@mkdir -p $(CHECKS_BUILD)
+	@rm -f $(foreach design,$(SIGNOFF_DESIGNS),$(CHECKS_BUILD)/signoff_$(design).log)
 	-signoff run signoff/fidx_slice.toml --out build/signoff/fidx_slice -j $(NUM_CORES) \
 	  > $(CHECKS_BUILD)/signoff_fidx_slice.log 2>&1
 	-signoff run signoff/fidx.toml --out build/signoff/fidx -j $(NUM_CORES) \
 	  > $(CHECKS_BUILD)/signoff_fidx.log 2>&1
 	-@$(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory own-checks
+	-@$(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory signoff-revb
 	@status=0; \
 	for design in $(SIGNOFF_DESIGNS); do \
 	  verdict=$$(grep -s -o '^SIGNOFF [A-Z]*' $(CHECKS_BUILD)/signoff_$$design.log | tail -1); \

@@ -328,21 +328,27 @@ Sign-off run
 ``make own-checks`` runs every check above, whether or not an earlier one
 failed, writes their summary lines to ``build/checks/summary.txt`` and fails
 unless every line says PASS.
-``make signoff`` runs, in this order:
+``make signoff`` builds both levels of Rev A to GDS and the slice's views,
+then runs, in this order, each step after a failure of the one before:
 
 .. code-block:: text
 
    signoff run signoff/fidx_slice.toml --out build/signoff/fidx_slice
    signoff run signoff/fidx.toml --out build/signoff/fidx
    make own-checks
+   make signoff-revb   (make eco, then:)
+     signoff run signoff/fidx_slice_revb.toml --out build/signoff/fidx_slice_revb
+     signoff run signoff/fidx_revb.toml --out build/signoff/fidx_revb
 
 The verdict of each run is printed with the own checks' lines, and the
-command's output is kept in ``build/checks/signoff_NAME.log``. The target
-passes only when both runs end on ``SIGNOFF PASS`` and every own check
-passes. ``SIGNOFF OPEN`` exits with 0 from the command, because all that
-failed is listed as pending, but the design is not signed off then, so it
-fails ``make signoff`` as well. The builds that ``make signoff`` depends on
-are listed in ``SIGNOFF_BUILDS``.
+command's output is kept in ``build/checks/signoff_NAME.log``; the logs of
+the last run are removed first, so that a build that fails leaves no old
+verdict. The target passes only when all four runs end on ``SIGNOFF PASS``
+and every own check passes. ``SIGNOFF OPEN`` exits with 0 from the command,
+because all that failed is listed as pending, but the design is not signed
+off then, so it fails ``make signoff`` as well. The builds that ``make
+signoff`` depends on are listed in ``SIGNOFF_BUILDS``; the Rev B stages are
+those of ``make eco`` (Rev B chapter).
 
 Failing inputs
 --------------

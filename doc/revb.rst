@@ -245,7 +245,8 @@ SDC. It adds:
 
 ``make eco`` runs the slice's stage, GDS and views, then the top's stage
 and GDS, on the Rev A databases in ``build/slice`` and ``build/top`` as they
-stand. ``make signoff-revb`` runs both sign-off configurations after it.
+stand. ``make signoff-revb`` runs both sign-off configurations after it,
+and ``make signoff`` runs it after the Rev A sign-off and own checks.
 
 Exposure
 --------

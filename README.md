@@ -108,7 +108,8 @@ both levels, the bench's RTL runs with `scan_in` random and at 0 compared
 cycle by cycle, the slice's flow through placement with its flow and floorplan
 checks, and `signoff run --early` on the placed slice and on the top's
 synthesized netlist. `make signoff` rebuilds both levels to GDS and runs the
-whole sign-off and the project's own scripts, and `make views` writes the
+whole sign-off and the project's own scripts, then the Rev B ECO of both
+levels (`make eco`) and its sign-off, and `make views` writes the
 hand-off views of both levels and revisions into `build/views` (integration
 notes, Views). The top is built on views of
 the routed slice, so its stages start once the slice's final database and
