@@ -7,8 +7,11 @@ SPEF of each corner and the SDC of each mode. Rev A (engineering samples) and
 Rev B (production, after the hold and transition ECO) each have their own
 set. The slice ``fidx_slice`` is hardened inside the block and needs no
 handling of its own at the chip level, but its views are delivered too, since
-the block's views and sign-off rest on them. The Rev B top is not signed off
-yet, so none of its figures is given here.
+the block's views and sign-off rest on them. Each figure below names the
+signed-off run that gave it: for Rev A the slice of run
+``slice_gate_enables`` and the top of run ``top_crossing_drivers``, for
+Rev B the slice of run ``revb_slice_clock_layers`` and the top of run
+``revb_top_local_wires``.
 
 Outline and pins
 ----------------
@@ -29,6 +32,10 @@ reference for every later run.
      - 495.936 x 260.55
      - 129,216
      - ``top_crossing_drivers``
+   * - ``fidx``, Rev B
+     - 495.936 x 260.55
+     - 129,216
+     - ``revb_top_local_wires``
    * - ``fidx_slice``, Rev A
      - 151.902 x 105.84
      - 16,077
@@ -97,6 +104,11 @@ not part of this budget.
      - VSS 1.98% (13.8 mV), VDD 1.94% (13.6 mV), at 607.9 mW with each
        slice loaded with the 96.58 mW of run ``slice_gate_enables``
      - ``top_crossing_drivers``
+   * - ``fidx``, Rev B (as Rev A)
+     - 2%
+     - VSS 1.98% (13.9 mV), VDD 1.94% (13.6 mV), at 608.5 mW with each
+       slice loaded with the 96.69 mW of run ``revb_slice_clock_layers``
+     - ``revb_top_local_wires``
    * - ``fidx_slice``, Rev A (M6 straps to its cells and SRAMs)
      - 1%
      - VSS 0.62% (4.33 mV), VDD 0.57% (3.98 mV), at 96.58 mW
@@ -137,24 +149,45 @@ unrelated clocks. In ``shift`` mode both ports carry the tester's 100 MHz
 scan clock. No clock is generated or divided inside the block.
 
 The block's clock trees start at its ports. Their mean insertion to the
-block's registers is taken from the clock reports of the final stage
-(``6_final``) of the Rev A top, run ``top_crossing_drivers``:
+block's registers, the slices' included, is the sign-off's mean register
+arrival in ``func`` mode (figures ``clock_arrival_CLOCK_func_CORNER_ns``)
+of the Rev A top, run ``top_crossing_drivers`` (the same as the clock
+reports of its final stage), and of the Rev B top, run
+``revb_top_local_wires``. The Rev B tree is Rev A's, frozen, except for the
+one top branch net of ``core_clk`` drawn again on M6 and M7 (Rev B chapter).
+The slice's own mean ``core_clk`` arrival differs by 0.3 ps between its
+revisions. The cause of the 14.5 ps rise of ``stg_clk`` at SS, whose tree
+lies in the top alone, was not traced; the top's ECO routed every signal
+net again around the frozen clock wires.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
+     - Revision
      - SS (ps)
      - TT (ps)
      - FF (ps)
    * - ``core_clk``
+     - A
      - 495.1
      - 372.6
      - 303.6
+   * - ``core_clk``
+     - B
+     - 499.9
+     - 376.3
+     - 306.5
    * - ``stg_clk``
+     - A
      - 202.8
      - 152.2
      - 123.4
+   * - ``stg_clk``
+     - B
+     - 217.3
+     - 163.0
+     - 131.7
 
 The Liberty views carry this insertion in their setup, hold and
 clock-to-output arcs, so chip timing that propagates its clock to the block's
@@ -248,6 +281,11 @@ Power is taken on the testbench's workload (uniformly hashed keys with
      - 579.5 in the six slices (each counted at the 96.58 mW of run
        ``slice_gate_enables``), 28.4 in the top's cells
      - ``top_crossing_drivers``
+   * - ``fidx``, Rev B
+     - 608.5
+     - 580.1 in the six slices (each counted at the 96.69 mW of run
+       ``revb_slice_clock_layers``), 28.3 in the top's cells
+     - ``revb_top_local_wires``
    * - ``fidx_slice``, Rev A
      - 96.58
      - 85.39 in the ten SRAMs, 2.98 in the clock tree, 1.33 leakage
@@ -280,7 +318,9 @@ the slice of runs ``slice_gate_enables`` (Rev A) and
 the SRAMs and between the SRAMs and every output. In the final netlist of the
 top of run ``top_crossing_drivers``, the block's ports reach only its
 registers and the slices' scan pins. No SRAM arc therefore lies on a port
-path or in a clock tree.
+path or in a clock tree. The Rev B top's ECO only adds buffers and resizes
+and swaps cells (Rev B chapter), so it adds no SRAM arc; its netlist was not
+read for this.
 
 Views
 -----

@@ -25,6 +25,44 @@ Rev B is made as an ECO on the routed Rev A database of each level. One
 slice ECO serves all six slice instances, and the top's ECO reads the
 slice's Rev B views and GDS.
 
+Summary
+-------
+
+Both levels are signed off in Rev B (``SIGNOFF PASS``), each on its own
+configuration; the figures are the sign-off runs' (``runs/signoff.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice, run ``revb_slice_clock_layers``
+     - Top, run ``revb_top_local_wires``
+   * - Rev A database
+     - ``slice_gate_enables``
+     - ``top_crossing_drivers``, with the Rev B slice
+   * - Added, moved, resized, of the Rev A instances
+     - 828, 0, 221 of 29,977: 2.76% against 3%
+     - 249, 0, 69 of 36,998: 0.67% against 3%
+   * - Setup at SS, 5% OCV, 25 ps, worst mode
+     - +5.4 ps
+     - +16.1 ps
+   * - Hold with 10 ps, worst corner
+     - +4.2 ps at FF
+     - +3.3 ps at FF
+   * - Pins over 90 ps
+     - none
+     - none
+   * - Power at TT on the workload, IR drop
+     - 96.69 mW, 0.57%
+     - 608.47 mW, 1.98%
+   * - Whole sign-off
+     - SIGNOFF PASS, 29 checks passed (``--record``); 30 with
+       ``--release``
+     - SIGNOFF PASS, 30 checks passed (``--record``)
+
+The release runs are listed in ``runs/release_1_0.rst``. The sections after
+the method keep the record of the earlier runs that led to these two.
+
 Rules
 -----
 
@@ -63,6 +101,17 @@ Files
      - the steps of that session that the top's ECO shares: the nets of
        changed cells, the ports and macro clock pins over the limit, and a
        net made again under its own name
+   * - ``eco/fidx_local.tcl``
+     - the top's second session: the register tree's branch net
+       ``clknet_2_2__leaf_core_clk_regs`` made again on M6 and M7, and the
+       M7 spacing rule for crossings over 85 ps; routes only what it changed
+   * - ``eco/fidx_hold.tcl``
+     - the top's third session: hold repair on the second session's
+       extraction with the crossings held, and the rule for crossings still
+       over 85 ps and their unruled M7 neighbours; routes only what it changed
+   * - ``eco/crossings.tcl``, ``eco/m7_runs.tcl``
+     - the crossing finder of those two sessions, and the M7 neighbours of a
+       net one track away
    * - ``eco/fidx_slice_swaps.tcl``, ``eco/fidx_swaps.tcl``
      - next session: threshold voltage swaps on the extracted wires, listed
        for ``flow/common/apply_swaps.tcl``
@@ -94,7 +143,9 @@ The stages write into ``build/slice_revb`` and ``build/top_revb``:
    * - ``6_1_eco.odb``, ``6_1_eco.spef``
      - repaired and routed database, and its extraction
    * - ``6_1_local.odb``, ``6_1_local.spef``
-     - the slice's second repair, routed, and its extraction (slice only)
+     - the second session, routed, and its extraction
+   * - ``6_1_hold.odb``, ``6_1_hold.spef``
+     - the top's third session, routed, and its extraction (top only)
    * - ``6_2_swaps.odb``
      - the same with the swaps
    * - ``6_final.odb``, ``.def``, ``.v``, ``.spef``, ``.gds``
@@ -484,15 +535,32 @@ session's global router lacks the slices' routing view.
    * - Added, moved, resized
      - 249, 0, 69 of 36,998 Rev A instances: 0.67% against 3%
 
-Its whole sign-off run ended SIGNOFF FAIL with 29 checks passed (hold
-+3.3 ps at FF, no pin over 90 ps, frozen, goals, DRC and LVS among them).
-It failed crossings on an entry that the Rev B configuration lacked
-(``scan_in`` into the slices), since added, and the crossings check alone
-then passed. No whole run of the Rev B top has
-passed, so it is not signed off (``runs/revb_top_local_wires.rst``).
+Its first whole sign-off run ended SIGNOFF FAIL with 29 checks passed
+(hold +3.3 ps at FF, no pin over 90 ps, frozen, goals, DRC and LVS among
+them). It failed crossings on an entry that the Rev B configuration lacked
+(``scan_in`` into the slices, as in the Rev A top's configuration), since
+added. The second, ``signoff run signoff/fidx_revb.toml --record -j 12``
+on the same databases, ended **SIGNOFF PASS**, 30 checks passed, with the
+figures of the summary above (``runs/revb_top_local_wires.rst``).
 
 Open items
 ----------
+
+- The databases of both levels come from the committed make stages,
+  rebuilt stage by stage as their inputs changed, not from one ``make
+  signoff`` on a clean checkout (release record).
+- ``eco/fidx.tcl`` says in a comment that the driver swap redraws the ruled
+  crossings' guides; it does not (above), and the comment is left since an
+  edit would run that routed stage again. ``eco/crossings.tcl`` repeats the
+  crossing test that ``eco/fidx.tcl`` writes out inline, for the same
+  reason.
+
+Earlier top runs
+----------------
+
+These were the open items of the top before run ``revb_top_local_wires``;
+they are kept as the record of how its ECO came about.
+
 
 - The top's ECO (run ``revb_top_local_routes``, on the top of run
   ``top_rehang_gates``) swapped 468 drivers to SLVT and put 771 buffers on

@@ -86,3 +86,22 @@ That run was stopped during loading, the procs went to a file of their own
 (``eco/m7_runs.tcl``), and the stage's stamp was written again from the
 unchanged inputs of the finished run. That run's log was overwritten, so
 the marker counts above come from a copy read during the run.
+
+Sign-off
+--------
+
+``signoff run signoff/fidx_revb.toml --record -j 12`` on the databases of
+this run (``build/top_revb`` and the Rev B slice of run
+``revb_slice_clock_layers``):
+
+- The first run ended SIGNOFF FAIL, 29 checks passed; ``crossings`` failed
+  on the ``scan_in`` into the slices, an entry that the Rev A top's
+  configuration has and the Rev B one lacked. The entry was added (commit
+  ebc9031), and ``--only crossings`` then passed, 7 of 7.
+- The second ended **SIGNOFF PASS**, 30 checks passed (commit ea8f41d):
+  setup +16.1 ps at SS (``u_hash/hash[3]`` to a broadcast column register),
+  hold +3.3 ps at FF with 10 ps, no pin over 90 ps (worst 89.25 ps at SS,
+  ``u_hash/place24629/A``), register port skew 39.4 ps at SS, clock pin
+  slew 49.0 ps at TT, 608.47 mW at TT on the workload, IR drop 1.98% (VSS)
+  and 1.94% (VDD), ``eco_added_moved_pct`` 0.67 (249 added, 0 moved, 69
+  resized), DRC and LVS clean. Its figures are in ``runs/signoff.csv``.
