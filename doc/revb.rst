@@ -58,7 +58,8 @@ configuration; the figures are the sign-off runs' (``runs/signoff.csv``):
    * - Whole sign-off
      - SIGNOFF PASS, 29 checks passed (``--record``); 30 with
        ``--release``
-     - SIGNOFF PASS, 30 checks passed (``--record``)
+     - SIGNOFF PASS, 30 checks passed (``--record``); 31 with
+       ``--release``
 
 The release runs are listed in ``runs/release_1_0.rst``. The sections after
 the method keep the record of the earlier runs that led to these two.

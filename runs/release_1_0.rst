@@ -22,15 +22,29 @@ side by side with the Rev B top's ECO stages):
      - SIGNOFF PASS, 30 passed (N/A: antenna, rebuilt, levels, faults); record 23 of 23
    * - ``signoff/fidx_revb.toml``
      - ``revb_top_local_wires``
-     - not run
+     - SIGNOFF PASS, 31 passed (N/A: antenna, rebuilt, faults); record 23 of 23
 
 ``--release`` with ``--record`` is refused ("CI and releases compare figures
-with the record; write it in a run of your own"). The Rev B top has no
-recorded row in ``runs/signoff.csv``: its ``--record`` run was started on
-run ``revb_top_local_wires`` and failed ``crossings`` on a missing
-configuration entry (``scan_in`` into the slices, present in
-``signoff/fidx.toml``), now added; ``--only crossings`` then passed, 7 of 7.
-That run ended SIGNOFF FAIL with 29 checks passed and crossings failed, and
-wrote its 21 figures to ``runs/signoff.csv`` (setup +16.1 ps, hold +3.3 ps,
-608.47 mW, ``eco_added_moved_pct`` 0.67). A whole run with the mended
-configuration, then its release run, are the next steps.
+with the record; write it in a run of your own"), so each configuration's
+figures were recorded by a ``--record`` run of its own first.
+
+The Rev B top's release run was started at commit ea8f41d (configuration
+unchanged since ebc9031), twelve processes (``-j 12``), 27 minutes, on
+``build/top_revb`` of run ``revb_top_local_wires`` and the Rev B slice of run
+``revb_slice_clock_layers``. Its 23 recorded figures matched the
+``--record`` run of commit ea8f41d (setup +16.1 ps, hold +3.3 ps, 608.47 mW,
+``eco_added_moved_pct`` 0.67). DRC ran the deck on 270 of the die's 1,350
+windows, the command's own draw. The Rev B configurations list no
+``[[fault]]``: the own scripts run on the Rev A databases, and their
+bad-input demonstrations are registered in the Rev A configurations.
+
+Not part of this release record:
+
+- The four databases were built by the committed make stages, redone
+  stage by stage as their inputs changed, not by one ``make signoff`` on a
+  clean checkout. Its critical path (Rev A slice, Rev A top, Rev B top) is
+  about ten hours of stages at six threads, longer than a session, by the
+logs of these builds (detailed routing alone: Rev A slice 49 and 34
+minutes, Rev A top 51 and 72, Rev B top 96 and 129). A clean
+  checkout's ``make signoff`` was started in its own build folder at commit
+  9d5cb0d; it resumes from its stamps in a later session.

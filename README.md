@@ -22,7 +22,7 @@ described in `runs/*.rst`; `build/` is not part of the repository. The
 slice's figures come from run `slice_gate_enables`, built from the files of
 commit `199b245`, which is signed off (SIGNOFF PASS). The top's come from run `top_crossing_drivers`, built from the files of
 commit `e2dd749` on the views and GDS of the slice of run
-`slice_gate_enables`, and signed off (SIGNOFF PASS) with the configuration and pending list of commit `3d791f1`; its own checks (`make own-checks`) pass on it. The Rev B slice's come from run `revb_slice_clock_layers`, built from the files of commit `65ed5d1` on the Rev A slice of run `slice_gate_enables`, which is signed off (SIGNOFF PASS). The Rev B top's come from run `revb_top_local_wires`, built from the files of commit `2229c9d` on the Rev A top of run `top_crossing_drivers`; they are the flow's figures on its own extraction, and it is signed off.
+`slice_gate_enables`, and signed off (SIGNOFF PASS) with the configuration and pending list of commit `3d791f1`; its own checks (`make own-checks`) pass on it. The Rev B slice's come from run `revb_slice_clock_layers`, built from the files of commit `65ed5d1` on the Rev A slice of run `slice_gate_enables`, which is signed off (SIGNOFF PASS). The Rev B top's come from run `revb_top_local_wires`, built from the files of commit `2229c9d` on the Rev A top of run `top_crossing_drivers`, and signed off (SIGNOFF PASS) with the configuration of commit `ebc9031`. All four pass `signoff run --release`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -39,26 +39,23 @@ commit `e2dd749` on the views and GDS of the slice of run
 | Hold buffers | under 8% of cell area per level | slice 6.20%, top 4.99% | own `targets` checks (`slice_gate_enables`, `top_crossing_drivers`) |
 | Static IR drop | 3% per rail, 1% slice and 2% top | slice 0.62%; top 1.98% (VSS) and 1.94% (VDD), 607.9 mW in all on the workload at TT | sign-off runs `slice_gate_enables`, `top_crossing_drivers` |
 | Cells | slice about 22,000, top about 18,000 | slice 23,321 synthesized, 31,118 final; top 17,224 synthesized, 38,670 final | sign-off runs, `slice_gate_enables` and `top_crossing_drivers` metrics |
-| Rev B: added and moved instances | at most 3% per level | slice 2.76% (828 added, 0 moved, 221 resized of 29,977); top 0.67% (249 added, 0 moved, 69 resized of 36,998) | goals of the Rev B sign-off run `revb_slice_clock_layers`; stage report of run `revb_top_local_wires` |
-| Rev B: hold with 10 ps, transition 90 ps | slack at least 0, none over | slice setup +5.4 ps at SS, hold +4.2 ps at FF, none over 90 ps; top setup +16.1 ps at SS, hold +4.0 ps at FF, none over 90 ps (sign-off: hold +3.3 ps at FF, none over 90 ps) | sign-off run `revb_slice_clock_layers`; run `revb_top_local_wires` |
+| Rev B: added and moved instances | at most 3% per level | slice 2.76% (828 added, 0 moved, 221 resized of 29,977); top 0.67% (249 added, 0 moved, 69 resized of 36,998) | goals of the Rev B sign-off runs `revb_slice_clock_layers`, `revb_top_local_wires` |
+| Rev B: hold with 10 ps, transition 90 ps | slack at least 0, none over | slice setup +5.4 ps at SS, hold +4.2 ps at FF, none over 90 ps; top setup +16.1 ps at SS, hold +3.3 ps at FF, none over 90 ps (worst 89.25 ps at SS, `u_hash/place24629/A`), 608.47 mW, IR drop 1.98% | sign-off runs `revb_slice_clock_layers`, `revb_top_local_wires` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `make ci` |
 | Mutants | 26 of 30, 14 of 20 in control | slice passes with one survivor in the control draw (number 90, proved equivalent by the own `drain_proof` check); top passes (27 of 30, survivors 2, 16, 17; 20 of 20 in control) | `slice_gate_enables`, `top_crossing_drivers` |
 
 ## Status
 
 The Rev A slice (run `slice_gate_enables`), the Rev A top (run
-`top_crossing_drivers`) and the Rev B slice (run `revb_slice_clock_layers`)
-are signed off, and so is the Rev B top (run `revb_top_local_wires`):
-`signoff run signoff/fidx_revb.toml --record` ends in SIGNOFF PASS, 30
-checks passed (setup +16.1 ps at SS, hold +3.3 ps at FF with 10 ps, no pin
-over 90 ps, 0.67% added and moved). A first whole run had failed only
-`crossings`, on the Rev A top's `scan_in` entry that its configuration
-lacked, since added. Its release run has not been made.
+`top_crossing_drivers`), the Rev B slice (run `revb_slice_clock_layers`) and
+the Rev B top (run `revb_top_local_wires`) are signed off: each ends in
+SIGNOFF PASS on its configuration, with `--record` and with `--release`.
+Issue-level open items are listed under Release 1.0.
 
 ## Release 1.0
 
 `signoff run --release` (each with its own `--out`) ended in SIGNOFF PASS on
-three of the four configurations, on the databases of the runs above
+all four configurations, on the databases of the runs above
 (`runs/release_1_0.rst`):
 
 | Configuration | Run | Verdict |
@@ -66,18 +63,19 @@ three of the four configurations, on the databases of the runs above
 | `signoff/fidx_slice.toml` | `slice_gate_enables` | SIGNOFF PASS, 30 passed |
 | `signoff/fidx.toml` | `top_crossing_drivers` | SIGNOFF PASS, 31 passed |
 | `signoff/fidx_slice_revb.toml` | `revb_slice_clock_layers` | SIGNOFF PASS, 30 passed |
-| `signoff/fidx_revb.toml` | `revb_top_local_wires` | not run; its `--record` run passed (SIGNOFF PASS, 30 passed) |
+| `signoff/fidx_revb.toml` | `revb_top_local_wires` | SIGNOFF PASS, 31 passed |
 
-Release 1.0 is therefore not complete. Open:
-- Rev B top: `signoff run signoff/fidx_revb.toml --release`.
+Not signed off as the release asks, or open:
 - The databases come from the committed make stages, rebuilt stage by stage
-  (content-hashed), not from one `make signoff` on a clean checkout.
+  (content-hashed), not from one `make signoff` on a clean checkout. Its
+  critical path is about ten hours of stages at six threads, longer than a
+  session; a clean checkout's run was started and resumes from its stamps.
 - Mutant 90 of the slice's control draw survives; it is equivalent, as the
   own check `drain_proof` (`make check-drain-proof`, also in `make ci`)
   proves by k-induction on the RTL.
 - The Rev B top's views (`make views-top-revb`) were written from its
-  database before its sign-off; the views of the other three are from
-  signed-off databases.
+  database before its sign-off, from the same database that was then signed
+  off.
 
 The `signoff` command is the project's sign-off; the scripts in `scripts/`
 cover only what it does not measure (scan shift through every chain, the
