@@ -11,6 +11,7 @@ CHECK_TOP_DB ?= build/top/6_final.odb
 CHECK_TOP_NETLIST ?= build/top/6_final.v
 CHECK_TOP_CHAINS ?= build/top/scan_chains.txt
 CHECK_TOP_SPEF ?= build/top/6_final.spef
+CHECK_TOP_SDC ?= constraints/fidx.sdc
 CHECK_LATENCY_REPORT ?= build/signoff/fidx/report.json
 
 # Each check writes its log and must print a CHECK line. A script that stops
@@ -91,7 +92,8 @@ check-latency:
 FLAT_SESSIONS ?= ss:func ss:shift tt:func tt:shift ff:func ff:shift
 FLAT_WORK := $(CHECKS_BUILD)/flat_timing
 FLAT_INPUTS := FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_SLICE_NETLIST=$(CHECK_SLICE_NETLIST) \
-  FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) FLAT_SLICE_SPEF=$(CHECK_SLICE_SPEF) FLAT_REPORTS=$(FLAT_WORK)
+  FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) FLAT_SLICE_SPEF=$(CHECK_SLICE_SPEF) FLAT_SDC=$(CHECK_TOP_SDC) \
+  FLAT_REPORTS=$(FLAT_WORK)
 
 # A session that ends without its own PASS or FAIL line counts as failed.
 check-flat-timing:
@@ -131,25 +133,45 @@ own-checks:
 	echo; cat $(CHECKS_BUILD)/summary.txt; \
 	[ $$(grep -c ' PASS ' $(CHECKS_BUILD)/summary.txt) -eq $(words $(OWN_CHECKS)) ]
 
+# The own checks again on the Rev B databases, in a folder of their own. The
+# ECO adds no flop and changes no RTL, so the scan chains are Rev A's, and the
+# checks that read only the RTL or the bench (drain proof, four-state reset,
+# latency) are not repeated. Flat timing reads the Rev B SDC.
+REVB_OWN_CHECKS := check-scan-slice check-scan-top check-scan-noise check-targets-slice check-targets-top \
+                   check-clock-slice check-clock-top check-flat-timing
+REVB_CHECK_VARS := CHECKS_BUILD=$(CHECKS_BUILD)/revb \
+  CHECK_SLICE_DB=build/slice_revb/6_final.odb CHECK_SLICE_NETLIST=build/slice_revb/6_final.v \
+  CHECK_SLICE_SPEF=build/slice_revb/6_final.spef CHECK_TOP_DB=build/top_revb/6_final.odb \
+  CHECK_TOP_NETLIST=build/top_revb/6_final.v CHECK_TOP_SPEF=build/top_revb/6_final.spef \
+  CHECK_TOP_SDC=eco/fidx_revb.sdc
+
+.PHONY: own-checks-revb
+own-checks-revb:
+	@mkdir -p $(CHECKS_BUILD)/revb
+	$(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory own-checks $(REVB_CHECK_VARS) "OWN_CHECKS=$(REVB_OWN_CHECKS)"
+
 # Both levels are built first, to GDS and the slice's views. Each step after
 # that runs after a failure of the one before, so that one run shows every
 # miss: the Rev A sign-off of both levels, the own checks, then the Rev B ECO
-# of both levels on those databases (make eco) and its sign-off. Only SIGNOFF
-# PASS on all four configurations and every own check passing make the target
-# pass, so SIGNOFF OPEN is listed and fails it too. The logs of the last run
-# are removed first, so that a build that fails leaves no old verdict behind.
+# of both levels on those databases (make eco), its sign-off and the own checks
+# on the Rev B databases. Only SIGNOFF PASS on all four configurations and
+# every own check passing at both revisions make the target pass, so SIGNOFF
+# OPEN is listed and fails it too. The logs and summaries of the last run are
+# removed first, so that a build that fails leaves no old verdict behind.
 SIGNOFF_BUILDS ?= slice-views top-gds
 SIGNOFF_DESIGNS := fidx_slice fidx fidx_slice_revb fidx_revb
 
 signoff: $(SIGNOFF_BUILDS)
 	@mkdir -p $(CHECKS_BUILD)
-	@rm -f $(foreach design,$(SIGNOFF_DESIGNS),$(CHECKS_BUILD)/signoff_$(design).log)
+	@rm -f $(foreach design,$(SIGNOFF_DESIGNS),$(CHECKS_BUILD)/signoff_$(design).log) \
+	  $(CHECKS_BUILD)/summary.txt $(CHECKS_BUILD)/revb/summary.txt
 	-signoff run signoff/fidx_slice.toml --out build/signoff/fidx_slice -j $(NUM_CORES) \
 	  > $(CHECKS_BUILD)/signoff_fidx_slice.log 2>&1
 	-signoff run signoff/fidx.toml --out build/signoff/fidx -j $(NUM_CORES) \
 	  > $(CHECKS_BUILD)/signoff_fidx.log 2>&1
 	-@$(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory own-checks
 	-@$(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory signoff-revb
+	-@$(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory own-checks-revb
 	@status=0; \
 	for design in $(SIGNOFF_DESIGNS); do \
 	  verdict=$$(grep -s -o '^SIGNOFF [A-Z]*' $(CHECKS_BUILD)/signoff_$$design.log | tail -1); \
@@ -157,6 +179,7 @@ signoff: $(SIGNOFF_BUILDS)
 	  [ "$$verdict" = "SIGNOFF PASS" ] || status=1; \
 	done; \
 	[ $$(grep -s -c ' PASS ' $(CHECKS_BUILD)/summary.txt) -eq $(words $(OWN_CHECKS)) ] || status=1; \
+	[ $$(grep -s -c ' PASS ' $(CHECKS_BUILD)/revb/summary.txt) -eq $(words $(REVB_OWN_CHECKS)) ] || status=1; \
 	if [ $$status -eq 0 ]; then echo "signed off"; else echo "not signed off"; fi; \
 	exit $$status
 

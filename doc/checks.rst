@@ -192,8 +192,10 @@ be set through the environment (``TARGETS_UTILIZATION``,
      - at most 28%
    * - Hold buffers
      - both
-     - area of the instances named ``hold`` and a number (``hold[0-9]*``)
-       over the area of the same standard cells
+     - area of the instances named ``hold`` and a number, at the top or
+       inside a module (``hold[0-9]*``, ``*/hold[0-9]*``, as
+       ``repair_timing -hold`` names them), over the area of the same
+       standard cells
      - under 8%
 
 The utilization is measured on the final database, after the clock tree and
@@ -339,16 +341,27 @@ then runs, in this order, each step after a failure of the one before:
    make signoff-revb   (make eco, then:)
      signoff run signoff/fidx_slice_revb.toml --out build/signoff/fidx_slice_revb
      signoff run signoff/fidx_revb.toml --out build/signoff/fidx_revb
+   make own-checks-revb
 
 The verdict of each run is printed with the own checks' lines, and the
 command's output is kept in ``build/checks/signoff_NAME.log``; the logs of
 the last run are removed first, so that a build that fails leaves no old
 verdict. The target passes only when all four runs end on ``SIGNOFF PASS``
-and every own check passes. ``SIGNOFF OPEN`` exits with 0 from the command,
+and every own check passes at both revisions. ``SIGNOFF OPEN`` exits with 0 from the command,
 because all that failed is listed as pending, but the design is not signed
 off then, so it fails ``make signoff`` as well. The builds that ``make
 signoff`` depends on are listed in ``SIGNOFF_BUILDS``; the Rev B stages are
 those of ``make eco`` (Rev B chapter).
+
+``make own-checks-revb`` runs the own checks again on the Rev B databases
+(``build/slice_revb`` and ``build/top_revb``), into ``build/checks/revb``:
+scan shift at both levels, ``scan_in`` noise on the final netlists, targets
+and clock trees at both levels, and flat timing with the Rev B SDC
+(``eco/fidx_revb.sdc``, 10 ps of hold uncertainty). The ECO adds no flop and
+restitches no chain, so the scan checks read the Rev A chain lists. The
+drain proof, the four-state reset and the latency check read only the RTL
+or the bench, which the ECO does not change, and are not repeated. Its
+summary is ``build/checks/revb/summary.txt``.
 
 Failing inputs
 --------------
@@ -386,9 +399,12 @@ load of a net and the wires to it.
      - ``CHECK targets_top FAIL slvt 0.3%, hold 0.00%, widest channel
        13.880 um``
    * - Targets
-     - slice database with 3,661 buffers renamed ``hold1`` to ``hold3661``
-     - ``CHECK targets_slice FAIL slvt 0.8%, hold 10.00%, utilization
-       55.1%``
+     - final slice database of run ``slice_gate_enables`` with 3,157 other
+       buffers renamed ``u_plant/hold1`` to ``u_plant/hold3157``, as
+       ``repair_timing -hold`` names those inside a module
+     - ``CHECK targets_slice FAIL slvt 1.8%, hold 17.07%, utilization
+       52.3%``; with the top-level pattern alone (``TARGETS_HOLD_PATTERNS``
+       ``hold[0-9]*``) the same database passed at 6.20%
    * - Targets
      - slice database with every third logic cell swapped to its SLVT twin
      - ``CHECK targets_slice FAIL slvt 33.8%, hold 0.00%, utilization
@@ -439,7 +455,9 @@ load of a net and the wires to it.
        samples``
 
 These were run on the placed databases of both levels (``3_place.odb``,
-``QUEUE_DEPTH`` 6). The slice's utilization was already outside its band
+``QUEUE_DEPTH`` 6), except the hold-buffer row, which was run on the final
+slice database once the check was found to miss the hold buffers inside
+modules. The slice's utilization was already outside its band
 there, so the planted hold and SLVT faults were judged by their own failure
 lines, which the clean database does not print. The flat timing and Rev B
 exposure inputs were run on the final databases of runs ``slice_eco_timing``
@@ -493,9 +511,8 @@ thread, and read the same files as the make targets.
 The latency check reads the top run's own report, which does not exist in
 the copy while that run goes on, so its fault runs on the committed report
 ``tests/checks/latency_report.json`` (9 cycles, bench passed). The targets
-check has no slice entry: the final slice fails it on the clean database
-(utilization 58.5% against 49% to 55%), so no fault on it can turn a pass
-into a failure. The slice entry is to be added once the slice closes at 52%.
+check's entry is the top's channel; its slice faults (hold buffers, SLVT,
+utilization) are shown by ``make check-demos`` only.
 
 Results
 -------

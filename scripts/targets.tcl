@@ -7,7 +7,7 @@ set channel_limit [expr {[info exists ::env(TARGETS_CHANNEL_MAX)] ? $::env(TARGE
 set aspect_range [expr {[info exists ::env(TARGETS_ASPECT)] ? $::env(TARGETS_ASPECT) : {1.8 2.2}}]
 set slvt_limit [expr {[info exists ::env(TARGETS_SLVT_MAX)] ? $::env(TARGETS_SLVT_MAX) : 28.0}]
 set hold_limit [expr {[info exists ::env(TARGETS_HOLD_MAX)] ? $::env(TARGETS_HOLD_MAX) : 8.0}]
-set hold_patterns [expr {[info exists ::env(TARGETS_HOLD_PATTERNS)] ? $::env(TARGETS_HOLD_PATTERNS) : {hold[0-9]*}}]
+set hold_patterns [expr {[info exists ::env(TARGETS_HOLD_PATTERNS)] ? $::env(TARGETS_HOLD_PATTERNS) : {hold[0-9]* */hold[0-9]*}}]
 set figures {}
 set failures {}
 

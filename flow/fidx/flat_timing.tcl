@@ -1,7 +1,7 @@
 # FLAT_CORNER (ss, tt or ff) and FLAT_MODE (func or shift) choose the session.
 # FLAT_TOP_NETLIST, FLAT_SLICE_NETLIST, FLAT_TOP_SPEF and FLAT_SLICE_SPEF can
-# name other inputs than the routed databases' own, and FLAT_REPORTS another
-# folder for the report.
+# name other inputs than the routed databases' own, FLAT_SDC another SDC than
+# the top's (the Rev B one), and FLAT_REPORTS another folder for the report.
 source flow/fidx/settings.tcl
 
 proc setting {name default} {
@@ -42,7 +42,7 @@ set inputs [dict create \
   slice_netlist [setting FLAT_SLICE_NETLIST build/slice/6_final.v] \
   top_spef [setting FLAT_TOP_SPEF $build_dir/6_final.spef] \
   slice_spef [setting FLAT_SLICE_SPEF build/slice/6_final.spef] \
-  constraints $sdc_file]
+  constraints [setting FLAT_SDC $sdc_file]]
 dict for {kind file} $inputs {
   if {![file isfile $file] || [file size $file] == 0} {
     fail "no $kind at $file"
@@ -102,7 +102,7 @@ foreach slice $slices {
 
 set sdc_mode $mode
 set clock_tree_built 1
-read_sdc $sdc_file
+read_sdc [dict get $inputs constraints]
 set sram_cells [get_lib_cells [lmap master $sram_masters {format "*/%s" $master}]]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells

@@ -34,7 +34,9 @@ switch $fault {
     puts "plant: [$north getName] moved 2 um north"
   }
   hold {
-    # buffers renamed as repair_timing -hold names its own, to a tenth of the cell area
+    # other buffers renamed as repair_timing -hold names those that it puts
+    # inside a module (u_plant/holdN), to a tenth of the cell area; a check
+    # that counts only the names at the top (holdN) misses all of them
     set total 0.0
     set cells [logic_cells $block]
     foreach inst $cells {
@@ -47,10 +49,15 @@ switch $fault {
       if {$renamed > 0.1 * $total} break
       set master [$inst getMaster]
       if {![string match BUF* [$master getName]]} continue
-      $inst rename "hold[incr count]"
+      if {[string match hold* [$inst getName]] || [string match */hold* [$inst getName]]} continue
+      set name "u_plant/hold[incr count]"
+      if {![$inst rename $name]} {
+        puts "plant: could not rename [$inst getName] to $name"
+        exit 1
+      }
       set renamed [expr {$renamed + double([$master getWidth]) * [$master getHeight]}]
     }
-    puts "plant: $count buffers renamed hold1 to hold$count"
+    puts "plant: $count buffers renamed u_plant/hold1 to u_plant/hold$count"
   }
   slvt {
     # every third logic cell to its SLVT twin of the same footprint
