@@ -517,52 +517,58 @@ utilization) are shown by ``make check-demos`` only.
 Results
 -------
 
-No final database exists yet. The checks were run on what the flow has built
-so far, with wires estimated from the placement, and none of these figures
-is a sign-off figure.
+``make own-checks`` and ``make own-checks-revb`` at commit 71c884b, on the
+final databases of the signed-off runs: Rev A the slice of run
+``slice_gate_enables`` and the top of run ``top_crossing_drivers``, Rev B
+the slice of run ``revb_slice_clock_layers`` and the top of run
+``revb_top_local_wires``. Every check passed at both revisions.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Input
-     - Printed
+     - Rev A
+     - Rev B
+   * - ``drain_proof``
+     - PASS, k-induction at depth 8
+     - not repeated (RTL)
    * - ``scan_shift_slice``
-     - ``build/slice/3_place.odb``
-     - PASS 4 chains of 947 to 947 flops, 1024 bits
+     - PASS 4 chains of 947 flops, 1024 bits
+     - PASS 4 chains of 947 flops, 1024 bits
    * - ``scan_shift_top``
-     - ``build/top/3_place.odb``, with the slice above in all six instances
-     - PASS 8 chains of 3243 to 3367 flops, 2911 bits
+     - PASS 8 chains of 3497 to 3621 flops, 2912 bits
+     - PASS 8 chains of 3497 to 3621 flops, 2912 bits
+   * - ``scan_noise_gates``
+     - PASS 3 tests, outputs identical in 133,995 core cycles
+     - PASS 3 tests, outputs identical in 133,995 core cycles
    * - ``reset_xcheck``
-     - RTL
      - PASS 0 unknown of 14076 control samples
+     - not repeated (RTL)
    * - ``targets_slice``
-     - ``build/slice/4_cts.odb``
-     - FAIL slvt 1.1%, hold 6.16%, utilization 58.1%
+     - PASS slvt 1.8%, hold 7.07%, utilization 52.3%
+     - PASS slvt 2.7%, hold 7.06%, utilization 52.9%
    * - ``targets_top``
-     - ``build/top/3_place.odb``
-     - PASS slvt 0.3%, hold 0.00%, widest channel 11.880 um
-   * - ``latency``
-     - report of the top's ``design`` and ``bench`` run
-     - PASS 9 cycles (at most 9, bench_max_latency_cycles)
+     - PASS slvt 5.8%, hold 5.22%, widest channel 11.880 um, aspect 1.90
+     - PASS slvt 6.0%, hold 5.33%, widest channel 11.880 um, aspect 1.90
    * - ``clock_slice``
-     - ``build/slice/4_cts.odb``
-     - FAIL register skew ss 29.2 tt 24.6 ff 22.3 ps, slew tt 120.2 ps
-       (limit 60), estimated
+     - PASS register skew 44.2, 37.8, 34.4 ps at SS, TT, FF; slew 30.2 ps
+       at TT
+     - PASS register skew 44.8, 37.9, 34.3 ps; slew 30.1 ps at TT
    * - ``clock_top``
-     - ``build/top/3_place.odb``, no clock tree
-     - FAIL register skew ss 18330.8 tt 13777.6 ff 11743.2 ps, slew tt
-       44758.9 ps (limit 60), estimated
+     - PASS register skew 382.7, 298.1, 251.5 ps (spread of the top's
+       register arrivals, both clocks together); slew 49.1 ps at TT
+     - PASS register skew 373.5, 291.4, 246.6 ps; slew 49.0 ps at TT
+   * - ``latency``
+     - PASS 9 cycles
+     - not repeated (bench)
    * - ``flat_timing``
-     - final databases of ``slice_eco_timing`` and ``top_scaled_repair``
-       (run ``top_flat_annotated``)
-     - FAIL: shift passes at SS, TT and FF; func misses setup at SS
-       (-254.2 ps, 61 endpoints) and TT (-39.7 ps, 1), and hold at SS
-       (-26.1 ps), TT (-14.6 ps) and FF (-9.0 ps, 20 endpoints). Every
-       loaded net has parasitics.
+     - PASS; func at SS setup +20.1 ps, hold +14.6 ps; at FF hold +3.2 ps
+       (5 ps of uncertainty); shift passes at every corner
+     - PASS with the Rev B SDC; func at SS setup +14.8 ps, hold +15.0 ps;
+       at FF hold +4.0 ps (10 ps of uncertainty); shift passes at every
+       corner
 
-The slice's clock tree gives 200.6 ps of mean insertion at TT with 24.6 ps of
-skew, and its register clock pins stay at 26.8 ps of slew. The SRAMs' clock
-pins reach 120.2 ps, twice the limit. The slice's utilization is 55.1% at
-placement and 58.1% once the tree and 249 um2 of hold buffers are added, so
-the final database will miss the band of 49% to 55% unless the core grows.
+Until commit 71c884b the targets check counted only hold buffers named at
+the top of the hierarchy and read 6.20% (slice) and 4.99% (top) on the same
+Rev A databases; the buffers that ``repair_timing -hold`` puts inside a
+module (498 in the slice, 177 in the top) were left out.

@@ -116,3 +116,7 @@ check-clock-slice`` (register skew 44.7, 38.1 and 34.6 ps at SS, TT and FF,
 register clock-pin slew 30.5 ps at TT) and ``make check-scan-slice`` (4
 chains of 947 flops) pass. The four-state reset, latency and flat timing
 checks were not run on it.
+
+Correction: the targets check of this run counted only hold buffers named at
+the top of the hierarchy. From commit 71c884b it also counts those inside
+modules; on the database of run ``slice_gate_enables`` it reads 7.07%.

@@ -147,3 +147,7 @@ Risks
 - The top under way when this slice was signed off (run ``top_one_round``)
   was built on the views of run ``slice_clock_wires``; its sign-off reads
   this slice's Liberty views and GDS.
+
+Correction: the targets check of this run counted only hold buffers named at
+the top of the hierarchy. From commit 71c884b it also counts those inside
+modules; on the database of run ``slice_gate_enables`` it reads 7.07%.

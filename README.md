@@ -22,7 +22,7 @@ described in `runs/*.rst`; `build/` is not part of the repository. The
 slice's figures come from run `slice_gate_enables`, built from the files of
 commit `199b245`, which is signed off (SIGNOFF PASS). The top's come from run `top_crossing_drivers`, built from the files of
 commit `e2dd749` on the views and GDS of the slice of run
-`slice_gate_enables`, and signed off (SIGNOFF PASS) with the configuration and pending list of commit `3d791f1`; its own checks (`make own-checks`) pass on it. The Rev B slice's come from run `revb_slice_clock_layers`, built from the files of commit `65ed5d1` on the Rev A slice of run `slice_gate_enables`, which is signed off (SIGNOFF PASS). The Rev B top's come from run `revb_top_local_wires`, built from the files of commit `2229c9d` on the Rev A top of run `top_crossing_drivers`, and signed off (SIGNOFF PASS) with the configuration of commit `ebc9031`. All four pass `signoff run --release`.
+`slice_gate_enables`, and signed off (SIGNOFF PASS) with the configuration and pending list of commit `3d791f1`; its own checks (`make own-checks`) pass on it. The Rev B slice's come from run `revb_slice_clock_layers`, built from the files of commit `65ed5d1` on the Rev A slice of run `slice_gate_enables`, which is signed off (SIGNOFF PASS). The Rev B top's come from run `revb_top_local_wires`, built from the files of commit `2229c9d` on the Rev A top of run `top_crossing_drivers`, and signed off (SIGNOFF PASS) with the configuration of commit `ebc9031`. All four pass `signoff run --release`, and the own checks (`make own-checks`, `make own-checks-revb`) pass on all four at commit `71c884b`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -32,11 +32,11 @@ commit `e2dd749` on the views and GDS of the slice of run
 | Hold at SS and FF, 5 ps | slack at least 0 | slice +0.6 ps at FF (the returns' output hold), every mode and corner; top +3.3 ps at FF (`rec_tdata[2]` into `u_ingress/in_data[2]`), every mode and corner; flat timing +3.2 ps at FF | sign-off runs `slice_gate_enables`, `top_crossing_drivers`; own `flat_timing` check |
 | Data-net transition | 120 ps | slice none over; top none over at SS, TT and FF, worst 118.5 ps at SS (`wire34877/A`, a crossing over a south slice); 202 over in run `top_rehang_gates` | sign-off runs `slice_gate_enables`, `top_crossing_drivers` |
 | Port register skew, clock-pin slew | 41.7 ps, 60 ps at TT | slice pass (register skew 44.2 ps at SS, slew 30.2 ps at TT, own clock check); top 40.6 ps at SS, 37.0 ps at TT, 35.3 ps at FF, clock-pin slew 49.1 ps at TT (52.1 ps at SS in run `top_rehang_gates`) | sign-off runs `slice_gate_enables`, `top_crossing_drivers`, own `clock` checks |
-| SLVT share | at most 28% of cells | slice 1.8%, top 5.8% | own `targets` checks (`slice_gate_enables`, `top_crossing_drivers`) |
+| SLVT share | at most 28% of cells | slice 1.8%, top 5.8%; Rev B slice 2.7%, top 6.0% | own `targets` checks (`slice_gate_enables`, `top_crossing_drivers`, `revb_slice_clock_layers`, `revb_top_local_wires`) |
 | Slice utilization | 52% | 52.3% final | own `targets` check, `slice_gate_enables` |
 | Top channels, aspect | at most 12 um, 1.8 to 2.2 | 11.88 um widest, 1.90 | own `targets` check, `top_crossing_drivers` |
 | Outlines | at most 16,600 and 133,000 um2 | slice 151.902 x 105.84 um (16,077 um2), top 495.936 x 260.55 um (129,216 um2) | `slice_gate_enables`, `top_crossing_drivers` |
-| Hold buffers | under 8% of cell area per level | slice 6.20%, top 4.99% | own `targets` checks (`slice_gate_enables`, `top_crossing_drivers`) |
+| Hold buffers | under 8% of cell area per level | slice 7.07%, top 5.22%; Rev B slice 7.06%, top 5.33% (6.20% and 4.99% were read before the check counted the buffers inside modules) | own `targets` checks at commit `71c884b` (`slice_gate_enables`, `top_crossing_drivers`, `revb_slice_clock_layers`, `revb_top_local_wires`) |
 | Static IR drop | 3% per rail, 1% slice and 2% top | slice 0.62%; top 1.98% (VSS) and 1.94% (VDD), 607.9 mW in all on the workload at TT | sign-off runs `slice_gate_enables`, `top_crossing_drivers` |
 | Cells | slice about 22,000, top about 18,000 | slice 23,321 synthesized, 31,118 final; top 17,224 synthesized, 38,670 final | sign-off runs, `slice_gate_enables` and `top_crossing_drivers` metrics |
 | Rev B: added and moved instances | at most 3% per level | slice 2.76% (828 added, 0 moved, 221 resized of 29,977); top 0.67% (249 added, 0 moved, 69 resized of 36,998) | goals of the Rev B sign-off runs `revb_slice_clock_layers`, `revb_top_local_wires` |
