@@ -55,6 +55,11 @@ configuration; the figures are the sign-off runs' (``runs/signoff.csv``):
    * - Power at TT on the workload, IR drop
      - 96.69 mW, 0.57%
      - 608.47 mW, 1.98%
+   * - Own checks (``make own-checks-revb``, commit 71c884b)
+     - scan shift, targets (hold buffers 7.06%, SLVT 2.7%), clock: pass
+     - scan shift, ``scan_in`` noise, targets (hold buffers 5.33%, SLVT
+       6.0%), clock, flat timing with both levels (setup +14.8 ps at SS,
+       hold +4.0 ps at FF): pass
    * - Whole sign-off
      - SIGNOFF PASS, 29 checks passed (``--record``); 30 with
        ``--release``
