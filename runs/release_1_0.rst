@@ -48,3 +48,21 @@ logs of these builds (detailed routing alone: Rev A slice 49 and 34
 minutes, Rev A top 51 and 72, Rev B top 96 and 129). A clean
   checkout's ``make signoff`` was started in its own build folder at commit
   9d5cb0d; it resumes from its stamps in a later session.
+- That clean run (six threads, ``/var/cache`` build folder of its own)
+  reproduced the slice's placement bit for bit (``3_place.odb`` has the same
+  MD5 as the build's), but not its clock tree stage: ``optimize_mirroring``
+  at the end of ``flow/fidx_slice/cts.tcl`` mirrored 12,363 instances
+  against 12,362 (HPWL 172,284.5 against 172,284.4 um). A third run of that
+  stage alone on the same ``3_place.odb`` mirrored 12,362, with a third
+  database checksum, so the stage varies from run to run at a fixed thread
+  count. The routed slice of the clean run has 208,218 um of wire against
+  208,326, with no marker. Whether the clean rebuild signs off is therefore
+  a real test, still to finish.
+
+Own checks
+----------
+
+At commit 71c884b, ``make own-checks`` passed 11 of 11 on the Rev A
+databases and ``make own-checks-revb`` 8 of 8 on the Rev B databases (checks
+chapter, Results); ``make check-demos`` then printed every bad input's
+failure and every clean input's pass (``rc 0``).
