@@ -70,6 +70,8 @@ Not signed off as the release asks, or open:
   (content-hashed), not from one `make signoff` on a clean checkout. Its
   critical path is about ten hours of stages at six threads, longer than a
   session; a clean checkout's run was started and resumes from its stamps.
+  The slice's clock tree stage is not repeatable run to run (one mirrored
+  instance of 12,363 differed), so that run is a new layout, not a copy.
 - Mutant 90 of the slice's control draw survives; it is equivalent, as the
   own check `drain_proof` (`make check-drain-proof`, also in `make ci`)
   proves by k-induction on the RTL.
