@@ -107,8 +107,12 @@ script, the settings, the SDC, the shared Tcl and the database it reads. A
 changed RTL file therefore reruns synthesis and every later stage, while a
 changed pin script reruns only the pin stage and those after it, and a stage
 whose input comes out byte for byte the same is skipped. Logs go to
-``build/slice/logs``. OpenROAD runs with six threads in every stage, so that
-runs repeat exactly.
+``build/slice/logs``. OpenROAD runs with six threads in every stage, the
+same count in every run. The stages up to placement repeat byte for byte
+from a clean checkout; the clock tree stage does not (its
+``optimize_mirroring`` differed by one instance of 12,363 between runs on the
+same placed database, release record), so the later stages give a close
+layout, not the same one.
 
 Settings of the placement stages stand in ``flow/fidx_slice/settings.tcl``,
 grouped by stage, and the synthesis settings in
