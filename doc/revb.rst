@@ -555,11 +555,11 @@ Open items
 - The databases of both levels come from the committed make stages,
   rebuilt stage by stage as their inputs changed, not from one ``make
   signoff`` on a clean checkout (release record).
-- ``eco/fidx.tcl`` says in a comment that the driver swap redraws the ruled
-  crossings' guides; it does not (above), and the comment is left since an
-  edit would run that routed stage again. ``eco/crossings.tcl`` repeats the
-  crossing test that ``eco/fidx.tcl`` writes out inline, for the same
-  reason.
+- ``eco/crossings.tcl`` repeats the crossing test that ``eco/fidx.tcl``
+  writes out inline, since moving it would change the routed stage of the
+  signed-off run. A comment of ``eco/fidx.tcl`` that said the driver swap
+  redraws the ruled crossings' guides was corrected after the run; the
+  stage's key covers the file, so the next build runs it again.
 
 Earlier top runs
 ----------------

@@ -53,8 +53,11 @@ swap_slew_drivers $block $build_dir/reports/reva.slew.rpt
 # crossing over the limit gets the rule of three times M7's minimum
 # spacing that the Rev A hold stage gives those over 120 ps
 # (flow/fidx/eco_hold.tcl), and its driver is swapped to its LVT twin and
-# back, so that the incremental global routing draws its guide again with
-# the rule. Every crossing is held while the transitions are repaired.
+# back. The swap was meant to make the incremental global routing draw the
+# net's guide again with the rule; it does not (run revb_top_local_wires):
+# the net keeps its Rev A guide, one M7 box, which serves, since the
+# detailed router applies the rule. Every crossing is held while the
+# transitions are repaired.
 set crossing_spacing 0.096
 set south_bottom {}
 set south_top {}

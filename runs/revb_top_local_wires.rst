@@ -105,3 +105,9 @@ this run (``build/top_revb`` and the Rev B slice of run
   slew 49.0 ps at TT, 608.47 mW at TT on the workload, IR drop 1.98% (VSS)
   and 1.94% (VDD), ``eco_added_moved_pct`` 0.67 (249 added, 0 moved, 69
   resized), DRC and LVS clean. Its figures are in ``runs/signoff.csv``.
+
+After the run, a comment of ``eco/fidx.tcl`` was corrected (commit after
+the release run): it had said that the drivers' swap makes the global
+router draw the ruled crossings' guides again. Only comment lines changed,
+but the stage's key covers the file, so ``make eco`` runs ``6_1_eco`` and
+the stages after it again on the next build.
