@@ -39,8 +39,7 @@ report_exposure extracted $exposure
 # pin sits 44 um up that channel, at the top of the macro. The Rev A router
 # drew that run on M3 and M2, under the clock layers (M4 and up), where the
 # other table SRAM's net runs on M5 and M6 and reads 63.6 ps. Such a net is
-# drawn again; its buffer, its sink and the tree stay. Its guide, made
-# afresh (renew_net), ran on M4 to M6 in a diagnostic session on 6_1_eco.
+# drawn again (renew_net, below); its buffer, its sink and the tree stay.
 # Output ports over the limit on the extraction: the repair judges their
 # nets on placement estimates, and left dr_data[57] at 94.5 ps with its
 # driver's pin at 86.2 ps, 14.7 ps of wire before the port (a first try).
@@ -50,9 +49,6 @@ set clock_names [slow_macro_clock_nets $block $eco_slew_limit $build_dir/reports
 
 remove_fillers
 global_route -start_incremental
-foreach name $clock_names {
-  renew_net $block $name
-}
 freeze_clock_tree $block
 set before [instance_state $block]
 
@@ -88,6 +84,45 @@ set names [changed_cell_nets $block $before]
 puts "eco: [llength $names] nets of new, resized or moved cells to route again"
 clear_net_wires $block $names
 global_route -end_incremental -congestion_report_file $build_dir/reports/6_1_local.congestion.rpt
+# The slow macro clock nets are made again in an incremental global routing
+# of their own, which does nothing else, and drawn on the two top layers
+# alone. Made at the start of the one above, ahead of the repair, such a net
+# got guides on M1 to M4 whatever the clock layers, and also when made just
+# before it ended (run release_clean_rebuild: the net above on M3 and M4
+# again, 99.5 ps, where run revb_slice_clock_layers had drawn it on M5 and
+# M6). In a session of its own it got guides on M5 and M6 (a diagnostic
+# session on that run's 6_1_eco). M5 and M6 have less resistance per micron
+# than M3 and M4.
+set clock_renew_layers M5-$max_routing_layer
+global_route -start_incremental
+foreach name $clock_names {
+  # the frozen tree is released for the net and its cells, then held again
+  set net [$block findNet $name]
+  set held {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst isDoNotTouch]} {
+      lappend held $inst
+      $inst setDoNotTouch false
+    }
+  }
+  $net setDoNotTouch false
+  renew_net $block $name
+  [$block findNet $name] setDoNotTouch true
+  foreach inst $held {
+    $inst setDoNotTouch true
+  }
+}
+set_routing_layers -clock $clock_renew_layers
+global_route -end_incremental
+set_routing_layers -clock $clock_min_routing_layer-$max_routing_layer
+foreach name $clock_names {
+  set guides {}
+  foreach guide [[$block findNet $name] getGuides] {
+    dict incr guides [[$guide getLayer] getName]
+  }
+  puts "eco: clock net $name drawn again on $clock_renew_layers, guides by layer: $guides"
+}
 clear_tree_ndrs $block
 filler_placement $::env(FILL_CELLS)
 check_placement
