@@ -561,6 +561,13 @@ Open items
   redraws the ruled crossings' guides was corrected after the run; the
   stage's key covers the file, so the next build runs it again.
 
+- The clean-checkout rebuild (``runs/release_clean_rebuild.rst``) showed
+  that the slice's second session could leave the renewed SRAM clock net
+  on M3 and M4 (99.5 ps). It now makes such a net again in an incremental
+  global routing of its own with the clock layers M5 and M6 (commit
+  f57f702); the signed-off Rev B slice of run ``revb_slice_clock_layers``
+  predates that change.
+
 Earlier top runs
 ----------------
 

@@ -41,7 +41,7 @@ Rev B slice
   repair session's own incremental routing ended, it still got M3 and M4.
 - ``eco/fidx_slice_local.tcl`` now makes such nets again in an incremental
   global routing of their own after the repair's, with the clock layers M5
-  and M6 (commit after 59e3472). Rerun here: guides on M5 and M6 (with the
+  and M6 (commit f57f702). Rerun here: guides on M5 and M6 (with the
   pin stacks), routed with no marker, no pin over 90 ps; setup +5.7 ps at
   SS, hold +4.2 ps at FF with 10 ps; 795 added, 0 moved, 199 resized of
   29,922 (2.66% against 3%).

@@ -101,3 +101,5 @@ revb_top_crossing_rule,top_revb,6_final,16.1,0.0,1.6,,0,5817.2,38901
 revb_top_local_wires,top_revb,6_1_local,16.1,0.0,-0.3,,0,,
 revb_top_local_wires,top_revb,6_1_hold,16.1,0.0,4.0,,0,,
 revb_top_local_wires,top_revb,6_final,16.1,0.0,4.0,,0,5818.5,38919
+release_clean_rebuild,slice,6_final,4.5,0.0,1.2,,0,4151.5,29912
+release_clean_rebuild,slice_revb,6_final,5.7,0.0,4.2,,0,,

@@ -69,9 +69,15 @@ Not signed off as the release asks, or open:
 - The databases come from the committed make stages, rebuilt stage by stage
   (content-hashed), not from one `make signoff` on a clean checkout. Its
   critical path is about ten hours of stages at six threads, longer than a
-  session; a clean checkout's run was started and resumes from its stamps.
-  The slice's clock tree stage is not repeatable run to run (one mirrored
-  instance of 12,363 differed), so that run is a new layout, not a copy.
+  session; a clean checkout's run was started and resumes from its stamps
+  (`runs/release_clean_rebuild.rst`). Its Rev A slice ends in SIGNOFF PASS
+  (setup +4.5 ps, hold +1.2 ps). The slice's clock tree stage is not
+  repeatable run to run (one mirrored instance of 12,363 differed), so that
+  run is a new layout, not a copy. On it the Rev B slice's second session
+  left an SRAM clock pin at 99.5 ps; the session now draws such a net in a
+  global routing of its own on M5 and M6, and the rebuilt Rev B slice has
+  no pin over 90 ps. The signed-off Rev B slice was made before that
+  change, so the next build of it makes it again.
 - Mutant 90 of the slice's control draw survives; it is equivalent, as the
   own check `drain_proof` (`make check-drain-proof`, also in `make ci`)
   proves by k-induction on the RTL.
