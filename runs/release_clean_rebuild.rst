@@ -45,6 +45,14 @@ Rev B slice
   pin stacks), routed with no marker, no pin over 90 ps; setup +5.7 ps at
   SS, hold +4.2 ps at FF with 10 ps; 795 added, 0 moved, 199 resized of
   29,922 (2.66% against 3%).
+- ``signoff run signoff/fidx_slice_revb.toml -j 6`` on it (early run,
+  ``--out build/signoff/early_fidx_slice_revb``): SIGNOFF FAIL, 28 passed,
+  failed ``record`` alone: ``eco_added_moved_pct`` 2.6578 against the
+  recorded 2.763 (within 0.0553). Every design check passed: setup +5.7 ps,
+  hold +4.2 ps with 10 ps, no pin over 90 ps, frozen, goals, DRC, LVS,
+  96.68 mW. A rebuilt layout needs its own ``--record`` run; that is left
+  until the whole rebuild is done, since ``runs/signoff.csv`` now holds the
+  figures of the signed-off databases in ``build/``.
 - The signed-off Rev B slice (run ``revb_slice_clock_layers``) was made by
   the script before that change; its stage key covers the script, so the
   next build of ``build/slice_revb`` makes it again.
