@@ -57,7 +57,9 @@ minutes, Rev A top 51 and 72, Rev B top 96 and 129). A clean
   database checksum, so the stage varies from run to run at a fixed thread
   count. The routed slice of the clean run has 208,218 um of wire against
   208,326, with no marker. Whether the clean rebuild signs off is therefore
-  a real test, still to finish.
+  a real test: its Rev A slice signs off, its Rev B slice needed a change
+  to the slice's second session, and its Rev A top fails ``electrical`` and
+  ``clocks`` (``runs/release_clean_rebuild.rst``).
 
 Own checks
 ----------

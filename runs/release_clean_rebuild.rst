@@ -57,10 +57,39 @@ Rev B slice
   the script before that change; its stage key covers the script, so the
   next build of ``build/slice_revb`` makes it again.
 
+Rev A top
+---------
+
+- The rebuilt slice's views differ from those of run ``slice_gate_enables``,
+  so the top's placement differs from the first stage that reads them, and
+  its clock tree with it (other sink regions and segment lengths in
+  ``4_cts``). The top's stages to GDS took about three hours; the hold
+  stage put 50 hold buffers and routed with no marker.
+- ``signoff run signoff/fidx.toml -j 6`` on it (early run beside the make,
+  ``--out build/signoff/early_fidx``), read before its DRC ended: slack
+  passed (42 of 42), and so did design, equiv, crossings, grid, routing,
+  power, IR, LVS, gatesim and rtl, but two checks failed:
+
+  - ``electrical``: 7 pins over 120 ps at SS, worst ``u_hash/_4930_/A`` at
+    130.5 ps, and 1 at TT (``wire26934/A``, 120.7 ps).
+  - ``clocks``: port register skew of ``core_clk`` 76.1 ps at SS against
+    41.7 ps (85 of 341 port registers over), 62.2 ps at TT and 55.4 ps at
+    FF; register clock-pin slew 73.5 ps at TT against 60 ps (18 pins,
+    ``u_index_fifo`` among them). The final clock report reads the
+    ``core_clk`` registers' slew at 73.5 ps, where run
+    ``top_crossing_drivers`` read 49.1 ps.
+
+  The top's clock and transition closure, tuned on run
+  ``top_crossing_drivers``, therefore does not carry over to the layout
+  that the rebuilt slice gives. The cause inside the tree stage was not
+  traced in this session. A clean-checkout ``make signoff`` does not end
+  in SIGNOFF PASS at the top today; the signed-off Rev A top is the
+  database in ``build/top`` of run ``top_crossing_drivers``.
+
 Still to run
 ------------
 
-The Rev A top was routing at the time of writing; the Rev A sign-off runs
-of ``make signoff``, the Rev B top and its sign-off follow. In the next
+The make was in the Rev A top's sign-off at the stop; the Rev B top and its
+sign-off follow. The Rev A top's misses above come first. In the next
 session the clone is brought to the newest commit and ``make signoff``
 started again; stages whose inputs are unchanged are kept.
