@@ -82,7 +82,12 @@ Rev A top
   The top's clock and transition closure, tuned on run
   ``top_crossing_drivers``, therefore does not carry over to the layout
   that the rebuilt slice gives. The cause inside the tree stage was not
-  traced in this session. A clean-checkout ``make signoff`` does not end
+  traced in this session. It starts at the tree: after ``4_cts`` the
+  flow's clock report already read the ``core_clk`` registers' slew at
+  62.7 ps at TT and their skew at 91.5 ps, where run
+  ``top_crossing_drivers``'s tree read 52.1 ps and 87.1 ps, so the leaf
+  splitting and slew repair of ``flow/fidx/cts.tcl`` do not bring this
+  tree within the limit. A clean-checkout ``make signoff`` does not end
   in SIGNOFF PASS at the top today; the signed-off Rev A top is the
   database in ``build/top`` of run ``top_crossing_drivers``.
 
