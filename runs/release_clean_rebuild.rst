@@ -66,9 +66,10 @@ Rev A top
   ``4_cts``). The top's stages to GDS took about three hours; the hold
   stage put 50 hold buffers and routed with no marker.
 - ``signoff run signoff/fidx.toml -j 6`` on it (early run beside the make,
-  ``--out build/signoff/early_fidx``), read before its DRC ended: slack
-  passed (42 of 42), and so did design, equiv, crossings, grid, routing,
-  power, IR, LVS, gatesim and rtl, but two checks failed:
+  ``--out build/signoff/early_fidx``): SIGNOFF FAIL, 27 passed (setup
+  +25.4 ps, hold +4.1 ps, DRC, LVS, IR, power 608.33 mW, mutants and faults
+  among them), failed ``clocks``, ``electrical`` and ``record``
+  (``wire_length_um`` 576,630 against the recorded 564,990, within 11,300):
 
   - ``electrical``: 7 pins over 120 ps at SS, worst ``u_hash/_4930_/A`` at
     130.5 ps, and 1 at TT (``wire26934/A``, 120.7 ps).

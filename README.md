@@ -78,10 +78,10 @@ Not signed off as the release asks, or open:
   global routing of its own on M5 and M6, and the rebuilt Rev B slice has
   no pin over 90 ps. The signed-off Rev B slice was made before that
   change, so the next build of it makes it again.
-- The clean rebuild's Rev A top does not sign off: `electrical` (7 pins
+- The clean rebuild's Rev A top ends SIGNOFF FAIL, 27 passed: `electrical` (7 pins
   over 120 ps at SS, worst 130.5 ps) and `clocks` (`core_clk` port register
   skew 76.1 ps against 41.7 ps, clock-pin slew 73.5 ps against 60 ps at TT)
-  fail on the layout that the rebuilt slice's views give. The top's clock
+  and `record` (wire length) fail on the layout that the rebuilt slice's views give. The top's clock
   and transition closure was tuned on run `top_crossing_drivers` and does
   not carry over; its cause is not traced yet. Release 1.0 is signed off on
   the databases in `build/`, not reproduced from a clean checkout.
