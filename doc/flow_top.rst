@@ -325,7 +325,38 @@ most. At ``4_cts`` on estimated wires at SS, the worst of the 341 port
 registers then stood 46.4 ps from their mean with 3 over 41.7 ps, against
 73.6 ps and 8 before (a diagnostic session read both databases); the three
 are skid registers behind a clock gate that still takes its clock through
-three series buffers.
+three series buffers. The leaves of the clock gates' trees are split the
+same way, at 40 um (``clock_max_wire``): in run ``release_clean_rebuild``,
+where only the register tree's leaves were split at 50 um, four gated leaves
+of ``u_index_fifo`` 50 to 58 um wide reached 73.5 ps of clock slew at TT
+once routed, against 60 ps.
+
+The tuning above held on the placement that it was made on and not on the
+next. In run ``release_clean_rebuild``, a clean checkout's rebuild whose
+slice views differ a little, the worst port register stood 62.3 ps after
+the mean at SS on estimated wires (46 of 334 over) and 76.1 ps once routed
+(85 over). The cause is the shape of the builder's register tree in the
+south strip, 30 um deep and the whole width long: its splits alternate
+between the two directions, so its second split stacks two branch buffers
+on top of each other, each of its four branch buffers drives leaves up to
+125 um away along the strip, and the series buffers that
+``repair_clock_nets`` puts on those wires make whichever leaves lie behind
+them late. ``cts.tcl`` therefore takes every leaf and other sink of the
+register tree in the strip off the builder's tree, removes the builder's
+branch buffers that then drive nothing, and hangs the strip on a binary
+trunk of its own that splits along the strip only: 16 taps of at most
+24 um of strip each (``register_tap_width``), every branch of a level the
+same length, and repeaters at even spacing on branches longer than 60 um
+(``register_trunk_wire``). The builder's tree keeps the registers of the
+row channel. The trunk is deeper than the branches it replaces, so it then
+takes its clock one buffer further up the builder's delay chain at a time,
+as long as that brings its registers nearer the mean register arrival (or
+is delayed if early). In a trial of the tree stage alone on the placement of
+run ``release_clean_rebuild`` (trial ``top_strip_trunk``), the trunk went
+from +54.8 to +3.3 ps in three steps, the worst port register stood +7.3 ps
+from the mean at SS, none over, and at TT the ``core_clk`` skew was 56.9 ps
+and the register clock slew 52.6 ps, against 91.5 and 62.7 ps before, all on
+estimated wires. The routed figures are those of the rebuild's run record.
 
 The builder hangs each clock gate's branch below a leaf of the register
 tree, so a gate's registers come one branch later than the free registers.

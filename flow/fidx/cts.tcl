@@ -57,6 +57,173 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+# south strip trunk
+# The top's registers lie in the strip along the south edge and in the row
+# channel between the slice rows. The builder's tree alternates its splits
+# between the two directions, so in the strip, 30 um deep and the whole width
+# long, its second split stacks two branch buffers on top of each other, and
+# each of its four branch buffers drives leaves up to 125 um away along the
+# strip. repair_clock_nets then puts buffers in series on those wires, and a
+# leaf behind them is late by their delay: in run release_clean_rebuild the
+# leaves behind two of them held input registers 62.3 ps after the mean
+# register arrival at SS on estimated wires (46 of 334 port registers over
+# 41.7 ps), and 76.1 ps once routed. The leaves and other sinks in the strip
+# are therefore taken off the builder's tree and hung on a binary tree of its
+# own that splits along the strip only, with every branch of a level the same
+# length, from a root beside the builder's; the builder's tree keeps the row
+# channel. Branch wires longer than register_trunk_wire get repeaters at even
+# spacing, the same on both sides. In a trial of this stage alone on that
+# run's placement (trial top_strip_trunk), the worst port register came 7.3 ps
+# after the mean at SS, none over, with core_clk skew 56.9 ps and register
+# clock slew 52.6 ps at TT, all on estimated wires.
+set trunk_root [$block findInst clkbuf_0_core_clk_regs]
+if {$trunk_root eq "NULL"} {
+  error "cts: no clkbuf_0_core_clk_regs, the root of the builder's register tree"
+}
+set trunk_source [[$trunk_root findITerm A] getNet]
+set upper {}
+set south_sinks {}
+set frontier [list [[$trunk_root findITerm Y] getNet]]
+while {[llength $frontier]} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] && ![string match clkbuf_leaf_* [$inst getName]]} {
+      lappend upper $inst
+      lappend frontier [[$inst findITerm Y] getNet]
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$y < $strip_depth * $dbu} {
+      lappend south_sinks [list $iterm $x $y]
+    }
+  }
+}
+foreach sink $south_sinks {
+  [lindex $sink 0] disconnect
+}
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst $upper {
+    if {[info exists pruned($inst)]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {[llength [$output getITerms]] > 1} continue
+    set pruned($inst) 1
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+}
+set xs [lmap sink $south_sinks {lindex $sink 1}]
+set low [expr {double([tcl::mathfunc::min {*}$xs]) / $dbu}]
+set high [expr {double([tcl::mathfunc::max {*}$xs]) / $dbu}]
+set trunk_y [expr {double([tcl::mathop::+ {*}[lmap sink $south_sinks {lindex $sink 2}]]) / [llength $south_sinks] / $dbu}]
+set trunk_levels [expr {max(1, int(ceil(log(($high - $low) / $register_tap_width) / log(2))))}]
+set taps [expr {1 << $trunk_levels}]
+set tap_width [expr {($high - $low) / $taps}]
+puts [format "cts: %d sinks of the register tree in the south strip, %.1f to %.1f um, on %d taps; %d of the builder's buffers removed" \
+  [llength $south_sinks] $low $high $taps [array size pruned]]
+
+proc trunk_branch {input x0 x1 level index} {
+  set x [expr {($x0 + $x1) / 2.0}]
+  set name clock_register_trunk_${level}_$index
+  set net [place_buffer $::register_trunk_buffer $name $x $::trunk_y $input]
+  if {$level == $::trunk_levels} {
+    set ::tap_net($index) $net
+    return
+  }
+  foreach {a b half} [list $x0 $x 0 $x $x1 1] {
+    set child_x [expr {($a + $b) / 2.0}]
+    set feed $net
+    set hops [expr {int(ceil(abs($child_x - $x) / $::register_trunk_wire)) - 1}]
+    for {set hop 1} {$hop <= $hops} {incr hop} {
+      set feed [place_buffer $::register_trunk_buffer ${name}_${half}_r$hop \
+        [expr {$x + ($child_x - $x) * $hop / ($hops + 1)}] $::trunk_y $feed]
+    }
+    trunk_branch $feed $a $b [expr {$level + 1}] [expr {2 * $index + $half}]
+  }
+}
+trunk_branch $trunk_source $low $high 0 0
+foreach sink $south_sinks {
+  lassign $sink iterm x
+  set index [expr {min($taps - 1, int((double($x) / $dbu - $low) / $tap_width))}]
+  $iterm connect $tap_net($index)
+}
+detailed_placement
+
+# The builder balanced its register tree against the clock gates' tree by
+# delay buffers in front of the register tree's root. The trunk, deeper than
+# the branches it replaces, is brought back to the mean register arrival by
+# taking its clock further up that chain, or delayed if it comes early.
+set clock_tree_built 1
+read_sdc $sdc_file
+source flow/fidx/clock_balance.tcl
+proc trunk_offset {root} {
+  set below {}
+  set frontier [list [[$root findITerm Y] getNet]]
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend frontier [[$inst findITerm Y] getNet]
+      } else {
+        dict set below [$inst getName] 1
+      }
+    }
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set offsets {}
+  foreach corner $::repair_corners {
+    set all {}
+    set trunk {}
+    foreach pin [register_clock_pins core_clk] {
+      set latency [pin_latency $pin $corner]
+      lappend all $latency
+      if {[dict exists $below [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
+        lappend trunk $latency
+      }
+    }
+    lappend offsets [expr {[tcl::mathop::+ {*}$trunk] / [llength $trunk] - [tcl::mathop::+ {*}$all] / [llength $all]}]
+  }
+  return [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+}
+set trunk_top [$block findInst clock_register_trunk_0_0]
+set trunk_input [$trunk_top findITerm A]
+set offset [trunk_offset $trunk_top]
+for {set step 0} {$step < $balance_steps} {incr step} {
+  if {$offset > $balance_tolerance} {
+    set previous [$trunk_input getNet]
+    set driver [$previous getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} break
+    $trunk_input disconnect
+    $trunk_input connect [[[$driver getInst] findITerm A] getNet]
+    set now [trunk_offset $trunk_top]
+    puts [format "cts: trunk from %+.1f to %+.1f ps, clocked before %s" $offset $now [[$driver getInst] getName]]
+    if {abs($now) >= abs($offset)} {
+      $trunk_input disconnect
+      $trunk_input connect $previous
+      break
+    }
+    set offset $now
+  } elseif {$offset < -$balance_tolerance} {
+    delay_pins [list $trunk_input] $balance_buffer clock_register_trunk_delay_$step
+    set offset [trunk_offset $trunk_top]
+    puts [format "cts: trunk delayed to %+.1f ps" $offset]
+  } else {
+    break
+  }
+}
+puts [format "cts: trunk %+.1f ps from the mean register arrival" $offset]
+detailed_placement
+
 # The builder leaves a few leaf clusters 120 um wide, whose far registers see
 # 80 ps of clock slew at TT against the 60 ps that sign-off allows.
 # repair_clock_nets mends them with buffers in series on the leaf wire, and
@@ -73,6 +240,11 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # passes (13, 7, 6 and 2 leaves) 46.4 ps with 3 over and 3 series buffers.
 # The 3 left are the skid registers of g_drain_skid[4], whose clock gate
 # takes its clock through three series buffers from a leaf far from it.
+# The leaves of the clock gates' trees are split the same way: any clock net
+# driven by a buffer of the builder whose sinks are registers or gates. In run
+# release_clean_rebuild, where they were not, four gated leaves of
+# u_index_fifo 50 to 58 um wide reached 73.5 ps of clock slew at TT once
+# routed (limit 60 ps), and the limit is now 40 um (clock_max_wire).
 set leaf_splits 0
 proc split_wide_leaves {block limit} {
   set dbu [$block getDbUnitsPerMicron]
@@ -82,13 +254,19 @@ proc split_wide_leaves {block limit} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set leaf [$driver getInst]
-    if {![string match clkbuf_leaf_* [$leaf getName]] && ![string match clkbuf_split_* [$leaf getName]]} continue
+    if {![string match clkbuf_* [$leaf getName]]} continue
     set sinks {}
+    set branch 0
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+          set branch 1
+        }
         lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
       }
     }
+    if {$branch} continue
     if {[llength $sinks] < 2} continue
     set xs [lmap sink $sinks {lindex $sink 1}]
     set ys [lmap sink $sinks {lindex $sink 2}]
@@ -136,7 +314,8 @@ detailed_placement
 # registers' mean at SS (limit 41.7 ps). A clock tree stage on that run's
 # 3_place with 80 um read the worst port register 31.6 ps from the mean, none
 # over, and the register clock slew at 52.1 ps at TT (limit 60 ps), both on
-# estimated wires; the leaf splits above keep their 50 um.
+# estimated wires; the leaf splits above keep their own limit.
+estimate_parasitics -placement
 repair_clock_nets -max_wire_length $clock_repair_wire
 
 # clock gates
