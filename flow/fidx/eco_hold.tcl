@@ -4,6 +4,8 @@ source flow/common/load.tcl
 source flow/common/finish.tcl
 source flow/fidx/corners.tcl
 source eco/common.tcl
+source eco/local.tcl
+source eco/crossings.tcl
 
 # hold on the routed top
 # Hold is repaired at global routing on estimated wires. In run
@@ -17,6 +19,12 @@ source eco/common.tcl
 # Hold is repaired 6 ps beyond the SDC's 5 ps uncertainty; the flow's
 # extraction and sign-off's read the same hold at FF in run top_one_round.
 set eco_hold_margin 6.0
+# Transitions are repaired on the extracted wires to this share (percent)
+# under the SDC's limit, and a clock net with a sink over clock_renew_slew
+# (ps, at SS) is drawn again on clock_renew_layers.
+set eco_slew_margin 5
+set clock_renew_slew 110.0
+set clock_renew_layers M6-$max_routing_layer
 
 set clock_tree_built 1
 open_finish_stage 5_2_eco $repair_corners
@@ -115,25 +123,68 @@ if {[llength $crossing]} {
   clear_net_wires $block $crossing
 }
 puts "eco hold: [llength $crossing] nets over the south slices and over the transition limit get rule crossing_m7"
+
+# transitions on the extracted wires
+# The transition repair at global routing works on estimated wires. In run
+# release_clean_rebuild, whose layout the rebuilt slice's views made, the
+# routed extraction then had 20 pins over 120 ps at SS, up to 137.3 ps
+# (place20585/A, u_hash/_4930_/A), and sign-off found 7 over after this stage,
+# which had then repaired only the crossings. Drivers of the signal nets over
+# the limit are swapped to SLVT, then repair_design sizes and buffers to
+# eco_slew_margin under the limit, with the crossings held; a cell sized up in
+# a full row takes a cell of its old width (eco/common.tcl). The procedures
+# are the Rev B ECO's.
+swap_slew_drivers $block $build_dir/reports/5_3_hold.slew_drivers.rpt
+set held [lmap name [crossing_nets $block] {get_nets $name}]
+set_dont_touch $held
+repair_design -slew_margin $eco_slew_margin
+set restored [restore_crowded_sizes $block $before]
+for {set round 1} {$round <= 2 && $restored} {incr round} {
+  repair_design -slew_margin $eco_slew_margin
+  set restored [restore_crowded_sizes $block $before]
+}
+unset_dont_touch $held
+
+# In run release_clean_rebuild the slice trunk's net to clock_slice_bend_1
+# reached 121.9 ps at its end at SS once routed, where the signed-off top of
+# run top_crossing_drivers stayed under 90 ps. A clock net with a sink over
+# clock_renew_slew keeps its cells and is drawn again on clock_renew_layers,
+# as the Rev B top's local stage draws its slow clock nets (eco/fidx_local.tcl).
+set_max_transition $clock_renew_slew [current_design]
+report_check_types -max_slew -violators > $build_dir/reports/5_3_hold.clock_slew.rpt
+read_sdc $sdc_file
+set clock_names [slow_sink_nets $block [read_slew_violators $build_dir/reports/5_3_hold.clock_slew.rpt] $clock_renew_slew]
+foreach name $clock_names {
+  puts "eco hold: clock net $name drawn again on $clock_renew_layers"
+  # the frozen tree is released for the net and its cells, then held again
+  set net [$block findNet $name]
+  set held {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst isDoNotTouch]} {
+      lappend held $inst
+      $inst setDoNotTouch false
+    }
+  }
+  $net setDoNotTouch false
+  renew_net $block $name
+  [$block findNet $name] setDoNotTouch true
+  foreach inst $held {
+    $inst setDoNotTouch true
+  }
+}
+
 repair_timing -hold -hold_margin $eco_hold_margin
 place_new_cells $block $before
 
-# the nets of new cells lose their wires
-set names {}
-dict for {name state} [instance_state $block] {
-  if {[dict exists $before $name]} continue
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      lappend names [$net getName]
-    }
-  }
-}
-set names [lsort -unique $names]
-puts "eco hold: [llength $names] nets of new cells to route again"
+# the nets of new, resized or moved cells lose their wires
+set names [changed_cell_nets $block $before]
+puts "eco hold: [llength $names] nets of new, resized or moved cells to route again"
 clear_net_wires $block $names
+set_routing_layers -clock $clock_renew_layers
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $build_dir/reports/5_3_hold.congestion.rpt
+set_routing_layers -clock $clock_min_routing_layer-$max_routing_layer
 
 # every signal net is routed again from its guide
 # In run top_channel_blockages the detailed router stopped on a pin without
@@ -142,7 +193,7 @@ global_route -end_incremental -allow_congestion \
 # The guides of unchanged nets are kept, so the full detailed routing
 # follows the same paths as the routing of 5_route, which ended clean. The
 # clock nets keep their wires.
-if {[llength $names] || [llength $crossing]} {
+if {[llength $names] || [llength $crossing] || [llength $clock_names]} {
   clear_signal_wires $block
 }
 filler_placement $::env(FILL_CELLS)

@@ -183,7 +183,7 @@ top-eco-timing: top-route
 
 top-eco-hold: top-eco-timing
 	$(TOP_STAGE) --name 5_3_hold \
-	  --inputs flow/fidx/eco_hold.tcl eco/common.tcl $(TOP_FINISH) $(TOP_BUILD)/5_2_eco.odb $(TOP_BUILD)/5_route.spef \
+	  --inputs flow/fidx/eco_hold.tcl eco/common.tcl eco/local.tcl eco/crossings.tcl $(TOP_FINISH) $(TOP_BUILD)/5_2_eco.odb $(TOP_BUILD)/5_route.spef \
 	  --outputs $(TOP_BUILD)/5_3_hold.odb $(TOP_BUILD)/5_3_hold.spef \
 	  -- $(TOP_OPENROAD) flow/fidx/eco_hold.tcl
 
