@@ -655,8 +655,9 @@ and repair at both, each with the slice's view of that corner
        changed
    * - ``5_3_hold``
      - ``eco_hold.tcl``
-     - hold repair on the extraction, new buffers legalised with every other
-       cell locked, the nets of the new cells routed again; fails on any
+     - transition and hold repair on the extraction, slow clock nets drawn
+       again on M6 and M7, new buffers legalised with every other cell
+       locked, the nets of new and resized cells routed again; fails on any
        marker
    * - ``6_final``
      - ``final.tcl``
@@ -863,6 +864,23 @@ alone is about 31 fF: in a diagnostic session, its driver as ``BUFx6f``
 SLVT gave 139.3 ps, ``BUFx12f`` 122.8 ps, ``BUFx16f`` 119.1 ps and
 ``BUFx24`` 116.4 ps at SS, so one hop over a slice stays near the limit
 with any driver, and over Rev B's 90 ps.
+
+Since the crossings have their own drivers and rule, the step is back, for
+the nets that are not crossings, which are held meanwhile. In run
+``release_clean_rebuild`` the routed extraction had 20 pins over 120 ps at
+SS before this stage, among them strip nets driven by ``BUFx2`` and
+``BUFx3`` over 45 to 90 um, and sign-off found 7 over after it (worst
+130.5 ps), one of them the slice trunk's net to ``clock_slice_bend_1`` at
+121.9 ps. The stage now swaps the drivers of the nets over the limit to
+SLVT, runs ``repair_design`` to 5% under the limit with every crossing
+dont_touch, and gives a cell sized up in a full row a cell of its old width
+(the Rev B ECO's procedures). A clock net with a sink over 110 ps keeps its
+cells and is made again inside the incremental mode, so that the global
+router draws it afresh on M6 and M7, as the Rev B top's local stage does
+(``eco/fidx_local.tcl``). The nets of new, resized or moved cells then lose
+their wires. On that run's ``5_2_eco``, a trial of the stage swapped 3
+drivers, put 3 buffers on 3 nets and drew ``clock_slice_column_0_out``
+again; the figures after routing are in the run record of the rebuild.
 
 Final stages
 ------------

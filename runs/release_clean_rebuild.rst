@@ -82,15 +82,62 @@ Rev A top
 
   The top's clock and transition closure, tuned on run
   ``top_crossing_drivers``, therefore does not carry over to the layout
-  that the rebuilt slice gives. The cause inside the tree stage was not
-  traced in this session. It starts at the tree: after ``4_cts`` the
-  flow's clock report already read the ``core_clk`` registers' slew at
-  62.7 ps at TT and their skew at 91.5 ps, where run
-  ``top_crossing_drivers``'s tree read 52.1 ps and 87.1 ps, so the leaf
-  splitting and slew repair of ``flow/fidx/cts.tcl`` do not bring this
-  tree within the limit. A clean-checkout ``make signoff`` does not end
-  in SIGNOFF PASS at the top today; the signed-off Rev A top is the
-  database in ``build/top`` of run ``top_crossing_drivers``.
+  that the rebuilt slice gives. After ``4_cts`` the flow's clock report
+  already read the ``core_clk`` registers' slew at 62.7 ps at TT and their
+  skew at 91.5 ps, where run ``top_crossing_drivers``'s tree read 52.1 ps
+  and 87.1 ps.
+
+Cause of the top's misses
+-------------------------
+
+Read in diagnostic sessions on this run's ``4_cts`` and ``6_final``
+databases (a script that lists each clock net's sinks, their offset from the
+mean register arrival, clock slew and the buffers up to the root, and that
+finds the port registers by walking from the ``rec_`` and ``idx_`` ports to
+the first registers; it finds 334 of the ``core_clk`` port registers and
+matches sign-off's worst figure, 76.1 ps with 85 over, on ``6_final``):
+
+- Port skew. The top's registers lie in the south strip and in the row
+  channel. The builder's register tree has two levels of branch buffers
+  above its leaves; its second split stacks two branch buffers at the same
+  place in the strip, so each of its four branch buffers drives leaves up to
+  125 um away along the strip. ``repair_clock_nets`` puts buffers in series
+  on those wires, and the leaves behind one or two of them were 40 to 62 ps
+  late at SS on estimated wires (``clkbuf_leaf_32``, 7 port registers, at
+  +62.3 ps behind two), while the leaves of the same tree on short wires
+  were within 5 ps of the mean. Routing added up to 14 ps more. Run
+  ``top_crossing_drivers`` has the same tree shape; its worst port register
+  was 38.0 ps late at ``4_cts`` and 40.6 ps once routed, under 41.7 ps by
+  chance of placement.
+- Clock slew. The 18 pins over 60 ps at TT are registers of
+  ``u_index_fifo`` on four leaves of their clock gates' trees, 50 to 58 um
+  wide; ``cts.tcl`` split only the register tree's leaves.
+- Transition. The 7 pins over 120 ps at SS were 4 signal nets in the strip
+  driven by ``BUFx2`` and ``BUFx3`` cells over 45 to 90 um, 2 crossings over
+  the south slices, and the slice trunk's net to ``clock_slice_bend_1``
+  (121.9 ps). The hold stage repaired only the crossings on the routed
+  extraction, and the transition repair at global routing works on
+  estimated wires.
+
+Changes
+-------
+
+- ``flow/fidx/cts.tcl`` (commit 72800f1): the register tree's sinks in the
+  south strip hang on a binary trunk that splits along the strip only, 16
+  taps, equal branches, and the trunk takes its clock from the builder's
+  delay chain at the point that brings it to the mean register arrival. The
+  leaves of the clock gates' trees are split too, at 40 um. In a trial of
+  the tree stage alone on this run's placement (trial ``top_strip_trunk``),
+  the worst port register came 7.3 ps after the mean at SS, none over,
+  ``core_clk`` skew 56.9 ps and register clock slew 52.6 ps at TT, setup
+  -0.1 ps against the stage's 20 ps margin at SS, all on estimated wires.
+- ``flow/fidx/eco_hold.tcl`` (commit 6a1e92d): on the routed extraction the
+  hold stage now swaps the drivers of nets over 120 ps to SLVT and runs
+  ``repair_design`` 5% under the limit with the crossings held, as the Rev
+  B ECO does, draws a clock net with a sink over 110 ps again on M6 and M7,
+  and routes the nets of resized cells again as well as those of new ones.
+  A trial of the stage on this run's ``5_2_eco`` swapped 3 drivers, put 3
+  buffers and drew ``clock_slice_column_0_out`` again.
 
 Still to run
 ------------
