@@ -20,11 +20,10 @@ source eco/crossings.tcl
 # extraction and sign-off's read the same hold at FF in run top_one_round.
 set eco_hold_margin 6.0
 # Transitions are repaired on the extracted wires to this share (percent)
-# under the SDC's limit, and a clock net with a sink over clock_renew_slew
-# (ps, at SS) is drawn again on clock_renew_layers.
+# under the SDC's limit. A net over the south slices, signal or clock, with
+# a sink over crossing_rule_slew (ps, at SS) gets the crossing rule.
 set eco_slew_margin 5
-set clock_renew_slew 110.0
-set clock_renew_layers M6-$max_routing_layer
+set crossing_rule_slew 110.0
 
 set clock_tree_built 1
 open_finish_stage 5_2_eco $repair_corners
@@ -54,8 +53,19 @@ set before [instance_state $block]
 # global_route.tcl, which the global router could not give all 1,385), and
 # its driver is swapped to its LVT twin and back, so that the incremental
 # global routing draws its guide again with the rule.
-set crossing_spacing 0.096
+# In a trial of this stage on run release_clean_rebuild's 5_2_eco, three
+# crossings with that rule stayed at 120.0 to 122.8 ps, and the slice
+# trunk's net from clock_slice_column_0 to clock_slice_bend_1, which crosses
+# the same slice on M7 beside them, was at 121.9 ps after routing. Drawn
+# again on M6 and M7 by the global router, that clock net went round the
+# slice on M6 and reached 162.4 ps. So the rule now has four times M7's
+# minimum spacing, it goes to every crossing over crossing_rule_slew, and
+# the clock nets that cross the slices get it the same way, keeping their
+# guides.
+set crossing_spacing 0.128
+set_max_transition $crossing_rule_slew [current_design]
 report_check_types -max_slew -violators > $build_dir/reports/5_3_hold.slew.rpt
+read_sdc $sdc_file
 set stream [open $build_dir/reports/5_3_hold.slew.rpt]
 set slew_lines [split [read $stream] "\n"]
 close $stream
@@ -70,12 +80,13 @@ foreach inst [$block getInsts] {
   }
 }
 set crossing {}
+set clock_crossing {}
 foreach line $slew_lines {
   if {![string match *VIOLATED* $line]} continue
   set pin [get_pins -quiet [lindex $line 0]]
   if {$pin eq ""} continue
   set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
   set ys {}
   foreach iterm [$net getITerms] {
     lassign [$iterm getAvgXY] found x y
@@ -87,25 +98,18 @@ foreach line $slew_lines {
   }
   if {[llength $ys] < 2} continue
   if {[tcl::mathfunc::min {*}$ys] > $south_bottom || [tcl::mathfunc::max {*}$ys] < $south_top} continue
-  dict set crossing [$net getName] 1
+  if {[$net getSigType] eq "CLOCK"} {
+    dict set clock_crossing [$net getName] 1
+  } else {
+    dict set crossing [$net getName] 1
+  }
 }
 set crossing [dict keys $crossing]
+set clock_crossing [dict keys $clock_crossing]
 remove_fillers
 global_route -start_incremental
-if {[llength $crossing]} {
-  set tech [ord::get_db_tech]
-  set dbu [$block getDbUnitsPerMicron]
-  set crossing_rule [odb::dbTechNonDefaultRule_create $block crossing_m7]
-  foreach layer [$tech getLayers] {
-    if {[$layer getType] ne "ROUTING"} continue
-    set rule [odb::dbTechLayerRule_create $crossing_rule $layer]
-    $rule setWidth [$layer getWidth]
-    if {[$layer getName] eq "M7"} {
-      $rule setSpacing [expr {round($crossing_spacing * $dbu)}]
-    } else {
-      $rule setSpacing [$layer getSpacing]
-    }
-  }
+if {[llength $crossing] || [llength $clock_crossing]} {
+  set crossing_rule [crossing_rule $block $crossing_spacing]
   foreach name $crossing {
     set net [$block findNet $name]
     $net setNonDefaultRule $crossing_rule
@@ -120,9 +124,13 @@ if {[llength $crossing]} {
       $driver swapMaster $master
     }
   }
-  clear_net_wires $block $crossing
+  foreach name $clock_crossing {
+    [$block findNet $name] setNonDefaultRule $crossing_rule
+    puts "eco hold: clock net $name gets rule crossing_m7"
+  }
+  clear_net_wires $block [concat $crossing $clock_crossing]
 }
-puts "eco hold: [llength $crossing] nets over the south slices and over the transition limit get rule crossing_m7"
+puts "eco hold: [llength $crossing] nets over the south slices and over $crossing_rule_slew ps get rule crossing_m7"
 
 # transitions on the extracted wires
 # The transition repair at global routing works on estimated wires. In run
@@ -145,35 +153,6 @@ for {set round 1} {$round <= 2 && $restored} {incr round} {
 }
 unset_dont_touch $held
 
-# In run release_clean_rebuild the slice trunk's net to clock_slice_bend_1
-# reached 121.9 ps at its end at SS once routed, where the signed-off top of
-# run top_crossing_drivers stayed under 90 ps. A clock net with a sink over
-# clock_renew_slew keeps its cells and is drawn again on clock_renew_layers,
-# as the Rev B top's local stage draws its slow clock nets (eco/fidx_local.tcl).
-set_max_transition $clock_renew_slew [current_design]
-report_check_types -max_slew -violators > $build_dir/reports/5_3_hold.clock_slew.rpt
-read_sdc $sdc_file
-set clock_names [slow_sink_nets $block [read_slew_violators $build_dir/reports/5_3_hold.clock_slew.rpt] $clock_renew_slew]
-foreach name $clock_names {
-  puts "eco hold: clock net $name drawn again on $clock_renew_layers"
-  # the frozen tree is released for the net and its cells, then held again
-  set net [$block findNet $name]
-  set held {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$inst isDoNotTouch]} {
-      lappend held $inst
-      $inst setDoNotTouch false
-    }
-  }
-  $net setDoNotTouch false
-  renew_net $block $name
-  [$block findNet $name] setDoNotTouch true
-  foreach inst $held {
-    $inst setDoNotTouch true
-  }
-}
-
 repair_timing -hold -hold_margin $eco_hold_margin
 place_new_cells $block $before
 
@@ -181,10 +160,8 @@ place_new_cells $block $before
 set names [changed_cell_nets $block $before]
 puts "eco hold: [llength $names] nets of new, resized or moved cells to route again"
 clear_net_wires $block $names
-set_routing_layers -clock $clock_renew_layers
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $build_dir/reports/5_3_hold.congestion.rpt
-set_routing_layers -clock $clock_min_routing_layer-$max_routing_layer
 
 # every signal net is routed again from its guide
 # In run top_channel_blockages the detailed router stopped on a pin without
@@ -193,7 +170,7 @@ set_routing_layers -clock $clock_min_routing_layer-$max_routing_layer
 # The guides of unchanged nets are kept, so the full detailed routing
 # follows the same paths as the routing of 5_route, which ended clean. The
 # clock nets keep their wires.
-if {[llength $names] || [llength $crossing] || [llength $clock_names]} {
+if {[llength $names] || [llength $crossing] || [llength $clock_crossing]} {
   clear_signal_wires $block
 }
 filler_placement $::env(FILL_CELLS)
