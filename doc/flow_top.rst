@@ -655,9 +655,9 @@ and repair at both, each with the slice's view of that corner
        changed
    * - ``5_3_hold``
      - ``eco_hold.tcl``
-     - transition and hold repair on the extraction, slow clock nets drawn
-       again on M6 and M7, new buffers legalised with every other cell
-       locked, the nets of new and resized cells routed again; fails on any
+     - transition and hold repair on the extraction, slow crossings and
+       trunk clock nets given a wider M7 spacing, new buffers legalised with
+       every other cell locked, the nets of new and resized cells routed again; fails on any
        marker
    * - ``6_final``
      - ``final.tcl``
@@ -874,13 +874,18 @@ SS before this stage, among them strip nets driven by ``BUFx2`` and
 121.9 ps. The stage now swaps the drivers of the nets over the limit to
 SLVT, runs ``repair_design`` to 5% under the limit with every crossing
 dont_touch, and gives a cell sized up in a full row a cell of its old width
-(the Rev B ECO's procedures). A clock net with a sink over 110 ps keeps its
-cells and is made again inside the incremental mode, so that the global
-router draws it afresh on M6 and M7, as the Rev B top's local stage does
-(``eco/fidx_local.tcl``). The nets of new, resized or moved cells then lose
-their wires. On that run's ``5_2_eco``, a trial of the stage swapped 3
-drivers, put 3 buffers on 3 nets and drew ``clock_slice_column_0_out``
-again; the figures after routing are in the run record of the rebuild.
+(the Rev B ECO's procedures). The nets of new, resized or moved cells then
+lose their wires. In a trial of the stage on that run's ``5_2_eco``, it
+swapped 3 drivers and put 3 buffers on 3 nets, and the strip nets came
+under the limit; but three crossings with the rule of three times M7's
+spacing stayed at 120.0 to 122.8 ps, and the trunk's clock net, drawn again
+by the global router on M6 and M7 as the Rev B top's local stage draws its
+slow clock nets, went round the slice on M6 and reached 162.4 ps. The stage
+now gives the crossing rule four times M7's minimum spacing (0.128 um),
+gives it to every crossing with a sink over 110 ps rather than over the
+limit, and gives it the same way to a clock net that crosses a slice, which
+keeps its guide and loses its wire. The Rev B ECO (``eco/fidx.tcl``) finds
+the rule in the Rev A database and keeps it.
 
 Final stages
 ------------

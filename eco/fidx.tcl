@@ -50,9 +50,10 @@ swap_slew_drivers $block $build_dir/reports/reva.slew.rpt
 # them. On the routed extraction of the Rev A top of run
 # top_crossing_drivers (5_2_eco), 217 pins were over 90 ps at SS, 112 of
 # them such crossings, from 90.0 to 137.9 ps (a diagnostic session). Each
-# crossing over the limit gets the rule of three times M7's minimum
-# spacing that the Rev A hold stage gives those over 120 ps
-# (flow/fidx/eco_hold.tcl), and its driver is swapped to its LVT twin and
+# crossing over the limit gets the rule that the Rev A hold stage gives
+# those over 110 ps (flow/fidx/eco_hold.tcl): four times M7's minimum
+# spacing since commit 8a691ee, three times before, and three times where
+# the database has no rule yet. Its driver is swapped to its LVT twin and
 # back. The swap was meant to make the incremental global routing draw the
 # net's guide again with the rule; it does not (run revb_top_local_wires):
 # the net keeps its Rev A guide, one M7 box, which serves, since the

@@ -131,13 +131,22 @@ Changes
   the worst port register came 7.3 ps after the mean at SS, none over,
   ``core_clk`` skew 56.9 ps and register clock slew 52.6 ps at TT, setup
   -0.1 ps against the stage's 20 ps margin at SS, all on estimated wires.
-- ``flow/fidx/eco_hold.tcl`` (commit 6a1e92d): on the routed extraction the
-  hold stage now swaps the drivers of nets over 120 ps to SLVT and runs
-  ``repair_design`` 5% under the limit with the crossings held, as the Rev
-  B ECO does, draws a clock net with a sink over 110 ps again on M6 and M7,
-  and routes the nets of resized cells again as well as those of new ones.
-  A trial of the stage on this run's ``5_2_eco`` swapped 3 drivers, put 3
-  buffers and drew ``clock_slice_column_0_out`` again.
+- ``flow/fidx/eco_hold.tcl`` (commits 6a1e92d and 8a691ee): on the routed
+  extraction the hold stage now swaps the drivers of nets over 120 ps to
+  SLVT and runs ``repair_design`` 5% under the limit with the crossings
+  held, as the Rev B ECO does, and routes the nets of resized cells again as
+  well as those of new ones. A first trial on this run's ``5_2_eco`` (6
+  threads beside the make) swapped 3 drivers, put 3 buffers and 56 hold
+  buffers, routed with no marker and read setup +27.2 ps at SS and hold
+  +1.0 ps at FF on its own extraction, the strip nets under the limit; but
+  three crossings with the rule of three times M7's spacing stayed at 120.0
+  to 122.8 ps, and ``clock_slice_column_0_out``, drawn again on M6 and M7,
+  went round the slice on M6 and reached 162.4 ps at ``clock_slice_bend_1``.
+  The stage now gives the crossings with a sink over 110 ps, and the clock
+  nets that cross a slice, a rule of four times M7's minimum spacing, and
+  they keep their guides. A second trial with that script was stopped after
+  its first steps (57 crossings and ``clock_slice_column_0_out`` got the
+  rule), to leave the cores to the make.
 
 Still to run
 ------------
