@@ -78,13 +78,22 @@ Not signed off as the release asks, or open:
   global routing of its own on M5 and M6, and the rebuilt Rev B slice has
   no pin over 90 ps. The signed-off Rev B slice was made before that
   change, so the next build of it makes it again.
-- The clean rebuild's Rev A top ends SIGNOFF FAIL, 27 passed: `electrical` (7 pins
-  over 120 ps at SS, worst 130.5 ps) and `clocks` (`core_clk` port register
-  skew 76.1 ps against 41.7 ps, clock-pin slew 73.5 ps against 60 ps at TT)
-  and `record` (wire length) fail on the layout that the rebuilt slice's views give. The top's clock
-  and transition closure was tuned on run `top_crossing_drivers` and does
-  not carry over; its cause is not traced yet. Release 1.0 is signed off on
-  the databases in `build/`, not reproduced from a clean checkout.
+- The clean rebuild's first Rev A top ended SIGNOFF FAIL, 27 passed:
+  `electrical` (7 pins over 120 ps at SS, worst 130.5 ps), `clocks`
+  (`core_clk` port register skew 76.1 ps against 41.7 ps, clock-pin slew
+  73.5 ps against 60 ps at TT) and `record` (wire length). The causes were
+  traced (`runs/release_clean_rebuild.rst`): the builder's register tree in
+  the 30 um strip, whose branch wires got buffers in series; gated leaves
+  that were never split; and no transition repair on the routed extraction.
+  The tree stage now hangs the strip's registers on a binary trunk of its
+  own and splits gated leaves, and the hold stage repairs transitions and
+  spaces the slow crossings wider (commits 72800f1 to 3f13e35). The
+  rebuild's top is being made again with them; its result is in the run
+  record. Release 1.0 is signed off on the databases in `build/`, not
+  reproduced from a clean checkout.
+- Those signed-off top databases were made by the tree and hold stages as
+  they stood before these commits, whose stage keys cover both scripts, so
+  a build of this commit makes the top again from its tree stage.
 - Mutant 90 of the slice's control draw survives; it is equivalent, as the
   own check `drain_proof` (`make check-drain-proof`, also in `make ci`)
   proves by k-induction on the RTL.
