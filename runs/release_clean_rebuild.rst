@@ -148,10 +148,40 @@ Changes
   its first steps (57 crossings and ``clock_slice_column_0_out`` got the
   rule), to leave the cores to the make.
 
+Second Rev A top
+----------------
+
+The clone was brought to commit 72800f1 and ``make signoff`` started again
+at 23:28; the slice's stages were up to date, and the top ran again from
+``4_cts``. The make was stopped twice and started again, each time before a
+stage whose script had just changed, so that the stage ran on the newest
+script: at 23:34 in ``4_cts`` (for the hold stage's new inputs in
+``flow/fidx/rules.mk``), and at 01:18 in ``5_3_hold``, which had started on
+the script of commit 6a1e92d.
+
+- ``4_cts`` (commit 72800f1): the trunk took its clock two delay buffers up
+  the builder's chain and came 3.3 ps after the mean register arrival; the
+  flow's clock report read ``core_clk`` skew 56.9 ps and register clock slew
+  52.6 ps at TT (60.6 and 55.0 ps at SS), and the stage ended at setup
+  -0.1 ps against its 20 ps margin and hold +8.9 ps, on estimated wires.
+  The same figures as the trial: this stage ran the same on the same
+  placement.
+- ``5_1_global_route``: setup +39.0 ps at SS, hold -2.4 ps at FF before the
+  hold stage.
+- ``5_3_hold`` (commit 8a691ee): 67 crossings and the trunk's clock net
+  ``clock_slice_column_0_out`` got the rule, 16 drivers were over 120 ps and
+  2 were swapped to SLVT, and 706 nets of changed cells were routed again.
+  The detailed router went from 12,224 markers to 12 by the seventh
+  iteration and was still running at the time of this record.
+
 Still to run
 ------------
 
-The make was in the Rev A top's sign-off at the stop; the Rev B top and its
-sign-off follow. The Rev A top's misses above come first. In the next
-session the clone is brought to the newest commit and ``make signoff``
-started again; stages whose inputs are unchanged are kept.
+The rest of the Rev A top's stages and the sign-off of both Rev A levels,
+the own checks, then the Rev B ECO of the top and the Rev B sign-offs. The
+Rev B top's three stages took about six and a half hours in run
+``revb_top_local_wires``, so they end in a later session; the make resumes
+from its stamps. The sign-off runs now see the lock: the clone's folder
+holds a link named ``shared`` to the project's shared folder, so that
+``../shared/lock`` exists beside the clone as it does beside the main
+checkout.
