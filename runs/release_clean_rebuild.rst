@@ -181,7 +181,6 @@ The rest of the Rev A top's stages and the sign-off of both Rev A levels,
 the own checks, then the Rev B ECO of the top and the Rev B sign-offs. The
 Rev B top's three stages took about six and a half hours in run
 ``revb_top_local_wires``, so they end in a later session; the make resumes
-from its stamps. The sign-off runs now see the lock: the clone's folder
-holds a link named ``shared`` to the project's shared folder, so that
-``../shared/lock`` exists beside the clone as it does beside the main
-checkout.
+from its stamps. The sign-off runs now see the locked limits that
+``signoff lock`` compares, placed beside the clone as beside the main
+checkout, so ``lock`` is judged rather than not applicable.
