@@ -171,8 +171,21 @@ the script of commit 6a1e92d.
 - ``5_3_hold`` (commit 8a691ee): 67 crossings and the trunk's clock net
   ``clock_slice_column_0_out`` got the rule, 16 drivers were over 120 ps and
   2 were swapped to SLVT, and 706 nets of changed cells were routed again.
-  The detailed router went from 12,224 markers to 12 by the seventh
-  iteration and was still running at the time of this record.
+  351 hold buffers; the detailed router went from 12,224 markers to none.
+  The stage read setup +4.8 ps at SS and hold +4.0 ps at FF on its own
+  extraction; two pins stayed over 120 ps at SS, the clock pin of
+  ``u_broadcast/g_column[0].u_gate/u_icg`` at 130.7 ps and
+  ``g_drain_skid[3].u_drain_skid/wire28906/A`` at 122.5 ps.
+- ``6_final``, read with the diagnostic script on the flow's extraction:
+  the worst port register is 43.4 ps after the mean at SS, 3 over 41.7 ps,
+  and 41.3 ps at TT. The trunk's 649 registers came 19.4 ps after the mean
+  at SS, where the tree stage had put them 0.6 ps after on estimated wires;
+  the other registers moved 2.7 ps earlier. The register clock slew is
+  75.9 ps at TT on ``clknet_3_6__leaf_u_index_fifo/g_entry[0].gated_clk``,
+  a gated leaf whose registers lie within 40 um of each other, so it was not
+  split, but whose driver stands far from them (53.5 um of half-perimeter
+  with the driver); it read 52.6 ps at the tree stage. The sign-off of this
+  top (``--out build/signoff/early_fidx2``) was running at this record.
 
 Still to run
 ------------
