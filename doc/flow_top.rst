@@ -326,10 +326,11 @@ registers then stood 46.4 ps from their mean with 3 over 41.7 ps, against
 73.6 ps and 8 before (a diagnostic session read both databases); the three
 are skid registers behind a clock gate that still takes its clock through
 three series buffers. The leaves of the clock gates' trees are split the
-same way, at 40 um (``clock_max_wire``): in run ``release_clean_rebuild``,
+same way, at 30 um (``clock_max_wire``): in run ``release_clean_rebuild``,
 where only the register tree's leaves were split at 50 um, four gated leaves
 of ``u_index_fifo`` 50 to 58 um wide reached 73.5 ps of clock slew at TT
-once routed, against 60 ps.
+once routed, against 60 ps, and in its second top, split at 40 um, one of
+them whose registers spread just under 40 um still read 75.9 ps.
 
 The tuning above held on the placement that it was made on and not on the
 next. In run ``release_clean_rebuild``, a clean checkout's rebuild whose
@@ -356,7 +357,27 @@ run ``release_clean_rebuild`` (trial ``top_strip_trunk``), the trunk went
 from +54.8 to +3.3 ps in three steps, the worst port register stood +7.3 ps
 from the mean at SS, none over, and at TT the ``core_clk`` skew was 56.9 ps
 and the register clock slew 52.6 ps, against 91.5 and 62.7 ps before, all on
-estimated wires. The routed figures are those of the rebuild's run record.
+estimated wires. Once routed, in the rebuild's second top, the trunk's
+registers came 19.4 ps after the mean at SS, where the rest moved 2.7 ps
+earlier: its west branch gained 31.9 ps over its estimate from the trunk's
+root to a leaf, its east branch 9.7 ps, most of it on the 42 um branches of
+the second level (routed clock slew 47.4 ps against 26.9 ps estimated). The
+worst port register was 43.4 ps late at SS, 3 over, and sign-off failed
+``clocks`` on it. The trunk is therefore aimed 20 ps before the mean on
+estimated wires (``register_trunk_target``), one more step up the chain:
+-13.7 ps in a trial of the stage on the same placement (trial
+``top_trunk_target``), where the port registers were all at least 14.3 ps
+early and setup read +22.4 ps at SS.
+That is a margin read off one routed run, not a model of the router; the
+next routed top is to show whether it holds.
+
+``repair_clock_nets`` also leaves some clock nets longer than its limit
+behind a small buffer: in that second top the clock pin of
+``u_broadcast/g_column[0].u_gate/u_icg``, 132 um from its ``BUFx6f``
+driver, read 130.7 ps at SS once routed, and sign-off failed ``electrical``
+on it. After the gates are balanced, the driver of every clock net longer
+than 80 um (half-perimeter, ``clock_repair_wire``) takes the root buffer's
+master, ``BUFx24``.
 
 The builder hangs each clock gate's branch below a leaf of the register
 tree, so a gate's registers come one branch later than the free registers.
@@ -872,7 +893,7 @@ SS before this stage, among them strip nets driven by ``BUFx2`` and
 ``BUFx3`` over 45 to 90 um, and sign-off found 7 over after it (worst
 130.5 ps), one of them the slice trunk's net to ``clock_slice_bend_1`` at
 121.9 ps. The stage now swaps the drivers of the nets over the limit to
-SLVT, runs ``repair_design`` to 5% under the limit with every crossing
+SLVT, runs ``repair_design`` to 10% under the limit with every crossing
 dont_touch, and gives a cell sized up in a full row a cell of its old width
 (the Rev B ECO's procedures). The nets of new, resized or moved cells then
 lose their wires. In a trial of the stage on that run's ``5_2_eco``, it
@@ -885,7 +906,11 @@ now gives the crossing rule four times M7's minimum spacing (0.128 um),
 gives it to every crossing with a sink over 110 ps rather than over the
 limit, and gives it the same way to a clock net that crosses a slice, which
 keeps its guide and loses its wire. The Rev B ECO (``eco/fidx.tcl``) finds
-the rule in the Rev A database and keeps it.
+the rule in the Rev A database and keeps it. The repair's margin was 5% at
+first; in the rebuild's second top the net at
+``g_drain_skid[3].u_drain_skid/wire28906/A``, routed again with every
+signal net after the repair, read 122.5 ps at SS, and the margin is now
+10%.
 
 Final stages
 ------------

@@ -184,8 +184,34 @@ the script of commit 6a1e92d.
   75.9 ps at TT on ``clknet_3_6__leaf_u_index_fifo/g_entry[0].gated_clk``,
   a gated leaf whose registers lie within 40 um of each other, so it was not
   split, but whose driver stands far from them (53.5 um of half-perimeter
-  with the driver); it read 52.6 ps at the tree stage. The sign-off of this
-  top (``--out build/signoff/early_fidx2``) was running at this record.
+  with the driver); it read 52.6 ps at the tree stage.
+- ``signoff run signoff/fidx.toml -j 6`` on it (``--out
+  build/signoff/early_fidx2``, beside the make): ``lock`` passed, and so
+  did ``slack``, ``drc``, ``lvs``, ``crossings`` and ``power`` among
+  others. It failed ``electrical``: 2 pins over 120 ps at SS, the clock
+  pin of ``u_broadcast/g_column[0].u_gate/u_icg`` at 130.7 ps (132 um from
+  its ``BUFx6f`` driver, left so by ``repair_clock_nets``) and
+  ``g_drain_skid[3].u_drain_skid/wire28906/A`` at 122.5 ps. It also failed
+  ``clocks``: port skew 43.4 ps at SS (3 of 341 over 41.7 ps), and register
+  clock slew 75.9 ps at TT (22 pins). The run was still going at this record.
+- The make's own sign-off of the Rev A slice, on the clean clone with the
+  lock in view (``build/signoff/fidx_slice``): **SIGNOFF PASS, 30 passed**,
+  ``lock`` and ``record`` among them.
+
+Changes for the next top
+------------------------
+
+Committed after this run's second top, and tried on the tree stage alone on
+its placement (trial ``top_trunk_target``), not yet routed:
+
+- The trunk is aimed 20 ps before the mean register arrival on estimated
+  wires (``register_trunk_target``): it took its clock one more buffer up
+  the chain and stood at -13.7 ps, the port registers all at least 14.3 ps
+  early at SS, and setup read +22.4 ps at SS where it had read -0.1 ps.
+- Leaves are split at 30 um rather than 40 um.
+- After the gates are balanced, the driver of every clock net longer than
+  80 um takes ``BUFx24``; 6 drivers did in the trial.
+- The hold stage repairs transitions to 10% under the limit rather than 5%.
 
 Still to run
 ------------

@@ -158,7 +158,14 @@ detailed_placement
 # The builder balanced its register tree against the clock gates' tree by
 # delay buffers in front of the register tree's root. The trunk, deeper than
 # the branches it replaces, is brought back to the mean register arrival by
-# taking its clock further up that chain, or delayed if it comes early.
+# taking its clock further up that chain, or delayed if it comes early. It
+# is aimed register_trunk_target from the mean, since its routed wires are
+# slower than their estimate: in run release_clean_rebuild's second top the
+# trunk came 0.6 ps after the mean here and 19.4 ps after at SS once routed,
+# where the other registers moved 2.7 ps earlier. Its west branch had 31.9 ps
+# more delay from the trunk's root to a leaf than estimated, its east branch
+# 9.7 ps, the most of it on the 42 um branches of the second level, whose
+# routed clock slew was 47.4 ps against 26.9 ps estimated.
 set clock_tree_built 1
 read_sdc $sdc_file
 source flow/fidx/clock_balance.tcl
@@ -199,7 +206,7 @@ set trunk_top [$block findInst clock_register_trunk_0_0]
 set trunk_input [$trunk_top findITerm A]
 set offset [trunk_offset $trunk_top]
 for {set step 0} {$step < $balance_steps} {incr step} {
-  if {$offset > $balance_tolerance} {
+  if {$offset - $register_trunk_target > $balance_tolerance} {
     set previous [$trunk_input getNet]
     set driver [$previous getFirstOutput]
     if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} break
@@ -207,13 +214,13 @@ for {set step 0} {$step < $balance_steps} {incr step} {
     $trunk_input connect [[[$driver getInst] findITerm A] getNet]
     set now [trunk_offset $trunk_top]
     puts [format "cts: trunk from %+.1f to %+.1f ps, clocked before %s" $offset $now [[$driver getInst] getName]]
-    if {abs($now) >= abs($offset)} {
+    if {abs($now - $register_trunk_target) >= abs($offset - $register_trunk_target)} {
       $trunk_input disconnect
       $trunk_input connect $previous
       break
     }
     set offset $now
-  } elseif {$offset < -$balance_tolerance} {
+  } elseif {$offset - $register_trunk_target < -$balance_tolerance} {
     delay_pins [list $trunk_input] $balance_buffer clock_register_trunk_delay_$step
     set offset [trunk_offset $trunk_top]
     puts [format "cts: trunk delayed to %+.1f ps" $offset]
@@ -221,7 +228,7 @@ for {set step 0} {$step < $balance_steps} {incr step} {
     break
   }
 }
-puts [format "cts: trunk %+.1f ps from the mean register arrival" $offset]
+puts [format "cts: trunk %+.1f ps from the mean register arrival, aimed at %+.1f" $offset $register_trunk_target]
 detailed_placement
 
 # The builder leaves a few leaf clusters 120 um wide, whose far registers see
@@ -509,6 +516,32 @@ dict for {name offset} $offsets {
     puts [format "clock gates: %s left at %+.1f ps" $name $offset]
   }
 }
+detailed_placement
+
+# long clock nets
+# repair_clock_nets leaves some clock nets longer than its limit behind a
+# small buffer: in run release_clean_rebuild's second top the clock pin of
+# u_broadcast/g_column[0].u_gate/u_icg, 132 um from its BUFx6f driver,
+# read 130.7 ps at SS once routed (limit 120 ps), and leaves of the gates'
+# trees spread over 107 to 114 um. The driver of every clock net longer than
+# clock_repair_wire (half-perimeter) is made the root buffer's master.
+set strengthened 0
+set root_master [[ord::get_db] findMaster $clock_root_buffer]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {![string match BUF* $master] || $master eq $clock_root_buffer} continue
+  set box [$net getTermBBox]
+  if {[$box dx] + [$box dy] <= $clock_repair_wire * $dbu} continue
+  if {![$inst swapMaster $root_master]} {
+    error "cts: [$inst getName] refuses $clock_root_buffer"
+  }
+  incr strengthened
+}
+puts "cts: $strengthened drivers of clock nets longer than $clock_repair_wire um made $clock_root_buffer"
 detailed_placement
 
 set register_roots [lmap iterm [$clock_net getITerms] {expr {$iterm}}]

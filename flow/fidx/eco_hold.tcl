@@ -22,7 +22,7 @@ set eco_hold_margin 6.0
 # Transitions are repaired on the extracted wires to this share (percent)
 # under the SDC's limit. A net over the south slices, signal or clock, with
 # a sink over crossing_rule_slew (ps, at SS) gets the crossing rule.
-set eco_slew_margin 5
+set eco_slew_margin 10
 set crossing_rule_slew 110.0
 
 set clock_tree_built 1

@@ -4,14 +4,20 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_cluster_size 12
 set clock_cluster_diameter 25
-# the widest leaf of the clock tree before it is split in two (cts.tcl), um
-set clock_max_wire 40
+# the widest leaf of the clock tree before it is split in two (cts.tcl), um;
+# at 40 um a gated leaf of u_index_fifo whose registers spread just under it
+# read 75.9 ps of clock slew at TT once routed (run release_clean_rebuild,
+# second top)
+set clock_max_wire 30
 # the register tree's binary trunk along the south strip (cts.tcl): the
 # widest stretch of strip on one tap, the longest branch wire between two of
 # its buffers, in um, and its buffer
 set register_tap_width 24.0
 set register_trunk_wire 60.0
 set register_trunk_buffer BUFx24_ASAP7_75t_L
+# where the trunk's registers are aimed against the mean register arrival
+# on estimated wires (ps; cts.tcl)
+set register_trunk_target -20.0
 # wire limit of repair_clock_nets after the leaf splits (cts.tcl): series
 # buffers on branch nets at 50 um made the late port registers (cts.tcl)
 set clock_repair_wire 80

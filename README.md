@@ -88,9 +88,16 @@ Not signed off as the release asks, or open:
   The tree stage now hangs the strip's registers on a binary trunk of its
   own and splits gated leaves, and the hold stage repairs transitions and
   spaces the slow crossings wider (commits 72800f1 to 3f13e35). The
-  rebuild's top is being made again with them; its result is in the run
-  record. Release 1.0 is signed off on the databases in `build/`, not
-  reproduced from a clean checkout.
+  rebuild's Rev A slice, signed off in the make with the lock in view, ends
+  SIGNOFF PASS, 30 passed (lock and record among them). Its second Rev A
+  top, made with those changes, routes clean with setup and hold met, but
+  still fails `clocks` (port skew 43.4 ps at SS, 1.8 ps over;
+  register clock slew 75.9 ps at TT on one gated leaf) and `electrical` (2
+  pins over 120 ps at SS, worst 130.7 ps on a clock gate's clock pin). The
+  tree stage now aims the trunk early for its routed delay, splits leaves at
+  30 um and strengthens the drivers of long clock nets; that is tried on the
+  tree stage alone and not yet routed. Release 1.0 is signed off on the
+  databases in `build/`, not reproduced from a clean checkout.
 - Those signed-off top databases were made by the tree and hold stages as
   they stood before these commits, whose stage keys cover both scripts, so
   a build of this commit makes the top again from its tree stage.
