@@ -151,6 +151,7 @@ Changes
 Second Rev A top
 ----------------
 
+Its rows in ``runs/runs.csv`` are named ``release_clean_rebuild_top2``.
 The clone was brought to commit 72800f1 and ``make signoff`` started again
 at 23:28; the slice's stages were up to date, and the top ran again from
 ``4_cts``. The make was stopped twice and started again, each time before a
@@ -213,13 +214,33 @@ its placement (trial ``top_trunk_target``), not yet routed:
   80 um takes ``BUFx24``; 6 drivers did in the trial.
 - The hold stage repairs transitions to 10% under the limit rather than 5%.
 
+Changes for the next top
+------------------------
+
+Committed after this run's second top, and tried on the tree stage alone on
+its placement (trial ``top_trunk_target``), not yet routed:
+
+- The trunk is aimed 20 ps before the mean register arrival on estimated
+  wires (``register_trunk_target``): it took its clock one more buffer up
+  the chain and stood at -13.7 ps, the port registers all at least 14.3 ps
+  early at SS, and setup read +22.4 ps at SS where it had read -0.1 ps.
+- Leaves are split at 30 um rather than 40 um.
+- After the gates are balanced, the driver of every clock net longer than
+  80 um takes ``BUFx24``; 6 drivers did in the trial.
+- The hold stage repairs transitions to 10% under the limit rather than 5%.
+
 Still to run
 ------------
 
-The rest of the Rev A top's stages and the sign-off of both Rev A levels,
-the own checks, then the Rev B ECO of the top and the Rev B sign-offs. The
-Rev B top's three stages took about six and a half hours in run
-``revb_top_local_wires``, so they end in a later session; the make resumes
-from its stamps. The sign-off runs now see the locked limits that
-``signoff lock`` compares, placed beside the clone as beside the main
-checkout, so ``lock`` is judged rather than not applicable.
+At 03:28 the clone was brought to commit 533e8f4 and ``make signoff``
+started a third time; it runs the top again from ``4_cts`` with the changes
+above (the make's own sign-off of the second top was stopped, since the run
+beside it had already read the misses). The top's stages take about three
+hours, longer than was left of the session, and the make resumes from its
+stamps in the next. The Rev A top's sign-off, the own checks, the Rev B
+ECO of the top (about six and a half hours in run ``revb_top_local_wires``)
+and the Rev B sign-offs follow; the rebuild's figures are then recorded
+with ``--record`` and each configuration run with ``--release``.
+The sign-off runs now see the locked limits that ``signoff lock``
+compares, placed beside the clone as beside the main checkout, so ``lock``
+is judged rather than not applicable.

@@ -103,3 +103,7 @@ revb_top_local_wires,top_revb,6_1_hold,16.1,0.0,4.0,,0,,
 revb_top_local_wires,top_revb,6_final,16.1,0.0,4.0,,0,5818.5,38919
 release_clean_rebuild,slice,6_final,4.5,0.0,1.2,,0,4151.5,29912
 release_clean_rebuild,slice_revb,6_final,5.7,0.0,4.2,,0,,
+release_clean_rebuild,top,6_final,25.4,0.0,4.1,,0,5888.2,39750
+release_clean_rebuild_top2,top,4_cts,-0.1,-0.1,8.9,,,4911.6,34820
+release_clean_rebuild_top2,top,5_1_global_route,39.0,0.0,-2.4,,,,
+release_clean_rebuild_top2,top,6_final,4.8,0.0,0.6,,0,5875.1,39431
