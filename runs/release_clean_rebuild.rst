@@ -214,21 +214,6 @@ its placement (trial ``top_trunk_target``), not yet routed:
   80 um takes ``BUFx24``; 6 drivers did in the trial.
 - The hold stage repairs transitions to 10% under the limit rather than 5%.
 
-Changes for the next top
-------------------------
-
-Committed after this run's second top, and tried on the tree stage alone on
-its placement (trial ``top_trunk_target``), not yet routed:
-
-- The trunk is aimed 20 ps before the mean register arrival on estimated
-  wires (``register_trunk_target``): it took its clock one more buffer up
-  the chain and stood at -13.7 ps, the port registers all at least 14.3 ps
-  early at SS, and setup read +22.4 ps at SS where it had read -0.1 ps.
-- Leaves are split at 30 um rather than 40 um.
-- After the gates are balanced, the driver of every clock net longer than
-  80 um takes ``BUFx24``; 6 drivers did in the trial.
-- The hold stage repairs transitions to 10% under the limit rather than 5%.
-
 Still to run
 ------------
 
