@@ -213,6 +213,17 @@ its placement (trial ``top_trunk_target``), not yet routed:
 - After the gates are balanced, the driver of every clock net longer than
   80 um takes ``BUFx24``; 6 drivers did in the trial.
 - The hold stage repairs transitions to 10% under the limit rather than 5%.
+- In that trial, tap ``clock_register_trunk_4_15`` drove leaves from
+  296 um to 417 um, a net of 134.7 um: the trunk was built before the leaf
+  splits, and the halves of leaves whose registers spread over 100 um
+  stayed on their first tap. The trunk is now built after the splits
+  (commit after 446798b): in a trial of the stage (trial
+  ``top_trunk_after_splits``) 91 sinks hung on 32 taps, no tap net was
+  over 70 um, the trunk went five buffers up the chain to -10.1 ps, the
+  port registers were all at least 13.1 ps early at SS, register clock
+  slew 52.6 ps and skew 64.2 ps at TT, and setup read -0.1 ps at SS against
+  the stage's 20 ps margin, all on estimated wires. The third top, started
+  at 533e8f4, was built before this change.
 
 Still to run
 ------------

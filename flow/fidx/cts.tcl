@@ -57,7 +57,94 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+# The builder leaves a few leaf clusters 120 um wide, whose far registers see
+# 80 ps of clock slew at TT against the 60 ps that sign-off allows.
+# repair_clock_nets mends them with buffers in series on the leaf wire, and
+# every register behind such a buffer is late by its delay: in run
+# top_one_round, 13 of them stood on leaf nets, and the record input
+# registers u_ingress/in_kind behind one came 77 ps after the port registers'
+# mean at SS (port skew 77.4 ps against 41.7 ps). A leaf whose registers
+# spread wider than the wire limit is therefore first split in two, along its
+# longer side at the median register, with a copy of its buffer beside each
+# half, so that both halves arrive together. On estimated wires at SS, the
+# 341 port registers' worst offset from their mean was 73.6 ps with 8 over
+# 41.7 ps (run top_one_round); one split of each wide leaf (13 leaves) gave
+# 49.1 ps with 3 over and left 7 series buffers on leaf nets, and up to four
+# passes (13, 7, 6 and 2 leaves) 46.4 ps with 3 over and 3 series buffers.
+# The 3 left are the skid registers of g_drain_skid[4], whose clock gate
+# takes its clock through three series buffers from a leaf far from it.
+# The leaves of the clock gates' trees are split the same way: any clock net
+# driven by a buffer of the builder whose sinks are registers or gates. In run
+# release_clean_rebuild, where they were not, four gated leaves of
+# u_index_fifo 50 to 58 um wide reached 73.5 ps of clock slew at TT once
+# routed (limit 60 ps), and the limit is now 40 um (clock_max_wire).
+set leaf_splits 0
+proc split_wide_leaves {block limit} {
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set leaf [$driver getInst]
+    if {![string match clkbuf_* [$leaf getName]]} continue
+    set sinks {}
+    set branch 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+          set branch 1
+        }
+        lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
+      }
+    }
+    if {$branch} continue
+    if {[llength $sinks] < 2} continue
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($width, $height) <= $limit * $dbu} continue
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set far [lrange $sinks $half end]
+    set near [lrange $sinks 0 [expr {$half - 1}]]
+    set name clkbuf_split_[incr ::leaf_splits]
+    set copy [odb::dbInst_create $block [$leaf getMaster] $name]
+    [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+    set output [odb::dbNet_create $block clknet_[string range $name 7 end]]
+    $output setSigType CLOCK
+    [$copy findITerm Y] connect $output
+    foreach sink $far {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    foreach {inst group} [list $copy $far $leaf $near] {
+      set x [expr {round(([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]]) / double([llength $group]))}]
+      set y [expr {round(([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]]) / double([llength $group]))}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    incr split
+  }
+  return $split
+}
+# A half that is still wider is split again, four times at most.
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set split [split_wide_leaves $block $clock_max_wire]
+  puts "cts: pass $pass split $split leaf nets in two"
+  if {!$split} break
+}
+detailed_placement
+
 # south strip trunk
+# (built after the leaf splits, so that each half of a split leaf, placed
+# at its own registers, hangs on the tap nearest to it; built before them,
+# in trial top_trunk_target, the halves of leaves whose registers spread
+# over 100 um stayed on their first tap, whose net then spanned 134.7 um)
 # The top's registers lie in the strip along the south edge and in the row
 # channel between the slice rows. The builder's tree alternates its splits
 # between the two directions, so in the strip, 30 um deep and the whole width
@@ -91,7 +178,8 @@ while {[llength $frontier]} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match BUF* $master] && ![string match clkbuf_leaf_* [$inst getName]]} {
+    if {[string match BUF* $master] && ![string match clkbuf_leaf_* [$inst getName]] \
+      && ![string match clkbuf_split_* [$inst getName]]} {
       lappend upper $inst
       lappend frontier [[$inst findITerm Y] getNet]
       continue
@@ -231,88 +319,6 @@ for {set step 0} {$step < $balance_steps} {incr step} {
 puts [format "cts: trunk %+.1f ps from the mean register arrival, aimed at %+.1f" $offset $register_trunk_target]
 detailed_placement
 
-# The builder leaves a few leaf clusters 120 um wide, whose far registers see
-# 80 ps of clock slew at TT against the 60 ps that sign-off allows.
-# repair_clock_nets mends them with buffers in series on the leaf wire, and
-# every register behind such a buffer is late by its delay: in run
-# top_one_round, 13 of them stood on leaf nets, and the record input
-# registers u_ingress/in_kind behind one came 77 ps after the port registers'
-# mean at SS (port skew 77.4 ps against 41.7 ps). A leaf whose registers
-# spread wider than the wire limit is therefore first split in two, along its
-# longer side at the median register, with a copy of its buffer beside each
-# half, so that both halves arrive together. On estimated wires at SS, the
-# 341 port registers' worst offset from their mean was 73.6 ps with 8 over
-# 41.7 ps (run top_one_round); one split of each wide leaf (13 leaves) gave
-# 49.1 ps with 3 over and left 7 series buffers on leaf nets, and up to four
-# passes (13, 7, 6 and 2 leaves) 46.4 ps with 3 over and 3 series buffers.
-# The 3 left are the skid registers of g_drain_skid[4], whose clock gate
-# takes its clock through three series buffers from a leaf far from it.
-# The leaves of the clock gates' trees are split the same way: any clock net
-# driven by a buffer of the builder whose sinks are registers or gates. In run
-# release_clean_rebuild, where they were not, four gated leaves of
-# u_index_fifo 50 to 58 um wide reached 73.5 ps of clock slew at TT once
-# routed (limit 60 ps), and the limit is now 40 um (clock_max_wire).
-set leaf_splits 0
-proc split_wide_leaves {block limit} {
-  set dbu [$block getDbUnitsPerMicron]
-  set split 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set leaf [$driver getInst]
-    if {![string match clkbuf_* [$leaf getName]]} continue
-    set sinks {}
-    set branch 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        set master [[$iterm getInst] getMaster]
-        if {[$master isBlock] || [string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
-          set branch 1
-        }
-        lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
-      }
-    }
-    if {$branch} continue
-    if {[llength $sinks] < 2} continue
-    set xs [lmap sink $sinks {lindex $sink 1}]
-    set ys [lmap sink $sinks {lindex $sink 2}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {max($width, $height) <= $limit * $dbu} continue
-    set axis [expr {$width >= $height ? 1 : 2}]
-    set sinks [lsort -integer -index $axis $sinks]
-    set half [expr {[llength $sinks] / 2}]
-    set far [lrange $sinks $half end]
-    set near [lrange $sinks 0 [expr {$half - 1}]]
-    set name clkbuf_split_[incr ::leaf_splits]
-    set copy [odb::dbInst_create $block [$leaf getMaster] $name]
-    [$copy findITerm A] connect [[$leaf findITerm A] getNet]
-    set output [odb::dbNet_create $block clknet_[string range $name 7 end]]
-    $output setSigType CLOCK
-    [$copy findITerm Y] connect $output
-    foreach sink $far {
-      set iterm [lindex $sink 0]
-      $iterm disconnect
-      $iterm connect $output
-    }
-    foreach {inst group} [list $copy $far $leaf $near] {
-      set x [expr {round(([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]]) / double([llength $group]))}]
-      set y [expr {round(([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]]) / double([llength $group]))}]
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-    }
-    incr split
-  }
-  return $split
-}
-# A half that is still wider is split again, four times at most.
-for {set pass 1} {$pass <= 4} {incr pass} {
-  set split [split_wide_leaves $block $clock_max_wire]
-  puts "cts: pass $pass split $split leaf nets in two"
-  if {!$split} break
-}
-detailed_placement
 # repair_clock_nets buffers a clock wire longer than its limit in series, and
 # every register behind such a buffer is late by its delay. At 50 um, in run
 # top_rehang_gates, it put max_length29835 and max_length29836 in series on a
