@@ -343,7 +343,8 @@ on top of each other, each of its four branch buffers drives leaves up to
 125 um away along the strip, and the series buffers that
 ``repair_clock_nets`` puts on those wires make whichever leaves lie behind
 them late. ``cts.tcl`` therefore takes every leaf and other sink of the
-register tree in the strip off the builder's tree, removes the builder's
+register tree in the strip off the builder's tree, after the leaf splits, so
+that each half of a split leaf is counted where its registers are, removes the builder's
 branch buffers that then drive nothing, and hangs the strip on a binary
 trunk of its own that splits along the strip only: 16 taps of at most
 24 um of strip each (``register_tap_width``), every branch of a level the

@@ -194,7 +194,11 @@ the script of commit 6a1e92d.
   its ``BUFx6f`` driver, left so by ``repair_clock_nets``) and
   ``g_drain_skid[3].u_drain_skid/wire28906/A`` at 122.5 ps. It also failed
   ``clocks``: port skew 43.4 ps at SS (3 of 341 over 41.7 ps), and register
-  clock slew 75.9 ps at TT (22 pins). The run was still going at this record.
+  clock slew 75.9 ps at TT (22 pins). It ended **SIGNOFF FAIL, 28 passed**
+  (lock among them); ``record`` failed too, on setup slack +4.8 ps against
+  the recorded +37.8 ps (within 16.7 ps) and wire length 576,810 um against
+  564,990 um, figures of the signed-off top that a rebuilt layout does not
+  repeat. Hold +3.7 ps at FF, 608.62 mW.
 - The make's own sign-off of the Rev A slice, on the clean clone with the
   lock in view (``build/signoff/fidx_slice``): **SIGNOFF PASS, 30 passed**,
   ``lock`` and ``record`` among them.
@@ -217,7 +221,7 @@ its placement (trial ``top_trunk_target``), not yet routed:
   296 um to 417 um, a net of 134.7 um: the trunk was built before the leaf
   splits, and the halves of leaves whose registers spread over 100 um
   stayed on their first tap. The trunk is now built after the splits
-  (commit after 446798b): in a trial of the stage (trial
+  (commit 54389cf): in a trial of the stage (trial
   ``top_trunk_after_splits``) 91 sinks hung on 32 taps, no tap net was
   over 70 um, the trunk went five buffers up the chain to -10.1 ps, the
   port registers were all at least 13.1 ps early at SS, register clock
