@@ -346,8 +346,10 @@ them late. ``cts.tcl`` therefore takes every leaf and other sink of the
 register tree in the strip off the builder's tree, after the leaf splits, so
 that each half of a split leaf is counted where its registers are, removes the builder's
 branch buffers that then drive nothing, and hangs the strip on a binary
-trunk of its own that splits along the strip only: 16 taps of at most
-24 um of strip each (``register_tap_width``), every branch of a level the
+trunk of its own that splits along the strip only: taps in a power of two,
+each on at most 24 um of strip (``register_tap_width``; 16 taps in trial
+``top_strip_trunk``, 32 once the halves of split leaves were counted),
+every branch of a level the
 same length, and repeaters at even spacing on branches longer than 60 um
 (``register_trunk_wire``). The builder's tree keeps the registers of the
 row channel. The trunk is deeper than the branches it replaces, so it then
