@@ -233,14 +233,18 @@ Still to run
 ------------
 
 At 03:28 the clone was brought to commit 533e8f4 and ``make signoff``
-started a third time; it runs the top again from ``4_cts`` with the changes
-above (the make's own sign-off of the second top was stopped, since the run
-beside it had already read the misses). The top's stages take about three
-hours, longer than was left of the session, and the make resumes from its
-stamps in the next. The Rev A top's sign-off, the own checks, the Rev B
-ECO of the top (about six and a half hours in run ``revb_top_local_wires``)
-and the Rev B sign-offs follow; the rebuild's figures are then recorded
-with ``--record`` and each configuration run with ``--release``.
+started a third time, from ``4_cts``; the make's own sign-off of the second
+top was stopped, since the run beside it had already read the misses. That
+third top was stopped in its global routing at 04:00, once the trunk was
+moved after the splits (54389cf), and the make started a fourth time at
+commit e41fc13, again from ``4_cts``. Its tree stage and global routing
+take about an hour, and the rest of the top's stages about two more, so it
+goes on in the next session from its stamps. The Rev A top's sign-off, the
+own checks, the Rev B ECO of the top (about six and a half hours in run
+``revb_top_local_wires``) and the Rev B sign-offs follow; the rebuild's
+figures are then recorded with ``--record`` and each configuration run with
+``--release``.
+
 The sign-off runs now see the locked limits that ``signoff lock``
 compares, placed beside the clone as beside the main checkout, so ``lock``
 is judged rather than not applicable.
