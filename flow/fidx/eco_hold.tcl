@@ -132,6 +132,139 @@ if {[llength $crossing] || [llength $clock_crossing]} {
 }
 puts "eco hold: [llength $crossing] nets over the south slices and over $crossing_rule_slew ps get rule crossing_m7"
 
+# clock leaves with slow sinks
+# On the routed extraction of run release_clean_rebuild's fourth top
+# (5_route), the gated leaf clknet_3_6__leaf_u_index_fifo/g_entry[0].gated_clk
+# had its 13 registers' clock pins at 72.3 ps at SS and 71.0 ps at TT, over
+# the specification's 60 ps at TT: its BUFx24 stood 20 um east of registers
+# that span 19 um, and the net took about 72 um of M2 to M4. The same net
+# failed sign-off's clocks check in the second top (75.9 ps at TT). A leaf
+# buffer of the tree (a buffer whose sinks are all registers or clock gates)
+# with a sink over clock_leaf_slew at SS, standing more than
+# clock_leaf_distance from its sinks' centroid, moves there. It leaves the
+# state that place_new_cells locks, so that it is legalised with the fillers
+# removed, and its input and output nets are routed again as the nets of a
+# moved cell.
+set clock_leaf_slew 45.0
+set clock_leaf_distance 5.0
+set_max_transition $clock_leaf_slew [current_design]
+report_check_types -max_slew -violators > $build_dir/reports/5_3_hold.clock_leaf_slew.rpt
+read_sdc $sdc_file
+set dbu [$block getDbUnitsPerMicron]
+set leaf_moves 0
+# The report names pins as the timer does, with bare brackets, so each is
+# found through the timer rather than by its database name.
+set slow_leaves {}
+dict for {pin slew} [read_slew_violators $build_dir/reports/5_3_hold.clock_leaf_slew.rpt] {
+  set sta_pin [get_pins -quiet $pin]
+  if {[llength $sta_pin] != 1} continue
+  set iterm [sta::sta_to_db_pin $sta_pin]
+  if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+  if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+    dict set slow_leaves [[$iterm getNet] getName] 1
+  }
+}
+foreach name [dict keys $slow_leaves] {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set buffer [$driver getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} continue
+  set xs {}
+  set ys {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+      set leaf 0
+      break
+    }
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {!$leaf || [llength $xs] < 2} continue
+  set box [$buffer getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]) - $width / 2.0)}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]) - $height / 2.0)}]
+  lassign [$buffer getLocation] old_x old_y
+  set distance [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]
+  if {$distance <= $clock_leaf_distance} continue
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  dict unset before [$buffer getName]
+  puts [format "eco hold: clock leaf %s of %s moves %.1f um to its %d sinks' centroid" \
+    [$buffer getName] $name $distance [llength $xs]]
+  incr leaf_moves
+}
+puts "eco hold: $leaf_moves clock leaf buffers moved"
+
+# clock sinks over the transition limit
+# On the same extraction the clock pin of u_broadcast/g_column[0].u_gate/u_icg
+# was at 136.8 ps at SS, over the SDC's 120 ps: the tree's gate balancing
+# drives it from a BUFx24 in the delay chain 132 um to its east, and the
+# second top failed sign-off's electrical check on the same pin (130.7 ps).
+# The clock nets are dont_touch for the repairs below, so a sink of a clock
+# net over clock_buffer_slew at SS (the limit less eco_slew_margin) that is
+# not a block's pin, on a net that does not take the crossing rule, gets a
+# BUFx24 of its own, halfway from the net's driver to it, and the net's other
+# sinks stay on the driver. The new net and the buffers among the sinks are
+# dont_touch again afterwards, as freeze_clock_tree left them.
+set clock_buffer_slew 108.0
+set clock_buffers 0
+set slow_sinks {}
+dict for {pin slew} [read_slew_violators $build_dir/reports/5_3_hold.clock_leaf_slew.rpt] {
+  if {$slew <= $clock_buffer_slew} continue
+  set sta_pin [get_pins -quiet $pin]
+  if {[llength $sta_pin] != 1} continue
+  set iterm [sta::sta_to_db_pin $sta_pin]
+  if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+  set net [$iterm getNet]
+  if {[$net getSigType] ne "CLOCK" || [[[$iterm getInst] getMaster] isBlock]} continue
+  if {[lsearch -exact $clock_crossing [$net getName]] >= 0} continue
+  dict lappend slow_sinks [$net getName] $sta_pin
+}
+dict for {name pins} $slow_sinks {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  if {!$found} continue
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {($driver_x + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2.0 / $dbu}]
+  set y [expr {($driver_y + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2.0 / $dbu}]
+  set sta_net [get_nets -of_objects [lindex $pins 0]]
+  set loads [get_cells -of_objects $pins]
+  unset_dont_touch $sta_net
+  unset_dont_touch $loads
+  set buffer [insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net $sta_net -load_pins $pins \
+    -location [list $x $y] -buffer_name clock_sink_buffer -net_name clock_sink_net]
+  set_dont_touch $sta_net
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+  foreach load $loads {
+    set inst [sta::sta_to_db_inst $load]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set_dont_touch $load
+    }
+  }
+  puts [format "eco hold: %s gets a BUFx24 at (%.1f, %.1f) for %d sinks over %.0f ps" \
+    $name $x $y [llength $pins] $clock_buffer_slew]
+  incr clock_buffers
+}
+puts "eco hold: $clock_buffers clock nets get a buffer for their slow sinks"
+if {$leaf_moves || $clock_buffers} {
+  place_new_cells $block $before
+}
+
 # transitions on the extracted wires
 # The transition repair at global routing works on estimated wires. In run
 # release_clean_rebuild, whose layout the rebuilt slice's views made, the
