@@ -915,6 +915,30 @@ first; in the rebuild's second top the net at
 signal net after the repair, read 122.5 ps at SS, and the margin is now
 10%.
 
+The clock nets are frozen for those repairs, so the stage mends two kinds of
+slow clock net itself, after the crossings and before the transition
+repair. On the routed extraction of the rebuild's fourth top (``5_route``,
+read in a diagnostic session), the gated leaf
+``clknet_3_6__leaf_u_index_fifo/g_entry[0].gated_clk`` put 72.3 ps at SS and
+71.0 ps at TT on its 13 registers' clock pins, over the specification's
+60 ps at TT: its ``BUFx24`` stood 20 um east of registers that span 19 um,
+and the net took about 72 um of M2 to M4. The second top had failed
+sign-off's ``clocks`` check on the same net (75.9 ps at TT). A leaf buffer
+(one whose sinks are all registers or clock gates) with a sink over 45 ps
+at SS and more than 5 um from its sinks' centroid now moves there and is
+legalised, and its two nets are routed again; in a trial of the stage's
+first part on that ``5_2_eco``, five leaves of ``u_index_fifo`` moved 25 to
+41 um and legalisation moved them at most 5.4 um. The same extraction had
+the clock pin of ``u_broadcast/g_column[0].u_gate/u_icg`` at 136.8 ps at SS,
+over the SDC's 120 ps, 132 um from the ``BUFx24`` of the gate balancing's
+delay chain that drives it (130.7 ps in the second top, where sign-off's
+``electrical`` check failed on it). A clock sink over 108 ps at SS (10%
+under the limit) that is not a slice pin and not on a net that takes the
+crossing rule now gets a ``BUFx24`` of its own, halfway from the net's
+driver to the slow sinks; in the trial the gate and the delay buffer beside
+it got one at (131.8, 15.1) um. Whether either holds once routed is for the
+rebuild's next top to show.
+
 Final stages
 ------------
 
