@@ -5,7 +5,7 @@ source flow/common/finish.tcl
 source flow/fidx/corners.tcl
 
 set clock_tree_built 1
-open_finish_stage 5_3_hold $report_corners
+open_finish_stage 5_4_hold $report_corners
 
 close_finish_stage 6_final
 write_def $build_dir/6_final.def

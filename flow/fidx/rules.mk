@@ -149,7 +149,7 @@ TOP_CORNERS := ss tt ff
 TOP_CLOCK_REPORT = $(SHELL) -c 'for corner in $(TOP_CORNERS); do \
   CLOCK_DB=$(TOP_BUILD)/$(1).odb CLOCK_CORNER=$$corner $(2) $(TOP_OPENROAD) flow/fidx/clock_report.tcl || exit 1; done'
 
-.PHONY: top-cts top-global-route top-route top-eco-timing top-eco-hold top-final top-gds top-flat-timing top-signoff
+.PHONY: top-cts top-global-route top-route top-eco-timing top-eco-hold top-eco-hold-clock top-final top-gds top-flat-timing top-signoff
 
 top-cts: top-place
 	$(TOP_STAGE) --name 4_cts \
@@ -187,9 +187,17 @@ top-eco-hold: top-eco-timing
 	  --outputs $(TOP_BUILD)/5_3_hold.odb $(TOP_BUILD)/5_3_hold.spef \
 	  -- $(TOP_OPENROAD) flow/fidx/eco_hold.tcl
 
-top-final: top-eco-hold
+# a second hold repair on the hold stage's own extraction, so that the clock
+# nets that the hold stage moved or buffered are read as routed
+top-eco-hold-clock: top-eco-hold
+	$(TOP_STAGE) --name 5_4_hold \
+	  --inputs flow/fidx/eco_hold_clock.tcl eco/common.tcl eco/local.tcl $(TOP_FINISH) $(TOP_BUILD)/5_3_hold.odb $(TOP_BUILD)/5_3_hold.spef \
+	  --outputs $(TOP_BUILD)/5_4_hold.odb $(TOP_BUILD)/5_4_hold.spef \
+	  -- $(TOP_OPENROAD) flow/fidx/eco_hold_clock.tcl
+
+top-final: top-eco-hold-clock
 	$(TOP_STAGE) --name 6_final \
-	  --inputs flow/fidx/final.tcl $(TOP_FINISH) $(TOP_BUILD)/5_3_hold.odb \
+	  --inputs flow/fidx/final.tcl $(TOP_FINISH) $(TOP_BUILD)/5_4_hold.odb \
 	  --outputs $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef \
 	  -- $(TOP_OPENROAD) flow/fidx/final.tcl
 	$(TOP_STAGE) --name 6_final_clock \
