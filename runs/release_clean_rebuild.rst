@@ -229,21 +229,53 @@ its placement (trial ``top_trunk_target``), not yet routed:
   the stage's 20 ps margin, all on estimated wires. The third top, started
   at 533e8f4, was built before this change.
 
-Still to run
-------------
+Fourth top
+----------
 
 At 03:28 the clone was brought to commit 533e8f4 and ``make signoff``
-started a third time, from ``4_cts``; the make's own sign-off of the second
-top was stopped, since the run beside it had already read the misses. That
-third top was stopped in its global routing at 04:00, once the trunk was
-moved after the splits (54389cf), and the make started a fourth time at
-commit e41fc13, again from ``4_cts``. Its tree stage and global routing
-take about an hour, and the rest of the top's stages about two more, so it
-goes on in the next session from its stamps. The Rev A top's sign-off, the
-own checks, the Rev B ECO of the top (about six and a half hours in run
-``revb_top_local_wires``) and the Rev B sign-offs follow; the rebuild's
-figures are then recorded with ``--record`` and each configuration run with
-``--release``.
+started a third time, from ``4_cts``; that third top was stopped in its
+global routing at 04:00, once the trunk was moved after the splits
+(54389cf), and the make started a fourth time at commit e41fc13, again from
+``4_cts``. It was stopped by the session's end in global routing and went
+on in the next session from its stamps (commit feee14b, which changed only
+``runs/``). Rows ``release_clean_rebuild_top4`` of ``runs/runs.csv``.
+
+- ``4_cts``: setup -0.1 ps at SS against the stage's margin, hold +8.6 ps
+  at FF; ``core_clk`` 5,269 pins, skew 80.9 ps at SS; the slices' clock
+  pins 19.2 ps apart.
+- ``5_1_global_route``: no overflow, setup +53.4 ps at SS, hold +0.4 ps at
+  FF, 617,131 um of global routes.
+- ``5_route`` and ``5_2_eco``: clean routing after 7 iterations; setup
+  +19.5 ps at SS and hold -10.9 ps at FF on the stage's extraction.
+- In a diagnostic session on ``5_2_eco`` with the routed extraction, the
+  334 port registers stood at most 10.1 ps (SS) and 15.9 ps (TT) from the
+  mean register arrival, well inside 41.7 ps: the trunk aimed early
+  holds once routed. But the gated leaf
+  ``clknet_3_6__leaf_u_index_fifo/g_entry[0].gated_clk`` put 72.3 ps at SS
+  and 71.0 ps at TT on its registers (limit 60 ps at TT), its ``BUFx24``
+  20 um east of registers that span 19 um, on about 72 um of M2 to M4; and
+  the clock pin of ``u_broadcast/g_column[0].u_gate/u_icg`` was at 136.8 ps
+  at SS, 132 um from its driver in the gate balancing's delay chain. Both
+  had failed the second top's sign-off.
+- The make was stopped 15 minutes into ``5_3_hold`` and the hold stage
+  given two clock edits (commit e423196): a slow leaf buffer moves to its
+  sinks' centroid, and a clock sink over 108 ps at SS gets a ``BUFx24`` of
+  its own. The stage then moved 5 leaves of ``u_index_fifo`` (25 to 41 um),
+  buffered the gate's net, put 4 buffers on 6 nets over the transition
+  limit and 371 hold buffers, and routed clean; setup +20.0 ps at SS,
+  hold -2.8 ps at FF on 10 endpoints, 9 of them behind the buffered gate:
+  the hold repair had read the edited clock nets from placement.
+- A sign-off of that database beside the make (``early_fidx4``, commit
+  e423196) passed ``electrical`` and ``clocks`` (16 of 16), which the
+  second top had failed, and failed ``slack`` on that hold alone
+  (-2.8 ps at FF in both modes, 10 of 12,985 endpoints).
+- A second hold stage, ``5_4_hold`` (``flow/fidx/eco_hold_clock.tcl``,
+  commit 1302a85), repairs hold on the first one's extraction with no clock
+  edit. The make was started a fifth time at that commit, from that stage:
+  it found 91 endpoints under the 6 ps margin and put 96 hold buffers.
+
+Still to run
+------------
 
 The sign-off runs now see the locked limits that ``signoff lock``
 compares, placed beside the clone as beside the main checkout, so ``lock``
