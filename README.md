@@ -78,29 +78,33 @@ Not signed off as the release asks, or open:
   global routing of its own on M5 and M6, and the rebuilt Rev B slice has
   no pin over 90 ps. The signed-off Rev B slice was made before that
   change, so the next build of it makes it again.
-- The clean rebuild's first Rev A top ended SIGNOFF FAIL, 27 passed:
-  `electrical` (7 pins over 120 ps at SS, worst 130.5 ps), `clocks`
-  (`core_clk` port register skew 76.1 ps against 41.7 ps, clock-pin slew
-  73.5 ps against 60 ps at TT) and `record` (wire length). The causes were
-  traced (`runs/release_clean_rebuild.rst`): the builder's register tree in
-  the 30 um strip, whose branch wires got buffers in series; gated leaves
-  that were never split; and no transition repair on the routed extraction.
-  The tree stage now hangs the strip's registers on a binary trunk of its
-  own and splits gated leaves, and the hold stage repairs transitions and
-  spaces the slow crossings wider (commits 72800f1 to 3f13e35). The
-  rebuild's Rev A slice, signed off in the make with the lock in view, ends
-  SIGNOFF PASS, 30 passed (lock and record among them). Its second Rev A
-  top, made with those changes, routes clean with setup and hold met, but
-  still fails `clocks` (port skew 43.4 ps at SS, 1.8 ps over;
-  register clock slew 75.9 ps at TT on one gated leaf) and `electrical` (2
-  pins over 120 ps at SS, worst 130.7 ps on a clock gate's clock pin). The
-  tree stage now aims the trunk early for its routed delay, splits leaves at
-  30 um and strengthens the drivers of long clock nets; that is tried on the
-  tree stage alone and not yet routed. Release 1.0 is signed off on the
-  databases in `build/`, not reproduced from a clean checkout.
+- The clean rebuild's first Rev A top ended SIGNOFF FAIL, 27 passed
+  (`electrical`, `clocks`, `record`), and its second SIGNOFF FAIL, 28
+  passed: `clocks` (port skew 43.4 ps at SS against 41.7 ps; register clock
+  slew 75.9 ps at TT on one gated leaf), `electrical` (a clock gate's clock
+  pin at 130.7 ps at SS, 132 um from its driver) and `record`. The tree
+  stage now hangs the strip's registers on a trunk of its own aimed early,
+  after the leaf splits; the hold stage moves slow clock leaves to their
+  sinks and buffers clock sinks over 108 ps; and a second hold stage
+  (`5_4_hold`) repairs hold on the first one's extraction
+  (`runs/release_clean_rebuild.rst`). In the fourth top, before that second
+  hold stage, an early sign-off (`early_fidx4`, commit e423196) passed
+  `clocks` and `electrical` and failed `slack` on hold alone (-2.8 ps at
+  FF, 10 endpoints behind the clock nets that the hold stage had edited).
+  The make goes on from `5_4_hold`; its Rev A top sign-off, the Rev B ECO of
+  the top and the Rev B sign-offs are still to run. Release 1.0 is signed
+  off on the databases in `build/`, not reproduced from a clean checkout.
 - Those signed-off top databases were made by the tree and hold stages as
-  they stood before these commits, whose stage keys cover both scripts, so
-  a build of this commit makes the top again from its tree stage.
+  they stood before these commits, and without the second hold stage; the
+  stage keys cover the scripts, so a build of this commit makes the top
+  again from its tree stage.
+- The Rev B top's local and hold sessions (`eco/fidx_local.tcl`,
+  `eco/fidx_hold.tcl`) find a slow sink's net by looking up the timer's
+  instance name in the database (`slow_sink_nets`, `eco/crossings.tcl`),
+  which fails without a message for an instance whose name holds brackets,
+  such as the registers of `u_broadcast/g_column[0]`. Such a pin is skipped,
+  not repaired; sign-off still judges every pin. Found by reading the code
+  in this session, not yet changed.
 - Mutant 90 of the slice's control draw survives; it is equivalent, as the
   own check `drain_proof` (`make check-drain-proof`, also in `make ci`)
   proves by k-induction on the RTL.
