@@ -682,7 +682,13 @@ and repair at both, each with the slice's view of that corner
      - transition and hold repair on the extraction, slow crossings and
        trunk clock nets given a wider M7 spacing, new buffers legalised with
        every other cell locked, the nets of new and resized cells routed again; fails on any
-       marker
+       marker; slow clock leaves moved to their sinks, slow clock sinks
+       buffered
+   * - ``5_4_hold``
+     - ``eco_hold_clock.tcl``
+     - hold repair on the extraction of ``5_3_hold``, with no clock edit, so
+       that the clock nets edited there are read as routed; routed as in
+       ``5_3_hold``
    * - ``6_final``
      - ``final.tcl``
      - final database, DEF, netlist without fill and taps, SPEF
@@ -939,10 +945,20 @@ driver to the slow sinks; in the trial the gate and the delay buffer beside
 it got one at (131.8, 15.1) um. Whether either holds once routed is for the
 rebuild's next top to show.
 
+In the fourth top they held for the clock checks: an early sign-off of
+that stage's database (``early_fidx4``) passed ``clocks`` and
+``electrical``. But the stage's hold repair reads the edited clock nets
+from placement or from their old extraction, and the routed extraction put
+the buffered gate's clock about 20 ps later: hold was -2.8 ps at FF on 10
+endpoints, 9 of them behind that gate. A second hold stage, ``5_4_hold``
+(``flow/fidx/eco_hold_clock.tcl``), therefore repairs hold on the first one's
+extraction with the same margin and no clock edit, and routes as the first
+does.
+
 Final stages
 ------------
 
-``6_final`` writes the database of ``5_3_hold``, the DEF, the netlist without
+``6_final`` writes the database of ``5_4_hold``, the DEF, the netlist without
 fill and tap cells (``6_final.v``) and one SPEF, since ASAP7 has a single set
 of extraction rules, which serves every corner. ``gds.tcl`` streams the DEF
 with KLayout and the platform's technology file, whose LEF paths count from
