@@ -268,7 +268,11 @@ on in the next session from its stamps (commit feee14b, which changed only
 - A sign-off of that database beside the make (``early_fidx4``, commit
   e423196) passed ``electrical`` and ``clocks`` (16 of 16), which the
   second top had failed, and failed ``slack`` on that hold alone
-  (-2.8 ps at FF in both modes, 10 of 12,985 endpoints).
+  (-2.8 ps at FF in both modes, 10 of 12,985 endpoints). It ended
+  **SIGNOFF FAIL, 29 passed** (``drc``, ``lvs``, ``mutants`` and ``lock``
+  among them); ``record`` failed on setup slack alone, +20.0 ps against
+  the recorded +37.8 ps of the signed-off top (wire length 574,320 um,
+  609.31 mW).
 - A second hold stage, ``5_4_hold`` (``flow/fidx/eco_hold_clock.tcl``,
   commit 1302a85), repairs hold on the first one's extraction with no clock
   edit. The make was started a fifth time at that commit, from that stage:

@@ -89,8 +89,10 @@ Not signed off as the release asks, or open:
   (`5_4_hold`) repairs hold on the first one's extraction
   (`runs/release_clean_rebuild.rst`). In the fourth top, before that second
   hold stage, an early sign-off (`early_fidx4`, commit e423196) passed
-  `clocks` and `electrical` and failed `slack` on hold alone (-2.8 ps at
-  FF, 10 endpoints behind the clock nets that the hold stage had edited).
+  `clocks` and `electrical` and ended SIGNOFF FAIL, 29 passed: `slack` on
+  hold alone (-2.8 ps at FF, 10 endpoints behind the clock nets that the
+  hold stage had edited) and `record` (setup slack +20.0 ps against the
+  recorded +37.8 ps, which a rebuilt layout does not repeat).
   The make goes on from `5_4_hold`; its Rev A top sign-off, the Rev B ECO of
   the top and the Rev B sign-offs are still to run. Release 1.0 is signed
   off on the databases in `build/`, not reproduced from a clean checkout.
