@@ -276,10 +276,25 @@ on in the next session from its stamps (commit feee14b, which changed only
 - A second hold stage, ``5_4_hold`` (``flow/fidx/eco_hold_clock.tcl``,
   commit 1302a85), repairs hold on the first one's extraction with no clock
   edit. The make was started a fifth time at that commit, from that stage:
-  it found 91 endpoints under the 6 ps margin and put 96 hold buffers.
+  it found 91 endpoints under the 6 ps margin and put 96 hold buffers,
+  and routed clean after 6 iterations (about 75 minutes). ``6_final`` read
+  setup +21.3 ps at SS and hold +5.4 ps at FF (+10.3 ps at TT) on the
+  flow's extraction, 39,527 cells, 5,899.8 um2.
+- At 19:56 the Rev B ECO of the top (``make top-revb-gds``) started on that
+  ``6_final``, and at 19:58 the Rev A top's sign-off
+  (``build/signoff/fidx``), beside it; the make was stopped before its
+  own sign-off, since its slice sign-off had already passed on the same
+  slice.
 
 Still to run
 ------------
+
+The Rev A top's sign-off was running at this record's commit. The Rev B
+ECO of the top takes about six and a half hours (run
+``revb_top_local_wires``), so it goes on from its stamps in the next
+session; then the Rev B sign-offs, the own checks at both revisions, one
+whole ``make signoff`` over the stamped stages, ``--record`` and
+``--release`` on each configuration.
 
 The sign-off runs now see the locked limits that ``signoff lock``
 compares, placed beside the clone as beside the main checkout, so ``lock``

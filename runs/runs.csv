@@ -111,3 +111,5 @@ release_clean_rebuild_top4,top,4_cts,-0.1,-0.1,8.6,,,4912.9,34588
 release_clean_rebuild_top4,top,5_1_global_route,53.4,0.0,0.4,0,,5864.6,39055
 release_clean_rebuild_top4,top,5_2_eco,19.5,0.0,-10.9,,0,5864.6,39055
 release_clean_rebuild_top4,top,5_3_hold,20.0,0.0,-2.8,,0,5892.8,39431
+release_clean_rebuild_top4,top,5_4_hold,21.3,0.0,5.4,,0,5899.8,39527
+release_clean_rebuild_top4,top,6_final,21.3,0.0,5.4,,0,5899.8,39527

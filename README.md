@@ -93,9 +93,11 @@ Not signed off as the release asks, or open:
   hold alone (-2.8 ps at FF, 10 endpoints behind the clock nets that the
   hold stage had edited) and `record` (setup slack +20.0 ps against the
   recorded +37.8 ps, which a rebuilt layout does not repeat).
-  The make goes on from `5_4_hold`; its Rev A top sign-off, the Rev B ECO of
-  the top and the Rev B sign-offs are still to run. Release 1.0 is signed
-  off on the databases in `build/`, not reproduced from a clean checkout.
+  With the second hold stage the fourth top's final database reads setup
+  +21.3 ps at SS and hold +5.4 ps at FF on the flow's extraction; its
+  sign-off and the Rev B ECO of the top were running at this commit, and
+  the Rev B sign-offs are still to run. Release 1.0 is signed off on the
+  databases in `build/`, not reproduced from a clean checkout.
 - Those signed-off top databases were made by the tree and hold stages as
   they stood before these commits, and without the second hold stage; the
   stage keys cover the scripts, so a build of this commit makes the top
