@@ -289,7 +289,12 @@ on in the next session from its stamps (commit feee14b, which changed only
 Still to run
 ------------
 
-The Rev A top's sign-off was running at this record's commit. The Rev B
+The Rev A top's sign-off of the fourth top (``build/signoff/fidx`` in the
+clone, commit a762aa8, started 19:58) ended **SIGNOFF PASS, 31 passed**, with
+``lock``, ``slack``, ``clocks``, ``electrical``, ``drc``, ``lvs`` and
+``record`` among them: setup +21.3 ps at SS, hold +5.4 ps at FF, wire length
+574,410 um, 609.33 mW. So the Rev A slice and the Rev A top of the clean
+rebuild are both signed off, each by its own run. The Rev B
 ECO of the top takes about six and a half hours (run
 ``revb_top_local_wires``), so it goes on from its stamps in the next
 session; then the Rev B sign-offs, the own checks at both revisions, one
