@@ -294,7 +294,12 @@ clone, commit a762aa8, started 19:58) ended **SIGNOFF PASS, 31 passed**, with
 ``lock``, ``slack``, ``clocks``, ``electrical``, ``drc``, ``lvs`` and
 ``record`` among them: setup +21.3 ps at SS, hold +5.4 ps at FF, wire length
 574,410 um, 609.33 mW. So the Rev A slice and the Rev A top of the clean
-rebuild are both signed off, each by its own run. The Rev B
+rebuild are both signed off, each by its own run. The own checks at
+Rev A (``make own-checks`` in the clone, 20:49 to 21:12) all pass on them:
+scan shift through 4 slice chains and 8 top chains, flat timing of both
+levels at every corner and mode (setup +21.3 ps at SS, hold +5.4 ps at FF),
+the top's register clock slew 48.3 ps at TT, SLVT 5.8% and hold buffers
+5.84% at the top, latency 9 cycles. The Rev B
 ECO of the top takes about six and a half hours (run
 ``revb_top_local_wires``), so it goes on from its stamps in the next
 session; then the Rev B sign-offs, the own checks at both revisions, one

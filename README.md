@@ -96,8 +96,9 @@ Not signed off as the release asks, or open:
   With the second hold stage the fourth top's final database reads setup
   +21.3 ps at SS and hold +5.4 ps at FF on the flow's extraction, and its
   sign-off (commit a762aa8) ends SIGNOFF PASS, 31 passed, `record` among
-  them. The Rev B ECO of the top was running at this commit, and the Rev B
-  sign-offs, the own checks and one whole `make signoff` are still to run. Release 1.0 is signed off on the
+  them; the own checks at Rev A (`make own-checks`) pass on it. The Rev B
+  ECO of the top was running at this commit, and the Rev B sign-offs, the
+  Rev B own checks and one whole `make signoff` are still to run. Release 1.0 is signed off on the
   databases in `build/`, not reproduced from a clean checkout.
 - Those signed-off top databases were made by the tree and hold stages as
   they stood before these commits, and without the second hold stage; the
