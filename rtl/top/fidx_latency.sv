@@ -52,30 +52,38 @@ module fidx_latency
   assign start = record && idle_at_accept;
   assign busy  = {flow_busy != '0, bank_busy != '0};
 
-  // a later record or marker would hide the fall of the flag, so it ends the measurement unreported
+  // A measurement ends at the edge at which the flag is first seen low. A later
+  // record or marker in the ingress register before that edge would hold the
+  // flag high, so it ends the measurement unreported; one that reaches the
+  // ingress register at that edge comes too late to do so.
+  logic [1:0] finish;
+
   for (genvar p = 0; p < 2; p++) begin : g_path
+    assign finish[p] = pending[p] && busy_seen[p] && !busy[p];
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         pending[p]   <= 1'b0;
         busy_seen[p] <= 1'b0;
         count[p]     <= '0;
         latency[p]   <= '0;
-      end else if (start) begin
-        pending[p]   <= 1'b1;
-        busy_seen[p] <= 1'b0;
-        count[p]     <= 8'd1;
-      end else if (traffic) begin
-        pending[p] <= 1'b0;
-      end else if (pending[p]) begin
-        if (busy[p]) begin
-          busy_seen[p] <= 1'b1;
-        end
-        if (busy_seen[p] && !busy[p]) begin
-          pending[p] <= 1'b0;
+      end else begin
+        if (finish[p]) begin
           latency[p] <= count[p] - 8'(BUSY_FALL_OFFSET);
         end
-        if (count[p] != 8'hff) begin
-          count[p] <= count[p] + 1'b1;
+        if (start) begin
+          pending[p]   <= 1'b1;
+          busy_seen[p] <= 1'b0;
+          count[p]     <= 8'd1;
+        end else if (finish[p] || traffic) begin
+          pending[p] <= 1'b0;
+        end else if (pending[p]) begin
+          if (busy[p]) begin
+            busy_seen[p] <= 1'b1;
+          end
+          if (count[p] != 8'hff) begin
+            count[p] <= count[p] + 1'b1;
+          end
         end
       end
     end
