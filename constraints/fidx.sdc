@@ -107,8 +107,8 @@ if {$mode eq "func"} {
 }
 
 # asynchronous resets
-# Both resets are asserted without a clock and reach only the reset
-# synchronizers, directly and through the AND that holds the index FIFO in
+# Both resets are asserted without a clock and reach only the first reset
+# synchronizers, directly and through the AND that puts the index FIFO in
 # reset while either is low. Their paths are bounded to one core period and
 # have no hold check.
 set_max_delay -ignore_clock_latency 833 -from [get_ports core_rst_n]
@@ -126,6 +126,11 @@ set_false_path -hold -from [get_clocks core_clk] -to $write_pointer_sync
 set read_pointer_sync [get_cells u_index_fifo/u_read_sync/*]
 set_max_delay -ignore_clock_latency 833 -from [get_clocks stg_clk] -to $read_pointer_sync
 set_false_path -hold -from [get_clocks stg_clk] -to $read_pointer_sync
+# The read side's hold flag crosses into a two-stage synchronizer of its own,
+# bounded and without hold check like the pointers.
+set held_sync [get_cells u_index_fifo/u_held_sync/*]
+set_max_delay -ignore_clock_latency 833 -from [get_clocks stg_clk] -to $held_sync
+set_false_path -hold -from [get_clocks stg_clk] -to $held_sync
 # A FIFO entry is loaded at the same edge as the write pointer that covers it,
 # and that pointer passes two synchronizer stages before the storage side reads
 # the entry, so the same bound of one core period keeps the entry settled.

@@ -60,10 +60,12 @@ run that covers it. Run names are those of the top-level testbench
        presented ``idx_`` beat, cleared the write pointer from a foreign
        domain and left the open packet without its last beat.
      - serious
-     - Both FIFO sides are held in reset by a synchronized copy of either
-       reset and released together. A presented beat stays until accepted,
-       and a cut block is closed by a cut beat.
-     - ``core_reset``, ``stg_reset`` and ``both_reset``: each reset at 10 ns, swept over a crossing transfer, mid-drain with traffic, with a transfer in the first cycle after release
+     - Every flop that acts on a reset takes it at one edge of its clock. The
+       FIFO's read side holds and clears its pointer at one storage edge, and
+       the write side clears its pointer only while it sees the read side
+       hold. A presented beat stays until accepted, and a cut block is closed
+       by a cut beat.
+     - ``core_reset``, ``stg_reset`` and ``both_reset``: each reset at 10 ns, swept over a crossing transfer, mid-drain with traffic, with a transfer in the first cycle after release; own check ``reset_skew``: a core reset with each read-side flop taking it one storage edge late
    * - 6
      - About 790 SRAM input nets per slice need 50 ps of hold. Rev B's 10 ps
        uncertainty would then need a buffer on each, against the 3% of

@@ -256,7 +256,7 @@ Resets and start-up
 ``core_rst_n`` and ``stg_rst_n`` are asynchronous and active low, and each
 must be held low for at least 10 ns, which is 12 cycles of ``core_clk`` and
 10 of ``stg_clk``. They may be asserted at any time and released in either
-order, since each is released through a two-stage synchronizer in the block.
+order, since each is released through synchronizers in the block.
 After the core reset ends, ``rec_tready`` stays low for about 260 cycles
 while the slices clear their memories. The data mover needs no other
 start-up sequence, and a register read of ``STATUS`` shows the clear done in

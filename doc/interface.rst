@@ -283,8 +283,9 @@ write to a read-only or unused address is ignored.
      - RO
      - Cycles from the acceptance of a record accepted with the whole
        pipeline idle to the edge that wrote its last filter bit. The value
-       is taken only when no other record or marker is accepted before that
-       edge, and is kept otherwise. 8 bits, stopping at 255
+       is taken only when no other record or marker is accepted before the
+       second edge after that edge, and is kept otherwise. 8 bits, stopping
+       at 255
    * - 0x09
      - ``LATENCY_FLOW``
      - RO
@@ -494,17 +495,16 @@ both copies of its filters and flow table, ``rec_tready`` is low. The slices
 clear in 256 cycles. A core reset alone loses the open block, the records in
 flight, the index words not yet in the clock-crossing FIFO and the contents of
 the FIFO, and clears the registers and counters. On the storage side a
-presented ``idx_`` beat stays until it transfers. At most one further word
-that was already in the FIFO can follow it, because the storage side learns
-of the reset through a synchronizer. If a block's index was open (some of its
-words sent, its last word not), it is then closed by a cut beat that carries
-the open block's number.
-The block number restarts at 0.
+presented ``idx_`` beat stays until it transfers. At most three further
+words that were already in the FIFO can follow it, because the storage side
+learns of the reset through two synchronizers in series. If a block's index
+was open (some of its words sent, its last word not), it is then closed by a
+cut beat that carries the open block's number. The block number restarts at
+0.
 
 While ``stg_rst_n`` is low, ``idx_tvalid`` is low. A storage reset alone loses
-the index words in the clock-crossing FIFO and the beat on ``idx_``. Both
-sides of the FIFO are held in reset by a synchronized copy of either reset and
-are released together, so the core side stops taking words while the storage
-side is in reset. The core side keeps its state, and the stream goes on with
-the next word after the reset, so the block whose words were lost is told by
-its block number.
+the index words in the clock-crossing FIFO, the beat on ``idx_`` and the words
+that the slices hand over in the first four ``core_clk`` cycles after the
+fall. The core side stops taking words while the FIFO is in reset. It keeps
+its state, and the stream goes on with the next word after the reset, so the
+block whose words were lost is told by its block number.

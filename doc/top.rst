@@ -252,8 +252,9 @@ counted from edge t + 1. The room term checked in cycle t sets
 reads accepted at edges t, t + 1 and t + 2 are therefore not yet in the
 count that was checked, so R = 3. The room term is true while at least R
 entries are free. The FIFO holds R + 2 = 5 entries, so the term stays true
-while two replies wait for the arbiter and a steady stream of reads does not
-lower ``rec_tready``. While ``idx_tready`` is low the replies back up, the
+while two replies wait for the arbiter. Reads lower ``rec_tready`` only while
+their replies come faster than the arbiter passes them, and no reply is lost.
+While ``idx_tready`` is low the replies back up, the
 count reaches three, ``rec_tready`` falls and at most two more reads arrive,
 so no reply is lost.
 
@@ -276,7 +277,7 @@ register is loaded with the write edge minus the accept edge. The bank path
 takes the last of the six slices, which is the last filter bit written. The
 flow path takes the selected slice.
 
-If another record or marker is accepted before the flag falls, the
+If another record or marker is accepted before the flag is seen to fall, the
 measurement is dropped and the register keeps its previous value, because
 the later record would hold the flag high. The registers are 8 bits wide
 and reset to zero. The count stops at 255.
@@ -453,39 +454,58 @@ Resets
    * - Synchronizer
      - Clock
      - Input
-     - Resets
+     - Output resets
    * - ``u_core_reset``
      - ``core_clk``
      - ``core_rst_n``
-     - Every core register and the slices' ``core_rst_n``
-   * - ``u_core_fifo_reset``
+     - ``rec_tready`` (asynchronous clear)
+   * - ``u_core_reset_sync``
+     - ``core_clk``
+     - ``u_core_reset``
+     - Every other core register and the slices' ``core_rst_n``
+   * - ``u_core_fifo_reset``, ``u_core_fifo_reset_sync``
      - ``core_clk``
      - ``core_rst_n`` and ``stg_rst_n``
-     - FIFO write pointer, and the arbiter's grants
+     - The arbiter's grants
    * - ``u_stg_reset``
      - ``stg_clk``
      - ``stg_rst_n``
-     - Output register and the cut logic
-   * - ``u_stg_fifo_reset``
+     - ``idx_tvalid`` (asynchronous clear)
+   * - ``u_stg_reset_sync``
+     - ``stg_clk``
+     - ``u_stg_reset``
+     - The rest of the output register and the cut logic
+   * - ``u_stg_fifo_reset``, ``u_stg_fifo_reset_sync``
      - ``stg_clk``
      - ``core_rst_n`` and ``stg_rst_n``
-     - FIFO read pointer
+     - FIFO read pointer and hold flag
+   * - ``u_index_fifo.u_held_sync``
+     - ``core_clk``
+     - The read side's hold flag
+     - FIFO write pointer, and the arbiter's grants
 
-Each synchronizer asserts as soon as its input falls and releases at the
-third edge of its clock after the input rises. The core and storage logic
-uses its reset synchronously, so every functional flop can be a scan flop.
-The exceptions are ``rec_tready`` and ``idx_tvalid``, which are cleared
-asynchronously so that no beat transfers between the fall of a reset and the
-next edge. The synchronizer flops and these two are not on the scan chains.
+The first synchronizer of each pair asserts as soon as its input falls and
+releases at the third edge of its clock after the input rises. Only
+``rec_tready`` and ``idx_tvalid`` take its output, as an asynchronous clear,
+so that no beat transfers between the fall of a reset and the next edge. The
+second is a two-stage synchronizer of the first one's output, so the logic
+behind it enters and leaves reset at one edge of its clock, two or three edges
+after the first. Every flop of a domain that acts on a reset therefore takes
+it at the same edge, and a domain never runs on state that part of its flops
+has already cleared. The logic uses its resets synchronously, so every
+functional flop can be a scan flop. The synchronizer flops and the two
+cleared flops are not on the scan chains.
 
-Both FIFO sides are reset by a synchronized copy of either reset and
-released when both resets are high. Each side clears its own pointer at its
-first edge after the fall. The synchronizer that copies the other side's
-pointer is reset only by its own domain's reset, so it follows the other
-pointer down to zero and no pointer is cleared under a running reader. The
-read side sees the FIFO reset through one further flop (``held``) and takes
-no word from the FIFO while that flop is set, so its decisions at the first
-storage edge after the fall use settled state only.
+The FIFO's read side clears its pointer and sets its hold flag at the edge at
+which its reset is first seen low, and takes no word from the FIFO from that
+edge on. The flag stays set until the reset is released and the write pointer
+is seen cleared. The write side learns of the flag through ``u_held_sync``.
+While it sees the flag, it clears its pointer and the arbiter grants nothing,
+so the read side never sees the write pointer fall while it reads, and the
+synchronizer that copies the write pointer follows it down to zero under a
+reader that holds. The write side resumes two or three core edges after the
+flag falls. The synchronizer that copies the read pointer into the core
+domain follows it down to zero in the same way while the write side holds.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -497,20 +517,23 @@ and the block number restarts at 0. ``rec_tready`` stays low until every
 slice has cleared both copies, 256 cycles after the slices leave reset.
 
 The output register is not reset. A presented beat stays until it
-transfers. The storage side learns of the reset at its first edge after the
-fall, and a word may be loaded from the FIFO at that edge, so at most one
-index word already in the FIFO follows the presented beat. If a block is
-then open (one of its words has transferred and its last word has not), a
-cut beat (kind 4, ``idx_tlast`` high, the open block's number, all other
-fields zero) is sent next. It always precedes the words of the new block 0.
+transfers. The read side takes the FIFO reset at the second storage edge
+after the fall, or at the third when the first stage of
+``u_stg_fifo_reset_sync`` resolves late, and words may be loaded from the
+FIFO at the edges before it. At most three index words already in the FIFO
+therefore follow the presented beat. If a block is then open (one of its
+words has transferred and its last word has not), a cut beat (kind 4,
+``idx_tlast`` high, the open block's number, all other fields zero) is sent
+next. It always precedes the words of the new block 0.
 
 Storage reset alone
 ~~~~~~~~~~~~~~~~~~~
 
 A storage reset lowers ``idx_tvalid`` at once and loses the presented beat
-and the FIFO contents. The arbiter stops granting from the first core edge
-after the fall, and a word that transfers from a slice at that edge is
-lost with the FIFO. The core side keeps its block number, its trailer flags,
+and the FIFO contents. The arbiter stops granting at the third core edge
+after the fall, or at the fourth when a synchronizer's first stage resolves
+late, and the words that transfer from the slices up to then are lost with
+the FIFO. The core side keeps its block number, its trailer flags,
 ``BLOCKS`` and every register, and replies wait in the reply FIFO. After
 release the stream goes on with the next word that the arbiter writes. No
 cut beat is sent, so a block that lost words is told by its block number.
@@ -521,17 +544,18 @@ its open-block flag are cleared.
 Minimum length
 ~~~~~~~~~~~~~~
 
-Each reset must stay low for 10 ns (12 ``core_clk`` and 10 ``stg_clk``
-cycles). Any low level asserts the four synchronizers at once, and each
-stays low for at least two full cycles of its clock after the input rises.
-The pointers are consistent within about 4 ns of the fall: each side clears
-its pointer within one cycle of its clock (0.83 ns and 1 ns), and the other
-side's two-stage synchronizer settles on zero within three of its cycles
-(2.5 ns and 3 ns). The ``held`` flop and the cut logic need one storage
-edge with the reset low. The slices receive the synchronized reset for the
-whole low time plus two edges, at least 14 core edges. The 10 ns length
-therefore covers every pipeline and handshake with more than twice the
-needed time.
+Each reset must stay low for 12 ``core_clk`` and 10 ``stg_clk`` cycles. Any
+low level asserts the first synchronizers at once and the second ones within
+three edges of their clocks, and the second ones release at the fifth edge of
+their clocks after the input rises. The read side holds within
+three storage edges of the fall, the write side sees the flag within three
+core edges after that, and the read side sees the cleared write pointer
+within three more storage edges, in all less than the reset's length. The
+hold flag waits for the cleared write pointer in any case, so a shorter reset
+delays the restart and loses no order. The slices receive the synchronized
+reset for at least 14 core edges (the low time, less up to three edges at the
+fall and plus five at the rise), which covers every pipeline and handshake
+with more than twice the needed time.
 
 Where requests meet
 -------------------

@@ -21,9 +21,13 @@ module fidx (
 
   logic test_enable;
   logic both_rst_n;
+  logic core_clear_n;
   logic core_reset_n;
+  logic core_fifo_clear_n;
   logic core_fifo_rst_n;
+  logic stg_clear_n;
   logic stg_reset_n;
+  logic stg_fifo_clear_n;
   logic stg_fifo_rst_n;
 
   logic         in_valid;
@@ -89,6 +93,7 @@ module fidx (
   logic [96:0]                         fifo_word;
   logic [$clog2(INDEX_FIFO_DEPTH):0]   fifo_level;
   logic                                block_closed;
+  logic                                fifo_write_held;
   logic                                fifo_held;
   logic                                fifo_valid;
   logic [96:0]                         fifo_head;
@@ -109,33 +114,66 @@ module fidx (
   end
 
   // resets
+  // Each reset is asserted at once on the clear synchronizers, which clear only
+  // rec_tready and idx_tvalid, and reaches the logic through a second
+  // synchronizer, so that every functional flop of a domain takes it at one
+  // edge of its clock.
   fidx_reset_sync u_core_reset (
     .clk         (core_clk),
     .async_rst_n (core_rst_n),
-    .sync_rst_n  (core_reset_n)
+    .sync_rst_n  (core_clear_n)
+  );
+
+  fidx_sync u_core_reset_sync (
+    .clk      (core_clk),
+    .rst_n    (1'b1),
+    .async_in (core_clear_n),
+    .sync_out (core_reset_n)
   );
 
   fidx_reset_sync u_core_fifo_reset (
     .clk         (core_clk),
     .async_rst_n (both_rst_n),
-    .sync_rst_n  (core_fifo_rst_n)
+    .sync_rst_n  (core_fifo_clear_n)
+  );
+
+  fidx_sync u_core_fifo_reset_sync (
+    .clk      (core_clk),
+    .rst_n    (1'b1),
+    .async_in (core_fifo_clear_n),
+    .sync_out (core_fifo_rst_n)
   );
 
   fidx_reset_sync u_stg_reset (
     .clk         (stg_clk),
     .async_rst_n (stg_rst_n),
-    .sync_rst_n  (stg_reset_n)
+    .sync_rst_n  (stg_clear_n)
+  );
+
+  fidx_sync u_stg_reset_sync (
+    .clk      (stg_clk),
+    .rst_n    (1'b1),
+    .async_in (stg_clear_n),
+    .sync_out (stg_reset_n)
   );
 
   fidx_reset_sync u_stg_fifo_reset (
     .clk         (stg_clk),
     .async_rst_n (both_rst_n),
-    .sync_rst_n  (stg_fifo_rst_n)
+    .sync_rst_n  (stg_fifo_clear_n)
+  );
+
+  fidx_sync u_stg_fifo_reset_sync (
+    .clk      (stg_clk),
+    .rst_n    (1'b1),
+    .async_in (stg_fifo_clear_n),
+    .sync_out (stg_fifo_rst_n)
   );
 
   // record path
   fidx_ingress u_ingress (
     .clk              (core_clk),
+    .clear_n          (core_clear_n),
     .rst_n            (core_reset_n),
     .rec_tvalid       (rec_tvalid),
     .rec_tready       (rec_tready),
@@ -455,7 +493,7 @@ module fidx (
   ) u_arbiter (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
-    .fifo_enable  (core_fifo_rst_n),
+    .fifo_enable  (core_fifo_rst_n && !fifo_write_held),
     .fifo_level   (fifo_level),
     .dr_valid     (drain_valid),
     .dr_ready     (drain_ready),
@@ -477,13 +515,13 @@ module fidx (
     .WIDTH (97)
   ) u_index_fifo (
     .write_clk          (core_clk),
-    .write_rst_n        (core_fifo_rst_n),
     .write_domain_rst_n (core_reset_n),
     .test_enable        (test_enable),
     .granted            (granted),
     .write              (fifo_write),
     .write_word         (fifo_word),
     .level              (fifo_level),
+    .write_held         (fifo_write_held),
     .read_clk           (stg_clk),
     .read_rst_n         (stg_fifo_rst_n),
     .read_domain_rst_n  (stg_reset_n),
@@ -495,6 +533,7 @@ module fidx (
 
   fidx_egress u_egress (
     .clk        (stg_clk),
+    .clear_n    (stg_clear_n),
     .rst_n      (stg_reset_n),
     .fifo_held  (fifo_held),
     .fifo_valid (fifo_valid),

@@ -55,6 +55,11 @@ from = ["u_index_fifo.write_gray", "u_index_fifo.read_gray"]
 reason = "Gray-coded pointers of the clock-crossing FIFO, two stages each"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_index_fifo.read_held"]
+reason = "the FIFO read side's hold flag, which lets the write side clear its pointer; two stages"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_index_fifo.g_entry*"]
 reason = "FIFO entries are read only after the synchronized write pointer shows them written"

@@ -14,6 +14,20 @@ set block [ord::get_db_block]
 set swapped [swap_scan_flops $block scan_en]
 puts "floorplan: $swapped flops swapped to scan flops"
 
+# The reset synchronizers that assert at a clock edge and the hold flag's
+# synchronizer keep their flops with a reset pin tied off, which have no scan
+# twin. No chain may run through a synchronizer, so a swapped one stops the
+# flow.
+set synchronizers {u_core_reset_sync/* u_core_fifo_reset_sync/* u_stg_reset_sync/* u_stg_fifo_reset_sync/*
+  u_index_fifo/u_held_sync/*}
+foreach inst [$block getInsts] {
+  foreach pattern $synchronizers {
+    if {[string match $pattern [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+      error "floorplan: synchronizer flop [$inst getName] was swapped to a scan flop"
+    }
+  }
+}
+
 # synthesis buffers are rebuilt by repair_design once the cells are placed
 remove_buffers
 

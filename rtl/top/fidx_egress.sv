@@ -2,6 +2,7 @@ module fidx_egress
   import fidx_pkg::*;
 (
   input  logic         clk,
+  input  logic         clear_n,
   input  logic         rst_n,
   input  logic         fifo_held,
   input  logic         fifo_valid,
@@ -56,9 +57,12 @@ module fidx_egress
     end
   end
 
-  // output register
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // output register; idx_tvalid is cleared as soon as the reset arrives
+  // (clear_n) and held low while the logic is in reset (rst_n)
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
+      idx_tvalid <= 1'b0;
+    end else if (!rst_n) begin
       idx_tvalid <= 1'b0;
     end else if (free) begin
       idx_tvalid <= load;

@@ -3,13 +3,13 @@ module fidx_index_fifo #(
   parameter int WIDTH = 97
 ) (
   input  logic                      write_clk,
-  input  logic                      write_rst_n,
   input  logic                      write_domain_rst_n,
   input  logic                      test_enable,
   input  logic                      granted,
   input  logic                      write,
   input  logic [WIDTH-1:0]          write_word,
   output logic [$clog2(DEPTH):0]    level,
+  output logic                      write_held,
   input  logic                      read_clk,
   input  logic                      read_rst_n,
   input  logic                      read_domain_rst_n,
@@ -41,10 +41,22 @@ module fidx_index_fifo #(
   logic [ADDR_BITS:0] read_gray;
   logic [ADDR_BITS:0] write_gray_synced;
   logic [DEPTH-1:0][WIDTH-1:0] entry;
+  logic                        read_held;
 
   // write side
+  // The write pointer is cleared only while the read side is seen to hold, so
+  // that the reader never sees it fall. write_held also stops the grants.
+  fidx_sync #(
+    .WIDTH (1)
+  ) u_held_sync (
+    .clk      (write_clk),
+    .rst_n    (1'b1),
+    .async_in (read_held),
+    .sync_out (write_held)
+  );
+
   always_ff @(posedge write_clk) begin
-    if (!write_rst_n) begin
+    if (write_held) begin
       write_ptr  <= '0;
       write_gray <= '0;
     end else if (write) begin
@@ -84,10 +96,16 @@ module fidx_index_fifo #(
 
   assign level = write_ptr - from_gray(read_gray_synced);
 
-  // read side, which sees a reset one edge late so that its decisions use settled state only
+  // read side
+  // read_rst_n is asserted and released at storage edges, so every flop here
+  // takes it at one edge. The reader holds from that edge until the reset is
+  // released and the write pointer is seen cleared, and takes no word while it
+  // holds.
   always_ff @(posedge read_clk) begin
-    held <= !read_rst_n;
+    read_held <= !read_rst_n || (read_held && write_gray_synced != '0);
   end
+
+  assign held = !read_rst_n || read_held;
 
   always_ff @(posedge read_clk) begin
     if (!read_rst_n) begin

@@ -1,5 +1,6 @@
 module fidx_ingress (
   input  logic         clk,
+  input  logic         clear_n,
   input  logic         rst_n,
   input  logic         rec_tvalid,
   output logic         rec_tready,
@@ -13,9 +14,12 @@ module fidx_ingress (
   output logic [327:0] in_data
 );
 
-  // ready flop, cleared as soon as the reset arrives
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // ready flop, cleared as soon as the reset arrives (clear_n) and held low
+  // while the logic is in reset (rst_n, which follows clear_n by two edges)
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
+      rec_tready <= 1'b0;
+    end else if (!rst_n) begin
       rec_tready <= 1'b0;
     end else begin
       rec_tready <= slices_ready && slices_init_done && reply_room;
