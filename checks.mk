@@ -106,7 +106,7 @@ check-flat-timing:
 	  log=$(FLAT_WORK)/$$(echo $$session | tr : _).log; \
 	  line=$$(grep -s -E '^flat timing: [a-z]+ [a-z]+ (PASS|FAIL)' $$log | tail -1); \
 	  [ -n "$$line" ] || line="flat timing: $$session FAIL: no result line, see $$log"; \
-	  echo "$$line" | grep -q ' PASS ' || status=1; \
+	  echo "$$line" | awk '$$5 != "PASS" { exit 1 }' || status=1; \
 	  echo "$$line" | tee -a $(CHECKS_BUILD)/logs/$@.log; \
 	  figures="$$figures$${figures:+; }$${line#flat timing: }"; \
 	done; \
@@ -131,7 +131,7 @@ own-checks:
 	-@$(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory -k $(OWN_CHECKS)
 	@cat $(OWN_CHECK_LOGS) 2>/dev/null | grep '^CHECK ' > $(CHECKS_BUILD)/summary.txt; \
 	echo; cat $(CHECKS_BUILD)/summary.txt; \
-	[ $$(grep -c ' PASS ' $(CHECKS_BUILD)/summary.txt) -eq $(words $(OWN_CHECKS)) ]
+	sh scripts/verdicts.sh $(CHECKS_BUILD)/summary.txt $(words $(OWN_CHECKS))
 
 # The own checks again on the Rev B databases, in a folder of their own. The
 # ECO adds no flop and changes no RTL, so the scan chains are Rev A's, and the
@@ -178,8 +178,8 @@ signoff: $(SIGNOFF_BUILDS)
 	  echo "$$design: $${verdict:-no verdict, see $(CHECKS_BUILD)/signoff_$$design.log}"; \
 	  [ "$$verdict" = "SIGNOFF PASS" ] || status=1; \
 	done; \
-	[ $$(grep -s -c ' PASS ' $(CHECKS_BUILD)/summary.txt) -eq $(words $(OWN_CHECKS)) ] || status=1; \
-	[ $$(grep -s -c ' PASS ' $(CHECKS_BUILD)/revb/summary.txt) -eq $(words $(REVB_OWN_CHECKS)) ] || status=1; \
+	sh scripts/verdicts.sh $(CHECKS_BUILD)/summary.txt $(words $(OWN_CHECKS)) || status=1; \
+	sh scripts/verdicts.sh $(CHECKS_BUILD)/revb/summary.txt $(words $(REVB_OWN_CHECKS)) || status=1; \
 	if [ $$status -eq 0 ]; then echo "signed off"; else echo "not signed off"; fi; \
 	exit $$status
 

@@ -2,9 +2,9 @@
 SIGNOFF ?= signoff
 CI_OUT := build/signoff
 
-.PHONY: ci-model ci-drain-proof ci-function-slice ci-function-top ci-early-slice ci-early-top ci-scan-noise
+.PHONY: ci-model ci-drain-proof ci-function-slice ci-function-top ci-early-slice ci-early-top ci-scan-noise ci-verdicts
 
-ci: ci-model ci-drain-proof ci-function-slice ci-function-top ci-early-slice ci-early-top ci-scan-noise
+ci: ci-model ci-drain-proof ci-function-slice ci-function-top ci-early-slice ci-early-top ci-scan-noise ci-verdicts
 
 ci-model:
 	$(PYTHON) model/check_constants.py
@@ -21,6 +21,10 @@ ci-function-top:
 ci-scan-noise: check-scan-noise-rtl
 
 ci-drain-proof: check-drain-proof
+
+# the own checks' summary gate on failing and clean summaries
+ci-verdicts:
+	bash tests/checks/verdicts.sh $(CI_OUT)/verdicts
 
 # constraints and taps before routing: the slice on its placed database,
 # the top on its synthesized netlist with the slice's placed views

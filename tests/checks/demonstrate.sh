@@ -29,7 +29,7 @@ expect_fail() {
   if [ -n "$clean_log" ] && grep -q -e "$pattern" "$clean_log"; then
     echo "DEMO $name is not shown: the clean input already prints '$pattern'"
     status=1
-  elif [ $code -ne 0 ] && [[ $line == *" FAIL "* ]] && grep -q -e "$pattern" "$work/$name.log"; then
+  elif [ $code -ne 0 ] && [ "$(echo "$line" | awk '{print $3}')" = FAIL ] && grep -q -e "$pattern" "$work/$name.log"; then
     echo "DEMO $name failed as it must: $line"
   else
     echo "DEMO $name was not caught (exit $code): ${line:-no CHECK line}"
@@ -45,7 +45,7 @@ expect_pass() {
   local code=$?
   local line
   line=$(grep -m1 '^CHECK ' "$work/$name.log")
-  if [ $code -eq 0 ] && [[ $line == *" PASS "* ]]; then
+  if [ $code -eq 0 ] && [ "$(echo "$line" | awk '{print $3}')" = PASS ]; then
     echo "DEMO $name passed as it must: $line"
   else
     echo "DEMO $name did not pass on the clean input (exit $code): ${line:-no CHECK line}"
@@ -159,6 +159,9 @@ python3 tests/checks/cut_spef_net.py --load "$slice_spef" "$work/slice_cut_load.
 expect_fail flat_timing_cut_load "nets whose parasitics miss a load: 6" "$work/flat_timing_clean.log" \
   make --no-print-directory check-flat-timing "${flat_inputs[@]}" CHECK_SLICE_SPEF="$work/slice_cut_load.spef" \
   CHECKS_BUILD="$work/flat_cut_load"
+
+# gate on the summaries
+bash tests/checks/verdicts.sh "$work/verdicts" || status=1
 
 # drain proof: active dropped at any issue, so that clearing can outlive it
 expect_pass drain_proof_clean python3 scripts/prove_drain.py --work "$work/drain_proof_clean"
