@@ -42,6 +42,10 @@ frame. The sustained rate of at least 0.9 records per cycle carries both
 ports at full rate for frames of 74 bytes and up, since
 2 x 400e9 / (8 x 94) = 1.06e9 records per second is 0.89 of the clock.
 
+Either clock may run slower than rated. The index stream keeps its order and
+contents, the rate and drain-time figures scale with the clocks, and each
+reset lasts at least 12 ``core_clk`` and 10 ``stg_clk`` cycles.
+
 Modes are ``func`` and ``shift``. In ``shift`` mode ``scan_en`` and
 ``test_mode`` are 1, and both clock ports carry the 100 MHz shift clock. In
 ``func`` mode both are 0.
