@@ -37,23 +37,41 @@ name = "stg_clk"
 optional = true
 uncertainty_ns = [0.010, 0.025]
 
-# port budgets of the slice, split with the top's column registers and arbiter
+# port budgets of the slice, the same as rev a's (specification chapter, port budgets)
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
+load_ff = 16.0
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+output_ns = [-0.07, 0.5]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+output_ns = [-0.07, 4.0]
+
+[[timing.port]]
+name = "st_*"
+load_ff = 32.0
+
+[[timing.port]]
+name = "bc_*"
+modes = ["func"]
+input_ns = [0.0, 0.53]
+
+[[timing.port]]
+name = "bc_ready"
+modes = ["func"]
+output_ns = [-0.07, 0.53]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [-0.01, 0.5]
 
 [[crossing]]
 scheme = "static"
