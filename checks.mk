@@ -27,8 +27,8 @@ define run_check
 	exit $$status
 endef
 
-OWN_CHECKS := check-drain-proof check-scan-slice check-scan-top check-scan-noise check-reset check-targets-slice \
-              check-targets-top check-clock-slice check-clock-top check-latency check-flat-timing
+OWN_CHECKS := check-drain-proof check-scan-slice check-scan-top check-scan-noise check-reset check-reset-skew \
+              check-targets-slice check-targets-top check-clock-slice check-clock-top check-latency check-flat-timing
 
 .PHONY: own-checks check-demos signoff check-scan-noise-rtl revb-exposure $(OWN_CHECKS)
 
@@ -65,6 +65,10 @@ check-reset:
 	$(call run_check,$(PYTHON) scripts/reset_xcheck.py --work $(CHECKS_BUILD)/reset_xcheck)
 
 # utilization, channels, SLVT and hold buffers
+# reset arrival skew on the index FIFO's read side
+check-reset-skew:
+	$(call run_check,$(PYTHON) scripts/reset_skew.py --work $(CHECKS_BUILD)/reset_skew --threads 2)
+
 check-targets-slice:
 	$(call run_check,TARGETS_LEVEL=slice TARGETS_DB=$(CHECK_SLICE_DB) \
 	  openroad -exit -no_init scripts/targets.tcl)

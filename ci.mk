@@ -2,9 +2,9 @@
 SIGNOFF ?= signoff
 CI_OUT := build/signoff
 
-.PHONY: ci-model ci-drain-proof ci-function-slice ci-function-top ci-early-slice ci-early-top ci-scan-noise ci-verdicts
+.PHONY: ci-model ci-drain-proof ci-function-slice ci-function-top ci-early-slice ci-early-top ci-scan-noise ci-verdicts ci-reset-skew
 
-ci: ci-model ci-drain-proof ci-function-slice ci-function-top ci-early-slice ci-early-top ci-scan-noise ci-verdicts
+ci: ci-model ci-drain-proof ci-function-slice ci-function-top ci-early-slice ci-early-top ci-scan-noise ci-verdicts ci-reset-skew
 
 ci-model:
 	$(PYTHON) model/check_constants.py
@@ -21,6 +21,8 @@ ci-function-top:
 ci-scan-noise: check-scan-noise-rtl
 
 ci-drain-proof: check-drain-proof
+
+ci-reset-skew: check-reset-skew
 
 # the own checks' summary gate on failing and clean summaries
 ci-verdicts:

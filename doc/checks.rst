@@ -34,6 +34,13 @@ is missed. A missing file, tool or result line is a failure, never a pass.
      - ``scripts/reset_xcheck.py``
      - no control output is unknown once a reset has acted
      - ``check-reset``
+   * - Reset arrival skew
+     - ``scripts/reset_skew.py`` with ``tb/fidx_reset_skew_tb.sv``
+     - after a core reset alone, the ``idx_`` stream keeps the FIFO's order,
+       sends no word twice, at most three words already in the FIFO follow
+       the presented beat and an open block is closed by a cut beat, also
+       when one read-side flop takes the FIFO reset one storage edge late
+     - ``check-reset-skew``, also in ``make ci``
    * - Drain proof
      - ``scripts/prove_drain.py`` with ``tests/formal/fidx_slice_drain_props.sv``
      - after a reset the drain's ``clearing`` implies ``active`` and ``idle``
@@ -124,6 +131,23 @@ or an unknown result), a missing tool or source, or a model without an
 assertion fails the check. ``make check-demos`` runs it once on the RTL and
 once on a copy whose drain drops ``active`` at any issue, where the proof
 must fail.
+
+Reset arrival skew
+------------------
+
+The check builds the RTL top with the SRAM models and
+``tb/fidx_reset_skew_tb.sv`` in Verilator. The bench runs index traffic that
+keeps blocks closing, with ``idx_tready`` high, and lets ``core_rst_n`` fall
+alone 20 ps, 5 ps and 300 ps before a ``stg_clk`` edge and at three random
+offsets, early, in the middle and at the end of a drain, 90 resets in all. In
+each of five cases one read-side flop that acts on the FIFO reset
+(``read_held``, ``read_ptr``, ``read_gray`` or the egress's ``cut_pending``,
+or none) is held at its old value across the edge at which the FIFO reset is
+first seen and released just after the next edge, as if the reset reached it
+one storage edge late. The ``idx_`` stream is checked against the words that
+the FIFO wrote, in order, with no word twice, at most three words after the
+presented beat and a cut beat for an open block. Zero-delay simulation shows
+no such fault without the skew.
 
 Reset in four states
 --------------------
@@ -359,8 +383,9 @@ scan shift at both levels, ``scan_in`` noise on the final netlists, targets
 and clock trees at both levels, and flat timing with the Rev B SDC
 (``eco/fidx_revb.sdc``, 10 ps of hold uncertainty). The ECO adds no flop and
 restitches no chain, so the scan checks read the Rev A chain lists. The
-drain proof, the four-state reset and the latency check read only the RTL
-or the bench, which the ECO does not change, and are not repeated. Its
+drain proof, the four-state reset, the reset skew and the latency check read
+only the RTL or the bench, which the ECO does not change, and are not
+repeated. Its
 summary is ``build/checks/revb/summary.txt``.
 
 Failing inputs
@@ -394,6 +419,12 @@ load of a net and the wires to it.
    * - Reset
      - ``fidx_slice_drain.sv`` without the reset of ``dr_valid``
      - ``CHECK reset_xcheck FAIL 1456 unknown of 14076 control samples``
+   * - Reset skew
+     - ``fidx_index_fifo.sv`` whose read side holds on its hold flop alone,
+       without the reset term
+     - ``CHECK reset_skew FAIL 18 violations (read_held skewed: 18 of 18
+       resets)``; the RTL before the reset mend failed with ``held`` skewed,
+       17 of 18
    * - Targets
      - top database with ``u_slice_1`` moved 2 um north
      - ``CHECK targets_top FAIL slvt 0.3%, hold 0.00%, widest channel

@@ -65,7 +65,9 @@ The sign-off configurations run each test once, with the seed given.
    * - ``latency``
      - 2
      - isolated records with one to three rows in one bank, read back from
-       the latency registers
+       the latency registers; a second record or marker accepted at the
+       write edge or the edge after it, which drops the measurement, and at
+       the second edge after it, which keeps it
    * - ``markers``
      - 3
      - markers under contention and back to back, lone drains of one slice

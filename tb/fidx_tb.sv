@@ -51,8 +51,9 @@ module fidx_tb;
   bit    trace;
 
   // Words that a storage reset may drop: eight in the crossing FIFO, the
-  // idx_ output register and the word written at the edge after the fall.
-  localparam int LOST_WORDS = 10;
+  // idx_ output register and the words written up to the fourth core edge
+  // after the fall, when the arbiter has stopped.
+  localparam int LOST_WORDS = 13;
   localparam int INIT_CYCLES = 256;
   localparam int WATCHDOG_NS = 150000;
 
@@ -173,7 +174,7 @@ module fidx_tb;
     core_fall_time = $realtime;
     if (stg_rst_n && judge_stg) begin
       old_stream = stream;
-      continuation = idx_tvalid ? 2 : 1;
+      continuation = idx_tvalid ? 4 : 3;
     end else begin
       old_stream = null;
     end
@@ -619,6 +620,64 @@ module fidx_tb;
   // The slice chapter puts an isolated record's flow write at edge 6 and its
   // first bank write at edge 7, with one more edge for each further row that
   // the record sets in one bank.
+  function automatic tuple_t tuple_with_rows(int rows);
+    tuple_t tuple;
+    do begin
+      tuple = random_tuple();
+    end while (flow_hash::bank_rows(tuple) != rows);
+    return tuple;
+  endfunction
+
+  // An isolated record with the given rows in one bank, then both latency
+  // registers read back.
+  task automatic latency_isolated(int rows, output logic [63:0] bank, output logic [63:0] flow);
+    send(record(tuple_with_rows(rows)));
+    wait_sent();
+    cycles(30);
+    read_register(REG_LATENCY_BANK, bank);
+    read_register(REG_LATENCY_FLOW, flow);
+  endtask
+
+  // From an idle pipeline, a record whose positions lie on one row per bank
+  // in every slice is accepted at edge 0 (its flow entry is written at edge 6
+  // and its last filter bit at edge 7), and the beat second is accepted at
+  // edge distance. The edges are those at which the bench saw the two beats
+  // accepted; a set-up that missed them fails, rather than test something
+  // else. Both registers are read back about 40 cycles later, or once the
+  // block that a marker closed has drained.
+  task automatic latency_pair(string name, beat_t second, int distance, int want_bank, int want_flow);
+    longint base;
+    longint first_edge;
+    longint second_edge;
+    logic [63:0] bank;
+    logic [63:0] flow;
+    wait_sent();
+    base = accepted_beats;
+    send(record(tuple_with_rows(1)));
+    send(second, distance - 1);
+    wait_accepted(base + 1);
+    first_edge = last_accept_cycle;
+    wait_accepted(base + 2);
+    second_edge = last_accept_cycle - first_edge;
+    if (second_edge != longint'(distance)) begin
+      fail($sformatf("latency set-up: %s accepted %0d edges after the measured record, not %0d",
+                     name, second_edge, distance));
+    end
+    if (second[383:380] == BEAT_MARKER) begin
+      wait_idle();
+    end else begin
+      cycles(40);
+    end
+    read_register(REG_LATENCY_BANK, bank);
+    read_register(REG_LATENCY_FLOW, flow);
+    $display("latency: %s accepted at edge %0d after a record with one row per bank, bank path %0d, flow path %0d cycles",
+             name, second_edge, bank, flow);
+    if (bank != 64'(want_bank) || flow != 64'(want_flow)) begin
+      fail($sformatf("%s accepted at edge %0d behind a record with one row per bank (bank write at edge 7, flow write at edge 6): LATENCY_BANK %0d LATENCY_FLOW %0d, expected %0d and %0d",
+                     name, distance, bank, flow, want_bank, want_flow));
+    end
+  endtask
+
   task automatic test_latency();
     logic [63:0] bank;
     logic [63:0] flow;
@@ -632,6 +691,16 @@ module fidx_tb;
     if (bank != 0 || flow != 0) begin
       fail($sformatf("latency registers read %0d and %0d before any record", bank, flow));
     end
+
+    // A measurement ends at the edge at which the flag is seen to fall, two
+    // edges after the write edge w; a record or marker accepted before w + 2
+    // drops it, one accepted at w + 2 does not. Both registers still hold
+    // the 0 of the reset: a second record at edge 6 or 7 drops both paths,
+    // one at edge 8 (w + 2 of the flow path, w + 1 of the bank path) lets the
+    // flow path alone be measured.
+    latency_pair("record with two rows in one bank", record(tuple_with_rows(2)), 6, 0, 0);
+    latency_pair("record with two rows in one bank", record(tuple_with_rows(2)), 7, 0, 0);
+    latency_pair("record with two rows in one bank", record(tuple_with_rows(2)), 8, 0, 6);
 
     worst = 0;
     for (int i = 0; i < 9; i++) begin
@@ -694,6 +763,24 @@ module fidx_tb;
       if (bank != 64'(6 + rows)) begin
         fail($sformatf("LATENCY_BANK reads %0d for a record with two positions on one row of bank %0d, expected %0d",
                        bank, b, 6 + rows));
+      end
+    end
+
+    // The bank path from 9, left by a record with three rows in one bank:
+    // a second record or a marker at edge 8 (w + 1) drops the measurement,
+    // one at edge 9 (w + 2) leaves 7.
+    for (int second_kind = 0; second_kind < 2; second_kind++) begin
+      latency_isolated(3, bank, flow);
+      if (bank != 64'd9 || flow != 64'd6) begin
+        fail($sformatf("latency set-up: a record with three rows in one bank reads bank %0d flow %0d, expected 9 and 6",
+                       bank, flow));
+      end
+      if (second_kind == 0) begin
+        latency_pair("record with two rows in one bank", record(tuple_with_rows(2)), 8, 9, 6);
+        latency_pair("record with two rows in one bank", record(tuple_with_rows(2)), 9, 7, 6);
+      end else begin
+        latency_pair("marker", marker_beat(), 8, 9, 6);
+        latency_pair("marker", marker_beat(), 9, 7, 6);
       end
     end
   endtask
@@ -905,6 +992,22 @@ module fidx_tb;
     read_all();
   endtask
 
+  // true when two of the first count flows take one slice and flow-table index
+  function automatic bit shares_entry(tuple_t flows [6], int count);
+    hash_t a;
+    hash_t b;
+    for (int i = 0; i < count; i++) begin
+      for (int j = 0; j < i; j++) begin
+        a = hash(flows[i]);
+        b = hash(flows[j]);
+        if (selected_slice(a.top) == selected_slice(b.top) && a.top[7:0] == b.top[7:0]) begin
+          return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
   task automatic test_hash();
     tuple_t pair [6];
     tuple_t placed;
@@ -925,14 +1028,20 @@ module fidx_tb;
     pair[1] = pair[0];
     pair[1].src_addr = 128'h0a00_0086;
     pair[1].dst_addr = 128'h0a00_0103;
-    pair[2] = random_ipv4();
-    pair[3] = pair[2];
-    pair[3].src_addr ^= 128'h87 << 16;
-    pair[3].dst_addr ^= 128'h1 << 16;
-    pair[4] = random_tuple();
-    pair[5] = pair[4];
-    pair[5].dst_addr ^= 128'h87 << 32;
-    pair[5].protocol ^= 8'h1;
+    // Each flow must find its table entry free, so the random pairs are
+    // drawn again while a flow shares its slice and index with an earlier one.
+    do begin
+      pair[2] = random_ipv4();
+      pair[3] = pair[2];
+      pair[3].src_addr ^= 128'h87 << 16;
+      pair[3].dst_addr ^= 128'h1 << 16;
+    end while (shares_entry(pair, 4));
+    do begin
+      pair[4] = random_tuple();
+      pair[5] = pair[4];
+      pair[5].dst_addr ^= 128'h87 << 32;
+      pair[5].protocol ^= 8'h1;
+    end while (shares_entry(pair, 6));
     for (int i = 0; i < 6; i += 2) begin
       a = hash(pair[i]);
       b = hash(pair[i + 1]);

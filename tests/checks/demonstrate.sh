@@ -113,6 +113,20 @@ else
     --replace "rtl/slice/fidx_slice_drain.sv=$work/fidx_slice_drain.sv"
 fi
 
+# reset skew: the read side decides on its hold flop alone, which then
+# takes the reset one edge late
+expect_pass reset_skew_clean python3 scripts/reset_skew.py --work "$work/reset_skew_clean"
+sed 's/assign held = !read_rst_n || read_held;/assign held = read_held;/' rtl/top/fidx_index_fifo.sv \
+  > "$work/fidx_index_fifo.sv"
+if cmp -s rtl/top/fidx_index_fifo.sv "$work/fidx_index_fifo.sv"; then
+  echo "DEMO reset_skew_flop_only could not take the reset term out of held"
+  status=1
+else
+  expect_fail reset_skew_flop_only "read_held skewed" "$work/reset_skew_clean.log" \
+    python3 scripts/reset_skew.py --work "$work/reset_skew" \
+    --replace "rtl/top/fidx_index_fifo.sv=$work/fidx_index_fifo.sv"
+fi
+
 # targets: planted databases, a tighter utilization and a missing database
 TARGETS_LEVEL=slice TARGETS_DB=$slice_db openroad -exit -no_init scripts/targets.tcl > "$work/targets_slice_clean.log" 2>&1
 TARGETS_LEVEL=top TARGETS_DB=$top_db openroad -exit -no_init scripts/targets.tcl > "$work/targets_top_clean.log" 2>&1
