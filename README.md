@@ -19,10 +19,13 @@ run `slice_gate_enables`, and `runs/slice_layout.png` shows that slice. Both are
 
 Figures name the run that gave them. Runs are listed in `runs/runs.csv` and
 described in `runs/*.rst`; `build/` is not part of the repository. The
-slice's figures come from run `slice_gate_enables`, built from the files of
-commit `199b245`, which is signed off (SIGNOFF PASS). The top's come from run `top_crossing_drivers`, built from the files of
-commit `e2dd749` on the views and GDS of the slice of run
-`slice_gate_enables`, and signed off (SIGNOFF PASS) with the configuration and pending list of commit `3d791f1`; its own checks (`make own-checks`) pass on it. The Rev B slice's come from run `revb_slice_clock_layers`, built from the files of commit `65ed5d1` on the Rev A slice of run `slice_gate_enables`, which is signed off (SIGNOFF PASS). The Rev B top's come from run `revb_top_local_wires`, built from the files of commit `2229c9d` on the Rev A top of run `top_crossing_drivers`, and signed off (SIGNOFF PASS) with the configuration of commit `ebc9031`. All four pass `signoff run --release`, and the own checks (`make own-checks`, `make own-checks-revb`) pass on all four at commit `71c884b`.
+figures below are those of release 1.0 (runs `slice_gate_enables`,
+`top_crossing_drivers`, `revb_slice_clock_layers`, `revb_top_local_wires`),
+which was signed off on the RTL before commits `6bb9b9e` and `9743e9b`.
+Those commits change the top's RTL (the latency drop edge, and resets that
+reach the logic at one clock edge), so the top and its Rev B ECO are laid out
+again, and the table holds for the earlier RTL until the rebuild's runs
+replace its rows (Status). The slice's RTL is unchanged.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -46,13 +49,48 @@ commit `e2dd749` on the views and GDS of the slice of run
 
 ## Status
 
-The Rev A slice (run `slice_gate_enables`), the Rev A top (run
-`top_crossing_drivers`), the Rev B slice (run `revb_slice_clock_layers`) and
-the Rev B top (run `revb_top_local_wires`) are signed off: each ends in
-SIGNOFF PASS on its configuration, with `--record` and with `--release`.
-Issue-level open items are listed under Release 1.0.
+Not signed off at this commit. Release 1.0 was signed off on the earlier
+RTL; its databases are not kept. What has changed since, and the state of
+the rebuild:
 
-## Release 1.0
+- Latency registers: a record or marker accepted two edges after the write
+  edge no longer drops the measurement (commit `6bb9b9e`). The `latency`
+  run tests both sides of that edge and fails on the earlier RTL.
+- Resets: each domain's logic takes its reset from a second synchronizer, so
+  every flop enters reset at one clock edge, and the index FIFO's write
+  pointer is cleared only while the read side holds (commit `9743e9b`, top
+  chapter, Resets). After a core reset alone up to three words already in
+  the FIFO may follow the presented beat (interface chapter, Resets). The
+  own check `reset_skew` (`make check-reset-skew`, in `make ci`) holds each
+  read-side flop one storage edge late at the reset; the earlier RTL fails
+  it.
+- The own-check gates judge the verdict field of each `CHECK` line
+  (`scripts/verdicts.sh`, shown failing in `make ci`), and the Rev B slice's
+  configuration holds Rev A's port budgets.
+- The top's function check passes at this RTL: bench 16 of 16, coverage 100%
+  of lines and branches, mutants 26 of 30 (survivors 2, 15, 17 and 18) and
+  20 of 20 in control.
+- The layout of both levels is built again from these commits
+  (`runs/reset_edges.rst`).
+
+Known weaknesses:
+- The Rev B top's local and hold sessions (`eco/fidx_local.tcl`,
+  `eco/fidx_hold.tcl`) find a slow sink's net by looking up the timer's
+  instance name in the database (`slow_sink_nets`, `eco/crossings.tcl`),
+  which fails without a message for an instance whose name holds brackets,
+  such as the registers of `u_broadcast/g_column[0]`. Such a pin is skipped,
+  not repaired; sign-off still judges every pin.
+- Mutant 90 of the slice's control draw survives; it is equivalent, as the
+  own check `drain_proof` (`make check-drain-proof`, also in `make ci`)
+  proves by k-induction on the RTL. Of the top's survivors, 15 releases the
+  storage-side clear synchronizer two edges early and 18 keeps one SRAM's
+  chip enable high. Read from the RTL, neither changes an output (the second
+  synchronizer and the FIFO's hold flag still hold the storage side, and an
+  idle read is not used), but neither is proved, and no test reaches them.
+- The slice's clock tree stage does not repeat from run to run at the same
+  thread count (`runs/release_clean_rebuild.rst`).
+
+## Release 1.0 (earlier RTL)
 
 `signoff run --release` (each with its own `--out`) ended in SIGNOFF PASS on
 all four configurations, on the databases of the runs above
@@ -65,64 +103,16 @@ all four configurations, on the databases of the runs above
 | `signoff/fidx_slice_revb.toml` | `revb_slice_clock_layers` | SIGNOFF PASS, 30 passed |
 | `signoff/fidx_revb.toml` | `revb_top_local_wires` | SIGNOFF PASS, 31 passed |
 
-Not signed off as the release asks, or open:
-- The databases come from the committed make stages, rebuilt stage by stage
-  (content-hashed), not from one `make signoff` on a clean checkout. Its
-  critical path is about ten hours of stages at six threads, longer than a
-  session; a clean checkout's run was started and resumes from its stamps
-  (`runs/release_clean_rebuild.rst`). Its Rev A slice ends in SIGNOFF PASS
-  (setup +4.5 ps, hold +1.2 ps). The slice's clock tree stage is not
-  repeatable run to run (one mirrored instance of 12,363 differed), so that
-  run is a new layout, not a copy. On it the Rev B slice's second session
-  left an SRAM clock pin at 99.5 ps; the session now draws such a net in a
-  global routing of its own on M5 and M6, and the rebuilt Rev B slice has
-  no pin over 90 ps. The signed-off Rev B slice was made before that
-  change, so the next build of it makes it again.
-- The clean rebuild's first Rev A top ended SIGNOFF FAIL, 27 passed
-  (`electrical`, `clocks`, `record`), and its second SIGNOFF FAIL, 28
-  passed: `clocks` (port skew 43.4 ps at SS against 41.7 ps; register clock
-  slew 75.9 ps at TT on one gated leaf), `electrical` (a clock gate's clock
-  pin at 130.7 ps at SS, 132 um from its driver) and `record`. The tree
-  stage now hangs the strip's registers on a trunk of its own aimed early,
-  after the leaf splits; the hold stage moves slow clock leaves to their
-  sinks and buffers clock sinks over 108 ps; and a second hold stage
-  (`5_4_hold`) repairs hold on the first one's extraction
-  (`runs/release_clean_rebuild.rst`). In the fourth top, before that second
-  hold stage, an early sign-off (`early_fidx4`, commit e423196) passed
-  `clocks` and `electrical` and ended SIGNOFF FAIL, 29 passed: `slack` on
-  hold alone (-2.8 ps at FF, 10 endpoints behind the clock nets that the
-  hold stage had edited) and `record` (setup slack +20.0 ps against the
-  recorded +37.8 ps, which a rebuilt layout does not repeat).
-  With the second hold stage the fourth top's final database reads setup
-  +21.3 ps at SS and hold +5.4 ps at FF on the flow's extraction, and its
-  sign-off (commit a762aa8) ends SIGNOFF PASS, 31 passed, `record` among
-  them; the own checks at Rev A (`make own-checks`) pass on it. The Rev B
-  ECO of the top was running at this commit, and the Rev B sign-offs, the
-  Rev B own checks and one whole `make signoff` are still to run. Release 1.0 is signed off on the
-  databases in `build/`, not reproduced from a clean checkout.
-- Those signed-off top databases were made by the tree and hold stages as
-  they stood before these commits, and without the second hold stage; the
-  stage keys cover the scripts, so a build of this commit makes the top
-  again from its tree stage.
-- The Rev B top's local and hold sessions (`eco/fidx_local.tcl`,
-  `eco/fidx_hold.tcl`) find a slow sink's net by looking up the timer's
-  instance name in the database (`slow_sink_nets`, `eco/crossings.tcl`),
-  which fails without a message for an instance whose name holds brackets,
-  such as the registers of `u_broadcast/g_column[0]`. Such a pin is skipped,
-  not repaired; sign-off still judges every pin. Found by reading the code
-  in this session, not yet changed.
-- Mutant 90 of the slice's control draw survives; it is equivalent, as the
-  own check `drain_proof` (`make check-drain-proof`, also in `make ci`)
-  proves by k-induction on the RTL.
-- The Rev B top's views (`make views-top-revb`) were written from its
-  database before its sign-off, from the same database that was then signed
-  off.
+Release 1.0's databases were made stage by stage, not by one `make signoff`
+on a clean checkout, and the clean rebuild of that RTL was not completed
+(`runs/release_clean_rebuild.rst`).
 
 The `signoff` command is the project's sign-off; the scripts in `scripts/`
 cover only what it does not measure (scan shift through every chain, the
 final netlists' outputs unchanged by random `scan_in` in func traffic, a
-four-state reset simulation, the drain's invariant proof, flat timing, utilization, channels, SLVT and
-hold-buffer shares, latency and clock trees).
+four-state reset simulation, the FIFO read side under reset skew, the drain's
+invariant proof, flat timing, utilization, channels, SLVT and hold-buffer
+shares, latency and clock trees).
 
 ## Using the repository
 
@@ -142,7 +132,8 @@ The test command, which CI runs on a clean checkout, is
 
     make ci
 
-It runs the model's tests, the drain's proof, `signoff run --only lock,design,bench,mutants` at
+It runs the model's tests, the drain's proof, the reset skew check, the
+own-check gate on failing summaries, `signoff run --only lock,design,bench,coverage,mutants` at
 both levels, the bench's RTL runs with `scan_in` random and at 0 compared
 cycle by cycle, the slice's flow through placement with its flow and floorplan
 checks, and `signoff run --early` on the placed slice and on the top's
