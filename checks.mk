@@ -30,7 +30,8 @@ endef
 OWN_CHECKS := check-drain-proof check-scan-slice check-scan-top check-scan-noise check-reset check-reset-skew \
               check-targets-slice check-targets-top check-clock-slice check-clock-top check-latency check-flat-timing
 
-.PHONY: own-checks check-demos signoff check-scan-noise-rtl revb-exposure $(OWN_CHECKS)
+.PHONY: own-checks check-demos signoff check-scan-noise-rtl revb-exposure $(OWN_CHECKS) \
+        check-clock-wires-slice check-clock-wires-top
 
 # scan shift
 check-scan-slice:
@@ -118,6 +119,18 @@ check-flat-timing:
 	echo "CHECK flat_timing $$verdict $$figures" | tee -a $(CHECKS_BUILD)/logs/$@.log; \
 	exit $$status
 
+# clock wires and rules of a Rev B database against its Rev A start
+CHECK_SLICE_START ?= build/slice/6_final.odb
+CHECK_TOP_START ?= build/top/6_final.odb
+
+check-clock-wires-slice:
+	$(call run_check,CLOCK_WIRES_LEVEL=slice CLOCK_WIRES_START=$(CHECK_SLICE_START) CLOCK_WIRES_FINAL=$(CHECK_SLICE_DB) \
+	  openroad -exit -no_init scripts/clock_wires.tcl)
+
+check-clock-wires-top:
+	$(call run_check,CLOCK_WIRES_LEVEL=top CLOCK_WIRES_START=$(CHECK_TOP_START) CLOCK_WIRES_FINAL=$(CHECK_TOP_DB) \
+	  openroad -exit -no_init scripts/clock_wires.tcl)
+
 # Rev B exposure, a planning figure for the ECO and no check: hold endpoints
 # under 5 ps and pins over 90 ps at any corner and mode, one session each
 CHECK_SLICE_VIEWS ?= build/slice/views
@@ -140,9 +153,10 @@ own-checks:
 # The own checks again on the Rev B databases, in a folder of their own. The
 # ECO adds no flop and changes no RTL, so the scan chains are Rev A's, and the
 # checks that read only the RTL or the bench (drain proof, four-state reset,
-# latency) are not repeated. Flat timing reads the Rev B SDC.
+# latency) are not repeated. Flat timing reads the Rev B SDC. The clock wires
+# are compared with the Rev A databases in this run only.
 REVB_OWN_CHECKS := check-scan-slice check-scan-top check-scan-noise check-targets-slice check-targets-top \
-                   check-clock-slice check-clock-top check-flat-timing
+                   check-clock-slice check-clock-top check-flat-timing check-clock-wires-slice check-clock-wires-top
 REVB_CHECK_VARS := CHECKS_BUILD=$(CHECKS_BUILD)/revb \
   CHECK_SLICE_DB=build/slice_revb/6_final.odb CHECK_SLICE_NETLIST=build/slice_revb/6_final.v \
   CHECK_SLICE_SPEF=build/slice_revb/6_final.spef CHECK_TOP_DB=build/top_revb/6_final.odb \

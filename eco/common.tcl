@@ -197,23 +197,6 @@ proc clear_signal_wires {block} {
   puts "eco: $cleared signal nets to route again"
 }
 
-# The tree's non-default rules (CTS_NDR_*, default widths at twice the
-# spacing) come off every net before an ECO's routing; the wires stay as
-# routed. With them, the Rev A slice's ECO router found 452 markers on routed
-# clock nets at their own root buffers and clock gates, which the full
-# routing had left clean. The SRAM clock pins' rule (twice the width) stays.
-proc clear_tree_ndrs {block} {
-  set cleared 0
-  foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [string match CTS_NDR_* [$rule getName]]} {
-      $net setNonDefaultRule NULL
-      incr cleared
-    }
-  }
-  puts "eco: $cleared clock nets without the tree's non-default rule"
-}
-
 proc clear_net_wires {block names} {
   foreach name $names {
     set net [$block findNet $name]

@@ -6,6 +6,7 @@ source flow/fidx/corners.tcl
 source eco/fidx_settings.tcl
 source eco/common.tcl
 source eco/local.tcl
+source eco/frozen_clock.tcl
 
 set clock_tree_built 1
 read_corner_libraries $repair_corners
@@ -35,6 +36,7 @@ report_checks -path_delay min -group_path_count 100 -format end -digits 1 -slack
 
 freeze_clock_tree $block
 set before [instance_state $block]
+set kept [keep_clock_wires $block]
 
 remove_fillers
 global_route -start_incremental
@@ -138,10 +140,10 @@ puts "eco: [llength $slow_crossing] crossings over the transition limit get rule
 puts "eco: [llength $crossing] nets over the south slices held"
 set_dont_touch $crossing
 repair_design -slew_margin $eco_slew_margin
-set restored [restore_crowded_sizes $block $before]
+set restored [expr {[restore_crowded_sizes $block $before] + [restore_clock_cells $block $kept $before]}]
 for {set round 1} {$round <= 2 && $restored} {incr round} {
   repair_design -slew_margin $eco_slew_margin
-  set restored [restore_crowded_sizes $block $before]
+  set restored [expr {[restore_crowded_sizes $block $before] + [restore_clock_cells $block $kept $before]}]
 }
 unset_dont_touch $crossing
 
@@ -161,7 +163,7 @@ place_new_cells $block $before
 # Routing every signal net again from guides that the global router draws
 # without that view sent the buses round the slices, and left the detailed
 # router with 372,185 markers (run top_routed_eco).
-set names [changed_cell_nets $block $before]
+set names [without_clock_nets $block [changed_cell_nets $block $before]]
 puts "eco: [llength $names] nets of new, resized or moved cells to route again"
 clear_net_wires $block $names
 # The slices' abstract blocks M1 to M6 and leaves M7 over them short, so
@@ -173,14 +175,13 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build_d
 # buffers in three attempts and then stalled at 2,042 markers (run
 # revb_top_local_routes). The clock nets keep their wires.
 clear_signal_wires $block
-clear_tree_ndrs $block
 filler_placement $::env(FILL_CELLS)
 check_placement
-set markers [route_eco $block $build_dir/reports/6_1_eco.drc.rpt $eco_route_iterations]
+clear_dont_touch $block
+set markers [route_beside_clock_wires $block $kept $build_dir/reports/6_1_eco.drc.rpt $eco_route_iterations]
 
 # The database is written ahead of the extraction, which drops the router's
 # patches.
-clear_dont_touch $block
 close_finish_stage 6_1_eco
 if {$markers} {
   error "eco: detailed routing ended with $markers DRC markers"

@@ -8,14 +8,14 @@ source eco/common.tcl
 source eco/local.tcl
 source eco/crossings.tcl
 source eco/m7_runs.tcl
+source eco/frozen_clock.tcl
 
 # hold and the last crossings, on the extraction of the local routes
-# The branch net that eco/fidx_local.tcl draws again on M6 and M7 brings the
-# clocks of its 17 leaves earlier, and hold of a path from one of those
-# leaves to another branch loses as much: -0.3 ps at FF on the extraction of
-# 6_1_local (run revb_top_local_wires). Hold is repaired here, on the
-# extraction. The crossings are held, since the global router here lacks the
-# slices' routing view and would draw a new net across them on M2 and M3.
+# Hold is repaired here, on the extraction of 6_1_local, which read -0.3 ps
+# at FF in run revb_top_local_wires, when that session still drew a clock
+# branch net again. The crossings are held, since the global router here
+# lacks the slices' routing view and would draw a new net across them on M2
+# and M3.
 # The same extraction read 4 crossings over 90 ps (104.7 to 111.8 ps) that
 # were at most 84.4 ps before. Each was rerouted by eco/fidx_local.tcl to
 # make room for a ruled net, and lies on M7 between two crossings without
@@ -36,6 +36,7 @@ set_flow_options
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -clock $clock_min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
+set kept [keep_clock_wires $block]
 set exposure $build_dir/reports/hold.exposure
 file delete $exposure
 foreach corner $repair_corners {
@@ -66,7 +67,7 @@ repair_timing -hold -hold_margin $eco_hold_margin
 unset_dont_touch $crossing
 report_exposure repaired $exposure
 place_new_cells $block $before
-set names [changed_cell_nets $block $before]
+set names [without_clock_nets $block [changed_cell_nets $block $before]]
 puts "eco: [llength $names] nets of new, resized or moved cells to route again"
 clear_net_wires $block $names
 set rule [crossing_rule $block $crossing_spacing]
@@ -77,9 +78,9 @@ clear_net_wires $block $ruled_names
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/6_1_hold.congestion.rpt
 filler_placement $::env(FILL_CELLS)
 check_placement
-set markers [route_eco $block $build_dir/reports/6_1_hold.drc.rpt $eco_route_iterations]
-
 clear_dont_touch $block
+set markers [route_beside_clock_wires $block $kept $build_dir/reports/6_1_hold.drc.rpt $eco_route_iterations]
+
 close_finish_stage 6_1_hold
 if {$markers} {
   error "eco: detailed routing ended with $markers DRC markers"

@@ -5,36 +5,29 @@ source flow/common/finish.tcl
 source flow/fidx/corners.tcl
 source eco/fidx_settings.tcl
 source eco/common.tcl
-source eco/local.tcl
 source eco/crossings.tcl
+source eco/frozen_clock.tcl
 
-# local wires on the extraction of the routed ECO
-# After the routed ECO (eco/fidx.tcl) of run revb_top_crossing_rule, 18 pins
-# were over 90 ps at SS on its extraction (a diagnostic session read each
-# net's wire and guides):
-# - 10 inputs of the leaf buffers on the register tree's branch net
-#   clknet_2_2__leaf_core_clk_regs, up to 111.9 ps. Its BUFx24 drives 17
-#   BUFx12 over 131 um of wire, 74 um of it on M4. The global router draws
-#   the net again on M4 and M5 when its layers are M4 to M7, and on M6 and
-#   M7, whose resistance per micron is about 40% lower, when they are M6 and
-#   M7 (a diagnostic session on 6_1_eco). Its buffers, their places and the
-#   tree stay; only its wire is drawn again, as the Rev B slice's second
-#   session draws its SRAM clock net.
-# - 8 crossings over the south slices, from 90.0 to 117.7 ps. None was over
-#   90 ps on the Rev A extraction (65.3 to 89.4 ps), so none had the M7
-#   spacing rule; the 108 that had it were at most 79.2 ps. Routing every
-#   signal net again had moved their neighbours on M7.
-# The Rev B SDC's limit is eco_slew_limit. The crossings over
-# crossing_slew_limit get the rule and lose their wires,
+# crossings on the extraction of the routed ECO
+# After the routed ECO (eco/fidx.tcl) of run revb_top_crossing_rule, 8
+# crossings over the south slices were from 90.0 to 117.7 ps at SS on its
+# extraction (a diagnostic session read each net's wire and guides). None
+# was over 90 ps on the Rev A extraction (65.3 to 89.4 ps), so none had the
+# M7 spacing rule; the 108 that had it were at most 79.2 ps. Routing every
+# signal net again had moved their neighbours on M7.
+# The crossings over crossing_slew_limit get the rule and lose their wires,
 # and keep their guides: the global router here lacks the slices' routing
 # view (flow/fidx/route_view.tcl), and drew new guides for such nets on M2
 # and M3 across the slices (the same diagnostic session). Only these nets are
 # routed again; every other wire stays, so their neighbours' transitions hold
 # but where the router moves a wire to make room.
+# The same extraction read the 10 leaf buffer inputs on the register tree's
+# branch net clknet_2_2__leaf_core_clk_regs at up to 111.9 ps, on 131 um of
+# wire from its BUFx24, 74 um of it on M4. The clock wires are frozen, so
+# that net is not drawn again and its pins keep their transition.
 set eco_slew_limit 90.0
 set crossing_spacing 0.096
 set crossing_slew_limit 85.0
-set clock_renew_layers M6-$max_routing_layer
 
 set clock_tree_built 1
 read_corner_libraries $repair_corners
@@ -43,6 +36,7 @@ set_flow_options
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -clock $clock_min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
+set kept [keep_clock_wires $block]
 set exposure $build_dir/reports/local.exposure
 file delete $exposure
 foreach corner $repair_corners {
@@ -50,40 +44,23 @@ foreach corner $repair_corners {
 }
 report_exposure extracted $exposure
 
-# Violators of crossing_slew_limit, the lower limit, name both kinds of net.
 set_max_transition $crossing_slew_limit [current_design]
 report_check_types -max_slew -violators -digits 1 > $build_dir/reports/local.extracted_slew.rpt
 set_max_transition $eco_slew_limit [current_design]
 set slews [read_slew_violators $build_dir/reports/local.extracted_slew.rpt]
-set clock_names [slow_sink_nets $block $slews $eco_slew_limit]
 set crossing_names [slow_sink_nets $block $slews $crossing_slew_limit [crossing_nets $block]]
-foreach name $clock_names {
-  puts "eco: clock net $name drawn again on $clock_renew_layers"
-}
 puts "eco: [llength $crossing_names] crossings over $crossing_slew_limit ps get rule crossing_m7"
 
 global_route -start_incremental
-foreach name $clock_names {
-  renew_net $block $name
-}
 set rule [crossing_rule $block $crossing_spacing]
 foreach name $crossing_names {
   [$block findNet $name] setNonDefaultRule $rule
 }
 clear_net_wires $block $crossing_names
-set_routing_layers -clock $clock_renew_layers
 # The slices' abstract blocks M1 to M6 and leaves M7 over them short, so the
 # global router counts overflow there that the detailed router does not meet.
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/6_1_local.congestion.rpt
-set_routing_layers -clock $clock_min_routing_layer-$max_routing_layer
-foreach name $clock_names {
-  set guides {}
-  foreach guide [[$block findNet $name] getGuides] {
-    dict incr guides [[$guide getLayer] getName]
-  }
-  puts "eco: clock net $name guides by layer: $guides"
-}
-set markers [route_eco $block $build_dir/reports/6_1_local.drc.rpt $eco_route_iterations]
+set markers [route_beside_clock_wires $block $kept $build_dir/reports/6_1_local.drc.rpt $eco_route_iterations]
 
 # The database is written ahead of the extraction, which drops the router's
 # patches.

@@ -4,6 +4,7 @@ source flow/common/load.tcl
 source flow/common/finish.tcl
 source eco/fidx_slice_settings.tcl
 source eco/common.tcl
+source eco/frozen_clock.tcl
 
 set clock_tree_built 1
 read_corner_libraries $repair_corners
@@ -33,6 +34,7 @@ report_checks -path_delay min -group_path_count 100 -format end -digits 1 -slack
 
 freeze_clock_tree $block
 set before [instance_state $block]
+set kept [keep_clock_wires $block]
 
 remove_fillers
 global_route -start_incremental
@@ -44,13 +46,14 @@ global_route -start_incremental
 # are routed again after it, and four of them came out at 90.8 to 94.5 ps
 # once extracted (run revb_slice_gate_enables).
 swap_slew_drivers $block $build_dir/reports/reva.slew.rpt
+clear_slow_clock_nets $block $eco_slew_limit $build_dir/reports/reva.slew.rpt $eco_clock_clearance_tracks
 set returns [get_ports $eco_return_ports]
 set_max_transition $eco_output_slew_limit $returns
 repair_design -slew_margin $eco_slew_margin
-set restored [restore_crowded_sizes $block $before]
+set restored [expr {[restore_crowded_sizes $block $before] + [restore_clock_cells $block $kept $before]}]
 for {set round 1} {$round <= 2 && $restored} {incr round} {
   repair_design -slew_margin $eco_slew_margin
-  set restored [restore_crowded_sizes $block $before]
+  set restored [expr {[restore_crowded_sizes $block $before] + [restore_clock_cells $block $kept $before]}]
 }
 set_max_transition $eco_slew_limit $returns
 
@@ -96,14 +99,13 @@ report_exposure repaired $exposure
 place_new_cells $block $before
 clear_signal_wires $block
 global_route -end_incremental -congestion_report_file $build_dir/reports/6_1_eco.congestion.rpt
-clear_tree_ndrs $block
 filler_placement $::env(FILL_CELLS)
 check_placement
-set markers [route_eco $block $build_dir/reports/6_1_eco.drc.rpt $eco_route_iterations]
+clear_dont_touch $block
+set markers [route_beside_clock_wires $block $kept $build_dir/reports/6_1_eco.drc.rpt $eco_route_iterations]
 
 # The database is written ahead of the extraction, which drops the router's
 # patches.
-clear_dont_touch $block
 close_finish_stage 6_1_eco
 if {$markers} {
   error "eco: detailed routing ended with $markers DRC markers"

@@ -5,6 +5,7 @@ source flow/common/finish.tcl
 source eco/fidx_slice_settings.tcl
 source eco/common.tcl
 source eco/local.tcl
+source eco/frozen_clock.tcl
 
 # buffer beside an output pin that is still over the limit on the extraction
 set eco_port_buffer BUFx4f_ASAP7_75t_SL
@@ -24,6 +25,7 @@ set_flow_options
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -clock $clock_min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
+set kept [keep_clock_wires $block]
 set exposure $build_dir/reports/local.exposure
 file delete $exposure
 foreach corner $repair_corners {
@@ -32,20 +34,14 @@ foreach corner $repair_corners {
 est::set_parasitics_src placement
 report_exposure extracted $exposure
 
-# The clock pin of a table SRAM read 108.0 ps at SS in run
-# revb_slice_output_margin and 101.4 ps in run revb_slice_local_repair: its
-# buffer stands below the macro row, since the channel of the macro pair and
-# the halos are placement blockages (flow/fidx_slice/macros.tcl), and the
-# pin sits 44 um up that channel, at the top of the macro. The Rev A router
-# drew that run on M3 and M2, under the clock layers (M4 and up), where the
-# other table SRAM's net runs on M5 and M6 and reads 63.6 ps. Such a net is
-# drawn again (renew_net, below); its buffer, its sink and the tree stay.
+# The first session's slow clock nets keep their clearance.
+clear_slow_clock_nets $block $eco_slew_limit $build_dir/reports/reva.slew.rpt $eco_clock_clearance_tracks
+
 # Output ports over the limit on the extraction: the repair judges their
 # nets on placement estimates, and left dr_data[57] at 94.5 ps with its
 # driver's pin at 86.2 ps, 14.7 ps of wire before the port (a first try).
 report_check_types -max_slew -violators -digits 1 > $build_dir/reports/local.extracted_slew.rpt
 set slow_ports [slow_output_ports $block $eco_return_ports $eco_slew_limit $build_dir/reports/local.extracted_slew.rpt]
-set clock_names [slow_macro_clock_nets $block $eco_slew_limit $build_dir/reports/local.extracted_slew.rpt]
 
 remove_fillers
 global_route -start_incremental
@@ -56,10 +52,10 @@ swap_slew_drivers $block $build_dir/reports/local.slew.rpt
 set returns [get_ports $eco_return_ports]
 set_max_transition $eco_output_slew_limit $returns
 repair_design -slew_margin $eco_slew_margin
-set restored [restore_crowded_sizes $block $before]
+set restored [expr {[restore_crowded_sizes $block $before] + [restore_clock_cells $block $kept $before]}]
 for {set round 1} {$round <= 2 && $restored} {incr round} {
   repair_design -slew_margin $eco_slew_margin
-  set restored [restore_crowded_sizes $block $before]
+  set restored [expr {[restore_crowded_sizes $block $before] + [restore_clock_cells $block $kept $before]}]
 }
 set_max_transition $eco_slew_limit $returns
 # Each such port gets a buffer beside its pin, which drives the port's load
@@ -80,55 +76,15 @@ repair_timing -hold -hold_margin $eco_hold_margin
 report_exposure repaired $exposure
 
 place_new_cells $block $before
-set names [changed_cell_nets $block $before]
+set names [without_clock_nets $block [changed_cell_nets $block $before]]
 puts "eco: [llength $names] nets of new, resized or moved cells to route again"
 clear_net_wires $block $names
 global_route -end_incremental -congestion_report_file $build_dir/reports/6_1_local.congestion.rpt
-# The slow macro clock nets are made again in an incremental global routing
-# of their own, which does nothing else, and drawn on the two top layers
-# alone. Made at the start of the one above, ahead of the repair, such a net
-# got guides on M1 to M4 whatever the clock layers, and also when made just
-# before it ended (run release_clean_rebuild: the net above on M3 and M4
-# again, 99.5 ps, where run revb_slice_clock_layers had drawn it on M5 and
-# M6). In a session of its own it got guides on M5 and M6 (a diagnostic
-# session on that run's 6_1_eco). M5 and M6 have less resistance per micron
-# than M3 and M4.
-set clock_renew_layers M5-$max_routing_layer
-global_route -start_incremental
-foreach name $clock_names {
-  # the frozen tree is released for the net and its cells, then held again
-  set net [$block findNet $name]
-  set held {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$inst isDoNotTouch]} {
-      lappend held $inst
-      $inst setDoNotTouch false
-    }
-  }
-  $net setDoNotTouch false
-  renew_net $block $name
-  [$block findNet $name] setDoNotTouch true
-  foreach inst $held {
-    $inst setDoNotTouch true
-  }
-}
-set_routing_layers -clock $clock_renew_layers
-global_route -end_incremental
-set_routing_layers -clock $clock_min_routing_layer-$max_routing_layer
-foreach name $clock_names {
-  set guides {}
-  foreach guide [[$block findNet $name] getGuides] {
-    dict incr guides [[$guide getLayer] getName]
-  }
-  puts "eco: clock net $name drawn again on $clock_renew_layers, guides by layer: $guides"
-}
-clear_tree_ndrs $block
 filler_placement $::env(FILL_CELLS)
 check_placement
-set markers [route_eco $block $build_dir/reports/6_1_local.drc.rpt $eco_route_iterations]
-
 clear_dont_touch $block
+set markers [route_beside_clock_wires $block $kept $build_dir/reports/6_1_local.drc.rpt $eco_route_iterations]
+
 close_finish_stage 6_1_local
 if {$markers} {
   error "eco: detailed routing ended with $markers DRC markers"

@@ -23,5 +23,14 @@ set eco_output_hold_margin 10.0
 set eco_output_slew_limit 75.0
 set eco_slew_limit 90.0
 
+# frozen clock wires
+# A table SRAM's clock pin read 95.8 ps at SS on the Rev A extraction. Its
+# buffer stands below the macro row, since the channel of the macro pair is
+# a placement blockage, and the pin sits 44 um up that channel. The Rev A
+# router drew the net on M3 there, and two thirds of its 8.5 fF are coupling
+# to its neighbours. The wire stays, and the signal wires beside its M3 run
+# are routed one track further off.
+set eco_clock_clearance_tracks 1
+
 # routing: every signal net is routed again, with the full routing's limit
 set eco_route_iterations 64

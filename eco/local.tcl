@@ -45,57 +45,3 @@ proc slow_output_ports {block patterns limit report} {
   }
   return $names
 }
-
-# The clock nets of macro clock pins over the transition limit. Their cells,
-# places and sinks stay; only their wires are drawn again.
-proc slow_macro_clock_nets {block limit report} {
-  set stream [open $report]
-  set lines [split [read $stream] "\n"]
-  close $stream
-  set slow {}
-  foreach line $lines {
-    if {[string match *VIOLATED* $line]} {
-      dict set slow [lindex $line 0] [lindex $line 2]
-    }
-  }
-  set names {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} continue
-      set pin [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]
-      if {[dict exists $slow $pin] && [dict get $slow $pin] > $limit} {
-        puts [format "eco: clock pin %s at %.1f ps, net %s drawn again" $pin [dict get $slow $pin] [$net getName]]
-        lappend names [$net getName]
-      }
-    }
-  }
-  return $names
-}
-
-# A net that loses only its wire keeps its guide through the incremental
-# global routing, and the detailed router draws the same wire from it. The
-# net is therefore made again under its own name, with the same pins and
-# signal type, inside the incremental mode, which then draws its guide
-# afresh within the layers of its kind.
-proc renew_net {block name} {
-  set net [$block findNet $name]
-  set type [$net getSigType]
-  set iterms [$net getITerms]
-  if {[llength [$net getBTerms]]} {
-    error "eco: net $name has a port, and is not made again"
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  foreach iterm $iterms {
-    $iterm disconnect
-  }
-  odb::dbNet_destroy $net
-  set net [odb::dbNet_create $block $name]
-  $net setSigType $type
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
-}

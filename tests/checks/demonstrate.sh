@@ -174,6 +174,19 @@ expect_fail flat_timing_cut_load "nets whose parasitics miss a load: 6" "$work/f
   make --no-print-directory check-flat-timing "${flat_inputs[@]}" CHECK_SLICE_SPEF="$work/slice_cut_load.spef" \
   CHECKS_BUILD="$work/flat_cut_load"
 
+# clock wires: the slice against itself, and against copies with one clock
+# net's rule taken off or its wire destroyed
+expect_pass clock_wires_same env CLOCK_WIRES_LEVEL=slice CLOCK_WIRES_START="$slice_db" CLOCK_WIRES_FINAL="$slice_db" \
+  openroad -exit -no_init scripts/clock_wires.tcl
+for alter in rule wire; do
+  ALTER=$alter ALTER_DB="$slice_db" ALTER_OUT="$work/clock_$alter.odb" \
+    openroad -exit -no_init tests/checks/alter_clock_wire.tcl > "$work/alter_$alter.log" 2>&1
+  grep '^alter:' "$work/alter_$alter.log"
+  expect_fail "clock_wires_$alter" "clock nets differ" "$work/clock_wires_same.log" \
+    env CLOCK_WIRES_LEVEL=slice CLOCK_WIRES_START="$slice_db" CLOCK_WIRES_FINAL="$work/clock_$alter.odb" \
+    openroad -exit -no_init scripts/clock_wires.tcl
+done
+
 # gate on the summaries
 bash tests/checks/verdicts.sh "$work/verdicts" || status=1
 

@@ -1,0 +1,277 @@
+proc twin_family {master_name} {
+  return [regsub {_ASAP7_75t_(L|R|SL)$} $master_name {}]
+}
+
+# A cell swapped inside the incremental global routing loses the wires of
+# all its nets when that routing ends, a register its clock net's too (a
+# trial on a routed block), so the clock wires are copied before any change
+# and the routing gets the copies back.
+proc keep_clock_wires {block} {
+  set wires {}
+  set cells {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set copy {}
+    if {[$net getWire] ne "NULL"} {
+      set copy [odb::dbWire_create $block]
+      $copy append [$net getWire]
+    }
+    dict set wires [$net getName] $copy
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      dict set cells [$inst getName] \
+        [list [twin_family [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  puts "eco: wires of [dict size $wires] clock nets and places of [dict size $cells] clock cells kept"
+  return [dict create wires $wires cells $cells]
+}
+
+# A cell on a clock net keeps its footprint, so that its clock pin stays
+# under the frozen wire. A new size takes the SLVT twin of the old master, or
+# the old master, and the cell becomes dont_touch, so that the next repair
+# buffers its net instead.
+proc restore_clock_cells {block kept before} {
+  set restored 0
+  foreach name [dict keys [dict get $kept cells]] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![dict exists $before $name]} continue
+    set old_name [lindex [dict get $before $name] 0]
+    if {[twin_family [[$inst getMaster] getName]] eq [twin_family $old_name]} continue
+    set master [fast_twin $old_name]
+    if {$master eq "" || $master eq "NULL"} {
+      set master [[ord::get_db] findMaster $old_name]
+    }
+    if {![$inst swapMaster $master]} {
+      error "eco: $name refuses [$master getName]"
+    }
+    set_dont_touch [get_cells $name]
+    incr restored
+  }
+  puts "eco: $restored cells on clock nets sized by the repair take a cell of their old footprint"
+  return $restored
+}
+
+# The shapes of a wire: segments and vias from the path iterator, and the
+# router's patches, whose corners reach Tcl only through the encoded data
+# (opcode 14).
+proc wire_shapes {wire} {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set point [$path_shape cget -point]
+        lappend shapes [list via $via [$point getX] [$point getY]]
+      } else {
+        lappend shapes [list box [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+
+  set corners {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 0x1f) == 14} {
+      lappend corners [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]
+    }
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set patch 0
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_POINT} {
+      lassign [$decoder getPoint] x y
+    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      lassign [lindex $corners $patch] x1 y1 x2 y2
+      lappend shapes [list box [$decoder getLayer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+      incr patch
+    }
+  }
+  if {$patch != [llength $corners]} {
+    error "eco: [llength $corners] patches encoded and $patch decoded"
+  }
+  return $shapes
+}
+
+proc special_box {swire layer x1 y1 x2 y2} {
+  set direction [expr {$x2 - $x1 >= $y2 - $y1 ? $odb::dbSBox_HORIZONTAL : $odb::dbSBox_VERTICAL}]
+  odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE $direction
+}
+
+# Long runs of the nets in clock_clearance (net name to tracks) are held
+# wider on their long sides, so that signal wires routed beside them keep
+# further off. Their own wires stay as they are.
+set clock_clearance {}
+set clock_clearance_layers {M3}
+set clock_clearance_length 2000
+
+# Macro clock pins over the limit on the Rev A extraction, from the timer's
+# report of violators. Their nets get clock_clearance.
+proc clear_slow_clock_nets {block limit report tracks} {
+  set stream [open $report]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set slow {}
+  foreach line $lines {
+    if {[string match *VIOLATED* $line]} {
+      dict set slow [lindex $line 0] [lindex $line 2]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} continue
+      set pin [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]
+      if {[dict exists $slow $pin] && [dict get $slow $pin] > $limit} {
+        puts [format "eco: clock pin %s at %.1f ps, net %s held with %d tracks of clearance" \
+          $pin [dict get $slow $pin] [$net getName] $tracks]
+        dict set ::clock_clearance [$net getName] $tracks
+      }
+    }
+  }
+}
+
+# The detailed router also rips up and moves clock wires beside the nets
+# that it routes, whatever their wire type or dont_touch. Each clock net is
+# therefore held as a special net, whose shapes the router only avoids, drawn
+# from its kept wire with each via's metal, and its guides are set aside.
+# Its pins are disconnected meanwhile, since the router crashed writing
+# access points for the pins of special nets (signal 11 in setAccessPoint).
+# The router keeps only the layer's spacing from special shapes, so the
+# wires of a net with a non-default rule are drawn wider by the rule's extra
+# spacing.
+proc hold_clock_wires {block kept} {
+  dict for {name state} [dict get $kept cells] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: clock cell $name was removed"
+    }
+    set now [list [twin_family [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]]
+    if {$now ne $state} {
+      error "eco: clock cell $name went from $state to $now, off its frozen wires"
+    }
+  }
+
+  set held {}
+  set boxes 0
+  dict for {name copy} [dict get $kept wires] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: clock net $name was removed"
+    }
+    set wire [$net getWire]
+    if {$wire eq $copy} {
+      $copy detach
+    } elseif {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    $net clearGuides
+    set iterms [$net getITerms]
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    dict set held $name [list $guides $iterms]
+
+    set rule [$net getNonDefaultRule]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set shapes [expr {$copy eq "" ? {} : [wire_shapes $copy]}]
+    foreach shape $shapes {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape kind via x y
+        odb::dbSBox_create $swire $via $x $y NONE
+        foreach part [$via getBoxes] {
+          set layer [$part getTechLayer]
+          if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+          special_box $swire $layer [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
+            [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]
+          incr boxes
+        }
+      } else {
+        lassign $shape kind layer x1 y1 x2 y2
+        set extra 0
+        if {$rule ne "NULL" && [$rule getLayerRule $layer] ne "NULL"} {
+          set extra [expr {max(0, [[$rule getLayerRule $layer] getSpacing] - [$layer getSpacing])}]
+        }
+        set wide_x 0
+        set wide_y 0
+        if {[dict exists $::clock_clearance $name] && [$layer getName] in $::clock_clearance_layers
+            && max($x2 - $x1, $y2 - $y1) >= $::clock_clearance_length} {
+          set wide [expr {[dict get $::clock_clearance $name] * [$layer getPitch]}]
+          if {$y2 - $y1 > $x2 - $x1} {
+            set wide_x $wide
+          } else {
+            set wide_y $wide
+          }
+        }
+        special_box $swire $layer [expr {$x1 - $extra - $wide_x}] [expr {$y1 - $extra - $wide_y}] \
+          [expr {$x2 + $extra + $wide_x}] [expr {$y2 + $extra + $wide_y}]
+      }
+      incr boxes
+    }
+    $net setSpecial
+  }
+  puts "eco: [dict size $held] clock nets held as special nets, $boxes shapes"
+  return $held
+}
+
+proc release_clock_wires {block kept held} {
+  dict for {name state} $held {
+    lassign $state guides iterms
+    set net [$block findNet $name]
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    set copy [dict get $kept wires $name]
+    if {$copy ne ""} {
+      $copy attach $net
+    }
+    foreach guide $guides {
+      lassign $guide layer via_layer x1 y1 x2 y2 congested connected jumper
+      set made [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+      $made setIsConnectedToTerm $connected
+      $made setIsJumper $jumper
+    }
+  }
+}
+
+# The router checks no corner spacing against special shapes: in a trial on
+# a routed block, a new via stood 13.6 nm corner to corner from a held clock
+# via on M2, whose rule asks for 20 nm, and routing its net again under an
+# obstruction left it there, at a pin's access via. Such markers are left
+# to the sign-off's routing check. The router's own check, run on a copy of
+# the routed slice, grew past 20 GB beside the routing session and was
+# killed for lack of memory.
+proc route_beside_clock_wires {block kept drc_report iterations} {
+  set held [hold_clock_wires $block $kept]
+  set markers [route_eco $block $drc_report $iterations]
+  release_clock_wires $block $kept $held
+  return $markers
+}
+
+proc without_clock_nets {block names} {
+  return [lmap name $names {
+    if {[[$block findNet $name] getSigType] eq "CLOCK"} continue
+    set name
+  }]
+}
