@@ -65,6 +65,11 @@ is missed. A missing file, tool or result line is a failure, never a pass.
      - parasitics on every loaded net, and no negative setup or hold slack
        with both levels' netlists at SS, TT and FF in func and shift
      - ``check-flat-timing``
+   * - Clock wires (Rev B)
+     - ``scripts/clock_wires.tcl``
+     - every clock net of the Rev B database has the wire, non-default rule
+       and special flag of the Rev A database it started from
+     - ``check-clock-wires-slice``, ``check-clock-wires-top``
 
 The make targets stand in ``checks.mk``. They read the final databases
 ``build/slice/6_final.odb`` and ``build/top/6_final.odb``, the final netlists
@@ -293,6 +298,20 @@ net, and the 53 record inputs that the top does not read
 drivers that ``report_parasitic_annotation`` counts. Each report also lists
 every failing endpoint with its startpoint.
 
+Clock wires
+-----------
+
+``scripts/clock_wires.tcl`` opens two databases in OpenROAD, the Rev A start
+(``CHECK_SLICE_START`` or ``CHECK_TOP_START``, the Rev A ``6_final.odb``) and
+the Rev B final database. Its clock nets are every net reached from
+``core_clk`` (and ``stg_clk`` at the top) through buffers, inverters and
+clock gates up to the clock pins of registers and macros, and every net
+typed as a clock. For each it compares the decoded wire item by item (paths
+with layer and wire type, points, vias, pins and rule changes), the encoded
+wire entry by entry, where the decoder gives no patch coordinates, the
+special wires, the non-default rule and the special flag. One difference on
+one net fails the check, and the first 12 nets that differ are named.
+
 Rev B exposure
 --------------
 
@@ -380,8 +399,9 @@ those of ``make eco`` (Rev B chapter).
 ``make own-checks-revb`` runs the own checks again on the Rev B databases
 (``build/slice_revb`` and ``build/top_revb``), into ``build/checks/revb``:
 scan shift at both levels, ``scan_in`` noise on the final netlists, targets
-and clock trees at both levels, and flat timing with the Rev B SDC
-(``eco/fidx_revb.sdc``, 10 ps of hold uncertainty). The ECO adds no flop and
+and clock trees at both levels, flat timing with the Rev B SDC
+(``eco/fidx_revb.sdc``, 10 ps of hold uncertainty) and the clock wires of
+both levels against Rev A. The ECO adds no flop and
 restitches no chain, so the scan checks read the Rev A chain lists. The
 drain proof, the four-state reset, the reset skew and the latency check read
 only the RTL or the bench, which the ECO does not change, and are not
@@ -468,6 +488,16 @@ load of a net and the wires to it.
      - slice SPEF without the load ``_3317_/C`` of the net
        ``queue_write_mask[154]`` and the wire to it, SS in shift mode
      - ``nets whose parasitics miss a load: 6``
+   * - Clock wires
+     - copy of the Rev A slice with ``CTS_NDR_0`` given to
+       ``clknet_macro_g_copy_1__u_table_u_macro_clk``
+     - ``CHECK clock_wires_slice FAIL 1 of 407 clock nets differ ...``, with
+       ``rule none to CTS_NDR_0``; the slice against itself passed with 407
+       clock nets and 95,067 wire items
+   * - Clock wires
+     - copy of the Rev A slice with that net's wire destroyed
+     - ``CHECK clock_wires_slice FAIL 1 of 407 clock nets differ ...``, with
+       ``wire from item 0 of 30``
    * - Rev B exposure
      - the top's SPEF given for the slice
      - ``EXPOSURE FAIL slice tt func: build/top/6_final.spef is not the
@@ -493,7 +523,8 @@ there, so the planted hold and SLVT faults were judged by their own failure
 lines, which the clean database does not print. The flat timing and Rev B
 exposure inputs were run on the final databases of runs ``slice_eco_timing``
 and ``top_scaled_repair``, and the two scan input rows on the routed netlists
-of those runs, with the workload alone.
+of those runs, with the workload alone. The clock wire rows were run on the Rev A slice
+database of the rebuild at commit ffb4d9b.
 
 Faults in the sign-off runs
 ---------------------------

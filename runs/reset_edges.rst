@@ -86,6 +86,42 @@ Function and checks at the new RTL
 Layout
 ------
 
-The slice's RTL is unchanged, and the slice is built again because the
-machine's build folder was empty. Its runs and the top's follow below as
-they finish.
+The slice's RTL is unchanged, and the slice was built again because the
+machine's build folder was empty (``make slice-views``, six threads, run
+``reset_edges_slice`` in ``runs/runs.csv``). Its stages gave these figures
+(flow reports, SS setup and FF hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS
+     - Hold
+     - Cells
+   * - ``4_cts``
+     - -8.8 ps
+     - +5.1 ps
+     - 30,562
+   * - ``5_1_global_route``, no overflow
+     - -12.3 ps
+     - +12.0 ps
+     - 30,809
+   * - ``5_route``, no marker
+     - -2.7 ps
+     - +6.0 ps
+     - 30,809
+   * - ``6_final``
+     - +9.6 ps
+     - +5.5 ps
+     - 31,093
+
+``signoff run signoff/fidx_slice.toml -j 6`` on it ended ``SIGNOFF PASS
+fidx_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels``:
+setup +4.5 ps at SS, hold +1.2 ps at FF, utilization 52.3%, 96.53 mW at TT
+on the workload, IR drop 0.62%, no DRC violation beyond the stock classes
+(11,984 markers in 13 rules), and mutant 90 of the control draw surviving
+as before. The run was made without ``--record``; its figures lie within
+the record check's 2% of the rows in ``runs/signoff.csv``.
+
+The top's layout was started from its global route of the same session
+(``make top-gds``, eight threads), and follows below when it finishes.

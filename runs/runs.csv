@@ -113,3 +113,10 @@ release_clean_rebuild_top4,top,5_2_eco,19.5,0.0,-10.9,,0,5864.6,39055
 release_clean_rebuild_top4,top,5_3_hold,20.0,0.0,-2.8,,0,5892.8,39431
 release_clean_rebuild_top4,top,5_4_hold,21.3,0.0,5.4,,0,5899.8,39527
 release_clean_rebuild_top4,top,6_final,21.3,0.0,5.4,,0,5899.8,39527
+reset_edges_slice,slice,3_4_detail_place,13.3,0.0,4.1,,,3718.7,26381
+reset_edges_slice,slice,4_cts,-8.8,-241.6,5.1,,,4136.9,30562
+reset_edges_slice,slice,5_1_global_route,-12.3,-17.6,12.0,0,,4158.4,30809
+reset_edges_slice,slice,5_route,-2.7,-4.8,6.0,,0,4158.4,30809
+reset_edges_slice,slice,5_2_eco,-2.9,-2.9,5.5,,0,4186.9,31093
+reset_edges_slice,slice,5_3_eco,9.6,0.0,5.5,,0,4186.9,31093
+reset_edges_slice,slice,6_final,9.6,0.0,5.5,,0,4186.9,31093
