@@ -76,9 +76,11 @@ repair_timing -hold -hold_margin $eco_hold_margin
 report_exposure repaired $exposure
 
 place_new_cells $block $before
-set names [without_clock_nets $block [changed_cell_nets $block $before]]
-puts "eco: [llength $names] nets of new, resized or moved cells to route again"
-clear_net_wires $block $names
+# Every signal net is routed again, as in the first session. Routing only
+# the 265 nets of changed cells beside the held clock wires stalled at 90
+# markers, most of them shorts between signal nets away from any clock
+# wire, through 64 iterations and two rounds on the nets at the markers.
+clear_signal_wires $block
 global_route -end_incremental -congestion_report_file $build_dir/reports/6_1_local.congestion.rpt
 filler_placement $::env(FILL_CELLS)
 check_placement

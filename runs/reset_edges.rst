@@ -123,5 +123,69 @@ on the workload, IR drop 0.62%, no DRC violation beyond the stock classes
 as before. The run was made without ``--record``; its figures lie within
 the record check's 2% of the rows in ``runs/signoff.csv``.
 
-The top's layout was started from its global route of the same session
-(``make top-gds``, eight threads), and follows below when it finishes.
+The own checks ``targets_slice`` (SLVT 2.1%, hold buffers 7.03%,
+utilization 52.3%), ``clock_slice`` (register skew 45.8 ps at SS, register
+slew 30.5 ps at TT, extracted) and ``scan_shift_slice`` (4 chains of 947
+flops) passed on it.
+
+The top (``make top-gds``, eight threads, run ``reset_edges_top``) was
+resumed at detailed routing from the global route of an earlier session.
+Global routing had no overflow, and detailed routing ended with no marker.
+Its first hold stage (``5_3_hold``) was still running when this record was
+written, so the top has no final database and no sign-off yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS
+     - Hold
+     - Cells
+   * - ``4_cts``
+     - +22.0 ps
+     - +9.2 ps
+     - 33,708
+   * - ``5_1_global_route``
+     - +24.6 ps
+     - +1.7 ps
+     - 38,155
+   * - ``5_2_eco``
+     - +10.6 ps
+     - -8.3 ps
+     - 38,155
+
+Rev B slice with the clock wires held
+-------------------------------------
+
+The Rev B slice (``make slice-revb-views``, six threads, run
+``reset_edges_revb_slice``) was made on the Rev A slice above, with every
+clock net's wire and rule held (commit ``06b4371``). Before any change the
+first session read setup +9.6 ps at SS, hold +0.5 ps at FF with the 10 ps
+uncertainty, and 722 pins over 90 ps on 174 nets. The one clock pin among
+them was the table SRAM's:
+
+.. code-block:: text
+
+   eco: clock pin g_copy[1].u_table/u_macro/clk at 95.8 ps, net clknet_macro_g_copy_1__u_table_u_macro_clk held with 1 tracks of clearance
+   eco: 0 cells on clock nets sized by the repair take a cell of their old footprint
+   eco: 30401 signal nets to route again
+   eco: 407 clock nets held as special nets, 63361 shapes
+   eco: 0 DRC markers
+
+Two thirds of that net's 8.5 fF on the Rev A extraction are coupling. A
+first copy of the session without the clearance (on the same Rev A slice)
+left the pin at 95.0 ps. With one track of clearance on its M3 run, the
+first session's extraction no longer listed it over 90 ps. That extraction
+read setup -12.7 ps at SS, hold +3.6 ps at FF and 21 pins over 90 ps,
+which the second session repaired on its estimates to +5.2 ps, +4.7 ps and
+none.
+
+The second session routed only the 265 nets of its changed cells beside the
+held clock wires. The router met a pin without access point on
+``g_queue[1].u_queue/row[3][1]$_DFFE_PP_/SE`` once, routed that net again,
+and then stalled at 90 markers through 64 iterations and two rounds on the
+113 nets at the markers (55 shorts, 18 end-of-line keep-outs, 7 spacing).
+Only 8 of the 90 lay within 60 nm of a clock wire, so the cause was not the
+held wires' clearance, and it was not found. The session now routes every
+signal net again, as the first does; that run was still going when this
+record was written.

@@ -120,3 +120,8 @@ reset_edges_slice,slice,5_route,-2.7,-4.8,6.0,,0,4158.4,30809
 reset_edges_slice,slice,5_2_eco,-2.9,-2.9,5.5,,0,4186.9,31093
 reset_edges_slice,slice,5_3_eco,9.6,0.0,5.5,,0,4186.9,31093
 reset_edges_slice,slice,6_final,9.6,0.0,5.5,,0,4186.9,31093
+reset_edges_top,top,3_4_detail_place,46.5,0.0,14.2,,,4271.8,29302
+reset_edges_top,top,4_cts,22.0,0.0,9.2,,,4811.6,33708
+reset_edges_top,top,5_1_global_route,24.6,0.0,1.7,0,,5744.7,38155
+reset_edges_top,top,5_route,125.9,0.0,-17.9,,0,5744.7,38155
+reset_edges_top,top,5_2_eco,10.6,0.0,-8.3,,,5744.7,38155

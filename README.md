@@ -70,8 +70,25 @@ the rebuild:
 - The top's function check passes at this RTL: bench 16 of 16, coverage 100%
   of lines and branches, mutants 26 of 30 (survivors 2, 15, 17 and 18) and
   20 of 20 in control.
+- The Rev B ECO keeps every clock net's wire and non-default rule as Rev A
+  routed them (`eco/frozen_clock.tcl`, Rev B chapter, Clock wires). It no
+  longer draws a clock net again or takes the tree's rules off, as the ECO
+  of release 1.0 did (its scripts are those at commit `17f29d9`). The own
+  check `clock_wires` (`make check-clock-wires-slice`, `-top`, in
+  `make own-checks-revb`) compares them with Rev A and is shown failing on
+  an altered copy (`make check-demos`).
 - The layout of both levels is built again from these commits
-  (`runs/reset_edges.rst`).
+  (`runs/reset_edges.rst`). The state at this commit:
+
+| Level | State | Figures |
+|---|---|---|
+| Rev A slice | SIGNOFF PASS, 30 checks (run `reset_edges_slice`) | setup +4.5 ps at SS, hold +1.2 ps at FF, utilization 52.3%, 96.53 mW at TT, IR drop 0.62%; own checks targets (SLVT 2.1%, hold buffers 7.03%), clock (register skew 45.8 ps at SS, slew 30.5 ps at TT) and scan shift pass |
+| Rev A top | routed with no overflow and no DRC marker, in its hold stages; not signed off (run `reset_edges_top`) | flow figures only, `runs/runs.csv` |
+| Rev B slice | first session routed clean with the clock wires held; second session being run again (run `reset_edges_revb_slice`); not signed off | SRAM clock pin under 90 ps on the first session's extraction (95.8 ps on Rev A) |
+| Rev B top | not run at this RTL | |
+
+The own checks that read both levels (flat timing, scan through the top,
+`scan_in` noise, top targets and clock) have not been run at this RTL.
 
 Known weaknesses:
 - The Rev B top's local and hold sessions (`eco/fidx_local.tcl`,
@@ -89,6 +106,17 @@ Known weaknesses:
   idle read is not used), but neither is proved, and no test reaches them.
 - The slice's clock tree stage does not repeat from run to run at the same
   thread count (`runs/release_clean_rebuild.rst`).
+- The Rev B detailed router checks no corner spacing against the held clock
+  wires, which it sees as special shapes; such markers are left to the
+  sign-off's DRC check.
+- Routing only the nets of changed cells beside the held clock wires
+  stalled at 90 markers in the Rev B slice's second session (run
+  `reset_edges_revb_slice`), so that session now routes every signal net
+  again, as the first does. The cause of the stall was not found.
+- The top's Rev B ECO has not been run with the clock wires held. On the
+  earlier RTL, ten leaf buffer inputs on `clknet_2_2__leaf_core_clk_regs`
+  read up to 111.9 ps at SS on their Rev A wire, which that ECO drew again;
+  held, they may stay over the Rev B limit of 90 ps.
 
 ## Release 1.0 (earlier RTL)
 
