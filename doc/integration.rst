@@ -153,12 +153,12 @@ block's registers, the slices' included, is the sign-off's mean register
 arrival in ``func`` mode (figures ``clock_arrival_CLOCK_func_CORNER_ns``)
 of the Rev A top, run ``top_crossing_drivers`` (the same as the clock
 reports of its final stage), and of the Rev B top, run
-``revb_top_local_wires``. The Rev B tree is Rev A's, frozen, except for the
-one top branch net of ``core_clk`` drawn again on M6 and M7 (Rev B chapter).
-The slice's own mean ``core_clk`` arrival differs by 0.3 ps between its
-revisions. The cause of the 14.5 ps rise of ``stg_clk`` at SS, whose tree
-lies in the top alone, was not traced; the top's ECO routed every signal
-net again around the frozen clock wires.
+``revb_top_local_wires``, both of release 1.0 on the earlier RTL. That Rev B
+ECO drew one top branch net of ``core_clk`` again on M6 and M7 and took the
+tree's non-default rules off before routing every signal net again, and
+``stg_clk`` rose by 14.5 ps at SS with no intended change. The Rev B ECO
+now keeps every clock net's wire and rule (Rev B chapter, Clock wires), and
+its insertion figures at the mended RTL are not yet measured.
 
 .. list-table::
    :header-rows: 1
