@@ -187,5 +187,40 @@ and then stalled at 90 markers through 64 iterations and two rounds on the
 113 nets at the markers (55 shorts, 18 end-of-line keep-outs, 7 spacing).
 Only 8 of the 90 lay within 60 nm of a clock wire, so the cause was not the
 held wires' clearance, and it was not found. The session now routes every
-signal net again, as the first does; that run was still going when this
-record was written.
+signal net again, as the first does. Run again so, it ended with no marker
+(31,057 signal nets routed beside the held clock wires), and the swaps,
+final database, GDS and views followed. The flow's figures (final
+extraction, ``reports/eco.exposure`` and ``reports/6_final.eco``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup at SS
+     - Hold at FF, 10 ps
+     - Pins over 90 ps
+   * - Rev A
+     - +9.6 ps
+     - +0.5 ps
+     - 722
+   * - first session, extracted
+     - -12.7 ps
+     - +3.6 ps
+     - 21
+   * - second session, extracted
+     - -6.3 ps
+     - +3.7 ps
+     - 0
+   * - final, after 43 swaps
+     - +6.4 ps
+     - +3.7 ps
+     - 0
+
+It added 810 cells, moved none and resized 248, of 29,952 Rev A instances
+(2.70% against 3%). The own check ``clock_wires_slice`` passed on it:
+
+.. code-block:: text
+
+   CHECK clock_wires_slice PASS 407 clock nets (407 reached from core_clk), 95067 wire items, their rules and special flags the same in build/slice_revb/6_final.odb as in build/slice/6_final.odb
+
+``runs/reset_edges_revb_slice.png`` shows its layout.

@@ -125,3 +125,6 @@ reset_edges_top,top,4_cts,22.0,0.0,9.2,,,4811.6,33708
 reset_edges_top,top,5_1_global_route,24.6,0.0,1.7,0,,5744.7,38155
 reset_edges_top,top,5_route,125.9,0.0,-17.9,,0,5744.7,38155
 reset_edges_top,top,5_2_eco,10.6,0.0,-8.3,,,5744.7,38155
+reset_edges_revb_slice,slice,6_1_eco,-12.7,,3.6,,0,,
+reset_edges_revb_slice,slice,6_1_local,-6.3,,3.7,,0,,
+reset_edges_revb_slice,slice,6_final,6.4,,3.7,,0,,
