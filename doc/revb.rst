@@ -30,8 +30,11 @@ Status
 
 At the RTL of commits ``6bb9b9e`` and ``9743e9b`` the ECO is run again on
 the new Rev A databases, with the clock wires frozen (Clock wires, below).
-Neither level is signed off in Rev B at that RTL yet; the runs are listed
-in ``runs/reset_edges.rst``. Release 1.0 signed off both levels in Rev B on
+Neither level is signed off in Rev B at that RTL yet. The Rev B slice
+meets every timing, transition and frozen check with the clock wires
+unchanged, and fails the routing and DRC checks on corner spacings between
+held clock wires and new signal wires (``signoff/pending``); the Rev B top
+has not been run. The runs are listed in ``runs/reset_edges.rst``. Release 1.0 signed off both levels in Rev B on
 the earlier RTL, with an ECO that drew two clock nets again and took the
 tree's non-default rules off (``runs/release_1_0.rst``, and the ECO's
 scripts at commit ``17f29d9``).
@@ -263,9 +266,9 @@ stays, and both sessions hold its M3 run one track wider on each long side
 keep one track further off. Any macro clock pin over 90 ps on the Rev A
 extraction gets the same.
 
-The router checks no corner spacing against special shapes, so a new via
-can stand closer to a held clock via than the rule allows; such markers are
-left to the sign-off's DRC check.
+The router checks no corner spacing against special shapes, so a new wire
+can stand closer to a held clock wire's corner than the rule allows. The
+Rev B slice's sign-off found 138 such spacings (``signoff/pending``).
 
 The own check ``clock_wires`` (``make check-clock-wires-slice`` and
 ``check-clock-wires-top``, in ``make own-checks-revb``) compares every clock

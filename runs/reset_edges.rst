@@ -224,3 +224,36 @@ It added 810 cells, moved none and resized 248, of 29,952 Rev A instances
    CHECK clock_wires_slice PASS 407 clock nets (407 reached from core_clk), 95067 wire items, their rules and special flags the same in build/slice_revb/6_final.odb as in build/slice/6_final.odb
 
 ``runs/reset_edges_revb_slice.png`` shows its layout.
+
+``signoff run signoff/fidx_slice_revb.toml -j 6`` ended ``SIGNOFF FAIL
+fidx_slice_revb (not signed off): 27 passed; failed: routing, drc, record``.
+Slack (setup +6.4 ps at SS, hold +3.7 ps at FF), electrical (no pin over
+90 ps), frozen (5 of 5), goals (``eco_added_moved_pct`` 2.7052), LVS, power
+(96.64 mW) and IR drop passed. The failures:
+
+.. code-block:: text
+
+   fail rules/Corner_Spacing/M2: 31 ... clknet_2_0__leaf_u_skid/g_entry[4].entry_clk and u_skid/_1133_ at 30.771 23.427 um ...
+   fail rules/Corner_Spacing/M3: 106 ... _0722_ and clknet_1_1__leaf_g_queue[2].u_queue/array_clk at 116.163 57.633 um ...
+   fail rules/Corner_Spacing/M4: 1 ... clknet_leaf_14_core_clk_regs and u_flow/u_fifo/net10075 at 69.874 24.612 um
+   fail rule/M2.S.6: 12 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+   fail rule/M3.S.6: 55 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+   fail eco_added_moved_pct: 2.7052, recorded as 2.763 (within 0.0553)
+
+Every routing marker lies between a clock net and a signal net. The router
+sees the held clock wires as special shapes and checks no corner spacing
+against them, as a trial on a small block had shown before this run. The
+deck's M2.S.6 and M3.S.6 markers are the same spacings in the windows it
+sampled. The record check compares with release 1.0's row, and the run was
+not recorded since it fails. The three stand in ``signoff/pending``. The
+next fix holds each clock shape grown by its layer's corner-spacing reach,
+or routes the signal nets at these markers again with the clock nets held
+so, on the same databases.
+
+The own checks ``targets_slice`` (SLVT 3.1%, hold buffers 7.00%,
+utilization 52.9%), ``clock_slice`` (register skew 44.3 ps at SS, slew
+29.1 ps at TT) and ``scan_shift_slice`` passed on the Rev B slice.
+
+Not run in this session: the top's hold stages, final database and
+sign-off; the Rev B top; the own checks that read both levels; and the
+``--record`` runs.

@@ -83,8 +83,8 @@ the rebuild:
 | Level | State | Figures |
 |---|---|---|
 | Rev A slice | SIGNOFF PASS, 30 checks (run `reset_edges_slice`) | setup +4.5 ps at SS, hold +1.2 ps at FF, utilization 52.3%, 96.53 mW at TT, IR drop 0.62%; own checks targets (SLVT 2.1%, hold buffers 7.03%), clock (register skew 45.8 ps at SS, slew 30.5 ps at TT) and scan shift pass |
-| Rev A top | routed with no overflow and no DRC marker, in its hold stages; not signed off (run `reset_edges_top`) | flow figures only, `runs/runs.csv` |
-| Rev B slice | first session routed clean with the clock wires held; second session being run again (run `reset_edges_revb_slice`); not signed off | SRAM clock pin under 90 ps on the first session's extraction (95.8 ps on Rev A) |
+| Rev A top | routed with no overflow and no DRC marker, in its first hold stage at the end of the session; not signed off (run `reset_edges_top`) | flow figures only, `runs/runs.csv` |
+| Rev B slice | SIGNOFF FAIL, 27 checks passed; failed routing and drc on 138 corner spacings between held clock wires and signal wires, and record (run `reset_edges_revb_slice`, listed in `signoff/pending`) | setup +6.4 ps at SS, hold +3.7 ps at FF with 10 ps, no pin over 90 ps (the SRAM clock pin of 95.8 ps on Rev A included), frozen 5 of 5, 2.71% added and moved, 96.64 mW; own checks clock wires (407 nets unchanged), targets (SLVT 3.1%, hold buffers 7.00%), clock and scan shift pass |
 | Rev B top | not run at this RTL | |
 
 The own checks that read both levels (flat timing, scan through the top,
@@ -107,8 +107,9 @@ Known weaknesses:
 - The slice's clock tree stage does not repeat from run to run at the same
   thread count (`runs/release_clean_rebuild.rst`).
 - The Rev B detailed router checks no corner spacing against the held clock
-  wires, which it sees as special shapes; such markers are left to the
-  sign-off's DRC check.
+  wires, which it sees as special shapes. The Rev B slice's sign-off found
+  138 such spacings (routing) and 67 in the DRC deck's sampled windows; they
+  stand in `signoff/pending` with the fix that is next.
 - Routing only the nets of changed cells beside the held clock wires
   stalled at 90 markers in the Rev B slice's second session (run
   `reset_edges_revb_slice`), so that session now routes every signal net
