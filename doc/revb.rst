@@ -72,7 +72,7 @@ Files
    * - ``eco/fidx_slice_local.tcl``
      - the slice's second session: a repair on the first session's
        extraction, buffers beside output pins still over the limit, and
-       routing of only what it changed
+       routing of every signal net again
    * - ``eco/local.tcl``
      - the steps of that session that the top's ECO shares: the nets of
        changed cells and the ports over the limit
@@ -235,8 +235,11 @@ pins over 90 ps on the estimates were 21 once routed and extracted (run
    90 ps. The repair judges a port's net on its placement estimate, and
    left ``dr_data[57]`` at 94.5 ps with its driver's pin at 86.2 ps and
    14.7 ps of wire before the port;
-4. legalizes the new cells, and routes only the signal nets of new,
-   resized or moved cells, as above.
+4. legalizes the new cells, and routes every signal net again, as the
+   first session does. Routing only the nets of new, resized or moved
+   cells beside the held clock wires stalled at 90 markers, most of them
+   shorts between signal nets away from any clock wire (run
+   ``reset_edges_revb_slice``).
 
 Clock wires
 ~~~~~~~~~~~
