@@ -108,6 +108,61 @@ proc special_box {swire layer x1 y1 x2 y2} {
   odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE $direction
 }
 
+# Corner-to-corner spacing of each routing layer in um, from the
+# LEF58_CORNERSPACING rules of the kit's technology LEF.
+set clock_corner_spacing {M2 0.020 M3 0.020 M4 0.040 M5 0.040 M6 0.040 M7 0.040}
+
+# The detailed router keeps only the layer's spacing from special shapes, and
+# no corner-to-corner spacing (138 such markers against held clock wires in
+# run reset_edges_revb_slice). Each open end of a held shape therefore gets a
+# cap: the shape's width, widened on each side by the corner spacing less the
+# layer's spacing, and reaching the corner spacing beyond the end. A signal
+# shape diagonally off that corner is then either overlapped by the cap
+# along the shape, and so kept a corner spacing off sideways, or lies a
+# corner spacing beyond the end. A shape about as long as it is wide gets
+# caps on all four sides. An end is open unless another shape of the net on
+# the layer covers the whole reach beyond it at the shape's width. A signal
+# wire beside the held shape that runs on past an open end is refused as
+# well, although it breaks no rule.
+proc covered {rects layer x1 y1 x2 y2} {
+  foreach rect $rects {
+    lassign $rect other a1 b1 a2 b2
+    if {$other eq $layer && $a1 <= $x1 && $b1 <= $y1 && $a2 >= $x2 && $b2 >= $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc corner_caps {swire rects} {
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set caps 0
+  foreach rect $rects {
+    lassign $rect layer x1 y1 x2 y2
+    set name [$layer getName]
+    if {![dict exists $::clock_corner_spacing $name]} continue
+    set reach [expr {round([dict get $::clock_corner_spacing $name] * $dbu)}]
+    set side [expr {max(0, $reach - [$layer getSpacing])}]
+    set ends {}
+    if {$y2 - $y1 >= $x2 - $x1} {
+      lappend ends [list $x1 $y2 $x2 [expr {$y2 + $reach}] $side 0]
+      lappend ends [list $x1 [expr {$y1 - $reach}] $x2 $y1 $side 0]
+    }
+    if {$x2 - $x1 >= $y2 - $y1} {
+      lappend ends [list $x2 $y1 [expr {$x2 + $reach}] $y2 0 $side]
+      lappend ends [list [expr {$x1 - $reach}] $y1 $x1 $y2 0 $side]
+    }
+    foreach end $ends {
+      lassign $end a1 b1 a2 b2 wide_x wide_y
+      if {[covered $rects $layer $a1 $b1 $a2 $b2]} continue
+      special_box $swire $layer [expr {$a1 - $wide_x}] [expr {$b1 - $wide_y}] \
+        [expr {$a2 + $wide_x}] [expr {$b2 + $wide_y}]
+      incr caps
+    }
+  }
+  return $caps
+}
+
 # Long runs of the nets in clock_clearance (net name to tracks) are held
 # wider on their long sides, so that signal wires routed beside them keep
 # further off. Their own wires stay as they are.
@@ -165,6 +220,7 @@ proc hold_clock_wires {block kept} {
 
   set held {}
   set boxes 0
+  set caps 0
   dict for {name copy} [dict get $kept wires] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -192,6 +248,7 @@ proc hold_clock_wires {block kept} {
     set rule [$net getNonDefaultRule]
     set swire [odb::dbSWire_create $net ROUTED]
     set shapes [expr {$copy eq "" ? {} : [wire_shapes $copy]}]
+    set rects {}
     foreach shape $shapes {
       if {[lindex $shape 0] eq "via"} {
         lassign $shape kind via x y
@@ -199,8 +256,10 @@ proc hold_clock_wires {block kept} {
         foreach part [$via getBoxes] {
           set layer [$part getTechLayer]
           if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
-          special_box $swire $layer [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
-            [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]
+          set box [list [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
+            [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]]
+          special_box $swire $layer {*}$box
+          lappend rects [list $layer {*}$box]
           incr boxes
         }
       } else {
@@ -222,12 +281,14 @@ proc hold_clock_wires {block kept} {
         }
         special_box $swire $layer [expr {$x1 - $extra - $wide_x}] [expr {$y1 - $extra - $wide_y}] \
           [expr {$x2 + $extra + $wide_x}] [expr {$y2 + $extra + $wide_y}]
+        lappend rects [list $layer $x1 $y1 $x2 $y2]
       }
       incr boxes
     }
+    incr caps [corner_caps $swire $rects]
     $net setSpecial
   }
-  puts "eco: [dict size $held] clock nets held as special nets, $boxes shapes"
+  puts "eco: [dict size $held] clock nets held as special nets, $boxes shapes and $caps corner caps"
   return $held
 }
 
