@@ -273,24 +273,34 @@ The router checks no corner spacing against special shapes, so a new wire
 can stand closer to a held clock wire's corner than the rule allows: run
 ``reset_edges_revb_slice`` left 138 such spacings (31 on M2, 106 on M3, one
 on M4), most of them an adjacent track's line end 8 nm past a clock wire's
-end, 19.7 nm corner to corner where the rule asks for 20 nm. Each open end
-of a held shape therefore gets a cap (``corner_caps``): a special box of the
-shape's width, widened on each side by the layer's corner spacing less its
-spacing, that reaches the corner spacing beyond the end. The corner
+end, 19.7 nm corner to corner where the rule asks for 20 nm. The corner
 spacings are the LEF58_CORNERSPACING rules of the kit's technology LEF
-(20 nm on M2 and M3, 40 nm on M4 to M7). A signal shape diagonally off the
-corner then either overlaps the cap along the shape, and is kept a corner
-spacing off sideways, or lies a corner spacing beyond the end. An end is
-open unless another shape of the same net on the layer covers the whole
-reach beyond it. The caps also refuse a signal wire beside the held shape
-that runs on past its end, which breaks no rule. On the Rev B slice of that
-run, 53,247 caps were drawn beside 63,361 held shapes. The routing check's
-tile reports of that run hold 414 corner markers against a clock net (the
-check counted 138), and for each of them the gap between the two corners
-overlaps a held shape, so that the router would have refused the signal
-shape (``tests/trials/corner_caps.tcl`` on the final database of that run;
-held without caps, as that run held them, the trial fails with none of the
-414 overlapped).
+(20 nm on M2 and M3, 40 nm on M4 to M7).
+
+After its routing, each session therefore searches for signal shapes
+diagonally off a held shape closer than the layer's corner spacing
+(``clock_corner_spacings``). Each held shape so found gets a cap at each
+open end (``corner_caps``): a special box of the shape's width, widened on
+each side by the corner spacing less the layer's spacing, that reaches the
+corner spacing beyond the end. A signal shape diagonally off the corner
+then either overlaps the cap along the shape, and is kept a corner spacing
+off sideways, or lies a corner spacing beyond the end. The signal nets
+found lose their wires and are routed again, and the search is repeated,
+for up to four rounds; what is left is reported in the session's log.
+
+The search counts corners that lie inside another shape of the same net
+too, so it finds more than the rule does. On the final database of run
+``reset_edges_revb_slice`` it found 595 spacings on 449 signal nets,
+among them all 138 pairs that the routing check listed
+(``tests/trials/corner_caps.tcl``, 36 s; with a corner spacing of 10 nm
+it finds none of the 138, and the trial fails).
+
+A cap also refuses a signal wire beside the held shape that runs on past
+its end, which breaks no rule, so caps go only where a spacing was found.
+With caps on every open end from the start (53,247 beside 63,361 held
+shapes on the Rev B slice), the first session's router went from 14,849
+markers to 45 in six iterations, stayed there, and was killed for lack of
+memory at over 35 GB in its first stubborn-tile iteration.
 
 The own check ``clock_wires`` (``make check-clock-wires-slice`` and
 ``check-clock-wires-top``, in ``make own-checks-revb``) compares every clock

@@ -111,19 +111,25 @@ proc special_box {swire layer x1 y1 x2 y2} {
 # Corner-to-corner spacing of each routing layer in um, from the
 # LEF58_CORNERSPACING rules of the kit's technology LEF.
 set clock_corner_spacing {M2 0.020 M3 0.020 M4 0.040 M5 0.040 M6 0.040 M7 0.040}
+set clock_corner_rounds 4
 
 # The detailed router keeps only the layer's spacing from special shapes, and
 # no corner-to-corner spacing (138 such markers against held clock wires in
-# run reset_edges_revb_slice). Each open end of a held shape therefore gets a
-# cap: the shape's width, widened on each side by the corner spacing less the
-# layer's spacing, and reaching the corner spacing beyond the end. A signal
-# shape diagonally off that corner is then either overlapped by the cap
-# along the shape, and so kept a corner spacing off sideways, or lies a
-# corner spacing beyond the end. A shape about as long as it is wide gets
-# caps on all four sides. An end is open unless another shape of the net on
-# the layer covers the whole reach beyond it at the shape's width. A signal
-# wire beside the held shape that runs on past an open end is refused as
-# well, although it breaks no rule.
+# run reset_edges_revb_slice). After the routing, clock_corner_spacings
+# finds each signal shape that stands diagonally off a held shape's corner
+# closer than the layer's corner spacing, and that held shape gets a cap at
+# each open end: the shape's width, widened on each side by the corner
+# spacing less the layer's spacing, and reaching the corner spacing beyond
+# the end. A signal shape diagonally off that corner is then either
+# overlapped by the cap along the shape, and so kept a corner spacing off
+# sideways, or lies a corner spacing beyond the end. A shape about as long
+# as it is wide gets caps on all four sides. An end is open unless another
+# shape of the net on the layer covers the whole reach beyond it at the
+# shape's width. A cap also refuses a signal wire beside the held shape
+# that runs on past its end, which breaks no rule, so caps go only where a
+# spacing was found: with caps on every open end from the start (53,247 on
+# the Rev B slice), the router stalled at 45 markers and its stubborn-tile
+# iteration grew past 35 GB.
 proc covered {rects layer x1 y1 x2 y2} {
   foreach rect $rects {
     lassign $rect other a1 b1 a2 b2
@@ -134,11 +140,11 @@ proc covered {rects layer x1 y1 x2 y2} {
   return 0
 }
 
-proc corner_caps {swire rects} {
+proc corner_caps {swire rects indices} {
   set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
   set caps 0
-  foreach rect $rects {
-    lassign $rect layer x1 y1 x2 y2
+  foreach index $indices {
+    lassign [lindex $rects $index] layer x1 y1 x2 y2
     set name [$layer getName]
     if {![dict exists $::clock_corner_spacing $name]} continue
     set reach [expr {round([dict get $::clock_corner_spacing $name] * $dbu)}]
@@ -161,6 +167,78 @@ proc corner_caps {swire rects} {
     }
   }
   return $caps
+}
+
+# The metal boxes of a wire on the layers with a corner spacing.
+proc metal_boxes {wire} {
+  set boxes {}
+  foreach shape [wire_shapes $wire] {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape kind via x y
+      foreach part [$via getBoxes] {
+        set layer [$part getTechLayer]
+        if {$layer eq "NULL" || ![dict exists $::clock_corner_spacing [$layer getName]]} continue
+        lappend boxes [list $layer [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
+          [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]]
+      }
+    } elseif {[dict exists $::clock_corner_spacing [[lindex $shape 1] getName]]} {
+      lappend boxes [lrange $shape 1 end]
+    }
+  }
+  return $boxes
+}
+
+# Signal shapes diagonally off a held shape, both gaps above 0 and their
+# diagonal under the layer's corner spacing. The held shapes' corners are
+# binned on a 1 um grid. Returns a dict from each signal net's name to a
+# list of {clock net, index of the held shape}. Corners inside the net's
+# other shapes are counted too, so it may find more than the rule does.
+proc clock_corner_spacings {block held} {
+  set dbu [$block getDbUnitsPerMicron]
+  set bin $dbu
+  set zones {}
+  dict for {name entry} $held {
+    set index 0
+    foreach rect [lindex $entry 2] {
+      lassign $rect layer x1 y1 x2 y2
+      if {[dict exists $::clock_corner_spacing [$layer getName]]} {
+        set reach [expr {round([dict get $::clock_corner_spacing [$layer getName]] * $dbu)}]
+        for {set bx [expr {($x1 - $reach) / $bin}]} {$bx <= ($x2 + $reach) / $bin} {incr bx} {
+          for {set by [expr {($y1 - $reach) / $bin}]} {$by <= ($y2 + $reach) / $bin} {incr by} {
+            dict lappend zones [list $layer $bx $by] [list $name $index $reach $x1 $y1 $x2 $y2]
+          }
+        }
+      }
+      incr index
+    }
+  }
+  set found {}
+  set pairs 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
+    set signal [$net getName]
+    foreach box [metal_boxes [$net getWire]] {
+      lassign $box layer s1 t1 s2 t2
+      set seen {}
+      for {set bx [expr {$s1 / $bin}]} {$bx <= $s2 / $bin} {incr bx} {
+        for {set by [expr {$t1 / $bin}]} {$by <= $t2 / $bin} {incr by} {
+          if {![dict exists $zones [list $layer $bx $by]]} continue
+          foreach zone [dict get $zones [list $layer $bx $by]] {
+            lassign $zone name index reach x1 y1 x2 y2
+            set gap_x [expr {max($s1 - $x2, $x1 - $s2)}]
+            set gap_y [expr {max($t1 - $y2, $y1 - $t2)}]
+            if {$gap_x <= 0 || $gap_y <= 0 || $gap_x * $gap_x + $gap_y * $gap_y >= $reach * $reach} continue
+            if {[dict exists $seen "$name $index"]} continue
+            dict set seen "$name $index" 1
+            dict lappend found $signal [list $name $index]
+            incr pairs
+          }
+        }
+      }
+    }
+  }
+  puts "eco: $pairs corner spacings under the rule between [dict size $found] signal nets and held clock shapes"
+  return $found
 }
 
 # Long runs of the nets in clock_clearance (net name to tracks) are held
@@ -220,7 +298,6 @@ proc hold_clock_wires {block kept} {
 
   set held {}
   set boxes 0
-  set caps 0
   dict for {name copy} [dict get $kept wires] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -243,7 +320,7 @@ proc hold_clock_wires {block kept} {
     foreach iterm $iterms {
       $iterm disconnect
     }
-    dict set held $name [list $guides $iterms]
+    set entry [list $guides $iterms]
 
     set rule [$net getNonDefaultRule]
     set swire [odb::dbSWire_create $net ROUTED]
@@ -285,10 +362,10 @@ proc hold_clock_wires {block kept} {
       }
       incr boxes
     }
-    incr caps [corner_caps $swire $rects]
     $net setSpecial
+    dict set held $name [list {*}$entry $rects $swire]
   }
-  puts "eco: [dict size $held] clock nets held as special nets, $boxes shapes and $caps corner caps"
+  puts "eco: [dict size $held] clock nets held as special nets, $boxes shapes"
   return $held
 }
 
@@ -319,13 +396,39 @@ proc release_clock_wires {block kept held} {
 # The router checks no corner spacing against special shapes: in a trial on
 # a routed block, a new via stood 13.6 nm corner to corner from a held clock
 # via on M2, whose rule asks for 20 nm, and routing its net again under an
-# obstruction left it there, at a pin's access via. Such markers are left
-# to the sign-off's routing check. The router's own check, run on a copy of
-# the routed slice, grew past 20 GB beside the routing session and was
-# killed for lack of memory.
+# obstruction left it there, at a pin's access via. After the routing, the
+# signal nets that stand too close to a held corner are therefore routed
+# again with caps on the held shapes concerned (corner_caps), for up to
+# clock_corner_rounds rounds; what is left then is reported and left to the
+# sign-off's routing check. The router's own check, run on a copy of the
+# routed slice, grew past 20 GB beside the routing session and was killed
+# for lack of memory.
 proc route_beside_clock_wires {block kept drc_report iterations} {
   set held [hold_clock_wires $block $kept]
   set markers [route_eco $block $drc_report $iterations]
+  for {set round 1} {1} {incr round} {
+    set found [clock_corner_spacings $block $held]
+    if {[dict size $found] == 0} break
+    if {$round > $::clock_corner_rounds} {
+      puts "eco: [dict size $found] signal nets left with corner spacings to held clock wires after [incr round -1] rounds"
+      break
+    }
+    set capped {}
+    dict for {signal pairs} $found {
+      foreach pair $pairs {
+        lassign $pair name index
+        dict set capped $name $index 1
+      }
+    }
+    set caps 0
+    dict for {name indices} $capped {
+      lassign [dict get $held $name] guides iterms rects swire
+      incr caps [corner_caps $swire $rects [dict keys $indices]]
+    }
+    puts "eco: corner round $round, $caps caps on [dict size $capped] clock nets, [dict size $found] signal nets routed again"
+    clear_net_wires $block [dict keys $found]
+    set markers [route_eco $block $drc_report $iterations]
+  }
   release_clock_wires $block $kept $held
   return $markers
 }
