@@ -6,6 +6,7 @@ REVB_TOP_STAGE := $(PYTHON) flow/common/stage.py --build $(REVB_TOP)
 REVB_CORNERS := ss tt ff
 REVB_COMMON := eco/common.tcl flow/common/load.tcl flow/common/finish.tcl
 REVB_FROZEN_CLOCK := eco/frozen_clock.tcl
+REVB_TOP_CLEARANCE := eco/fidx_clock_clearance.tcl
 REVB_SLICE_SETTINGS := eco/fidx_slice_settings.tcl flow/fidx_slice/settings.tcl flow/fidx_slice/settings_finish.tcl \
                        build/slice/orfs_vars.tcl
 REVB_TOP_SETTINGS := eco/fidx_settings.tcl flow/fidx/settings.tcl flow/fidx/settings_finish.tcl flow/fidx/corners.tcl \
@@ -75,19 +76,20 @@ top-revb: slice-revb-views
 	  -- $(SHELL) -c 'cp build/top/6_final.odb $(REVB_TOP)/reva.odb && cp build/top/6_final.spef $(REVB_TOP)/reva.spef'
 	$(REVB_TOP_STAGE) --name 6_1_eco \
 	  --inputs eco/fidx.tcl eco/local.tcl eco/fidx_revb.sdc constraints/fidx.sdc $(REVB_TOP_SETTINGS) $(REVB_COMMON) \
-	    $(REVB_FROZEN_CLOCK) $(REVB_SLICE_VIEWS) $(REVB_TOP)/reva.odb $(REVB_TOP)/reva.spef \
+	    $(REVB_FROZEN_CLOCK) $(REVB_TOP_CLEARANCE) $(REVB_SLICE_VIEWS) $(REVB_TOP)/reva.odb $(REVB_TOP)/reva.spef \
 	  --outputs $(REVB_TOP)/6_1_eco.odb $(REVB_TOP)/6_1_eco.spef $(REVB_TOP)/reports/reva.instances \
+	    $(REVB_TOP)/reports/reva.slew.rpt \
 	  -- $(TOP_OPENROAD) eco/fidx.tcl
 	$(REVB_TOP_STAGE) --name 6_1_local \
 	  --inputs eco/fidx_local.tcl eco/crossings.tcl eco/fidx_revb.sdc constraints/fidx.sdc \
-	    $(REVB_TOP_SETTINGS) $(REVB_COMMON) $(REVB_FROZEN_CLOCK) $(REVB_SLICE_VIEWS) $(REVB_TOP)/6_1_eco.odb \
-	    $(REVB_TOP)/6_1_eco.spef \
+	    $(REVB_TOP_SETTINGS) $(REVB_COMMON) $(REVB_FROZEN_CLOCK) $(REVB_TOP_CLEARANCE) $(REVB_SLICE_VIEWS) \
+	    $(REVB_TOP)/6_1_eco.odb $(REVB_TOP)/6_1_eco.spef $(REVB_TOP)/reports/reva.slew.rpt \
 	  --outputs $(REVB_TOP)/6_1_local.odb $(REVB_TOP)/6_1_local.spef \
 	  -- $(TOP_OPENROAD) eco/fidx_local.tcl
 	$(REVB_TOP_STAGE) --name 6_1_hold \
 	  --inputs eco/fidx_hold.tcl eco/crossings.tcl eco/m7_runs.tcl eco/local.tcl eco/fidx_revb.sdc constraints/fidx.sdc \
-	    $(REVB_TOP_SETTINGS) $(REVB_COMMON) $(REVB_FROZEN_CLOCK) $(REVB_SLICE_VIEWS) $(REVB_TOP)/6_1_local.odb \
-	    $(REVB_TOP)/6_1_local.spef \
+	    $(REVB_TOP_SETTINGS) $(REVB_COMMON) $(REVB_FROZEN_CLOCK) $(REVB_TOP_CLEARANCE) $(REVB_SLICE_VIEWS) \
+	    $(REVB_TOP)/6_1_local.odb $(REVB_TOP)/6_1_local.spef $(REVB_TOP)/reports/reva.slew.rpt \
 	  --outputs $(REVB_TOP)/6_1_hold.odb $(REVB_TOP)/6_1_hold.spef \
 	  -- $(TOP_OPENROAD) eco/fidx_hold.tcl
 	$(REVB_TOP_STAGE) --name 6_2_swaps \

@@ -269,6 +269,13 @@ stays, and both sessions hold its M3 run one track wider on each long side
 keep one track further off. Any macro clock pin over 90 ps on the Rev A
 extraction gets the same.
 
+At the top, any cell's clock pin over 90 ps on the Rev A extraction gives
+its net the same clearance, on M3 to M6 (``eco/fidx_clock_clearance.tcl``).
+On the routed Rev A top of run ``reset_edges_top`` (``5_2_eco``, before
+its hold stages, a diagnostic session), one did: the leaf buffer input
+``clkbuf_split_47/A`` at 97.1 ps at SS, 73 um from its driver on M4 to M6.
+The top's ECO has not been run with it yet.
+
 The router checks no corner spacing against special shapes, so a new wire
 can stand closer to a held clock wire's corner than the rule allows: run
 ``reset_edges_revb_slice`` left 138 such spacings (31 on M2, 106 on M3, one

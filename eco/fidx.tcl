@@ -7,6 +7,7 @@ source eco/fidx_settings.tcl
 source eco/common.tcl
 source eco/local.tcl
 source eco/frozen_clock.tcl
+source eco/fidx_clock_clearance.tcl
 
 set clock_tree_built 1
 read_corner_libraries $repair_corners
@@ -45,6 +46,7 @@ global_route -start_incremental
 # Drivers are swapped to SLVT first. repair_design then sizes each driver
 # before it buffers the driver's net.
 swap_slew_drivers $block $build_dir/reports/reva.slew.rpt
+clear_slow_clock_sinks $block $eco_slew_limit $build_dir/reports/reva.slew.rpt $eco_clock_clearance_tracks
 # The nets over the south slices (flow/fidx/global_route.tcl) run about
 # 110 um on M7 with no row for a repeater between their ends, and their
 # drivers are BUFx24 SLVT already, so a buffer could only stand beside

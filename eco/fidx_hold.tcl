@@ -9,6 +9,7 @@ source eco/local.tcl
 source eco/crossings.tcl
 source eco/m7_runs.tcl
 source eco/frozen_clock.tcl
+source eco/fidx_clock_clearance.tcl
 
 # hold and the last crossings, on the extraction of the local routes
 # Hold is repaired here, on the extraction of 6_1_local, which read -0.3 ps
@@ -37,6 +38,8 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -clock $clock_min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
 set kept [keep_clock_wires $block]
+# The first session's slow clock nets keep their clearance.
+clear_slow_clock_sinks $block $eco_slew_limit $build_dir/reports/reva.slew.rpt $eco_clock_clearance_tracks
 set exposure $build_dir/reports/hold.exposure
 file delete $exposure
 foreach corner $repair_corners {

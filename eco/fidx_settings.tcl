@@ -16,3 +16,8 @@ set eco_limit_percent 3.0
 
 # routing: every signal net is routed again, with the full routing's limit
 set eco_route_iterations 64
+
+# transition limit of Rev B (ps), and the clearance of the clock nets whose
+# sinks exceed it on the Rev A extraction (eco/fidx_clock_clearance.tcl)
+set eco_slew_limit 90.0
+set eco_clock_clearance_tracks 1
