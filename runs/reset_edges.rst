@@ -254,6 +254,60 @@ The own checks ``targets_slice`` (SLVT 3.1%, hold buffers 7.00%,
 utilization 52.9%), ``clock_slice`` (register skew 44.3 ps at SS, slew
 29.1 ps at TT) and ``scan_shift_slice`` passed on the Rev B slice.
 
-Not run in this session: the top's hold stages, final database and
+Not run in that session: the top's hold stages, final database and
 sign-off; the Rev B top; the own checks that read both levels; and the
 ``--record`` runs.
+
+Corner spacings to the held clock wires
+---------------------------------------
+
+A later session worked on the failures above (commits ``6903480``,
+``c0fc71f``), on the same Rev A databases.
+
+First, every open end of every held clock shape got a cap before the
+routing (53,247 caps beside 63,361 held shapes). The first session's
+router went 14,849, 4,127, 3,471, 268, 66, 45 and 45 markers in its first
+seven iterations, and in its first stubborn-tile iteration grew past 35 GB
+and was killed for lack of memory (with the top's hold stage beside it).
+The run of the previous section had gone 12,142, 2,365, 2,049, 82, 7, 6, 6
+and 0.
+
+The sessions now route without caps, search for signal shapes diagonally
+off a held shape closer than the layer's corner spacing, cap the held
+shapes found and route the signal nets found again, for up to four rounds
+(``clock_corner_spacings`` and ``corner_caps`` in
+``eco/frozen_clock.tcl``). The search found all 138 pairs of the previous
+sign-off, and 595 spacings on 449 nets in all, on that run's final database
+(``tests/trials/corner_caps.tcl``). In run ``corner_rounds_revb_slice``
+(``make slice-revb-views``, six threads) the first session's log read:
+
+.. code-block:: text
+
+   eco: 0 DRC markers
+   eco: 621 corner spacings under the rule between 463 signal nets and held clock shapes
+   eco: corner round 1, 575 caps on 226 clock nets, 463 signal nets routed again
+   eco: 328 corner spacings under the rule between 233 signal nets and held clock shapes
+   eco: corner round 2, 294 caps on 162 clock nets, 233 signal nets routed again
+   eco: 314 corner spacings under the rule between 220 signal nets and held clock shapes
+   eco: corner round 3, 278 caps on 157 clock nets, 220 signal nets routed again
+   eco: 313 corner spacings under the rule between 220 signal nets and held clock shapes
+   eco: corner round 4, 277 caps on 157 clock nets, 220 signal nets routed again
+   eco: 313 corner spacings under the rule between 220 signal nets and held clock shapes
+   eco: 220 signal nets left with corner spacings to held clock wires after 4 rounds
+
+Its extraction read setup -12.9 ps at SS, hold +3.5 ps at FF with 10 ps,
+and 21 pins over 90 ps (``reports/eco.exposure``), close to the previous
+run's -12.7 ps, +3.6 ps and 21. Each round's routing ended with no marker. The count stopped falling at
+313 after the second round, and the caps' count stayed near 277: a likely
+cause is that the search also counts a held shape's corner that lies
+inside another shape of the same net, where ``corner_caps`` finds the end
+covered and draws no cap, so the same signal shape is found again. That
+was not confirmed. Whether the 313 are spacings under the rule is for the
+sign-off's routing check to read; the session was still in its second
+session's rounds (326 after its first) when this record was written, and
+the run has no sign-off yet.
+
+The Rev A top (``make top-gds``, run ``reset_edges_top``) finished its
+first hold stage (``5_3_hold``, every signal net routed again, no marker;
+setup +18.5 ps at SS and hold +5.6 ps at FF on its extraction) and was in the detailed routing of its second (``5_4_hold``) at the time
+of this record, so it has no final database yet.

@@ -128,3 +128,5 @@ reset_edges_top,top,5_2_eco,10.6,0.0,-8.3,,,5744.7,38155
 reset_edges_revb_slice,slice,6_1_eco,-12.7,,3.6,,0,,
 reset_edges_revb_slice,slice,6_1_local,-6.3,,3.7,,0,,
 reset_edges_revb_slice,slice,6_final,6.4,,3.7,,0,,
+reset_edges_top,top,5_3_hold,18.5,0.0,5.6,,0,5746.4,38177
+corner_rounds_revb_slice,slice,6_1_eco,-12.9,,3.5,,0,,

@@ -83,8 +83,8 @@ the rebuild:
 | Level | State | Figures |
 |---|---|---|
 | Rev A slice | SIGNOFF PASS, 30 checks (run `reset_edges_slice`) | setup +4.5 ps at SS, hold +1.2 ps at FF, utilization 52.3%, 96.53 mW at TT, IR drop 0.62%; own checks targets (SLVT 2.1%, hold buffers 7.03%), clock (register skew 45.8 ps at SS, slew 30.5 ps at TT) and scan shift pass |
-| Rev A top | routed with no overflow and no DRC marker, in its first hold stage at the end of the session; not signed off (run `reset_edges_top`) | flow figures only, `runs/runs.csv` |
-| Rev B slice | SIGNOFF FAIL, 27 checks passed; failed routing and drc on 138 corner spacings between held clock wires and signal wires, and record (run `reset_edges_revb_slice`, listed in `signoff/pending`) | setup +6.4 ps at SS, hold +3.7 ps at FF with 10 ps, no pin over 90 ps (the SRAM clock pin of 95.8 ps on Rev A included), frozen 5 of 5, 2.71% added and moved, 96.64 mW; own checks clock wires (407 nets unchanged), targets (SLVT 3.1%, hold buffers 7.00%), clock and scan shift pass |
+| Rev A top | routed with no overflow and no DRC marker; first hold stage done (setup +18.5 ps at SS, hold +5.6 ps at FF, flow extraction), second hold stage running when this commit landed; not signed off (run `reset_edges_top`) | flow figures only, `runs/runs.csv` |
+| Rev B slice | SIGNOFF FAIL, 27 checks passed; failed routing and drc on 138 corner spacings between held clock wires and signal wires, and record (run `reset_edges_revb_slice`, listed in `signoff/pending`). Run again with rounds that route the signal nets at such spacings again (run `corner_rounds_revb_slice`, `runs/reset_edges.rst`): its first session left 313 spacings by the ECO's own search, and it had no sign-off when this commit landed | setup +6.4 ps at SS, hold +3.7 ps at FF with 10 ps, no pin over 90 ps (the SRAM clock pin of 95.8 ps on Rev A included), frozen 5 of 5, 2.71% added and moved, 96.64 mW; own checks clock wires (407 nets unchanged), targets (SLVT 3.1%, hold buffers 7.00%), clock and scan shift pass |
 | Rev B top | not run at this RTL | |
 
 The own checks that read both levels (flat timing, scan through the top,
@@ -109,11 +109,21 @@ Known weaknesses:
 - The Rev B detailed router checks no corner spacing against the held clock
   wires, which it sees as special shapes. The Rev B slice's sign-off found
   138 such spacings (routing) and 67 in the DRC deck's sampled windows; they
-  stand in `signoff/pending` with the fix that is next.
+  stand in `signoff/pending`. The ECO now searches for them after routing,
+  caps the held shapes found and routes the signal nets again
+  (`eco/frozen_clock.tcl`), but its first session's count stopped at 313
+  after two of four rounds (run `corner_rounds_revb_slice`). The search also
+  counts corners inside another shape of the same clock net, where no cap
+  is drawn, which may be why; not confirmed. Caps on every held end from the
+  start stalled the router at 45 markers and ran out of memory.
 - Routing only the nets of changed cells beside the held clock wires
   stalled at 90 markers in the Rev B slice's second session (run
   `reset_edges_revb_slice`), so that session now routes every signal net
   again, as the first does. The cause of the stall was not found.
+- On the routed Rev A top at this RTL (before its hold stages), the clock
+  pin `clkbuf_split_47/A` read 97.1 ps at SS. The top's ECO now holds such
+  a net with one track of clearance (`eco/fidx_clock_clearance.tcl`), which
+  has not been run; the pin may stay over the Rev B limit of 90 ps.
 - The top's Rev B ECO has not been run with the clock wires held. On the
   earlier RTL, ten leaf buffer inputs on `clknet_2_2__leaf_core_clk_regs`
   read up to 111.9 ps at SS on their Rev A wire, which that ECO drew again;
