@@ -298,11 +298,15 @@ sign-off, and 595 spacings on 449 nets in all, on that run's final database
 Its extraction read setup -12.9 ps at SS, hold +3.5 ps at FF with 10 ps,
 and 21 pins over 90 ps (``reports/eco.exposure``), close to the previous
 run's -12.7 ps, +3.6 ps and 21. Each round's routing ended with no marker. The count stopped falling at
-313 after the second round, and the caps' count stayed near 277: a likely
-cause is that the search also counts a held shape's corner that lies
-inside another shape of the same net, where ``corner_caps`` finds the end
-covered and draws no cap, so the same signal shape is found again. That
-was not confirmed. Whether the 313 are spacings under the rule is for the
+313 after the second round, and the caps' count stayed near 277. A
+diagnostic session on that session's database (``6_1_eco.odb``) read the
+held shape of each of the 313: for 52 every end is covered by another
+shape of the same net, so no cap is drawn and the search may count a
+corner that the rule does not; 261 have an open end, were capped, and the
+router, which reported no marker, still left the signal shape beside it.
+Several of those are short M3 shapes of 34 nm, such as pin access vias'
+metal, which fits the earlier trial where a net routed again kept its
+access via beside a held via. The cause was not confirmed further. Whether the 313 are spacings under the rule is for the
 sign-off's routing check to read; the session was still in its second
 session's rounds (326 after its first) when this record was written, and
 the run has no sign-off yet.

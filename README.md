@@ -112,9 +112,10 @@ Known weaknesses:
   stand in `signoff/pending`. The ECO now searches for them after routing,
   caps the held shapes found and routes the signal nets again
   (`eco/frozen_clock.tcl`), but its first session's count stopped at 313
-  after two of four rounds (run `corner_rounds_revb_slice`). The search also
-  counts corners inside another shape of the same clock net, where no cap
-  is drawn, which may be why; not confirmed. Caps on every held end from the
+  after two of four rounds (run `corner_rounds_revb_slice`). Of the 313, 52
+  are at held shapes with every end covered, where no cap is drawn, and 261
+  at capped held shapes where the router, reporting no marker, kept the
+  signal shape, several of them 34 nm M3 shapes such as access vias' metal. Caps on every held end from the
   start stalled the router at 45 markers and ran out of memory.
 - Routing only the nets of changed cells beside the held clock wires
   stalled at 90 markers in the Rev B slice's second session (run
