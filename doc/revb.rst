@@ -36,8 +36,9 @@ unchanged, and fails the routing and DRC checks on corner spacings between
 held clock wires and new signal wires (``signoff/pending``); the Rev B top
 has not been run. The runs are listed in ``runs/reset_edges.rst``. Release 1.0 signed off both levels in Rev B on
 the earlier RTL, with an ECO that drew two clock nets again and took the
-tree's non-default rules off (``runs/release_1_0.rst``, and the ECO's
-scripts at commit ``17f29d9``).
+tree's non-default rules off (``runs/release_1_0.rst``). Its procedures that
+the current ECO no longer uses are kept, outside the build and CI, in
+``eco/release_1_0.tcl``; they run with the scripts at commit ``17f29d9``.
 
 Rules
 -----

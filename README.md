@@ -73,7 +73,10 @@ the rebuild:
 - The Rev B ECO keeps every clock net's wire and non-default rule as Rev A
   routed them (`eco/frozen_clock.tcl`, Rev B chapter, Clock wires). It no
   longer draws a clock net again or takes the tree's rules off, as the ECO
-  of release 1.0 did (its scripts are those at commit `17f29d9`). The own
+  of release 1.0 did. That ECO's procedures which the current one no longer
+  uses (`clear_tree_ndrs`, `slow_macro_clock_nets`, `renew_net`) are kept in
+  `eco/release_1_0.tcl`, which no stage, make target or CI step reads; they
+  run with the scripts and make files at commit `17f29d9`. The own
   check `clock_wires` (`make check-clock-wires-slice`, `-top`, in
   `make own-checks-revb`) compares them with Rev A and is shown failing on
   an altered copy (`make check-demos`).
