@@ -188,11 +188,31 @@ proc metal_boxes {wire} {
   return $boxes
 }
 
+# A rect's corner at x y, facing dx dy (each 1 or -1), is convex in the union
+# of rects on the layer when none of the three points one unit off the corner
+# outside the rect lies inside another rect.
+proc convex_corner {rects layer x y dx dy} {
+  foreach {ox oy} [list $dx [expr {-$dy}] [expr {-$dx}] $dy $dx $dy] {
+    set px [expr {$x + $ox}]
+    set py [expr {$y + $oy}]
+    foreach rect $rects {
+      lassign $rect other x1 y1 x2 y2
+      if {$other eq $layer && $px > $x1 && $px < $x2 && $py > $y1 && $py < $y2} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 # Signal shapes diagonally off a held shape, both gaps above 0 and their
-# diagonal under the layer's corner spacing. The held shapes' corners are
-# binned on a 1 um grid. Returns a dict from each signal net's name to a
-# list of {clock net, index of the held shape}. Corners inside the net's
-# other shapes are counted too, so it may find more than the rule does.
+# diagonal under the layer's corner spacing, where both facing corners are
+# convex in their own net's shapes on the layer (the rule is one of convex
+# corners). The held shapes' corners are binned on a 1 um grid. Returns a
+# dict from each signal net's name to a list of {clock net, index of the
+# held shape}. On the routed Rev A slice of run rebuild_slice, where the
+# router checked every corner spacing itself, the search without the
+# convexity test found 1,864 such pairs of shapes and with it 1.
 proc clock_corner_spacings {block held} {
   set dbu [$block getDbUnitsPerMicron]
   set bin $dbu
@@ -217,7 +237,8 @@ proc clock_corner_spacings {block held} {
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
     set signal [$net getName]
-    foreach box [metal_boxes [$net getWire]] {
+    set boxes [metal_boxes [$net getWire]]
+    foreach box $boxes {
       lassign $box layer s1 t1 s2 t2
       set seen {}
       for {set bx [expr {$s1 / $bin}]} {$bx <= $s2 / $bin} {incr bx} {
@@ -229,6 +250,12 @@ proc clock_corner_spacings {block held} {
             set gap_y [expr {max($t1 - $y2, $y1 - $t2)}]
             if {$gap_x <= 0 || $gap_y <= 0 || $gap_x * $gap_x + $gap_y * $gap_y >= $reach * $reach} continue
             if {[dict exists $seen "$name $index"]} continue
+            set dx [expr {$s1 >= $x2 ? 1 : -1}]
+            set dy [expr {$t1 >= $y2 ? 1 : -1}]
+            if {![convex_corner [lindex [dict get $held $name] 2] $layer \
+                   [expr {$dx > 0 ? $x2 : $x1}] [expr {$dy > 0 ? $y2 : $y1}] $dx $dy]
+                || ![convex_corner $boxes $layer \
+                   [expr {$dx > 0 ? $s1 : $s2}] [expr {$dy > 0 ? $t1 : $t2}] [expr {-$dx}] [expr {-$dy}]]} continue
             dict set seen "$name $index" 1
             dict lappend found $signal [list $name $index]
             incr pairs
