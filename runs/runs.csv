@@ -130,3 +130,8 @@ reset_edges_revb_slice,slice,6_1_local,-6.3,,3.7,,0,,
 reset_edges_revb_slice,slice,6_final,6.4,,3.7,,0,,
 reset_edges_top,top,5_3_hold,18.5,0.0,5.6,,0,5746.4,38177
 corner_rounds_revb_slice,slice,6_1_eco,-12.9,,3.5,,0,,
+rebuild_slice,slice,4_cts,-8.8,-241.6,5.1,,,4136.9,30562
+rebuild_slice,slice,5_1_global_route,-12.3,-17.6,12.0,0,,4158.4,30809
+rebuild_slice,slice,5_route,-2.7,-4.8,6.0,,0,4158.4,30809
+rebuild_slice,slice,5_3_eco,9.6,0.0,5.5,,0,4186.9,31093
+rebuild_slice,slice,6_final,9.6,0.0,5.5,,0,4186.9,31093
