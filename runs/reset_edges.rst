@@ -315,3 +315,50 @@ The Rev A top (``make top-gds``, run ``reset_edges_top``) finished its
 first hold stage (``5_3_hold``, every signal net routed again, no marker;
 setup +18.5 ps at SS and hold +5.6 ps at FF on its extraction) and was in the detailed routing of its second (``5_4_hold``) at the time
 of this record, so it has no final database yet.
+
+Rebuilds on replaced machines
+-----------------------------
+
+The build folder was empty at the start of the next two sessions, the
+machine having been replaced, so every database above was gone and the
+layout was built again from the committed files.
+
+Run ``rebuild_slice`` (``make slice-views``, six threads; the slice's
+files unchanged since commit ``ffb4d9b``) gave the same flow figures as run ``reset_edges_slice`` at every
+stage (``runs/runs.csv``): no overflow, no marker after routing, setup
++9.6 ps at SS and hold +5.5 ps at FF at ``6_final``, 31,093 cells.
+``signoff run signoff/fidx_slice.toml -j 6`` on it ended ``SIGNOFF PASS
+fidx_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels``,
+with setup +4.488 ps at SS, hold +1.163 ps, 96.532 mW, 207,990 um of signal
+wire and 4,153.4 um2 of cells; its record check passed 22 of 22 items. The
+own checks ``targets_slice`` (SLVT 2.1%, hold buffers 7.03%, utilization
+52.3%), ``clock_slice`` (register skew 45.8 ps at SS, 38.9 at TT, 35.2 at
+FF; slew 30.5 ps at TT) and ``scan_shift_slice`` (4 chains of 947 flops)
+passed. That session ended with a machine stop while the top was in
+global routing and the Rev B slice in its first detailed routing; neither
+stage was saved.
+
+Run ``rebuild_slice_2`` (the same target and threads, from commit
+``acbdbae``) matched it up to ``4_cts`` and not after: the repair at global
+routing ended at 30,836 cells against 30,809, and routing at setup +1.1 ps
+against -2.7 ps, again with no overflow and no marker. The slice's stages
+therefore do not repeat from the global routing on either, at the same
+thread count.
+
+The corner-spacing search and convex corners
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The search of the previous section kept every pair of shapes diagonally off
+each other closer than the layer's corner spacing. The rule
+(``LEF58_CORNERSPACING`` in the kit's technology LEF) is one of convex
+corners. A diagnostic session (not in the repository) ran the search on run
+``rebuild_slice``'s ``5_route.odb``, where no shape is held and the router
+had checked every corner spacing itself, holding the clock nets as the ECO
+does: it found 1,864 pairs without a test of the corners and 1 with it
+(M2, ``clknet_leaf_22_core_clk`` and ``net4196``, gaps of 8 and 18 nm), in
+37 s. The sign-off's routing check passed on that slice. The search now
+keeps a pair only where both facing corners are convex in their own net's
+shapes (``convex_corner``, commit ``fdd97dd``). Most of the 313 pairs that
+the rounds of run ``corner_rounds_revb_slice`` left were therefore corners
+that the rule does not count; that run had no sign-off, so how many of them
+the sign-off's check would count was not read.

@@ -135,3 +135,8 @@ rebuild_slice,slice,5_1_global_route,-12.3,-17.6,12.0,0,,4158.4,30809
 rebuild_slice,slice,5_route,-2.7,-4.8,6.0,,0,4158.4,30809
 rebuild_slice,slice,5_3_eco,9.6,0.0,5.5,,0,4186.9,31093
 rebuild_slice,slice,6_final,9.6,0.0,5.5,,0,4186.9,31093
+rebuild_slice_2,slice,4_cts,-8.8,-241.6,5.1,,,4136.9,30562
+rebuild_slice_2,slice,5_1_global_route,-12.3,-13.7,12.0,0,,4160.2,30836
+rebuild_slice_2,slice,5_route,1.1,0.0,5.2,,0,4160.2,30836
+rebuild_slice_2,slice,5_3_eco,9.4,0.0,4.7,,0,4187.6,31102
+rebuild_slice_2,slice,6_final,9.4,0.0,4.7,,0,4187.6,31102
