@@ -343,7 +343,21 @@ Run ``rebuild_slice_2`` (the same target and threads, from commit
 routing ended at 30,836 cells against 30,809, and routing at setup +1.1 ps
 against -2.7 ps, again with no overflow and no marker. The slice's stages
 therefore do not repeat from the global routing on either, at the same
-thread count.
+thread count. ``6_final`` read setup +9.4 ps at SS and hold +4.7 ps at FF on
+the flow's extraction, 31,102 cells. ``signoff run
+signoff/fidx_slice.toml -j 4`` on it ended ``SIGNOFF PASS fidx_slice: 30
+passed; not applicable: frozen, antenna, rebuilt, levels``, with setup
++4.778 ps at SS, hold +0.570 ps, 96.525 mW, IR drop 0.618%, 208,007 um of
+signal wire, 4,154.0 um2 of cells and utilization 52.32%; its record check
+passed 22 of 22 items. The own checks passed on it:
+
+.. code-block:: text
+
+   CHECK targets_slice PASS slvt 1.8%, hold 7.05%, utilization 52.3%
+   CHECK clock_slice PASS register skew ss 46.0 tt 39.2 ff 35.8 ps, register slew tt 30.6 ps (limit 60), extracted
+   CHECK scan_shift_slice PASS 4 chains of 947 to 947 flops, 1024 bits
+
+The top and the Rev B slice of this section are built on this slice.
 
 The corner-spacing search and convex corners
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
