@@ -376,3 +376,43 @@ shapes (``convex_corner``, commit ``fdd97dd``). Most of the 313 pairs that
 the rounds of run ``corner_rounds_revb_slice`` left were therefore corners
 that the rule does not count; that run had no sign-off, so how many of them
 the sign-off's check would count was not read.
+
+Rev B slice with the convex search
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``rebuild_revb_slice`` (``make slice-revb-views``, six threads, from
+commit ``acbdbae``) is made on the slice of run ``rebuild_slice_2``. Its
+first session routed every signal net beside the held clock wires with no
+marker, and its search and rounds then read:
+
+.. code-block:: text
+
+   eco: 0 DRC markers
+   eco: 126 corner spacings under the rule between 121 signal nets and held clock shapes
+   eco: corner round 1, 134 caps on 93 clock nets, 121 signal nets routed again
+   eco: 71 corner spacings under the rule between 69 signal nets and held clock shapes
+   eco: corner round 2, 76 caps on 59 clock nets, 69 signal nets routed again
+   eco: 71 corner spacings under the rule between 69 signal nets and held clock shapes
+   eco: corner round 3, 76 caps on 59 clock nets, 69 signal nets routed again
+   eco: 71 corner spacings under the rule between 69 signal nets and held clock shapes
+   eco: corner round 4, 76 caps on 59 clock nets, 69 signal nets routed again
+
+The first search's 126 is near the 138 that the sign-off's routing check
+counted on run ``reset_edges_revb_slice``, where the search without the
+convexity test had found 595. The first round halved the count, and the
+next rounds left the same 71 on the same 69 nets: routing a net again
+beside caps on the held shapes that it faces did not move these signal
+shapes, and the router reported no marker. Whether they are pin access
+vias, as a diagnostic of the earlier run suggested for several, was not
+read when this record was written. The second session (``6_1_local``)
+routes every signal net again and runs the same rounds, and the run has no
+sign-off yet.
+
+Rev A top
+~~~~~~~~~
+
+Run ``rebuild_top`` (``make top-gds``, eight threads, from commit
+``acbdbae``) on the views of run ``rebuild_slice_2`` started at 13:27 and
+was in its first detailed routing (``5_route``) when this record was
+written. It has no hold stage, final database or sign-off yet, and the
+Rev B top, which needs its final database, was not started.

@@ -81,14 +81,21 @@ the rebuild:
   `make own-checks-revb`) compares them with Rev A and is shown failing on
   an altered copy (`make check-demos`).
 - The layout of both levels is built again from these commits
-  (`runs/reset_edges.rst`). The state at this commit:
+  (`runs/reset_edges.rst`). The machine's build folder was empty at the
+  start of each of the last three sessions, so each built the layout again
+  from the committed files. The Rev A slice takes about three hours, and the
+  Rev A top six to eight more on eight threads (two hold stages that route
+  every signal net again), so no top has yet finished at this RTL.
 
-| Level | State | Figures |
-|---|---|---|
-| Rev A slice | SIGNOFF PASS, 30 checks (run `reset_edges_slice`) | setup +4.5 ps at SS, hold +1.2 ps at FF, utilization 52.3%, 96.53 mW at TT, IR drop 0.62%; own checks targets (SLVT 2.1%, hold buffers 7.03%), clock (register skew 45.8 ps at SS, slew 30.5 ps at TT) and scan shift pass |
-| Rev A top | routed with no overflow and no DRC marker; first hold stage done (setup +18.5 ps at SS, hold +5.6 ps at FF, flow extraction), second hold stage running when this commit landed; not signed off (run `reset_edges_top`) | flow figures only, `runs/runs.csv` |
-| Rev B slice | SIGNOFF FAIL, 27 checks passed; failed routing and drc on 138 corner spacings between held clock wires and signal wires, and record (run `reset_edges_revb_slice`, listed in `signoff/pending`). Run again with rounds that route the signal nets at such spacings again (run `corner_rounds_revb_slice`, `runs/reset_edges.rst`): its first session left 313 spacings by the ECO's own search, and it had no sign-off when this commit landed | setup +6.4 ps at SS, hold +3.7 ps at FF with 10 ps, no pin over 90 ps (the SRAM clock pin of 95.8 ps on Rev A included), frozen 5 of 5, 2.71% added and moved, 96.64 mW; own checks clock wires (407 nets unchanged), targets (SLVT 3.1%, hold buffers 7.00%), clock and scan shift pass |
-| Rev B top | not run at this RTL | |
+For each level and revision, the last layout that finished and its verdict,
+and the state at this commit:
+
+| Level | Last finished layout | Verdict | State at this commit |
+|---|---|---|---|
+| Rev A slice | run `rebuild_slice_2`, built at commit `acbdbae` (the slice's RTL and flow unchanged since `ffb4d9b`) | SIGNOFF PASS, 30 checks: setup +4.8 ps at SS, hold +0.6 ps at FF, utilization 52.3%, 96.53 mW at TT, IR drop 0.62%; own checks targets (SLVT 1.8%, hold buffers 7.05%), clock (register skew 46.0 ps at SS, slew 30.6 ps at TT) and scan shift pass | done |
+| Rev A top | at this RTL: none. On the earlier RTL: the clean rebuild's fourth top, commit `a762aa8` (`runs/release_clean_rebuild.rst`) | SIGNOFF PASS, 31 checks (earlier RTL) | run `rebuild_top` (commit `acbdbae`, on the slice of run `rebuild_slice_2`): global routing with no overflow (setup +31.4 ps at SS on estimates), in its first detailed routing when this commit landed; no hold stage, final database or sign-off yet |
+| Rev B slice | run `reset_edges_revb_slice`, commit `06b4371`, on the slice of run `reset_edges_slice` | SIGNOFF FAIL, 27 checks passed; failed routing and drc on 138 corner spacings between held clock wires and signal wires, and record (`signoff/pending`) | run `rebuild_revb_slice` (commit `acbdbae`, on the slice of run `rebuild_slice_2`): its first session's search found 126 corner spacings, and its rounds left 71 on 69 signal nets, the same after rounds 1, 2 and 3 (round 4 running when this commit landed); no sign-off yet |
+| Rev B top | at this RTL: none. On the earlier RTL, with release 1.0's ECO that drew clock nets again: run `revb_top_local_wires`, commit `ea8f41d` | SIGNOFF PASS, 31 checks (earlier RTL) | not started; it needs the Rev A top's final database |
 
 The own checks that read both levels (flat timing, scan through the top,
 `scan_in` noise, top targets and clock) have not been run at this RTL.
@@ -108,18 +115,19 @@ Known weaknesses:
   synchronizer and the FIFO's hold flag still hold the storage side, and an
   idle read is not used), but neither is proved, and no test reaches them.
 - The slice's clock tree stage does not repeat from run to run at the same
-  thread count (`runs/release_clean_rebuild.rst`).
+  thread count (`runs/release_clean_rebuild.rst`), and in run
+  `rebuild_slice_2` the repair at global routing did not either
+  (`runs/reset_edges.rst`).
 - The Rev B detailed router checks no corner spacing against the held clock
   wires, which it sees as special shapes. The Rev B slice's sign-off found
-  138 such spacings (routing) and 67 in the DRC deck's sampled windows; they
-  stand in `signoff/pending`. The ECO now searches for them after routing,
-  caps the held shapes found and routes the signal nets again
-  (`eco/frozen_clock.tcl`), but its first session's count stopped at 313
-  after two of four rounds (run `corner_rounds_revb_slice`). Of the 313, 52
-  are at held shapes with every end covered, where no cap is drawn, and 261
-  at capped held shapes where the router, reporting no marker, kept the
-  signal shape, several of them 34 nm M3 shapes such as access vias' metal. Caps on every held end from the
-  start stalled the router at 45 markers and ran out of memory.
+  138 such spacings (routing) and 67 in the DRC deck's sampled windows (run
+  `reset_edges_revb_slice`); they stand in `signoff/pending`. The ECO now
+  searches for them after routing, at corners that are convex in both
+  nets' shapes as the rule reads, caps the held shapes found and routes the
+  signal nets found again, in up to four rounds (`eco/frozen_clock.tcl`).
+  In run `rebuild_revb_slice` the first session's search found 126, and
+  its rounds left 71 that caps and routing again did not move. Caps on every held end from the start stalled the router at
+  45 markers and ran out of memory.
 - Routing only the nets of changed cells beside the held clock wires
   stalled at 90 markers in the Rev B slice's second session (run
   `reset_edges_revb_slice`), so that session now routes every signal net
