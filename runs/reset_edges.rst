@@ -402,11 +402,31 @@ counted on run ``reset_edges_revb_slice``, where the search without the
 convexity test had found 595. The first round halved the count, and the
 next rounds left the same 71 on the same 69 nets: routing a net again
 beside caps on the held shapes that it faces did not move these signal
-shapes, and the router reported no marker. Whether they are pin access
-vias, as a diagnostic of the earlier run suggested for several, was not
-read when this record was written. The second session (``6_1_local``)
-routes every signal net again and runs the same rounds, and the run has no
-sign-off yet.
+shapes, and the router reported no marker. The second session
+(``6_1_local``) routes every signal net again and runs the same rounds, and
+the run has no sign-off yet.
+
+Diagnostic sessions (scripts outside the repository) read the 71 on the
+first session's database (``6_1_eco.odb``):
+
+- The router's checker (``drt::check_drc``) run in a 1 um window around
+  each, about 4 s and 0.6 GB a window, reported 71 distinct markers, all
+  ``Corner Spacing`` between the clock net and the signal net named by the
+  search, and no other marker. So the search and the router's checker
+  agree on each of these.
+- The signal shapes at them: on M3, 42 wire or patch boxes and 18 via
+  enclosures; on M2, 11 boxes and 9 via enclosures, all 20 within 50 nm of
+  a cell of their net. The common case is a held M3 via enclosure
+  (18 x 28 nm) with a signal shape on the next track, 18 nm to its side, whose
+  end stands 8 nm past the held end: a diagonal of 19.7 nm against 20.
+- A cap widens the held end sideways by the corner spacing less the
+  layer's spacing, 2 nm on M3, so such a signal shape stands 16 nm off the
+  cap along a run of up to 12 nm, and the router reported no marker there.
+- A session with caps as wide as the corner spacing on each side, which a
+  signal shape in the corner's reach overlaps, was started on the same
+  database: its routing of the 69 nets had 330 markers after the first
+  iteration and 153 during the second, and it had not ended when this
+  record was written.
 
 Rev A top
 ~~~~~~~~~
