@@ -142,3 +142,5 @@ rebuild_slice_2,slice,5_3_eco,9.4,0.0,4.7,,0,4187.6,31102
 rebuild_slice_2,slice,6_final,9.4,0.0,4.7,,0,4187.6,31102
 rebuild_top,top,4_cts,22.0,0.0,8.6,,,4866.9,34477
 rebuild_top,top,5_1_global_route,31.4,0.0,-4.9,0,,5905.0,39978
+rebuild_top,top,5_route,151.3,0.0,-36.5,,0,5905.0,39978
+rebuild_top,top,5_2_eco,18.1,0.0,-5.3,,,5905.0,39978

@@ -93,8 +93,8 @@ and the state at this commit:
 | Level | Last finished layout | Verdict | State at this commit |
 |---|---|---|---|
 | Rev A slice | run `rebuild_slice_2`, built at commit `acbdbae` (the slice's RTL and flow unchanged since `ffb4d9b`) | SIGNOFF PASS, 30 checks: setup +4.8 ps at SS, hold +0.6 ps at FF, utilization 52.3%, 96.53 mW at TT, IR drop 0.62%; own checks targets (SLVT 1.8%, hold buffers 7.05%), clock (register skew 46.0 ps at SS, slew 30.6 ps at TT) and scan shift pass | done |
-| Rev A top | at this RTL: none. On the earlier RTL: the clean rebuild's fourth top, commit `a762aa8` (`runs/release_clean_rebuild.rst`) | SIGNOFF PASS, 31 checks (earlier RTL) | run `rebuild_top` (commit `acbdbae`, on the slice of run `rebuild_slice_2`): global routing with no overflow (setup +31.4 ps at SS on estimates), in its first detailed routing when this commit landed; no hold stage, final database or sign-off yet |
-| Rev B slice | run `reset_edges_revb_slice`, commit `06b4371`, on the slice of run `reset_edges_slice` | SIGNOFF FAIL, 27 checks passed; failed routing and drc on 138 corner spacings between held clock wires and signal wires, and record (`signoff/pending`) | run `rebuild_revb_slice` (commit `acbdbae`, on the slice of run `rebuild_slice_2`): its first session's search found 126 corner spacings, and its rounds left 71 on 69 signal nets, the same after rounds 1, 2 and 3 (round 4 running when this commit landed); no sign-off yet |
+| Rev A top | at this RTL: none. On the earlier RTL: the clean rebuild's fourth top, commit `a762aa8` (`runs/release_clean_rebuild.rst`) | SIGNOFF PASS, 31 checks (earlier RTL) | run `rebuild_top` (commit `acbdbae`, on the slice of run `rebuild_slice_2`): global routing with no overflow, detailed routing with no marker, setup +18.1 ps and hold -5.3 ps at SS and FF on the routed extraction (`5_2_eco`), in its first hold stage when this commit landed; no final database or sign-off yet |
+| Rev B slice | run `reset_edges_revb_slice`, commit `06b4371`, on the slice of run `reset_edges_slice` | SIGNOFF FAIL, 27 checks passed; failed routing and drc on 138 corner spacings between held clock wires and signal wires, and record (`signoff/pending`) | run `rebuild_revb_slice` (commit `acbdbae`, on the slice of run `rebuild_slice_2`): its first session's search found 126 corner spacings, and its rounds left 71 on 69 signal nets, the same after rounds 1 to 4; its second session found 111 and left 63 after its first round, and was in its second round when this commit landed; no sign-off yet |
 | Rev B top | at this RTL: none. On the earlier RTL, with release 1.0's ECO that drew clock nets again: run `revb_top_local_wires`, commit `ea8f41d` | SIGNOFF PASS, 31 checks (earlier RTL) | not started; it needs the Rev A top's final database |
 
 The own checks that read both levels (flat timing, scan through the top,
