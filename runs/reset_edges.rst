@@ -403,8 +403,10 @@ convexity test had found 595. The first round halved the count, and the
 next rounds left the same 71 on the same 69 nets: routing a net again
 beside caps on the held shapes that it faces did not move these signal
 shapes, and the router reported no marker. The second session
-(``6_1_local``) routes every signal net again and runs the same rounds, and
-the run has no sign-off yet.
+(``6_1_local``) routes every signal net again and runs the same rounds: its
+search found 111 after the routing and 63 on 62 signal nets after its first
+round, and it was in its second round when this record was written. The run
+has no sign-off yet.
 
 Diagnostic sessions (scripts outside the repository) read the 71 on the
 first session's database (``6_1_eco.odb``):
@@ -425,14 +427,20 @@ first session's database (``6_1_eco.odb``):
 - A session with caps as wide as the corner spacing on each side, which a
   signal shape in the corner's reach overlaps, was started on the same
   database: its routing of the 69 nets had 330 markers after the first
-  iteration and 153 during the second, and it had not ended when this
-  record was written.
+  iteration and 17 after the eighth, and then stopped on a pin without
+  access point (DRT-1231) on ``g_queue[1].u_queue/mask[4][35]$_DFF_P_/SI``,
+  which the ECO's routing meets by routing that net again. It had not ended
+  when this record was written, so whether such caps clear the spacings is
+  not known.
 
 Rev A top
 ~~~~~~~~~
 
 Run ``rebuild_top`` (``make top-gds``, eight threads, from commit
 ``acbdbae``) on the views of run ``rebuild_slice_2`` started at 13:27 and
-was in its first detailed routing (``5_route``) when this record was
-written. It has no hold stage, final database or sign-off yet, and the
+had no overflow at global routing (setup +31.4 ps at SS on estimates) and
+no marker after detailed routing. On the routed extraction (``5_2_eco``) it
+read setup +18.1 ps at SS and hold -5.3 ps at FF, for the hold stages to
+repair, and it was in its first hold stage (``5_3_hold``) when this record
+was written. It has no final database or sign-off yet, and the
 Rev B top, which needs its final database, was not started.
