@@ -1,11 +1,15 @@
 # rev b: the hold and transition ECO, on copies of the routed rev a databases
 REVB_SLICE := build/slice_revb
 REVB_TOP := build/top_revb
+# The slice's Rev B sessions run on ten threads: they start once the Rev A
+# slice is done, beside its four-process sign-off only.
+REVB_SLICE_CORES := 10
+REVB_SLICE_OPENROAD := openroad -exit -no_init -threads $(REVB_SLICE_CORES)
 REVB_SLICE_STAGE := $(PYTHON) flow/common/stage.py --build $(REVB_SLICE)
 REVB_TOP_STAGE := $(PYTHON) flow/common/stage.py --build $(REVB_TOP)
 REVB_CORNERS := ss tt ff
 REVB_COMMON := eco/common.tcl flow/common/load.tcl flow/common/finish.tcl
-REVB_FROZEN_CLOCK := eco/frozen_clock.tcl
+REVB_FROZEN_CLOCK := eco/frozen_clock.tcl eco/window_drc.tcl
 REVB_TOP_CLEARANCE := eco/fidx_clock_clearance.tcl
 REVB_SLICE_SETTINGS := eco/fidx_slice_settings.tcl flow/fidx_slice/settings.tcl flow/fidx_slice/settings_finish.tcl \
                        build/slice/orfs_vars.tcl
@@ -32,26 +36,26 @@ slice-revb:
 	    $(REVB_FROZEN_CLOCK) $(REVB_SLICE)/reva.odb $(REVB_SLICE)/reva.spef \
 	  --outputs $(REVB_SLICE)/6_1_eco.odb $(REVB_SLICE)/6_1_eco.spef $(REVB_SLICE)/reports/reva.instances \
 	    $(REVB_SLICE)/reports/reva.slew.rpt \
-	  -- $(OPENROAD) eco/fidx_slice.tcl
+	  -- $(REVB_SLICE_OPENROAD) eco/fidx_slice.tcl
 	$(REVB_SLICE_STAGE) --name 6_1_local \
 	  --inputs eco/fidx_slice_local.tcl eco/local.tcl eco/fidx_slice_revb.sdc constraints/fidx_slice.sdc \
 	    $(REVB_SLICE_SETTINGS) $(REVB_COMMON) $(REVB_FROZEN_CLOCK) $(REVB_SLICE)/6_1_eco.odb $(REVB_SLICE)/6_1_eco.spef \
 	    $(REVB_SLICE)/reports/reva.slew.rpt \
 	  --outputs $(REVB_SLICE)/6_1_local.odb $(REVB_SLICE)/6_1_local.spef \
-	  -- $(OPENROAD) eco/fidx_slice_local.tcl
+	  -- $(REVB_SLICE_OPENROAD) eco/fidx_slice_local.tcl
 	$(REVB_SLICE_STAGE) --name 6_2_swaps \
 	  --inputs eco/fidx_slice_swaps.tcl flow/common/apply_swaps.tcl eco/fidx_slice_revb.sdc constraints/fidx_slice.sdc \
 	    $(REVB_SLICE_SETTINGS) $(REVB_COMMON) $(REVB_SLICE)/6_1_local.odb $(REVB_SLICE)/6_1_local.spef \
 	  --outputs $(REVB_SLICE)/6_2_swaps.odb $(REVB_SLICE)/reports/6_2_swaps.txt \
-	  -- $(SHELL) -c '$(OPENROAD) eco/fidx_slice_swaps.tcl && \
+	  -- $(SHELL) -c '$(REVB_SLICE_OPENROAD) eco/fidx_slice_swaps.tcl && \
 	       APPLY_FROM=$(REVB_SLICE)/6_1_local.odb APPLY_SWAPS=$(REVB_SLICE)/reports/6_2_swaps.txt \
-	       APPLY_TO=$(REVB_SLICE)/6_2_swaps.odb $(OPENROAD) flow/common/apply_swaps.tcl'
+	       APPLY_TO=$(REVB_SLICE)/6_2_swaps.odb $(REVB_SLICE_OPENROAD) flow/common/apply_swaps.tcl'
 	$(REVB_SLICE_STAGE) --name 6_final \
 	  --inputs eco/fidx_slice_final.tcl eco/fidx_slice_revb.sdc constraints/fidx_slice.sdc $(REVB_SLICE_SETTINGS) \
 	    $(REVB_COMMON) $(REVB_SLICE)/6_2_swaps.odb $(REVB_SLICE)/reports/reva.instances \
 	  --outputs $(REVB_SLICE)/6_final.odb $(REVB_SLICE)/6_final.def $(REVB_SLICE)/6_final.v \
 	    $(REVB_SLICE)/6_final.spef $(REVB_SLICE)/reports/6_final.eco \
-	  -- $(OPENROAD) eco/fidx_slice_final.tcl
+	  -- $(REVB_SLICE_OPENROAD) eco/fidx_slice_final.tcl
 
 slice-revb-gds: slice-revb
 	$(REVB_SLICE_STAGE) --name 6_final_gds \
@@ -66,7 +70,7 @@ slice-revb-views: slice-revb-gds
 	    $(REVB_COMMON) $(REVB_SLICE)/6_final.odb $(REVB_SLICE)/6_final.spef \
 	  --outputs $(REVB_SLICE_VIEWS) \
 	  -- $(SHELL) -c 'for corner in $(REVB_CORNERS); do \
-	       VIEW_CORNER=$$corner $(OPENROAD) eco/fidx_slice_views.tcl || exit 1; done'
+	       VIEW_CORNER=$$corner $(REVB_SLICE_OPENROAD) eco/fidx_slice_views.tcl || exit 1; done'
 
 # top, on the slice's rev b views, in the same sessions as the slice
 top-revb: slice-revb-views

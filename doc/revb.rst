@@ -150,6 +150,10 @@ The stages write into ``build/slice_revb`` and ``build/top_revb``:
 Method
 ------
 
+The slice's sessions run OpenROAD with ten threads (``REVB_SLICE_CORES``),
+since they start once the Rev A slice is done, and the top's with eight, as
+its Rev A stages do.
+
 The first session reads the copy with the SS and FF libraries, the Rev B
 SDC in the flow's own mode (scan enable free, so that shift paths are
 repaired too) and the Rev A extraction at both corners. Nets that the
@@ -286,29 +290,46 @@ spacings are the LEF58_CORNERSPACING rules of the kit's technology LEF
 (20 nm on M2 and M3, 40 nm on M4 to M7).
 
 After its routing, each session therefore searches for signal shapes
-diagonally off a held shape closer than the layer's corner spacing
+diagonally off a held shape closer than the layer's corner spacing, where
+both facing corners are convex in their own net's shapes, as the rule reads
 (``clock_corner_spacings``). Each held shape so found gets a cap at each
 open end (``corner_caps``): a special box of the shape's width, widened on
 each side by the corner spacing less the layer's spacing, that reaches the
-corner spacing beyond the end. A signal shape diagonally off the corner
-then either overlaps the cap along the shape, and is kept a corner spacing
-off sideways, or lies a corner spacing beyond the end. The signal nets
-found lose their wires and are routed again, and the search is repeated,
-for up to four rounds; what is left is reported in the session's log.
+corner spacing beyond the end. The signal nets found lose their wires and
+are routed again, for ``clock_corner_rounds`` rounds (one). The slice's
+first session makes no such round, since its second session routes every
+signal net again.
 
-The search counts corners that lie inside another shape of the same net
-too, so it finds more than the rule does. On the final database of run
-``reset_edges_revb_slice`` it found 595 spacings on 449 signal nets,
-among them all 138 pairs that the routing check listed
-(``tests/trials/corner_caps.tcl``, 36 s; with a corner spacing of 10 nm
-it finds none of the 138, and the trial fails).
+A round moves only some of them. In run ``rebuild_revb_slice`` the first
+round took the count from 126 to 71, and three more rounds left the same
+71 on the same 69 signal nets. The router's own checker (``drt::check_drc``)
+in a window around each of the 71 reported one Corner Spacing marker there
+and nothing else. Most were a signal shape on the next track whose end
+stood 8 nm past a held via's end, 19.7 nm corner to corner: a cap widens
+the held end by only 2 nm sideways on M2 and M3, so it does not move such a
+shape.
 
-A cap also refuses a signal wire beside the held shape that runs on past
-its end, which breaks no rule, so caps go only where a spacing was found.
-With caps on every open end from the start (53,247 beside 63,361 held
-shapes on the Rev B slice), the first session's router went from 14,849
-markers to 45 in six iterations, stayed there, and was killed for lack of
-memory at over 35 GB in its first stubborn-tile iteration.
+Once the clock wires are back, each spacing that is left therefore gets a
+patch on its signal net (``patch_corner_spacings``). Where the signal shape
+stands at least the layer's spacing off across the layer's direction, a
+rectangle of the signal net's own wire, a track wide, draws it on along its
+track until it runs beside the held shape, by the corner spacing or to the
+held shape's far end if that is nearer (``corner_patch``). The two shapes
+then run side by side at the layer's spacing, and no convex corner of one
+faces the other diagonally. Beside a clock net with a non-default rule, the
+patched shape stands at the layer's spacing, not the rule's, along the
+patch. The router's checker reads a window around each
+pair (0.3 um beyond the pair's boxes) before any patch and again after them
+all, each time in a session of its own on the database as it stands
+(``eco/window_drc.tcl``), since the checker keeps the block that it loaded
+at its first call and does not see a wire changed after it. A pair gets no
+patch where the checker finds no marker of the signal net before, or where
+the signal shape stands closer than the layer's spacing across the
+direction. A signal net with a marker of its own in any of its windows
+after the patches loses them all, gets back those whose windows were
+clean, and the checker reads every window once more. Each pair and its
+outcome are listed in the session's ``reports/*.corners``; what is left is
+reported in the session's log and left to the sign-off's routing check.
 
 The own check ``clock_wires`` (``make check-clock-wires-slice`` and
 ``check-clock-wires-top``, in ``make own-checks-revb``) compares every clock

@@ -111,7 +111,6 @@ proc special_box {swire layer x1 y1 x2 y2} {
 # Corner-to-corner spacing of each routing layer in um, from the
 # LEF58_CORNERSPACING rules of the kit's technology LEF.
 set clock_corner_spacing {M2 0.020 M3 0.020 M4 0.040 M5 0.040 M6 0.040 M7 0.040}
-set clock_corner_rounds 4
 
 # The detailed router keeps only the layer's spacing from special shapes, and
 # no corner-to-corner spacing (138 such markers against held clock wires in
@@ -210,7 +209,7 @@ proc convex_corner {rects layer x y dx dy} {
 # convex in their own net's shapes on the layer (the rule is one of convex
 # corners). The held shapes' corners are binned on a 1 um grid. Returns a
 # dict from each signal net's name to a list of {clock net, index of the
-# held shape}. On the routed Rev A slice of run rebuild_slice, where the
+# held shape, the signal box}. On the routed Rev A slice of run rebuild_slice, where the
 # router checked every corner spacing itself, the search without the
 # convexity test found 1,864 such pairs of shapes and with it 1.
 proc clock_corner_spacings {block held} {
@@ -257,7 +256,7 @@ proc clock_corner_spacings {block held} {
                 || ![convex_corner $boxes $layer \
                    [expr {$dx > 0 ? $s1 : $s2}] [expr {$dy > 0 ? $t1 : $t2}] [expr {-$dx}] [expr {-$dy}]]} continue
             dict set seen "$name $index" 1
-            dict lappend found $signal [list $name $index]
+            dict lappend found $signal [list $name $index $box]
             incr pairs
           }
         }
@@ -266,6 +265,225 @@ proc clock_corner_spacings {block held} {
   }
   puts "eco: $pairs corner spacings under the rule between [dict size $found] signal nets and held clock shapes"
   return $found
+}
+
+# Patches on the signal side
+# A signal shape that stands diagonally off a held corner, at least the
+# layer's spacing to its side across the layer's direction, is drawn on along
+# its track past the held shape's end, by the corner spacing or to the held
+# shape's far end if that is nearer. The two then run side by side at that
+# spacing, which the layer's spacing allows, and no convex corner of either
+# faces the other diagonally. The patch is a rectangle of the signal net's own
+# wire, a track's width on the side of the signal shape nearest the held one.
+# Returns the patch's box, or an empty list where the signal shape stands
+# closer than the layer's spacing across the direction.
+proc corner_patch {layer signal held reach} {
+  lassign $signal s1 t1 s2 t2
+  lassign $held x1 y1 x2 y2
+  set spacing [$layer getSpacing]
+  set width [$layer getWidth]
+  if {[$layer getDirection] eq "VERTICAL"} {
+    if {max($s1 - $x2, $x1 - $s2) < $spacing} {
+      return {}
+    }
+    set overlap [expr {min($reach, $y2 - $y1)}]
+    if {$s1 >= $x2} {
+      set a1 $s1
+      set a2 [expr {min($s2, $s1 + $width)}]
+    } else {
+      set a1 [expr {max($s1, $s2 - $width)}]
+      set a2 $s2
+    }
+    if {$t1 >= $y2} {
+      return [list $a1 [expr {$y2 - $overlap}] $a2 $t1]
+    }
+    return [list $a1 $t2 $a2 [expr {$y1 + $overlap}]]
+  }
+  if {max($t1 - $y2, $y1 - $t2) < $spacing} {
+    return {}
+  }
+  set overlap [expr {min($reach, $x2 - $x1)}]
+  if {$t1 >= $y2} {
+    set b1 $t1
+    set b2 [expr {min($t2, $t1 + $width)}]
+  } else {
+    set b1 [expr {max($t1, $t2 - $width)}]
+    set b2 $t2
+  }
+  if {$s1 >= $x2} {
+    return [list [expr {$x2 - $overlap}] $b1 $s1 $b2]
+  }
+  return [list $s2 $b1 [expr {$x1 + $overlap}] $b2]
+}
+
+# The router's own checker in windows, run by eco/window_drc.tcl in a session
+# of its own on the database as it stands (written to path). windows is a
+# dict from a name to a box in database units. Returns a dict from each name
+# to its markers, each a list of {type, sources}.
+proc window_markers {block windows path} {
+  set folder [file rootname $path].windows
+  file delete -force $folder
+  set stream [open $folder.list w]
+  dict for {name box} $windows {
+    puts $stream "$name $box"
+  }
+  close $stream
+  write_db $path
+  set ::env(WINDOW_DB) $path
+  set ::env(WINDOW_LIST) $folder.list
+  set ::env(WINDOW_DIR) $folder
+  exec openroad -exit -no_init -threads 1 eco/window_drc.tcl > $folder.log 2>@1
+  set result {}
+  dict for {name box} $windows {
+    set file [file join $folder $name.rpt]
+    if {![file exists $file]} {
+      error "eco: no report of the router's checker for window $name ($file)"
+    }
+    set stream [open $file]
+    set lines [split [read $stream] "\n"]
+    close $stream
+    set markers {}
+    foreach line $lines {
+      if {[regexp {^violation type:\s*(.*\S)$} $line -> type]} {
+        lappend markers [list $type {}]
+      } elseif {[regexp {^\s+srcs:\s*(.*\S)$} $line -> sources]} {
+        if {![llength $markers]} {
+          error "eco: sources before a violation type in $file: $line"
+        }
+        lset markers end 1 $sources
+      } elseif {![regexp {^\s+bbox = } $line] && [string trim $line] ne ""} {
+        error "eco: unparsed line in the router's checker report $file: $line"
+      }
+    }
+    dict set result $name $markers
+  }
+  return $result
+}
+
+proc add_wire_patch {net layer box} {
+  lassign $box x1 y1 x2 y2
+  set encoder [odb::dbWireEncoder]
+  $encoder append [$net getWire]
+  $encoder newPath $layer ROUTED
+  $encoder addPoint $x1 $y1
+  $encoder addRect 0 0 [expr {$x2 - $x1}] [expr {$y2 - $y1}]
+  $encoder end
+}
+
+# The markers of a window that involve a net.
+proc net_markers {markers net_name} {
+  return [lmap marker $markers {
+    if {"net:$net_name" ni [lindex $marker 1]} continue
+    set marker
+  }]
+}
+
+# Each corner spacing that the search found, on the released wires. The
+# router's checker reads a window around each pair (the pair's boxes,
+# clock_patch_window um wider) before any patch, every patch is made, and the
+# checker reads the windows again. A signal net with a marker of its own in
+# any of its windows after the patches loses them all again (its wire as it
+# was before) and gets back those whose windows were clean, and the checker
+# reads every window once more. A pair gets no patch where the signal shape
+# stands closer than the layer's spacing across the layer's direction, or
+# where the checker finds no marker of the signal net before. Each pair is
+# listed in report. Returns the number of windows with a marker of their
+# signal net at the end.
+set clock_patch_window 0.3
+proc patch_corner_spacings {block held found report} {
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round($::clock_patch_window * $dbu)}]
+  set pairs {}
+  set number 0
+  dict for {signal list} $found {
+    foreach pair $list {
+      lassign $pair name index box
+      lassign [lindex [dict get $held $name] 2 $index] layer x1 y1 x2 y2
+      lassign $box layer s1 t1 s2 t2
+      set reach [expr {round([dict get $::clock_corner_spacing [$layer getName]] * $dbu)}]
+      set patch [corner_patch $layer [list $s1 $t1 $s2 $t2] [list $x1 $y1 $x2 $y2] $reach]
+      set window [list [expr {min($x1, $s1) - $margin}] [expr {min($y1, $t1) - $margin}] \
+        [expr {max($x2, $s2) + $margin}] [expr {max($y2, $t2) + $margin}]]
+      dict set pairs [incr number] [list $signal $name $layer $x1 $y1 $x2 $y2 $s1 $t1 $s2 $t2 $patch $window]
+    }
+  }
+  set windows [dict map {key pair} $pairs {lindex $pair end}]
+  set scratch [file rootname $report]
+  set before [window_markers $block $windows $scratch.before.odb]
+
+  set copies {}
+  dict for {key pair} $pairs {
+    lassign $pair signal name layer x1 y1 x2 y2 s1 t1 s2 t2 patch
+    if {$patch eq {} || ![llength [net_markers [dict get $before $key] $signal]]} continue
+    set net [$block findNet $signal]
+    if {![dict exists $copies $signal]} {
+      set copy [odb::dbWire_create $block]
+      $copy append [$net getWire]
+      dict set copies $signal $copy
+    }
+    add_wire_patch $net $layer $patch
+  }
+  set after [window_markers $block $windows $scratch.after.odb]
+
+  set failed {}
+  dict for {key pair} $pairs {
+    set signal [lindex $pair 0]
+    if {[dict exists $copies $signal] && [llength [net_markers [dict get $after $key] $signal]]} {
+      dict set failed $signal 1
+    }
+  }
+  dict for {signal copy} $copies {
+    if {![dict exists $failed $signal]} {
+      odb::dbWire_destroy $copy
+      continue
+    }
+    set net [$block findNet $signal]
+    odb::dbWire_destroy [$net getWire]
+    $copy attach $net
+    dict for {key pair} $pairs {
+      lassign $pair other name layer x1 y1 x2 y2 s1 t1 s2 t2 patch
+      if {$other eq $signal && $patch ne {} && [llength [net_markers [dict get $before $key] $signal]]
+          && ![llength [net_markers [dict get $after $key] $signal]]} {
+        add_wire_patch $net $layer $patch
+      }
+    }
+  }
+  set final [window_markers $block $windows $scratch.final.odb]
+  file delete $scratch.before.odb $scratch.after.odb $scratch.final.odb
+
+  set stream [open $report w]
+  set left 0
+  set patched 0
+  dict for {key pair} $pairs {
+    lassign $pair signal name layer x1 y1 x2 y2 s1 t1 s2 t2 patch
+    set line [format "%s %s %s held (%d %d %d %d) signal (%d %d %d %d) markers of the signal net before %d" \
+      [$layer getName] $signal $name $x1 $y1 $x2 $y2 $s1 $t1 $s2 $t2 \
+      [llength [net_markers [dict get $before $key] $signal]]]
+    set made [expr {$patch ne {} && [llength [net_markers [dict get $before $key] $signal]]}]
+    set clean [expr {![llength [net_markers [dict get $after $key] $signal]]}]
+    if {$patch eq {}} {
+      append line ", closer than the layer's spacing across its direction, no patch"
+    } elseif {!$made} {
+      append line ", no patch"
+    } else {
+      append line ", patch ($patch), after [llength [net_markers [dict get $after $key] $signal]]"
+      if {[dict exists $failed $signal]} {
+        append line [expr {$clean ? ", made again after the net's patches were taken off" : ", taken off"}]
+      }
+    }
+    set end [net_markers [dict get $final $key] $signal]
+    append line ", at the end [llength $end]"
+    if {[llength $end]} {
+      append line " ([lsort -unique [lmap marker $end {lindex $marker 0}]])"
+      incr left
+    } elseif {$made && $clean} {
+      incr patched
+    }
+    puts $stream $line
+  }
+  close $stream
+  puts "eco: [dict size $pairs] corner spacings, $patched windows clean with a patch, $left windows with a marker of their signal net left, listed in $report"
+  return $left
 }
 
 # Long runs of the nets in clock_clearance (net name to tracks) are held
@@ -426,20 +644,24 @@ proc release_clock_wires {block kept held} {
 # obstruction left it there, at a pin's access via. After the routing, the
 # signal nets that stand too close to a held corner are therefore routed
 # again with caps on the held shapes concerned (corner_caps), for up to
-# clock_corner_rounds rounds; what is left then is reported and left to the
-# sign-off's routing check. The router's own check, run on a copy of the
-# routed slice, grew past 20 GB beside the routing session and was killed
-# for lack of memory.
-proc route_beside_clock_wires {block kept drc_report iterations} {
+# rounds rounds (clock_corner_rounds unless given). In run rebuild_revb_slice
+# the first round took the count from 126 to 71 and the next three left the
+# same 71. Once the clock wires are back, each spacing left gets a patch on
+# its signal net, checked by the router's checker (patch_corner_spacings),
+# and what is left then is reported and left to the sign-off's routing
+# check. The router's own check of the whole routed slice grew past 20 GB
+# beside the routing session and was killed for lack of memory, so the
+# checker reads windows.
+set clock_corner_rounds 1
+proc route_beside_clock_wires {block kept drc_report iterations {rounds ""}} {
+  if {$rounds eq ""} {
+    set rounds $::clock_corner_rounds
+  }
   set held [hold_clock_wires $block $kept]
   set markers [route_eco $block $drc_report $iterations]
-  for {set round 1} {1} {incr round} {
+  for {set round 1} {$round <= $rounds} {incr round} {
     set found [clock_corner_spacings $block $held]
     if {[dict size $found] == 0} break
-    if {$round > $::clock_corner_rounds} {
-      puts "eco: [dict size $found] signal nets left with corner spacings to held clock wires after [incr round -1] rounds"
-      break
-    }
     set capped {}
     dict for {signal pairs} $found {
       foreach pair $pairs {
@@ -457,6 +679,13 @@ proc route_beside_clock_wires {block kept drc_report iterations} {
     set markers [route_eco $block $drc_report $iterations]
   }
   release_clock_wires $block $kept $held
+  set found [clock_corner_spacings $block $held]
+  if {[dict size $found]} {
+    set left [patch_corner_spacings $block $held $found [file rootname $drc_report].corners]
+    if {$left} {
+      puts "eco: $left corner spacings to held clock wires left after [incr round -1] rounds and the patches"
+    }
+  }
   return $markers
 }
 
