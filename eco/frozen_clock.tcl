@@ -350,7 +350,9 @@ proc window_markers {block windows path} {
         if {![llength $markers]} {
           error "eco: sources before a violation type in $file: $line"
         }
-        lset markers end 1 $sources
+        # net names keep the database's backslashes, so the sources are
+        # split on blanks, not read as a Tcl list
+        lset markers end 1 [regexp -all -inline {\S+} $sources]
       } elseif {![regexp {^\s+bbox = } $line] && [string trim $line] ne ""} {
         error "eco: unparsed line in the router's checker report $file: $line"
       }
