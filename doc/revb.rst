@@ -297,8 +297,8 @@ open end (``corner_caps``): a special box of the shape's width, widened on
 each side by the corner spacing less the layer's spacing, that reaches the
 corner spacing beyond the end. The signal nets found lose their wires and
 are routed again, for ``clock_corner_rounds`` rounds (one). The slice's
-first session makes no such round, since its second session routes every
-signal net again.
+first session makes no such round and no patch, since its second session
+routes every signal net again.
 
 A round moves only some of them. In run ``rebuild_revb_slice`` the first
 round took the count from 126 to 71, and three more rounds left the same
@@ -326,10 +326,16 @@ at its first call and does not see a wire changed after it. A pair gets no
 patch where the checker finds no marker of the signal net before, or where
 the signal shape stands closer than the layer's spacing across the
 direction. A signal net with a marker of its own in any of its windows
-after the patches loses them all, gets back those whose windows were
-clean, and the checker reads every window once more. Each pair and its
-outcome are listed in the session's ``reports/*.corners``; what is left is
-reported in the session's log and left to the sign-off's routing check.
+after the patches loses them all and gets back those whose windows were
+clean. A pair whose window kept a marker tries a second patch that runs
+only 2 nm past the held end (on M2 and M3), in the same way, and the checker
+then reads every window once more. The signal nets that still keep a marker
+are routed again beside caps, with the clock wires held once more, and the
+search and patches are made again (``clock_patch_rounds``, two passes in
+all). Each pair and its outcome are listed in the session's
+``reports/*.corners1`` and ``*.corners2``; what is left is reported in the
+session's log and left to the sign-off's routing check. The slice's first
+session only counts the spacings.
 
 The own check ``clock_wires`` (``make check-clock-wires-slice`` and
 ``check-clock-wires-top``, in ``make own-checks-revb``) compares every clock

@@ -102,9 +102,9 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/6_1_eco
 filler_placement $::env(FILL_CELLS)
 check_placement
 clear_dont_touch $block
-# No round of corner caps here: the next session (6_1_local) routes every
-# signal net again, so only the patches of patch_corner_spacings are made.
-set markers [route_beside_clock_wires $block $kept $build_dir/reports/6_1_eco.drc.rpt $eco_route_iterations 0]
+# No round of corner caps and no patch here: the next session (6_1_local)
+# routes every signal net again, so the corner spacings are only counted.
+set markers [route_beside_clock_wires $block $kept $build_dir/reports/6_1_eco.drc.rpt $eco_route_iterations 0 0]
 
 # The database is written ahead of the extraction, which drops the router's
 # patches.

@@ -270,14 +270,14 @@ proc clock_corner_spacings {block held} {
 # Patches on the signal side
 # A signal shape that stands diagonally off a held corner, at least the
 # layer's spacing to its side across the layer's direction, is drawn on along
-# its track past the held shape's end, by the corner spacing or to the held
-# shape's far end if that is nearer. The two then run side by side at that
-# spacing, which the layer's spacing allows, and no convex corner of either
-# faces the other diagonally. The patch is a rectangle of the signal net's own
-# wire, a track's width on the side of the signal shape nearest the held one.
+# its track past the held shape's end by overlap, or to the held shape's far
+# end if that is nearer. The two then run side by side at that spacing, which
+# the layer's spacing allows, and no convex corner of either faces the other
+# diagonally. The patch is a rectangle of the signal net's own wire, a
+# track's width on the side of the signal shape nearest the held one.
 # Returns the patch's box, or an empty list where the signal shape stands
 # closer than the layer's spacing across the direction.
-proc corner_patch {layer signal held reach} {
+proc corner_patch {layer signal held overlap} {
   lassign $signal s1 t1 s2 t2
   lassign $held x1 y1 x2 y2
   set spacing [$layer getSpacing]
@@ -286,7 +286,7 @@ proc corner_patch {layer signal held reach} {
     if {max($s1 - $x2, $x1 - $s2) < $spacing} {
       return {}
     }
-    set overlap [expr {min($reach, $y2 - $y1)}]
+    set overlap [expr {min($overlap, $y2 - $y1)}]
     if {$s1 >= $x2} {
       set a1 $s1
       set a2 [expr {min($s2, $s1 + $width)}]
@@ -302,7 +302,7 @@ proc corner_patch {layer signal held reach} {
   if {max($t1 - $y2, $y1 - $t2) < $spacing} {
     return {}
   }
-  set overlap [expr {min($reach, $x2 - $x1)}]
+  set overlap [expr {min($overlap, $x2 - $x1)}]
   if {$t1 >= $y2} {
     set b1 $t1
     set b2 [expr {min($t2, $t1 + $width)}]
@@ -314,6 +314,17 @@ proc corner_patch {layer signal held reach} {
     return [list [expr {$x2 - $overlap}] $b1 $s1 $b2]
   }
   return [list $s2 $b1 [expr {$x1 + $overlap}] $b2]
+}
+
+# The overlaps tried, in turn, for a pair whose patch left a marker of its
+# signal net: the corner spacing, then the corner spacing less the layer's
+# spacing (2 nm on M2 and M3). On a small routed block the router's checker
+# passed an M2 patch with an overlap of 1, 5, 10, 20 and 28 nm, and failed it
+# 2 nm short of the held shape;
+# the longer overlap comes first, since the deck excuses a side-by-side run at
+# the layer's spacing only beside an edge of 36 nm or more.
+proc corner_overlaps {layer reach} {
+  return [lsort -unique -integer -decreasing [list $reach [expr {max(1, $reach - [$layer getSpacing])}]]]
 }
 
 # The router's own checker in windows, run by eco/window_drc.tcl in a session
@@ -382,15 +393,17 @@ proc net_markers {markers net_name} {
 
 # Each corner spacing that the search found, on the released wires. The
 # router's checker reads a window around each pair (the pair's boxes,
-# clock_patch_window um wider) before any patch, every patch is made, and the
-# checker reads the windows again. A signal net with a marker of its own in
-# any of its windows after the patches loses them all again (its wire as it
-# was before) and gets back those whose windows were clean, and the checker
-# reads every window once more. A pair gets no patch where the signal shape
-# stands closer than the layer's spacing across the layer's direction, or
-# where the checker finds no marker of the signal net before. Each pair is
-# listed in report. Returns the number of windows with a marker of their
-# signal net at the end.
+# clock_patch_window um wider) before any patch. Every pair with a marker of
+# its signal net there gets its patch with the first overlap of
+# corner_overlaps, and the checker reads those windows again. A signal net
+# with a marker of its own in any of them loses all its patches (its wire as
+# it was before) and gets back those that are clean; the pairs whose windows
+# kept a marker try the next overlap in the same way. The checker then reads
+# every window once more. A pair gets no patch where the signal shape stands
+# closer than the layer's spacing across the layer's direction, or where the
+# checker finds no marker of the signal net before. Each pair is listed in
+# report. Returns the signal nets with a marker of their own in a window at
+# the end.
 set clock_patch_window 0.3
 proc patch_corner_spacings {block held found report} {
   set dbu [$block getDbUnitsPerMicron]
@@ -403,89 +416,118 @@ proc patch_corner_spacings {block held found report} {
       lassign [lindex [dict get $held $name] 2 $index] layer x1 y1 x2 y2
       lassign $box layer s1 t1 s2 t2
       set reach [expr {round([dict get $::clock_corner_spacing [$layer getName]] * $dbu)}]
-      set patch [corner_patch $layer [list $s1 $t1 $s2 $t2] [list $x1 $y1 $x2 $y2] $reach]
+      set patches {}
+      foreach overlap [corner_overlaps $layer $reach] {
+        set patch [corner_patch $layer [list $s1 $t1 $s2 $t2] [list $x1 $y1 $x2 $y2] $overlap]
+        if {$patch ne {} && $patch ni $patches} {
+          lappend patches $patch
+        }
+      }
       set window [list [expr {min($x1, $s1) - $margin}] [expr {min($y1, $t1) - $margin}] \
         [expr {max($x2, $s2) + $margin}] [expr {max($y2, $t2) + $margin}]]
-      dict set pairs [incr number] [list $signal $name $layer $x1 $y1 $x2 $y2 $s1 $t1 $s2 $t2 $patch $window]
+      dict set pairs [incr number] [list $signal $name $layer $x1 $y1 $x2 $y2 $s1 $t1 $s2 $t2 \
+        $patches $window]
     }
   }
   set windows [dict map {key pair} $pairs {lindex $pair end}]
   set scratch [file rootname $report]
   set before [window_markers $block $windows $scratch.before.odb]
 
-  set copies {}
-  dict for {key pair} $pairs {
-    lassign $pair signal name layer x1 y1 x2 y2 s1 t1 s2 t2 patch
-    if {$patch eq {} || ![llength [net_markers [dict get $before $key] $signal]]} continue
-    set net [$block findNet $signal]
-    if {![dict exists $copies $signal]} {
-      set copy [odb::dbWire_create $block]
-      $copy append [$net getWire]
-      dict set copies $signal $copy
-    }
-    add_wire_patch $net $layer $patch
-  }
-  set after [window_markers $block $windows $scratch.after.odb]
-
-  set failed {}
+  set todo {}
   dict for {key pair} $pairs {
     set signal [lindex $pair 0]
-    if {[dict exists $copies $signal] && [llength [net_markers [dict get $after $key] $signal]]} {
-      dict set failed $signal 1
+    if {[llength [lindex $pair 11]] && [llength [net_markers [dict get $before $key] $signal]]} {
+      lappend todo $key
     }
   }
-  dict for {signal copy} $copies {
-    if {![dict exists $failed $signal]} {
-      odb::dbWire_destroy $copy
-      continue
+  set originals {}
+  set accepted {}
+  set tried {}
+  for {set attempt 0} {[llength $todo]} {incr attempt} {
+    set windows_now {}
+    set made {}
+    foreach key $todo {
+      lassign [dict get $pairs $key] signal name layer
+      set patch [lindex [dict get $pairs $key] 11 $attempt]
+      if {$patch eq ""} continue
+      set net [$block findNet $signal]
+      if {![dict exists $originals $signal]} {
+        set original [odb::dbWire_create $block]
+        $original append [$net getWire]
+        dict set originals $signal $original
+      }
+      add_wire_patch $net $layer $patch
+      dict set made $key $patch
+      dict set windows_now $key [dict get $windows $key]
     }
-    set net [$block findNet $signal]
-    odb::dbWire_destroy [$net getWire]
-    $copy attach $net
-    dict for {key pair} $pairs {
-      lassign $pair other name layer x1 y1 x2 y2 s1 t1 s2 t2 patch
-      if {$other eq $signal && $patch ne {} && [llength [net_markers [dict get $before $key] $signal]]
-          && ![llength [net_markers [dict get $after $key] $signal]]} {
-        add_wire_patch $net $layer $patch
+    if {![dict size $made]} break
+    set after [window_markers $block $windows_now $scratch.after$attempt.odb]
+    set failed {}
+    set todo {}
+    dict for {key patch} $made {
+      set signal [lindex [dict get $pairs $key] 0]
+      set count [llength [net_markers [dict get $after $key] $signal]]
+      dict lappend tried $key "patch ($patch) after $count"
+      if {$count} {
+        dict set failed $signal 1
+        lappend todo $key
+      } else {
+        dict set accepted $key $patch
+      }
+    }
+    foreach signal [dict keys $failed] {
+      set net [$block findNet $signal]
+      odb::dbWire_destroy [$net getWire]
+      set wire [odb::dbWire_create $block]
+      $wire append [dict get $originals $signal]
+      $wire attach $net
+      dict for {key patch} $accepted {
+        lassign [dict get $pairs $key] other name layer
+        if {$other eq $signal} {
+          add_wire_patch $net $layer $patch
+        }
       }
     }
   }
+  dict for {signal original} $originals {
+    odb::dbWire_destroy $original
+  }
   set final [window_markers $block $windows $scratch.final.odb]
-  file delete $scratch.before.odb $scratch.after.odb $scratch.final.odb
+  foreach path [glob -nocomplain $scratch.*.odb] {
+    file delete $path
+  }
 
   set stream [open $report w]
   set left 0
+  set left_nets {}
   set patched 0
   dict for {key pair} $pairs {
-    lassign $pair signal name layer x1 y1 x2 y2 s1 t1 s2 t2 patch
+    lassign $pair signal name layer x1 y1 x2 y2 s1 t1 s2 t2 patches
     set line [format "%s %s %s held (%d %d %d %d) signal (%d %d %d %d) markers of the signal net before %d" \
       [$layer getName] $signal $name $x1 $y1 $x2 $y2 $s1 $t1 $s2 $t2 \
       [llength [net_markers [dict get $before $key] $signal]]]
-    set made [expr {$patch ne {} && [llength [net_markers [dict get $before $key] $signal]]}]
-    set clean [expr {![llength [net_markers [dict get $after $key] $signal]]}]
-    if {$patch eq {}} {
+    if {![llength $patches]} {
       append line ", closer than the layer's spacing across its direction, no patch"
-    } elseif {!$made} {
+    } elseif {![dict exists $tried $key]} {
       append line ", no patch"
     } else {
-      append line ", patch ($patch), after [llength [net_markers [dict get $after $key] $signal]]"
-      if {[dict exists $failed $signal]} {
-        append line [expr {$clean ? ", made again after the net's patches were taken off" : ", taken off"}]
-      }
+      append line ", [join [dict get $tried $key] {, }]"
+      append line [expr {[dict exists $accepted $key] ? ", kept" : ", taken off"}]
     }
     set end [net_markers [dict get $final $key] $signal]
     append line ", at the end [llength $end]"
     if {[llength $end]} {
       append line " ([lsort -unique [lmap marker $end {lindex $marker 0}]])"
       incr left
-    } elseif {$made && $clean} {
+      lappend left_nets $signal
+    } elseif {[dict exists $accepted $key]} {
       incr patched
     }
     puts $stream $line
   }
   close $stream
   puts "eco: [dict size $pairs] corner spacings, $patched windows clean with a patch, $left windows with a marker of their signal net left, listed in $report"
-  return $left
+  return [lsort -unique $left_nets]
 }
 
 # Long runs of the nets in clock_clearance (net name to tracks) are held
@@ -645,48 +687,76 @@ proc release_clock_wires {block kept held} {
 # via on M2, whose rule asks for 20 nm, and routing its net again under an
 # obstruction left it there, at a pin's access via. After the routing, the
 # signal nets that stand too close to a held corner are therefore routed
-# again with caps on the held shapes concerned (corner_caps), for up to
-# rounds rounds (clock_corner_rounds unless given). In run rebuild_revb_slice
-# the first round took the count from 126 to 71 and the next three left the
-# same 71. Once the clock wires are back, each spacing left gets a patch on
-# its signal net, checked by the router's checker (patch_corner_spacings),
-# and what is left then is reported and left to the sign-off's routing
-# check. The router's own check of the whole routed slice grew past 20 GB
-# beside the routing session and was killed for lack of memory, so the
-# checker reads windows.
+# again with caps on the held shapes concerned (corner_caps), for rounds
+# rounds (clock_corner_rounds unless given). In run rebuild_revb_slice the
+# first round took the count from 126 to 71 and the next three left the same
+# 71. Once the clock wires are back, each spacing left gets a patch on its
+# signal net, checked by the router's checker (patch_corner_spacings). The
+# signal nets that keep a marker are routed again beside caps, with the
+# clock wires held once more, and patched again, for patch_rounds patch
+# passes in all (clock_patch_rounds unless given); what is left then is
+# reported and left to the sign-off's routing check. With patch_rounds 0
+# the spacings are only counted. The router's own check of the whole routed
+# slice grew past 20 GB beside the routing session and was killed for lack
+# of memory, so the checker reads windows.
 set clock_corner_rounds 1
-proc route_beside_clock_wires {block kept drc_report iterations {rounds ""}} {
+set clock_patch_rounds 2
+
+proc cap_and_route {block held found names drc_report iterations} {
+  set capped {}
+  dict for {signal pairs} $found {
+    if {$signal ni $names} continue
+    foreach pair $pairs {
+      lassign $pair name index
+      dict set capped $name $index 1
+    }
+  }
+  set caps 0
+  dict for {name indices} $capped {
+    lassign [dict get $held $name] guides iterms rects swire
+    incr caps [corner_caps $swire $rects [dict keys $indices]]
+  }
+  puts "eco: $caps caps on [dict size $capped] clock nets, [llength $names] signal nets routed again"
+  clear_net_wires $block $names
+  return [route_eco $block $drc_report $iterations]
+}
+
+proc route_beside_clock_wires {block kept drc_report iterations {rounds ""} {patch_rounds ""}} {
   if {$rounds eq ""} {
     set rounds $::clock_corner_rounds
+  }
+  if {$patch_rounds eq ""} {
+    set patch_rounds $::clock_patch_rounds
   }
   set held [hold_clock_wires $block $kept]
   set markers [route_eco $block $drc_report $iterations]
   for {set round 1} {$round <= $rounds} {incr round} {
     set found [clock_corner_spacings $block $held]
     if {[dict size $found] == 0} break
-    set capped {}
-    dict for {signal pairs} $found {
-      foreach pair $pairs {
-        lassign $pair name index
-        dict set capped $name $index 1
-      }
-    }
-    set caps 0
-    dict for {name indices} $capped {
-      lassign [dict get $held $name] guides iterms rects swire
-      incr caps [corner_caps $swire $rects [dict keys $indices]]
-    }
-    puts "eco: corner round $round, $caps caps on [dict size $capped] clock nets, [dict size $found] signal nets routed again"
-    clear_net_wires $block [dict keys $found]
-    set markers [route_eco $block $drc_report $iterations]
+    puts "eco: corner round $round"
+    set markers [cap_and_route $block $held $found [dict keys $found] $drc_report $iterations]
   }
   release_clock_wires $block $kept $held
-  set found [clock_corner_spacings $block $held]
-  if {[dict size $found]} {
-    set left [patch_corner_spacings $block $held $found [file rootname $drc_report].corners]
-    if {$left} {
-      puts "eco: $left corner spacings to held clock wires left after [incr round -1] rounds and the patches"
+  if {$patch_rounds == 0} {
+    set found [clock_corner_spacings $block $held]
+    if {[dict size $found]} {
+      puts "eco: [dict size $found] signal nets left with corner spacings to held clock wires, not patched here"
     }
+    return $markers
+  }
+  for {set pass 1} {1} {incr pass} {
+    set found [clock_corner_spacings $block $held]
+    if {[dict size $found] == 0} break
+    set left [patch_corner_spacings $block $held $found [file rootname $drc_report].corners$pass]
+    if {![llength $left]} break
+    if {$pass >= $patch_rounds} {
+      puts "eco: [llength $left] signal nets left with corner spacings to held clock wires after $pass patch passes"
+      break
+    }
+    puts "eco: patch pass $pass left [llength $left] signal nets, routed again beside caps"
+    set held [hold_clock_wires $block $kept]
+    set markers [cap_and_route $block $held $found $left $drc_report $iterations]
+    release_clock_wires $block $kept $held
   }
   return $markers
 }

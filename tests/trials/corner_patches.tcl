@@ -21,7 +21,7 @@ set block [ord::get_db_block]
 set bad [info exists ::env(TRIAL_BAD_PATCH)]
 if {$bad} {
   rename corner_patch good_corner_patch
-  proc corner_patch {layer signal held reach} {
+  proc corner_patch {layer signal held overlap} {
     lassign $held x1 y1 x2 y2
     set width [$layer getWidth]
     return [list [expr {$x1 - $width}] [expr {$y1 - $width}] [expr {$x2 + $width}] [expr {$y2 + $width}]]
@@ -40,7 +40,7 @@ set left [patch_corner_spacings $block $held $found $::env(TRIAL_REPORT)]
 puts "corner patches trial: $pairs corner spacings, $left windows left with a marker of their signal net[expr {$bad ? ", bad patches" : ""}]"
 if {$bad} {
   set stream [open $::env(TRIAL_REPORT)]
-  set kept_bad [regexp -all -line {, after 0(,|$)} [read $stream]]
+  set kept_bad [regexp -all -line {\) after 0,} [read $stream]]
   close $stream
   if {$kept_bad} {
     error "corner patches trial: failed, the checker passed $kept_bad bad patches"
