@@ -23,9 +23,11 @@ eco: slice-revb-views top-revb-gds
 
 # slice
 # The first session repairs and routes, the second repairs again on the
-# extraction and routes only what it changed. The third lists threshold voltage
-# swaps on the extracted wires, which apply_swaps.tcl makes in a session
-# without resizer or router, and the last writes the final views.
+# extraction and routes every signal net again, and the third repairs the
+# transition left on that routing and routes only the nets that it changed.
+# The fourth lists threshold voltage swaps on the extracted wires, which
+# apply_swaps.tcl makes in a session without resizer or router, and the last
+# writes the final views.
 slice-revb:
 	$(REVB_SLICE_STAGE) --name 0_reva \
 	  --inputs build/slice/6_final.odb build/slice/6_final.spef \
@@ -43,12 +45,18 @@ slice-revb:
 	    $(REVB_SLICE)/reports/reva.slew.rpt \
 	  --outputs $(REVB_SLICE)/6_1_local.odb $(REVB_SLICE)/6_1_local.spef \
 	  -- $(REVB_SLICE_OPENROAD) eco/fidx_slice_local.tcl
+	$(REVB_SLICE_STAGE) --name 6_1_slew \
+	  --inputs eco/fidx_slice_slew.tcl eco/local.tcl eco/fidx_slice_revb.sdc constraints/fidx_slice.sdc \
+	    $(REVB_SLICE_SETTINGS) $(REVB_COMMON) $(REVB_FROZEN_CLOCK) $(REVB_SLICE)/6_1_local.odb $(REVB_SLICE)/6_1_local.spef \
+	    $(REVB_SLICE)/reports/reva.slew.rpt \
+	  --outputs $(REVB_SLICE)/6_1_slew.odb $(REVB_SLICE)/6_1_slew.spef \
+	  -- $(REVB_SLICE_OPENROAD) eco/fidx_slice_slew.tcl
 	$(REVB_SLICE_STAGE) --name 6_2_swaps \
 	  --inputs eco/fidx_slice_swaps.tcl flow/common/apply_swaps.tcl eco/fidx_slice_revb.sdc constraints/fidx_slice.sdc \
-	    $(REVB_SLICE_SETTINGS) $(REVB_COMMON) $(REVB_SLICE)/6_1_local.odb $(REVB_SLICE)/6_1_local.spef \
+	    $(REVB_SLICE_SETTINGS) $(REVB_COMMON) $(REVB_SLICE)/6_1_slew.odb $(REVB_SLICE)/6_1_slew.spef \
 	  --outputs $(REVB_SLICE)/6_2_swaps.odb $(REVB_SLICE)/reports/6_2_swaps.txt \
 	  -- $(SHELL) -c '$(REVB_SLICE_OPENROAD) eco/fidx_slice_swaps.tcl && \
-	       APPLY_FROM=$(REVB_SLICE)/6_1_local.odb APPLY_SWAPS=$(REVB_SLICE)/reports/6_2_swaps.txt \
+	       APPLY_FROM=$(REVB_SLICE)/6_1_slew.odb APPLY_SWAPS=$(REVB_SLICE)/reports/6_2_swaps.txt \
 	       APPLY_TO=$(REVB_SLICE)/6_2_swaps.odb $(REVB_SLICE_OPENROAD) flow/common/apply_swaps.tcl'
 	$(REVB_SLICE_STAGE) --name 6_final \
 	  --inputs eco/fidx_slice_final.tcl eco/fidx_slice_revb.sdc constraints/fidx_slice.sdc $(REVB_SLICE_SETTINGS) \

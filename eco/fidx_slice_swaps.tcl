@@ -7,12 +7,12 @@ source eco/common.tcl
 
 set clock_tree_built 1
 read_corner_libraries $repair_corners
-read_db $build_dir/6_1_local.odb
+read_db $build_dir/6_1_slew.odb
 set_flow_options
 set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 foreach corner $repair_corners {
-  read_spef -corner $corner $build_dir/6_1_local.spef
+  read_spef -corner $corner $build_dir/6_1_slew.spef
 }
 freeze_clock_tree $block
 set before [instance_state $block]
@@ -22,7 +22,7 @@ set before [instance_state $block]
 # and a few transitions short once extracted. Swaps keep every footprint and
 # pin, so the routing and the extraction still hold.
 global_route -start_incremental
-swap_slew_drivers $block $build_dir/reports/6_1_local.slew.rpt
+swap_slew_drivers $block $build_dir/reports/6_2_swaps.slew.rpt
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence vt_swap \
   -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
 write_swaps $block $before $build_dir/reports/6_2_swaps.txt
