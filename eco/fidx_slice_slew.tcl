@@ -17,8 +17,9 @@ set eco_port_buffer BUFx4f_ASAP7_75t_SL
 # g_queue[2].u_queue/net7523 (39 loads) read 96 ps at SS at its farthest
 # loads once routed, and the output dr_kind[1] 91.2 ps, which failed the
 # sign-off's transition check. Its SLVT twin took that net only to 93.5 ps (a
-# diagnostic session). This session repairs the transition alone, with no
-# margin, on the second session's extraction, buffers the output ports still
+# diagnostic session). This session buffers the load pins over the limit on
+# the second session's extraction, repairs the transition alone, with no
+# margin, on that extraction, buffers the output ports still
 # over the limit beside their pins, and routes only the nets of the cells
 # that it adds, sizes or moves, beside the held clock wires. It repairs no
 # hold and no setup: the swaps session after it repairs setup by swaps.
@@ -48,6 +49,41 @@ remove_fillers
 global_route -start_incremental
 freeze_clock_tree $block
 set before [instance_state $block]
+
+# The load pins over the limit on the extraction get a buffer of their own
+# at their centroid, on each net, ahead of repair_design. A first run of this
+# session left that repair alone: it buffered three nets, judged them on
+# placement estimates, and net7523's loads read 96.5 ps at SS again once
+# routed.
+set eco_load_buffer BUFx12f_ASAP7_75t_SL
+set slow_loads {}
+set stream [open $build_dir/reports/slew.extracted_slew.rpt]
+foreach line [split [read $stream] "\n"] {
+  if {![string match *VIOLATED* $line]} continue
+  set pin [get_pins -quiet [lindex $line 0]]
+  if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+  set net [get_nets -of_objects $pin]
+  if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+  dict lappend slow_loads [get_full_name $net] $pin
+}
+close $stream
+set count 0
+dict for {name pins} $slow_loads {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
+  set buffer [insert_buffer -buffer_cell $eco_load_buffer -net [get_nets $name] -load_pins $pins \
+    -location $location -buffer_name eco_load_buffer -net_name eco_load_net]
+  puts "eco: [llength $pins] loads of $name over the limit buffered by [get_full_name $buffer] at $location"
+  incr count
+}
+puts "eco: $count nets with loads over the limit buffered at those loads"
 
 repair_design -slew_margin 0
 set restored [expr {[restore_crowded_sizes $block $before] + [restore_clock_cells $block $kept $before]}]
