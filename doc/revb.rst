@@ -74,6 +74,14 @@ Files
      - the slice's second session: a repair on the first session's
        extraction, buffers beside output pins still over the limit, and
        routing of every signal net again
+   * - ``eco/fidx_slice_slew.tcl``
+     - the slice's third session: on the second session's extraction, a
+       buffer at the load pins over the limit on each net, a transition
+       repair with no margin, buffers beside output pins still over the
+       limit, and routing of only the nets that it changed
+   * - ``eco/window_drc.tcl``
+     - the router's own checker in windows, in a session of its own, for the
+       corner-spacing patches
    * - ``eco/local.tcl``
      - the steps of that session that the top's ECO shares: the nets of
        changed cells and the ports over the limit
@@ -126,6 +134,8 @@ The stages write into ``build/slice_revb`` and ``build/top_revb``:
      - repaired and routed database, and its extraction
    * - ``6_1_local.odb``, ``6_1_local.spef``
      - the second session, routed, and its extraction
+   * - ``6_1_slew.odb``, ``6_1_slew.spef``
+     - the slice's third session, routed, and its extraction (slice only)
    * - ``6_1_hold.odb``, ``6_1_hold.spef``
      - the top's third session, routed, and its extraction (top only)
    * - ``6_2_swaps.odb``
@@ -138,12 +148,17 @@ The stages write into ``build/slice_revb`` and ``build/top_revb``:
    * - ``reports/local.exposure``
      - the same figures for the slice's second session: on its start's
        extraction, after its repair (estimated) and after its routing
+   * - ``reports/slew.exposure``
+     - the same figures for the slice's third session
+   * - ``reports/*.drc.corners1``, ``*.corners2``
+     - each corner spacing to a held clock wire after a session's routing,
+       with the router's checker's markers before and after its patches
    * - ``reports/eco.exposure``
      - worst setup and hold at each corner and the count of transition
        violations: on Rev A, after the repair (estimated), after routing and
        in the final database (both extracted)
    * - ``reports/6_2_swaps.txt``
-     - the swaps of the second session
+     - the swaps of the swaps session
    * - ``reports/6_final.eco``
      - added, moved, resized and removed instances against the Rev A count
 
@@ -246,6 +261,27 @@ pins over 90 ps on the estimates were 21 once routed and extracted (run
    shorts between signal nets away from any clock wire (run
    ``reset_edges_revb_slice``).
 
+Routing every signal net again moves some nets over the limit that the
+second session judged under it on the first session's extraction: in run
+``rebuild_revb_slice_2``, 16 loads of the ``BUFx24`` net
+``g_queue[2].u_queue/net7523`` (39 loads) read up to 95.9 ps at SS once
+routed, and ``dr_kind[1]`` 91.2 ps, and the sign-off's transition check
+failed on them. A third session (``eco/fidx_slice_slew.tcl``) reads the
+second session's routed database and extraction and:
+
+1. puts a ``BUFx12f`` SLVT at the centroid of the load pins over 90 ps on
+   each data net, driving those pins. Left to ``repair_design`` with no
+   margin, which judged its three buffers on placement estimates, net7523's
+   loads read 96.5 ps again once routed;
+2. repairs the transition alone (``repair_design`` with no margin, the
+   restores of steps 3 and 4 above), with no hold or setup repair;
+3. puts a ``BUFx4f`` SLVT beside the pin of each output port still over
+   90 ps, as the second session does;
+4. legalizes the new cells and routes only the nets of new, resized or
+   moved cells beside the held clock wires, with the corner spacings'
+   caps and patches. In run ``rebuild_revb_slice_2`` that was seven nets,
+   with 78 markers after the first iteration and none after the fourth.
+
 Clock wires
 ~~~~~~~~~~~
 
@@ -337,13 +373,22 @@ all). Each pair and its outcome are listed in the session's
 session's log and left to the sign-off's routing check. The slice's first
 session only counts the spacings.
 
+Two trials read a routed Rev B slice outside the build (each file's head
+gives its command). ``tests/trials/corner_caps.tcl`` compares the search
+with the corner-spacing lines of a sign-off's routing report, and fails
+with a corner spacing of 10 nm. ``tests/trials/corner_patches.tcl`` runs
+the patches on a routed database and fails if a window keeps a marker of
+its signal net; with ``TRIAL_BAD_PATCH`` each patch is a short to the
+clock net, and the trial fails if the checker passes any of them.
+
 The own check ``clock_wires`` (``make check-clock-wires-slice`` and
 ``check-clock-wires-top``, in ``make own-checks-revb``) compares every clock
 net's wire, rule and special flag in the Rev B database with the Rev A
 database, and fails on any difference.
 
-The swaps session reads the last routed database with its extraction and
-repeats steps 1 and 4 on the extracted wires. The global router drops the
+The swaps session reads the last routed database (the slice's third
+session's, the top's hold session's) with its extraction and repeats steps
+1 and 4 on the extracted wires. The global router drops the
 wires of a swapped cell's nets, so the swaps are only listed, and
 ``flow/common/apply_swaps.tcl`` of the Rev A flow makes them in a session
 without resizer or router, which fails if a wire is lost. A swap keeps

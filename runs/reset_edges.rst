@@ -359,6 +359,33 @@ passed 22 of 22 items. The own checks passed on it:
 
 The top and the Rev B slice of this section are built on this slice.
 
+Run ``rebuild_slice_3`` (the same target and threads, from commit
+``07cad1e``, the slice's files unchanged) was the next session's, again on
+an empty build folder, with the machine to itself. It took 1 h 42 min to
+its views: 10 minutes to ``4_cts``, which matched the two runs before; 10
+minutes of global routing and its repair, which ended at 30,806 cells (no
+overflow); 42 minutes of detailed routing (setup -4.1 ps at SS, no marker);
+and 35 minutes in ``5_2_eco``, whose routing again ended with no marker.
+``6_final`` read setup +8.6 ps at SS and hold +4.9 ps at FF on the flow's
+extraction, 31,063 cells. ``signoff run signoff/fidx_slice.toml -j 4`` on
+it ended ``SIGNOFF PASS fidx_slice: 30 passed; not applicable: frozen,
+antenna, rebuilt, levels``, with setup +4.548 ps at SS, hold +1.163 ps at
+FF, 96.524 mW, IR drop 0.617%, 207,834 um of signal wire, 4,151.5 um2 of
+cells and utilization 52.31%; its record check passed 22 of 22 items. The
+own checks passed on it:
+
+.. code-block:: text
+
+   CHECK targets_slice PASS slvt 1.9%, hold 6.99%, utilization 52.3%
+   CHECK clock_slice PASS register skew ss 44.1 tt 37.4 ff 33.8 ps, register slew tt 29.7 ps (limit 60), extracted
+   CHECK scan_shift_slice PASS 4 chains of 947 to 947 flops, 1024 bits
+
+The Rev B slice of run ``rebuild_revb_slice_2`` is built on this slice. The
+Rev A top was not started in that session: from the slice's views it had
+taken over five hours to reach its first hold stage in run ``rebuild_top``,
+and with its two hold stages, final stage and a sign-off of about an hour it
+could not end within the session.
+
 The corner-spacing search and convex corners
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -432,6 +459,97 @@ first session's database (``6_1_eco.odb``):
   which the ECO's routing meets by routing that net again. It had not ended
   when this record was written, so whether such caps clear the spacings is
   not known.
+
+Rev B slice with signal-side patches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``rebuild_revb_slice_2`` (``make slice-revb-views``, ten threads) is made
+on the slice of run ``rebuild_slice_3``. Its stages ran at several commits
+of one session, each named here; a stage reran only where its inputs
+changed.
+
+- The first session (``6_1_eco``) ran first at commit ``983881d``, which
+  patched the corner spacings on their signal nets (``eco/frozen_clock.tcl``,
+  Rev B chapter, Clock wires). Its search found 147 spacings on 139 signal
+  nets after routing. The router's checker, in a session of its own, read
+  157 Corner Spacing markers in their windows before the patches. Of the 96
+  pairs whose signal net it matched, 95 were clean after their patch; one
+  patch met another signal net's shape and was taken off. The other 51 got
+  no patch: the markers' sources had been read as a Tcl list, which drops
+  the backslashes of bracketed net names, so no marker matched such a net
+  (mended in commit ``9c81898``). That session's report read those 51 as
+  clean at the end, for the same reason.
+- On that database (``6_1_eco.odb``), ``tests/trials/corner_patches.tcl``
+  at commit ``9c81898`` found the 52 spacings left and patched 48; at commit
+  ``5d4a65b``, with the shorter second patch (2 nm past the held end), it
+  patched 51. The one left, on ``g_queue[3].u_queue/_2865_``, has another
+  net's line end 38 nm below on its track, and both patches broke the line
+  end's spacing to it. With ``TRIAL_BAD_PATCH`` (each patch a short to the
+  clock net) the trial showed the checker refusing each patch: RESULT_BAD.
+- The first session ran again at commit ``5d4a65b``, which counts the
+  spacings there and patches none, since the second session routes every
+  signal net again: the same 147 on 139 nets, setup -10.3 ps at SS and
+  hold +3.1 ps at FF on its extraction, 31,747 cells, no marker.
+- The second session (``6_1_local``, commit ``5d4a65b``) routed every
+  signal net with no marker. Its search found 154 spacings on 149 signal
+  nets; one round of caps left 85 on 82 nets (29 on M2, 56 on M3). The
+  checker read a marker of the signal net in each of the 85 windows before
+  the patches. 83 were clean with the first patch and 2 with the shorter
+  one, and the checker's last reading of every window found no marker of
+  its signal net (``reports/6_1_local.drc.corners1``). Setup -5.3 ps at
+  SS, hold +3.2 ps at FF, 31,905 cells.
+- The swaps, final and views stages then gave setup +5.1 ps at SS and hold
+  +0.3 ps at FF on the flow's extraction, with 17 pins over 90 ps.
+  ``signoff run signoff/fidx_slice_revb.toml --record -j 12`` on that
+  database ended ``SIGNOFF FAIL fidx_slice_revb: 26 passed; failed:
+  routing, drc, electrical, record``. Routing, drc and record failed only
+  because their rows in ``signoff/pending`` had nothing left under them
+  (no corner spacing in the routing check, no M2.S.6 or M3.S.6 in the
+  deck's 36 windows), and the rows were removed. Electrical failed on
+  transition: 16 loads of ``g_queue[2].u_queue/net7523`` (a ``BUFx24`` of
+  39 loads) at up to 95.9 ps at SS, and ``dr_kind[1]`` at 91.2 ps. The
+  swaps session had not swapped that ``BUFx24``: ``swap_slew_drivers``
+  (``eco/common.tcl``) looks a driver up by the timer's name, which finds
+  no instance whose name holds brackets (README, Known weaknesses). Its
+  SLVT twin took the net only to 93.5 ps in a diagnostic session.
+- A third session, ``6_1_slew`` (``eco/fidx_slice_slew.tcl``), repairs
+  the transition left on the second session's routing and routes only the
+  nets that it changes. At commit ``4f29590`` it left the repair to
+  ``repair_design`` with no margin: three buffers judged on placement
+  estimates, seven nets routed again clean, no corner spacing, and 14 pins
+  over 90 ps once extracted (net7523's loads at 96.5 ps). At commit
+  ``7e735ec`` it first buffers the load pins over the limit at their
+  centroid (16 loads of net7523, one ``BUFx12f``), then repairs (two more
+  buffers) and buffers ``dr_kind[1]`` beside its pin: seven nets routed
+  again clean (78 markers after the first iteration, none after the
+  fourth), no corner spacing, and no pin over 90 ps on its extraction.
+  Setup -5.3 ps at SS and hold +3.2 ps at FF, 31,909 cells.
+- The swaps (commit ``7e735ec``) took setup to +5.1 ps at SS, with hold
+  +3.2 ps at FF on the flow's extraction; 846 cells added, none moved, 210
+  resized, 2.83% of 29,922 against 3%.
+
+``signoff run signoff/fidx_slice_revb.toml --record -j 12`` on that
+database (the GDS and views of the same stages) ended ``SIGNOFF PASS
+fidx_slice_revb: 29 passed; not applicable: antenna, rebuilt, levels,
+faults, record``, the record check not applicable because the run wrote its
+21 figures to ``runs/signoff.csv``: setup +5.106 ps at SS and hold
++3.155 ps at FF with the 10 ps uncertainty, worst transition 88.4 ps at SS
+(the table SRAM's clock pin ``g_copy[1].u_table/u_macro/clk``, whose net
+is held with a track of clearance), 96.640 mW, IR drop 0.568%, 210,358 um
+of signal wire, utilization 52.92%, added and moved instances 2.828%. Its
+routing check found no corner spacing and its deck no M2.S.6 or M3.S.6, and
+``frozen`` passed. The own checks on the Rev B database (``make
+check-clock-wires-slice check-targets-slice check-clock-slice
+check-scan-slice`` with the Rev B database, netlist and extraction):
+
+.. code-block:: text
+
+   CHECK clock_wires_slice PASS 407 clock nets (407 reached from core_clk), 94761 wire items, their rules and special flags the same in build/slice_revb/6_final.odb as in build/slice/6_final.odb
+   CHECK targets_slice PASS slvt 2.8%, hold 6.96%, utilization 52.9%
+   CHECK clock_slice PASS register skew ss 43.6 tt 37.1 ff 33.7 ps, register slew tt 28.3 ps (limit 60), extracted
+   CHECK scan_shift_slice PASS 4 chains of 947 to 947 flops, 1024 bits
+
+RESULT_NORECORD
 
 Rev A top
 ~~~~~~~~~

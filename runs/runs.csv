@@ -144,3 +144,12 @@ rebuild_top,top,4_cts,22.0,0.0,8.6,,,4866.9,34477
 rebuild_top,top,5_1_global_route,31.4,0.0,-4.9,0,,5905.0,39978
 rebuild_top,top,5_route,151.3,0.0,-36.5,,0,5905.0,39978
 rebuild_top,top,5_2_eco,18.1,0.0,-5.3,,,5905.0,39978
+rebuild_slice_3,slice,4_cts,-8.8,-241.6,5.1,,,4136.9,30562
+rebuild_slice_3,slice,5_1_global_route,-12.3,-17.6,12.0,0,,4158.2,30806
+rebuild_slice_3,slice,5_route,-4.1,-20.7,6.2,,0,4158.2,30806
+rebuild_slice_3,slice,5_3_eco,8.6,0.0,4.9,,0,4185.0,31063
+rebuild_slice_3,slice,6_final,8.6,0.0,4.9,,0,4185.0,31063
+rebuild_revb_slice_2,slice,6_1_eco,-10.3,-248.8,3.1,,0,4257.7,31747
+rebuild_revb_slice_2,slice,6_1_local,-5.3,-22.5,3.2,,0,4276.6,31905
+rebuild_revb_slice_2,slice,6_1_slew,-5.3,-22.4,3.2,,0,4277.2,31909
+rebuild_revb_slice_2,slice,6_final,5.1,0.0,3.2,,0,4277.2,31909

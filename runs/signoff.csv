@@ -61,23 +61,23 @@ fidx_slice,synth_cells,23321
 fidx_slice,timed_endpoints,17984
 fidx_slice,wire_length_um,208014
 fidx_slice_revb,bench_burst_records_per_cycle,0.5029
-fidx_slice_revb,bench_cycles,16214
-fidx_slice_revb,bench_init_cycles,262
+fidx_slice_revb,bench_cycles,16253
+fidx_slice_revb,bench_init_cycles,264
 fidx_slice_revb,bench_latency_cycles,9
-fidx_slice_revb,bench_records_per_cycle,0.9715
-fidx_slice_revb,bench_workload_end_ns,13402
-fidx_slice_revb,bench_workload_start_ns,240
-fidx_slice_revb,cell_area_um2,4244.28
+fidx_slice_revb,bench_records_per_cycle,0.9697
+fidx_slice_revb,bench_workload_end_ns,13434
+fidx_slice_revb,bench_workload_start_ns,242
+fidx_slice_revb,cell_area_um2,4243.61
 fidx_slice_revb,core_area_um2,14982.5
 fidx_slice_revb,die_area_um2,16077.3
-fidx_slice_revb,eco_added_moved_pct,2.76304
+fidx_slice_revb,eco_added_moved_pct,2.8283
 fidx_slice_revb,excepted_endpoints,180
 fidx_slice_revb,exceptions,6
-fidx_slice_revb,hold_slack_ns,0.004243
+fidx_slice_revb,hold_slack_ns,0.003155
 fidx_slice_revb,max_delays_ns,10.8333
 fidx_slice_revb,period_ns,0.8333
-fidx_slice_revb,power_mw,96.6907
-fidx_slice_revb,setup_slack_ns,0.005445
+fidx_slice_revb,power_mw,96.6398
+fidx_slice_revb,setup_slack_ns,0.005106
 fidx_slice_revb,synth_cells,23321
 fidx_slice_revb,timed_endpoints,17984
-fidx_slice_revb,wire_length_um,209706
+fidx_slice_revb,wire_length_um,210358

@@ -25,7 +25,9 @@ which was signed off on the RTL before commits `6bb9b9e` and `9743e9b`.
 Those commits change the top's RTL (the latency drop edge, and resets that
 reach the logic at one clock edge), so the top and its Rev B ECO are laid out
 again, and the table holds for the earlier RTL until the rebuild's runs
-replace its rows (Status). The slice's RTL is unchanged.
+replace its rows (Status). The slice's RTL is unchanged. The Rev B slice's
+figures are those of run `rebuild_revb_slice_2`, which keeps the clock
+tree's wires as Rev A routed them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -35,15 +37,15 @@ replace its rows (Status). The slice's RTL is unchanged.
 | Hold at SS and FF, 5 ps | slack at least 0 | slice +0.6 ps at FF (the returns' output hold), every mode and corner; top +3.3 ps at FF (`rec_tdata[2]` into `u_ingress/in_data[2]`), every mode and corner; flat timing +3.2 ps at FF | sign-off runs `slice_gate_enables`, `top_crossing_drivers`; own `flat_timing` check |
 | Data-net transition | 120 ps | slice none over; top none over at SS, TT and FF, worst 118.5 ps at SS (`wire34877/A`, a crossing over a south slice); 202 over in run `top_rehang_gates` | sign-off runs `slice_gate_enables`, `top_crossing_drivers` |
 | Port register skew, clock-pin slew | 41.7 ps, 60 ps at TT | slice pass (register skew 44.2 ps at SS, slew 30.2 ps at TT, own clock check); top 40.6 ps at SS, 37.0 ps at TT, 35.3 ps at FF, clock-pin slew 49.1 ps at TT (52.1 ps at SS in run `top_rehang_gates`) | sign-off runs `slice_gate_enables`, `top_crossing_drivers`, own `clock` checks |
-| SLVT share | at most 28% of cells | slice 1.8%, top 5.8%; Rev B slice 2.7%, top 6.0% | own `targets` checks (`slice_gate_enables`, `top_crossing_drivers`, `revb_slice_clock_layers`, `revb_top_local_wires`) |
+| SLVT share | at most 28% of cells | slice 1.8%, top 5.8%; Rev B slice 2.8% (run `rebuild_revb_slice_2`), top 6.0% | own `targets` checks (`slice_gate_enables`, `top_crossing_drivers`, `rebuild_revb_slice_2`, `revb_top_local_wires`) |
 | Slice utilization | 52% | 52.3% final | own `targets` check, `slice_gate_enables` |
 | Top channels, aspect | at most 12 um, 1.8 to 2.2 | 11.88 um widest, 1.90 | own `targets` check, `top_crossing_drivers` |
 | Outlines | at most 16,600 and 133,000 um2 | slice 151.902 x 105.84 um (16,077 um2), top 495.936 x 260.55 um (129,216 um2) | `slice_gate_enables`, `top_crossing_drivers` |
-| Hold buffers | under 8% of cell area per level | slice 7.07%, top 5.22%; Rev B slice 7.06%, top 5.33% (6.20% and 4.99% were read before the check counted the buffers inside modules) | own `targets` checks at commit `71c884b` (`slice_gate_enables`, `top_crossing_drivers`, `revb_slice_clock_layers`, `revb_top_local_wires`) |
+| Hold buffers | under 8% of cell area per level | slice 7.07%, top 5.22%; Rev B slice 6.96% (run `rebuild_revb_slice_2`), top 5.33% (6.20% and 4.99% were read before the check counted the buffers inside modules) | own `targets` checks at commit `71c884b` (`slice_gate_enables`, `top_crossing_drivers`, `revb_top_local_wires`) and at commit `7e735ec` (`rebuild_revb_slice_2`) |
 | Static IR drop | 3% per rail, 1% slice and 2% top | slice 0.62%; top 1.98% (VSS) and 1.94% (VDD), 607.9 mW in all on the workload at TT | sign-off runs `slice_gate_enables`, `top_crossing_drivers` |
 | Cells | slice about 22,000, top about 18,000 | slice 23,321 synthesized, 31,118 final; top 17,224 synthesized, 38,670 final | sign-off runs, `slice_gate_enables` and `top_crossing_drivers` metrics |
-| Rev B: added and moved instances | at most 3% per level | slice 2.76% (828 added, 0 moved, 221 resized of 29,977); top 0.67% (249 added, 0 moved, 69 resized of 36,998) | goals of the Rev B sign-off runs `revb_slice_clock_layers`, `revb_top_local_wires` |
-| Rev B: hold with 10 ps, transition 90 ps | slack at least 0, none over | slice setup +5.4 ps at SS, hold +4.2 ps at FF, none over 90 ps; top setup +16.1 ps at SS, hold +3.3 ps at FF, none over 90 ps (worst 89.25 ps at SS, `u_hash/place24629/A`), 608.47 mW, IR drop 1.98% | sign-off runs `revb_slice_clock_layers`, `revb_top_local_wires` |
+| Rev B: added and moved instances | at most 3% per level | slice 2.83% (846 added, 0 moved, 210 resized of 29,922; run `rebuild_revb_slice_2`); top 0.67% (249 added, 0 moved, 69 resized of 36,998) | goals of the Rev B sign-off runs `rebuild_revb_slice_2`, `revb_top_local_wires` |
+| Rev B: hold with 10 ps, transition 90 ps | slack at least 0, none over | slice setup +5.1 ps at SS, hold +3.2 ps at FF, none over 90 ps (worst 88.4 ps at SS, the table SRAM's clock pin; run `rebuild_revb_slice_2`); top setup +16.1 ps at SS, hold +3.3 ps at FF, none over 90 ps (worst 89.25 ps at SS, `u_hash/place24629/A`), 608.47 mW, IR drop 1.98% | sign-off runs `rebuild_revb_slice_2`, `revb_top_local_wires` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `make ci` |
 | Mutants | 26 of 30, 14 of 20 in control | slice passes with one survivor in the control draw (number 90, proved equivalent by the own `drain_proof` check); top passes (27 of 30, survivors 2, 16, 17; 20 of 20 in control) | `slice_gate_enables`, `top_crossing_drivers` |
 
@@ -79,22 +81,31 @@ the rebuild:
   run with the scripts and make files at commit `17f29d9`. The own
   check `clock_wires` (`make check-clock-wires-slice`, `-top`, in
   `make own-checks-revb`) compares them with Rev A and is shown failing on
-  an altered copy (`make check-demos`).
+  an altered copy (`make check-demos`). The router checks no corner
+  spacing against the held wires, so the ECO patches each one left on its
+  signal net, checked by the router's own checker (Known weaknesses). A
+  third slice session (`6_1_slew`) repairs the transition left on the
+  second session's routing and routes only the nets that it changes.
 - The layout of both levels is built again from these commits
   (`runs/reset_edges.rst`). The machine's build folder was empty at the
-  start of each of the last three sessions, so each built the layout again
-  from the committed files. The Rev A slice takes about three hours, and the
-  Rev A top six to eight more on eight threads (two hold stages that route
-  every signal net again), so no top has yet finished at this RTL.
+  start of each of the last four sessions, so each built the layout again
+  from the committed files. Alone on the machine, the Rev A slice took
+  1 h 42 min to its views on six threads (run `rebuild_slice_3`) and its
+  Rev B ECO about an hour on ten. The Rev A top took over five hours from
+  the slice's views to its first hold stage in run `rebuild_top` (eight
+  threads, beside the Rev B slice), and two hold stages that route every
+  signal net again, its final stage and a sign-off of about an hour come
+  after that. So slice and top together do not fit in one session from an
+  empty build folder, and no top has yet finished at this RTL.
 
 For each level and revision, the last layout that finished and its verdict,
 and the state at this commit:
 
 | Level | Last finished layout | Verdict | State at this commit |
 |---|---|---|---|
-| Rev A slice | run `rebuild_slice_2`, built at commit `acbdbae` (the slice's RTL and flow unchanged since `ffb4d9b`) | SIGNOFF PASS, 30 checks: setup +4.8 ps at SS, hold +0.6 ps at FF, utilization 52.3%, 96.53 mW at TT, IR drop 0.62%; own checks targets (SLVT 1.8%, hold buffers 7.05%), clock (register skew 46.0 ps at SS, slew 30.6 ps at TT) and scan shift pass | done |
-| Rev A top | at this RTL: none. On the earlier RTL: the clean rebuild's fourth top, commit `a762aa8` (`runs/release_clean_rebuild.rst`) | SIGNOFF PASS, 31 checks (earlier RTL) | run `rebuild_top` (commit `acbdbae`, on the slice of run `rebuild_slice_2`): global routing with no overflow, detailed routing with no marker, setup +18.1 ps and hold -5.3 ps at SS and FF on the routed extraction (`5_2_eco`), in its first hold stage when this commit landed; no final database or sign-off yet |
-| Rev B slice | run `reset_edges_revb_slice`, commit `06b4371`, on the slice of run `reset_edges_slice` | SIGNOFF FAIL, 27 checks passed; failed routing and drc on 138 corner spacings between held clock wires and signal wires, and record (`signoff/pending`) | run `rebuild_revb_slice` (commit `acbdbae`, on the slice of run `rebuild_slice_2`): its first session's search found 126 corner spacings, and its rounds left 71 on 69 signal nets, the same after rounds 1 to 4; its second session found 111 and left 63 after its first round, and was in its second round when this commit landed; no sign-off yet |
+| Rev A slice | run `rebuild_slice_3`, built at commit `07cad1e` (the slice's RTL and flow unchanged since `ffb4d9b`) | SIGNOFF PASS, 30 checks: setup +4.5 ps at SS, hold +1.2 ps at FF, utilization 52.3%, 96.52 mW at TT, IR drop 0.62%; own checks targets (SLVT 1.9%, hold buffers 6.99%), clock (register skew 44.1 ps at SS, slew 29.7 ps at TT) and scan shift pass | done |
+| Rev A top | at this RTL: none. On the earlier RTL: the clean rebuild's fourth top, commit `a762aa8` (`runs/release_clean_rebuild.rst`) | SIGNOFF PASS, 31 checks (earlier RTL) | the furthest run, `rebuild_top` (commit `acbdbae`, on the slice of run `rebuild_slice_2`), routed with no overflow and no marker and read setup +18.1 ps and hold -5.3 ps at SS and FF on the routed extraction (`5_2_eco`); it was in its first hold stage when its session ended, and its databases were lost with the machine; not run in the session of this commit, which could not have ended it (above) |
+| Rev B slice | run `rebuild_revb_slice_2`, on the slice of run `rebuild_slice_3`; stages at commits `5d4a65b` (first and second sessions) and `7e735ec` (the rest) | SIGNOFF PASS, 29 checks (`--record`; record not applicable): setup +5.1 ps at SS, hold +3.2 ps at FF with 10 ps, worst transition 88.4 ps, added and moved 2.83%, no corner spacing; own checks clock wires (407 nets as Rev A routed them), targets (SLVT 2.8%, hold buffers 6.96%), clock and scan shift pass | done |
 | Rev B top | at this RTL: none. On the earlier RTL, with release 1.0's ECO that drew clock nets again: run `revb_top_local_wires`, commit `ea8f41d` | SIGNOFF PASS, 31 checks (earlier RTL) | not started; it needs the Rev A top's final database |
 
 The own checks that read both levels (flat timing, scan through the top,
@@ -119,19 +130,35 @@ Known weaknesses:
   `rebuild_slice_2` the repair at global routing did not either
   (`runs/reset_edges.rst`).
 - The Rev B detailed router checks no corner spacing against the held clock
-  wires, which it sees as special shapes. The Rev B slice's sign-off found
-  138 such spacings (routing) and 67 in the DRC deck's sampled windows (run
-  `reset_edges_revb_slice`); they stand in `signoff/pending`. The ECO now
-  searches for them after routing, at corners that are convex in both
-  nets' shapes as the rule reads, caps the held shapes found and routes the
-  signal nets found again, in up to four rounds (`eco/frozen_clock.tcl`).
-  In run `rebuild_revb_slice` the first session's search found 126, and
-  its rounds left 71 that caps and routing again did not move. Caps on every held end from the start stalled the router at
-  45 markers and ran out of memory.
+  wires, which it sees as special shapes. The ECO searches for such
+  spacings after routing, at corners convex in both nets' shapes, caps the
+  held shapes found and routes those signal nets again once, then patches
+  each one left on its signal net, checked window by window by the
+  router's own checker in a session of its own (`eco/frozen_clock.tcl`,
+  `eco/window_drc.tcl`). In run `rebuild_revb_slice_2` all 85 left after
+  the caps round were patched, and the sign-off's routing and DRC checks
+  found none. A patch (10 to 28 nm long in that run) runs the signal shape
+  up to 20 nm beside the held one at the layer's spacing, not at a clock
+  net's non-default spacing. A pair that no patch clears is routed again once more and then
+  left to the sign-off; one such was met in a trial on the first session's
+  database (another net's line end 38 nm away on its track), none in the
+  run. The top's ECO has not been run with the patches.
+- `swap_slew_drivers` (`eco/common.tcl`), which each Rev B session runs
+  before its repair, looks a driver up in the database by the timer's
+  name, and so skips without a message every driver whose name holds
+  brackets, such as those under `g_queue[*]` in the slice (found in run
+  `rebuild_revb_slice_2`, where a `BUFx24` of 39 loads kept its LVT master
+  at 96 ps). The repair then buffers such nets instead. Mending it changes
+  an input of every Rev B stage, so it waits for the next rebuild of the
+  ECO. `route_eco` reads the pin of a DRT-1231 message the same way, and
+  by reading the code would stop with "no instance" on such a pin; no stage
+  has met it.
 - Routing only the nets of changed cells beside the held clock wires
-  stalled at 90 markers in the Rev B slice's second session (run
-  `reset_edges_revb_slice`), so that session now routes every signal net
-  again, as the first does. The cause of the stall was not found.
+  stalled at 90 markers with 265 nets in the Rev B slice's second session
+  (run `reset_edges_revb_slice`), so that session routes every signal net
+  again, as the first does. The cause of the stall was not found. The
+  third session (`6_1_slew`) routes only its seven nets, which ended clean
+  in run `rebuild_revb_slice_2`.
 - On the routed Rev A top at this RTL (before its hold stages), the clock
   pin `clkbuf_split_47/A` read 97.1 ps at SS. The top's ECO now holds such
   a net with one track of clearance (`eco/fidx_clock_clearance.tcl`), which
@@ -151,8 +178,8 @@ all four configurations, on the databases of the runs above
 |---|---|---|
 | `signoff/fidx_slice.toml` | `slice_gate_enables` | SIGNOFF PASS, 30 passed |
 | `signoff/fidx.toml` | `top_crossing_drivers` | SIGNOFF PASS, 31 passed |
-| `signoff/fidx_slice_revb.toml` | `revb_slice_clock_layers` | SIGNOFF PASS, 30 passed |
-| `signoff/fidx_revb.toml` | `revb_top_local_wires` | SIGNOFF PASS, 31 passed |
+| `signoff/fidx_slice_revb.toml` | `revb_slice_clock_layers` | SIGNOFF PASS, 30 passed. Its ECO took the tree's non-default rules off every clock net, routed clock nets again and drew the table SRAM's clock net again on M5 and M6, so it changed the clock tree that the statement of work freezes for Revision B; the sign-off's `frozen` check compares cells, places and sinks only |
+| `signoff/fidx_revb.toml` | `revb_top_local_wires` | SIGNOFF PASS, 31 passed. The same ECO changed the frozen clock tree here: the mean insertion at SS went from 495.1 to 499.9 ps on `core_clk` and from 202.8 to 217.3 ps on `stg_clk` (sign-off runs `top_crossing_drivers` and `revb_top_local_wires`, integration notes) |
 
 Release 1.0's databases were made stage by stage, not by one `make signoff`
 on a clean checkout, and the clean rebuild of that RTL was not completed
