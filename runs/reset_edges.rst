@@ -485,7 +485,10 @@ changed.
   patched 51. The one left, on ``g_queue[3].u_queue/_2865_``, has another
   net's line end 38 nm below on its track, and both patches broke the line
   end's spacing to it. With ``TRIAL_BAD_PATCH`` (each patch a short to the
-  clock net) the trial showed the checker refusing each patch: RESULT_BAD.
+  clock net) the trial, run on the first session's database of commit
+  ``5d4a65b``, had the checker refuse all 147 bad patches (147 windows kept
+  a marker of their signal net, none clean), so it passed; its summary line
+  then printed the list of nets for a count, which is mended since.
 - The first session ran again at commit ``5d4a65b``, which counts the
   spacings there and patches none, since the second session routes every
   signal net again: the same 147 on 139 nets, setup -10.3 ps at SS and
@@ -549,7 +552,18 @@ check-scan-slice`` with the Rev B database, netlist and extraction):
    CHECK clock_slice PASS register skew ss 43.6 tt 37.1 ff 33.7 ps, register slew tt 28.3 ps (limit 60), extracted
    CHECK scan_shift_slice PASS 4 chains of 947 to 947 flops, 1024 bits
 
-RESULT_NORECORD
+A second run without ``--record`` (``--out
+build/signoff/fidx_slice_revb_norecord -j 8``) on the same database ended
+``SIGNOFF PASS fidx_slice_revb: 30 passed; not applicable: antenna,
+rebuilt, levels, faults``, its record check passing against the figures
+that the first run wrote. ``runs/rebuild_revb_slice_2.png`` shows the
+layout (``flow/common/picture.sh`` on ``6_final.odb``).
+
+Each session that patches writes a copy of each patched net's wire, with
+no net, to undo its patches; destroying that copy prints ``ODB-0062 This
+wire has no net`` (82 times in ``6_1_local``), and whether the copies stay
+in the database was not read. No net owns them, and the sign-off above
+passed on the database.
 
 Rev A top
 ~~~~~~~~~

@@ -36,8 +36,8 @@ if {$pairs == 0} {
   error "corner patches trial: the search found no corner spacing to patch"
 }
 file mkdir [file dirname $::env(TRIAL_REPORT)]
-set left [patch_corner_spacings $block $held $found $::env(TRIAL_REPORT)]
-puts "corner patches trial: $pairs corner spacings, $left windows left with a marker of their signal net[expr {$bad ? ", bad patches" : ""}]"
+set left [llength [patch_corner_spacings $block $held $found $::env(TRIAL_REPORT)]]
+puts "corner patches trial: $pairs corner spacings, $left signal nets left with a marker in a window[expr {$bad ? ", bad patches" : ""}]"
 if {$bad} {
   set stream [open $::env(TRIAL_REPORT)]
   set kept_bad [regexp -all -line {\) after 0,} [read $stream]]
@@ -47,5 +47,5 @@ if {$bad} {
   }
 }
 if {!$bad && $left} {
-  error "corner patches trial: failed, $left windows left"
+  error "corner patches trial: failed, $left signal nets left"
 }
