@@ -27,10 +27,10 @@ define run_check
 	exit $$status
 endef
 
-OWN_CHECKS := check-drain-proof check-scan-slice check-scan-top check-scan-noise check-reset check-reset-skew \
+OWN_CHECKS := check-drain-proof check-scan-slice check-scan-top check-scan-noise check-reset check-reset-skew check-slice-ports \
               check-targets-slice check-targets-top check-clock-slice check-clock-top check-latency check-flat-timing
 
-.PHONY: own-checks check-demos signoff check-scan-noise-rtl revb-exposure $(OWN_CHECKS) \
+.PHONY: own-checks check-demos signoff check-scan-noise-rtl revb-exposure check-slice-ports-faults $(OWN_CHECKS) \
         check-clock-wires-slice check-clock-wires-top
 
 # scan shift
@@ -65,11 +65,19 @@ check-drain-proof:
 check-reset:
 	$(call run_check,$(PYTHON) scripts/reset_xcheck.py --work $(CHECKS_BUILD)/reset_xcheck)
 
-# utilization, channels, SLVT and hold buffers
 # reset arrival skew on the index FIFO's read side
 check-reset-skew:
 	$(call run_check,$(PYTHON) scripts/reset_skew.py --work $(CHECKS_BUILD)/reset_skew --threads 2)
 
+# the slice alone at its ports, at QUEUE_DEPTH 6, 8 and 16, one build thread each
+check-slice-ports:
+	$(call run_check,$(PYTHON) scripts/slice_ports.py --work $(CHECKS_BUILD)/slice_ports --threads 1)
+
+# the same check on the clean RTL and on two one-line faults of the slice
+check-slice-ports-faults:
+	bash tests/checks/slice_ports_faults.sh $(CHECKS_BUILD)/slice_ports_faults
+
+# utilization, channels, SLVT and hold buffers
 check-targets-slice:
 	$(call run_check,TARGETS_LEVEL=slice TARGETS_DB=$(CHECK_SLICE_DB) \
 	  openroad -exit -no_init scripts/targets.tcl)
@@ -153,7 +161,7 @@ own-checks:
 # The own checks again on the Rev B databases, in a folder of their own. The
 # ECO adds no flop and changes no RTL, so the scan chains are Rev A's, and the
 # checks that read only the RTL or the bench (drain proof, four-state reset,
-# latency) are not repeated. Flat timing reads the Rev B SDC. The clock wires
+# reset skew, slice at its ports, latency) are not repeated. Flat timing reads the Rev B SDC. The clock wires
 # are compared with the Rev A databases in this run only.
 REVB_OWN_CHECKS := check-scan-slice check-scan-top check-scan-noise check-targets-slice check-targets-top \
                    check-clock-slice check-clock-top check-flat-timing check-clock-wires-slice check-clock-wires-top

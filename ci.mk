@@ -2,9 +2,9 @@
 SIGNOFF ?= signoff
 CI_OUT := build/signoff
 
-.PHONY: ci-model ci-drain-proof ci-function-slice ci-function-top ci-early-slice ci-early-top ci-scan-noise ci-verdicts ci-reset-skew
+.PHONY: ci-model ci-drain-proof ci-function-slice ci-function-top ci-early-slice ci-early-top ci-scan-noise ci-verdicts ci-reset-skew ci-slice-ports
 
-ci: ci-model ci-drain-proof ci-function-slice ci-function-top ci-early-slice ci-early-top ci-scan-noise ci-verdicts ci-reset-skew
+ci: ci-model ci-drain-proof ci-function-slice ci-function-top ci-early-slice ci-early-top ci-scan-noise ci-verdicts ci-reset-skew ci-slice-ports
 
 ci-model:
 	$(PYTHON) model/check_constants.py
@@ -23,6 +23,10 @@ ci-scan-noise: check-scan-noise-rtl
 ci-drain-proof: check-drain-proof
 
 ci-reset-skew: check-reset-skew
+
+# the slice at its ports at each accepted QUEUE_DEPTH, clean and with the two
+# planted faults that it must catch; the clean run is the faults script's own
+ci-slice-ports: check-slice-ports-faults
 
 # the own checks' summary gate on failing and clean summaries
 ci-verdicts:

@@ -6,8 +6,9 @@ levels, ``fidx_slice`` and ``fidx``, and by the project's own scripts in
 ``scripts/``. The scripts measure what the command does not: the scan chains
 through the final netlists, the outputs of the final netlists with
 ``scan_in`` random in func traffic, the reset behaviour in four states, the
-floorplan and cell targets of the specification, the uncontended latency, the
-clock trees at every corner and the timing across the hierarchy.
+slice alone at its ports at each accepted ``QUEUE_DEPTH``, the floorplan and
+cell targets of the specification, the uncontended latency, the clock trees at
+every corner and the timing across the hierarchy.
 
 Every script prints one summary line, ``CHECK name PASS figure`` or
 ``CHECK name FAIL figure``, and exits with a non-zero status when its target
@@ -41,6 +42,13 @@ is missed. A missing file, tool or result line is a failure, never a pass.
        the presented beat and an open block is closed by a cut beat, also
        when one read-side flop takes the FIFO reset one storage edge late
      - ``check-reset-skew``, also in ``make ci``
+   * - Slice at its ports
+     - ``scripts/slice_ports.py`` with ``tb/fidx_slice_tb.sv``
+     - at ``QUEUE_DEPTH`` 6, 8 and 16, the slice's outputs after a reset
+       edge and through the clear, every drained word against a model, and
+       each bank queue filled to ``QUEUE_DEPTH`` entries
+     - ``check-slice-ports``; ``make ci`` runs it with its two planted
+       faults (``check-slice-ports-faults``)
    * - Drain proof
      - ``scripts/prove_drain.py`` with ``tests/formal/fidx_slice_drain_props.sv``
      - after a reset the drain's ``clearing`` implies ``active`` and ``idle``
@@ -153,6 +161,75 @@ one storage edge late. The ``idx_`` stream is checked against the words that
 the FIFO wrote, in order, with no word twice, at most three words after the
 presented beat and a cut beat for an open block. Zero-delay simulation shows
 no such fault without the skew.
+
+Slice at its ports
+------------------
+
+The sign-off bench drives the slice only inside the top, whose six
+instances take the default ``QUEUE_DEPTH`` of 6, and the sign-off's bench may
+not override a parameter. The top's own reset and its registered
+``st_init_done`` also hide the slice's outputs while ``core_rst_n`` is low:
+the ingress raises ``rec_tready`` only once every slice's ``st_init_done``
+has been registered high, so ``bc_ready`` during the reset and in the first
+cycle after it reaches no output of ``fidx``. This check runs the slice
+alone.
+
+``scripts/slice_ports.py`` builds ``tb/fidx_slice_tb.sv`` with the files
+that ``designs/fidx_slice.json`` names, the SRAM models and the clock-gate
+model of the scan shift check in Verilator (with ``--assert``, so the RTL's
+assertions act), once for each of ``QUEUE_DEPTH`` 6, 8 and 16, the default,
+the plan and the largest accepted value (specification chapter, Sizes). Each
+build runs once, with seeds 1, 2 and 3 and ``slice_id`` 0, 3 and 5. The
+three builds and runs take about a minute on one thread each.
+
+The bench drives ``bc_`` as the top may: a beat in the cycle after edge t
+only if ``bc_ready`` was high after edge t - 4, which gives the slice the four
+further beats after a fall of ``bc_ready`` that the interface chapter
+allows. ``dr_ready`` is drawn at random at a percentage that each phase sets.
+A model of the open block, with the field hash of ``tb/fidx_tb_pkg.sv``,
+gives the 769 words that each marker owes. The checks, in every cycle:
+
+* after an edge at which ``core_rst_n`` is low, ``bc_ready``,
+  ``st_init_done``, ``st_swapped``, ``st_bank_busy``, ``st_flow_busy`` and
+  ``dr_valid`` are low;
+* counting as edge 1 the first edge at which ``core_rst_n`` is high,
+  ``st_init_done`` is low up to edge 255 and high from edge 256 on, and
+  ``bc_ready`` is low up to edge 256 (slice chapter, Reset and clear);
+* each word that transfers on ``dr_`` equals the model's next word, no word
+  comes that the model does not expect, and a presented word stays until
+  it transfers;
+* at the end, every expected word has come, the slice is idle and
+  ``st_swapped`` has toggled once for each marker since the last reset.
+
+The traffic is a 14-cycle reset; three times ``QUEUE_DEPTH`` records into
+each bank in turn, whose three positions fall on three rows of that bank,
+with ``dr_ready`` always high; 200 mixed records of a pool of 12 flows on six
+indices (so that counts grow and tags collide) and fresh ones, with markers,
+back-to-back markers and gaps, at 60%; two fills of one bank around a marker
+and a core reset of 12 to 20 cycles while that drain runs and the queue is
+loaded, at 30%; and after it the four fills again, 60 mixed records and a
+marker, at 90%. The bench counts the cycles in which each queue holds
+``QUEUE_DEPTH`` valid entries, read from the queue's ``valid`` bits, and the
+check fails when a queue of a run never does. A build or run that fails or
+times out, an error line, a failed assertion or a run without ``SLICE PASS``
+fails the check.
+
+``tests/checks/slice_ports_faults.sh`` (in ``make ci``, and in
+``make check-demos``) runs the check on the RTL, where it must pass, and on
+two one-line faults planted in copies by
+``tests/checks/plant_slice_fault.sh``, where it must fail as stated:
+
+* ``ready_in_reset``: ``bc_ready`` takes 1 in reset. It must fail at every
+  depth with ``bc_ready`` high after a reset edge.
+* ``count_width``: the bank queue's ``COUNT_WIDTH`` is ``$clog2(DEPTH + 0)``,
+  one bit short when ``QUEUE_DEPTH`` is a power of two. Read from the RTL,
+  a full queue's count then reads 0, so the queue stops writing and takes
+  new entries over queued ones. It must fail at 8 and 16 on a drained word, and pass at
+  6, where ``$clog2(6)`` and ``$clog2(7)`` are both 3 and the fault changes
+  nothing, so that no output at the default depth can show it.
+
+The slice's sign-off configuration plants both as ``[[fault]]`` entries and
+runs the check at ``QUEUE_DEPTH`` 16 on them.
 
 Reset in four states
 --------------------
@@ -403,9 +480,9 @@ and clock trees at both levels, flat timing with the Rev B SDC
 (``eco/fidx_revb.sdc``, 10 ps of hold uncertainty) and the clock wires of
 both levels against Rev A. The ECO adds no flop and
 restitches no chain, so the scan checks read the Rev A chain lists. The
-drain proof, the four-state reset, the reset skew and the latency check read
-only the RTL or the bench, which the ECO does not change, and are not
-repeated. Its
+drain proof, the four-state reset, the reset skew, the slice at its ports and
+the latency check read only the RTL or the bench, which the ECO does not
+change, and are not repeated. Its
 summary is ``build/checks/revb/summary.txt``.
 
 Failing inputs
@@ -445,6 +522,19 @@ load of a net and the wires to it.
      - ``CHECK reset_skew FAIL 18 violations (read_held skewed: 18 of 18
        resets)``; the RTL before the reset mend failed with ``held`` skewed,
        17 of 18
+   * - Slice at its ports
+     - ``fidx_slice.sv`` whose ``bc_ready`` takes 1 in reset
+       (``ready_in_reset``)
+     - ``CHECK slice_ports FAIL depth 6: 10 errors, first: 1251 ERROR depth
+       6 slice 0: after a reset edge: bc_ready 1 ...``, and the same at 8
+       and 16
+   * - Slice at its ports
+     - ``fidx_slice_bank_queue.sv`` with ``COUNT_WIDTH`` of
+       ``$clog2(DEPTH + 0)`` (``count_width``)
+     - ``CHECK slice_ports FAIL depth 8: 10 errors, first: 341523 ERROR
+       depth 8 slice 3: drain word 3 of its block: kind 0 bank 0 addr 3 data
+       0000000000000000, expected ... data 0000000000000240; depth 16: ...
+       drain word 1 of its block ...``; depth 6 passes
    * - Targets
      - top database with ``u_slice_1`` moved 2 um north
      - ``CHECK targets_top FAIL slvt 0.3%, hold 0.00%, widest channel

@@ -7,6 +7,11 @@ design held in ``tb/fidx_tb_pkg.sv``. It is the bench of both sign-off
 configurations. At the slice's gate-level runs the slice's netlist stands in
 all six instances under the top's RTL, and at the top's the slices are RTL.
 
+The slice is therefore tested by this bench only inside the top, at the
+default ``QUEUE_DEPTH`` of 6. A second bench, ``tb/fidx_slice_tb.sv``, drives
+the slice alone at its ports at ``QUEUE_DEPTH`` 6, 8 and 16 for the own check
+``slice_ports`` (own checks chapter, Slice at its ports).
+
 Stimulus and checking
 ---------------------
 

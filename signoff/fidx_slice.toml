@@ -93,3 +93,18 @@ name = "drain_proof_active_dropped"
 build = "sed -i 's/if (issue \\&\\& (word_kind == DR_TRAILER)) begin/if (issue) begin/' rtl/slice/fidx_slice_drain.sv"
 command = "python3 scripts/prove_drain.py --work build/checks/fault_drain_proof"
 says = "proof not finished"
+
+# the slice alone at its ports (own check slice_ports), at QUEUE_DEPTH 16:
+# two one-line faults that the bench, which runs the slice inside the top at
+# the default depth, does not show
+[[fault]]
+name = "slice_ports_ready_in_reset"
+build = "sh tests/checks/plant_slice_fault.sh ready_in_reset"
+command = "python3 scripts/slice_ports.py --depth 16 --work build/checks/fault_slice_ports --threads 1"
+says = "after a reset edge: bc_ready 1"
+
+[[fault]]
+name = "slice_ports_count_width"
+build = "sh tests/checks/plant_slice_fault.sh count_width"
+command = "python3 scripts/slice_ports.py --depth 16 --work build/checks/fault_slice_ports --threads 1"
+says = "drain word"

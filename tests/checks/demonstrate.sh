@@ -127,6 +127,10 @@ else
     --replace "rtl/top/fidx_index_fifo.sv=$work/fidx_index_fifo.sv"
 fi
 
+# slice ports: the clean RTL and two one-line faults of the slice, at
+# QUEUE_DEPTH 6, 8 and 16
+bash tests/checks/slice_ports_faults.sh "$work/slice_ports" || status=1
+
 # targets: planted databases, a tighter utilization and a missing database
 TARGETS_LEVEL=slice TARGETS_DB=$slice_db openroad -exit -no_init scripts/targets.tcl > "$work/targets_slice_clean.log" 2>&1
 TARGETS_LEVEL=top TARGETS_DB=$top_db openroad -exit -no_init scripts/targets.tcl > "$work/targets_top_clean.log" 2>&1

@@ -66,6 +66,21 @@ the rebuild:
   own check `reset_skew` (`make check-reset-skew`, in `make ci`) holds each
   read-side flop one storage edge late at the reset; the earlier RTL fails
   it.
+- The slice alone at its ports: the own check `slice_ports`
+  (`make check-slice-ports`, in `make ci` with its planted faults) builds a
+  bench of the slice at `QUEUE_DEPTH` 6, 8 and 16, which the sign-off bench
+  cannot reach, since it runs the slice inside the top at the default depth.
+  It checks the outputs after every reset edge and through the clear, every
+  drained word against a model, and fills each bank queue to its depth. It
+  fails on two one-line faults of the slice, planted by `make ci` and by the
+  slice's sign-off configuration (`[[fault]]`): `bc_ready` high in reset,
+  at every depth, and a bank queue count one bit short, at 8 and 16. Read
+  from the RTL, the sign-off bench can show neither. At depth 6 the second
+  fault changes nothing (`$clog2(6)` and `$clog2(7)` are both 3), so no
+  output at the default depth can show it. At the top, the ingress raises
+  `rec_tready` only after every slice's `st_init_done` is registered high,
+  so the first fault reaches no output of `fidx` (own checks chapter, Slice
+  at its ports).
 - The own-check gates judge the verdict field of each `CHECK` line
   (`scripts/verdicts.sh`, shown failing in `make ci`), and the Rev B slice's
   configuration holds Rev A's port budgets.
@@ -125,6 +140,13 @@ Known weaknesses:
   chip enable high. Read from the RTL, neither changes an output (the second
   synchronizer and the FIFO's hold flag still hold the storage side, and an
   idle read is not used), but neither is proved, and no test reaches them.
+- The sign-off's mutant draw reads the slice at the default `QUEUE_DEPTH`
+  only. The own check `slice_ports` runs the other accepted depths (8 and
+  16), one seed and one `slice_id` each, and no mutant draw of its own has
+  been run against it: it is shown failing on the two faults above alone.
+  A fault that shows only at depths other than 6 and is outside what that
+  bench checks (for instance the timing of `st_bank_busy`, which it reads
+  only at the end of a run) can still pass.
 - The slice's clock tree stage does not repeat from run to run at the same
   thread count (`runs/release_clean_rebuild.rst`), and in run
   `rebuild_slice_2` the repair at global routing did not either
@@ -192,9 +214,10 @@ on a clean checkout, and the clean rebuild of that RTL was not completed
 The `signoff` command is the project's sign-off; the scripts in `scripts/`
 cover only what it does not measure (scan shift through every chain, the
 final netlists' outputs unchanged by random `scan_in` in func traffic, a
-four-state reset simulation, the FIFO read side under reset skew, the drain's
-invariant proof, flat timing, utilization, channels, SLVT and hold-buffer
-shares, latency and clock trees).
+four-state reset simulation, the FIFO read side under reset skew, the slice
+alone at its ports at each accepted `QUEUE_DEPTH`, the drain's invariant
+proof, flat timing, utilization, channels, SLVT and hold-buffer shares,
+latency and clock trees).
 
 ## Using the repository
 
@@ -202,7 +225,7 @@ shares, latency and clock trees).
 |---|---|
 | `doc/` | specification (`specification.rst`, `interface.rst`, `slice.rst`, `top.rst`), testbench, flow chapters, own checks, integration notes, design review |
 | `rtl/` | SystemVerilog of both levels; SRAMs, clock gates and synchronizers behind the wrappers in `rtl/lib/` |
-| `tb/` | self-checking top-level testbench and the SRAM models |
+| `tb/` | self-checking top-level testbench, the benches of the slice at its ports and of the reset skew, and the SRAM models |
 | `model/`, `tests/` | Python reference and queueing models, directed test cases, model tests, demonstrations of the own checks |
 | `constraints/` | SDC of each level, by mode (`func`, `shift`) |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages of each level |
@@ -215,7 +238,8 @@ The test command, which CI runs on a clean checkout, is
     make ci
 
 It runs the model's tests, the drain's proof, the reset skew check, the
-own-check gate on failing summaries, `signoff run --only lock,design,bench,coverage,mutants` at
+slice's port check at `QUEUE_DEPTH` 6, 8 and 16 on the RTL and on its two
+planted faults, the own-check gate on failing summaries, `signoff run --only lock,design,bench,coverage,mutants` at
 both levels, the bench's RTL runs with `scan_in` random and at 0 compared
 cycle by cycle, the slice's flow through placement with its flow and floorplan
 checks, and `signoff run --early` on the placed slice and on the top's
