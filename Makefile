@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES := 6
+NUM_CORES := 12
 PYTHON := python3
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 export TMPDIR := /tmp
