@@ -43,6 +43,30 @@ proc freeze_clock_tree {block} {
   puts "eco: $nets clock nets and [dict size $cells] clock buffers frozen"
 }
 
+# The timer and the router print an instance's name with bare brackets,
+# where the database escapes them (g_queue\[1\].u_queue/...). A name is
+# looked up as printed, then with its brackets escaped.
+proc find_db_inst {block name} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]]
+  }
+  return $inst
+}
+
+# the instance and pin of a printed pin name, or NULL
+proc find_db_iterm {block pin} {
+  set split [string last / $pin]
+  if {$split < 0} {
+    return NULL
+  }
+  set inst [find_db_inst $block [string range $pin 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  return [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+}
+
 # the same cell in SLVT, which shares the footprint and pin layout
 proc fast_twin {master_name} {
   if {![regsub {_ASAP7_75t_(L|R)$} $master_name {_ASAP7_75t_SL} twin]} {
@@ -71,7 +95,7 @@ proc swap_slew_drivers {block report} {
       set net [get_nets [[$port getNet] getName]]
     }
     foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      dict set drivers [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName] 1
     }
   }
   set swapped 0
@@ -226,12 +250,11 @@ proc route_eco {block drc_report iterations} {
     if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
       error $message
     }
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco: no instance for $pin"
+    set iterm [find_db_iterm $block $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: no instance pin or net for $pin"
     }
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    set net [$iterm getNet]
     puts "eco: DRT-1231 on $pin, net [$net getName] routed again"
     clear_net_wires $block [list [$net getName]]
   }

@@ -60,11 +60,7 @@ proc slow_sink_nets {block slews limit {among {}}} {
   set names {}
   dict for {pin slew} $slews {
     if {$slew <= $limit} continue
-    set split [string last / $pin]
-    if {$split < 0} continue
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} continue
-    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    set iterm [find_db_iterm $block $pin]
     if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue

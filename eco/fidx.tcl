@@ -120,7 +120,7 @@ foreach line $slew_lines {
   if {$pin eq ""} continue
   set net [get_nets -of_objects $pin]
   if {[lsearch -exact $crossing $net] < 0} continue
-  dict set slow_crossing [get_full_name $net] 1
+  dict set slow_crossing [[sta::sta_to_db_net $net] getName] 1
 }
 set slow_crossing [dict keys $slow_crossing]
 foreach name $slow_crossing {

@@ -85,7 +85,7 @@ foreach line $slew_lines {
   if {![string match *VIOLATED* $line]} continue
   set pin [get_pins -quiet [lindex $line 0]]
   if {$pin eq ""} continue
-  set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
   set ys {}
   foreach iterm [$net getITerms] {

@@ -171,8 +171,14 @@ for {set attempt 1} {$attempt <= 4} {incr attempt} {
   if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
     error $message
   }
+  # The router prints the name with bare brackets, which the database
+  # escapes, so the name is looked up as printed and then with them escaped.
   set split [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+  set inst_name [string range $pin 0 [expr {$split - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string map {\\ {}} $inst_name]]]
+  }
   if {$inst eq "NULL"} {
     error "eco: no instance for $pin"
   }
