@@ -107,8 +107,8 @@ script, the settings, the SDC, the shared Tcl and the database it reads. A
 changed RTL file therefore reruns synthesis and every later stage, while a
 changed pin script reruns only the pin stage and those after it, and a stage
 whose input comes out byte for byte the same is skipped. Logs go to
-``build/slice/logs``. OpenROAD runs with six threads in every stage, the
-same count in every run. The stages up to placement repeat byte for byte
+``build/slice/logs``. OpenROAD runs with twelve threads in every stage
+(``NUM_CORES``; six up to commit ``1f690bf``), the same count in every run. The stages up to placement repeat byte for byte
 from a clean checkout; the clock tree stage does not (its
 ``optimize_mirroring`` differed by one instance of 12,363 between runs on the
 same placed database, release record), so the later stages give a close
@@ -620,7 +620,7 @@ fill and decap cells of all three threshold voltages fill every row before
 detailed routing, so that no spacer lands beside a finished wire and the
 detailed placer finds a filler for each implant.
 
-``5_route`` runs ``detailed_route`` with six threads and at most 64
+``5_route`` runs ``detailed_route`` with twelve threads and at most 64
 iterations. The stage fails on any DRC marker that the router leaves. ASAP7
 has no antenna rules, so no antenna repair is run. The routed wires are then
 extracted by OpenRCX into ``5_route.spef``.

@@ -595,7 +595,8 @@ Each stage reads the database of the stage before and writes its own under
 list of figures (``reports/STAGE.metrics``). ``make top-place`` runs the whole
 sequence through ``flow/common/stage.py``, which reruns a stage only when the
 content of one of its inputs has changed, and ``make top-gds`` carries on to
-the stream. OpenROAD and ORFS run with eight threads (six up to run ``top_closure``). The settings of the
+the stream. OpenROAD and ORFS run with twelve threads (``TOP_CORES``; eight up to
+commit ``1f690bf``, six up to run ``top_closure``). The settings of the
 placement stages stand in ``flow/fidx/settings.tcl``, those of the later
 stages in ``flow/fidx/settings_finish.tcl``, both grouped by stage, and the
 synthesis settings in ``flow/fidx/config.mk``. The make targets are in

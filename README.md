@@ -127,12 +127,6 @@ The own checks that read both levels (flat timing, scan through the top,
 `scan_in` noise, top targets and clock) have not been run at this RTL.
 
 Known weaknesses:
-- The Rev B top's local and hold sessions (`eco/fidx_local.tcl`,
-  `eco/fidx_hold.tcl`) find a slow sink's net by looking up the timer's
-  instance name in the database (`slow_sink_nets`, `eco/crossings.tcl`),
-  which fails without a message for an instance whose name holds brackets,
-  such as the registers of `u_broadcast/g_column[0]`. Such a pin is skipped,
-  not repaired; sign-off still judges every pin.
 - Mutant 90 of the slice's control draw survives; it is equivalent, as the
   own check `drain_proof` (`make check-drain-proof`, also in `make ci`)
   proves by k-induction on the RTL. Of the top's survivors, 15 releases the
@@ -165,16 +159,23 @@ Known weaknesses:
   left to the sign-off; one such was met in a trial on the first session's
   database (another net's line end 38 nm away on its track), none in the
   run. The top's ECO has not been run with the patches.
-- `swap_slew_drivers` (`eco/common.tcl`), which each Rev B session runs
-  before its repair, looks a driver up in the database by the timer's
-  name, and so skips without a message every driver whose name holds
-  brackets, such as those under `g_queue[*]` in the slice (found in run
-  `rebuild_revb_slice_2`, where a `BUFx24` of 39 loads kept its LVT master
-  at 96 ps). The repair then buffers such nets instead. Mending it changes
-  an input of every Rev B stage, so it waits for the next rebuild of the
-  ECO. `route_eco` reads the pin of a DRT-1231 message the same way, and
-  by reading the code would stop with "no instance" on such a pin; no stage
-  has met it.
+- Up to commit `1f690bf`, the ECO and hold procedures looked a name that
+  the timer or the router prints up in the database as printed, with bare
+  brackets, where the database escapes them. So `swap_slew_drivers`,
+  `slow_sink_nets` and the top's crossing search in `5_3_hold` skipped
+  every cell or net under a generate block (such as `g_queue[*]` of the
+  slice or `u_broadcast/g_column[0]` of the top) without a message, and,
+  by reading the code, `route_eco`, the slice's `5_2_eco` and the Rev B
+  top's crossing list (`eco/fidx.tcl`) would have stopped on such a name. Every finished layout
+  named in the table above was made with them so; in run
+  `rebuild_revb_slice_2` a `BUFx24` of 39 loads under `g_queue[*]` kept its
+  LVT master at 96 ps and the repair buffered its net instead. Commit
+  `44855b0` looks each name up with its brackets escaped (`find_db_inst`,
+  `find_db_iterm`, `eco/common.tcl`) or through the timer's object; on the
+  slice's `2_5_pdn` database the printed names gave no object before and
+  the escaped ones after (a diagnostic session, not in the repository).
+  The layouts of the
+  rebuild in progress are the first to run with it.
 - To undo a patch, the ECO keeps a copy of the net's wire that no net
   owns; destroying it prints ODB-0062 ("This wire has no net", 82 times in
   the second session of run `rebuild_revb_slice_2`). Whether the copies
