@@ -595,8 +595,10 @@ Each stage reads the database of the stage before and writes its own under
 list of figures (``reports/STAGE.metrics``). ``make top-place`` runs the whole
 sequence through ``flow/common/stage.py``, which reruns a stage only when the
 content of one of its inputs has changed, and ``make top-gds`` carries on to
-the stream. OpenROAD and ORFS run with twelve threads (``TOP_CORES``; eight up to
-commit ``1f690bf``, six up to run ``top_closure``). The settings of the
+the stream. OpenROAD and ORFS run with eight threads (``TOP_CORES``; six up to run
+``top_closure``). The slice's detailed routing took 46.5 minutes on twelve
+threads (run ``rebuild_slice_4``) against 42 on six (run ``rebuild_slice_3``),
+so more threads than eight are not given to the top. The settings of the
 placement stages stand in ``flow/fidx/settings.tcl``, those of the later
 stages in ``flow/fidx/settings_finish.tcl``, both grouped by stage, and the
 synthesis settings in ``flow/fidx/config.mk``. The make targets are in

@@ -1,5 +1,5 @@
 TOP_BUILD := build/top
-TOP_CORES := 12
+TOP_CORES := 8
 TOP_OPENROAD := openroad -exit -no_init -threads $(TOP_CORES)
 TOP_STAGE := $(PYTHON) flow/common/stage.py --build $(TOP_BUILD)
 
