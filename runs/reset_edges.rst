@@ -576,3 +576,54 @@ read setup +18.1 ps at SS and hold -5.3 ps at FF, for the hold stages to
 repair, and it was in its first hold stage (``5_3_hold``) when this record
 was written. It has no final database or sign-off yet, and the
 Rev B top, which needs its final database, was not started.
+
+Rebuild with the bracketed-name lookups mended
+----------------------------------------------
+
+The ECO and hold procedures looked names that the timer or the router
+prints up in the database as printed, with bare brackets, where the
+database escapes them, and so skipped the cells and nets under a generate
+block (README, Known weaknesses). Commit ``44855b0`` mends that. It changes
+an input of the slice's ``5_2_eco``, of the top's hold stages and of every
+Rev B stage, so every level is laid out again. The machine's build folder
+held no layout at the start of this session; it did hold the previous
+session's check folders, so it had not been replaced between the two.
+
+Rev A slice
+~~~~~~~~~~~
+
+Run ``rebuild_slice_4`` (``make top-gds slice-views``, from commit
+``25e5c97``, twelve threads). Its stages up to ``5_route`` read the same
+files at ``25e5c97`` as at ``44855b0``; the make was stopped two minutes
+into ``5_2_eco`` and started again at commit ``4bb7956`` (the top's threads
+back to eight), so ``5_2_eco`` and the later stages ran on the mended
+``flow/fidx_slice/eco.tcl``. ``4_cts`` gave the same figures as the three
+runs before it (setup -8.8 ps at SS against the stage's margin, hold
++5.1 ps at FF, 30,562 cells); global routing had no overflow and the same
+setup (-12.3 ps), with 30,836 cells (30,806 in run ``rebuild_slice_3``).
+Detailed routing took 46.5 minutes on twelve threads (8 h of processor
+time), against 42 minutes on six in run ``rebuild_slice_3``, and ended
+with no marker; ``5_2_eco`` routed again with no marker. ``6_final`` read
+setup +9.4 ps at SS and hold +4.7 ps at FF on the flow's extraction,
+31,102 cells. From an empty build folder to the slice's final database took
+about two hours, with the restart.
+
+``signoff run signoff/fidx_slice.toml --out build/signoff/fidx_slice -j 3``
+(run at the lowest priority beside the top's stages, 40 minutes) ended
+``SIGNOFF PASS fidx_slice: 30 passed; not applicable: frozen, antenna,
+rebuilt, levels``: setup +4.778 ps at SS, hold +0.570 ps at FF, 96.525 mW
+at TT on the workload, IR drop 0.618% (VSS), 208,007 um of signal wire,
+4,154.0 um2 of cells, utilization 52.32%, register clock slew 30.6 ps,
+no DRC marker beyond the stock classes (12,275 in 13 rules on 36 of 176
+windows), mutant 90 of the control draw surviving as before, the five
+faults (among them the two that the own check ``slice_ports`` plants) caught, and the record
+check 22 of 22.
+
+The own checks passed on it (``make check-targets-slice check-clock-slice
+check-scan-slice``):
+
+.. code-block:: text
+
+   CHECK targets_slice PASS slvt 1.8%, hold 7.05%, utilization 52.3%
+   CHECK clock_slice PASS register skew ss 46.0 tt 39.2 ff 35.8 ps, register slew tt 30.6 ps (limit 60), extracted
+   CHECK scan_shift_slice PASS 4 chains of 947 to 947 flops, 1024 bits

@@ -153,3 +153,9 @@ rebuild_revb_slice_2,slice,6_1_eco,-10.3,-248.8,3.1,,0,4257.7,31747
 rebuild_revb_slice_2,slice,6_1_local,-5.3,-22.5,3.2,,0,4276.6,31905
 rebuild_revb_slice_2,slice,6_1_slew,-5.3,-22.4,3.2,,0,4277.2,31909
 rebuild_revb_slice_2,slice,6_final,5.1,0.0,3.2,,0,4277.2,31909
+rebuild_slice_4,slice,4_cts,-8.8,-241.6,5.1,,,4136.9,30562
+rebuild_slice_4,slice,5_1_global_route,-12.3,-13.7,12.0,0,,4160.2,30836
+rebuild_slice_4,slice,5_route,1.1,0.0,5.2,,0,4160.2,30836
+rebuild_slice_4,slice,5_2_eco,-2.7,-2.7,4.7,,0,4187.6,31102
+rebuild_slice_4,slice,5_3_eco,9.4,0.0,4.7,,0,4187.6,31102
+rebuild_slice_4,slice,6_final,9.4,0.0,4.7,,0,4187.6,31102

@@ -118,7 +118,7 @@ and the state at this commit:
 
 | Level | Last finished layout | Verdict | State at this commit |
 |---|---|---|---|
-| Rev A slice | run `rebuild_slice_3`, built at commit `07cad1e` (the slice's RTL and flow unchanged since `ffb4d9b`) | SIGNOFF PASS, 30 checks: setup +4.5 ps at SS, hold +1.2 ps at FF, utilization 52.3%, 96.52 mW at TT, IR drop 0.62%; own checks targets (SLVT 1.9%, hold buffers 6.99%), clock (register skew 44.1 ps at SS, slew 29.7 ps at TT) and scan shift pass | done |
+| Rev A slice | run `rebuild_slice_4`, stages at commits `25e5c97` (to `5_route`) and `4bb7956` (the rest), the slice's files the same at both but for the mend of `44855b0` in `5_2_eco` | SIGNOFF PASS, 30 checks: setup +4.8 ps at SS, hold +0.6 ps at FF, utilization 52.3%, 96.53 mW at TT, IR drop 0.62%; own checks targets (SLVT 1.8%, hold buffers 7.05%), clock (register skew 46.0 ps at SS, slew 30.6 ps at TT) and scan shift pass | done |
 | Rev A top | at this RTL: none. On the earlier RTL: the clean rebuild's fourth top, commit `a762aa8` (`runs/release_clean_rebuild.rst`) | SIGNOFF PASS, 31 checks (earlier RTL) | the furthest run, `rebuild_top` (commit `acbdbae`, on the slice of run `rebuild_slice_2`), routed with no overflow and no marker and read setup +18.1 ps and hold -5.3 ps at SS and FF on the routed extraction (`5_2_eco`); it was in its first hold stage when its session ended, and its databases were lost with the machine; not run in the session of this commit, which could not have ended it (above) |
 | Rev B slice | run `rebuild_revb_slice_2`, on the slice of run `rebuild_slice_3`; stages at commits `5d4a65b` (first and second sessions) and `7e735ec` (the rest) | SIGNOFF PASS, 30 checks (a run with `--record`, then one without it): setup +5.1 ps at SS, hold +3.2 ps at FF with 10 ps, worst transition 88.4 ps, added and moved 2.83%, no corner spacing; own checks clock wires (407 nets as Rev A routed them), targets (SLVT 2.8%, hold buffers 6.96%), clock and scan shift pass | done |
 | Rev B top | at this RTL: none. On the earlier RTL, with release 1.0's ECO that drew clock nets again: run `revb_top_local_wires`, commit `ea8f41d` | SIGNOFF PASS, 31 checks (earlier RTL) | not started; it needs the Rev A top's final database |
