@@ -627,3 +627,60 @@ check-scan-slice``):
    CHECK targets_slice PASS slvt 1.8%, hold 7.05%, utilization 52.3%
    CHECK clock_slice PASS register skew ss 46.0 tt 39.2 ff 35.8 ps, register slew tt 30.6 ps (limit 60), extracted
    CHECK scan_shift_slice PASS 4 chains of 947 to 947 flops, 1024 bits
+
+Rev B slice
+~~~~~~~~~~~
+
+Run ``rebuild_revb_slice_3`` (``make slice-revb-views`` at commit
+``4bb7956``, ten threads at the lowest priority beside the top, 20:02 to
+23:32) on the slice of run ``rebuild_slice_4``. With the mend, the first
+session swapped 170 of the 172 drivers over the transition limit to SLVT.
+The table SRAM's clock pin read 108.1 ps at SS on the Rev A wires (95.8 ps
+in run ``rebuild_revb_slice_2``), and its net was held with one track of
+clearance. The first session's caps left 120 signal nets with corner
+spacings to held clock wires; the second session's caps round left none
+that the router's checker saw. ``6_final`` read setup +5.8 ps at SS and
+hold +2.9 ps at FF (10 ps) on the flow's extraction, 31,900 cells.
+
+``signoff run signoff/fidx_slice_revb.toml --out
+build/signoff/fidx_slice_revb -j 3`` ended ``SIGNOFF FAIL
+fidx_slice_revb (not signed off): 26 passed; failed: routing, drc,
+electrical, record``:
+
+- ``electrical``: ``g_copy[1].u_table/u_macro/clk`` at 97.1 ps at SS,
+  94.2 ps at TT and 92.6 ps at FF, over 90 ps, on its held clock wire;
+- ``routing`` and ``drc``: one corner-to-corner spacing on M2 between
+  ``clknet_leaf_9_g_queue[2].u_queue/array_clk`` and
+  ``g_queue[2].u_queue/_2465_`` at (117.50, 55.83) um;
+- ``record``: added and moved 2.66% against the 2.83% recorded for run
+  ``rebuild_revb_slice_2``.
+
+Setup +5.819 ps at SS, hold +2.889 ps at FF, 96.639 mW. The own checks
+passed on it (``CHECKS_BUILD=build/checks/revb``):
+
+.. code-block:: text
+
+   CHECK clock_wires_slice PASS 407 clock nets (407 reached from core_clk), 94983 wire items, their rules and special flags the same in build/slice_revb/6_final.odb as in build/slice/6_final.odb
+   CHECK targets_slice PASS slvt 3.0%, hold 7.03%, utilization 52.9%
+   CHECK clock_slice PASS register skew ss 45.5 tt 39.0 ff 35.5 ps, register slew tt 29.4 ps (limit 60), extracted
+   CHECK scan_shift_slice PASS 4 chains of 947 to 947 flops, 1024 bits
+
+The three misses are rows of ``signoff/pending``. Neither the SRAM clock
+pin nor the corner spacing was worked on in this session.
+
+Rev A top
+~~~~~~~~~
+
+Run ``rebuild_top_2`` (``make top-gds``, eight threads, commit
+``4bb7956``) on the views of run ``rebuild_slice_4``, from 20:03.
+``4_cts`` gave the same figures as run ``rebuild_top`` (setup +22.0 ps at
+SS against the stage's margin, hold +8.6 ps at FF, 34,477 cells). Global
+routing (70 minutes) had no overflow and read setup +39.1 ps at SS and hold
+-5.2 ps at FF on estimates, 39,666 cells, 616,463 um of guides. Detailed
+routing took 1 h 55 min and ended with no marker. ``5_2_eco`` read setup
++20.2 ps at SS and hold -12.6 ps at FF on the routed extraction. The first
+hold stage ``5_3_hold`` started at 23:42; with the mend its crossing search
+gave 33 crossings the M7 rule, and one clock net
+(``delaynet_26_core_clk``) took a ``BUFx24`` for 4 sinks over 108 ps. It
+was still running when this record was written, so the top has no final
+database or sign-off yet, and the Rev B top was not started.

@@ -159,3 +159,11 @@ rebuild_slice_4,slice,5_route,1.1,0.0,5.2,,0,4160.2,30836
 rebuild_slice_4,slice,5_2_eco,-2.7,-2.7,4.7,,0,4187.6,31102
 rebuild_slice_4,slice,5_3_eco,9.4,0.0,4.7,,0,4187.6,31102
 rebuild_slice_4,slice,6_final,9.4,0.0,4.7,,0,4187.6,31102
+rebuild_top_2,top,4_cts,22.0,0.0,8.6,,,4866.9,34477
+rebuild_top_2,top,5_1_global_route,39.1,0.0,-5.2,0,,5885.9,39666
+rebuild_top_2,top,5_route,135.4,0.0,-36.5,,0,5885.9,39666
+rebuild_top_2,top,5_2_eco,20.2,0.0,-12.6,,0,5885.9,39666
+rebuild_revb_slice_3,slice,6_1_eco,-8.5,-67.6,3.0,,0,4258.1,31765
+rebuild_revb_slice_3,slice,6_1_local,-12.4,-133.0,2.9,,0,4274.5,31898
+rebuild_revb_slice_3,slice,6_1_slew,-12.4,-132.4,2.9,,0,4275.0,31900
+rebuild_revb_slice_3,slice,6_final,5.8,0.0,2.9,,0,4275.0,31900

@@ -119,12 +119,19 @@ and the state at this commit:
 | Level | Last finished layout | Verdict | State at this commit |
 |---|---|---|---|
 | Rev A slice | run `rebuild_slice_4`, stages at commits `25e5c97` (to `5_route`) and `4bb7956` (the rest), the slice's files the same at both but for the mend of `44855b0` in `5_2_eco` | SIGNOFF PASS, 30 checks: setup +4.8 ps at SS, hold +0.6 ps at FF, utilization 52.3%, 96.53 mW at TT, IR drop 0.62%; own checks targets (SLVT 1.8%, hold buffers 7.05%), clock (register skew 46.0 ps at SS, slew 30.6 ps at TT) and scan shift pass | done |
-| Rev A top | at this RTL: none. On the earlier RTL: the clean rebuild's fourth top, commit `a762aa8` (`runs/release_clean_rebuild.rst`) | SIGNOFF PASS, 31 checks (earlier RTL) | the furthest run, `rebuild_top` (commit `acbdbae`, on the slice of run `rebuild_slice_2`), routed with no overflow and no marker and read setup +18.1 ps and hold -5.3 ps at SS and FF on the routed extraction (`5_2_eco`); it was in its first hold stage when its session ended, and its databases were lost with the machine; not run in the session of this commit, which could not have ended it (above) |
-| Rev B slice | run `rebuild_revb_slice_2`, on the slice of run `rebuild_slice_3`; stages at commits `5d4a65b` (first and second sessions) and `7e735ec` (the rest) | SIGNOFF PASS, 30 checks (a run with `--record`, then one without it): setup +5.1 ps at SS, hold +3.2 ps at FF with 10 ps, worst transition 88.4 ps, added and moved 2.83%, no corner spacing; own checks clock wires (407 nets as Rev A routed them), targets (SLVT 2.8%, hold buffers 6.96%), clock and scan shift pass | done |
+| Rev A top | at this RTL: none. On the earlier RTL: the clean rebuild's fourth top, commit `a762aa8` (`runs/release_clean_rebuild.rst`) | SIGNOFF PASS, 31 checks (earlier RTL) | run `rebuild_top_2` (commit `4bb7956`, on the slice of run `rebuild_slice_4`, eight threads) routed with no overflow and no marker and read setup +20.2 ps at SS and hold -12.6 ps at FF on the routed extraction (`5_2_eco`); it was in its first hold stage `5_3_hold` when this commit was made, with `5_4_hold`, the final stage and its sign-off still to come |
+| Rev B slice | run `rebuild_revb_slice_2`, on the slice of run `rebuild_slice_3`; stages at commits `5d4a65b` (first and second sessions) and `7e735ec` (the rest) | SIGNOFF PASS, 30 checks (a run with `--record`, then one without it): setup +5.1 ps at SS, hold +3.2 ps at FF with 10 ps, worst transition 88.4 ps, added and moved 2.83%, no corner spacing; own checks clock wires (407 nets as Rev A routed them), targets (SLVT 2.8%, hold buffers 6.96%), clock and scan shift pass | rebuilt at commit `4bb7956` on the slice of run `rebuild_slice_4` (run `rebuild_revb_slice_3`, with the bracketed-name mend): SIGNOFF FAIL, 26 passed, on the table SRAM's clock pin at 97.1 ps at SS on its held wire, one corner spacing on M2 beside a held clock wire, and the record (added and moved 2.66% against 2.83%); setup +5.8 ps at SS, hold +2.9 ps at FF; own checks clock wires (407 nets), targets, clock and scan shift pass; open in `signoff/pending` |
 | Rev B top | at this RTL: none. On the earlier RTL, with release 1.0's ECO that drew clock nets again: run `revb_top_local_wires`, commit `ea8f41d` | SIGNOFF PASS, 31 checks (earlier RTL) | not started; it needs the Rev A top's final database |
 
 The own checks that read both levels (flat timing, scan through the top,
 `scan_in` noise, top targets and clock) have not been run at this RTL.
+
+In this session the build folder held no layout at its start, but it held
+the previous session's check folders: it had not been replaced. The Rev A
+slice took about two hours to its final database on twelve threads, and
+the top from the slice's views to `5_3_hold` 3 h 40 min on eight
+(global routing 70 minutes, detailed routing 1 h 55 min, run `rebuild_top_2`). If the
+folder is kept, the next session goes on from the stamps of `5_3_hold`.
 
 Known weaknesses:
 - Mutant 90 of the slice's control draw survives; it is equivalent, as the
