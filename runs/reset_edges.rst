@@ -638,8 +638,9 @@ session swapped 170 of the 172 drivers over the transition limit to SLVT.
 The table SRAM's clock pin read 108.1 ps at SS on the Rev A wires (95.8 ps
 in run ``rebuild_revb_slice_2``), and its net was held with one track of
 clearance. The first session's caps left 120 signal nets with corner
-spacings to held clock wires; the second session's caps round left none
-that the router's checker saw. ``6_final`` read setup +5.8 ps at SS and
+spacings to held clock wires; the second session found 134, put 135 caps
+on 103 clock nets and routed those 131 signal nets again, with no marker of
+the router (its log). The spacing that sign-off found was not looked into. ``6_final`` read setup +5.8 ps at SS and
 hold +2.9 ps at FF (10 ps) on the flow's extraction, 31,900 cells.
 
 ``signoff run signoff/fidx_slice_revb.toml --out
